@@ -5,8 +5,9 @@ Montgomeryite-RPE takes the payload stream of one 400G port, translates each bea
 offset to a physical address, writes the bytes through two AXI4 write ports, and signals each
 completed message on a semaphore bus. Everything here is seen at the ports of ``rpe_top`` or at
 the ports of its two partitions, ``rpe_slice`` and ``rpe_region_table``. One clock (``clk``)
-drives the whole block. Every output of every level comes from a flop, and every input of a
-partition goes to a flop, except the write-out grant into a slice.
+drives the whole block. Every functional output of every level comes from a flop, and every
+input of a partition goes to a flop, except the write-out grant into a slice. Scan outputs may
+come from a lockup latch.
 
 Terms
 -----
@@ -260,8 +261,9 @@ Reset
 
 ``rst_n`` is asynchronous and active low at the pin. It must be held low for at least 8 cycles
 of a running ``clk``. The block synchronizes it in two flops and drives a registered synchronous
-reset into each partition, so its logic is in reset from the third edge after ``rst_n`` falls
-until the third edge after it rises. Every flop that carries control state is cleared; data
+reset into each partition, which registers it once more before use. All logic is therefore in
+reset within five edges after ``rst_n`` falls and leaves it within five edges after it rises.
+Every flop that carries control state is cleared; data
 flops and the SRAMs are not, and the SRAMs need no clearing because their valid state is held
 in flops.
 
@@ -429,8 +431,9 @@ A lookup of page ``p`` in a region of ``L`` lines fails when the descriptor is i
 differs or ``p x 1024 >= L``. Otherwise the limit is 0 when ``(p + 1) x 1024 <= L`` and
 ``L mod 1024`` when not. A slot with line-in-page ``q`` is in the region when the limit is 0 or
 ``q`` is below it. Lookups with the same handle (key included) and page that are in flight are
-merged into one, and the answer carries the union of their masks. The answer comes 6 cycles
-after the lookup enters the table. Configuration accesses are made only while no lookup is in
+merged into one, and the answer carries the union of their masks. ``answer_valid`` is high 6
+cycles after the cycle in which ``lookup_valid`` presented the lookup (cycles 2 and 8 of the miss
+latency). A lookup merged into one already in flight is answered with that one, and so sooner. Configuration accesses are made only while no lookup is in
 flight.
 
 Miss latency
