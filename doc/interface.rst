@@ -436,6 +436,15 @@ cycles after the cycle in which ``lookup_valid`` presented the lookup (cycles 2 
 latency). A lookup merged into one already in flight is answered with that one, and so sooner. Configuration accesses are made only while no lookup is in
 flight.
 
+A failed lookup answers with ``answer_frame`` and ``answer_limit`` zero, and ``answer_mask`` is
+zero in every cycle without ``answer_valid``. A lookup presented 1 to 4 cycles after a lookup
+with the same handle and page that was not itself merged is merged into it. One presented 5 or
+more cycles later is looked up again. A configuration access may start in the cycle in which the
+last answer is presented. ``cfg_done`` follows ``cfg_valid`` by 2 cycles for a descriptor write
+and by 3 for the other accesses, and the next lookup or access may be presented in the cycle of
+``cfg_done``. ``cfg_rdata`` is valid in the cycle of ``cfg_done`` after a read. Descriptor
+accesses ignore ``cfg_index[11:10]``.
+
 Miss latency
 ~~~~~~~~~~~~
 
