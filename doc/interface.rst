@@ -123,8 +123,10 @@ Write ports
 zero). ``awid`` is {slice[1:0], message entry[5:0]}, which is the message number with its two
 fields swapped. AW and W of one write are loaded together and may be accepted in any order or
 cycle. ``awvalid`` and ``wvalid`` never depend on the ready inputs and stay high with stable
-payload until accepted. ``bready`` is high whenever the response queue of the addressed
-slices has room. ``bresp`` other than OKAY (0) marks the message in error. A write's two ports are
+payload until accepted. ``bready`` comes from a flop and is the same on both ports. It is
+low during reset and initialization, and otherwise low only in the cycle after one in which some
+slice's response queue, counting the responses accepted in that cycle, would hold more than four.
+It never depends on ``bvalid`` or ``bid`` of the same cycle. ``bresp`` other than OKAY (0) marks the message in error. A write's two ports are
 chosen by the block; the same line can go out on either port, and writes to different lines
 are in no defined order.
 
@@ -311,6 +313,9 @@ Where requests meet
      - completions wait in their slices; placement goes on
    * - AXI ready low for long
      - the slice freezes when its write-out queue is full; no byte is lost
+   * - a set-base packet against messages that completed before it
+     - a message with any beat after the packet uses the new base; a message whose beats all came
+       before it may be signalled at the old or the new base (free)
 
 Partition ports
 ---------------
@@ -346,7 +351,9 @@ top connects slice ``s`` to ``u_slice<s>``.
        every beat that still arrives
    * - ``idle``
      - out
-     - no beat, slot, residual or miss is held from the skid to S6
+     - no beat, slot, residual or miss is held from the skid to S6. It falls no later than the
+       third cycle after a cycle in which ``beat_valid`` is high, and stays low while anything of
+       that beat is held. The top trusts it only from the fourth cycle after such a cycle
    * - ``miss_valid``
      - out
      - one-cycle request for a lookup; at most one outstanding
@@ -370,7 +377,9 @@ top connects slice ``s`` to ``u_slice<s>``.
      - write-out queue occupancy, from a flop
    * - ``wo_line[41:0]``, ``wo_data[511:0]``, ``wo_strb[63:0]``, ``wo_entry[5:0]``
      - out
-     - head of the write-out queue, from flops
+     - head of the write-out queue, from flops. ``wo_count`` includes the head. After a pop the
+       next entry is at ``wo_*`` in the next cycle, and the head is valid in every cycle with
+       ``wo_grant`` high
    * - ``wo_grant``
      - in
      - pop the head at the end of this cycle; driven by the top's grant register, not
@@ -425,7 +434,8 @@ after it raises ``beat_hold``, because up to two beats are already on their way.
      - one configuration access: write or read, descriptor (``cfg_page`` 0) or page-list entry
    * - ``cfg_done``, ``cfg_rdata[40:0]``
      - out
-     - the access has finished; read data with it
+     - the access has finished, with read data for a read. Exactly one ``cfg_done`` follows each
+       ``cfg_valid``, for writes as well as reads
 
 A lookup of page ``p`` in a region of ``L`` lines fails when the descriptor is invalid, the key
 differs or ``p x 1024 >= L``. Otherwise the limit is 0 when ``(p + 1) x 1024 <= L`` and

@@ -1,0 +1,452 @@
+Top level micro-architecture
+============================
+
+``rpe_top`` holds the logic between the pins and the five partitions: the ingress flops and
+FIFO, the steering spine, the configuration decoder, the miss arbiter, the write crossbar with
+its port buffers, the write response router and the completion writer. Each unit is one module
+(``rpe_top_<unit>``) and every partition input that the top drives comes from a top flop, except
+the fill inputs of the slices, which the region table's answer flop drives through one AND gate.
+The port behaviour is defined in the Interface specification. This note says how the top
+produces it, cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - flops
+     - placement
+   * - reset
+     - ``rpe_top_reset``
+     - 13
+     - west, middle
+   * - ingress pin flops, credits, FIFO
+     - ``rpe_top_ingress``
+     - 5,806
+     - west strip and the west mouths of the channels
+   * - steering and spine register
+     - ``rpe_top_steer``
+     - 644
+     - west ends of the slices
+   * - configuration decoder
+     - ``rpe_top_config``
+     - 202
+     - channel between the slices and the region table
+   * - miss arbiter
+     - ``rpe_top_miss``
+     - 155
+     - channel between the slices and the region table
+   * - write grant
+     - ``rpe_top_write_grant``
+     - 14
+     - south strip
+   * - write ports 0 and 1
+     - ``rpe_top_write_port``, ``rpe_top_output_buffer``
+     - 2,512
+     - south strip, at the pins
+   * - write responses
+     - ``rpe_top_response``, ``rpe_top_response_queue``
+     - 195
+     - south strip, east end
+   * - completion writer
+     - ``rpe_top_completion``, ``rpe_top_output_buffer``
+     - 307
+     - north-east corner
+   * - total
+     -
+     - about 9,850
+     -
+
+The counts are from the RTL. Yosys merges registers that have the same input (the replicated
+resets and the four ``invalidate`` flops), so its count is about 9,830 flops. The top also holds
+45 clock gates and 80 lockup latches.
+
+Reset
+-----
+
+``rst_n`` goes only into the two-flop synchronizer (``rpe_sync``). Its output feeds eleven reset
+registers: six for the top units and one for each partition. Each partition registers its reset
+once more beside its pin, so the top units take a second register stage too, and every level
+enters and leaves reset on the same edge. Every reset is synchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after ``rst_n`` changes
+     - what happens
+   * - 1
+     - synchronizer first flop
+   * - 2
+     - synchronizer output
+   * - 3
+     - reset registers of the top units (first stage) and partitions
+   * - 4
+     - second stage of the top units; local reset register of each partition
+   * - 5
+     - control flops take their reset values (falling ``rst_n``) or leave reset (rising)
+
+So the outputs are at their reset values from the fifth edge after ``rst_n`` falls. After
+reset the region table sweeps its descriptors for 256 cycles and then raises ``ready``. Each unit
+that gates on it (ingress, responses, completion writer) registers ``ready`` once more, so the
+first credit leaves two cycles after ``ready`` rises. Until then nothing is accepted: the credit
+count is zero, so ``rx_valid`` is ignored, ``bready`` is low, and no done event is taken. No
+AXI or semaphore valid can rise, because no beat has entered.
+
+Ingress
+-------
+
+Every ``rx_`` pin goes straight to a flop with no gate in front. The valid flop has no reset,
+because a reset term would put logic on the pin path. It is qualified by the credit count, which
+is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - meaning
+   * - ``pin_valid``, ``pin_beat``
+     - 1 + 642
+     - none
+     - the pins, every cycle
+   * - ``credit_count``
+     - 4
+     - 0
+     - credits returned and not yet used
+   * - ``return_count``
+     - 4
+     - 8
+     - credits owed to the sender
+   * - ``rx_credit``
+     - 1
+     - 0
+     - the credit pin
+   * - ``write_pointer``, ``read_pointer``
+     - 4 + 4
+     - 0
+     - FIFO pointers with a wrap bit
+   * - FIFO entries
+     - 8 x 643
+     - none
+     - data 512, byte enables 64, message 8, region 16, offset 32, packet 8, end, last, config
+
+A beat is pushed when ``pin_valid`` is high and ``credit_count`` is above zero, and the count
+then drops by one. ``credit_count`` rises by one in every cycle with ``rx_credit`` high. A credit
+is issued (``rx_credit`` high in the next cycle) when ``ready`` is registered high and either
+``return_count`` is above zero or a beat leaves the FIFO in this cycle. ``return_count`` starts
+at 8, rises by one for every pop and drops by one for every credit issued. The sender therefore
+sees eight credits in consecutive cycles once the table is ready, then one credit in the cycle
+after each pop. The loop from a credit to the beat's pop is four cycles when the sender answers
+in the next cycle, well inside the eight credits, so the FIFO sustains one beat per cycle.
+
+Each FIFO entry has its own clock gate, enabled by a push to that entry. The head is an 8-to-1
+mux on ``read_pointer``.
+
+Steering
+--------
+
+A beat is steered when the FIFO head is valid, is not a configuration packet, the configuration
+decoder is idle, and ``beat_hold`` of slice ``rx_message[1:0]`` is low in the same cycle. The
+hold is a slice flop used directly. A held slice blocks the whole stream at the head.
+
+The spine register (640 payload flops, one clock gate enabled by the steer) is shared by the four
+slices. Four valid flops, one per slice, carry the destination. The payload takes
+``rx_message[7:2]`` as ``beat_entry``. A steered beat pops the FIFO in the same cycle and is at
+the slice pins in the next.
+
+Configuration packets
+---------------------
+
+When a configuration packet reaches the FIFO head and the decoder is idle, the decoder captures
+the operation and its operands, stops steering and drains. The packet stays at the head until the
+operation has finished, and is then popped like a beat (which returns its credit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loaded from the head
+   * - operation flags
+     - 6
+     - write (0x01, 0x02), read (0x03, 0x04), page read (0x04), set base (0x05), invalidate
+       (0x06), unknown (any other opcode)
+   * - ``cfg_write``, ``cfg_page``
+     - 2
+     - opcode 0x01 or 0x02, and opcode 0x02 or 0x04
+   * - ``cfg_index``
+     - 12
+     - word 1 [11:0] for the page list, word 1 [9:0] with zeros above for descriptors
+   * - word 2
+     - 64
+     - word 2, with bits [63:32] cleared for opcode 0x02, which drives ``cfg_wdata`` (bits [40:0]) and
+       the base register
+   * - reply address
+     - 64
+     - word 1, or the opcode zero-extended when the opcode is unknown
+   * - reply value
+     - 41
+     - 1 at the capture, then ``cfg_rdata`` at ``cfg_done`` of a read (bits [31:0] only for a
+       page read)
+
+The sequence has five states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - leaves when
+     - action on leaving
+   * - Idle
+     - a configuration packet is at the head
+     - capture the registers above
+   * - Drain
+     - the drain condition holds
+     - one-cycle ``cfg_valid`` for opcodes 0x01 to 0x04, one-cycle ``invalidate`` to all slices
+       for 0x01, 0x02 and 0x06, one-cycle base write for 0x05, reply valid for an unknown opcode
+   * - Table
+     - ``cfg_done``
+     - reply valid for a read, else go to Pop
+   * - Reply
+     - the completion writer takes the reply
+     -
+   * - Pop
+     - always, after one cycle
+     - pop the packet from the FIFO
+
+Opcodes 0x05 and 0x06 go from Drain to Pop, and an unknown opcode goes from Drain to Reply. The
+new base is in the base register from the cycle after the base write.
+
+Drain condition
+~~~~~~~~~~~~~~~
+
+The drain has ended in a cycle where all of these hold:
+
+* no slice valid is set in the spine register,
+* every slice reports ``idle``,
+* no miss request is pending in the arbiter and no lookup is outstanding (a slice's outstanding
+  flag is set by ``miss_valid`` and cleared by an answer whose mask names it),
+* more than four cycles have passed since the last steered beat.
+
+The last item guards a hazard. A beat steered in cycle 0 is in the spine register in cycle 1 and
+in the slice's input flop in cycle 2, while the slice still reports ``idle``. The slice's idle
+flop falls in cycle 3 when it is fed from the input flop. A counter (``steer_age``, 3 bits,
+saturating at 7, set to 1 by a steer) must exceed 4, so idle is first trusted in cycle 5. That is
+one cycle beyond what a slice needs if its idle flop falls by cycle 4, which is the contract we
+ask of the slice. A drain therefore takes at least five cycles after the last beat.
+
+The outstanding flag clears when the answer leaves the table (cycle 8 of a miss). The slice
+writes the fill in cycle 10 and stays non-idle until then, so no fill is in flight when the
+drain ends.
+
+Miss arbiter
+------------
+
+Each slice has a pending flag and a request register (handle 16 and page 12, one clock gate per
+slice, loaded on every ``miss_valid``). A request is granted in the cycle it arrives if it wins,
+so the pending flag holds only the requests that lost. The requests are
+``pending | miss_valid``. The grant is round robin, starting after the slice last granted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - meaning
+   * - ``pending``
+     - 4
+     - requests that lost arbitration
+   * - ``last_grant``
+     - 2
+     - slice granted last, reset to 3
+   * - ``lookup_valid``, ``lookup_mask``
+     - 1 + 4
+     - the grant register, mask one-hot
+   * - ``lookup_region``, ``lookup_page``
+     - 16 + 12
+     - operands of the winner, from its request register or straight from its pins
+   * - ``outstanding``
+     - 4
+     - a lookup is in the table for this slice
+
+At most one lookup leaves per cycle. The region table merges lookups of the same handle and page
+and answers with a mask. The slices' fill inputs are ``answer_valid & answer_mask[s]`` and the
+answer's error, frame and limit, with no top register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+   * - 0
+     - slice S4 miss flop
+   * - 1
+     - ``miss_valid`` at the top (slice request flop)
+   * - 2
+     - top grant register, ``lookup_valid`` at the table
+   * - 3
+     - table input flop
+   * - 8
+     - table answer flop, ``fill_valid`` at the slice
+   * - 9
+     - slice answer input flop
+   * - 10
+     - fill written
+
+A request that arrives alone is answered 7 cycles after ``miss_valid``. Four requests in one cycle
+are granted over four cycles, so the last is answered 10 cycles after its ``miss_valid``.
+
+Write crossbar
+--------------
+
+The grant register has one ``wo_grant`` flop per slice, which drives the slice pin, and a one-hot
+select of four flops per port. Each cycle it is computed from the slices' ``wo_count`` and the
+port buffer occupancy:
+
+* slice ``s`` is available when ``wo_count[s]`` is greater than its own ``wo_grant`` (a slice
+  pops at the end of a granted cycle but shows the pop only in the next),
+* port ``p`` is open when the lines held in its buffer plus the line being loaded in this cycle
+  are at most one (a line is held until both its AW and W entries have been accepted),
+* the first and second available slices in round-robin order, starting after the last slice
+  granted, are picked,
+* with both ports open the first pick goes to the port with fewer lines (port 0 on a tie) and
+  the second to the other port. With one port open only the first pick is granted,
+* the round-robin pointer moves to the last slice granted.
+
+The ready inputs do not enter the grant. A port is therefore granted at most two lines in three
+cycles, and two ports carry up to four lines in three cycles. One slice can move a line in every
+cycle, using the ports in turn.
+
+Each port has a two-entry AW buffer (line 42 and ID 8) and a two-entry W buffer (data 512 and
+strobes 64). The head entry of each buffer is the output register: ``awaddr``, ``awid``,
+``wdata``, ``wstrb``, ``awvalid`` and ``wvalid`` are flop outputs. The granted head of the slice
+is loaded at the end of the granted cycle through one AND-OR level on the port select, into the
+head entry when the buffer is empty (or is emptying with no second entry) and into the second
+entry otherwise. The head's input mux is selected by the second entry's valid flop alone, so
+``awready`` and ``wready`` reach only the valid flops and the two clock-gate enables of each
+buffer. The AW and W buffers of a port are loaded together and drain independently.
+
+The constant fields are ``awlen`` 0, ``awsize`` 6, ``awburst`` 1 and ``wlast`` 1.
+``awaddr`` is ``{wo_line, 6'b0}`` and ``awid`` is ``{slice, wo_entry}``.
+
+Write responses
+---------------
+
+Each port has pin flops for the accepted response (``bvalid & bready``), ``bid`` and
+``bresp != 0``. From there the response is pushed into the queue of slice ``bid[7:6]``. Each
+slice has a four-entry queue that takes up to two responses a cycle (port 0's first) and sends
+one a cycle through its output register (``resp_valid``, ``resp_entry``, ``resp_error``).
+
+``bready`` is a flop, the same for both ports. It is high in the next cycle when ``ready`` is
+registered high and, for every slice, the queue's count after this cycle plus the responses
+accepted in this cycle for that slice is at most four. This is exact. A response accepted in
+cycle t is queued at the end of t+1, and a non-empty queue sends one response in every cycle, so
+such a queue holds at most three when two more arrive.
+
+Completion writer
+-----------------
+
+The completion writer has an event register, a base register and a two-entry semaphore buffer
+whose head drives ``sem_*``. It sits in the north-east corner as one unit.
+
+A done event is taken from slice ``s`` when ``done_valid[s]`` is high, ``done_ack[s]`` is low, the
+registered ``ready`` is high and the event register is free or moves on in this cycle. Among the
+eligible slices the pick is round robin. Taking an event sets ``done_ack[s]`` for the next cycle.
+The slice drops the event at the end of that cycle, which is why a slice whose ack is high is
+passed over.
+
+The semaphore buffer takes one entry per cycle while its second entry is empty. A configuration
+reply goes ahead of the event register, because the stream waits for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - ``sem_status``
+     - ``sem_address``
+     - ``sem_increment``
+   * - done event, kind 0
+     - ``done_error``
+     - base + 8 x {entry, slice}
+     - ``done_count``
+   * - done event, kind 1
+     - 3
+     - base + 8 x {entry, slice}
+     - 2
+   * - read reply
+     - 2
+     - word 1
+     - descriptor [40:0] or frame [31:0]
+   * - unknown opcode
+     - 3
+     - opcode
+     - 1
+
+The base is added when the event moves from the event register into the buffer. The base
+register is loaded at the second edge after the drain of a set-base packet has ended. Events already in the buffer keep the
+old base, while events still in a slice or in the event register take the new one. The base
+register is reset to zero.
+
+Scan and test
+-------------
+
+Chain k runs from ``scan_in[k]`` through a lockup latch into ``u_slice0``, through a lockup
+latch between each pair of slices, through a lockup latch into ``u_region_table``, and out at
+``scan_out[k]``. The flow inserts the top's own segment between ``scan_in[k]`` and the first
+latch. The latches are ``DLLx1_ASAP7_75t_L`` (transparent while ``clk`` is low) in
+``rpe_lockup``, 16 per boundary. The partitions tie their scan outputs low in the RTL, so the RTL
+chains carry zeros.
+
+Clock gates
+-----------
+
+Every gate is an ``rpe_clock_gate`` with ``test_enable`` on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - enable
+   * - FIFO entries
+     - 8
+     - push into the entry
+   * - spine payload
+     - 1
+     - steer
+   * - configuration operation, operands, reply value
+     - 3
+     - capture, or ``cfg_done`` in Table for the value
+   * - miss request registers, lookup operands
+     - 5
+     - ``miss_valid`` of the slice, any request
+   * - port buffer entries (head and second, AW and W, two ports)
+     - 8
+     - load of the entry
+   * - response queue entries
+     - 16
+     - push into the entry
+   * - base register, event register, semaphore buffer entries
+     - 4
+     - base write or reset, event taken, load of the entry
+
+Checks
+------
+
+The RTL carries these checks as immediate assertions in clocked blocks, skipped in reset, which
+Verilator, Yosys and Icarus all read. The latency check keeps a small age counter per slice that
+only the assertion uses, so synthesis must read the RTL with ``read_slang --ignore-assertions``
+for the counter to be removed.
+
+* the FIFO is never pushed when full and never popped when empty, and both credit counts stay at
+  eight or below,
+* at most one slice valid is set in the spine register,
+* ``cfg_done`` comes only while the decoder waits for it, and nothing is steered during a
+  configuration packet,
+* a slice never requests a lookup while its previous one is pending or outstanding, the grant
+  is one-hot, and an answer names only slices with a lookup outstanding,
+* a request that arrives alone is answered within 8 cycles of its ``miss_valid``,
+* each port select is one-hot, no slice is granted both ports, ``wo_grant`` equals the union of
+  the port selects, and a granted slice shows a non-zero ``wo_count``,
+* no output buffer and no response queue is pushed beyond its two or four entries.
