@@ -1,0 +1,1759 @@
+`timescale 1ns / 1ps
+
+module rpe_tb;
+
+  import rpe_bench_pkg::*;
+
+  // CLOCK AND RESET
+  real    period_ns = 0.909;
+  int     seed = 0;
+  string  test = "workload";
+  longint max_cycles = 40000;
+
+  logic clk = 0;
+  logic rst_n = 0;
+  logic link_reset = 1;         // the chip resets the sender and the NoC channels with the block
+  bit   in_reset_window = 1;    // from the fall of rst_n until the first credit
+  bit   checks_on = 0;
+  int   reset_edges = 0;
+  int   rise_edges = 0;
+  int   first_credit_latency = 0;
+
+  // DUT PORTS
+  logic         rx_valid;
+  logic         rx_config;
+  logic         rx_end;
+  logic         rx_last;
+  logic [511:0] rx_data;
+  logic [63:0]  rx_byte_en;
+  logic [7:0]   rx_message;
+  logic [15:0]  rx_region;
+  logic [31:0]  rx_offset;
+  logic [7:0]   rx_packet;
+  logic         rx_credit;
+  logic         wr0_awvalid;
+  logic         wr0_awready;
+  logic [47:0]  wr0_awaddr;
+  logic [7:0]   wr0_awlen;
+  logic [2:0]   wr0_awsize;
+  logic [1:0]   wr0_awburst;
+  logic [7:0]   wr0_awid;
+  logic         wr0_wvalid;
+  logic         wr0_wready;
+  logic [511:0] wr0_wdata;
+  logic [63:0]  wr0_wstrb;
+  logic         wr0_wlast;
+  logic         wr0_bvalid;
+  logic         wr0_bready;
+  logic [7:0]   wr0_bid;
+  logic [1:0]   wr0_bresp;
+  logic         wr1_awvalid;
+  logic         wr1_awready;
+  logic [47:0]  wr1_awaddr;
+  logic [7:0]   wr1_awlen;
+  logic [2:0]   wr1_awsize;
+  logic [1:0]   wr1_awburst;
+  logic [7:0]   wr1_awid;
+  logic         wr1_wvalid;
+  logic         wr1_wready;
+  logic [511:0] wr1_wdata;
+  logic [63:0]  wr1_wstrb;
+  logic         wr1_wlast;
+  logic         wr1_bvalid;
+  logic         wr1_bready;
+  logic [7:0]   wr1_bid;
+  logic [1:0]   wr1_bresp;
+  logic         sem_valid;
+  logic         sem_ready = 0;
+  logic [63:0]  sem_address;
+  logic [63:0]  sem_increment;
+  logic [1:0]   sem_status;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  rpe_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rx_valid      (rx_valid),
+    .rx_config     (rx_config),
+    .rx_end        (rx_end),
+    .rx_last       (rx_last),
+    .rx_data       (rx_data),
+    .rx_byte_en    (rx_byte_en),
+    .rx_message    (rx_message),
+    .rx_region     (rx_region),
+    .rx_offset     (rx_offset),
+    .rx_packet     (rx_packet),
+    .rx_credit     (rx_credit),
+    .wr0_awvalid   (wr0_awvalid),
+    .wr0_awready   (wr0_awready),
+    .wr0_awaddr    (wr0_awaddr),
+    .wr0_awlen     (wr0_awlen),
+    .wr0_awsize    (wr0_awsize),
+    .wr0_awburst   (wr0_awburst),
+    .wr0_awid      (wr0_awid),
+    .wr0_wvalid    (wr0_wvalid),
+    .wr0_wready    (wr0_wready),
+    .wr0_wdata     (wr0_wdata),
+    .wr0_wstrb     (wr0_wstrb),
+    .wr0_wlast     (wr0_wlast),
+    .wr0_bvalid    (wr0_bvalid),
+    .wr0_bready    (wr0_bready),
+    .wr0_bid       (wr0_bid),
+    .wr0_bresp     (wr0_bresp),
+    .wr1_awvalid   (wr1_awvalid),
+    .wr1_awready   (wr1_awready),
+    .wr1_awaddr    (wr1_awaddr),
+    .wr1_awlen     (wr1_awlen),
+    .wr1_awsize    (wr1_awsize),
+    .wr1_awburst   (wr1_awburst),
+    .wr1_awid      (wr1_awid),
+    .wr1_wvalid    (wr1_wvalid),
+    .wr1_wready    (wr1_wready),
+    .wr1_wdata     (wr1_wdata),
+    .wr1_wstrb     (wr1_wstrb),
+    .wr1_wlast     (wr1_wlast),
+    .wr1_bvalid    (wr1_bvalid),
+    .wr1_bready    (wr1_bready),
+    .wr1_bid       (wr1_bid),
+    .wr1_bresp     (wr1_bresp),
+    .sem_valid     (sem_valid),
+    .sem_ready     (sem_ready),
+    .sem_address   (sem_address),
+    .sem_increment (sem_increment),
+    .sem_status    (sem_status),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH MODELS
+  rpe_tb_sender sender (
+    .clk        (clk),
+    .link_reset (link_reset),
+    .rx_credit  (rx_credit),
+    .rx_valid   (rx_valid),
+    .rx_config  (rx_config),
+    .rx_end     (rx_end),
+    .rx_last    (rx_last),
+    .rx_data    (rx_data),
+    .rx_byte_en (rx_byte_en),
+    .rx_message (rx_message),
+    .rx_region  (rx_region),
+    .rx_offset  (rx_offset),
+    .rx_packet  (rx_packet)
+  );
+
+  rpe_tb_memory #(.PORT(0)) port0 (
+    .clk        (clk),
+    .link_reset (link_reset),
+    .awvalid    (wr0_awvalid),
+    .awready    (wr0_awready),
+    .awaddr     (wr0_awaddr),
+    .awlen      (wr0_awlen),
+    .awsize     (wr0_awsize),
+    .awburst    (wr0_awburst),
+    .awid       (wr0_awid),
+    .wvalid     (wr0_wvalid),
+    .wready     (wr0_wready),
+    .wdata      (wr0_wdata),
+    .wstrb      (wr0_wstrb),
+    .wlast      (wr0_wlast),
+    .bvalid     (wr0_bvalid),
+    .bready     (wr0_bready),
+    .bid        (wr0_bid),
+    .bresp      (wr0_bresp)
+  );
+
+  rpe_tb_memory #(.PORT(1)) port1 (
+    .clk        (clk),
+    .link_reset (link_reset),
+    .awvalid    (wr1_awvalid),
+    .awready    (wr1_awready),
+    .awaddr     (wr1_awaddr),
+    .awlen      (wr1_awlen),
+    .awsize     (wr1_awsize),
+    .awburst    (wr1_awburst),
+    .awid       (wr1_awid),
+    .wvalid     (wr1_wvalid),
+    .wready     (wr1_wready),
+    .wdata      (wr1_wdata),
+    .wstrb      (wr1_wstrb),
+    .wlast      (wr1_wlast),
+    .bvalid     (wr1_bvalid),
+    .bready     (wr1_bready),
+    .bid        (wr1_bid),
+    .bresp      (wr1_bresp)
+  );
+
+  // CLOCK
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // SEMAPHORE SINK
+  int     sem_ready_percent = 100;
+  longint sem_low_until = 0;
+  bit     sem_waiting = 0;
+  int     writes_in_semaphore_stall = 0;
+
+  always @(posedge clk) begin
+    if (link_reset) begin
+      sem_waiting = 0;
+      sem_ready <= 0;
+    end else begin
+      if (sem_valid && !sem_waiting) begin
+        semaphore_presented(sem_address, sem_increment, sem_status);
+        sem_waiting = 1;
+      end
+      if (sem_valid && sem_ready) begin
+        semaphore_taken(sem_address, sem_status);
+        sem_waiting = 0;
+      end
+      sem_ready <= cycle >= sem_low_until && random_percent(STREAM_SEMAPHORE, sem_ready_percent);
+      if (cycle < sem_low_until && ((wr0_awvalid && wr0_awready) || (wr1_awvalid && wr1_awready))) begin
+        writes_in_semaphore_stall++;
+      end
+    end
+  end
+
+  // RESET AND INITIALIZATION WINDOW
+  // Outputs are judged from the sixth edge after rst_n falls, the first edge after every level
+  // is in reset, so that a netlist started from a random state is not judged before reset has
+  // acted.
+  always @(posedge clk) begin
+    if (in_reset_window) begin
+      reset_edges++;
+      if (rst_n) begin
+        rise_edges++;
+      end
+      if (reset_edges >= 6) begin
+        if (rx_credit && rst_n && rise_edges >= 256) begin
+          first_credit_latency = rise_edges;
+          in_reset_window = 0;
+          checks_on = 1;
+        end else begin
+          if (rx_credit) begin
+            fail($sformatf("credit during reset or initialization, %0d edges after rst_n rose",
+                           rise_edges));
+          end
+          if (wr0_awvalid || wr0_wvalid || wr1_awvalid || wr1_wvalid || sem_valid) begin
+            fail($sformatf("valid raised during reset or initialization (aw %b%b w %b%b sem %b)",
+                           wr0_awvalid, wr1_awvalid, wr0_wvalid, wr1_wvalid, sem_valid));
+          end
+          if (wr0_bready || wr1_bready) begin
+            fail("bready high during reset or initialization");
+          end
+        end
+      end
+    end else if ($isunknown({rx_credit, wr0_awvalid, wr0_wvalid, wr0_bready, wr1_awvalid,
+                             wr1_wvalid, wr1_bready, sem_valid})) begin
+      fail("control output unknown after reset");
+    end
+  end
+
+  // HANDSHAKE STABILITY
+  assert property (@(posedge clk) disable iff (!checks_on)
+                   wr0_awvalid && !wr0_awready |=> wr0_awvalid
+                   && $stable({wr0_awaddr, wr0_awlen, wr0_awsize, wr0_awburst, wr0_awid}))
+    else fail("port 0: awvalid fell or AW payload changed before awready");
+  assert property (@(posedge clk) disable iff (!checks_on)
+                   wr0_wvalid && !wr0_wready |=> wr0_wvalid
+                   && $stable({wr0_wdata, wr0_wstrb, wr0_wlast}))
+    else fail("port 0: wvalid fell or W payload changed before wready");
+  assert property (@(posedge clk) disable iff (!checks_on)
+                   wr1_awvalid && !wr1_awready |=> wr1_awvalid
+                   && $stable({wr1_awaddr, wr1_awlen, wr1_awsize, wr1_awburst, wr1_awid}))
+    else fail("port 1: awvalid fell or AW payload changed before awready");
+  assert property (@(posedge clk) disable iff (!checks_on)
+                   wr1_wvalid && !wr1_wready |=> wr1_wvalid
+                   && $stable({wr1_wdata, wr1_wstrb, wr1_wlast}))
+    else fail("port 1: wvalid fell or W payload changed before wready");
+  assert property (@(posedge clk) disable iff (!checks_on)
+                   sem_valid && !sem_ready |=> sem_valid
+                   && $stable({sem_address, sem_increment, sem_status}))
+    else fail("sem_valid fell or semaphore payload changed before sem_ready");
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle == max_cycles) begin
+      fail($sformatf("watchdog: test not finished after %0d cycles", max_cycles));
+      report_pending();
+      $display("BENCH FAIL (%s)", test_name);
+      $finish;
+    end
+  end
+
+  // GENERATOR STATE
+  bit          gen_valid [1024];
+  logic [5:0]  gen_key [1024];
+  int          gen_first [1024];
+  int          gen_length [1024];
+  int          gen_next [1024];
+  int          next_entry = 0;
+  bit          frame_used [logic [31:0]];
+  int          entry_pointer [4] = '{0, 0, 0, 0};
+  beat_t       streams [16][$];
+
+  // STIMULUS BUILDERS
+  // Static methods, because Verilator inlines plain functions at every call.
+  class stimulus_builder;
+
+    static function logic [31:0] new_frame();
+      logic [31:0] frame;
+      do begin
+        frame = random32(STREAM_GENERATOR);
+      end while (frame_used.exists(frame));
+      frame_used[frame] = 1;
+      return frame;
+    endfunction
+
+    static function logic [63:0] noise64();
+      return random64(STREAM_GENERATOR);
+    endfunction
+
+    static function void generator_reset();
+      for (int i = 0; i < 1024; i++) begin
+        gen_valid[i] = 0;
+        gen_next[i] = 0;
+      end
+      for (int s = 0; s < 16; s++) begin
+        streams[s].delete();
+      end
+    endfunction
+
+    // STIMULUS QUEUE
+    static function void push_beat(beat_t b);
+      item_t item;
+      item.kind = ITEM_BEAT;
+      item.beat = b;
+      item.cycles = 0;
+      stimulus.push_back(item);
+    endfunction
+
+    static function void push_item(item_kind_t kind, int cycles);
+      item_t item;
+      item.kind = kind;
+      item.beat = '0;
+      item.cycles = cycles;
+      stimulus.push_back(item);
+    endfunction
+
+    // CONFIGURATION DRIVER
+    // Bits that the opcode does not name carry noise, and so do the beat's other fields.
+    static function void send_config(logic [7:0] opcode, logic [63:0] word1, logic [63:0] word2);
+      beat_t b;
+      b.is_config = 1;
+      b.is_end = random_percent(STREAM_GENERATOR, 50);
+      b.is_last = random_percent(STREAM_GENERATOR, 50);
+      b.data = random_data(STREAM_GENERATOR);
+      b.data[7:0] = opcode;
+      b.data[127:64] = word1;
+      b.data[191:128] = word2;
+      b.byte_en = noise64();
+      b.message = 8'(random32(STREAM_GENERATOR));
+      b.region = 16'(random32(STREAM_GENERATOR));
+      b.offset = random32(STREAM_GENERATOR);
+      b.packet = 8'(random32(STREAM_GENERATOR));
+      push_beat(b);
+    endfunction
+
+    static function void cfg_descriptor(int index, bit valid, logic [5:0] key, int first,
+                                           int length);
+      logic [63:0] word1;
+      logic [63:0] word2;
+      word1 = noise64();
+      word1[9:0] = 10'(index);
+      word2 = noise64();
+      word2[40:0] = {valid, key, 12'(first), 22'(length)};
+      send_config(8'h01, word1, word2);
+      gen_valid[index] = valid;
+      gen_key[index] = key;
+      gen_first[index] = first;
+      gen_length[index] = length;
+    endfunction
+
+    static function void cfg_page(int entry, logic [31:0] frame);
+      logic [63:0] word1;
+      logic [63:0] word2;
+      word1 = noise64();
+      word1[11:0] = 12'(entry);
+      word2 = noise64();
+      word2[31:0] = frame;
+      send_config(8'h02, word1, word2);
+    endfunction
+
+    static function void cfg_read_descriptor(int index);
+      logic [63:0] word1;
+      word1 = noise64();
+      word1[9:0] = 10'(index);
+      send_config(8'h03, word1, noise64());
+    endfunction
+
+    static function void cfg_read_page(int entry);
+      logic [63:0] word1;
+      word1 = noise64();
+      word1[11:0] = 12'(entry);
+      send_config(8'h04, word1, noise64());
+    endfunction
+
+    static function void cfg_base(logic [63:0] base);
+      send_config(8'h05, noise64(), base);
+    endfunction
+
+    static function void cfg_invalidate();
+      send_config(8'h06, noise64(), noise64());
+    endfunction
+
+    // REGIONS
+    static function void map_page(int index, int page);
+      cfg_page((gen_first[index] + page) % 4096, new_frame());
+    endfunction
+
+    static function void region_setup(int index, logic [5:0] key, int length, int mapped);
+      int pages;
+      int first;
+      pages = (length + 1023) / 1024;
+      first = next_entry;
+      next_entry = (next_entry + pages) % 4096;
+      gen_first[index] = first;
+      for (int p = 0; p < pages && (mapped < 0 || p < mapped); p++) begin
+        map_page(index, p);
+      end
+      cfg_descriptor(index, 1, key, first, length);
+      gen_next[index] = 0;
+    endfunction
+
+    // Moves the region to a fresh run of page-list entries with fresh frames.
+    static function void region_remap(int index);
+      int pages;
+      int first;
+      pages = (gen_length[index] + 1023) / 1024;
+      first = next_entry;
+      next_entry = (next_entry + pages) % 4096;
+      for (int p = 0; p < pages; p++) begin
+        cfg_page((first + p) % 4096, new_frame());
+      end
+      cfg_descriptor(index, 1, gen_key[index], first, gen_length[index]);
+    endfunction
+
+    static function int take_span(int index, int length, int align);
+      int start;
+      start = gen_next[index] + random_range(STREAM_GENERATOR, 0, 2) * 64;
+      if (align >= 0) begin
+        start = ((start + 63) / 64) * 64 + align;
+      end else begin
+        start = start + random_range(STREAM_GENERATOR, 0, 63);
+      end
+      if (start + length + 64 > gen_length[index] * 64) begin
+        fail($sformatf("bench: region %0d has no room for %0d bytes", index, length));
+      end
+      gen_next[index] = start + length;
+      return start;
+    endfunction
+
+    static function void add_packet(int stream, logic [7:0] m, logic [15:0] handle,
+                                       logic [31:0] start, int length, int packet, bit last,
+                                       int sparse);
+      int beats;
+      beats = (length + 63) / 64;
+      if (beats == 0) begin
+        beats = 1;
+      end
+      for (int k = 0; k < beats; k++) begin
+        beat_t b;
+        b.is_config = 0;
+        b.is_end = k == beats - 1;
+        b.is_last = last;
+        b.data = random_data(STREAM_GENERATOR);
+        b.byte_en = length - 64 * k >= 64 ? '1 : (64'd1 << (length - 64 * k)) - 64'd1;
+        if (sparse > 0) begin
+          b.byte_en &= sources[STREAM_GENERATOR].sparse_mask(sparse);
+        end
+        b.message = m;
+        b.region = handle;
+        b.offset = start + 32'(64 * k);
+        b.packet = 8'(packet);
+        streams[stream].push_back(b);
+      end
+    endfunction
+
+    // Splits region bytes start to start+length-1 into packets at random cuts; order 0 sends
+    // them in index order, 1 shuffled and 2 in reverse.
+    static function void add_message(int stream, logic [7:0] m, logic [15:0] handle,
+                                        int start, int length, int packets, int order, int sparse);
+      int cuts[$];
+      int packet_order[$];
+      bit taken [int];
+      int first;
+      int last;
+      if (packets > length) begin
+        packets = length;
+      end
+      if (packets > 256) begin
+        packets = 256;
+      end
+      if (packets < 1) begin
+        packets = 1;
+      end
+      while (cuts.size() < packets - 1) begin
+        int c;
+        c = random_range(STREAM_GENERATOR, 1, length - 1);
+        if (!taken.exists(c)) begin
+          taken[c] = 1;
+          cuts.push_back(c);
+        end
+      end
+      cuts.sort();
+      cuts.push_front(0);
+      cuts.push_back(length);
+      for (int i = 0; i < packets; i++) begin
+        packet_order.push_back(order == 2 ? packets - 1 - i : i);
+      end
+      if (order == 1) begin
+        for (int i = packets - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = random_range(STREAM_GENERATOR, 0, i);
+          swap = packet_order[i];
+          packet_order[i] = packet_order[j];
+          packet_order[j] = swap;
+        end
+      end
+      foreach (packet_order[i]) begin
+        first = cuts[packet_order[i]];
+        last = cuts[packet_order[i] + 1];
+        add_packet(stream, m, handle, 32'(start + first), last - first, packet_order[i],
+                   packet_order[i] == packets - 1, sparse);
+      end
+    endfunction
+
+    // Moves the streams into the stimulus queue, beats of different streams interleaved at
+    // random; stay is the chance of keeping to the current stream.
+    static function void flush_streams(int count, int stay);
+      int current;
+      int nonempty;
+      int choice;
+      current = -1;
+      forever begin
+        nonempty = 0;
+        for (int s = 0; s < count; s++) begin
+          if (streams[s].size() > 0) begin
+            nonempty++;
+          end
+        end
+        if (nonempty == 0) begin
+          break;
+        end
+        if (current < 0 || streams[current].size() == 0 || !random_percent(STREAM_GENERATOR, stay)) begin
+          choice = random_range(STREAM_GENERATOR, 0, nonempty - 1);
+          for (int s = 0; s < count; s++) begin
+            if (streams[s].size() > 0) begin
+              if (choice == 0) begin
+                current = s;
+              end
+              choice--;
+            end
+          end
+        end
+        push_beat(streams[current].pop_front());
+      end
+    endfunction
+
+    static function void flush_in_order(int count);
+      for (int s = 0; s < count; s++) begin
+        while (streams[s].size() > 0) begin
+          push_beat(streams[s].pop_front());
+        end
+      end
+    endfunction
+
+    // MEASUREMENTS
+    static function real packet_cycles(int skip);
+      int last;
+      last = end_cycles.size() - 1;
+      if (last <= skip) begin
+        fail("bench: too few packets measured");
+        return 0.0;
+      end
+      return real'(end_cycles[last] - end_cycles[skip]) / real'(last - skip);
+    endfunction
+
+  endclass
+
+  // SHORT NAMES
+
+  function automatic logic [15:0] handle_of(int index);
+    return {gen_key[index], 10'(index)};
+  endfunction
+
+  function automatic logic [31:0] new_frame();
+    return stimulus_builder::new_frame();
+  endfunction
+
+  function automatic logic [63:0] noise64();
+    return stimulus_builder::noise64();
+  endfunction
+
+  function automatic void generator_reset();
+    stimulus_builder::generator_reset();
+  endfunction
+
+  function automatic void push_beat(beat_t b);
+    stimulus_builder::push_beat(b);
+  endfunction
+
+  function automatic void push_item(item_kind_t kind, int cycles);
+    stimulus_builder::push_item(kind, cycles);
+  endfunction
+
+  function automatic void send_config(logic [7:0] opcode, logic [63:0] word1, logic [63:0] word2);
+    stimulus_builder::send_config(opcode, word1, word2);
+  endfunction
+
+  function automatic void cfg_descriptor(int index, bit valid, logic [5:0] key, int first,
+                                         int length);
+    stimulus_builder::cfg_descriptor(index, valid, key, first, length);
+  endfunction
+
+  function automatic void cfg_page(int entry, logic [31:0] frame);
+    stimulus_builder::cfg_page(entry, frame);
+  endfunction
+
+  function automatic void cfg_read_descriptor(int index);
+    stimulus_builder::cfg_read_descriptor(index);
+  endfunction
+
+  function automatic void cfg_read_page(int entry);
+    stimulus_builder::cfg_read_page(entry);
+  endfunction
+
+  function automatic void cfg_base(logic [63:0] base);
+    stimulus_builder::cfg_base(base);
+  endfunction
+
+  function automatic void cfg_invalidate();
+    stimulus_builder::cfg_invalidate();
+  endfunction
+
+  function automatic void map_page(int index, int page);
+    stimulus_builder::map_page(index, page);
+  endfunction
+
+  function automatic void region_setup(int index, logic [5:0] key, int length, int mapped);
+    stimulus_builder::region_setup(index, key, length, mapped);
+  endfunction
+
+  function automatic void region_remap(int index);
+    stimulus_builder::region_remap(index);
+  endfunction
+
+  function automatic int take_span(int index, int length, int align);
+    return stimulus_builder::take_span(index, length, align);
+  endfunction
+
+  // MESSAGES AND PACKETS
+  task automatic open_message(int slice, output logic [7:0] m);
+    int waited;
+    waited = 0;
+    forever begin
+      for (int k = 0; k < 64; k++) begin
+        logic [7:0] candidate;
+        int entry;
+        entry = (entry_pointer[slice] + k) % 64;
+        candidate = {6'(entry), 2'(slice)};
+        if (!message_busy[candidate]) begin
+          entry_pointer[slice] = (entry + 1) % 64;
+          m = candidate;
+          message_open(m);
+          return;
+        end
+      end
+      @(posedge clk);
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("bench: no free message entry on slice %0d", slice));
+      end
+    end
+  endtask
+
+  task automatic open_number(logic [7:0] m);
+    while (message_busy[m]) begin
+      @(posedge clk);
+    end
+    message_open(m);
+  endtask
+
+  function automatic void add_packet(int stream, logic [7:0] m, logic [15:0] handle,
+                                     logic [31:0] start, int length, int packet, bit last,
+                                     int sparse);
+    stimulus_builder::add_packet(stream, m, handle, start, length, packet, last, sparse);
+  endfunction
+
+  function automatic void add_message(int stream, logic [7:0] m, logic [15:0] handle,
+                                      int start, int length, int packets, int order, int sparse);
+    stimulus_builder::add_message(stream, m, handle, start, length, packets, order, sparse);
+  endfunction
+
+  function automatic void flush_streams(int count, int stay);
+    stimulus_builder::flush_streams(count, stay);
+  endfunction
+
+  function automatic void flush_in_order(int count);
+    stimulus_builder::flush_in_order(count);
+  endfunction
+
+  // WAITING
+  function automatic bit quiet();
+    return stimulus.size() == 0 && pending_semaphores() == 0 && total_outstanding() == 0
+           && port0.responses_waiting() == 0 && port1.responses_waiting() == 0
+           && port0.data_queue.size() == 0 && port1.data_queue.size() == 0
+           && sender_credits == 8 && !sem_valid;
+  endfunction
+
+  task automatic wait_quiet(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!quiet()) begin
+      @(posedge clk);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("block did not drain within %0d cycles", limit));
+        report_pending();
+        break;
+      end
+    end
+    settled_epoch = bases.size() - 1;
+    @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // TRAFFIC CONDITIONS
+  function automatic void set_ports(int aw_percent, int w_percent, int delay_min, int delay_max);
+    port0.aw_ready_percent = aw_percent;
+    port0.w_ready_percent = w_percent;
+    port1.aw_ready_percent = aw_percent;
+    port1.w_ready_percent = w_percent;
+    port0.response_delay_min = delay_min;
+    port0.response_delay_max = delay_max;
+    port1.response_delay_min = delay_min;
+    port1.response_delay_max = delay_max;
+  endfunction
+
+  function automatic void ideal_conditions();
+    set_ports(100, 100, 2, 12);
+    sem_ready_percent = 100;
+    sender.gap_percent = 0;
+  endfunction
+
+  function automatic void random_conditions();
+    set_ports(random_range(STREAM_GENERATOR, 40, 100), random_range(STREAM_GENERATOR, 40, 100),
+              random_range(STREAM_GENERATOR, 1, 5), random_range(STREAM_GENERATOR, 5, 80));
+    sem_ready_percent = random_range(STREAM_GENERATOR, 30, 100);
+    sender.gap_percent = random_percent(STREAM_GENERATOR, 50) ? 0
+                         : random_range(STREAM_GENERATOR, 5, 40);
+  endfunction
+
+  // RESET
+  // rst_n falls at a random point inside a cycle and stays low for low_cycles edges.
+  task automatic pulse_reset(int low_cycles);
+    real fraction;
+    @(posedge clk);
+    fraction = 0.1 + 0.8 * real'(random_range(STREAM_GENERATOR, 0, 1000)) / 1000.0;
+    #(period_ns * fraction);
+    rst_n = 0;
+    link_reset = 1;
+    checks_on = 0;
+    in_reset_window = 1;
+    reset_edges = 0;
+    rise_edges = 0;
+    sender.force_pending = 0;
+    reference_reset();
+    generator_reset();
+    resets_done++;
+    #(period_ns * real'(low_cycles));
+    rst_n = 1;
+    link_reset = 0;
+  endtask
+
+  task automatic wait_first_credit();
+    int limit;
+    limit = 0;
+    while (in_reset_window) begin
+      @(posedge clk);
+      limit++;
+      if (limit == 2000) begin
+        fail("no credit within 2000 cycles of reset");
+        $display("BENCH FAIL (%s)", test_name);
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic real packet_cycles(int skip);
+    return stimulus_builder::packet_cycles(skip);
+  endfunction
+
+  // Cycles from the first beat of a one-packet message to its last write, on an idle block.
+  task automatic timed_message(int slice, logic [15:0] handle, int start, int length,
+                               output int first_latency, output int last_latency);
+    logic [7:0] m;
+    wait_quiet();
+    open_message(slice, m);
+    add_packet(0, m, handle, 32'(start), length, 0, 1, 0);
+    flush_in_order(1);
+    wait_quiet();
+    first_latency = int'(message_first_write[m] - message_first_beat[m]);
+    last_latency = int'(message_last_write[m] - message_first_beat[m]);
+  endtask
+
+  // RANDOM TRAFFIC
+  // Up to count messages on random slices and on the regions given, interleaved beat by beat.
+  task automatic random_traffic(int count, int index_a, int index_b, int max_length,
+                                int max_packets);
+    logic [7:0] m;
+    int index;
+    int length;
+    int start;
+    for (int i = 0; i < count; i++) begin
+      open_message(random_range(STREAM_GENERATOR, 0, 3), m);
+      index = random_percent(STREAM_GENERATOR, 50) ? index_a : index_b;
+      length = random_range(STREAM_GENERATOR, 1, max_length);
+      start = take_span(index, length, random_percent(STREAM_GENERATOR, 30) ? 0 : -1);
+      add_message(i, m, handle_of(index), start, length,
+                  random_range(STREAM_GENERATOR, 1, max_packets), 1,
+                  random_percent(STREAM_GENERATOR, 30) ? random_range(STREAM_GENERATOR, 5, 60) : 0);
+    end
+    flush_streams(count, random_range(STREAM_GENERATOR, 0, 95));
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    logic [7:0]  m [4];
+    logic [15:0] h;
+    real         all_slices;
+    real         hot;
+    ideal_conditions();
+    region_setup(5, 6'h11, 8 * 1024, -1);
+    h = handle_of(5);
+
+    // cache warm-up, every page on every slice
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m[s]);
+      for (int p = 0; p < 8; p++) begin
+        add_packet(0, m[s], h, 32'(p * 65536 + s * 64), 64, p, p == 7, 0);
+      end
+    end
+    flush_in_order(1);
+    wait_quiet();
+
+    // one message per slice
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m[s]);
+    end
+    for (int k = 0; k < 16; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        add_packet(0, m[s], h, 32'(s * 2 * 65536 + k * 4096 + 32), 4096, k, k == 15, 0);
+      end
+    end
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    flush_in_order(1);
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    all_slices = packet_cycles(8);
+
+    // one hot message
+    open_message(0, m[0]);
+    for (int k = 0; k < 40; k++) begin
+      add_packet(0, m[0], h, 32'(k * 4096 + 32), 4096, k, k == 39, 0);
+    end
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    flush_in_order(1);
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    hot = packet_cycles(4);
+
+    $display("unaligned 4 KB packets on hits: %0.2f cycles each on four slices, %0.2f on one hot message",
+             all_slices, hot);
+    $display("FIGURE packet_cycles %0.2f", all_slices > hot ? all_slices : hot);
+  endtask
+
+  // TEST: ORDERING
+  task automatic test_ordering();
+    logic [7:0]  m;
+    logic [15:0] ha;
+    logic [15:0] hb;
+    int          length;
+    int          start;
+    set_ports(85, 85, 1, 40);
+    region_setup(20, 6'h03, 4 * 1024, -1);
+    region_setup(700, 6'h2A, 2 * 1024 + 100, -1);
+    ha = handle_of(20);
+    hb = handle_of(700);
+
+    // message 0 ends at byte 99 and message 4 covers 100 to 119 of the same line
+    open_number(8'd0);
+    open_number(8'd4);
+    add_packet(0, 8'd0, ha, 32'd0, 100, 0, 1, 0);
+    add_packet(1, 8'd4, ha, 32'd100, 20, 0, 1, 0);
+    flush_in_order(2);
+    wait_quiet();
+
+    // the same in reverse order, then interleaved, then on two slices
+    open_number(8'd0);
+    open_number(8'd4);
+    add_packet(0, 8'd4, ha, 32'd4196, 20, 0, 1, 0);
+    add_packet(1, 8'd0, ha, 32'd4096, 100, 0, 1, 0);
+    flush_in_order(2);
+    open_number(8'd8);
+    open_number(8'd12);
+    add_packet(0, 8'd8, ha, 32'd8192, 100, 0, 1, 0);
+    add_packet(1, 8'd12, ha, 32'd8292, 20, 0, 1, 0);
+    flush_streams(2, 0);
+    open_number(8'd1);
+    open_number(8'd6);
+    add_packet(0, 8'd1, ha, 32'd12288, 100, 0, 1, 0);
+    add_packet(1, 8'd6, ha, 32'd12388, 20, 0, 1, 0);
+    flush_in_order(2);
+    wait_quiet();
+    gen_next[20] = 16384;
+
+    // out-of-order packets, sparse bytes, interleaved on every slice
+    for (int round = 0; round < 8; round++) begin
+      random_traffic(8, 20, 700, 3000, 12);
+      sender.gap_percent = (round % 4) * 5;
+      if (round == 4) begin
+        wait_quiet();
+        gen_next[20] = 16384;
+        gen_next[700] = 0;
+        set_ports(60, 95, 1, 60);
+      end
+    end
+    wait_quiet();
+    gen_next[20] = 0;
+    gen_next[700] = 0;
+
+    // packets p and p+1 meeting inside a line one cycle apart
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        open_message(i, m);
+        length = random_range(STREAM_GENERATOR, 200, 1500);
+        start = take_span(round == 1 ? 700 : 20, length, -1);
+        add_message(i, m, handle_of(round == 1 ? 700 : 20), start, length,
+                    random_range(STREAM_GENERATOR, 3, 10), round == 2 ? 2 : 0, 0);
+      end
+      flush_streams(4, 100);
+    end
+
+    // many short packets inside few lines, and a message with no byte enabled
+    for (int i = 0; i < 4; i++) begin
+      open_message(i, m);
+      length = random_range(STREAM_GENERATOR, 100, 400);
+      start = take_span(20, length, -1);
+      add_message(i, m, ha, start, length, length / 30, 0, 0);
+    end
+    flush_streams(4, 100);
+    open_message(2, m);
+    add_message(0, m, hb, take_span(700, 300, -1), 300, 3, 1, 100);
+    flush_in_order(1);
+    wait_quiet();
+  endtask
+
+  // TEST: MISSES
+  task automatic test_misses();
+    logic [7:0]  m;
+    logic [7:0]  pair [4];
+    logic [15:0] h1;
+    int          hit_first;
+    int          miss_first;
+    int          ignore;
+    int          hot_last;
+    int          cold_last;
+    int          pages [4];
+    ideal_conditions();
+    region_setup(40, 6'h05, 8 * 1024, -1);
+    region_setup(41, 6'h07, 1024 + 300, -1);
+    region_setup(42, 6'h09, 256 * 1024, 0);
+    region_setup(43, 6'h01, 8 * 1024, -1);
+    h1 = handle_of(40);
+    pages = '{3, 67, 131, 195};
+    foreach (pages[i]) begin
+      map_page(42, pages[i]);
+    end
+
+    // miss latency seen at the ports: first write after a cold beat against a hit
+    timed_message(1, h1, 0, 64, miss_first, ignore);
+    timed_message(1, h1, 64, 64, hit_first, ignore);
+    $display("first write %0d cycles after the beat on a hit, %0d on a miss", hit_first,
+             miss_first);
+    if (miss_first - hit_first > 11) begin
+      fail($sformatf("a miss adds %0d cycles, more than the allowed 11", miss_first - hit_first));
+    end
+    timed_message(1, h1, 65536, 64, miss_first, ignore);
+    if (miss_first - hit_first > 11) begin
+      fail($sformatf("a miss adds %0d cycles, more than the allowed 11", miss_first - hit_first));
+    end
+
+    // a cold page costs one miss, not one for every slot already past the cache read
+    timed_message(2, h1, 2 * 65536 + 8192, 64, ignore, ignore);
+    timed_message(2, h1, 2 * 65536 + 16, 4096, ignore, hot_last);
+    timed_message(2, h1, 3 * 65536 + 16, 4096, ignore, cold_last);
+    $display("unaligned 4 KB packet: last write %0d cycles after the first beat on a warm page, %0d on a cold one",
+             hot_last, cold_last);
+    if (cold_last - hot_last > 13) begin
+      fail($sformatf("a cold page adds %0d cycles to a 4 KB packet, more than one miss",
+                     cold_last - hot_last));
+    end
+
+    // four slices missing on one page of one handle
+    wait_quiet();
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m);
+      add_packet(0, m, h1, 32'(4 * 65536 + s * 64 + 8), 64, 0, 1, 0);
+    end
+    flush_in_order(1);
+    wait_quiet();
+
+    // handles that differ only in the key, missing on one page together
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [15:0] handle;
+        open_message(s, pair[s]);
+        handle = h1;
+        if (((s + round) % 2) == 1) begin
+          handle[15:10] = 6'(6 + s);
+        end
+        add_packet(0, pair[s], handle, 32'((5 + round % 2) * 65536 + round * 1024 + s * 128), 100, 0, 1, 0);
+      end
+      flush_in_order(1);
+      wait_quiet();
+    end
+
+    // a miss three lines before a page end, the next page cached (another set), then cold
+    timed_message(3, handle_of(43), 65536 + 500 * 64, 64, ignore, ignore);
+    timed_message(3, handle_of(43), 1021 * 64 + 8, 8 * 64, ignore, ignore);
+    timed_message(3, handle_of(43), 2 * 65536 + 1021 * 64 + 8, 8 * 64, ignore, ignore);
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m);
+      add_packet(0, m, handle_of(43), 32'((4 + s) * 65536 + 1021 * 64 + 40 - s * 8), 9 * 64, 0, 1, 0);
+    end
+    flush_streams(1, 100);
+    wait_quiet();
+
+    // a region whose last page holds 300 lines
+    for (int round = 0; round < 2; round++) begin
+      open_message(3, m);
+      add_packet(0, m, handle_of(41), 32'((1024 + 300) * 64 + round * 128), 64, 0, 1, 0);
+      flush_in_order(1);
+      open_message(3, m);
+      add_packet(0, m, handle_of(41), 32'((1024 + 290 + round * 4) * 64), 256, 0, 1, 0);
+      flush_in_order(1);
+      wait_quiet();
+    end
+    open_message(3, m);
+    add_packet(0, m, handle_of(41), 32'((1024 + 299) * 64 + 32), 64, 0, 1, 0);
+    flush_in_order(1);
+    open_message(2, m);
+    add_packet(0, m, handle_of(41), 32'(2 * 65536 + 64), 64, 0, 1, 0);
+    flush_in_order(1);
+    open_message(1, m);
+    add_packet(0, m, handle_of(41), 32'((1024 + 298) * 64 + 32), 64, 0, 0, 0);
+    add_packet(0, m, handle_of(41), 32'((1024 + 250) * 64), 128, 1, 1, 0);
+    flush_in_order(1);
+    wait_quiet();
+
+    // page-list entries wrapping past 4095, a one-line region, key 0 on index 0, and a region
+    // of the maximum length with only its last page mapped
+    next_entry = 4094;
+    region_setup(44, 6'h2B, 4 * 1024, -1);
+    region_setup(0, 6'h00, 1, -1);
+    next_entry = 2000;
+    region_setup(1023, 6'h3F, 22'h3F_FFFF, 0);
+    map_page(1023, 4095);
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m);
+      add_message(0, m, handle_of(44), s * 65536 + 65536 - 300, 600, 2, 1, 0);
+    end
+    open_message(0, m);
+    add_packet(1, m, handle_of(0), 32'd8, 40, 0, 1, 0);
+    open_message(1, m);
+    add_packet(2, m, handle_of(0), 32'd48, 40, 0, 1, 0);
+    open_message(2, m);
+    add_packet(3, m, handle_of(1023), 32'h0FFF_FF80, 64, 0, 1, 0);
+    open_message(3, m);
+    add_packet(4, m, handle_of(1023), 32'h0FFF_FFC0, 64, 0, 1, 0);
+    open_message(2, m);
+    add_packet(5, m, handle_of(1023), 32'h0FFF_FF00 + 32'd16, 64, 0, 1, 0);
+    flush_streams(6, 30);
+    wait_quiet();
+
+    // invalidation and a page-list write directly behind beats that miss
+    for (int round = 0; round < 2; round++) begin
+      open_message(round, m);
+      add_packet(0, m, handle_of(44), 32'(3 * 65536 + round * 4096 + 16), 256, 0, 1, 0);
+      flush_in_order(1);
+      if (round == 0) begin
+        cfg_invalidate();
+      end else begin
+        map_page(44, 3);
+      end
+      open_message(round + 2, m);
+      add_packet(0, m, handle_of(44), 32'(3 * 65536 + round * 4096 + 1024), 256, 0, 1, 0);
+      flush_in_order(1);
+    end
+    wait_quiet();
+
+    // invalidation then a refill of the same set: four pages of one set, cached, then moved
+    for (int i = 0; i < 4; i++) begin
+      open_message(3, m);
+      add_packet(0, m, handle_of(42), 32'(pages[i] * 65536 + 8 * 64), 64, 0, 1, 0);
+      flush_in_order(1);
+    end
+    wait_quiet();
+    for (int round = 0; round < 6; round++) begin
+      foreach (pages[i]) begin
+        map_page(42, pages[i]);
+      end
+      if (round == 5) begin
+        cfg_invalidate();
+      end
+
+      // one packet of four non-contiguous beats, so three slots sit behind the miss
+      open_message(3, m);
+      for (int i = 0; i < 4; i++) begin
+        int page;
+        page = pages[(i * (round % 2 == 0 ? 1 : 3) + round) % 4];
+        add_packet(0, m, handle_of(42), 32'(page * 65536 + (16 + round * 4 + i) * 64), 64, 0, 1, 0);
+      end
+      for (int i = 0; i < 3; i++) begin
+        streams[0][i].is_end = 0;
+      end
+      flush_in_order(1);
+      wait_quiet();
+    end
+  endtask
+
+  // TEST: ERRORS
+  task automatic test_errors();
+    logic [7:0]  m;
+    logic [15:0] good;
+    logic [15:0] invalid;
+    logic [15:0] wrong_key;
+    random_conditions();
+    set_ports(90, 90, 1, 30);
+    region_setup(100, 6'h15, 2 * 1024, -1);
+    good = handle_of(100);
+    invalid = {6'h01, 10'd101};
+    wrong_key = {6'h16, 10'd100};
+
+    // descriptor invalid, key mismatch, beyond the length, offset bit 28 and bit 31
+    open_message(0, m);
+    add_message(0, m, invalid, 64, 200, 2, 0, 0);
+    open_message(1, m);
+    add_message(1, m, wrong_key, 128, 200, 2, 1, 0);
+    open_message(2, m);
+    add_packet(2, m, good, 32'(2048 * 64), 64, 0, 1, 0);
+    open_message(3, m);
+    add_packet(3, m, good, 32'h1000_0000 + 32'(4096), 64, 0, 1, 0);
+    open_message(0, m);
+    add_packet(4, m, good, 32'h8000_0000 + 32'(8192 + 16), 64, 0, 1, 0);
+    flush_streams(5, 50);
+    wait_quiet();
+
+    // a good packet, then a last packet whose only slot is beyond the region
+    open_message(1, m);
+    add_packet(0, m, good, 32'(2045 * 64), 64, 0, 0, 0);
+    add_packet(0, m, good, 32'(2048 * 64 + 64), 32, 1, 1, 0);
+    flush_in_order(1);
+    // a packet crossing from the last line out of the region
+    open_message(2, m);
+    add_packet(0, m, good, 32'(2046 * 64 + 32), 128, 0, 1, 0);
+    flush_in_order(1);
+    // good packets and one with offset bit 28
+    open_message(3, m);
+    add_packet(0, m, good, 32'(16384), 128, 0, 0, 0);
+    add_packet(0, m, good, 32'h1000_0000 + 32'(16384 + 128), 64, 2, 1, 0);
+    add_packet(0, m, good, 32'(16384 + 192), 64, 1, 0, 0);
+    flush_in_order(1);
+    wait_quiet();
+
+    // write responses with SLVERR on one page
+    port0.error_frames[page_frame[(gen_first[100] + 1) % 4096]] = 1;
+    port1.error_frames[page_frame[(gen_first[100] + 1) % 4096]] = 1;
+    open_message(0, m);
+    add_message(0, m, good, 65536 + 4096, 1000, 3, 1, 0);
+    open_message(1, m);
+    add_message(1, m, good, 20480, 1000, 3, 1, 0);
+    open_message(0, m);
+    add_message(2, m, good, 65536 - 256, 600, 2, 1, 0);
+    flush_streams(3, 50);
+    wait_quiet();
+    port0.error_frames.delete();
+    port1.error_frames.delete();
+
+    // unknown opcodes
+    send_config(8'h00, noise64(), noise64());
+    send_config(8'h07, noise64(), noise64());
+    send_config(8'hFF, noise64(), noise64());
+    send_config(8'h83, noise64(), noise64());
+    wait_quiet();
+
+    // responses for entries with nothing outstanding, before and after a base change
+    port0.inject(awid_of(8'd200), 2'b00);
+    wait_quiet();
+    port1.inject(awid_of(8'd201), 2'b10);
+    wait_quiet();
+    cfg_base(64'hFFFF_FFFF_FFFF_FF40);
+    open_message(3, m);
+    add_packet(0, m, good, 32'(24576), 200, 0, 1, 0);
+    flush_in_order(1);
+    wait_quiet();
+    port1.inject(awid_of(8'd202), 2'b00);
+    port0.inject(awid_of(8'd203), 2'b00);
+    wait_quiet();
+    port0.inject(awid_of(8'd204), 2'b00);
+    port1.inject(awid_of(8'd248), 2'b00);
+    wait_quiet();
+
+    // repair: beats to the invalid descriptor, its configuration, then valid beats, unbroken
+    open_message(0, m);
+    add_message(0, m, invalid, 0, 700, 3, 1, 0);
+    flush_in_order(1);
+    open_message(0, m);
+    add_message(0, m, {6'h01, 10'd100}, 32768, 300, 1, 0, 0);
+    flush_in_order(1);
+    region_setup(101, 6'h01, 1024, -1);
+    for (int i = 0; i < 4; i++) begin
+      open_message(i, m);
+      add_message(i, m, invalid, i * 1000 + 5000, 900, 3, 1, 0);
+    end
+    flush_streams(4, 50);
+    wait_quiet();
+    random_traffic(8, 100, 101, 2000, 6);
+    wait_quiet();
+  endtask
+
+  // TEST: CONFIGURATION DURING TRAFFIC
+  // Each round sends part of its messages' packets, a configuration packet, then the rest.
+  task automatic config_round(int operation);
+    logic [7:0] m [6];
+    int         index [6];
+    int         length;
+    int         start;
+    int         packets;
+    int         split;
+    for (int i = 0; i < 6; i++) begin
+      open_message(random_range(STREAM_GENERATOR, 0, 3), m[i]);
+      index[i] = random_percent(STREAM_GENERATOR, 50) ? 200 : 201;
+      length = random_range(STREAM_GENERATOR, 64, 1500);
+      start = take_span(index[i], length, random_percent(STREAM_GENERATOR, 30) ? 0 : -1);
+      packets = random_range(STREAM_GENERATOR, 1, 5);
+      add_message(i, m[i], handle_of(index[i]), start, length, packets, 1, 0);
+    end
+
+    // packets below a random index go before the configuration, the rest after it
+    for (int i = 0; i < 6; i++) begin
+      beat_t early[$];
+      split = random_range(STREAM_GENERATOR, 0, 3);
+      while (streams[i].size() > 0) begin
+        beat_t b;
+        b = streams[i].pop_front();
+        if (int'(b.packet) < split) begin
+          early.push_back(b);
+        end else begin
+          streams[8 + i].push_back(b);
+        end
+      end
+      while (early.size() > 0) begin
+        streams[i].push_back(early.pop_front());
+      end
+    end
+    flush_streams(6, 60);
+
+    case (operation)
+      0: region_remap(random_percent(STREAM_GENERATOR, 50) ? 200 : 201);
+      1: begin
+        int idx;
+        idx = random_percent(STREAM_GENERATOR, 50) ? 200 : 201;
+        map_page(idx, random_range(STREAM_GENERATOR, 0, (gen_length[idx] - 1) / 1024));
+      end
+      2: cfg_read_descriptor(random_percent(STREAM_GENERATOR, 50) ? 200 : 201);
+      3: cfg_read_page(gen_first[200] + random_range(STREAM_GENERATOR, 0, 3));
+      4: cfg_invalidate();
+      5: cfg_base(random_percent(STREAM_GENERATOR, 50) ? noise64()
+                  : 64'hFFFF_FFFF_FFFF_F000 + 64'(random_range(STREAM_GENERATOR, 0, 255)) * 8);
+      default: cfg_read_descriptor(random_range(STREAM_GENERATOR, 0, 1023));
+    endcase
+
+    for (int i = 0; i < 6; i++) begin
+      while (streams[8 + i].size() > 0) begin
+        streams[i].push_back(streams[8 + i].pop_front());
+      end
+    end
+    flush_streams(6, 60);
+  endtask
+
+  task automatic test_config();
+    logic [7:0] m;
+    int         alternative;
+    random_conditions();
+    region_setup(200, 6'h21, 4 * 1024, -1);
+    region_setup(201, 6'h22, 2 * 1024, -1);
+    region_setup(300, 6'h04, 1024, -1);
+
+    // reads straight after writes
+    cfg_read_descriptor(200);
+    cfg_read_page(gen_first[200] + 2);
+    cfg_read_descriptor(555);
+    wait_quiet();
+
+    for (int round = 0; round < 35; round++) begin
+      config_round(round % 7);
+      if (round % 7 == 6) begin
+        wait_quiet();
+        gen_next[200] = 0;
+        gen_next[201] = 0;
+        random_conditions();
+      end
+    end
+    wait_quiet();
+
+    // a beat to an idle slice directly before a descriptor rewrite of an uncached region
+    for (int round = 0; round < 3; round++) begin
+      alternative = next_entry;
+      next_entry = (next_entry + 1) % 4096;
+      cfg_page(alternative, new_frame());
+      wait_quiet();
+      open_message(3, m);
+      add_packet(0, m, handle_of(300), 32'(round * 256), 64, 0, 1, 0);
+      flush_in_order(1);
+      if (round == 2) begin
+        cfg_descriptor(300, 0, 6'h04, alternative, 1024);
+      end else begin
+        cfg_descriptor(300, 1, 6'h04, alternative, 1024);
+      end
+      open_message(3, m);
+      add_packet(0, m, {6'h04, 10'd300}, 32'(round * 256 + 64), 64, 0, 1, 0);
+      flush_in_order(1);
+      cfg_read_descriptor(300);
+      wait_quiet();
+      if (round == 2) begin
+        cfg_descriptor(300, 1, 6'h04, alternative, 1024);
+      end
+    end
+
+    // a page-list rewrite right behind a beat to a cached page, and a base change behind a
+    // message's last beat
+    open_message(1, m);
+    add_packet(0, m, handle_of(300), 32'(4096), 64, 0, 1, 0);
+    flush_in_order(1);
+    wait_quiet();
+    open_message(1, m);
+    add_packet(0, m, handle_of(300), 32'(4096 + 64), 64, 0, 1, 0);
+    flush_in_order(1);
+    map_page(300, 0);
+    cfg_read_page(gen_first[300]);
+    open_message(1, m);
+    add_packet(0, m, handle_of(300), 32'(4096 + 128), 64, 0, 1, 0);
+    flush_in_order(1);
+    cfg_base(64'h0000_1234_0000_0000);
+    open_message(1, m);
+    add_packet(0, m, handle_of(300), 32'(4096 + 192), 64, 0, 1, 0);
+    flush_in_order(1);
+    wait_quiet();
+  endtask
+
+  // BEATS WITHOUT CREDIT
+  task automatic illegal_beat(logic [7:0] message);
+    beat_t b;
+    b.is_config = 0;
+    b.is_end = 1;
+    b.is_last = 1;
+    b.data = random_data(STREAM_GENERATOR);
+    b.byte_en = '1;
+    b.message = message;
+    b.region = 16'h0001;
+    b.offset = 32'h0;
+    b.packet = 8'h0;
+    sender.force_beat = b;
+    sender.force_pending = 1;
+  endtask
+
+  // Waits until the sender has had no credit for 20 cycles with beats queued, so the block's
+  // own count is zero as well, then sends a beat that the block must drop.
+  task automatic beat_without_credit(logic [15:0] handle);
+    int idle;
+    int waited;
+    idle = 0;
+    waited = 0;
+    while (idle < 20) begin
+      @(posedge clk);
+      idle = (sender_credits == 0 && !rx_credit && stimulus.size() > 0) ? idle + 1 : 0;
+      waited++;
+      if (waited == 2000) begin
+        fail("bench: the FIFO never filled, so no beat without credit was sent");
+        return;
+      end
+    end
+    for (int m = 255; m >= 0; m--) begin
+      if (!message_busy[m]) begin
+        illegal_beat(8'(m));
+        break;
+      end
+    end
+    sender.force_beat.region = handle;
+    sender.force_beat.offset = 32'(gen_length[handle[9:0]] * 64 - 64);
+  endtask
+
+  // TEST: BACKPRESSURE
+  task automatic test_backpressure();
+    logic [7:0] m;
+    longint     start;
+    region_setup(60, 6'h30, 8 * 1024, -1);
+    region_setup(61, 6'h31, 8 * 1024, -1);
+    ideal_conditions();
+
+    // long ready-low periods on AW, W and the semaphore bus while traffic flows
+    random_traffic(12, 60, 61, 4096, 4);
+    port0.aw_low_until = cycle + 300;
+    port1.w_low_until = cycle + 250;
+    sem_low_until = cycle + 400;
+    wait_cycles(150);
+    port1.aw_low_until = cycle + 300;
+    port0.w_low_until = cycle + 200;
+    random_traffic(12, 60, 61, 4096, 4);
+    wait_cycles(200);
+    port0.aw_low_until = cycle + 400;
+    port1.aw_low_until = cycle + 400;
+    writes_in_semaphore_stall = 0;
+    sem_low_until = cycle + 500;
+    random_traffic(10, 60, 61, 3000, 4);
+    beat_without_credit(handle_of(61));
+    wait_quiet();
+    if (writes_in_semaphore_stall == 0) begin
+      fail("no write went out while the semaphore bus was held, placement stopped");
+    end
+    gen_next[60] = 0;
+    gen_next[61] = 0;
+
+    // responses withheld until one slice has 256 writes outstanding
+    port0.response_hold = 1;
+    port1.response_hold = 1;
+    open_message(1, m);
+    for (int k = 0; k < 5; k++) begin
+      add_packet(0, m, handle_of(60), 32'(k * 4096 + 32), 4096, k, k == 4, 0);
+    end
+    flush_in_order(1);
+    random_traffic(6, 61, 61, 2000, 3);
+    start = cycle;
+    while (slice_outstanding[1] < 240 && cycle - start < 3000) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    $display("slice writes outstanding at most %0d %0d %0d %0d", slice_peak[0], slice_peak[1],
+             slice_peak[2], slice_peak[3]);
+    if (slice_peak[1] < 240) begin
+      fail($sformatf("slice 1 reached only %0d writes outstanding, the test missed its point",
+                     slice_peak[1]));
+    end
+    port0.response_hold = 0;
+    port1.response_hold = 0;
+    set_ports(100, 100, 50, 200);
+    wait_quiet(40000);
+    gen_next[60] = 0;
+    gen_next[61] = 0;
+
+    // slow ports and a slow bus throughout
+    set_ports(25, 35, 20, 200);
+    sem_ready_percent = 20;
+    random_traffic(10, 60, 61, 3000, 5);
+    wait_quiet(40000);
+  endtask
+
+  // TEST: SHORT MESSAGES
+  task automatic test_short();
+    logic [7:0] m;
+    logic [7:0] other;
+    int         start;
+    random_conditions();
+    set_ports(90, 90, 1, 20);
+    sender.gap_percent = 0;
+    region_setup(80, 6'h2C, 4 * 1024, -1);
+    region_setup(81, 6'h2D, 4 * 1024, -1);
+
+    // one-beat 32-byte messages, aligned and across a line
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        open_message(random_range(STREAM_GENERATOR, 0, 3), m);
+        start = take_span(80, 32, random_percent(STREAM_GENERATOR, 40) ? 48 : -1);
+        add_packet(0, m, handle_of(80), 32'(start), 32, 0, 1, 0);
+      end
+      flush_in_order(1);
+    end
+    wait_quiet();
+    gen_next[80] = 0;
+
+    // runs of one-line packets of one message
+    for (int s = 0; s < 4; s++) begin
+      int order [24];
+      open_message(s, m);
+      start = take_span(80, 24 * 64, s < 2 ? 0 : -1);
+      for (int k = 0; k < 24; k++) begin
+        order[k] = s % 2 == 0 ? k : (k * 7 + 5) % 24;
+      end
+      for (int k = 0; k < 24; k++) begin
+        add_packet(0, m, handle_of(80), 32'(start + order[k] * 64), 64, order[k], order[k] == 23, 0);
+      end
+      flush_in_order(1);
+    end
+
+    // alternating one-line packets of two messages on one slice and on two slices
+    for (int round = 0; round < 2; round++) begin
+      open_message(2, m);
+      open_message(round == 0 ? 2 : 3, other);
+      for (int k = 0; k < 16; k++) begin
+        add_packet(0, m, handle_of(81), 32'(round * 8192 + k * 64), 64, k, k == 15, 0);
+        add_packet(0, other, handle_of(81), 32'(round * 8192 + 4096 + k * 64 + 16), 40, k, k == 15, 0);
+      end
+      flush_in_order(1);
+    end
+
+    // a 4 KB packet and then a one-line last packet of the same message
+    open_message(0, m);
+    add_packet(0, m, handle_of(81), 32'(20480 + 32), 4096, 0, 0, 0);
+    add_packet(0, m, handle_of(81), 32'(20480 + 32 + 4096), 40, 1, 1, 0);
+    flush_in_order(1);
+    wait_quiet();
+
+    // a message of 256 one-line packets, whose semaphore carries 256
+    gen_next[80] = 0;
+    open_message(1, m);
+    for (int k = 0; k < 256; k++) begin
+      int index;
+      index = (k * 97 + 31) % 256;
+      add_packet(0, m, handle_of(80), 32'(index * 64 + 8), 64, index, index == 255, 0);
+    end
+    flush_in_order(1);
+
+    // one number used again as soon as its semaphore has been seen
+    for (int k = 0; k < 6; k++) begin
+      open_number(8'd77);
+      add_packet(0, 8'd77, handle_of(81), 32'(40000 + k * 100), 100, 0, 1, 0);
+      flush_in_order(1);
+    end
+    wait_quiet();
+
+    // one-beat messages with the semaphore bus stalled, then every slice at once
+    sem_low_until = cycle + 200;
+    for (int i = 0; i < 40; i++) begin
+      open_message(i % 4, m);
+      start = take_span(81, 32, -1);
+      add_packet(0, m, handle_of(81), 32'(start), 32, 0, 1, 0);
+    end
+    flush_in_order(1);
+    wait_quiet();
+  endtask
+
+  // TEST: RESET
+  task automatic reset_and_check(int low_cycles, logic [7:0] old_id);
+    pulse_reset(low_cycles);
+    illegal_beat(8'h11);
+    port0.inject(old_id, 2'b00);
+    @(posedge clk);
+    @(posedge clk);
+    @(posedge clk);
+    illegal_beat(8'h22);
+    @(posedge clk);
+    illegal_beat(8'h33);
+    cfg_read_descriptor(random_range(STREAM_GENERATOR, 0, 1023));
+    cfg_read_descriptor(random_range(STREAM_GENERATOR, 0, 1023));
+    wait_first_credit();
+    $display("first credit %0d cycles after rst_n rose", first_credit_latency);
+  endtask
+
+  task automatic test_reset();
+    logic [7:0] old_id;
+    illegal_beat(8'h44);
+    port0.inject(8'h5A, 2'b00);
+    set_ports(70, 70, 5, 60);
+    region_setup(90, 6'h3F, 4 * 1024, -1);
+    region_setup(91, 6'h3E, 4 * 1024, -1);
+    random_traffic(8, 90, 91, 2000, 4);
+    wait_quiet();
+
+    for (int round = 0; round < 3; round++) begin
+      region_setup(90, 6'h3F, 4 * 1024, -1);
+      region_setup(91, 6'h3E, 4 * 1024, -1);
+      random_traffic(10, 90, 91, 3000, 4);
+      if (round == 1) begin
+        sem_low_until = cycle + 1000;
+      end
+      wait_cycles(random_range(STREAM_GENERATOR, 30, 400));
+      old_id = 8'h0;
+      for (int id = 0; id < 256; id++) begin
+        if (outstanding[id] > 0) begin
+          old_id = 8'(id);
+        end
+      end
+      reset_and_check(8, old_id);
+      sem_low_until = 0;
+      if (round == 2) begin
+        region_setup(91, 6'h3E, 4 * 1024, -1);
+        port0.aw_low_until = cycle + 800;
+        port1.aw_low_until = cycle + 800;
+        random_traffic(10, 91, 91, 3000, 4);
+        beat_without_credit(handle_of(91));
+        wait_quiet();
+      end
+      region_setup(90, 6'h3F, 4 * 1024, -1);
+      random_traffic(6, 90, 90, 2000, 4);
+      wait_quiet();
+    end
+
+    // reset with nothing in flight, and again in the middle of the initialization sweep
+    wait_cycles(20);
+    pulse_reset(8);
+    wait_cycles(random_range(STREAM_GENERATOR, 20, 240));
+    reset_and_check(8, 8'hC5);
+    region_setup(91, 6'h3E, 4 * 1024, -1);
+    random_traffic(8, 91, 91, 2000, 4);
+    wait_quiet();
+  endtask
+
+  // TEST: RANDOM MIX
+  task automatic test_random();
+    logic [7:0] m;
+    int         episode;
+    random_conditions();
+    region_setup(500, 6'h0A, 16 * 1024, -1);
+    region_setup(501, 6'h0B, 3 * 1024 + 77, -1);
+    for (int round = 0; round < 40; round++) begin
+      episode = random_range(STREAM_GENERATOR, 0, 9);
+      case (episode)
+        0, 1, 2: random_traffic(random_range(STREAM_GENERATOR, 2, 10), 500, 501, 4000, 8);
+        3: begin
+          random_traffic(4, 500, 501, 2000, 4);
+          case (random_range(STREAM_GENERATOR, 0, 5))
+            0: region_remap(random_percent(STREAM_GENERATOR, 50) ? 500 : 501);
+            1: cfg_invalidate();
+            2: cfg_base(noise64());
+            3: cfg_read_page(gen_first[500] + random_range(STREAM_GENERATOR, 0, 15));
+            4: cfg_read_descriptor(random_range(STREAM_GENERATOR, 0, 1023));
+            default: send_config(8'(random_range(STREAM_GENERATOR, 7, 255)), noise64(), noise64());
+          endcase
+          random_traffic(4, 500, 501, 2000, 4);
+        end
+        4: begin
+          for (int i = 0; i < 12; i++) begin
+            open_message(random_range(STREAM_GENERATOR, 0, 3), m);
+            add_packet(0, m, handle_of(500), 32'(take_span(500, 32, -1)), 32, 0, 1, 0);
+          end
+          flush_in_order(1);
+        end
+        5: begin
+          wait_quiet();
+          open_message(random_range(STREAM_GENERATOR, 0, 3), m);
+          add_packet(0, m, {6'h0B, 10'd500}, 32'(take_span(500, 100, -1)), 100, 0, 1, 0);
+          open_message(random_range(STREAM_GENERATOR, 0, 3), m);
+          add_packet(1, m, handle_of(501), 32'(3 * 65536 + 77 * 64 - 32), 64, 0, 1, 0);
+          flush_streams(2, 0);
+          random_traffic(3, 500, 501, 1000, 3);
+        end
+        6: begin
+          port0.aw_low_until = cycle + random_range(STREAM_GENERATOR, 50, 300);
+          port1.w_low_until = cycle + random_range(STREAM_GENERATOR, 50, 300);
+          sem_low_until = cycle + random_range(STREAM_GENERATOR, 50, 300);
+          random_traffic(8, 500, 501, 3000, 6);
+        end
+        7: begin
+          wait_quiet();
+          random_conditions();
+          gen_next[500] = 0;
+          gen_next[501] = 0;
+        end
+        8: begin
+          wait_quiet();
+          port0.inject(awid_of(8'(random_range(STREAM_GENERATOR, 0, 255))), 2'b00);
+          wait_quiet();
+        end
+        default: begin
+          if (random_percent(STREAM_GENERATOR, 40)) begin
+            random_traffic(6, 500, 501, 3000, 6);
+            wait_cycles(random_range(STREAM_GENERATOR, 10, 300));
+            reset_and_check(8, 8'(random_range(STREAM_GENERATOR, 0, 255)));
+            random_conditions();
+            region_setup(500, 6'h0A, 16 * 1024, -1);
+            region_setup(501, 6'h0B, 3 * 1024 + 77, -1);
+          end
+        end
+      endcase
+      if (gen_next[500] > 700000 || gen_next[501] > 150000) begin
+        wait_quiet();
+        gen_next[500] = 0;
+        gen_next[501] = 0;
+      end
+    end
+    wait_quiet(40000);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    test_name = test;
+    seed_streams(seed);
+    reference_reset();
+    generator_reset();
+    rst_n = 0;
+    link_reset = 1;
+    in_reset_window = 1;
+    #(period_ns * 16.3);
+    rst_n = 1;
+    link_reset = 0;
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "misses": test_misses();
+      "errors": test_errors();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "short": test_short();
+      "reset": test_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_quiet();
+    $display("cycles %0d, beats %0d, configuration packets %0d, writes %0d, responses %0d",
+             cycle, beats_sent, configs_sent, writes_seen, responses_seen);
+    $display("semaphores %0d, messages %0d (%0d with error), error events %0d, resets %0d",
+             semaphores_seen, messages_done, messages_with_error, error_events, resets_done);
+    $display("writes outstanding at most %0d %0d %0d %0d by slice", slice_peak[0], slice_peak[1],
+             slice_peak[2], slice_peak[3]);
+    if (lines.size() != 0) begin
+      fail($sformatf("%0d lines still hold expected bytes at the end", lines.size()));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%s): %0d errors", test, error_count);
+    end
+    $finish;
+  end
+
+endmodule
