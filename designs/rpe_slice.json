@@ -17,7 +17,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "rpe_tb",

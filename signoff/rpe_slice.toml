@@ -6,6 +6,13 @@ synth = "build/rpe_slice/1_synth.v"
 odb = "build/rpe_slice/final.odb"
 gds = "build/rpe_slice/final.gds"
 
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpe_slice_func.sdc"]
@@ -21,6 +28,14 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,6 +7,33 @@ synth = "build/rpe_top/1_synth.v"
 odb = "build/rpe_top/final.odb"
 gds = "build/rpe_top/final.gds"
 
+[timing]
+max_delay_ns = 0.909
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset pin reaches only the first stage of the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n is held inactive while the chains shift, and the synchronizer flops are chain cells then"
+
+[[allow]]
+what = "constant_output"
+names = ["wr0_awlen", "wr0_awsize", "wr0_awburst", "wr0_wlast", "wr1_awlen", "wr1_awsize", "wr1_awburst", "wr1_wlast"]
+reason = "every write is one 64-byte INCR beat, so these AXI fields are fixed by the interface"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpe_top_func.sdc"]

@@ -1,0 +1,216 @@
+set block [ord::get_db_block]
+
+proc size_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 70 "no abstract of $name is loaded"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc on_grid {value pitch} {
+  expr {round($value / $pitch) * $pitch}
+}
+
+# DIE
+# The largest 3:2 rectangle whose channels and edge strips are at most 12 um wide: the
+# slices and the region table side by side with three strips across, four slices and the
+# region table each with their strips up and down. The height is a multiple of 0.54 um,
+# so both sides fall on the row and site grid.
+lassign [size_of rpe_slice] slice_width slice_height
+lassign [size_of rpe_region_table] table_width table_height
+set strip_max 12.0
+set strip_min 4.32
+set die_height [expr {min(4 * $slice_height + 5 * $strip_max, $table_height + 2 * $strip_max,
+  ($slice_width + $table_width + 3 * $strip_max) / 1.5)}]
+set die_height [expr {floor($die_height / 0.54 + 1e-9) * 0.54}]
+set die_width [expr {1.5 * $die_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \
+    [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# PARTITIONS
+# Slices stack in one column, u_slice0 at the north, all R0, so that bit i of every
+# write-out bus lies at the same x and the crossbar takes the four copies straight down
+# on M7. The region table stands east of them. Partitions sit on a grid of 0.432 um in x
+# and 0.192 um in y, which keeps their M4 and M5 pins on the top's tracks.
+set column_gap [expr {($die_width - $slice_width - $table_width) / 3}]
+set row_gap [expr {($die_height - 4 * $slice_height) / 5}]
+set slice_x [on_grid $column_gap 0.432]
+foreach index {0 1 2 3} {
+  set y [on_grid [expr {$row_gap + (3 - $index) * ($slice_height + $row_gap)}] 0.192]
+  dict set slice_y $index $y
+  place_macro [$block findInst u_slice$index] $slice_x $y R0
+}
+set table_x [on_grid [expr {($slice_x + $slice_width + $die_width - $table_width) / 2}] 0.432]
+set table_y [on_grid [expr {($die_height - $table_height) / 2}] 0.192]
+place_macro [$block findInst u_region_table] $table_x $table_y R0
+
+# STRIPS AND CHANNELS
+set slice_bottom [dict get $slice_y 3]
+set slice_top [expr {[dict get $slice_y 0] + $slice_height}]
+dict set strips west $slice_x
+dict set strips middle [expr {$table_x - $slice_x - $slice_width}]
+dict set strips east [expr {$die_width - $table_x - $table_width}]
+dict set strips south $slice_bottom
+dict set strips north [expr {$die_height - $slice_top}]
+dict set strips south_of_table $table_y
+dict set strips north_of_table [expr {$die_height - $table_y - $table_height}]
+foreach index {1 2 3} {
+  dict set strips channel$index \
+    [expr {[dict get $slice_y [expr {$index - 1}]] - [dict get $slice_y $index] - $slice_height}]
+}
+dict for {name width} $strips {
+  if {$width > $strip_max + 1e-6 || $width < $strip_min - 1e-6} {
+    utl::error FLW 71 [format "strip %s is %.3f um, outside %.2f to %.2f um; the partition outlines do not fit a 3:2 die" \
+      $name $width $strip_min $strip_max]
+  }
+}
+utl::info FLW 72 [format "die %.3f x %.3f um; slice %.3f x %.3f um; region table %.3f x %.3f um" \
+  $die_width $die_height $slice_width $slice_height $table_width $table_height]
+utl::info FLW 73 "strips and channels (um): [dict map {name width} $strips {format %.2f $width}]"
+
+# LOGIC GROUPS
+# Each group is held to its boxes by an inclusive region; other cells may still use them.
+proc fence {name patterns boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 74 "no instance matches $patterns for the group $name"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 75 "group $name: [llength $members] instances"
+}
+
+# The ingress FIFO fills the west strip and the west mouths of the channels between the
+# slices, under the spine.
+set mouth 60.0
+set ingress_boxes [list [list 0 0 $slice_x $die_height]]
+foreach index {1 2 3} {
+  lappend ingress_boxes [list $slice_x [expr {[dict get $slice_y $index] + $slice_height}] \
+    [expr {$slice_x + $mouth}] [dict get $slice_y [expr {$index - 1}]]]
+}
+fence ingress {u_ingress.*} $ingress_boxes
+
+# The grant register, the crossbar and the AW and W buffers of both ports fill the south
+# strip.
+fence write_ports {u_write_grant.* u_write_port0.* u_write_port1.*} \
+  [list [list 0 0 $die_width $slice_bottom]]
+
+# The semaphore buffer sits in the strips north and east of the region table, within 40 um
+# of the north-east corner, where the semaphore pins stand in both revisions.
+set corner 40.0
+set table_right [expr {$table_x + $table_width}]
+set table_top [expr {$table_y + $table_height}]
+fence semaphore {u_completion.u_buffer.*} [list \
+  [list [expr {$die_width - $corner}] $table_top $die_width $die_height] \
+  [list $table_right [expr {$die_height - $corner}] $die_width $table_top]]
+
+# PINS
+# Clock and reset in the middle of the west edge, the ingress pins north and south of them.
+set middle [expr {$die_height / 2}]
+place_pin_row {clk rst_n} west [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+set ingress_pins [ports_matching rx_valid rx_config rx_end rx_last rx_message* rx_region* \
+  rx_offset* rx_packet* rx_credit rx_byte_en* rx_data*]
+set half [expr {[llength $ingress_pins] / 2}]
+place_pin_row [lrange $ingress_pins 0 [expr {$half - 1}]] west $slice_bottom [expr {$middle - 1.0}]
+place_pin_row [lrange $ingress_pins $half end] west [expr {$middle + 1.0}] $slice_top
+
+# Semaphore bus on the north edge, ending 6 um short of the north-east corner.
+set semaphore_pins [ports_matching sem_valid sem_ready sem_status* sem_address* sem_increment*]
+set semaphore_start [expr {$die_width - 6.0 - 0.192 * [llength $semaphore_pins]}]
+place_pin_row $semaphore_pins north $semaphore_start [expr {$die_width - 6.0}]
+
+# Scan at the south end of the east edge.
+place_pin_row [ports_matching scan_en scan_in* scan_out*] east 4.0 20.0
+
+# Write ports on the south edge. Each pin stands under the slice pin that feeds it, with wr0
+# and wr1 side by side two M5 tracks apart. Pins without a slice pin (valids, readies,
+# responses and constant fields) go under wo_grant.
+proc slice_pin_x {name} {
+  set master [[ord::get_db] findMaster rpe_slice]
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    utl::error FLW 76 "rpe_slice has no pin $name"
+  }
+  set box [$mterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set wanted {}
+foreach pin [ports_matching wr0_* wr1_*] {
+  regexp {^wr(\d)_([a-z]+)(?:\[(\d+)\])?$} $pin -> port field bit
+  set source wo_grant
+  switch $field {
+    wdata { set source "wo_data\[$bit\]" }
+    wstrb { set source "wo_strb\[$bit\]" }
+    awaddr { if {$bit >= 6} { set source "wo_line\[[expr {$bit - 6}]\]" } }
+    awid { if {$bit < 6} { set source "wo_entry\[$bit\]" } }
+  }
+  lappend wanted [list [expr {$slice_x + [slice_pin_x $source]}] $port $pin]
+}
+set next $strip_max
+foreach entry [lsort -real -index 0 [lsort -index 1 $wanted]] {
+  lassign $entry x port pin
+  set track [expr {max(round(($x - 0.012) / 0.048) * 0.048 + 0.012, $next)}]
+  place_pin -pin_name $pin -layer M5 -location [list $track 0] -pin_size {0.024 0.192}
+  set next [expr {$track + 0.096}]
+}
+if {$next > $die_width - $strip_max} {
+  utl::error FLW 77 "the write-port pins run to $next um, past the south edge"
+}
+
+# POWER
+# M1 and M2 rails and M5 and M6 straps feed the top's own rows in the strips and channels.
+# M7 straps cross the partitions and drop onto their M6 supply pins. M8 and M9 straps carry
+# the bumps, which stand 50 um apart on each rail, so every fourth strap of a net lies
+# under a bump.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Above M6 the default via arrays break the deck's cut spacing, so the cut pitch is set.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rpe_slice rpe_region_table} \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+set level_power_grid 1
