@@ -6,8 +6,9 @@ offset to a physical address, writes the bytes through two AXI4 write ports, and
 completed message on a semaphore bus. Everything here is seen at the ports of ``rpe_top`` or at
 the ports of its two partitions, ``rpe_slice`` and ``rpe_region_table``. One clock (``clk``)
 drives the whole block. Every functional output of every level comes from a flop, and every
-input of a partition goes to a flop, except the write-out grant into a slice. Scan outputs may
-come from a lockup latch.
+input of a partition goes to a flop, except the write-out grant into a slice and the slice's
+done acknowledge, which each pass a few gates into flops. Scan outputs may come from a lockup
+latch.
 
 Terms
 -----
@@ -86,6 +87,11 @@ slice's residual register and join the next beat of the same message on that sli
 is contiguous (same region, same packet, offset exactly 64 higher). Otherwise they leave as a
 flush slot of their own before the next beat, and always at a packet's end. An unaligned 4 KB
 packet is therefore 64 beats and 65 slots, and an aligned one 64 slots.
+
+A slot exists for every line that a beat's 64 byte positions reach, whatever its byte enables.
+A slot without an enabled byte is translated and checked like any other, so it can mark its
+message in error, and it writes nothing. A slot whose line is past line 2^22 - 1 of the region
+fails as beyond the region.
 
 Rules for the sender:
 
@@ -347,13 +353,14 @@ top connects slice ``s`` to ``u_slice<s>``.
      - the beat, with ``beat_entry`` = ``rx_message[7:2]`` (641 bits with ``beat_valid``)
    * - ``beat_hold``
      - out
-     - the top steers no new beat to this slice in a cycle where it is high; the slice takes
-       every beat that still arrives
+     - the top steers no new beat to this slice in a cycle where it is high. A beat steered in
+       cycle t is on the slice's pins in cycle t + 1, and the slice takes every beat that still
+       arrives
    * - ``idle``
      - out
-     - no beat, slot, residual or miss is held from the skid to S6. It falls no later than the
-       third cycle after a cycle in which ``beat_valid`` is high, and stays low while anything of
-       that beat is held. The top trusts it only from the fourth cycle after such a cycle
+     - no beat, slot, residual or miss is held from the skid to S6. A beat on the pins in cycle t
+       keeps ``idle`` low from cycle t + 2 until it has left S6. The top trusts ``idle`` only from
+       the fourth cycle after a cycle with ``beat_valid`` high
    * - ``miss_valid``
      - out
      - one-cycle request for a lookup; at most one outstanding
@@ -374,7 +381,7 @@ top connects slice ``s`` to ``u_slice<s>``.
      - one-cycle pulse: clear every way of the translation cache
    * - ``wo_count[2:0]``
      - out
-     - write-out queue occupancy, from a flop
+     - write-out queue occupancy, from a flop, never above ``WRITE_QUEUE_DEPTH``
    * - ``wo_line[41:0]``, ``wo_data[511:0]``, ``wo_strb[63:0]``, ``wo_entry[5:0]``
      - out
      - head of the write-out queue, from flops. ``wo_count`` includes the head. After a pop the
@@ -395,7 +402,8 @@ top connects slice ``s`` to ``u_slice<s>``.
      - 0 message completed, 1 write response with nothing outstanding
    * - ``done_entry[5:0]``, ``done_count[8:0]``, ``done_error``
      - out
-     - message entry, packet count (1 to 256), error flag
+     - message entry, packet count (1 to 256), error flag. For kind 1, the entry of the first
+       response of a merged event, with count and error zero
    * - ``done_ack``
      - in
      - one-cycle pulse from a top register: the event is taken; ``done_valid`` falls on the

@@ -1,0 +1,521 @@
+Placement slice
+===============
+
+The placement slice (``rpe_slice``) takes the beats of its own messages, cuts them into line
+slots, translates every slot, writes each line out through its write-out queue and reports every
+message whose packets have all been placed and whose writes have all been answered. It accepts one
+line slot per cycle, so an unaligned 4 KB packet on translation hits takes 65 cycles. Its ports and
+the behaviour seen at them are those of the interface specification, section "Partition ports".
+This note describes the slice as built, with the rules that its verification needs.
+
+The slice is built from eight units below ``rpe_slice``, which holds the stage valids, the slot
+fields of every stage and the stall logic. The reset input is registered once beside its pin and the slice runs on that
+local reset, so every control flop is cleared on the fifth edge after the top's ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``rpe_slice_skid``
+     - three-entry input skid loaded from the beat pins, ``beat_hold``
+   * - ``rpe_slice_former``
+     - S0 slot formation, residual control fields
+   * - ``rpe_slice_rotator``
+     - line data from S1 to S4, word rotate, byte rotate, residual data
+   * - ``rpe_slice_tcache``
+     - translation SRAM, way valid bits, rows of S2 to S4, hit check, miss request, answer register
+   * - ``rpe_slice_wcbuf``
+     - write-combining tags, owners and valid bits, nine register files, S5 merge, S6 write-back,
+       sweep read
+   * - ``rpe_slice_bitmap``
+     - bitmap SRAM, row-valid flags, packet counts, full test
+   * - ``rpe_slice_outq``
+     - write-out queue, side buffer, sweep line register
+   * - ``rpe_slice_tracker``
+     - outstanding-write counters, error flags, completion sequence, done events
+
+Pipeline
+--------
+
+A slot moves through seven stages. S0 to S4 form the front, which moves as one and stops as one.
+S5 and S6 move in every cycle that is not frozen, and take a bubble when the front does not
+deliver a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - loaded into the next stage
+   * - S0
+     - The skid head and the residual give a flush slot or a beat slot, and the residual control
+       is updated. The slot's set drives the translation SRAM address and selects the valid bits.
+     - slot fields, beat data and byte enables, shift, set, valid bits of the set
+   * - S1
+     - The translation SRAM output holds the slot's row. Data and byte enables are rotated by
+       whole 8-byte words.
+     - row (256 bits) with the valid bits, word-rotated data
+   * - S2
+     - Data are rotated by bytes and the residual's bytes are merged below the shift. The residual
+       register is written.
+     - line data and byte mask, row
+   * - S3
+     - Four tag compares run on the registered row, with the way select and the key and
+       line-limit check. The mask gives the full and partial flags.
+     - hit or miss, failure, frame, row, line data
+   * - S4
+     - The physical line is formed. A full line is pushed to the write-out queue. A partial line
+       is looked up in the write-combining tags, writes its tag, owner and valid bit and reads its
+       index. A packet-end slot reads its bitmap row. A miss is registered and requested, and a
+       failure marks the message in error.
+     - write-combining kind, old line and owner, forwarded line, new line data
+   * - S5
+     - The write-combining merge runs with the forwards, and a filled or evicted line is pushed
+       to the side buffer. The bitmap bit is set, the row tested for full and written back.
+     - merged line and its mask, complete flag
+   * - S6
+     - The merged line and its mask are written into the register files. The message's complete
+       flag is set as the slot leaves.
+     - nothing
+
+A slot's actions at S4, S5 and S6 take place in the cycle in which it leaves that stage, and never
+in a cycle in which it is held.
+
+Stalls and freeze
+-----------------
+
+Every stall is decoded from flops with a few gates. Stalls drive clock-gate enables and SRAM
+enables only. There are four holds of the front and one freeze of the whole slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall
+     - condition
+     - stops
+   * - miss wait
+     - the S4 slot missed and its answer has not arrived
+     - S0 to S4
+   * - packet-end hold
+     - the S4 slot and the S5 slot both end a packet
+     - S0 to S4 for one cycle
+   * - sweep hold
+     - the sweep has lost the register-file read port once, the S4 slot is partial and fewer than
+       250 lines are outstanding
+     - S0 to S4 for one cycle
+   * - fill cycle
+     - the missed slot leaves S4 and its fill is written
+     - S0 only (S1 takes a bubble)
+   * - freeze
+     - any of the three conditions below
+     - S0 to S6 and the sweep
+
+The freeze is raised when one of these holds:
+
+* The write-out queue holds ``WRITE_QUEUE_DEPTH`` lines and the S4 slot may push a full line (a
+  full mask with a hit that has not failed, or with an answer present).
+* The side buffer holds two lines, the S5 slot may push one (a merge or an eviction), and the side
+  buffer cannot move into the queue in this cycle (the S4 slot may push or the queue is full).
+* More than 250 lines are counted outstanding in the slice.
+
+The grant is not used by the freeze, so a queue that is full is frozen even in a cycle that pops
+it. A freeze never stops a read that is already on a register-file or SRAM output from being used,
+because every such output is read again in each frozen cycle (see the hazards below).
+
+Input skid
+----------
+
+The beat pins (640 bits without ``beat_valid``) are written straight into one of three skid
+entries in every cycle, into the entry after the newest held beat, whether ``beat_valid`` is high
+or not. ``beat_valid`` goes into a flop, and a beat counts as held from the cycle after it was on
+the pins. S0 works on the oldest held beat and consumes it when it forms the beat's slot.
+
+A beat steered by the top in cycle t is on the slice's pins in cycle t + 1, so a beat can still
+arrive two cycles after ``beat_hold`` rises. The skid flop is set by
+
+``beat_hold`` (t + 1) = (R + I + 1 > 3)
+
+where R is the number of beats held after the consumption of cycle t and I is the number of the
+cycles t - 1 and t in which ``beat_hold`` was low. Three entries are the least that keeps a
+stream of beats going without a gap when S0 consumes every cycle, and one flush slot per packet
+then costs the top exactly one steering cycle.
+
+Slot formation
+--------------
+
+The residual holds the bytes of the last beat that fall into the next line, with that beat's
+entry, region, packet, ``beat_last``, end flag and its offset plus 64. A beat is contiguous with
+the residual when entry, region, packet and offset all match and the residual's beat did not end
+its packet. In every S0 cycle exactly one of these happens:
+
+#. A residual is present and it ended its packet, or the head beat is not contiguous. The residual
+   leaves as a flush slot for the next line, and the head beat waits.
+#. Otherwise the head beat makes a slot for the line of its first byte, and takes the residual's
+   bytes below its shift when the residual is present. The beat's own bytes beyond the line become
+   the new residual when its offset is not a multiple of 64.
+#. Without a head beat or residual, S0 is empty.
+
+A slot exists for every line that a beat's 64 byte positions reach, whatever its byte enables.
+A slot without an enabled byte is translated and checked like any other and sets its packet's bit
+when it ends the packet, but writes nothing and never enters the write-combining buffer.
+
+A slot ends its packet when it is the flush slot of a residual from an end beat, or the slot of an
+end beat whose offset is a multiple of 64. A slot is beyond the region when its beat's offset has
+any of bits [31:28] set, or when it is a spill from line 2^22 - 1. Such a slot fails without a
+lookup.
+
+Byte rotator
+------------
+
+Beat byte i goes to line position (i + s) mod 64, where s is the offset's bits [5:0]. S1 rotates by
+s[5:3] whole 8-byte words and S2 by s[2:0] bytes. The result gives the slot's line at positions s
+to 63 and the spill at positions 0 to s - 1. The residual register is written at the end of S2 by
+every beat slot, with the spill bytes and their enables as its mask.
+
+Translation cache
+-----------------
+
+One 64 x 256 SRAM holds 64 sets of four 64-bit ways. For a slot of handle ``h`` (key ``h[15:10]``,
+index ``h[9:0]``) and line ``n``, the region page is ``n[21:10]``, the set is
+``n[15:10] xor h[5:0]`` and the tag is ``{h[9:0], n[21:16]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - way bits
+     - field
+   * - [15:0]
+     - tag
+   * - [21:16]
+     - key of the handle that was looked up
+   * - [53:22]
+     - frame
+   * - [63:54]
+     - line limit, 0 for all 1024 lines
+
+The 256 way-valid bits are flops. They are read with the row in the cycle the slot leaves S0 and
+travel with it to S4. An invalidation clears them all in the cycle after the ``invalidate`` pulse.
+It is given only while the slice is idle.
+
+In S3 a way hits when its travelling valid bit is set and its tag matches. A hit fails when its key
+differs from the handle's key, or when its limit is not zero and ``n[9:0]`` is not below the limit.
+No hit and no beyond-region failure make a miss.
+
+The SRAM is accessed by this priority in each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - when
+     - address
+   * - write the filled row
+     - the missed slot leaves S4 with a good answer
+     - S4 set
+   * - read
+     - a slot moves from S0 to S1
+     - S0 set
+   * - read again
+     - S1 holds a slot and the front does not move
+     - S1 set
+
+A miss registered in S4 raises ``miss_valid`` for the next cycle only, with the handle and
+``n[21:10]``. The answer pins go into the answer register, which holds the answer until the
+missed slot leaves S4. That happens in the cycle after ``fill_valid`` at the earliest, unless a
+freeze or a sweep hold stops the front. In that cycle the slot takes ``fill_frame`` and checks its
+own ``n[9:0]`` against ``fill_limit``. A good answer is written into the victim way of the S4 set,
+which is the first way whose valid bit is clear, else the way named by a 2-bit round-robin counter
+of the slice that advances on every fill into a full set. The rest of the row comes from the S4
+row register. An error answer writes nothing and the slot fails.
+
+In the fill cycle every slot in S1, S2 or S3 of the same set takes the filled way and its valid bit
+into its row, and the S3 compare of that cycle sees it as well. From the S4 miss flop (cycle 0),
+``miss_valid`` is high in cycle 1, and an answer on the pins in cycle 8 is written at the end of
+cycle 9, when the front moves again.
+
+Write-combining buffer
+----------------------
+
+The buffer holds 128 lines, direct-mapped on physical line bits [6:0]. Each index has a tag
+(physical line [41:7]), an owner entry and a valid bit in flops. The data are in eight
+128 x 64 register files, and a ninth holds the byte mask. Every byte outside a stored line's mask
+is zero, except in a line emptied by a filling merge, whose mask is zero. Every line written out
+therefore has zero data outside its strobes.
+
+A partial slot (mask neither empty nor full) that passes translation decides its kind in S4 from
+the tag, owner and valid bit of its index, and writes its own tag, owner and valid bit there in the
+same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - condition at S4
+     - S5 result
+   * - allocate
+     - index not valid
+     - the line is the slot's bytes
+   * - merge
+     - valid, same physical line and same owner
+     - The line is the old line with the slot's bytes over it. A full result is pushed to the side
+       buffer and the index is left valid with an empty mask.
+   * - evict
+     - valid, and another line or another owner
+     - The old line is pushed to the side buffer under the old owner if its mask is not empty.
+       The line is the slot's bytes.
+
+The old line seen by S5 is, in this order of priority, the line that the S6 slot writes back in the
+same cycle when it has the same index, the line that the then S6 slot wrote in the cycle of the S4
+read when it had the same index (kept in a forward register at S4), or the register-file read
+issued at S4. S6 writes the whole merged line and its mask (zero when the merge filled it) in the
+cycle it leaves.
+
+The register files have one read port, used by this priority:
+
+#. In a frozen cycle, the index of a write-combining slot in S5, so that its data stay on the
+   output.
+#. A partial slot leaving S4.
+#. The sweep.
+
+The lookup of the tags, owners and valid bits is shared between a partial S4 slot and the sweep in
+the same way, and is chosen from flops.
+
+Completion bitmaps
+------------------
+
+One 64 x 256 SRAM holds a row per message entry, where bit p is set once packet p has ended. A
+row-valid flag per entry stands for an all-zero row, so reset clears only the flags. A packet-end
+slot reads its entry's row when it leaves S4 and writes the row with its bit set when it leaves S5.
+A frozen packet-end slot in S5 reads its row again in every frozen cycle.
+
+The packet count is learnt from the packet-end slot of the packet with ``beat_last`` (count =
+packet + 1) and kept per entry. The S5 test calls a message complete when its count is known and
+every bit below the count is set. The slot carries a complete flag into S6, and the entry's
+complete flag is set as the slot leaves S6.
+
+Write-out path
+--------------
+
+Lines reach the write-out queue from three places: a full line from S4, the side buffer (two
+lines pushed by S5 merges and evictions) and the sweep line register (one line). The queue takes at
+most one line per cycle, in this order: the S4 slot, the side buffer, the sweep register. A line
+enters only while the queue holds fewer than ``WRITE_QUEUE_DEPTH`` lines.
+
+The queue is a head register, which drives ``wo_line``, ``wo_data``, ``wo_strb`` and ``wo_entry``,
+and a body of ``WRITE_QUEUE_DEPTH`` - 1 entries. An entry holds the line (42 bits), data (512),
+strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. It only
+enables the head's clock gate and moves the body pointers, the head count and ``wo_count``,
+because the head's next value is the body's oldest entry, or the incoming line when the body is
+empty, whether or not the grant is high.
+
+The top grants where ``wo_count`` less its previous grant is above zero, and the slice does not
+count a pop in its room check. At depth 1 a line therefore leaves every third cycle, at depth 2 two
+lines leave in three cycles, and from depth 3 one line leaves per cycle. A single push port is what
+lets depth 3 keep that rate. Two pushes in one cycle would drain the queue at each packet boundary
+and cost a frozen cycle per packet. The side buffer lets the merged or evicted line of a packet
+boundary wait until a cycle in which S4 pushes nothing, and every unaligned packet has two such
+cycles.
+
+Outstanding writes and completion
+---------------------------------
+
+A line is counted for its entry when it is pushed, never for an empty mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - counted in the cycle that
+     - entry
+   * - full line of a slot
+     - the slot leaves S4
+     - slot's entry
+   * - line filled by a merge
+     - the slot leaves S5
+     - slot's entry
+   * - evicted line
+     - the evicting slot leaves S5
+     - old owner
+   * - swept line
+     - its read data are captured, one cycle after the sweep read
+     - message being completed
+
+A count is registered in that cycle and added to the entry's 9-bit counter in the next. A write
+response (registered at the pin) decrements its entry's counter, and one with ``resp_error`` marks
+the entry in error. A response for an entry whose counter is zero changes nothing and becomes a
+done event of kind 1. A slice total of counted lines is kept as well, and the freeze at a total
+above 250 leaves room for the three counts in the register and three more that can start, so no
+counter passes 256.
+
+The completion sequence takes one message at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - work
+     - next
+   * - idle
+     - takes the next entry with its complete flag set, round robin after the last one taken, and
+       clears the flag
+     - match
+   * - match
+     - builds a 128-bit vector of the indexes that are valid and owned by the message
+     - sweep
+   * - sweep
+     - reads the lowest index of the vector, clears its valid bit and its vector bit, and captures
+       the line in the sweep register one cycle later. A new read waits until the register is free
+       and nothing is in flight.
+     - drain, once the vector is empty and no read is in flight
+   * - drain
+     - waits for the counter to be zero, no count of the entry in the count register and no
+       eviction of its line in S5
+     - ready
+   * - ready
+     - loads the done registers when ``done_valid`` is low and clears the entry's row-valid flag,
+       count and error flag
+     - idle
+
+An S4 slot that writes a tag clears the same index in the vector, so a line evicted during the
+sweep is pushed once, by its eviction. The sweep takes the read port in a cycle without a partial
+S4 slot. When it has lost once, it holds the S4 slot for a cycle. It does not read in a frozen
+cycle or when the total is 250 or more.
+
+The done registers drive ``done_valid``, ``done_kind``, ``done_entry``, ``done_count`` and
+``done_error``. A completion is loaded ahead of a waiting response event. A response event carries
+the entry of the first response, with ``done_count`` and ``done_error`` zero, and later ones merge
+into it while it waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls on the next
+edge, and the next event rises one cycle later at the earliest. The entry is cleared when its
+event is loaded, so the completion of another message can proceed while the event waits.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - case
+     - handling
+   * - two messages on one write-combining line
+     - message 0 ends at byte 99 and message 4 covers bytes 100 to 119 of the same line on the
+       same slice
+     - The owner is compared with the tag. Message 4's slot evicts message 0's partial line, which
+       is counted for message 0 and written with its own strobes, and then stores its own bytes.
+       Each completion waits for its own message's counter.
+   * - a fill against a row held only on the SRAM output
+     - slot k misses in S4 while slot k+1 in S1 has its row on the SRAM output
+     - The SRAM reads the S1 set again in every cycle that the front does not move. In the fill
+       cycle S0 waits, and the S1 slot moves on with the row of the previous cycle's read and
+       takes the filled way when its set matches.
+   * - write-out queue depth
+     - one message streams unaligned 4 KB packets
+     - The queue has a single push port behind the side buffer, so depth 3 gives one line per
+       cycle.
+   * - early completion
+     - a one-beat 32-byte message: its bitmap is full in S5 before its line is in the buffer
+     - The complete flag is set when the last slot leaves S6. The done event waits for the sweep,
+       the count register, the S5 evictions and a zero counter.
+   * - packet boundary inside a line
+     - packet p ends in line X and packet p + 1 starts in X one cycle later
+     - The line is forwarded from S6 to S5, and through the forward register for the
+       register-file read that meets an S6 write.
+   * - bitmap read against write
+     - a packet-end slot directly behind another packet-end slot
+     - The packet-end hold keeps it in S4 for one cycle, and then it reads the written row.
+   * - back-pressure from the write ports
+     - the write-out queue fills while lines are in S5 and S6
+     - The freeze stops S0 to S6 and the sweep in the same cycle, and frozen outputs are read
+       again.
+   * - fills against slots past the cache read
+     - a cold page, slots k+1 to k+3 have read the set before the fill
+     - Every slot of the set in S1 to S3 takes the filled way, and the valid bits travel with the
+       rows.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - holds
+     - read
+     - written
+   * - translation cache, 64 x 256
+     - four ways per set
+     - S0 set when a slot moves to S1, S1 set when the front does not move
+     - the whole S4 row with the filled way, when the missed slot leaves S4
+   * - completion bitmaps, 64 x 256
+     - a row per entry, bit p for packet p
+     - S4 entry when a packet-end slot leaves S4, S5 entry when it is frozen
+     - S5 entry when a packet-end slot leaves S5
+   * - write-combining data, 8 x 128 x 64
+     - line bytes, zero outside the mask
+     - S5 index when frozen, S4 index when a partial slot leaves S4, sweep index
+     - whole line at the S6 index when a write-combining slot leaves S6
+   * - write-combining masks, 128 x 64
+     - byte mask, zero for an empty line
+     - with the data
+     - with the data
+
+Idle
+----
+
+``idle`` is a flop set when the skid holds no beat, no residual is held and S1 to S6 are empty in
+the previous cycle. A held miss keeps its slot in S4. Lines in the side buffer, the sweep register,
+the queue and the write-combining buffer do not count, since they are translated already. A beat
+that is on the pins in cycle t keeps ``idle`` low from cycle t + 2 until it has left S6.
+
+Flops
+-----
+
+Counts at ``WRITE_QUEUE_DEPTH`` = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - input skid
+     - 1,930
+   * - residual control and stage fields with valids
+     - 340
+   * - rotator (S1 to S4 line data, residual data)
+     - 2,900
+   * - translation cache (valid bits, rows of S2 to S4, answer, miss)
+     - 1,170
+   * - write-combining tags, owners and valid bits (128 x 42)
+     - 5,380
+   * - write-combining S5, forward and S6 registers, sweep vector
+     - 2,020
+   * - bitmap state (row valid, count known, last packet)
+     - 640
+   * - write-out queue (3 x 624), side buffer (2 x 624), sweep register
+     - 3,760
+   * - counters, flags, completion and done registers
+     - 840
+   * - total
+     - about 19,000
+
+Each queue entry adds 624 flops.
+
+Assertions
+----------
+
+The RTL checks these invariants with immediate assertions in clocked blocks:
+
+* No beat arrives at a full skid, and S0 never consumes from an empty one.
+* An answer arrives only with a miss sent and no answer held, and the fill cycle has a missed slot.
+* An invalidation finds S1 to S4 empty and the slice idle.
+* The register-file read and write meet on one index only where the forward register covers it.
+  The sweep and a partial S4 slot never read together, the sweep reads only valid lines, and an S5
+  slot never needs read data while the sweep's read is on the output.
+* The bitmap SRAM is never read in S4 and written in S5 in the same cycle, and an entry is never
+  cleared while it is written.
+* No line enters a full queue, no grant meets an empty queue, and the side buffer and the sweep
+  register never overflow.
+* No counter passes 256, the total with the count register stays within 256, and no message
+  completes twice.
+* ``done_ack`` comes only with ``done_valid``.

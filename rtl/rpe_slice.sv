@@ -1,0 +1,573 @@
+// Placement slice that writes one line slot per cycle and reports completed messages.
+module rpe_slice #(
+  parameter int WRITE_QUEUE_DEPTH = 3
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,              // chains are stitched by the flow
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]  scan_out,
+
+  input  logic         beat_valid,
+  input  logic [511:0] beat_data,
+  input  logic [63:0]  beat_byte_en,
+  input  logic [5:0]   beat_entry,
+  input  logic [15:0]  beat_region,
+  input  logic [31:0]  beat_offset,
+  input  logic [7:0]   beat_packet,
+  input  logic         beat_end,
+  input  logic         beat_last,
+  output logic         beat_hold,
+  output logic         idle,
+
+  output logic         miss_valid,
+  output logic [15:0]  miss_region,
+  output logic [11:0]  miss_page,
+  input  logic         fill_valid,
+  input  logic         fill_error,
+  input  logic [31:0]  fill_frame,
+  input  logic [9:0]   fill_limit,
+  input  logic         invalidate,
+
+  output logic [2:0]   wo_count,
+  output logic [41:0]  wo_line,
+  output logic [511:0] wo_data,
+  output logic [63:0]  wo_strb,
+  output logic [5:0]   wo_entry,
+  input  logic         wo_grant,
+
+  input  logic         resp_valid,
+  input  logic [5:0]   resp_entry,
+  input  logic         resp_error,
+
+  output logic         done_valid,
+  output logic         done_kind,
+  output logic [5:0]   done_entry,
+  output logic [8:0]   done_count,
+  output logic         done_error,
+  input  logic         done_ack
+);
+
+  // RESET
+  // The reset input is registered beside its pin, so the tree to the control flops has a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // SKID AND S0
+  logic         head_valid;
+  logic [639:0] head_word;
+  logic         skid_empty;
+  logic         consume;
+  logic         s0_slot;
+  logic         s0_flush;
+  logic         s0_merge;
+  logic [5:0]   s0_shift;
+  logic [5:0]   s0_entry;
+  logic [15:0]  s0_region;
+  logic [7:0]   s0_packet;
+  logic         s0_last;
+  logic         s0_packet_end;
+  logic [21:0]  s0_line;
+  logic         s0_beyond;
+  logic [511:0] s0_data;
+  logic [63:0]  s0_byte_en;
+  logic         residual_valid;
+
+  // stage valids
+  logic         s1_valid;
+  logic         s2_valid;
+  logic         s3_valid;
+  logic         s4_valid;
+  logic         s5_valid;
+  logic         s6_valid;
+
+  // slot fields by stage
+  logic [5:0]   s1_entry;
+  logic [15:0]  s1_region;
+  logic [7:0]   s1_packet;
+  logic         s1_last;
+  logic         s1_packet_end;
+  logic [21:0]  s1_line;
+  logic         s1_beyond;
+  logic [5:0]   s2_entry;
+  logic [15:0]  s2_region;
+  logic [7:0]   s2_packet;
+  logic         s2_last;
+  logic         s2_packet_end;
+  logic [21:0]  s2_line;
+  logic         s2_beyond;
+  logic [5:0]   s3_entry;
+  logic [15:0]  s3_region;
+  logic [7:0]   s3_packet;
+  logic         s3_last;
+  logic         s3_packet_end;
+  logic [21:0]  s3_line;
+  logic         s3_beyond;
+  logic [5:0]   s4_entry;
+  logic [15:0]  s4_region;
+  logic [7:0]   s4_packet;
+  logic         s4_last;
+  logic         s4_packet_end;
+  logic [21:0]  s4_line;
+  logic [5:0]   s5_entry;
+  logic [7:0]   s5_packet;
+  logic         s5_last;
+  logic         s5_packet_end;
+  logic         s6_complete;
+  logic [5:0]   s6_entry;
+
+  // S4 line and translation
+  logic [511:0] s4_data;
+  logic [63:0]  s4_mask;
+  logic         s4_full;
+  logic         s4_partial;
+  logic         s4_miss;
+  logic         s4_fail_early;
+  logic         s4_fail;
+  logic [31:0]  s4_frame;
+  logic [41:0]  s4_physical;
+  logic         fill_have;
+
+  // stalls
+  logic         s4_push_possible;
+  logic         side_can_move;
+  logic         freeze_queue;
+  logic         freeze_side;
+  logic         freeze_total;
+  logic         freeze;
+  logic         sweep_allow;
+  logic         miss_wait;
+  logic         bitmap_hold;
+  logic         s4_hold;
+  logic         front_move;
+  logic         cache_fill;
+  logic         s0_move;
+  logic         s0_read;
+  logic         s4_advance;
+  logic         s5_advance;
+  logic         s6_advance;
+
+  // write-combining buffer
+  logic         sweep_hold;
+  logic         sweep_pending;
+  logic         sweep_inflight;
+  logic         sweep_capture;
+  logic [41:0]  sweep_line;
+  logic [511:0] sweep_data;
+  logic [63:0]  sweep_strb;
+  logic         side_push;
+  logic [41:0]  side_line;
+  logic [511:0] side_data;
+  logic [63:0]  side_strb;
+  logic [5:0]   side_entry;
+  logic         s5_may_push;
+  logic         s5_evict;
+  logic [5:0]   s5_evict_owner;
+
+  // queue, bitmap and tracker
+  logic [1:0]   side_count;
+  logic         sweep_held;
+  logic         s4_push;
+  logic         s5_full;
+  logic         sweep_match;
+  logic         sweep_active;
+  logic [5:0]   sweep_entry;
+  logic [8:0]   entry_count;
+  logic         clear;
+  logic [5:0]   clear_entry;
+  logic         total_high;
+  logic         total_low;
+
+  logic         s1_clk;
+  logic         s2_clk;
+  logic         s3_clk;
+  logic         s4_clk;
+  logic         s5_clk;
+  logic         s6_clk;
+
+  assign scan_out = 16'd0;
+
+  // INPUT SKID
+  rpe_slice_skid u_skid (
+    .clk        (clk),
+    .rst_n        (reset_n),
+    .scan_en    (scan_en),
+    .beat_valid (beat_valid),
+    .beat_word  ({beat_data, beat_byte_en, beat_entry, beat_region, beat_offset, beat_packet,
+                  beat_end, beat_last}),
+    .consume    (consume),
+    .head_valid (head_valid),
+    .head_word  (head_word),
+    .empty      (skid_empty),
+    .beat_hold  (beat_hold)
+  );
+
+  // S0 SLOT FORMATION
+  rpe_slice_former u_former (
+    .clk             (clk),
+    .rst_n             (reset_n),
+    .scan_en         (scan_en),
+    .head_valid      (head_valid),
+    .head_word       (head_word),
+    .move            (s0_move),
+    .slot_valid      (s0_slot),
+    .consume         (consume),
+    .slot_flush      (s0_flush),
+    .slot_merge      (s0_merge),
+    .slot_shift      (s0_shift),
+    .slot_entry      (s0_entry),
+    .slot_region     (s0_region),
+    .slot_packet     (s0_packet),
+    .slot_last       (s0_last),
+    .slot_packet_end (s0_packet_end),
+    .slot_line       (s0_line),
+    .slot_beyond     (s0_beyond),
+    .slot_data       (s0_data),
+    .slot_byte_en    (s0_byte_en),
+    .residual_valid  (residual_valid)
+  );
+
+  // STALLS
+  // Every stall is decoded from flops. A freeze stops S0 to S6 and the sweep, and is raised when the
+  // queue or the side buffer could overflow in this cycle. Up to three counts are in their register
+  // and three more can start, so the total is held at 250 to keep it within 256.
+  assign s4_push_possible = s4_valid && s4_full && (s4_miss ? fill_have : !s4_fail_early);
+  assign side_can_move    = !s4_push_possible && (wo_count < 3'(WRITE_QUEUE_DEPTH));
+  assign freeze_queue     = (wo_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
+  assign freeze_side      = (side_count == 2'd2) && s5_may_push && !side_can_move;
+  assign freeze_total     = total_high;
+  assign freeze           = freeze_queue || freeze_side || freeze_total;
+  assign sweep_allow      = total_low;
+
+  assign miss_wait   = s4_miss && !fill_have;
+  assign bitmap_hold = s4_packet_end && s5_valid && s5_packet_end;
+  assign s4_hold     = s4_valid && (miss_wait || bitmap_hold || sweep_hold);
+  assign front_move  = !freeze && !s4_hold;
+  assign cache_fill  = front_move && s4_valid && s4_miss;
+  assign s0_move     = front_move && !cache_fill;
+  assign s0_read     = s0_move && s0_slot;
+  assign s4_advance  = front_move && s4_valid;
+  assign s5_advance  = !freeze && s5_valid;
+  assign s6_advance  = !freeze && s6_valid;
+
+  // STAGE VALIDS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+    end else begin
+      if (front_move) begin
+        s1_valid <= s0_read;
+        s2_valid <= s1_valid;
+        s3_valid <= s2_valid;
+        s4_valid <= s3_valid;
+      end
+      if (!freeze) begin
+        s5_valid <= s4_advance;
+        s6_valid <= s5_valid;
+      end
+    end
+  end
+
+  // SLOT FIELDS
+  rpe_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_read),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_entry      <= s0_entry;
+    s1_region     <= s0_region;
+    s1_packet     <= s0_packet;
+    s1_last       <= s0_last;
+    s1_packet_end <= s0_packet_end;
+    s1_line       <= s0_line;
+    s1_beyond     <= s0_beyond;
+  end
+
+  rpe_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (front_move && s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_entry      <= s1_entry;
+    s2_region     <= s1_region;
+    s2_packet     <= s1_packet;
+    s2_last       <= s1_last;
+    s2_packet_end <= s1_packet_end;
+    s2_line       <= s1_line;
+    s2_beyond     <= s1_beyond;
+  end
+
+  rpe_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (front_move && s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_entry      <= s2_entry;
+    s3_region     <= s2_region;
+    s3_packet     <= s2_packet;
+    s3_last       <= s2_last;
+    s3_packet_end <= s2_packet_end;
+    s3_line       <= s2_line;
+    s3_beyond     <= s2_beyond;
+  end
+
+  rpe_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (front_move && s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_entry      <= s3_entry;
+    s4_region     <= s3_region;
+    s4_packet     <= s3_packet;
+    s4_last       <= s3_last;
+    s4_packet_end <= s3_packet_end;
+    s4_line       <= s3_line;
+  end
+
+  rpe_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_advance),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_entry      <= s4_entry;
+    s5_packet     <= s4_packet;
+    s5_last       <= s4_last;
+    s5_packet_end <= s4_packet_end;
+  end
+
+  rpe_clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_advance),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    s6_complete <= s5_packet_end && s5_full;
+    s6_entry    <= s5_entry;
+  end
+
+  // ROTATOR
+  rpe_slice_rotator u_rotator (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .s1_load    (s0_read),
+    .s0_data    (s0_data),
+    .s0_byte_en (s0_byte_en),
+    .s0_shift   (s0_shift),
+    .s0_flush   (s0_flush),
+    .s0_merge   (s0_merge),
+    .s2_load    (front_move && s1_valid),
+    .s3_load    (front_move && s2_valid),
+    .s4_load    (front_move && s3_valid),
+    .s4_data    (s4_data),
+    .s4_mask    (s4_mask),
+    .s4_full    (s4_full),
+    .s4_partial (s4_partial)
+  );
+
+  // TRANSLATION CACHE
+  rpe_slice_tcache u_tcache (
+    .clk             (clk),
+    .rst_n             (reset_n),
+    .scan_en         (scan_en),
+    .s0_read         (s0_read),
+    .s0_set          (s0_line[15:10] ^ s0_region[5:0]),
+    .front_move      (front_move),
+    .s1_valid        (s1_valid),
+    .s2_valid        (s2_valid),
+    .s3_valid        (s3_valid),
+    .s4_valid        (s4_valid),
+    .cache_fill      (cache_fill),
+    .s3_region       (s3_region),
+    .s3_page_high    (s3_line[21:16]),
+    .s3_line_in_page (s3_line[9:0]),
+    .s3_beyond       (s3_beyond),
+    .s4_region       (s4_region),
+    .s4_line         (s4_line),
+    .fill_valid      (fill_valid),
+    .fill_error      (fill_error),
+    .fill_frame      (fill_frame),
+    .fill_limit      (fill_limit),
+    .invalidate      (invalidate),
+    .s4_miss         (s4_miss),
+    .s4_fail_early   (s4_fail_early),
+    .fill_have       (fill_have),
+    .s4_fail         (s4_fail),
+    .s4_frame        (s4_frame),
+    .miss_valid      (miss_valid),
+    .miss_region     (miss_region),
+    .miss_page       (miss_page)
+  );
+
+  assign s4_physical = {s4_frame, s4_line[9:0]};
+  assign s4_push     = s4_advance && s4_full && !s4_fail;
+
+  // WRITE-COMBINING BUFFER
+  rpe_slice_wcbuf u_wcbuf (
+    .clk            (clk),
+    .rst_n            (reset_n),
+    .scan_en        (scan_en),
+    .s4_advance     (s4_advance),
+    .s4_partial     (s4_valid && s4_partial),
+    .s4_fail        (s4_fail),
+    .s4_physical    (s4_physical),
+    .s4_entry       (s4_entry),
+    .s4_data        (s4_data),
+    .s4_mask        (s4_mask),
+    .freeze         (freeze),
+    .sweep_match    (sweep_match),
+    .sweep_active   (sweep_active),
+    .sweep_entry    (sweep_entry),
+    .sweep_room     (!sweep_held),
+    .sweep_allow    (sweep_allow),
+    .sweep_hold     (sweep_hold),
+    .sweep_pending  (sweep_pending),
+    .sweep_inflight (sweep_inflight),
+    .sweep_capture  (sweep_capture),
+    .sweep_line     (sweep_line),
+    .sweep_data     (sweep_data),
+    .sweep_strb     (sweep_strb),
+    .side_push      (side_push),
+    .side_line      (side_line),
+    .side_data      (side_data),
+    .side_strb      (side_strb),
+    .side_entry     (side_entry),
+    .s5_may_push    (s5_may_push),
+    .s5_evict       (s5_evict),
+    .s5_evict_owner (s5_evict_owner)
+  );
+
+  // COMPLETION BITMAPS
+  rpe_slice_bitmap u_bitmap (
+    .clk         (clk),
+    .rst_n         (reset_n),
+    .scan_en     (scan_en),
+    .s4_read     (s4_advance && s4_packet_end),
+    .s4_entry    (s4_entry),
+    .freeze      (freeze),
+    .s5_end      (s5_valid && s5_packet_end),
+    .s5_entry    (s5_entry),
+    .s5_packet   (s5_packet),
+    .s5_last     (s5_last),
+    .s5_full     (s5_full),
+    .clear       (clear),
+    .clear_entry (clear_entry),
+    .query_entry (sweep_entry),
+    .query_count (entry_count)
+  );
+
+  // WRITE-OUT QUEUE
+  rpe_slice_outq #(
+    .DEPTH (WRITE_QUEUE_DEPTH)
+  ) u_outq (
+    .clk         (clk),
+    .rst_n         (reset_n),
+    .scan_en     (scan_en),
+    .s4_push     (s4_push),
+    .s4_line     (s4_physical),
+    .s4_data     (s4_data),
+    .s4_entry    (s4_entry),
+    .side_push   (side_push),
+    .side_line   (side_line),
+    .side_data   (side_data),
+    .side_strb   (side_strb),
+    .side_entry  (side_entry),
+    .sweep_push  (sweep_capture),
+    .sweep_line  (sweep_line),
+    .sweep_data  (sweep_data),
+    .sweep_strb  (sweep_strb),
+    .sweep_entry (sweep_entry),
+    .wo_grant    (wo_grant),
+    .wo_count    (wo_count),
+    .wo_line     (wo_line),
+    .wo_data     (wo_data),
+    .wo_strb     (wo_strb),
+    .wo_entry    (wo_entry),
+    .side_count  (side_count),
+    .sweep_held  (sweep_held)
+  );
+
+  // COUNTERS AND DONE EVENTS
+  rpe_slice_tracker u_tracker (
+    .clk               (clk),
+    .rst_n               (reset_n),
+    .scan_en           (scan_en),
+    .count_s4          (s4_push),
+    .count_s4_entry    (s4_entry),
+    .count_side        (side_push),
+    .count_side_entry  (side_entry),
+    .count_sweep       (sweep_capture),
+    .count_sweep_entry (sweep_entry),
+    .error_mark        (s4_advance && s4_fail),
+    .error_entry       (s4_entry),
+    .resp_valid        (resp_valid),
+    .resp_entry        (resp_entry),
+    .resp_error        (resp_error),
+    .complete_valid    (s6_advance && s6_complete),
+    .complete_entry    (s6_entry),
+    .s5_evict          (s5_evict),
+    .s5_evict_owner    (s5_evict_owner),
+    .sweep_pending     (sweep_pending),
+    .sweep_inflight    (sweep_inflight),
+    .sweep_match       (sweep_match),
+    .sweep_active      (sweep_active),
+    .sweep_entry       (sweep_entry),
+    .entry_count       (entry_count),
+    .clear             (clear),
+    .clear_entry       (clear_entry),
+    .total_high        (total_high),
+    .total_low         (total_low),
+    .done_valid        (done_valid),
+    .done_kind         (done_kind),
+    .done_entry        (done_entry),
+    .done_count        (done_count),
+    .done_error        (done_error),
+    .done_ack          (done_ack)
+  );
+
+  // IDLE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= skid_empty && !residual_valid
+           && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(s4_push && (wo_count >= 3'(WRITE_QUEUE_DEPTH))));
+      assert (!(invalidate && !idle));
+      assert (WRITE_QUEUE_DEPTH >= 1 && WRITE_QUEUE_DEPTH <= 4);
+    end
+  end
+
+endmodule

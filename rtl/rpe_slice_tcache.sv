@@ -1,0 +1,335 @@
+// Translation cache of the slice with its miss request and fill.
+module rpe_slice_tcache (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // S0 lookup
+  input  logic         s0_read,
+  input  logic [5:0]   s0_set,
+
+  // pipeline control
+  input  logic         front_move,
+  input  logic         s1_valid,
+  input  logic         s2_valid,
+  input  logic         s3_valid,
+  input  logic         s4_valid,
+  input  logic         cache_fill,           // the held slot leaves S4 on its answer
+
+  // slot fields
+  input  logic [15:0]  s3_region,
+  input  logic [5:0]   s3_page_high,         // region page [11:6]
+  input  logic [9:0]   s3_line_in_page,
+  input  logic         s3_beyond,
+  input  logic [15:0]  s4_region,
+  input  logic [21:0]  s4_line,
+
+  // answer and invalidation pins
+  input  logic         fill_valid,
+  input  logic         fill_error,
+  input  logic [31:0]  fill_frame,
+  input  logic [9:0]   fill_limit,
+  input  logic         invalidate,
+
+  // S4 translation
+  output logic         s4_miss,
+  output logic         s4_fail_early,        // failure known before S4, not looked up again
+  output logic         fill_have,
+  output logic         s4_fail,
+  output logic [31:0]  s4_frame,
+
+  // miss request
+  output logic         miss_valid,
+  output logic [15:0]  miss_region,
+  output logic [11:0]  miss_page
+);
+
+  // Way layout: limit [63:54], frame [53:22], key [21:16], tag [15:0].
+  logic [3:0]   way_valid [64];
+  logic [1:0]   round_robin;
+  logic         invalidate_q;
+
+  logic         fill_valid_q;
+  logic         fill_keep;
+  logic         fill_error_q;
+  logic [31:0]  fill_frame_q;
+  logic [9:0]   fill_limit_q;
+  logic         fill_clk;
+
+  logic [5:0]   s1_set;
+  logic [3:0]   s1_way_valid;
+  logic [5:0]   s2_set;
+  logic [255:0] s2_row;
+  logic [3:0]   s2_way_valid;
+  logic [5:0]   s3_set;
+  logic [255:0] s3_row;
+  logic [3:0]   s3_way_valid;
+  logic [5:0]   s4_set;
+  logic [255:0] s4_row;
+  logic         s4_fail_q;
+  logic [31:0]  s4_frame_q;
+
+  logic         sram_enable;
+  logic         sram_write;
+  logic [5:0]   sram_address;
+  logic [255:0] sram_read_data;
+  logic [255:0] fill_row;
+
+  logic         fill_apply;
+  logic [63:0]  fill_way;
+  logic [3:0]   fill_valid_set;
+  logic [1:0]   victim;
+  logic [3:0]   victim_bit;
+
+  logic [255:0] s2_row_next;
+  logic [3:0]   s2_valid_next;
+  logic [255:0] s3_row_next;
+  logic [3:0]   s3_valid_next;
+  logic [255:0] s3_row_seen;
+  logic [3:0]   s3_valid_seen;
+
+  logic [15:0]  s3_tag;
+  logic [3:0]   s3_match;
+  logic         s3_hit;
+  logic [63:0]  s3_way;
+  logic         s3_key_bad;
+  logic         s3_limit_bad;
+  logic         s3_fail;
+  logic         s3_miss;
+  logic         fill_limit_bad;
+  logic         miss_sent;
+  logic         miss_next;
+
+  logic         s1_clk;
+  logic         s2_clk;
+  logic         s3_clk;
+  logic         s4_clk;
+  logic         miss_clk;
+
+  // ANSWER REGISTER
+  // The answer is held until the waiting slot leaves S4, which a freeze can delay.
+  rpe_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_error_q <= fill_error;
+    fill_frame_q <= fill_frame;
+    fill_limit_q <= fill_limit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= 1'b0;
+      fill_keep    <= 1'b0;
+      invalidate_q <= 1'b0;
+    end else begin
+      fill_valid_q <= fill_valid;
+      fill_keep    <= fill_have && !cache_fill;
+      invalidate_q <= invalidate;
+    end
+  end
+
+  assign fill_have = fill_valid_q || fill_keep;
+
+  // FILL WAY
+  assign fill_apply     = cache_fill && !fill_error_q;
+  assign fill_way       = {fill_limit_q, fill_frame_q, s4_region[15:10], s4_region[9:0], s4_line[21:16]};
+  assign fill_valid_set = way_valid[s4_set];
+
+  always_comb begin
+    if (!fill_valid_set[0]) begin
+      victim = 2'd0;
+    end else if (!fill_valid_set[1]) begin
+      victim = 2'd1;
+    end else if (!fill_valid_set[2]) begin
+      victim = 2'd2;
+    end else if (!fill_valid_set[3]) begin
+      victim = 2'd3;
+    end else begin
+      victim = round_robin;
+    end
+  end
+
+  assign victim_bit = 4'b0001 << victim;
+
+  always_comb begin
+    fill_row = s4_row;
+    fill_row[victim*64 +: 64] = fill_way;
+  end
+
+  // TRANSLATION SRAM
+  // A slot held in S1 has its row only on the SRAM output, so the set is read again in every cycle
+  // that the front does not move. The fill cycle writes and moves the front, and S0 waits in it.
+  assign sram_write   = fill_apply;
+  assign sram_enable  = fill_apply || s0_read || (!front_move && s1_valid);
+  assign sram_address = fill_apply ? s4_set : (s0_read ? s0_set : s1_set);
+
+  rpe_sram_64x256 u_sram (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (fill_row),
+    .read_data  (sram_read_data)
+  );
+
+  // VALID BITS
+  always_ff @(posedge clk) begin
+    if (!rst_n || invalidate_q) begin
+      for (int s = 0; s < 64; s++) begin
+        way_valid[s] <= 4'd0;
+      end
+      round_robin <= 2'd0;
+    end else if (fill_apply) begin
+      way_valid[s4_set] <= fill_valid_set | victim_bit;
+      if (fill_valid_set == 4'hf) begin
+        round_robin <= round_robin + 2'd1;
+      end
+    end
+  end
+
+  // ROW UPDATES ON A FILL
+  // Every slot in S1 to S3 of the filled set takes the new way and its valid bit.
+  always_comb begin
+    s2_row_next   = sram_read_data;
+    s2_valid_next = s1_way_valid;
+    if (fill_apply && (s1_set == s4_set)) begin
+      s2_row_next[victim*64 +: 64] = fill_way;
+      s2_valid_next = s1_way_valid | victim_bit;
+    end
+
+    s3_row_next   = s2_row;
+    s3_valid_next = s2_way_valid;
+    if (fill_apply && (s2_set == s4_set)) begin
+      s3_row_next[victim*64 +: 64] = fill_way;
+      s3_valid_next = s2_way_valid | victim_bit;
+    end
+
+    s3_row_seen   = s3_row;
+    s3_valid_seen = s3_way_valid;
+    if (fill_apply && (s3_set == s4_set)) begin
+      s3_row_seen[victim*64 +: 64] = fill_way;
+      s3_valid_seen = s3_way_valid | victim_bit;
+    end
+  end
+
+  // S1 REGISTER
+  rpe_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_read),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_set       <= s0_set;
+    s1_way_valid <= way_valid[s0_set];
+  end
+
+  // S2 ROW REGISTER
+  rpe_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (front_move && s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_set       <= s1_set;
+    s2_row       <= s2_row_next;
+    s2_way_valid <= s2_valid_next;
+  end
+
+  // S3 ROW REGISTER
+  rpe_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (front_move && s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_set       <= s2_set;
+    s3_row       <= s3_row_next;
+    s3_way_valid <= s3_valid_next;
+  end
+
+  // S3 HIT CHECK
+  assign s3_tag = {s3_region[9:0], s3_page_high};
+
+  always_comb begin
+    s3_way = '0;
+    for (int w = 0; w < 4; w++) begin
+      s3_match[w] = s3_valid_seen[w] && (s3_row_seen[w*64 +: 16] == s3_tag);
+      s3_way      = s3_way | (s3_row_seen[w*64 +: 64] & {64{s3_match[w]}});
+    end
+  end
+
+  assign s3_hit       = (s3_match != 4'd0);
+  assign s3_key_bad   = (s3_way[21:16] != s3_region[15:10]);
+  assign s3_limit_bad = (s3_way[63:54] != 10'd0) && (s3_line_in_page >= s3_way[63:54]);
+  assign s3_fail      = s3_beyond || (s3_hit && (s3_key_bad || s3_limit_bad));
+  assign s3_miss      = !s3_beyond && !s3_hit;
+
+  // S4 REGISTER
+  rpe_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (front_move && s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_set     <= s3_set;
+    s4_row     <= s3_row_seen;
+    s4_miss    <= s3_miss;
+    s4_fail_q  <= s3_fail;
+    s4_frame_q <= s3_way[53:22];
+  end
+
+  // S4 TRANSLATION
+  // A slot that missed takes its translation from the answer and checks its own line in the page.
+  assign fill_limit_bad = (fill_limit_q != 10'd0) && (s4_line[9:0] >= fill_limit_q);
+  assign s4_fail_early  = s4_fail_q;
+  assign s4_fail        = s4_miss ? (fill_error_q || fill_limit_bad) : s4_fail_q;
+  assign s4_frame       = s4_miss ? fill_frame_q : s4_frame_q;
+
+  // MISS REQUEST
+  assign miss_next = s4_valid && s4_miss && !miss_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      miss_sent  <= 1'b0;
+    end else begin
+      miss_valid <= miss_next;
+      miss_sent  <= (miss_sent || miss_next) && !cache_fill;
+    end
+  end
+
+  rpe_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (miss_next),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  always_ff @(posedge miss_clk) begin
+    miss_region <= s4_region;
+    miss_page   <= s4_line[21:10];
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_valid && !(miss_sent && !fill_have)));
+      assert (!(cache_fill && !(s4_valid && s4_miss && fill_have)));
+      assert (!(invalidate_q && (s1_valid || s2_valid || s3_valid || s4_valid)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,310 @@
+// Outstanding-write counters, completion sequence and done events of the slice.
+module rpe_slice_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // lines entering the write-out path
+  input  logic        count_s4,
+  input  logic [5:0]  count_s4_entry,
+  input  logic        count_side,
+  input  logic [5:0]  count_side_entry,
+  input  logic        count_sweep,
+  input  logic [5:0]  count_sweep_entry,
+
+  // translation errors
+  input  logic        error_mark,
+  input  logic [5:0]  error_entry,
+
+  // write response pins
+  input  logic        resp_valid,
+  input  logic [5:0]  resp_entry,
+  input  logic        resp_error,
+
+  // completion
+  input  logic        complete_valid,
+  input  logic [5:0]  complete_entry,
+  input  logic        s5_evict,
+  input  logic [5:0]  s5_evict_owner,
+  input  logic        sweep_pending,
+  input  logic        sweep_inflight,
+  output logic        sweep_match,
+  output logic        sweep_active,
+  output logic [5:0]  sweep_entry,
+  input  logic [8:0]  entry_count,
+  output logic        clear,
+  output logic [5:0]  clear_entry,
+  output logic        total_high,           // more than 250 lines counted and not answered
+  output logic        total_low,            // fewer than 250
+
+  // done events
+  output logic        done_valid,
+  output logic        done_kind,
+  output logic [5:0]  done_entry,
+  output logic [8:0]  done_count,
+  output logic        done_error,
+  input  logic        done_ack
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    MATCH,
+    SWEEP,
+    DRAIN,
+    READY
+  } state_t;
+
+  state_t      state;
+  logic [5:0]  message;
+
+  // counts applied one cycle after the line moved
+  logic        pending_s4;
+  logic [5:0]  pending_s4_entry;
+  logic        pending_side;
+  logic [5:0]  pending_side_entry;
+  logic        pending_sweep;
+  logic [5:0]  pending_sweep_entry;
+  logic [1:0]  pending_sum;
+
+  logic        resp_valid_q;
+  logic [5:0]  resp_entry_q;
+  logic        resp_error_q;
+  logic        resp_take;
+  logic        stray_event;
+
+  logic [8:0]  counter [64];
+  logic [8:0]  counter_next [64];
+  logic [63:0] counter_busy;                 // counter not zero
+  logic [8:0]  total;
+  logic [8:0]  total_next;
+  logic [63:0] error_flag;
+  logic [63:0] complete_flag;
+
+  logic [63:0] complete_above;
+  logic [5:0]  pick_any;
+  logic [5:0]  pick_above;
+  logic        any_above;
+  logic [5:0]  pick;
+  logic        message_busy;
+
+  logic        stray_pending;
+  logic [5:0]  stray_entry;
+  logic        load_completion;
+  logic        load_stray;
+  logic        load_done;
+  logic        done_clk;
+
+  // INPUT AND COUNT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_s4    <= 1'b0;
+      pending_side  <= 1'b0;
+      pending_sweep <= 1'b0;
+      resp_valid_q  <= 1'b0;
+    end else begin
+      pending_s4    <= count_s4;
+      pending_side  <= count_side;
+      pending_sweep <= count_sweep;
+      resp_valid_q  <= resp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_s4_entry    <= count_s4_entry;
+    pending_side_entry  <= count_side_entry;
+    pending_sweep_entry <= count_sweep_entry;
+    resp_entry_q        <= resp_entry;
+    resp_error_q        <= resp_error;
+  end
+
+  assign pending_sum = {1'b0, pending_s4} + {1'b0, pending_side} + {1'b0, pending_sweep};
+  assign total_next  = total + {7'd0, pending_sum} - {8'd0, resp_take};
+
+  // OUTSTANDING COUNTERS
+  // A response for an entry with nothing outstanding is not counted and becomes an event.
+  assign resp_take   = resp_valid_q && counter_busy[resp_entry_q];
+  assign stray_event = resp_valid_q && !counter_busy[resp_entry_q];
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      counter_next[e] = counter[e]
+                      + 9'(pending_s4 && (pending_s4_entry == 6'(e)))
+                      + 9'(pending_side && (pending_side_entry == 6'(e)))
+                      + 9'(pending_sweep && (pending_sweep_entry == 6'(e)))
+                      - 9'(resp_take && (resp_entry_q == 6'(e)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 64; e++) begin
+        counter[e] <= 9'd0;
+      end
+      counter_busy <= '0;
+      total      <= 9'd0;
+      total_high <= 1'b0;
+      total_low  <= 1'b1;
+    end else begin
+      for (int e = 0; e < 64; e++) begin
+        counter[e]      <= counter_next[e];
+        counter_busy[e] <= (counter_next[e] != 9'd0);
+      end
+      total      <= total_next;
+      total_high <= (total_next > 9'd250);
+      total_low  <= (total_next < 9'd250);
+    end
+  end
+
+  // ERROR AND COMPLETE FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_flag    <= '0;
+      complete_flag <= '0;
+    end else begin
+      for (int e = 0; e < 64; e++) begin
+        if (clear && (clear_entry == 6'(e))) begin
+          error_flag[e] <= 1'b0;
+        end else if ((error_mark && (error_entry == 6'(e)))
+                  || (resp_take && resp_error_q && (resp_entry_q == 6'(e)))) begin
+          error_flag[e] <= 1'b1;
+        end
+
+        if (complete_valid && (complete_entry == 6'(e))) begin
+          complete_flag[e] <= 1'b1;
+        end else if ((state == IDLE) && (complete_flag != '0) && (pick == 6'(e))) begin
+          complete_flag[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // COMPLETION PICK
+  // Round robin from the entry after the last one taken.
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      complete_above[e] = complete_flag[e] && (6'(e) > message);
+    end
+    pick_any   = 6'd0;
+    pick_above = 6'd0;
+    for (int e = 63; e >= 0; e--) begin
+      if (complete_flag[e]) begin
+        pick_any = 6'(e);
+      end
+      if (complete_above[e]) begin
+        pick_above = 6'(e);
+      end
+    end
+  end
+
+  assign any_above = (complete_above != '0);
+  assign pick      = any_above ? pick_above : pick_any;
+
+  // COMPLETION SEQUENCE
+  // The sweep starts once the message's last slot has left S6. The event waits until every line of
+  // the message has been swept and counted, and every count has returned to zero.
+  assign message_busy = counter_busy[message]
+                     || (pending_s4 && (pending_s4_entry == message))
+                     || (pending_side && (pending_side_entry == message))
+                     || (pending_sweep && (pending_sweep_entry == message))
+                     || (s5_evict && (s5_evict_owner == message));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state   <= IDLE;
+      message <= 6'd63;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (complete_flag != '0) begin
+            state   <= MATCH;
+            message <= pick;
+          end
+        end
+        MATCH: begin
+          state <= SWEEP;
+        end
+        SWEEP: begin
+          if (!sweep_pending && !sweep_inflight) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!message_busy) begin
+            state <= READY;
+          end
+        end
+        READY: begin
+          if (load_completion) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign sweep_match  = (state == MATCH);
+  assign sweep_active = (state == SWEEP);
+  assign sweep_entry  = message;
+  assign clear        = load_completion;
+  assign clear_entry  = message;
+
+  // DONE EVENTS
+  // A completion goes ahead of a waiting response event. Response events that come while one is
+  // waiting are merged into it.
+  assign load_completion = !done_valid && (state == READY);
+  assign load_stray      = !done_valid && (state != READY) && stray_pending;
+  assign load_done       = load_completion || load_stray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stray_pending <= 1'b0;
+    end else begin
+      stray_pending <= (stray_pending && !load_stray) || stray_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stray_event && (!stray_pending || load_stray)) begin
+      stray_entry <= resp_entry_q;
+    end
+  end
+
+  rpe_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (load_done),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_kind  <= load_stray;
+    done_entry <= load_stray ? stray_entry : message;
+    done_count <= load_stray ? 9'd0 : entry_count;
+    done_error <= load_stray ? 1'b0 : error_flag[message];
+  end
+
+  // The acknowledge is used in its own cycle, so the event falls on the next edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= done_valid ? !done_ack : load_done;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(done_ack && !done_valid));
+      assert (({1'b0, total} + {8'd0, pending_sum}) <= 10'd256);
+      assert (!(complete_valid && complete_flag[complete_entry]));
+      for (int e = 0; e < 64; e++) begin
+        assert (counter[e] <= 9'd256);
+      end
+    end
+  end
+
+endmodule
