@@ -4,7 +4,7 @@ Design review
 The plan of the design, which the specification records, was reviewed by reading against the
 requirements before design work. Each finding below was shown with a concrete failing case, and
 the plan was fixed. R1 to R12 come from the first review and R13 to R17 from a second review of
-the plan. Work that later changes the architecture is reviewed the same way and added here.
+the plan. R18 to R20 were found by the Murphi pipeline model while the slice was written. Work that later changes the architecture is reviewed the same way and added here.
 
 The last column names the bench run, model or flow run that covers the finding. Bench runs are
 named by their plusargs (``test=workload`` and so on). The results are kept in ``runs/`` and in
@@ -167,3 +167,26 @@ the sign-off reports, not in this table.
      - serious
      - Depth 3 is the minimum. ``WRITE_QUEUE_DEPTH`` is chosen between 3 and 4 by cell count.
      - ``test=workload`` (``FIGURE packet_cycles``)
+   * - R18
+     - Found by the pipeline model. A sweep read finds its line already taken by another
+       message's slot, yet still forwards "line gone" to the next slot, which then skips an
+       eviction, so the other message's bytes are never written and it never completes.
+     - serious
+     - A sweep that finds no line of its message forwards nothing. In the RTL the sweep reads
+       through its own pick register, and a pick that the S4 slot has just claimed is marked
+       stale and dropped.
+     - pipeline model (switch ``FIX_EMPTY_SWEEP``); no directed bench test yet
+   * - R19
+     - Found by the pipeline model. With an outstanding limit below the 128 buffer lines plus
+       the lines in S5 and S6, every counted line can be held inside the slice when the freeze
+       starts, and no response ever comes.
+     - serious
+     - The freeze starts above 250 outstanding writes, well above the 130 lines the slice can
+       hold, so a frozen slice always has writes in flight that will answer.
+     - pipeline model (deadlock check with the limit set to 3); ``test=backpressure``
+   * - R20
+     - Found by the pipeline model. The register-file and bitmap read data last one cycle, so a
+       slot frozen in S5 loses its read and merges with an undefined row when the freeze ends.
+     - serious
+     - A slot frozen in S5 reads its index and its bitmap row again in every frozen cycle.
+     - pipeline model (switch ``FIX_S5_REREAD``); ``test=backpressure``

@@ -103,7 +103,8 @@ Rules for the sender:
 * The packet with ``rx_last`` tells the message's packet count, ``rx_packet + 1``. Every packet
   index of a message is below that count, and each packet is sent once.
 * Bytes of one message never overlap. Where two beats write the same region byte, the byte ends
-  with either value and the order is free.
+  with either value and the order is free. The same holds for two messages that write one
+  physical byte, unless the sender waited for the first message's semaphore.
 
 Translation
 ~~~~~~~~~~~
@@ -261,8 +262,9 @@ configuration packet, waits until every earlier beat has been translated, perfor
 and then resumes. So every beat ahead of the packet uses the old tables and every beat after it
 the new ones. A write of a descriptor or page-list entry also invalidates every slice's
 translation cache, as opcode 0x06 does. Writes already translated may still be in flight, and
-their messages complete normally. The page list is not initialized by reset and must be written
-before use.
+their messages complete normally. After reset every descriptor reads as zero.
+The page list is not initialized by reset, so an entry never written reads as an unknown value,
+and it must be written before use.
 
 Reset
 -----
