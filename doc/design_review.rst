@@ -175,7 +175,8 @@ the sign-off reports, not in this table.
      - A sweep that finds no line of its message forwards nothing. In the RTL the sweep reads
        through its own pick register, and a pick that the S4 slot has just claimed is marked
        stale and dropped.
-     - pipeline model (switch ``FIX_EMPTY_SWEEP``); no directed bench test yet
+     - pipeline model (switch ``FIX_EMPTY_SWEEP``); ``test=ordering`` (sweep races occur, but
+       removing the stale-pick guard is not caught there)
    * - R19
      - Found by the pipeline model. With an outstanding limit below the 128 buffer lines plus
        the lines in S5 and S6, every counted line can be held inside the slice when the freeze

@@ -101,7 +101,7 @@ Runs
 ----
 
 Each run is named by its plusargs. Cycles are those of the run on the RTL at the time of writing
-(at 0.909 ns), and all ten runs take about 4 s together.
+(at 0.909 ns), and all ten runs take about 4 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ Each run is named by its plusargs. Cycles are those of the run on the RTL at the
      - cache warm-up, then back-to-back unaligned 4 KB packets on translation hits, first one
        message per slice (64 packets) and then one hot message (40 packets); prints
        ``FIGURE packet_cycles``
-     - R1, R4
+     - R1, R4, R17
      - Beat fields and slots, Write ports
      - 7,400
    * - ``+test=ordering +seed=1``
@@ -123,10 +123,13 @@ Each run is named by its plusargs. Cycles are those of the run on the RTL at the
        slice (in order, reversed, interleaved, and on two slices); out-of-order packets with
        random cuts, unaligned offsets and sparse byte enables, interleaved on all slices;
        packets p and p+1 meeting inside a line on consecutive cycles, in order and reversed; a
-       message with no byte enabled
-     - R4
+       message with no byte enabled; on every slice two and three one-beat messages on one line
+       in consecutive cycles, and a message whose partial line is evicted by another message that
+       completes first; 24 sweep races, in which one message leaves partial lines at eight
+       buffer indexes and ends while another message walks the same indexes
+     - R4, R13, R18
      - Beat fields and slots, Where requests meet
-     - 3,800
+     - 9,000
    * - ``+test=misses +seed=2``
      - miss latency against a hit; a cold 4 KB page against a warm one; four slices missing on
        one page of one handle; handles differing only in the key, missing together; a miss
@@ -134,45 +137,59 @@ Each run is named by its plusargs. Cycles are those of the run on the RTL at the
        lines (cached and uncached); page-list entries wrapping past 4095; a one-line region; a
        region of 2^22 - 1 lines; key 0; invalidation and a page-list write directly behind
        missing beats; four pages of one set cached, moved, then refilled with three slots
-       behind the miss
-     - R6
+       behind the miss; four slices missing together on the 300-line page at lines 5, 299, 300
+       and 900; on every slice a one-beat miss followed at once by a write of its page's entry
+       or a move of the region; slots waiting behind a miss of another set (held rows, below)
+     - R6, R14, R15
      - Translation, Miss latency, Where requests meet
-     - 2,600
+     - 6,200
    * - ``+test=errors +seed=3``
      - invalid descriptor, key mismatch, beyond the length, ``rx_offset`` bit 28 and bit 31,
        a failing slot as a packet's last slot, a packet crossing out of the region, non-OKAY
        responses on one page, unknown opcodes, responses with nothing outstanding before and
        after a base change that wraps, two such responses on one slice together, then beats to
-       an invalid descriptor, its repair and valid traffic in one unbroken stream
-     - R7
+       an invalid descriptor, its repair and valid traffic in one unbroken stream; every one of
+       the 256 message numbers once as a failing one-beat message without writes, and once as a
+       response with nothing outstanding; each of ``rx_offset`` bits 28 to 31 in three beats in
+       a row on every slice; on every slice a two-packet message whose good packet is a partial
+       line and whose other packet fails (key or length), first or last, with responses delayed
+       60 to 150 cycles
+     - R7, R15
      - Translation, Write ports, Semaphore bus, Configuration packets
-     - 1,400
+     - 3,700
    * - ``+test=config +seed=4``
      - 35 rounds in which part of each message's packets go before a configuration packet and
        the rest after it: region moves to new page-list entries, page-list rewrites, reads,
        invalidation, base changes and reads of unwritten descriptors; a beat to an idle slice
        directly before a descriptor rewrite (and invalidation) of an uncached region; a
-       page-list rewrite right behind a beat to a cached page
-     - R7
+       page-list rewrite right behind a beat to a cached page, on every slice, and a region
+       move right behind it; page-list entries and descriptors in all four banks written and
+       read back, and regions whose pages cross the bank boundaries
+     - R7, R16
      - Configuration packets, Where requests meet
-     - 6,200
+     - 8,000
    * - ``+test=backpressure +seed=5``
      - ``awready`` and ``wready`` low for 200 to 400 cycles on each port and on both, the
        semaphore bus held for 500 cycles while writes must go on, a beat without credit while
-       the FIFO is full, responses held until slice 1 has at least 240 writes outstanding,
-       then slow ports and a slow bus throughout
-     - R2, R3a
+       the FIFO is full, responses held until slice 1 has at least 240 writes outstanding;
+       on each slice in turn, responses held while a long packet and then 256 half-line or 140
+       one-line packets of another message arrive, so that the slice freezes above 250 lines
+       with packet ends and merges in S5 (the phase moves by one line each round); then slow
+       ports and a slow bus throughout
+     - R2, R3a, R19, R20
      - Write ports, Semaphore bus, Credit link
-     - 4,500
+     - 8,800
    * - ``+test=short +seed=6``
      - 48 one-beat messages of 32 bytes, aligned and across a line; runs of 24 one-line
        packets of one message in order and shuffled; alternating one-line packets of two
        messages on one slice and on two slices; a 4 KB packet then a one-line last packet; a
        message of 256 packets; one message number used again as soon as its semaphore is
-       seen; one-beat messages with the bus stalled
+       seen; one-beat messages with the bus stalled; 24 one-beat messages of a full or partial
+       line with responses delayed 80 to 160 cycles; 40 unaligned one-beat packets of one
+       message back to back on each slice
      - R3b, R5
      - Beat fields and slots, Semaphore bus
-     - 2,800
+     - 4,000
    * - ``+test=reset +seed=7``
      - three resets of 8 cycles at random points of traffic (one with the semaphore bus held),
        each with the sender and memory model reset together; beats without credit and a
@@ -181,14 +198,107 @@ Each run is named by its plusargs. Cycles are those of the run on the RTL at the
        initialization sweep; traffic after each
      - R8
      - Reset, Credit link
-     - 6,000
+     - 6,200
    * - ``+test=random +seed=8``, ``+test=random +seed=9``
      - 40 episodes drawn from the above: interleaved traffic, configuration during traffic,
        short messages, key mismatch and a slot beyond the region, ready-low periods, injected
        responses, new random port and bus conditions, and occasional resets
      - all
      - all
-     - 7,000 and 9,400
+     - 7,200 and 9,500
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Every counterexample of the Murphi models (see *Models*, section Counterexamples) has a directed
+scenario whose trigger occurs on the RTL and whose failure would show at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch (finding)
+     - run
+     - scenario, and what a failure shows
+   * - protocol ``FIX_DRAIN_IDLE``
+     - ``test=misses``
+     - a one-beat miss with a write of its page's entry or a move of the region right behind it,
+       on every slice; a fill after the invalidation leaves the old frame cached, and the beat
+       after the packet is then placed at the old frame
+   * - protocol ``FIX_DRAIN_LINK`` (R16)
+     - ``test=config``
+     - a beat to a cached page directly before a rewrite of that page or a region move, on
+       every slice, and a beat to an idle slice before a descriptor rewrite; a beat translated
+       with the new tables is placed at the wrong frame or fails
+   * - protocol ``FIX_LOOKUP_KEY`` (R15)
+     - ``test=misses``
+     - handles that differ only in the key missing together on one page; a shared answer marks
+       the good message in error or passes the bad one
+   * - protocol ``FIX_COMPLETION``
+     - ``test=errors``
+     - a two-packet message with a partial good packet and a failing packet, in both orders,
+       with slow responses; an early semaphore finds bytes unwritten or writes outstanding
+   * - pipeline ``FIX_R3`` (R3)
+     - ``test=short``
+     - one-beat messages of a full and of a partial line with responses delayed 80 to 160 cycles
+   * - pipeline ``FIX_R4`` (R4)
+     - ``test=ordering``
+     - two and three one-beat messages on one line in consecutive cycles, and packets p and p+1
+       of one message meeting inside a line; a stale eviction writes wrong bytes
+   * - pipeline ``FIX_R5`` (R5)
+     - ``test=short``
+     - runs of one-line packets of one message back to back; a lost bit leaves the message open
+   * - pipeline ``FIX_R6`` (R6)
+     - ``test=misses``
+     - a cold 4 KB page against a warm one, which may differ by one miss only
+   * - pipeline ``FIX_R6``, repeated-miss check off (R6)
+     - ``test=misses``
+     - four pages of one set cached, moved and invalidated, then refilled with three slots
+       behind the miss; a stale hit places bytes at the old frame
+   * - pipeline ``FIX_S1_REREAD`` (R14)
+     - ``test=misses``
+     - held rows: five slots of a warm set waiting behind a miss of another set
+   * - pipeline ``FIX_S0_WAIT`` (R14)
+     - ``test=misses``
+     - held rows: the fourth and fifth waiting slots are in S0 and the skid at the fill
+   * - pipeline ``FIX_FILL_EDGE``
+     - ``test=misses``
+     - held rows, variant 1: a one-beat partial message ends just before the miss, so its sweep
+       is due at the fill
+   * - pipeline ``FIX_S5_REREAD`` (R20)
+     - ``test=backpressure``
+     - the freeze above 250 lines with packet ends and merges in S5; a lost row leaves the
+       message open (watchdog) or completes it early
+   * - pipeline ``FIX_OWNER`` (R13)
+     - ``test=ordering``
+     - message 0 ending at byte 99 and message 4 at bytes 100 to 119, and the one-beat pairs;
+       a write carrying another message's byte fails the ownership check
+   * - pipeline ``FIX_EVICT_OWNER`` (R13)
+     - ``test=ordering``
+     - a partial line evicted by another message that completes first
+   * - pipeline ``FIX_EMPTY_SWEEP`` (R18)
+     - ``test=ordering``
+     - sweep races; a skipped eviction leaves bytes unwritten and the message open
+   * - pipeline limit 3
+     - ``test=backpressure``
+     - the freeze above 250 lines on every slice; a deadlock ends in the drain limit
+   * - pipeline skid of 1
+     - ``test=short``
+     - unaligned one-beat packets back to back at full rate on every slice
+
+The held-rows scenario in ``test=misses`` needs a note. The translation SRAM model gives X on a
+cycle without a read, but Verilator has two states. With ``--x-assign unique`` each X of the
+model becomes a fixed pattern chosen at the start of the run (zero when the run fills with
+zeros, and neither zero nor a valid row in our runs). A row lost to the fill is therefore never
+seen as unknown, and the R14 defect cannot show as a wrong translation in two-state simulation
+except through an all-zero pattern. We aim at it anyway. The waiting slots
+use descriptor 0 with key 0 and pages 1 to 4, whose tag is zero, and their set holds a valid
+way, so a lost row that reads as zero hits that way with frame 0 and the bytes go to the wrong
+address. A lost row that reads as any other pattern misses again, which costs a second miss.
+The run therefore also checks that the last write of the sequence comes at most one measured
+miss latency plus two cycles per packet end plus 3 after its first beat, and at most 13 cycles
+later than with the missing page warm. A scratch copy of the slice with the S1 re-read removed
+fails this check on every slice (39 to 41 cycles against a limit of 33 to 35, where the RTL
+takes 31 to 33).
 
 The workload run prints the average number of cycles between packet ends at the sender, after
 the first 8 packets of the four-slice phase and the first 4 of the hot phase, and reports the
@@ -230,7 +340,7 @@ Misses and weaknesses
 * ``bready`` is checked only to be low during reset and initialization. That it is high
   whenever the response queue has room is not checked. That ``awvalid`` and ``wvalid`` do not
   depend on the ready inputs is not checked either.
-* The 256-write freeze is reached on one slice only, and the bench asks for at least 240 on the
+* The 256-write freeze is reached on every slice, and the bench asks for at least 240 on the
   ports, since writes still inside the block are not visible.
 * The throughput figure is measured with ideal ports. Throughput under back-pressure is not
   judged.
@@ -241,6 +351,68 @@ Misses and weaknesses
   enables are random, but a packet's beats are always contiguous except in the set-refill case
   of the misses run.
 * Overlapping bytes of different messages are never generated (see above).
+* The R14 hazard is judged by timing in two-state simulation (see Model counterexamples).
+* The sweep races of ``test=ordering`` reach the cycle in which a slot claims the index that the
+  sweep has just picked, but a scratch copy of the slice without the stale marking of that pick
+  still passed, because the racing slot's eviction also keeps the sweep from reading in the next
+  cycle. The scenario therefore shows the race happening, not the need for that guard.
+* Likewise, a scratch copy of the top whose configuration drain ignores the miss arbiter still
+  passed, because a held miss keeps its slice from reporting idle. A copy whose drain ignores
+  the age of the last steer fails ``test=config`` and ``test=misses`` on the slice's
+  assertions.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. We answer
+every survivor with a scenario and repeat the mutant with the run named below. The draw moves a
+little as the RTL changes, so the survivors below come from three runs on successive versions of
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+     - verdict after
+   * - page-list bank 2 write enable stuck at 0
+     - ``test=config``: page-list entries and descriptors in every bank read back and used
+     - caught (read answer wrong)
+   * - ``rx_offset`` bit 29 of one skid entry of slice 3 stuck at 0 in the head select
+     - ``test=errors``: bits 28 to 31 in three beats in a row on every slice
+     - caught (write to a line that must fail)
+   * - the step-zero test of entry 9's busy flag on slice 3 stuck at 0
+     - ``test=errors``: every message number as a message without writes, and as a response
+       with nothing outstanding
+     - caught (the message never completes)
+   * - ``pending_sweep_entry == message`` stuck at 1 in the drain of the completion sequence
+     - none: the sweep always belongs to the message being completed, so the compare is true
+       whenever the term is used
+     - proved equivalent by the sign-off run
+   * - completion writer ``last_taken[1]`` stuck at 0
+     - none (below)
+     - survived
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+   * - before these scenarios
+     - 28 of 30
+     - 19 of 20
+   * - with them
+     - 29 of 30
+     - 20 of 20
+   * - bar
+     - 26
+     - 14
+
+The remaining survivor changes the round-robin start of the completion writer's pick among the
+slices. It changes only the order of semaphores from different slices, which the interface
+leaves undefined, and no slice waits without bound, because a slice presents its next event
+several cycles after an acknowledge.
 
 Open points
 -----------

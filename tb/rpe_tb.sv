@@ -890,6 +890,114 @@ module rpe_tb;
     $display("FIGURE packet_cycles %0.2f", all_slices > hot ? all_slices : hot);
   endtask
 
+  // One beat that is a whole packet, carrying bytes first to last of a region line.
+  function automatic void short_beat(logic [7:0] m, logic [15:0] handle, int line, int first,
+                                     int last, int packet, bit is_last);
+    beat_t b;
+    b.is_config = 0;
+    b.is_end = 1;
+    b.is_last = is_last;
+    b.data = random_data(STREAM_GENERATOR);
+    b.byte_en = (64'd1 << (last - first + 1)) - 64'd1;
+    b.message = m;
+    b.region = handle;
+    b.offset = 32'(line * 64 + first);
+    b.packet = 8'(packet);
+    push_beat(b);
+  endfunction
+
+  // SHARED LINES
+  // Two and three one-beat messages of one slice on one line in consecutive cycles, then a
+  // message whose part is evicted by another message that completes first.
+  task automatic shared_lines(int slice);
+    logic [7:0]  a;
+    logic [7:0]  b;
+    logic [7:0]  c;
+    logic [15:0] h;
+    int          line;
+    h = handle_of(21);
+    line = gen_next[21] / 64;
+    gen_next[21] += 8 * 64;
+    wait_quiet();
+
+    open_message(slice, a);
+    open_message(slice, b);
+    short_beat(a, h, line, 0, 31, 0, 1);
+    short_beat(b, h, line, 32, 63, 0, 1);
+
+    open_message(slice, a);
+    open_message(slice, b);
+    open_message(slice, c);
+    short_beat(a, h, line + 1, 0, 20, 0, 1);
+    short_beat(b, h, line + 1, 21, 40, 0, 1);
+    short_beat(c, h, line + 1, 41, 63, 0, 1);
+    wait_quiet();
+
+    // a's line is evicted by b, and a completes after b
+    open_message(slice, a);
+    open_message(slice, b);
+    short_beat(a, h, line + 2, 0, 23, 0, 0);
+    short_beat(b, h, line + 2, 24, 63, 0, 1);
+    push_item(ITEM_PAUSE, 20);
+    short_beat(a, h, line + 3, 8, 40, 1, 1);
+
+    // the same with a's part behind b's
+    open_message(slice, a);
+    open_message(slice, b);
+    short_beat(b, h, line + 4, 10, 50, 0, 1);
+    short_beat(a, h, line + 4, 0, 9, 0, 0);
+    short_beat(a, h, line + 5, 0, 63, 1, 0);
+    short_beat(a, h, line + 4, 51, 63, 2, 1);
+    wait_quiet();
+  endtask
+
+  // SWEEP RACE
+  // Message a leaves partial lines at eight of sixteen buffer indexes and ends. Message b then
+  // walks the sixteen indexes with partial slots (128 and 256 lines further on) while a's lines
+  // are swept, so that a sweep read can meet an index that b has just taken. Most of b's slots
+  // find an empty index and push nothing, which leaves the sweep register free to race.
+  task automatic sweep_race(int slice, int round);
+    logic [7:0]  a;
+    logic [7:0]  b;
+    logic [15:0] h;
+    int          base;
+    int          lead;
+    int          first;
+    int          order [$];
+    bit          descending;
+    h = handle_of(21);
+    base = 4096 + (round % 8) * 16 + (round / 8) * 512;
+    lead = random_range(STREAM_GENERATOR, 0, 6);
+    descending = random_percent(STREAM_GENERATOR, 30);
+    wait_quiet();
+    open_message(slice, a);
+    open_message(slice, b);
+    for (int i = 0; i < 7; i++) begin
+      first = random_range(STREAM_GENERATOR, 0, 40);
+      short_beat(a, h, base + 2 * i + random_range(STREAM_GENERATOR, 0, 1), first,
+                 first + random_range(STREAM_GENERATOR, 4, 20), i, 0);
+    end
+    for (int k = 0; k < 16; k++) begin
+      order.push_back(base + 128 + (descending ? 15 - k : k));
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (random_percent(STREAM_GENERATOR, 40)) begin
+        order.push_back(base + 256 + (descending ? 15 - k : k));
+      end
+    end
+    foreach (order[k]) begin
+      if (k == lead) begin
+        short_beat(a, h, base + 14 + random_range(STREAM_GENERATOR, 0, 1), 0, 30, 7, 1);
+      end
+      first = random_range(STREAM_GENERATOR, 0, 40);
+      short_beat(b, h, order[k], first, first + random_range(STREAM_GENERATOR, 4, 20), k,
+                 k == order.size() - 1);
+      if (random_percent(STREAM_GENERATOR, 25)) begin
+        push_item(ITEM_PAUSE, random_range(STREAM_GENERATOR, 1, 4));
+      end
+    end
+  endtask
+
   // TEST: ORDERING
   task automatic test_ordering();
     logic [7:0]  m;
@@ -968,6 +1076,18 @@ module rpe_tb;
     open_message(2, m);
     add_message(0, m, hb, take_span(700, 300, -1), 300, 3, 1, 100);
     flush_in_order(1);
+    wait_quiet();
+
+    // short messages sharing lines, and sweeps racing another message's slots
+    set_ports(100, 100, 1, 30);
+    region_setup(21, 6'h04, 8 * 1024, -1);
+    gen_next[21] = 0;
+    for (int s = 0; s < 4; s++) begin
+      shared_lines(s);
+    end
+    for (int round = 0; round < 24; round++) begin
+      sweep_race(round % 4, round);
+    end
     wait_quiet();
   endtask
 
@@ -1143,6 +1263,134 @@ module rpe_tb;
       flush_in_order(1);
       wait_quiet();
     end
+
+    limit_merge();
+    drain_against_miss();
+    held_rows(miss_first);
+  endtask
+
+  // LIMIT MERGE
+  // Four slices miss together on the last page of a region, which holds 300 lines, at lines 5,
+  // 299, 300 and 900 of the page. One lookup answers them all, and lines 300 and 900 must fail.
+  task automatic limit_merge();
+    logic [7:0] m;
+    int         lines [4];
+    lines = '{5, 299, 300, 900};
+    for (int round = 0; round < 4; round++) begin
+      cfg_invalidate();
+      wait_quiet();
+      for (int s = 0; s < 4; s++) begin
+        open_message(s, m);
+        short_beat(m, handle_of(41), 1024 + lines[(s + round) % 4], 0, 47, 0, 1);
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // DRAIN AGAINST A MISS
+  // A beat misses on a cold page and a write of that page's entry, or a move of the region,
+  // follows it at once. The beat must use the old frame and the next one the new frame.
+  task automatic drain_against_miss();
+    logic [7:0] m;
+    cfg_invalidate();
+    for (int s = 0; s < 4; s++) begin
+      wait_quiet();
+      open_message(s, m);
+      add_packet(0, m, handle_of(43), 32'((s + 1) * 65536 + 700 * 64 + 8 * s), s < 2 ? 64 : 256,
+                 0, 1, 0);
+      flush_in_order(1);
+      if (s % 2 == 0) begin
+        map_page(43, s + 1);
+      end else begin
+        region_remap(43);
+      end
+      open_message((s + 1) % 4, m);
+      add_packet(0, m, handle_of(43), 32'((s + 1) * 65536 + 720 * 64), 64, 0, 1, 0);
+      flush_in_order(1);
+    end
+    wait_quiet();
+  endtask
+
+  // HELD ROWS
+  // A slot waits in S1 (and S0) while a miss of another set is filled, and must leave with its
+  // own set's row. Its set holds a valid way of descriptor 0, page 1 to 4, whose tag is zero, so
+  // a lost row that reads as zero would hit that way with frame 0 and misplace the bytes. A lost
+  // row that reads as anything else misses again, which only the timing shows. The last write may
+  // come one miss and two cycles per packet end after the first beat, and no more than one miss
+  // later than with the missing page warm.
+  // Variant 1 ends a short message just before the miss, so its sweep is due at the fill, and
+  // variant 2 puts a slot of a third set between the miss and the waiting slots.
+  task automatic held_rows(int miss_latency);
+    logic [7:0]  m;
+    logic [7:0]  sequence_messages[$];
+    logic [15:0] zero;
+    int          page;
+    int          base;
+    longint      start;
+    longint      finish;
+    int          latency [2];
+    region_setup(0, 6'h00, 8 * 1024, 8);
+    zero = handle_of(0);
+    for (int s = 0; s < 4; s++) begin
+      page = s + 1;
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int warm = 0; warm < 2; warm++) begin
+          base = variant * 64 + warm * 32;
+          cfg_invalidate();
+          wait_quiet();
+          open_message(s, m);
+          short_beat(m, zero, page * 1024 + 100 + base, 0, 63, 0, 1);
+          if (variant == 2) begin
+            open_message(s, m);
+            short_beat(m, zero, 7 * 1024 + 100 + base + s, 0, 63, 0, 1);
+          end
+          if (warm == 1) begin
+            open_message(s, m);
+            short_beat(m, handle_of(43), 6 * 1024 + 300 + base + s, 0, 63, 0, 1);
+          end
+          wait_quiet();
+          sequence_messages.delete();
+          if (variant == 1) begin
+            open_message(s, m);
+            short_beat(m, zero, page * 1024 + 101 + base, 8, 40, 0, 1);
+          end
+          open_message(s, m);
+          sequence_messages.push_back(m);
+          short_beat(m, handle_of(43), 6 * 1024 + 40 + base + s, 0, 63, 0, variant != 2);
+          if (variant == 2) begin
+            short_beat(m, zero, 7 * 1024 + 110 + base + s, 0, 63, 1, 0);
+          end
+          for (int k = 0; k < 5; k++) begin
+            if (variant == 2) begin
+              short_beat(m, zero, page * 1024 + 102 + base + k, 0, 63, k + 2, k == 4);
+            end else begin
+              open_message(s, m);
+              sequence_messages.push_back(m);
+              short_beat(m, zero, page * 1024 + 102 + base + k, 0, 63, 0, 1);
+            end
+          end
+          wait_quiet();
+          start = message_first_beat[sequence_messages[0]];
+          finish = 0;
+          foreach (sequence_messages[i]) begin
+            if (message_last_write[sequence_messages[i]] > finish) begin
+              finish = message_last_write[sequence_messages[i]];
+            end
+          end
+          latency[warm] = int'(finish - start);
+        end
+        // one miss, then two cycles for each one-line packet end behind it
+        if (latency[0] > miss_latency + 2 * (variant == 2 ? 6 : 5) + 3) begin
+          fail($sformatf("slice %0d: %0d cycles from a miss to the last of the slots waiting behind it, more than one miss",
+                         s, latency[0]));
+        end
+        if (latency[0] - latency[1] > 13) begin
+          fail($sformatf("slice %0d: slots waiting behind a miss of another set took %0d cycles, %0d with the page warm",
+                         s, latency[0], latency[1]));
+        end
+      end
+    end
+    wait_quiet();
   endtask
 
   // TEST: ERRORS
@@ -1243,6 +1491,70 @@ module rpe_tb;
     wait_quiet();
     random_traffic(8, 100, 101, 2000, 6);
     wait_quiet();
+
+    // every message number once: a one-beat message that fails and writes nothing, then a
+    // response with nothing outstanding, four at a time on four slices so that none can merge
+    for (int number = 0; number < 256; number++) begin
+      open_number(8'(number));
+      short_beat(8'(number), wrong_key, 4096 + number, 0, 63, 0, 1);
+    end
+    wait_quiet();
+    for (int entry = 0; entry < 64; entry++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (s % 2 == 0) begin
+          port0.inject(awid_of({6'(entry), 2'(s)}), 2'(entry % 4));
+        end else begin
+          port1.inject(awid_of({6'(entry), 2'(s)}), 2'(entry % 4));
+        end
+      end
+      wait_quiet();
+    end
+
+    // every one of rx_offset bits 28 to 31 on every slice, in three beats in a row so that each
+    // skid entry holds one
+    for (int bit_index = 28; bit_index < 32; bit_index++) begin
+      for (int s = 0; s < 4; s++) begin
+        open_message(s, m);
+        for (int k = 0; k < 3; k++) begin
+          beat_t b;
+          b.is_config = 0;
+          b.is_end = 1;
+          b.is_last = k == 2;
+          b.data = random_data(STREAM_GENERATOR);
+          b.byte_en = '1;
+          b.message = m;
+          b.region = good;
+          b.offset = (32'd1 << bit_index) | 32'(4096 + k * 64 + s * 8);
+          b.packet = 8'(k);
+          push_beat(b);
+        end
+      end
+      wait_quiet();
+    end
+
+    // a good partial packet still in the write-combining buffer when a failing packet fills the
+    // bitmap, with slow responses
+    set_ports(90, 90, 60, 150);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [15:0] bad;
+        int          bad_line;
+        int          line;
+        bad = s % 2 == 0 ? wrong_key : good;
+        bad_line = s % 2 == 0 ? 700 + s : 2048 + round * 4 + s;
+        line = 600 + round * 16 + s * 2;
+        open_message(s, m);
+        if (round == 0) begin
+          short_beat(m, good, line, 8, 40, 0, 0);
+          short_beat(m, bad, bad_line, 0, 63, 1, 1);
+        end else begin
+          short_beat(m, bad, bad_line, 0, 63, 0, 0);
+          short_beat(m, good, line, 16, 50, 1, 1);
+        end
+      end
+      wait_quiet();
+    end
+    set_ports(90, 90, 1, 30);
   endtask
 
   // TEST: CONFIGURATION DURING TRAFFIC
@@ -1373,6 +1685,54 @@ module rpe_tb;
     add_packet(0, m, handle_of(300), 32'(4096 + 192), 64, 0, 1, 0);
     flush_in_order(1);
     wait_quiet();
+
+    // on every slice, a beat to a cached page directly before a rewrite of that page's entry or
+    // a move of the region, and a beat after it
+    for (int round = 0; round < 8; round++) begin
+      int s;
+      s = round % 4;
+      open_message(s, m);
+      add_packet(0, m, handle_of(300), 32'(8192 + round * 256), 64, 0, 1, 0);
+      flush_in_order(1);
+      wait_quiet();
+      open_message(s, m);
+      add_packet(0, m, handle_of(300), 32'(8192 + round * 256 + 64 + round), 64, 0, 1, 0);
+      flush_in_order(1);
+      if (round < 4) begin
+        map_page(300, 0);
+      end else begin
+        region_remap(300);
+      end
+      open_message(s, m);
+      add_packet(0, m, handle_of(300), 32'(8192 + round * 256 + 192), 64, 0, 1, 0);
+      flush_in_order(1);
+      wait_quiet();
+    end
+
+    // page-list entries and descriptors in every bank, written, read back and used
+    for (int bank = 0; bank < 4; bank++) begin
+      int entries [5];
+      entries = '{0, 1, 2, 3, 1023};
+      foreach (entries[i]) begin
+        cfg_page(bank * 1024 + entries[i], new_frame());
+      end
+      foreach (entries[i]) begin
+        cfg_read_page(bank * 1024 + entries[i]);
+      end
+      cfg_descriptor(bank * 256 + 255, 1, 6'(bank + 8), bank * 1024 + 1, 3 * 1024);
+      cfg_read_descriptor(bank * 256 + 255);
+    end
+    wait_quiet();
+    for (int round = 0; round < 3; round++) begin
+      next_entry = 1022 + round * 1024;
+      region_setup(310 + round, 6'(round + 20), 4 * 1024, -1);
+      for (int s = 0; s < 4; s++) begin
+        open_message(s, m);
+        add_packet(s, m, handle_of(310 + round), 32'(s * 65536 + round * 512 + 40), 200, 0, 1, 0);
+      end
+      flush_streams(4, 50);
+      wait_quiet();
+    end
   endtask
 
   // BEATS WITHOUT CREDIT
@@ -1415,6 +1775,48 @@ module rpe_tb;
     end
     sender.force_beat.region = handle;
     sender.force_beat.offset = 32'(gen_length[handle[9:0]] * 64 - 64);
+  endtask
+
+  // FREEZE WITH PACKET ENDS
+  // Responses are held while one slice takes a long packet and then short packets of another
+  // message, so that the slice freezes above 250 outstanding lines with a packet end in S5.
+  // Half-line packets merge in S5, one-line packets are counted in S4, and the lead length moves
+  // the phase of the freeze by one line each round.
+  task automatic freeze_with_packet_ends(int slice, int round);
+    logic [7:0] a;
+    logic [7:0] b;
+    int         lead;
+    int         start;
+    longint     begin_cycle;
+    set_ports(100, 100, 1, 5);
+    gen_next[60] = 0;
+    port0.response_hold = 1;
+    port1.response_hold = 1;
+    lead = 130 + round;
+    open_message(slice, a);
+    add_packet(0, a, handle_of(60), 32'(take_span(60, lead * 64, 0)), lead * 64, 0, 1, 0);
+    open_message(slice, b);
+    start = take_span(60, 141 * 64, 0) + (round >= 2 ? 32 : 0);
+    for (int k = 0; k < (round % 2 == 0 ? 256 : 140); k++) begin
+      if (round % 2 == 0) begin
+        add_packet(0, b, handle_of(60), 32'(start + 32 * k), 32, k, k == 255, 0);
+      end else begin
+        add_packet(0, b, handle_of(60), 32'(start + 64 * k), 64, k, k == 139, 0);
+      end
+    end
+    flush_in_order(1);
+    begin_cycle = cycle;
+    while (slice_outstanding[slice] < 240 && cycle - begin_cycle < 3000) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    if (slice_outstanding[slice] < 240) begin
+      fail($sformatf("slice %0d reached only %0d writes outstanding in the freeze test", slice,
+                     slice_outstanding[slice]));
+    end
+    port0.response_hold = 0;
+    port1.response_hold = 0;
+    wait_quiet();
   endtask
 
   // TEST: BACKPRESSURE
@@ -1474,6 +1876,11 @@ module rpe_tb;
     wait_quiet(40000);
     gen_next[60] = 0;
     gen_next[61] = 0;
+
+    // the freeze above 250 outstanding lines with packet ends and merges in S5
+    for (int round = 0; round < 4; round++) begin
+      freeze_with_packet_ends(round, round);
+    end
 
     // slow ports and a slow bus throughout
     set_ports(25, 35, 20, 200);
@@ -1561,6 +1968,32 @@ module rpe_tb;
       open_message(i % 4, m);
       start = take_span(81, 32, -1);
       add_packet(0, m, handle_of(81), 32'(start), 32, 0, 1, 0);
+    end
+    flush_in_order(1);
+    wait_quiet();
+
+    // one-beat messages of a full line and of part of a line, with slow responses
+    gen_next[80] = 0;
+    set_ports(100, 100, 80, 160);
+    for (int i = 0; i < 24; i++) begin
+      int length;
+      open_message(i % 4, m);
+      length = i % 3 == 0 ? 64 : random_range(STREAM_GENERATOR, 8, 48);
+      start = take_span(80, length, i % 3 == 0 ? 0 : random_range(STREAM_GENERATOR, 0, 8));
+      add_packet(0, m, handle_of(80), 32'(start), length, 0, 1, 0);
+    end
+    flush_in_order(1);
+    wait_quiet();
+
+    // unaligned one-beat packets of one message back to back at full rate, so that every packet
+    // end adds a flush slot and the skid fills
+    set_ports(100, 100, 1, 20);
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m);
+      start = take_span(80, 40 * 64 + 64, 0) + 8 + 8 * s;
+      for (int k = 0; k < 40; k++) begin
+        add_packet(0, m, handle_of(80), 32'(start + 64 * k), 64, k, k == 39, 0);
+      end
     end
     flush_in_order(1);
     wait_quiet();
