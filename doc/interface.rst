@@ -468,5 +468,8 @@ accesses ignore ``cfg_index[11:10]``.
 Miss latency
 ~~~~~~~~~~~~
 
-Counted from the slice's S4 miss flop (cycle 0), the answer reaches the slice's input flop in
-cycle 9 and the fill is written in cycle 10, without contention. The allowed maximum is 11.
+Counted from the slice's S4 miss flop (cycle 0), with the value held by a register during the
+cycle named, the answer is in the region table's answer flop (on the slice's pins) in cycle 8,
+in the slice's input flop in cycle 9 and in the slice's S4 registers in cycle 10, at the end of
+which the fill is written and the hold ends. That is without contention; the allowed maximum is
+11.

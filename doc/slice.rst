@@ -31,7 +31,7 @@ local reset, so every control flop is cleared on the fifth edge after the top's 
    * - ``rpe_slice_bitmap``
      - bitmap SRAM, row-valid flags, packet counts, full test
    * - ``rpe_slice_outq``
-     - write-out queue, side buffer, sweep line register
+     - write-out queue, side buffer
    * - ``rpe_slice_tracker``
      - outstanding-write counters, error flags, completion sequence, done events
 
@@ -50,11 +50,11 @@ deliver a slot.
      - loaded into the next stage
    * - S0
      - The skid head and the residual give a flush slot or a beat slot, and the residual control
-       is updated. The slot's set drives the translation SRAM address and selects the valid bits.
-     - slot fields, beat data and byte enables, shift, set, valid bits of the set
+       is updated. The slot's set drives the translation SRAM address.
+     - slot fields, beat data and byte enables, shift, set
    * - S1
-     - The translation SRAM output holds the slot's row. Data and byte enables are rotated by
-       whole 8-byte words.
+     - The translation SRAM output holds the slot's row, and the valid bits of its set are
+       selected. Data and byte enables are rotated by whole 8-byte words.
      - row (256 bits) with the valid bits, word-rotated data
    * - S2
      - Data are rotated by bytes and the residual's bytes are merged below the shift. The residual
@@ -67,11 +67,11 @@ deliver a slot.
    * - S4
      - The physical line is formed. A full line is pushed to the write-out queue. A partial line
        is looked up in the write-combining tags, writes its tag, owner and valid bit and reads its
-       index. A packet-end slot reads its bitmap row. A miss is registered and requested, and a
-       failure marks the message in error.
-     - write-combining kind, old line and owner, forwarded line, new line data
+       index. A packet-end slot reads its bitmap row and its entry's count and flags. A miss is
+       registered and requested, and a failure marks the message in error.
+     - write-combining kind, old line and owner, new line data, entry count and flags
    * - S5
-     - The write-combining merge runs with the forwards, and a filled or evicted line is pushed
+     - The write-combining merge runs with the S6 forward, and a filled or evicted line is pushed
        to the side buffer. The bitmap bit is set, the row tested for full and written back.
      - merged line and its mask, complete flag
    * - S6
@@ -86,7 +86,8 @@ Stalls and freeze
 -----------------
 
 Every stall is decoded from flops with a few gates. Stalls drive clock-gate enables and SRAM
-enables only. There are four holds of the front and one freeze of the whole slice.
+enables only. The packet-end hold is itself a flop, set from the slots that S4 and S5 will hold
+in the next cycle. There are five holds of the front and one freeze of the whole slice.
 
 .. list-table::
    :header-rows: 1
@@ -95,14 +96,18 @@ enables only. There are four holds of the front and one freeze of the whole slic
      - condition
      - stops
    * - miss wait
-     - the S4 slot missed and its answer has not arrived
+     - the S4 slot missed and its answer is not yet in its translation registers
      - S0 to S4
    * - packet-end hold
      - the S4 slot and the S5 slot both end a packet
      - S0 to S4 for one cycle
    * - sweep hold
-     - the sweep has lost the register-file read port once, the S4 slot is partial and fewer than
-       250 lines are outstanding
+     - the sweep has lost the register-file read port once (with fewer than 250 lines
+       outstanding) and the S4 slot is partial. The hold comes from a flop and is given up after
+       one unfrozen cycle, even when the sweep cannot read in it.
+     - S0 to S4 for one cycle
+   * - write hold
+     - the S4 slot is partial and the S6 slot writes the same write-combining index
      - S0 to S4 for one cycle
    * - fill cycle
      - the missed slot leaves S4 and its fill is written
@@ -114,9 +119,9 @@ enables only. There are four holds of the front and one freeze of the whole slic
 The freeze is raised when one of these holds:
 
 * The write-out queue holds ``WRITE_QUEUE_DEPTH`` lines and the S4 slot may push a full line (a
-  full mask with a hit that has not failed, or with an answer present).
-* The side buffer holds two lines, the S5 slot may push one (a merge or an eviction), and the side
-  buffer cannot move into the queue in this cycle (the S4 slot may push or the queue is full).
+  full mask that has not failed, with a hit or with its answer present).
+* The side buffer holds a line, the S5 slot may push one (a merge or an eviction), and the side
+  buffer cannot move into the queue in this cycle (S4 holds a full line or the queue is full).
 * More than 250 lines are counted outstanding in the slice.
 
 The grant is not used by the freeze, so a queue that is full is frozen even in a cycle that pops
@@ -141,6 +146,10 @@ cycles t - 1 and t in which ``beat_hold`` was low. Three entries are the least t
 stream of beats going without a gap when S0 consumes every cycle, and one flush slot per packet
 then costs the top exactly one steering cycle.
 
+The read pointer is kept twice. The binary pointer selects the beat data and byte enables for S1,
+and a one-hot copy selects the descriptor fields, so the slot choice does not wait for the
+fan-out of the data select.
+
 Slot formation
 --------------
 
@@ -155,6 +164,10 @@ its packet. In every S0 cycle exactly one of these happens:
    bytes below its shift when the residual is present. The beat's own bytes beyond the line become
    the new residual when its offset is not a multiple of 64.
 #. Without a head beat or residual, S0 is empty.
+
+The descriptor fields of all three skid entries are compared with the residual at once, and the
+head's result is then selected. The residual also keeps the set of its line, so a flush slot's set
+comes from a flop.
 
 A slot exists for every line that a beat's 64 byte positions reach, whatever its byte enables.
 A slot without an enabled byte is translated and checked like any other and sets its packet's bit
@@ -194,8 +207,9 @@ index ``h[9:0]``) and line ``n``, the region page is ``n[21:10]``, the set is
    * - [63:54]
      - line limit, 0 for all 1024 lines
 
-The 256 way-valid bits are flops. They are read with the row in the cycle the slot leaves S0 and
-travel with it to S4. An invalidation clears them all in the cycle after the ``invalidate`` pulse.
+The 256 way-valid bits are flops. They are read for the S1 set in the cycle the slot leaves S1 and
+travel with it to S4. They cannot change between the SRAM read in S0 and that cycle, because a
+fill moves the front. An invalidation clears them all in the cycle after the ``invalidate`` pulse.
 It is given only while the slice is idle.
 
 In S3 a way hits when its travelling valid bit is set and its tag matches. A hit fails when its key
@@ -222,17 +236,21 @@ The SRAM is accessed by this priority in each cycle:
 
 A miss registered in S4 raises ``miss_valid`` for the next cycle only, with the handle and
 ``n[21:10]``. The answer pins go into the answer register, which holds the answer until the
-missed slot leaves S4. That happens in the cycle after ``fill_valid`` at the earliest, unless a
-freeze or a sweep hold stops the front. In that cycle the slot takes ``fill_frame`` and checks its
-own ``n[9:0]`` against ``fill_limit``. A good answer is written into the victim way of the S4 set,
-which is the first way whose valid bit is clear, else the way named by a 2-bit round-robin counter
-of the slice that advances on every fill into a full set. The rest of the row comes from the S4
-row register. An error answer writes nothing and the slot fails.
+missed slot leaves S4. In the next cycle the slot's frame and failure registers take the answer,
+with the slot's own ``n[9:0]`` checked against ``fill_limit``, so S4 always translates from its
+own registers. The answer's error flag and limit are copied beside them in the same cycle, and
+the filled way is built from that copy. The slot leaves two cycles after ``fill_valid`` at the
+earliest, unless a freeze or another hold stops the front. A good answer is written into the
+victim way of the S4 set, which is the first way whose valid bit is clear, else the way named by a
+2-bit round-robin counter of the slice that advances on every fill into a full set. The rest of
+the row comes from the S4 row register. An error answer writes nothing and the slot fails.
 
 In the fill cycle every slot in S1, S2 or S3 of the same set takes the filled way and its valid bit
 into its row, and the S3 compare of that cycle sees it as well. From the S4 miss flop (cycle 0),
 ``miss_valid`` is high in cycle 1, and an answer on the pins in cycle 8 is written at the end of
-cycle 9, when the front moves again.
+cycle 10, when the front moves again. This is within the interface limit of 11 cycles, and the
+extra cycle takes the answer register out of the S4 paths to the queue and the write-combining
+tags.
 
 Write-combining buffer
 ----------------------
@@ -265,17 +283,19 @@ same cycle.
      - The old line is pushed to the side buffer under the old owner if its mask is not empty.
        The line is the slot's bytes.
 
-The old line seen by S5 is, in this order of priority, the line that the S6 slot writes back in the
-same cycle when it has the same index, the line that the then S6 slot wrote in the cycle of the S4
-read when it had the same index (kept in a forward register at S4), or the register-file read
-issued at S4. S6 writes the whole merged line and its mask (zero when the merge filled it) in the
-cycle it leaves.
+The old line seen by S5 is the line that the S6 slot writes back in the same cycle when it has the
+same index, and otherwise the register-file read issued at S4. A register-file read of the index
+being written gives no data, so a partial S4 slot whose index the S6 slot writes in the same cycle
+is held for a cycle (write hold). Neighbouring slots on one line never need it, and slots two apart
+on one line are rare. S6 writes the whole merged line and its mask (zero when the merge filled it)
+in the cycle it leaves.
 
 The register files have one read port, used by this priority:
 
 #. In a frozen cycle, the index of a write-combining slot in S5, so that its data stay on the
    output.
-#. A partial slot leaving S4.
+#. A partial slot in S4, except in a write hold or a sweep hold. It reads in every cycle that it
+   could leave, so the read does not wait for the stall decision.
 #. The sweep.
 
 The lookup of the tags, owners and valid bits is shared between a partial S4 slot and the sweep in
@@ -290,24 +310,35 @@ slot reads its entry's row when it leaves S4 and writes the row with its bit set
 A frozen packet-end slot in S5 reads its row again in every frozen cycle.
 
 The packet count is learnt from the packet-end slot of the packet with ``beat_last`` (count =
-packet + 1) and kept per entry. The S5 test calls a message complete when its count is known and
-every bit below the count is set. The slot carries a complete flag into S6, and the entry's
-complete flag is set as the slot leaves S6.
+packet + 1) and kept per entry. As a packet-end slot leaves S4 it also registers its entry's
+row-valid flag, count-known flag and last packet index (its own packet when it has ``beat_last``),
+so the S5 test starts from flops. Nothing writes them in between, because of the packet-end hold.
+The S5 test calls a message complete when its count is known and every bit below the count is
+set. The slot carries a complete flag into S6, and the entry's complete flag is set as the slot
+leaves S6.
 
 Write-out path
 --------------
 
-Lines reach the write-out queue from three places: a full line from S4, the side buffer (two
-lines pushed by S5 merges and evictions) and the sweep line register (one line). The queue takes at
-most one line per cycle, in this order: the S4 slot, the side buffer, the sweep register. A line
-enters only while the queue holds fewer than ``WRITE_QUEUE_DEPTH`` lines.
+Lines reach the write-out queue from two places: a full line from S4 and the side buffer. The side
+buffer holds one line, pushed by an S5 merge or eviction or captured by the sweep. The queue takes
+at most one line per cycle. The side buffer moves only in a cycle in which S4 holds no full line
+or the slice is frozen, so the queue's input select does not wait for the S4 slot's stall and
+translation check. A line enters only while the queue holds fewer than ``WRITE_QUEUE_DEPTH``
+lines.
+
+A swept line leaves the write-combining buffer through the same port as an evicted line. The
+sweep reads only while the side buffer is empty and the S5 slot cannot push, and in the cycle of
+its capture S5 holds no write-combining slot, so the two never meet.
 
 The queue is a head register, which drives ``wo_line``, ``wo_data``, ``wo_strb`` and ``wo_entry``,
 and a body of ``WRITE_QUEUE_DEPTH`` - 1 entries. An entry holds the line (42 bits), data (512),
 strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. It only
-enables the head's clock gate and moves the body pointers, the head count and ``wo_count``,
-because the head's next value is the body's oldest entry, or the incoming line when the body is
-empty, whether or not the grant is high.
+enables the head's clock gate and moves the body pointers and ``wo_count``, because the head's
+next value is the body's oldest entry, or the incoming line when the body is empty, whether or not
+the grant is high. The grant reaches clock-gate enables only, because ``wo_count`` and the body
+pointers are clock gated and move by one step when enabled. The head and body occupancy follow
+from ``wo_count``, which includes the head.
 
 The top grants where ``wo_count`` less its previous grant is above zero, and the slice does not
 count a pop in its room check. At depth 1 a line therefore leaves every third cycle, at depth 2 two
@@ -315,7 +346,9 @@ lines leave in three cycles, and from depth 3 one line leaves per cycle. A singl
 lets depth 3 keep that rate. Two pushes in one cycle would drain the queue at each packet boundary
 and cost a frozen cycle per packet. The side buffer lets the merged or evicted line of a packet
 boundary wait until a cycle in which S4 pushes nothing, and every unaligned packet has two such
-cycles.
+cycles. One line is enough for a stream of unaligned packets, because the next merge at a
+boundary comes about 60 cycles later. A second line from S5 while one waits freezes the slice
+until the queue takes the waiting line.
 
 Outstanding writes and completion
 ---------------------------------
@@ -345,7 +378,7 @@ A count is registered in that cycle and added to the entry's 9-bit counter in th
 response (registered at the pin) decrements its entry's counter, and one with ``resp_error`` marks
 the entry in error. A response for an entry whose counter is zero changes nothing and becomes a
 done event of kind 1. A slice total of counted lines is kept as well, and the freeze at a total
-above 250 leaves room for the three counts in the register and three more that can start, so no
+above 250 leaves room for the two counts in the register and two more that can start, so no
 counter passes 256.
 
 The completion sequence takes one message at a time:
@@ -365,8 +398,9 @@ The completion sequence takes one message at a time:
      - sweep
    * - sweep
      - reads the lowest index of the vector, clears its valid bit and its vector bit, and captures
-       the line in the sweep register one cycle later. A new read waits until the register is free
-       and nothing is in flight.
+       the line in the side buffer one cycle later. A new read waits until the side buffer is
+       empty and nothing is in flight. The lowest index is registered from the vector of the
+       previous cycle.
      - drain, once the vector is empty and no read is in flight
    * - drain
      - waits for the counter to be zero, no count of the entry in the count register and no
@@ -380,14 +414,18 @@ The completion sequence takes one message at a time:
 An S4 slot that writes a tag clears the same index in the vector, so a line evicted during the
 sweep is pushed once, by its eviction. The sweep takes the read port in a cycle without a partial
 S4 slot. When it has lost once, it holds the S4 slot for a cycle. It does not read in a frozen
-cycle or when the total is 250 or more.
+cycle or when the total is 250 or more. The registered index is stale in the first cycle after the
+vector is built and in the cycle after an S4 slot cleared that very index, and the sweep does not
+read with a stale index.
 
 The done registers drive ``done_valid``, ``done_kind``, ``done_entry``, ``done_count`` and
-``done_error``. A completion is loaded ahead of a waiting response event. A response event carries
-the entry of the first response, with ``done_count`` and ``done_error`` zero, and later ones merge
-into it while it waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls on the next
-edge, and the next event rises one cycle later at the earliest. The entry is cleared when its
-event is loaded, so the completion of another message can proceed while the event waits.
+``done_error``. The count and the error flag of the message being completed are registered
+before they reach the done registers, which is exact because both are settled one cycle before
+ready is reached. A completion is loaded ahead of a waiting response event. A response event
+carries the entry of the first response, with ``done_count`` and ``done_error`` zero, and later
+ones merge into it while it waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls
+on the next edge, and the next event rises one cycle later at the earliest. The entry is cleared
+when its event is loaded, so the completion of another message can proceed while the event waits.
 
 Hazards
 -------
@@ -419,8 +457,8 @@ Hazards
        the count register, the S5 evictions and a zero counter.
    * - packet boundary inside a line
      - packet p ends in line X and packet p + 1 starts in X one cycle later
-     - The line is forwarded from S6 to S5, and through the forward register for the
-       register-file read that meets an S6 write.
+     - The line is forwarded from S6 to S5. A partial S4 slot whose register-file read would meet
+       the S6 write of its own index waits a cycle (write hold).
    * - bitmap read against write
      - a packet-end slot directly behind another packet-end slot
      - The packet-end hold keeps it in S4 for one cycle, and then it reads the written row.
@@ -453,7 +491,7 @@ Memories
      - S5 entry when a packet-end slot leaves S5
    * - write-combining data, 8 x 128 x 64
      - line bytes, zero outside the mask
-     - S5 index when frozen, S4 index when a partial slot leaves S4, sweep index
+     - S5 index when frozen, S4 index while a partial slot is in S4, sweep index
      - whole line at the S6 index when a write-combining slot leaves S6
    * - write-combining masks, 128 x 64
      - byte mask, zero for an empty line
@@ -464,9 +502,9 @@ Idle
 ----
 
 ``idle`` is a flop set when the skid holds no beat, no residual is held and S1 to S6 are empty in
-the previous cycle. A held miss keeps its slot in S4. Lines in the side buffer, the sweep register,
-the queue and the write-combining buffer do not count, since they are translated already. A beat
-that is on the pins in cycle t keeps ``idle`` low from cycle t + 2 until it has left S6.
+the previous cycle. A held miss keeps its slot in S4. Lines in the side buffer, the queue and the
+write-combining buffer do not count, since they are translated already. A beat that is on the
+pins in cycle t keeps ``idle`` low from cycle t + 2 until it has left S6.
 
 Flops
 -----
@@ -481,23 +519,23 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 3.
    * - input skid
      - 1,930
    * - residual control and stage fields with valids
-     - 340
+     - 320
    * - rotator (S1 to S4 line data, residual data)
      - 2,900
-   * - translation cache (valid bits, rows of S2 to S4, answer, miss)
-     - 1,170
+   * - translation cache (valid bits, rows of S2 to S4, answer and its S4 copy, miss)
+     - 1,180
    * - write-combining tags, owners and valid bits (128 x 42)
      - 5,380
-   * - write-combining S5, forward and S6 registers, sweep vector
-     - 2,020
-   * - bitmap state (row valid, count known, last packet)
-     - 640
-   * - write-out queue (3 x 624), side buffer (2 x 624), sweep register
-     - 3,760
+   * - write-combining S5 and S6 registers, sweep vector and pick
+     - 1,430
+   * - bitmap state (row valid, count known, last packet) and S5 entry state
+     - 660
+   * - write-out queue (3 x 624), side buffer (624)
+     - 2,500
    * - counters, flags, completion and done registers
      - 840
    * - total
-     - about 19,000
+     - about 17,100
 
 Each queue entry adds 624 flops.
 
@@ -509,13 +547,15 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
 * No beat arrives at a full skid, and S0 never consumes from an empty one.
 * An answer arrives only with a miss sent and no answer held, and the fill cycle has a missed slot.
 * An invalidation finds S1 to S4 empty and the slice idle.
-* The register-file read and write meet on one index only where the forward register covers it.
-  The sweep and a partial S4 slot never read together, the sweep reads only valid lines, and an S5
-  slot never needs read data while the sweep's read is on the output.
+* The register-file read and write never meet on one index. The sweep and a partial S4 slot never
+  read together, the sweep reads only valid lines whose vector bit is set, and a partial slot never
+  leaves S4 without its read. The sweep's capture never meets a write-combining slot in S5, and an
+  S5 slot never needs read data while the sweep's read is on the output.
+* The packet-end hold flop equals its decode from the S4 and S5 slots.
 * The bitmap SRAM is never read in S4 and written in S5 in the same cycle, and an entry is never
   cleared while it is written.
-* No line enters a full queue, no grant meets an empty queue, and the side buffer and the sweep
-  register never overflow.
+* No line enters a full queue, no grant meets an empty queue, and the side buffer never
+  overflows.
 * No counter passes 256, the total with the count register stays within 256, and no message
   completes twice.
 * ``done_ack`` comes only with ``done_valid``.

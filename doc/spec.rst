@@ -496,11 +496,13 @@ cycle  level         register
 7      region table  page-list SRAM read
 8      region table  answer output flop (``answer_valid``)
 9      slice         answer input flop
-10     slice         cache fill write, held slot translated from the answer, hold
-                     ends
+10     slice         answer copied into the S4 registers; the held slot is translated
+                     from them and the fill is written at the end of the cycle, when
+                     the hold ends
 ====== ============= ===================================================================
 
-That is 10 cycles of the 11 allowed. The steps from cycle 1 to 2, 2 to 3 and 8 to 9 are top
+That is 10 cycles of the 11 allowed. The copy into S4 registers keeps the answer input flops
+off the translation paths of S4, which the first placement showed to be too long. The steps from cycle 1 to 2, 2 to 3 and 8 to 9 are top
 paths between levels, each within the 520 ps above.
 
 Write-out queue depth

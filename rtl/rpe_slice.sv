@@ -60,7 +60,9 @@ module rpe_slice #(
 
   // SKID AND S0
   logic         head_valid;
-  logic [639:0] head_word;
+  logic [575:0] head_data;
+  logic [2:0]   head_select;
+  logic [63:0]  entry_control [3];
   logic         skid_empty;
   logic         consume;
   logic         s0_slot;
@@ -73,6 +75,7 @@ module rpe_slice #(
   logic         s0_last;
   logic         s0_packet_end;
   logic [21:0]  s0_line;
+  logic [5:0]   s0_set;
   logic         s0_beyond;
   logic [511:0] s0_data;
   logic [63:0]  s0_byte_en;
@@ -116,7 +119,6 @@ module rpe_slice #(
   logic [21:0]  s4_line;
   logic [5:0]   s5_entry;
   logic [7:0]   s5_packet;
-  logic         s5_last;
   logic         s5_packet_end;
   logic         s6_complete;
   logic [5:0]   s6_entry;
@@ -125,9 +127,9 @@ module rpe_slice #(
   logic [511:0] s4_data;
   logic [63:0]  s4_mask;
   logic         s4_full;
+  logic         s3_partial;
   logic         s4_partial;
   logic         s4_miss;
-  logic         s4_fail_early;
   logic         s4_fail;
   logic [31:0]  s4_frame;
   logic [41:0]  s4_physical;
@@ -154,12 +156,9 @@ module rpe_slice #(
 
   // write-combining buffer
   logic         sweep_hold;
+  logic         write_hold;
   logic         sweep_pending;
   logic         sweep_inflight;
-  logic         sweep_capture;
-  logic [41:0]  sweep_line;
-  logic [511:0] sweep_data;
-  logic [63:0]  sweep_strb;
   logic         side_push;
   logic [41:0]  side_line;
   logic [511:0] side_data;
@@ -170,8 +169,7 @@ module rpe_slice #(
   logic [5:0]   s5_evict_owner;
 
   // queue, bitmap and tracker
-  logic [1:0]   side_count;
-  logic         sweep_held;
+  logic         side_held;
   logic         s4_push;
   logic         s5_full;
   logic         sweep_match;
@@ -194,17 +192,19 @@ module rpe_slice #(
 
   // INPUT SKID
   rpe_slice_skid u_skid (
-    .clk        (clk),
-    .rst_n        (reset_n),
-    .scan_en    (scan_en),
-    .beat_valid (beat_valid),
-    .beat_word  ({beat_data, beat_byte_en, beat_entry, beat_region, beat_offset, beat_packet,
-                  beat_end, beat_last}),
-    .consume    (consume),
-    .head_valid (head_valid),
-    .head_word  (head_word),
-    .empty      (skid_empty),
-    .beat_hold  (beat_hold)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .beat_valid    (beat_valid),
+    .beat_word     ({beat_data, beat_byte_en, beat_entry, beat_region, beat_offset, beat_packet,
+                     beat_end, beat_last}),
+    .consume       (consume),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_select   (head_select),
+    .entry_control (entry_control),
+    .empty         (skid_empty),
+    .beat_hold     (beat_hold)
   );
 
   // S0 SLOT FORMATION
@@ -213,7 +213,9 @@ module rpe_slice #(
     .rst_n             (reset_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
-    .head_word       (head_word),
+    .head_data       (head_data),
+    .head_select     (head_select),
+    .entry_control   (entry_control),
     .move            (s0_move),
     .slot_valid      (s0_slot),
     .consume         (consume),
@@ -226,6 +228,7 @@ module rpe_slice #(
     .slot_last       (s0_last),
     .slot_packet_end (s0_packet_end),
     .slot_line       (s0_line),
+    .slot_set        (s0_set),
     .slot_beyond     (s0_beyond),
     .slot_data       (s0_data),
     .slot_byte_en    (s0_byte_en),
@@ -234,19 +237,18 @@ module rpe_slice #(
 
   // STALLS
   // Every stall is decoded from flops. A freeze stops S0 to S6 and the sweep, and is raised when the
-  // queue or the side buffer could overflow in this cycle. Up to three counts are in their register
-  // and three more can start, so the total is held at 250 to keep it within 256.
-  assign s4_push_possible = s4_valid && s4_full && (s4_miss ? fill_have : !s4_fail_early);
-  assign side_can_move    = !s4_push_possible && (wo_count < 3'(WRITE_QUEUE_DEPTH));
+  // queue or the side buffer could overflow in this cycle. Up to two counts are in their register
+  // and two more can start, so the total is held at 250 to keep it within 256.
+  assign s4_push_possible = s4_valid && s4_full && !s4_fail && (!s4_miss || fill_have);
+  assign side_can_move    = !(s4_valid && s4_full) && (wo_count < 3'(WRITE_QUEUE_DEPTH));
   assign freeze_queue     = (wo_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
-  assign freeze_side      = (side_count == 2'd2) && s5_may_push && !side_can_move;
+  assign freeze_side      = side_held && s5_may_push && !side_can_move;
   assign freeze_total     = total_high;
   assign freeze           = freeze_queue || freeze_side || freeze_total;
   assign sweep_allow      = total_low;
 
   assign miss_wait   = s4_miss && !fill_have;
-  assign bitmap_hold = s4_packet_end && s5_valid && s5_packet_end;
-  assign s4_hold     = s4_valid && (miss_wait || bitmap_hold || sweep_hold);
+  assign s4_hold     = s4_valid && (miss_wait || bitmap_hold || sweep_hold || write_hold);
   assign front_move  = !freeze && !s4_hold;
   assign cache_fill  = front_move && s4_valid && s4_miss;
   assign s0_move     = front_move && !cache_fill;
@@ -254,6 +256,17 @@ module rpe_slice #(
   assign s4_advance  = front_move && s4_valid;
   assign s5_advance  = !freeze && s5_valid;
   assign s6_advance  = !freeze && s6_valid;
+
+  // The packet-end hold is registered from the slots that S4 and S5 will hold, to keep it out of
+  // the stall decode.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bitmap_hold <= 1'b0;
+    end else begin
+      bitmap_hold <= (front_move ? (s3_valid && s3_packet_end) : (s4_valid && s4_packet_end))
+                  && (freeze ? (s5_valid && s5_packet_end) : (s4_advance && s4_packet_end));
+    end
+  end
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
@@ -356,7 +369,6 @@ module rpe_slice #(
   always_ff @(posedge s5_clk) begin
     s5_entry      <= s4_entry;
     s5_packet     <= s4_packet;
-    s5_last       <= s4_last;
     s5_packet_end <= s4_packet_end;
   end
 
@@ -387,6 +399,7 @@ module rpe_slice #(
     .s4_load    (front_move && s3_valid),
     .s4_data    (s4_data),
     .s4_mask    (s4_mask),
+    .s3_partial (s3_partial),
     .s4_full    (s4_full),
     .s4_partial (s4_partial)
   );
@@ -397,7 +410,7 @@ module rpe_slice #(
     .rst_n             (reset_n),
     .scan_en         (scan_en),
     .s0_read         (s0_read),
-    .s0_set          (s0_line[15:10] ^ s0_region[5:0]),
+    .s0_set          (s0_set),
     .front_move      (front_move),
     .s1_valid        (s1_valid),
     .s2_valid        (s2_valid),
@@ -416,7 +429,6 @@ module rpe_slice #(
     .fill_limit      (fill_limit),
     .invalidate      (invalidate),
     .s4_miss         (s4_miss),
-    .s4_fail_early   (s4_fail_early),
     .fill_have       (fill_have),
     .s4_fail         (s4_fail),
     .s4_frame        (s4_frame),
@@ -433,6 +445,9 @@ module rpe_slice #(
     .clk            (clk),
     .rst_n            (reset_n),
     .scan_en        (scan_en),
+    .front_move     (front_move),
+    .s3_partial     (s3_valid && s3_partial),
+    .s3_index       (s3_line[6:0]),
     .s4_advance     (s4_advance),
     .s4_partial     (s4_valid && s4_partial),
     .s4_fail        (s4_fail),
@@ -444,15 +459,12 @@ module rpe_slice #(
     .sweep_match    (sweep_match),
     .sweep_active   (sweep_active),
     .sweep_entry    (sweep_entry),
-    .sweep_room     (!sweep_held),
+    .sweep_room     (!side_held && !s5_may_push),
     .sweep_allow    (sweep_allow),
     .sweep_hold     (sweep_hold),
+    .write_hold     (write_hold),
     .sweep_pending  (sweep_pending),
     .sweep_inflight (sweep_inflight),
-    .sweep_capture  (sweep_capture),
-    .sweep_line     (sweep_line),
-    .sweep_data     (sweep_data),
-    .sweep_strb     (sweep_strb),
     .side_push      (side_push),
     .side_line      (side_line),
     .side_data      (side_data),
@@ -470,11 +482,12 @@ module rpe_slice #(
     .scan_en     (scan_en),
     .s4_read     (s4_advance && s4_packet_end),
     .s4_entry    (s4_entry),
+    .s4_packet   (s4_packet),
+    .s4_last     (s4_last),
     .freeze      (freeze),
     .s5_end      (s5_valid && s5_packet_end),
     .s5_entry    (s5_entry),
     .s5_packet   (s5_packet),
-    .s5_last     (s5_last),
     .s5_full     (s5_full),
     .clear       (clear),
     .clear_entry (clear_entry),
@@ -489,6 +502,8 @@ module rpe_slice #(
     .clk         (clk),
     .rst_n         (reset_n),
     .scan_en     (scan_en),
+    .s4_full     (s4_valid && s4_full),
+    .freeze      (freeze),
     .s4_push     (s4_push),
     .s4_line     (s4_physical),
     .s4_data     (s4_data),
@@ -498,19 +513,13 @@ module rpe_slice #(
     .side_data   (side_data),
     .side_strb   (side_strb),
     .side_entry  (side_entry),
-    .sweep_push  (sweep_capture),
-    .sweep_line  (sweep_line),
-    .sweep_data  (sweep_data),
-    .sweep_strb  (sweep_strb),
-    .sweep_entry (sweep_entry),
     .wo_grant    (wo_grant),
     .wo_count    (wo_count),
     .wo_line     (wo_line),
     .wo_data     (wo_data),
     .wo_strb     (wo_strb),
     .wo_entry    (wo_entry),
-    .side_count  (side_count),
-    .sweep_held  (sweep_held)
+    .side_held   (side_held)
   );
 
   // COUNTERS AND DONE EVENTS
@@ -522,8 +531,6 @@ module rpe_slice #(
     .count_s4_entry    (s4_entry),
     .count_side        (side_push),
     .count_side_entry  (side_entry),
-    .count_sweep       (sweep_capture),
-    .count_sweep_entry (sweep_entry),
     .error_mark        (s4_advance && s4_fail),
     .error_entry       (s4_entry),
     .resp_valid        (resp_valid),
@@ -566,6 +573,7 @@ module rpe_slice #(
     if (reset_n) begin
       assert (!(s4_push && (wo_count >= 3'(WRITE_QUEUE_DEPTH))));
       assert (!(invalidate && !idle));
+      assert (bitmap_hold == (s4_valid && s4_packet_end && s5_valid && s5_packet_end));
       assert (WRITE_QUEUE_DEPTH >= 1 && WRITE_QUEUE_DEPTH <= 4);
     end
   end

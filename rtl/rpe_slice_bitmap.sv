@@ -5,11 +5,12 @@ module rpe_slice_bitmap (
   input  logic        scan_en,
   input  logic        s4_read,               // a packet-end slot leaves S4
   input  logic [5:0]  s4_entry,
+  input  logic [7:0]  s4_packet,
+  input  logic        s4_last,
   input  logic        freeze,
   input  logic        s5_end,                // S5 holds a packet-end slot
   input  logic [5:0]  s5_entry,
   input  logic [7:0]  s5_packet,
-  input  logic        s5_last,
   output logic        s5_full,
   input  logic        clear,
   input  logic [5:0]  clear_entry,
@@ -27,8 +28,11 @@ module rpe_slice_bitmap (
   logic [255:0] sram_read_data;
 
   logic         s5_write;
-  logic         known_next;
-  logic [7:0]   last_next;
+  logic         s5_known;                    // entry state read when the slot left S4
+  logic [7:0]   s5_last_packet;
+  logic         s5_row_valid;
+  logic         s5_clk;
+  logic [7:0]   query_packet;
   logic [255:0] row_old;
   logic [255:0] row_new;
   logic [255:0] beyond_count;
@@ -49,19 +53,33 @@ module rpe_slice_bitmap (
     .read_data  (sram_read_data)
   );
 
+  // S4 ENTRY STATE
+  // The entry's flags and count are read as the slot leaves S4, so S5 starts from flops. Nothing
+  // writes them in between, because the packet-end hold keeps a second packet-end slot in S4.
+  rpe_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_read),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_known       <= s4_last || count_known[s4_entry];
+    s5_last_packet <= s4_last ? s4_packet : last_packet[s4_entry];
+    s5_row_valid   <= row_valid[s4_entry];
+  end
+
   // S5 BIT SET AND FULL TEST
-  assign known_next = s5_last || count_known[s5_entry];
-  assign last_next  = s5_last ? s5_packet : last_packet[s5_entry];
-  assign row_old    = row_valid[s5_entry] ? sram_read_data : 256'd0;
-  assign row_new    = row_old | (256'd1 << s5_packet);
+  assign row_old = s5_row_valid ? sram_read_data : 256'd0;
+  assign row_new = row_old | (256'd1 << s5_packet);
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      beyond_count[i] = (8'(i) > last_next);
+      beyond_count[i] = (8'(i) > s5_last_packet);
     end
   end
 
-  assign s5_full = known_next && ((row_new | beyond_count) == '1);
+  assign s5_full = s5_known && ((row_new | beyond_count) == '1);
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
@@ -75,7 +93,7 @@ module rpe_slice_bitmap (
       end
       if (s5_write) begin
         row_valid[s5_entry]   <= 1'b1;
-        count_known[s5_entry] <= known_next;
+        count_known[s5_entry] <= s5_known;
       end
     end
   end
@@ -93,13 +111,18 @@ module rpe_slice_bitmap (
     logic [7:0] packet;
 
     always_ff @(posedge count_clk) begin
-      packet <= last_next;
+      packet <= s5_last_packet;
     end
 
     assign last_packet[e] = packet;
   end
 
-  assign query_count = {1'b0, last_packet[query_entry]} + 9'd1;
+  // The queried entry stays the same for several cycles, so its count is registered.
+  always_ff @(posedge clk) begin
+    query_packet <= last_packet[query_entry];
+  end
+
+  assign query_count = {1'b0, query_packet} + 9'd1;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -4,7 +4,9 @@ module rpe_slice_former (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         head_valid,
-  input  logic [639:0] head_word,
+  input  logic [575:0] head_data,
+  input  logic [2:0]   head_select,
+  input  logic [63:0]  entry_control [3],
   input  logic         move,                 // the slot leaves S0 in this cycle
   output logic         slot_valid,
   output logic         consume,
@@ -17,14 +19,14 @@ module rpe_slice_former (
   output logic         slot_last,
   output logic         slot_packet_end,
   output logic [21:0]  slot_line,
+  output logic [5:0]   slot_set,
   output logic         slot_beyond,
   output logic [511:0] slot_data,
   output logic [63:0]  slot_byte_en,
   output logic         residual_valid
 );
 
-  logic [511:0] head_data;
-  logic [63:0]  head_byte_en;
+  logic [63:0]  head_control;
   logic [5:0]   head_entry;
   logic [15:0]  head_region;
   logic [31:0]  head_offset;
@@ -39,36 +41,47 @@ module rpe_slice_former (
   logic         residual_last;
   logic [31:0]  residual_next_offset;        // offset that a contiguous beat must carry
   logic [21:0]  residual_line;
+  logic [5:0]   residual_set;
   logic         residual_beyond;
 
+  logic [2:0]   entry_contiguous;
   logic         contiguous;
   logic         beat_slot;
   logic         head_beyond;
   logic         head_spill;
+  logic [21:0]  spill_line;
   logic         residual_clk;
 
   // HEAD FIELDS
-  assign head_data    = head_word[639:128];
-  assign head_byte_en = head_word[127:64];
-  assign head_entry   = head_word[63:58];
-  assign head_region  = head_word[57:42];
-  assign head_offset  = head_word[41:10];
-  assign head_packet  = head_word[9:2];
-  assign head_end     = head_word[1];
-  assign head_last    = head_word[0];
+  always_comb begin
+    head_control = '0;
+    for (int k = 0; k < 3; k++) begin
+      head_control = head_control | (entry_control[k] & {64{head_select[k]}});
+    end
+  end
+
+  assign head_entry  = head_control[63:58];
+  assign head_region = head_control[57:42];
+  assign head_offset = head_control[41:10];
+  assign head_packet = head_control[9:2];
+  assign head_end    = head_control[1];
+  assign head_last   = head_control[0];
 
   assign head_beyond = (head_offset[31:28] != 4'd0);
   assign head_spill  = (head_offset[5:0] != 6'd0);
 
   // SLOT CHOICE
   // A residual leaves as a flush slot at its packet's end or ahead of a beat that does not continue
-  // it. Otherwise the head beat makes the slot and takes the residual into its line.
-  assign contiguous = residual_valid
-                   && !residual_end
-                   && (head_entry == residual_entry)
-                   && (head_region == residual_region)
-                   && (head_packet == residual_packet)
-                   && (head_offset == residual_next_offset);
+  // it. Otherwise the head beat makes the slot and takes the residual into its line. Every skid
+  // entry is compared with the residual, and the head's result is selected afterwards.
+  for (genvar k = 0; k < 3; k++) begin : g_compare
+    assign entry_contiguous[k] = (entry_control[k][63:58] == residual_entry)
+                              && (entry_control[k][57:42] == residual_region)
+                              && (entry_control[k][9:2] == residual_packet)
+                              && (entry_control[k][41:10] == residual_next_offset);
+  end
+
+  assign contiguous = residual_valid && !residual_end && ((entry_contiguous & head_select) != 3'd0);
   assign slot_flush = residual_valid && (residual_end || (head_valid && !contiguous));
   assign beat_slot  = head_valid && !slot_flush;
   assign slot_valid = slot_flush || beat_slot;
@@ -83,9 +96,10 @@ module rpe_slice_former (
   assign slot_last       = slot_flush ? residual_last : head_last;
   assign slot_packet_end = slot_flush ? residual_end : (head_end && !head_spill);
   assign slot_line       = slot_flush ? residual_line : head_offset[27:6];
+  assign slot_set        = slot_flush ? residual_set : (head_offset[21:16] ^ head_region[5:0]);
   assign slot_beyond     = slot_flush ? residual_beyond : head_beyond;
-  assign slot_data       = head_data;
-  assign slot_byte_en    = head_byte_en;
+  assign slot_data       = head_data[575:64];
+  assign slot_byte_en    = head_data[63:0];
 
   // RESIDUAL CONTROL
   always_ff @(posedge clk) begin
@@ -105,6 +119,8 @@ module rpe_slice_former (
     .gated_clk   (residual_clk)
   );
 
+  assign spill_line = head_offset[27:6] + 22'd1;
+
   // A spill past line 2^22 - 1 lies beyond every region, so it is marked like an offset with bits
   // [31:28] set and never looked up.
   always_ff @(posedge residual_clk) begin
@@ -114,7 +130,8 @@ module rpe_slice_former (
     residual_packet      <= head_packet;
     residual_last        <= head_last;
     residual_next_offset <= head_offset + 32'd64;
-    residual_line        <= head_offset[27:6] + 22'd1;
+    residual_line        <= spill_line;
+    residual_set         <= spill_line[15:10] ^ head_region[5:0];
     residual_beyond      <= head_beyond || (head_offset[27:6] == 22'h3fffff);
   end
 

@@ -7,6 +7,8 @@ module rpe_slice_outq #(
   input  logic         scan_en,
 
   // sources
+  input  logic         s4_full,              // S4 holds a full line, pushed or not
+  input  logic         freeze,
   input  logic         s4_push,
   input  logic [41:0]  s4_line,
   input  logic [511:0] s4_data,
@@ -16,11 +18,6 @@ module rpe_slice_outq #(
   input  logic [511:0] side_data,
   input  logic [63:0]  side_strb,
   input  logic [5:0]   side_entry,
-  input  logic         sweep_push,
-  input  logic [41:0]  sweep_line,
-  input  logic [511:0] sweep_data,
-  input  logic [63:0]  sweep_strb,
-  input  logic [5:0]   sweep_entry,
 
   // head towards the top
   input  logic         wo_grant,
@@ -30,9 +27,8 @@ module rpe_slice_outq #(
   output logic [63:0]  wo_strb,
   output logic [5:0]   wo_entry,
 
-  // occupancy of the secondary sources
-  output logic [1:0]   side_count,
-  output logic         sweep_held
+  // side buffer occupancy
+  output logic         side_held
 );
 
   localparam int WIDTH = 42 + 512 + 64 + 6;
@@ -40,13 +36,9 @@ module rpe_slice_outq #(
 
   logic [WIDTH-1:0] s4_word;
   logic [WIDTH-1:0] side_word;
-  logic [WIDTH-1:0] sweep_word;
-  logic [WIDTH-1:0] side_store [2];
-  logic [WIDTH-1:0] side_head;
-  logic             side_read;
-  logic             side_write;
+  logic [WIDTH-1:0] side_store;
   logic             take_side;
-  logic             take_sweep;
+  logic             s4_first;
   logic             has_room;
 
   logic             push;
@@ -58,8 +50,13 @@ module rpe_slice_outq #(
   logic             body_empty;
   logic [WIDTH-1:0] body_head;
   logic             body_load;
+  logic             body_load_kept;
+  logic             body_load_granted;
+  logic             count_change;
+  logic [2:0]       count_next;
+  logic             count_clk;
 
-  logic             sweep_clk;
+  logic             side_clk;
   logic             head_clk;
 
   assign s4_word    = {s4_line, s4_data, 64'hffff_ffff_ffff_ffff, s4_entry};
@@ -69,61 +66,33 @@ module rpe_slice_outq #(
   // One line enters per cycle, so the grant loop never needs more than DEPTH entries. The S4 slot
   // goes first because it cannot wait without freezing the pipeline.
   assign has_room   = (wo_count < 3'(DEPTH));
-  assign side_head  = side_store[side_read];
-  assign take_side  = !s4_push && (side_count != 2'd0) && has_room;
-  assign take_sweep = !s4_push && (side_count == 2'd0) && sweep_held && has_room;
-  assign push       = s4_push || take_side || take_sweep;
-  assign push_word  = s4_push ? s4_word : (take_side ? side_head : sweep_word);
+  // The side buffer moves when S4 holds no full line or in a frozen cycle, so the data select does
+  // not wait for the hold decode and the translation check of the S4 slot.
+  assign s4_first   = s4_full && !freeze;
+  assign take_side  = !s4_first && side_held && has_room;
+  assign push       = s4_push || take_side;
+  assign push_word  = s4_first ? s4_word : side_store;
 
   // SIDE BUFFER
-  for (genvar k = 0; k < 2; k++) begin : g_side
-    logic side_clk;
-
-    rpe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (side_push && (side_write == 1'(k))),
-      .test_enable (scan_en),
-      .gated_clk   (side_clk)
-    );
-
-    logic [WIDTH-1:0] word;
-
-    always_ff @(posedge side_clk) begin
-      word <= side_word;
-    end
-
-    assign side_store[k] = word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      side_read  <= 1'b0;
-      side_write <= 1'b0;
-      side_count <= 2'd0;
-    end else begin
-      side_read  <= side_read ^ take_side;
-      side_write <= side_write ^ side_push;
-      side_count <= side_count + {1'b0, side_push} - {1'b0, take_side};
-    end
-  end
-
-  // SWEEP LINE REGISTER
-  rpe_clock_gate u_sweep_gate (
+  // One line, from S5 or from the sweep, is enough, because every unaligned packet leaves S4 two
+  // cycles without a full line. A line that still waits when S5 pushes again freezes the slice
+  // until the queue takes it.
+  rpe_clock_gate u_side_gate (
     .clk         (clk),
-    .enable      (sweep_push),
+    .enable      (side_push),
     .test_enable (scan_en),
-    .gated_clk   (sweep_clk)
+    .gated_clk   (side_clk)
   );
 
-  always_ff @(posedge sweep_clk) begin
-    sweep_word <= {sweep_line, sweep_data, sweep_strb, sweep_entry};
+  always_ff @(posedge side_clk) begin
+    side_store <= side_word;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_held <= 1'b0;
+      side_held <= 1'b0;
     end else begin
-      sweep_held <= (sweep_held && !take_sweep) || sweep_push;
+      side_held <= (side_held && !take_side) || side_push;
     end
   end
 
@@ -144,15 +113,24 @@ module rpe_slice_outq #(
     head_word <= head_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      wo_count   <= 3'd0;
-    end else begin
-      head_valid <= head_valid ? (!wo_grant || !body_empty || push) : push;
-      wo_count   <= wo_count + {2'b00, push} - {2'b00, wo_grant};
-    end
+  // The grant arrives late from the top, so it only reaches clock-gate enables. The count changes
+  // when a push and a grant do not meet, and then by one either way.
+  assign count_change = (push ^ wo_grant) || !rst_n;
+  assign count_next   = !rst_n ? 3'd0 : (push ? wo_count + 3'd1 : wo_count - 3'd1);
+
+  rpe_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_change),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    wo_count <= count_next;
   end
+
+  // The count includes the head, so the head and body occupancy follow from it.
+  assign head_valid = (wo_count != 3'd0);
 
   assign wo_line  = head_word[WIDTH-1 -: 42];
   assign wo_data  = head_word[WIDTH-43 -: 512];
@@ -160,13 +138,14 @@ module rpe_slice_outq #(
   assign wo_entry = head_word[5:0];
 
   // BODY
-  assign body_load = push && head_valid && !(wo_grant && body_empty);
+  assign body_load_kept    = push && head_valid;
+  assign body_load_granted = push && head_valid && !body_empty;
+  assign body_load         = wo_grant ? body_load_granted : body_load_kept;
 
   if (BODY > 0) begin : g_body
     logic [WIDTH-1:0] body_store [BODY];
     logic [1:0]       body_read;
     logic [1:0]       body_write;
-    logic [2:0]       body_count;
     logic             body_pop;
 
     assign body_pop = wo_grant && !body_empty;
@@ -177,10 +156,15 @@ module rpe_slice_outq #(
 
     for (genvar k = 0; k < BODY; k++) begin : g_slot
       logic body_clk;
+      logic slot_kept;
+      logic slot_granted;
+
+      assign slot_kept    = body_load_kept && (body_write == 2'(k));
+      assign slot_granted = body_load_granted && (body_write == 2'(k));
 
       rpe_clock_gate u_gate (
         .clk         (clk),
-        .enable      (body_load && (body_write == 2'(k))),
+        .enable      (wo_grant ? slot_granted : slot_kept),
         .test_enable (scan_en),
         .gated_clk   (body_clk)
       );
@@ -194,19 +178,33 @@ module rpe_slice_outq #(
       assign body_store[k] = word;
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        body_read  <= 2'd0;
-        body_write <= 2'd0;
-        body_count <= 3'd0;
-      end else begin
-        body_read  <= body_pop ? next_slot(body_read) : body_read;
-        body_write <= body_load ? next_slot(body_write) : body_write;
-        body_count <= body_count + {2'b00, body_load} - {2'b00, body_pop};
-      end
+    // The pointers are clock gated as well, so the grant only selects their enables.
+    logic read_clk;
+    logic write_clk;
+
+    rpe_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (body_pop || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    rpe_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (body_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      body_read <= rst_n ? next_slot(body_read) : 2'd0;
     end
 
-    assign body_empty = (body_count == 3'd0);
+    always_ff @(posedge write_clk) begin
+      body_write <= rst_n ? next_slot(body_write) : 2'd0;
+    end
+
+    assign body_empty = (wo_count < 3'd2);
     always_comb begin
       body_head = body_store[0];
       for (int k = 1; k < BODY; k++) begin
@@ -225,8 +223,7 @@ module rpe_slice_outq #(
     if (rst_n) begin
       assert (!(push && !has_room));
       assert (!(wo_grant && (wo_count == 3'd0)));
-      assert (!(side_push && (side_count == 2'd2) && !take_side));
-      assert (!(sweep_push && sweep_held));
+      assert (!(side_push && side_held && !take_side));
       assert (!(body_load && (BODY == 0)));
     end
   end

@@ -13,6 +13,7 @@ module rpe_slice_rotator (
   input  logic         s4_load,
   output logic [511:0] s4_data,
   output logic [63:0]  s4_mask,
+  output logic         s3_partial,
   output logic         s4_full,
   output logic         s4_partial
 );
@@ -156,7 +157,9 @@ module rpe_slice_rotator (
     s4_data    <= s3_data;
     s4_mask    <= s3_mask;
     s4_full    <= (s3_mask == '1);
-    s4_partial <= (s3_mask != '0) && (s3_mask != '1);
+    s4_partial <= s3_partial;
   end
+
+  assign s3_partial = (s3_mask != '0) && (s3_mask != '1);
 
 endmodule

@@ -7,7 +7,9 @@ module rpe_slice_skid (
   input  logic [639:0] beat_word,
   input  logic         consume,
   output logic         head_valid,
-  output logic [639:0] head_word,
+  output logic [575:0] head_data,            // beat data and byte enables of the oldest beat
+  output logic [2:0]   head_select,          // one-hot entry of the oldest beat
+  output logic [63:0]  entry_control [3],    // descriptor fields of every entry
   output logic         empty,
   output logic         beat_hold
 );
@@ -34,7 +36,7 @@ module rpe_slice_skid (
   assign occupancy  = {1'b0, held_count} + {2'b00, landed};
   assign head_valid = (occupancy != 3'd0);
   assign empty      = !head_valid;
-  assign head_word  = entry_word[read_pointer];
+  assign head_data  = entry_word[read_pointer][639:64];
   assign remaining  = occupancy - {2'b00, consume};
 
   // The pins are written into the entry after the newest beat in every cycle, valid or not. A full
@@ -59,18 +61,23 @@ module rpe_slice_skid (
       word <= beat_word;
     end
 
-    assign entry_word[k] = word;
+    assign entry_word[k]    = word;
+    assign entry_control[k] = word[63:0];
   end
 
   // POINTERS
+  // The head is kept twice: the binary pointer selects the data and the one-hot copy the
+  // descriptor fields, so the slot choice of S0 does not wait for the data select's fan-out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= 2'd0;
+      head_select  <= 3'b001;
       land_pointer <= 2'd0;
       held_count   <= 2'd0;
       landed       <= 1'b0;
     end else begin
       read_pointer <= consume ? next_entry(read_pointer) : read_pointer;
+      head_select  <= consume ? {head_select[1:0], head_select[2]} : head_select;
       land_pointer <= target;
       held_count   <= remaining[1:0];
       landed       <= beat_valid;

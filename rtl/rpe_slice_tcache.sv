@@ -33,7 +33,6 @@ module rpe_slice_tcache (
 
   // S4 translation
   output logic         s4_miss,
-  output logic         s4_fail_early,        // failure known before S4, not looked up again
   output logic         fill_have,
   output logic         s4_fail,
   output logic [31:0]  s4_frame,
@@ -50,6 +49,7 @@ module rpe_slice_tcache (
   logic         invalidate_q;
 
   logic         fill_valid_q;
+  logic         fill_ready;                  // the answer is in the S4 translation registers
   logic         fill_keep;
   logic         fill_error_q;
   logic [31:0]  fill_frame_q;
@@ -57,7 +57,7 @@ module rpe_slice_tcache (
   logic         fill_clk;
 
   logic [5:0]   s1_set;
-  logic [3:0]   s1_way_valid;
+  logic [3:0]   s1_way_valid;              // read in S1, because no fill can come between S0 and S1
   logic [5:0]   s2_set;
   logic [255:0] s2_row;
   logic [3:0]   s2_way_valid;
@@ -68,6 +68,8 @@ module rpe_slice_tcache (
   logic [255:0] s4_row;
   logic         s4_fail_q;
   logic [31:0]  s4_frame_q;
+  logic         s4_answer_error;             // answer copied beside the S4 registers
+  logic [9:0]   s4_answer_limit;
 
   logic         sram_enable;
   logic         sram_write;
@@ -104,6 +106,7 @@ module rpe_slice_tcache (
   logic         s2_clk;
   logic         s3_clk;
   logic         s4_clk;
+  logic         translation_clk;
   logic         miss_clk;
 
   // ANSWER REGISTER
@@ -124,20 +127,24 @@ module rpe_slice_tcache (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
+      fill_ready   <= 1'b0;
       fill_keep    <= 1'b0;
       invalidate_q <= 1'b0;
     end else begin
       fill_valid_q <= fill_valid;
+      fill_ready   <= fill_valid_q;
       fill_keep    <= fill_have && !cache_fill;
       invalidate_q <= invalidate;
     end
   end
 
-  assign fill_have = fill_valid_q || fill_keep;
+  assign fill_have = fill_ready || fill_keep;
 
   // FILL WAY
-  assign fill_apply     = cache_fill && !fill_error_q;
-  assign fill_way       = {fill_limit_q, fill_frame_q, s4_region[15:10], s4_region[9:0], s4_line[21:16]};
+  // The filled way is built from the S4 copy of the answer, not from the answer register.
+  assign fill_apply     = cache_fill && !s4_answer_error;
+  assign fill_way       = {s4_answer_limit, s4_frame_q, s4_region[15:10], s4_region[9:0],
+                           s4_line[21:16]};
   assign fill_valid_set = way_valid[s4_set];
 
   always_comb begin
@@ -166,7 +173,7 @@ module rpe_slice_tcache (
   // that the front does not move. The fill cycle writes and moves the front, and S0 waits in it.
   assign sram_write   = fill_apply;
   assign sram_enable  = fill_apply || s0_read || (!front_move && s1_valid);
-  assign sram_address = fill_apply ? s4_set : (s0_read ? s0_set : s1_set);
+  assign sram_address = front_move ? ((s4_valid && s4_miss) ? s4_set : s0_set) : s1_set;
 
   rpe_sram_64x256 u_sram (
     .clk        (clk),
@@ -226,9 +233,10 @@ module rpe_slice_tcache (
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_set       <= s0_set;
-    s1_way_valid <= way_valid[s0_set];
+    s1_set <= s0_set;
   end
+
+  assign s1_way_valid = way_valid[s1_set];
 
   // S2 ROW REGISTER
   rpe_clock_gate u_s2_gate (
@@ -287,16 +295,30 @@ module rpe_slice_tcache (
     s4_set     <= s3_set;
     s4_row     <= s3_row_seen;
     s4_miss    <= s3_miss;
-    s4_fail_q  <= s3_fail;
-    s4_frame_q <= s3_way[53:22];
   end
 
   // S4 TRANSLATION
-  // A slot that missed takes its translation from the answer and checks its own line in the page.
+  // A slot that missed takes its translation from the answer one cycle after the answer register
+  // is loaded, and checks its own line in the page. S4 then always translates from its own
+  // registers, at the cost of one cycle of miss latency.
+  rpe_clock_gate u_translation_gate (
+    .clk         (clk),
+    .enable      ((front_move && s3_valid) || fill_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (translation_clk)
+  );
+
   assign fill_limit_bad = (fill_limit_q != 10'd0) && (s4_line[9:0] >= fill_limit_q);
-  assign s4_fail_early  = s4_fail_q;
-  assign s4_fail        = s4_miss ? (fill_error_q || fill_limit_bad) : s4_fail_q;
-  assign s4_frame       = s4_miss ? fill_frame_q : s4_frame_q;
+
+  always_ff @(posedge translation_clk) begin
+    s4_fail_q       <= fill_valid_q ? (fill_error_q || fill_limit_bad) : s3_fail;
+    s4_frame_q      <= fill_valid_q ? fill_frame_q : s3_way[53:22];
+    s4_answer_error <= fill_error_q;
+    s4_answer_limit <= fill_limit_q;
+  end
+
+  assign s4_fail       = s4_fail_q;
+  assign s4_frame      = s4_frame_q;
 
   // MISS REQUEST
   assign miss_next = s4_valid && s4_miss && !miss_sent;
@@ -328,6 +350,7 @@ module rpe_slice_tcache (
     if (rst_n) begin
       assert (!(fill_valid && !(miss_sent && !fill_have)));
       assert (!(cache_fill && !(s4_valid && s4_miss && fill_have)));
+      assert (!(fill_valid_q && !(s4_valid && s4_miss && !fill_have && !front_move)));
       assert (!(invalidate_q && (s1_valid || s2_valid || s3_valid || s4_valid)));
     end
   end

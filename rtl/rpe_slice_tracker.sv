@@ -9,8 +9,6 @@ module rpe_slice_tracker (
   input  logic [5:0]  count_s4_entry,
   input  logic        count_side,
   input  logic [5:0]  count_side_entry,
-  input  logic        count_sweep,
-  input  logic [5:0]  count_sweep_entry,
 
   // translation errors
   input  logic        error_mark,
@@ -62,8 +60,6 @@ module rpe_slice_tracker (
   logic [5:0]  pending_s4_entry;
   logic        pending_side;
   logic [5:0]  pending_side_entry;
-  logic        pending_sweep;
-  logic [5:0]  pending_sweep_entry;
   logic [1:0]  pending_sum;
 
   logic        resp_valid_q;
@@ -74,6 +70,9 @@ module rpe_slice_tracker (
 
   logic [8:0]  counter [64];
   logic [8:0]  counter_next [64];
+  logic [2:0]  counter_step [64];
+  logic [63:0] counter_down;
+  logic [63:0] busy_next;
   logic [63:0] counter_busy;                 // counter not zero
   logic [8:0]  total;
   logic [8:0]  total_next;
@@ -81,12 +80,14 @@ module rpe_slice_tracker (
   logic [63:0] complete_flag;
 
   logic [63:0] complete_above;
-  logic [5:0]  pick_any;
-  logic [5:0]  pick_above;
+  logic [63:0] first_any;
+  logic [63:0] first_above;
+  logic [63:0] pick_bit;                     // one-hot entry taken next
   logic        any_above;
   logic [5:0]  pick;
   logic        message_busy;
 
+  logic        message_error;                // error flag of the message, one cycle late
   logic        stray_pending;
   logic [5:0]  stray_entry;
   logic        load_completion;
@@ -99,12 +100,10 @@ module rpe_slice_tracker (
     if (!rst_n) begin
       pending_s4    <= 1'b0;
       pending_side  <= 1'b0;
-      pending_sweep <= 1'b0;
       resp_valid_q  <= 1'b0;
     end else begin
       pending_s4    <= count_s4;
       pending_side  <= count_side;
-      pending_sweep <= count_sweep;
       resp_valid_q  <= resp_valid;
     end
   end
@@ -112,12 +111,11 @@ module rpe_slice_tracker (
   always_ff @(posedge clk) begin
     pending_s4_entry    <= count_s4_entry;
     pending_side_entry  <= count_side_entry;
-    pending_sweep_entry <= count_sweep_entry;
     resp_entry_q        <= resp_entry;
     resp_error_q        <= resp_error;
   end
 
-  assign pending_sum = {1'b0, pending_s4} + {1'b0, pending_side} + {1'b0, pending_sweep};
+  assign pending_sum = {1'b0, pending_s4} + {1'b0, pending_side};
   assign total_next  = total + {7'd0, pending_sum} - {8'd0, resp_take};
 
   // OUTSTANDING COUNTERS
@@ -125,13 +123,17 @@ module rpe_slice_tracker (
   assign resp_take   = resp_valid_q && counter_busy[resp_entry_q];
   assign stray_event = resp_valid_q && !counter_busy[resp_entry_q];
 
+  // Each counter takes one signed step from -1 to +2. The decrement is decoded per entry, so the
+  // counters do not wait for the busy flag selected by the response entry.
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      counter_next[e] = counter[e]
-                      + 9'(pending_s4 && (pending_s4_entry == 6'(e)))
-                      + 9'(pending_side && (pending_side_entry == 6'(e)))
-                      + 9'(pending_sweep && (pending_sweep_entry == 6'(e)))
-                      - 9'(resp_take && (resp_entry_q == 6'(e)));
+      counter_down[e] = resp_valid_q && (resp_entry_q == 6'(e)) && counter_busy[e];
+      counter_step[e] = {2'b00, pending_s4 && (pending_s4_entry == 6'(e))}
+                      + {2'b00, pending_side && (pending_side_entry == 6'(e))}
+                      - {2'b00, counter_down[e]};
+      counter_next[e] = counter[e] + {{6{counter_step[e][2]}}, counter_step[e]};
+      busy_next[e]    = (counter_step[e] == 3'd0) ? counter_busy[e]
+                      : (!counter_step[e][2] || (counter[e] != 9'd1));
     end
   end
 
@@ -147,7 +149,7 @@ module rpe_slice_tracker (
     end else begin
       for (int e = 0; e < 64; e++) begin
         counter[e]      <= counter_next[e];
-        counter_busy[e] <= (counter_next[e] != 9'd0);
+        counter_busy[e] <= busy_next[e];
       end
       total      <= total_next;
       total_high <= (total_next > 9'd250);
@@ -165,13 +167,13 @@ module rpe_slice_tracker (
         if (clear && (clear_entry == 6'(e))) begin
           error_flag[e] <= 1'b0;
         end else if ((error_mark && (error_entry == 6'(e)))
-                  || (resp_take && resp_error_q && (resp_entry_q == 6'(e)))) begin
+                  || (counter_down[e] && resp_error_q)) begin
           error_flag[e] <= 1'b1;
         end
 
         if (complete_valid && (complete_entry == 6'(e))) begin
           complete_flag[e] <= 1'b1;
-        end else if ((state == IDLE) && (complete_flag != '0) && (pick == 6'(e))) begin
+        end else if ((state == IDLE) && pick_bit[e]) begin
           complete_flag[e] <= 1'b0;
         end
       end
@@ -179,25 +181,31 @@ module rpe_slice_tracker (
   end
 
   // COMPLETION PICK
-  // Round robin from the entry after the last one taken.
+  // Round robin from the entry after the last one taken. The choice is kept one-hot for the flag
+  // that it clears and encoded only for the message register.
   always_comb begin
     for (int e = 0; e < 64; e++) begin
       complete_above[e] = complete_flag[e] && (6'(e) > message);
     end
-    pick_any   = 6'd0;
-    pick_above = 6'd0;
-    for (int e = 63; e >= 0; e--) begin
-      if (complete_flag[e]) begin
-        pick_any = 6'(e);
-      end
-      if (complete_above[e]) begin
-        pick_above = 6'(e);
+    for (int e = 0; e < 64; e++) begin
+      first_any[e]   = complete_flag[e];
+      first_above[e] = complete_above[e];
+      for (int lower = 0; lower < e; lower++) begin
+        first_any[e]   = first_any[e] && !complete_flag[lower];
+        first_above[e] = first_above[e] && !complete_above[lower];
       end
     end
   end
 
   assign any_above = (complete_above != '0);
-  assign pick      = any_above ? pick_above : pick_any;
+  assign pick_bit  = any_above ? first_above : first_any;
+
+  always_comb begin
+    pick = 6'd0;
+    for (int e = 0; e < 64; e++) begin
+      pick = pick | (6'(e) & {6{pick_bit[e]}});
+    end
+  end
 
   // COMPLETION SEQUENCE
   // The sweep starts once the message's last slot has left S6. The event waits until every line of
@@ -205,7 +213,6 @@ module rpe_slice_tracker (
   assign message_busy = counter_busy[message]
                      || (pending_s4 && (pending_s4_entry == message))
                      || (pending_side && (pending_side_entry == message))
-                     || (pending_sweep && (pending_sweep_entry == message))
                      || (s5_evict && (s5_evict_owner == message));
 
   always_ff @(posedge clk) begin
@@ -243,6 +250,12 @@ module rpe_slice_tracker (
         end
       endcase
     end
+  end
+
+  // The message is fixed from MATCH to READY, and its flag settles while it drains, because a
+  // response that sets it also keeps the counter busy in the same cycle.
+  always_ff @(posedge clk) begin
+    message_error <= error_flag[message];
   end
 
   assign sweep_match  = (state == MATCH);
@@ -283,7 +296,7 @@ module rpe_slice_tracker (
     done_kind  <= load_stray;
     done_entry <= load_stray ? stray_entry : message;
     done_count <= load_stray ? 9'd0 : entry_count;
-    done_error <= load_stray ? 1'b0 : error_flag[message];
+    done_error <= load_stray ? 1'b0 : message_error;
   end
 
   // The acknowledge is used in its own cycle, so the event falls on the next edge.

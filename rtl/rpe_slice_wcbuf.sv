@@ -4,7 +4,10 @@ module rpe_slice_wcbuf (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // S4 slot
+  // S3 and S4 slots
+  input  logic         front_move,
+  input  logic         s3_partial,
+  input  logic [6:0]   s3_index,
   input  logic         s4_advance,
   input  logic         s4_partial,
   input  logic         s4_fail,
@@ -18,17 +21,14 @@ module rpe_slice_wcbuf (
   input  logic         sweep_match,          // build the match vector of sweep_entry
   input  logic         sweep_active,
   input  logic [5:0]   sweep_entry,
-  input  logic         sweep_room,
+  input  logic         sweep_room,           // the side buffer can take the swept line
   input  logic         sweep_allow,          // the swept line can still be counted
   output logic         sweep_hold,           // the sweep takes the read port from the S4 slot
+  output logic         write_hold,           // the S6 slot writes the S4 slot's index
   output logic         sweep_pending,
   output logic         sweep_inflight,
-  output logic         sweep_capture,
-  output logic [41:0]  sweep_line,
-  output logic [511:0] sweep_data,
-  output logic [63:0]  sweep_strb,
 
-  // line pushed out of S5
+  // line pushed out of S5 or by the sweep
   output logic         side_push,
   output logic [41:0]  side_line,
   output logic [511:0] side_data,
@@ -61,7 +61,6 @@ module rpe_slice_wcbuf (
   logic         lookup_valid;
   logic         lookup_hit;
   logic [1:0]   s4_kind;
-  logic         forward_hit;
 
   // S5
   logic [1:0]   s5_kind;
@@ -72,10 +71,10 @@ module rpe_slice_wcbuf (
   logic [63:0]  s5_new_mask;
   logic [41:0]  s5_old_line;
   logic [5:0]   s5_old_owner;
-  logic         s5_forward;
-  logic [511:0] s5_forward_data;
-  logic [63:0]  s5_forward_mask;
   logic         s5_advance;
+  logic         s5_push;
+  logic         sweep_capture;
+  logic [41:0]  sweep_line;
   logic         s6_hit;
   logic [511:0] old_data;
   logic [63:0]  old_mask;
@@ -103,7 +102,9 @@ module rpe_slice_wcbuf (
   logic [127:0] sweep_vector;
   logic [127:0] match_vector;
   logic [127:0] sweep_next;
+  logic [6:0]   pick_next;
   logic [6:0]   sweep_pick;
+  logic         pick_stale;
   logic [127:0] pick_bit;
   logic [127:0] write_bit;
   logic         sweep_request;
@@ -111,7 +112,6 @@ module rpe_slice_wcbuf (
   logic         sweep_go;
 
   logic         s5_clk;
-  logic         forward_clk;
   logic         s6_clk;
   logic         sweep_clk;
 
@@ -120,19 +120,33 @@ module rpe_slice_wcbuf (
   assign wc_action = s4_reads && !s4_fail;
 
   // SWEEP PICK
+  // The lowest index of the vector is registered. A pick that the S4 slot clears in the same cycle
+  // is marked stale, and so is the first one after the vector is loaded.
   always_comb begin
-    sweep_pick = 7'd0;
+    pick_next = 7'd0;
     for (int i = 127; i >= 0; i--) begin
       if (sweep_vector[i]) begin
-        sweep_pick = 7'(i);
+        pick_next = 7'(i);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_pick <= pick_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_stale <= 1'b1;
+    end else begin
+      pick_stale <= sweep_match || (wc_action && (s4_index == pick_next));
     end
   end
 
   // S4 LOOKUP
   // The lookup port serves a partial S4 slot, even one that waits, unless the sweep holds it. The
   // choice is made from flops to keep the stall logic out of the 128-way tag read.
-  assign lookup_index = (s4_partial && !sweep_hold) ? s4_index : sweep_pick;
+  assign lookup_index = (s4_partial && !sweep_priority) ? s4_index : sweep_pick;
 
   always_comb begin
     lookup_tag   = '0;
@@ -149,11 +163,10 @@ module rpe_slice_wcbuf (
   assign lookup_hit   = (lookup_tag == s4_physical[41:7]) && (lookup_owner == s4_entry);
 
   // A line of another address or of another message is pushed out as a strobed write under its
-  // own owner before the new slot takes the index.
+  // own owner before the new slot takes the index. The kind is decided without the stall, which
+  // only selects it as the slot leaves.
   always_comb begin
-    if (!wc_action) begin
-      s4_kind = KIND_NONE;
-    end else if (!lookup_valid) begin
+    if (!lookup_valid) begin
       s4_kind = KIND_ALLOC;
     end else if (lookup_hit) begin
       s4_kind = KIND_MERGE;
@@ -162,8 +175,18 @@ module rpe_slice_wcbuf (
     end
   end
 
-  // The S6 slot writes in the cycle of this read, so its line is kept for S5.
-  assign forward_hit = s6_write && (s6_index == s4_index);
+  // A read of the index that the S6 slot writes in the same cycle would give no data, so the S4
+  // slot waits a cycle. Slots two apart on one line are rare, since neighbours are forwarded in S5.
+  // The hold is registered from the slots that S4 and S6 will hold.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_hold <= 1'b0;
+    end else begin
+      write_hold <= (front_move ? s3_partial : s4_partial)
+                 && (freeze ? s6_write : (s5_kind != KIND_NONE))
+                 && ((front_move ? s3_index : s4_index) == (freeze ? s6_index : s5_index));
+    end
+  end
 
   // TAG, OWNER AND VALID
   for (genvar i = 0; i < 128; i++) begin : g_tag
@@ -216,36 +239,23 @@ module rpe_slice_wcbuf (
     s5_new_mask  <= s4_mask;
     s5_old_line  <= {lookup_tag, s4_index};
     s5_old_owner <= lookup_owner;
-    s5_forward   <= forward_hit;
-  end
-
-  rpe_clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (s4_reads && forward_hit),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    s5_forward_data <= s6_data;
-    s5_forward_mask <= s6_mask;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_kind <= KIND_NONE;
     end else if (!freeze) begin
-      s5_kind <= s4_advance ? s4_kind : KIND_NONE;
+      s5_kind <= wc_action ? s4_kind : KIND_NONE;
     end
   end
 
   // S5 MERGE
-  // The line as it stands is the S6 slot's line on the same index, else the line kept at S4, else
-  // the register file. Bytes outside the resulting mask are written as zero.
+  // The line as it stands is the S6 slot's line on the same index, else the register file. Bytes
+  // outside the resulting mask are written as zero.
   assign s5_advance = !freeze && (s5_kind != KIND_NONE);
-  assign s6_hit     = s6_write && (s6_index == s5_index);
-  assign old_data   = s6_hit ? s6_data : (s5_forward ? s5_forward_data : read_data);
-  assign old_mask   = s6_hit ? s6_mask : (s5_forward ? s5_forward_mask : read_mask);
+  assign s6_hit     = s6_write && (s6_index == s5_index) && (s5_kind != KIND_NONE);
+  assign old_data   = s6_hit ? s6_data : read_data;
+  assign old_mask   = s6_hit ? s6_mask : read_mask;
   assign keep_old   = (s5_kind == KIND_MERGE) ? old_mask : 64'd0;
   assign merged_mask = keep_old | s5_new_mask;
   assign merged_full = (merged_mask == '1);
@@ -261,13 +271,18 @@ module rpe_slice_wcbuf (
   assign state_mask = merged_full ? 64'd0 : merged_mask;
 
   // LINE OUT OF S5
-  assign side_push  = s5_advance
+  // A swept line leaves through the same port as an evicted one. S5 then holds no write-combining
+  // slot, so the old line is the register-file read.
+  assign s5_push    = s5_advance
                    && (((s5_kind == KIND_MERGE) && merged_full)
                     || ((s5_kind == KIND_EVICT) && (old_mask != 64'd0)));
-  assign side_line  = (s5_kind == KIND_MERGE) ? s5_physical : s5_old_line;
+  assign side_push  = s5_push || sweep_capture;
+  assign side_line  = (s5_kind == KIND_MERGE) ? s5_physical
+                    : (sweep_inflight ? sweep_line : s5_old_line);
   assign side_data  = (s5_kind == KIND_MERGE) ? merged_data : old_data;
   assign side_strb  = (s5_kind == KIND_MERGE) ? 64'hffff_ffff_ffff_ffff : old_mask;
-  assign side_entry = (s5_kind == KIND_MERGE) ? s5_entry : s5_old_owner;
+  assign side_entry = (s5_kind == KIND_MERGE) ? s5_entry
+                    : (sweep_inflight ? sweep_entry : s5_old_owner);
 
   assign s5_may_push    = (s5_kind == KIND_MERGE) || (s5_kind == KIND_EVICT);
   assign s5_evict       = (s5_kind == KIND_EVICT);
@@ -297,8 +312,10 @@ module rpe_slice_wcbuf (
 
   // REGISTER FILES
   // In a frozen cycle the S5 slot's index is read again, because the read data lasts one cycle.
+  // A partial S4 slot reads in every cycle that it could leave, so the read enable does not wait
+  // for the front's stall decision. A read for a slot that stays is harmless.
   assign reread       = freeze && (s5_kind != KIND_NONE);
-  assign read_enable  = reread || s4_reads || sweep_go;
+  assign read_enable  = freeze ? reread : ((s4_partial && !write_hold && !sweep_hold) || sweep_go);
   assign read_address = reread ? s5_index : lookup_index;
   assign write_enable = !freeze && s6_write;
 
@@ -327,11 +344,14 @@ module rpe_slice_wcbuf (
   );
 
   // SWEEP
-  // The sweep reads when no partial slot is in S4. After losing once it takes the port and holds
-  // the S4 slot for a cycle, so a run of partial slots cannot starve it.
-  assign sweep_request = sweep_active && sweep_pending && sweep_room && !sweep_inflight;
-  assign sweep_hold    = sweep_request && sweep_priority && sweep_allow && s4_partial;
-  assign sweep_go      = sweep_request && sweep_allow && !freeze && (!s4_partial || sweep_hold);
+  // The sweep reads when no partial slot is in S4. After losing once it holds the next partial S4
+  // slot for a cycle and takes the port, so a run of partial slots cannot starve it. The hold
+  // comes from the priority flop alone to keep it short, and is given up after one unfrozen
+  // cycle even when the sweep cannot read in it.
+  assign sweep_request = sweep_active && sweep_pending && !pick_stale && sweep_room
+                      && !sweep_inflight;
+  assign sweep_hold    = sweep_priority && s4_partial;
+  assign sweep_go      = sweep_request && sweep_allow && !freeze && (!s4_partial || sweep_priority);
 
   always_comb begin
     if (sweep_match) begin
@@ -351,9 +371,9 @@ module rpe_slice_wcbuf (
       sweep_vector   <= sweep_next;
       sweep_pending  <= (sweep_next != '0);
       sweep_inflight <= sweep_go;
-      if (sweep_go) begin
+      if (sweep_go || (sweep_hold && !freeze)) begin
         sweep_priority <= 1'b0;
-      end else if (sweep_request && s4_partial) begin
+      end else if (sweep_request && sweep_allow && s4_partial) begin
         sweep_priority <= 1'b1;
       end
     end
@@ -371,18 +391,18 @@ module rpe_slice_wcbuf (
   end
 
   assign sweep_capture = sweep_inflight && (read_mask != 64'd0);
-  assign sweep_data    = read_data;
-  assign sweep_strb    = read_mask;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(s4_reads && sweep_go));
-      assert (!(read_enable && write_enable && (read_address == s6_index)
-                && !(s4_reads && forward_hit)));
+      assert (write_hold == (s4_partial && s6_write && (s6_index == s4_index)));
+      assert (!(sweep_inflight && (s5_kind != KIND_NONE)));
+      assert (!(s4_reads && !read_enable));
+      assert (!(read_enable && write_enable && (read_address == s6_index)));
       assert (!(sweep_go && !line_valid[sweep_pick]));
-      assert (!(sweep_inflight && (reread || (s5_advance && (s5_kind != KIND_ALLOC) && !s6_hit
-                                              && !s5_forward))));
+      assert (!(sweep_inflight && (reread || (s5_advance && (s5_kind != KIND_ALLOC) && !s6_hit))));
+      assert (!(sweep_go && !sweep_vector[sweep_pick]));
     end
   end
 
