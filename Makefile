@@ -1,0 +1,142 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+THREADS ?= 8
+BUILD ?= build
+export TMPDIR ?= /tmp
+
+PARTITIONS := rpe_slice rpe_region_table
+LEVELS := $(PARTITIONS) rpe_top
+CORNERS := SS TT FF
+TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null | head -n 1)
+
+# LEVEL INPUTS
+rtl_files = $(shell echo 'source flow/$(1)/setup.tcl; puts $$rtl_files' | tclsh)
+floorplan_script = $(or $(FLOORPLAN_$(1)),flow/$(1)/floorplan.tcl)
+sdc_file = $(or $(SDC_$(1)),$(wildcard constraints/$(1)_func.sdc),$(BUILD)/$(1)/clock_only.sdc)
+level_env = LEVEL=$(1) BUILD=$(BUILD)/$(1) SETUP=flow/$(1)/setup.tcl THREADS=$(THREADS) \
+  FLOORPLAN=$(call floorplan_script,$(1)) SDC=$(call sdc_file,$(1))
+common_tcl := flow/lib/platform.tcl flow/lib/common.tcl
+
+# STAGE RUNNER
+# A stage runs again only when the content of its inputs changes, since every session
+# lays the checkout anew and file dates say nothing. Its stamp holds a hash of the tool
+# versions, the input names and contents, the upstream stamps among them.
+# Arguments: level, stage, inputs, output, command.
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@hash=$$( { echo "$(TOOLS)"; echo "$(3)"; cat $(3); } | sha256sum | cut -c1-16 ); \
+	stamp=$(BUILD)/$(1)/$(2).stamp; log=$(BUILD)/$(1)/logs/$(2).log; \
+	if [ -f $$stamp ] && [ -e $(4) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  rm -f $$stamp; start=$$(date +%s); \
+	  echo "$(1) $(2): running, log in $$log"; \
+	  if ( export $(call level_env,$(1)); $(5) ) > $$log 2>&1; then \
+	    echo $$hash > $$stamp; \
+	    echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 25 $$log; echo "$(1) $(2): FAILED, see $$log"; exit 1; \
+	  fi; \
+	fi
+endef
+
+# LEVEL STAGES
+.PHONY: all partitions
+all: place-rpe_top
+partitions: $(addprefix abstract-,$(PARTITIONS))
+
+synth_inputs = $(call rtl_files,$(1)) flow/lib/synth.tcl flow/lib/platform.tcl \
+  flow/$(1)/setup.tcl
+floorplan_inputs = $(BUILD)/$(1)/1_synth.stamp $(common_tcl) flow/lib/floorplan.tcl \
+  flow/lib/scan_swap.tcl flow/lib/pdn.tcl flow/$(1)/setup.tcl $(call floorplan_script,$(1)) \
+  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_abstract.stamp))
+place_inputs = $(BUILD)/$(1)/2_floorplan.stamp $(common_tcl) flow/lib/place.tcl \
+  flow/lib/report.tcl flow/$(1)/setup.tcl $(call sdc_file,$(1))
+abstract_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/abstract.tcl \
+  $(call sdc_file,$(1))
+
+synth-%:
+	$(call stage,$*,1_synth,$(call synth_inputs,$*),$(BUILD)/$*/1_synth.v,yosys -c flow/lib/synth.tcl)
+	@ln -sf 1_synth.v $(BUILD)/$*/synth.v
+
+floorplan-%: synth-%
+	$(call stage,$*,2_floorplan,$(call floorplan_inputs,$*),$(BUILD)/$*/2_floorplan.odb,openroad -no_init -exit flow/lib/floorplan.tcl)
+
+place-%: floorplan-% $(BUILD)/%/clock_only.sdc
+	$(call stage,$*,3_place,$(call place_inputs,$*),$(BUILD)/$*/3_place.odb,openroad -no_init -exit flow/lib/place.tcl)
+
+# One session for each corner, as write_timing_model needs.
+abstract-%: place-%
+	$(call stage,$*,4_abstract,$(call abstract_inputs,$*),$(BUILD)/$*/$*.lef,for corner in $(CORNERS); do CORNER=$$corner openroad -no_init -exit flow/lib/abstract.tcl || exit 1; done)
+
+floorplan-rpe_top: partitions
+
+# SCAN
+# Chains are stitched by location on the placed database; the top needs the partitions'
+# chain reports to balance its own segments.
+scan_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl \
+  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/3_2_scan.stamp))
+
+scan-%: place-%
+	$(call stage,$*,3_2_scan,$(call scan_inputs,$*),$(BUILD)/$*/3_2_scan.odb,openroad -no_init -exit flow/lib/scan_stitch.tcl)
+
+scan-rpe_top: $(addprefix scan-,$(PARTITIONS))
+
+shift-%: scan-%
+	BUILD=$(BUILD) THREADS=3 scripts/scan_shift_sim.sh $*
+
+# Layout picture of the placed level, for runs/. The headless renderer draws cells only
+# at about 4 pixels a micron, so the picture is drawn large and halved.
+image-%: place-%
+	( export $(call level_env,$*) IMAGE_DB=$(BUILD)/$*/3_place.odb IMAGE_PNG=$(BUILD)/$*/image_full.png \
+	  IMAGE_PIXELS=2000 QT_QPA_PLATFORM=offscreen; openroad -no_init -exit flow/lib/image.tcl ) \
+	  > $(BUILD)/$*/logs/image.log 2>&1
+	xvfb-run -a tclsh flow/lib/shrink.tcl $(BUILD)/$*/image_full.png $(BUILD)/$*/$*_place.png
+	@ls -l $(BUILD)/$*/$*_place.png
+
+# Until the constraints exist, a level is read with its clock alone, which the checks
+# then report as unconstrained ports.
+.PRECIOUS: $(BUILD)/%/clock_only.sdc
+$(BUILD)/%/clock_only.sdc:
+	@mkdir -p $(dir $@)
+	@printf '%s\n' 'create_clock -name core_clk -period 909 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 27 [get_clocks core_clk]' \
+	  'set_clock_uncertainty -hold 8 [get_clocks core_clk]' > $@
+
+# FLOW CHECKS
+# The flow through placement of the main partition fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected supply pin.
+.PHONY: ci-flow
+checks-%:
+	( export $(call level_env,$*) CHECK_DB=$(or $(CHECK_DB),$(BUILD)/$*/3_place.odb); \
+	  openroad -no_init -exit flow/lib/checks.tcl ) > $(BUILD)/$*/logs/checks.log 2>&1 \
+	  || { grep -E '^FAIL|ERROR' $(BUILD)/$*/logs/checks.log | head -n 40; exit 1; }
+	@echo "$* checks: passed"
+
+ci-flow: place-rpe_slice
+	$(MAKE) checks-rpe_slice
+
+# PROJECT CHECKS
+SIGNOFF_CONFIG ?= signoff/rpe_top.toml
+
+FLOORPLAN_CHECK ?= scripts/check_floorplan.py
+
+.PHONY: model bench early
+model:
+	$(MAKE) -C model model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+early: $(addprefix place-,$(PARTITIONS)) synth-rpe_top
+	signoff run signoff/rpe_slice.toml --early $(BUILD)/rpe_slice/3_place.odb
+	signoff run signoff/rpe_region_table.toml --early $(BUILD)/rpe_region_table/3_place.odb
+	signoff run signoff/rpe_top.toml --early $(BUILD)/rpe_top/1_synth.v
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*
+
+include ci.mk
