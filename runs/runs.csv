@@ -7,3 +7,6 @@ r01e,rpe_region_table,place,-40.7,-520.3,-7.2,,,577.4,52.9,3449,BUFx4f output bu
 r02,rpe_top,synth,,,,,,4866.9,,32499,RTL 1baa6ad; partitions black boxes; 9831 flops
 r03a,rpe_slice,place,-511.8,-986250.4,-6.4,,,13120.0,55.0,82954,first slice RTL (uncommitted); 76006 cells at synthesis
 r03b,rpe_slice,place,-579.5,-1338568.7,-5.0,,,12900.3,54.4,80538,later slice RTL; memory row in the wrong order
+r05a,rpe_slice,place,-545.3,-785830.1,-3.9,,,11200.5,53.6,65830,RTL c9bfe81; core 71 um high for a 3:2 top; 63923 cells at synthesis
+r05b,rpe_region_table,place,-72.8,-472.7,-7.2,,,,,,core 326.5 um high to match the slice stack
+r05c,rpe_top,place,,,,,,,,32553,global placement done; detailed placement failed DPL-0036
