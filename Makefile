@@ -91,7 +91,7 @@ shift-%: scan-%
 # at about 4 pixels a micron, so the picture is drawn large and halved.
 image-%: place-%
 	( export $(call level_env,$*) IMAGE_DB=$(BUILD)/$*/3_place.odb IMAGE_PNG=$(BUILD)/$*/image_full.png \
-	  IMAGE_PIXELS=2000 QT_QPA_PLATFORM=offscreen; openroad -no_init -exit flow/lib/image.tcl ) \
+	  IMAGE_PIXELS=1800 QT_QPA_PLATFORM=offscreen; openroad -no_init -exit flow/lib/image.tcl ) \
 	  > $(BUILD)/$*/logs/image.log 2>&1
 	xvfb-run -a tclsh flow/lib/shrink.tcl $(BUILD)/$*/image_full.png $(BUILD)/$*/$*_place.png
 	@ls -l $(BUILD)/$*/$*_place.png

@@ -156,6 +156,50 @@ proc hold_in_region {name insts box} {
   utl::info FLW 33 "region $name: [llength $insts] port cells"
 }
 
+# Port cells are held in windows of one reach along the edge, each box one reach deep and
+# half a reach wider than its window on both sides, so every port register ends up near
+# its own pin rather than anywhere along the group's stretch of edge.
+proc hold_near_pins {name pins reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+    {expr {$value / double($dbu)}}] left bottom right top
+  set windows [dict create]
+  foreach pin $pins {
+    set box [[$block findBTerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box yMax] >= [$die yMax]} {
+      set edge north
+    } elseif {[$box yMin] <= [$die yMin]} {
+      set edge south
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set edge east
+    } else {
+      set edge west
+    }
+    set along [expr {$edge in {north south} ? $x : $y}]
+    dict lappend windows [list $edge [expr {int($along / $reach)}]] $pin
+  }
+  dict for {key group} $windows {
+    lassign $key edge index
+    set low [expr {$index * $reach - $reach / 2}]
+    set high [expr {($index + 1) * $reach + $reach / 2}]
+    switch $edge {
+      north { set box [list $low [expr {$top - $reach}] $high $top] }
+      south { set box [list $low $bottom $high [expr {$bottom + $reach}]] }
+      east { set box [list [expr {$right - $reach}] $low $right $high] }
+      west { set box [list $left $low [expr {$left + $reach}] $high] }
+    }
+    lassign $box x1 y1 x2 y2
+    set box [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+      [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+    hold_in_region ${name}_$index [port_cells $group] $box
+  }
+}
+
 # CORE SIZE
 # Cells and macros fill the core to the planned utilization. One side of the core is
 # fixed by the level's setup, the other follows from the area, unless the macros need

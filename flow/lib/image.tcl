@@ -13,4 +13,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width $::env(IMAGE_PIXELS) $::env(IMAGE_PNG)
+# IMAGE_PIXELS is the longer side.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {round($::env(IMAGE_PIXELS) * min(1.0, double([$die dx]) / [$die dy]))}]
+save_image -width $width $::env(IMAGE_PNG)

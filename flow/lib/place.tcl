@@ -49,10 +49,53 @@ foreach {box members} $holds {
   }
 }
 
+# Output buffers go to their pins where the port registers now stand. A port register
+# that also feeds the logic stays put, and so does its buffer.
+set held [dict create]
+foreach {box members} $holds {
+  foreach inst $members {
+    dict set held [$inst getName] 1
+  }
+}
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver {}
+    foreach source [$input getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [[$source getInst] getName]
+      }
+    }
+    if {[dict exists $held $driver]} {
+      set pin [$bterm getBBox]
+      set master [$inst getMaster]
+      set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # ELECTRICAL REPAIR AND LEGALIZATION
 repair_design
 elapsed "electrical repair"
-detailed_placement
+
+# Over a hardened partition there are no rows, yet repair buffers land on the routes of
+# long nets across it. They may move up to 60 um, more than half a partition across.
+if {[llength $black_boxes] > 0} {
+  detailed_placement -max_displacement {60 60}
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement
 global_connect

@@ -58,3 +58,6 @@ place_pin_row $read_pins west [expr {$core_bottom + 3 * $quarter}] [expr {$core_
 # On the south edge, east end, toward the top's test pins.
 place_pin_row [ports_matching scan_en scan_in* scan_out*] south \
   [expr {$core_right - 20.0}] [expr {$core_right - 1.0}]
+
+# PORT CELLS
+hold_near_pins west_edge [concat $lookup_pins $answer_pins $config_pins $read_pins] 20.0

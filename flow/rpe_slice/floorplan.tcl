@@ -54,10 +54,6 @@ set east_pins [ports_matching scan_out* scan_in* scan_en idle done_* resp_* inva
 place_pin_row $east_pins east [expr {$margin + 2.0}] [expr {$core_top - 2.0}]
 
 # PORT CELLS
-set reach 24.0
-hold_in_region beat_cells [port_cells $beat_pins] \
-  [list $core_left [expr {$core_top - $reach}] [expr {$core_left + $beat_band + $reach}] $core_top]
-hold_in_region write_out_cells [port_cells $write_out_pins] \
-  [list [expr {$band_start - $reach}] $margin [expr {$band_start + 160.0 + $reach}] [expr {$margin + $reach}]]
-hold_in_region east_cells [port_cells $east_pins] \
-  [list [expr {$core_right - $reach}] $margin $core_right $core_top]
+hold_near_pins beat $beat_pins 20.0
+hold_near_pins write_out $write_out_pins 20.0
+hold_near_pins east_edge $east_pins 20.0

@@ -25,8 +25,8 @@ all.
 | synthesized cells, rpe_region_table | at most 57,000 | 2,900 (3,191) | r01, ebc29d6 |
 | synthesized cells, rpe_top (own logic) | at most 36,000 | 29,180 (32,553) | r05, 9e53abc |
 | total cells | about 119,000 | about 292,000 | first synthesis, r05 |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -545.3 ps | r05, 9e53abc |
-| placed WNS at SS, rpe_region_table | no worse than -45 ps | -72.8 ps | r05, 9e53abc |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -544.8 ps | r06a, flow of the commit after 7ebd740 |
+| placed WNS at SS, rpe_region_table | no worse than -45 ps | -11.8 ps | r06a, flow of the commit after 7ebd740 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | not reached (DPL-0036) | r05, 9e53abc |
 | starting utilization, rpe_slice | 52% | 53.6% | r05, 9e53abc |
 | scan chains shifting | 16 per level | 16 of 16 at every level | runs/scan-shift-check.rst |
