@@ -34,6 +34,11 @@ Testbench
    * - ``tb/rpe_bench_pkg.sv``
      - beat types, seeded random streams, and the reference model: region tables, expected
        memory image, message state, outstanding writes and expected semaphores
+   * - ``tb/cells/``
+     - models of the ASAP7 clock gate and lockup latch, for direct builds and the four-state
+       simulation
+   * - ``tb/xcheck/``
+     - the four-state bench for Icarus and its write-port model (see Four-state simulation)
 
 The reference model is updated when the sender puts a beat on the wire, so stream order decides
 which tables a beat uses, as the interface requires. It keeps its own copy of every descriptor,
@@ -101,7 +106,8 @@ Runs
 ----
 
 Each run is named by its plusargs. Cycles are those of the run on the RTL at the time of writing
-(at 0.909 ns), and all ten runs take about 4 s of simulation together.
+(at 0.909 ns), and all ten runs take about 4 s of simulation together (4.0 s in the sign-off
+command).
 
 .. list-table::
    :header-rows: 1
@@ -131,18 +137,21 @@ Each run is named by its plusargs. Cycles are those of the run on the RTL at the
      - Beat fields and slots, Where requests meet
      - 9,000
    * - ``+test=misses +seed=2``
-     - miss latency against a hit; a cold 4 KB page against a warm one; four slices missing on
-       one page of one handle; handles differing only in the key, missing together; a miss
-       three lines before a page end with the next page cached and cold; a last page of 300
+     - miss latency against a hit (below); a cold 4 KB page against a warm one; four slices
+       missing on one page of one handle; handles differing only in the key, missing together; a
+       miss three lines before a page end with the next page cached and cold; a last page of 300
        lines (cached and uncached); page-list entries wrapping past 4095; a one-line region; a
        region of 2^22 - 1 lines; key 0; invalidation and a page-list write directly behind
        missing beats; four pages of one set cached, moved, then refilled with three slots
        behind the miss; four slices missing together on the 300-line page at lines 5, 299, 300
        and 900; on every slice a one-beat miss followed at once by a write of its page's entry
-       or a move of the region; slots waiting behind a miss of another set (held rows, below)
+       or a move of the region; slots waiting behind a miss of another set (held rows, below);
+       on every slice five pages of one set used twice in turn, so that fills find every way
+       valid and replace one; the miss latency once more on every slice; prints
+       ``FIGURE miss_cycles``
      - R6, R14, R15
      - Translation, Miss latency, Where requests meet
-     - 6,200
+     - 7,100
    * - ``+test=errors +seed=3``
      - invalid descriptor, key mismatch, beyond the length, ``rx_offset`` bit 28 and bit 31,
        a failing slot as a packet's last slot, a packet crossing out of the region, non-OKAY
@@ -300,6 +309,22 @@ later than with the missing page warm. A scratch copy of the slice with the S1 r
 fails this check on every slice (39 to 41 cycles against a limit of 33 to 35, where the RTL
 takes 31 to 33).
 
+Miss latency
+~~~~~~~~~~~~
+
+The specification's bound counts from the slice's S4 miss flop (cycle 0) to the cycle at whose
+end the fill is written, at most 11. Neither end is a port, so the bench measures a consequence at
+the top's ports. On an idle block it sends a one-line aligned beat to a cold page and then the
+next line of the same page, now cached, and takes the cycles from each beat to the first write of
+its message. The missing slot waits in S4 from cycle 0 to the fill cycle and then leaves S4 as a
+hit does in cycle 0, and every other stage is the same for both. The difference of the two first
+writes is therefore the fill cycle itself, and a difference above 11 fails the run.
+
+The pair is timed on slice 1 (twice) at the start of ``test=misses`` and on every slice at its
+end. The largest difference is printed as ``FIGURE miss_cycles``, which is 10 on the RTL. The
+check was shown to fail on a copy of the RTL whose answer reaches the slices two cycles late
+(figure 12), and to pass with one cycle late (figure 11).
+
 The workload run prints the average number of cycles between packet ends at the sender, after
 the first 8 packets of the four-slice phase and the first 4 of the hot phase, and reports the
 larger as ``FIGURE packet_cycles``. The specification's limit is 65. The ports accept every
@@ -319,11 +344,12 @@ The bench runs in the sign-off command::
 A single run can be repeated with the ``.cmd`` file beside its log, or built directly::
 
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rpe_tb \
-      models/*.sv rtl/*.sv tb/*.sv
+      models/*.sv rtl/*.sv tb/cells/*.sv tb/*.sv
     obj_dir/Vrpe_tb +test=misses +seed=2 +period_ns=0.909
 
-A direct build needs simulation models of the two ASAP7 cells that the RTL instantiates (the
-clock gate and the lockup latch), which the sign-off command takes from the Liberty.
+A direct build takes the two ASAP7 cells that the RTL instantiates (the clock gate and the
+lockup latch) from ``tb/cells/``. The sign-off command takes them from the Liberty instead, so
+``tb/cells/`` is kept out of the bench's file list.
 
 Each check was shown to fail once on a behavioural stand-in of the block with a seeded fault:
 corrupted data, a semaphore before the last response, a wrong ``awid``, a beat taken without
@@ -336,7 +362,8 @@ Misses and weaknesses
   their effects: correctness under simultaneous misses, and timing. A cold page may add at most
   11 cycles plus 2 to a 4 KB packet, which separates one miss from four, but not one miss from
   two short ones.
-* The miss latency is compared with a hit on an idle block. Contention is not measured.
+* The miss latency is compared with a hit on an idle block. Contention is not measured, and a
+  slot held in S4 by a freeze would add to the figure (none occurs on an idle block).
 * ``bready`` is checked only to be low during reset and initialization. That it is high
   whenever the response queue has room is not checked. That ``awvalid`` and ``wvalid`` do not
   depend on the ready inputs is not checked either.
@@ -360,6 +387,58 @@ Misses and weaknesses
   passed, because a held miss keeps its slice from reporting idle. A copy whose drain ignores
   the age of the last steer fails ``test=config`` and ``test=misses`` on the slice's
   assertions.
+
+Four-state simulation
+---------------------
+
+Verilator has two states, so the bench cannot see an unknown output. ``scripts/four_state_sim.sh``
+builds ``rpe_top`` in Icarus Verilog 13 (``iverilog -g2012``) with the SRAM models, the cell
+models of ``tb/cells/`` and a small bench of its own, ``tb/xcheck/rpe_xcheck_tb.sv``. The bench
+lies in a folder of its own so that it stays out of the sign-off bench's file list. Every flop,
+latch and SRAM word starts unknown, and ``rst_n`` is unknown for the first three cycles.
+
+``rst_n`` is then held low for the minimum of 8 cycles. The bench waits 400 cycles from its rise,
+sends a short burst (four page-list writes, a descriptor write, a base write, a descriptor read
+and one three-beat unaligned message on each slice, each slice missing), and runs 300 cycles past
+the drain. From the sixth edge after ``rst_n`` falls, every falling edge is checked for X or Z on:
+
+=========================================================  ======================================
+output                                                     checked
+=========================================================  ======================================
+``rx_credit``, ``sem_valid``                               every cycle
+``wr*_awvalid``, ``wr*_wvalid``, ``wr*_bready``            every cycle
+``wr*_awlen``, ``wr*_awsize``, ``wr*_awburst``,            every cycle
+``wr*_wlast``, ``scan_out``
+``wr*_awaddr``, ``wr*_awid``                               while ``awvalid`` is high
+``wr*_wstrb``                                              while ``wvalid`` is high
+``sem_address``, ``sem_increment``, ``sem_status``         while ``sem_valid`` is high
+=========================================================  ======================================
+
+The script exits with status 1 on any unknown, on a failed RTL assertion, when the burst does not
+complete, and when ``iverilog`` is missing, older than 13 (version 12 rejects the labelled
+assertions of the RTL) or cannot compile the design. ``XCHECK_RTL`` names another RTL folder,
+which is how the failing case was shown: a copy with one valid flop of the output buffer left
+unreset made five valids unknown from the first cycles after reset.
+
+Coverage
+--------
+
+The sign-off coverage check counts lines and branches over all ten runs. Each configuration
+counts its own files. On the RTL at the time of writing:
+
+====================  ==============  ==============
+configuration         lines           branches
+====================  ==============  ==============
+``rpe_top``           1,144 of 1,146  407 of 408
+``rpe_slice``         630 of 632      243 of 244
+``rpe_region_table``  153 of 153      43 of 43
+====================  ==============  ==============
+
+The set replacement scenario of ``test=misses`` reaches the fill into a set whose four ways are
+all valid, which no run reached before. What remains is the ``default`` arm of the completion
+sequence in ``rpe_slice_tracker``. The state is written only with its five named codes, so no
+input reaches the other three. The arm is excluded with that reason in the top and slice
+configurations, which then count every line and branch.
 
 Mutants
 -------

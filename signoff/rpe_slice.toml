@@ -42,3 +42,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+[[coverage.exclude]]
+module = "rpe_slice_tracker"
+text = ["default: begin"]
+reason = "the completion sequence state is written only with its five named codes, so no input reaches the other three and the default arm"

@@ -1091,6 +1091,64 @@ module rpe_tb;
     wait_quiet();
   endtask
 
+  // MISS LATENCY
+  // A one-line aligned beat on a cold page is timed against the next line of the same page,
+  // then cached, on an idle block. The missing slot is held in S4 from the cycle of its miss
+  // flop (cycle 0) to the cycle at whose end the fill is written, and then leaves S4 as a hit
+  // leaves it in cycle 0. Every other stage is the same for both, so the difference of the two
+  // first writes is the number of the cycle in which the fill is written.
+  localparam int MISS_LIMIT = 11;
+
+  int miss_cycles = 0;
+
+  function automatic void miss_against_hit(int slice, int miss_first, int hit_first);
+    int added;
+    added = miss_first - hit_first;
+    $display("slice %0d: first write %0d cycles after the beat on a hit, %0d on a miss, fill in cycle %0d",
+             slice, hit_first, miss_first, added);
+    if (added > miss_cycles) begin
+      miss_cycles = added;
+    end
+    if (added > MISS_LIMIT) begin
+      fail($sformatf("slice %0d: a miss adds %0d cycles to the first write, so its fill is written in cycle %0d, after cycle %0d",
+                     slice, added, added, MISS_LIMIT));
+    end
+  endfunction
+
+  task automatic miss_every_slice();
+    int miss_first;
+    int hit_first;
+    int ignore;
+    cfg_invalidate();
+    for (int s = 0; s < 4; s++) begin
+      timed_message(s, handle_of(40), 7 * 65536 + s * 256, 64, miss_first, ignore);
+      timed_message(s, handle_of(40), 7 * 65536 + s * 256 + 64, 64, hit_first, ignore);
+      miss_against_hit(s, miss_first, hit_first);
+    end
+  endtask
+
+  // SET REPLACEMENT
+  // Five pages of one set (set 41: pages 3, 67, 131 and 195 of index 42 and page 2 of index 43)
+  // are used twice in turn on each slice. The fifth fill finds every way valid, and from then on
+  // each page has just been replaced by the round robin, so every beat misses and must still land
+  // at its own frame.
+  task automatic set_replacement();
+    logic [7:0] m;
+    int         lines [5];
+    lines = '{3 * 1024 + 600, 67 * 1024 + 600, 131 * 1024 + 600, 195 * 1024 + 600, 2 * 1024 + 600};
+    cfg_invalidate();
+    for (int s = 0; s < 4; s++) begin
+      wait_quiet();
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 5; i++) begin
+          open_message(s, m);
+          short_beat(m, handle_of(i < 4 ? 42 : 43), lines[i] + s * 4 + round, 0, 63, 0, 1);
+        end
+      end
+      wait_quiet();
+    end
+  endtask
+
   // TEST: MISSES
   task automatic test_misses();
     logic [7:0]  m;
@@ -1116,15 +1174,9 @@ module rpe_tb;
     // miss latency seen at the ports: first write after a cold beat against a hit
     timed_message(1, h1, 0, 64, miss_first, ignore);
     timed_message(1, h1, 64, 64, hit_first, ignore);
-    $display("first write %0d cycles after the beat on a hit, %0d on a miss", hit_first,
-             miss_first);
-    if (miss_first - hit_first > 11) begin
-      fail($sformatf("a miss adds %0d cycles, more than the allowed 11", miss_first - hit_first));
-    end
+    miss_against_hit(1, miss_first, hit_first);
     timed_message(1, h1, 65536, 64, miss_first, ignore);
-    if (miss_first - hit_first > 11) begin
-      fail($sformatf("a miss adds %0d cycles, more than the allowed 11", miss_first - hit_first));
-    end
+    miss_against_hit(1, miss_first, hit_first);
 
     // a cold page costs one miss, not one for every slot already past the cache read
     timed_message(2, h1, 2 * 65536 + 8192, 64, ignore, ignore);
@@ -1267,6 +1319,9 @@ module rpe_tb;
     limit_merge();
     drain_against_miss();
     held_rows(miss_first);
+    set_replacement();
+    miss_every_slice();
+    $display("FIGURE miss_cycles %0d", miss_cycles);
   endtask
 
   // LIMIT MERGE
