@@ -12,6 +12,8 @@ CI_EARLY_FROM = rpe_slice:$(BUILD)/rpe_slice/3_place.odb \
 CI_STEPS := lock \
   bench-rpe_slice bench-rpe_region_table bench-rpe_top \
   $(addprefix mutants-,$(CI_MUTANT_LEVELS)) \
+  coverage-rpe_slice coverage-rpe_region_table coverage-rpe_top \
+  four-state \
   flow-rpe_slice \
   early-rpe_slice early-rpe_region_table early-rpe_top \
   floorplan-check-rpe_slice \
@@ -41,6 +43,12 @@ ci-bench-%:
 
 ci-mutants-%:
 	signoff run signoff/$*.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/$*.mutants
+
+ci-coverage-%:
+	signoff run signoff/$*.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/$*.coverage
+
+ci-four-state:
+	scripts/four_state_sim.sh
 
 # The flow through global placement, with its checks for unconstrained endpoints,
 # constraints that match nothing, illegal macros and unconnected supply pins.
