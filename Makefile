@@ -87,6 +87,64 @@ scan-rpe_top: $(addprefix scan-,$(PARTITIONS))
 shift-%: scan-%
 	BUILD=$(BUILD) THREADS=3 scripts/scan_shift_sim.sh $*
 
+# CLOCK TREE, ROUTING AND HAND-OFF
+# The same scripts serve the partitions and the top. The top's final stage waits for the
+# partitions' routed views and GDS, which it reads as macros.
+shift_sdc_file = $(wildcard constraints/$(1)_shift.sdc)
+route_tcl := $(common_tcl) flow/lib/corners.tcl flow/lib/report.tcl
+cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_shift.tcl \
+  flow/lib/figures.tcl flow/$(1)/setup.tcl $(call sdc_file,$(1)) $(call shift_sdc_file,$(1))
+route_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
+  $(call sdc_file,$(1))
+final_inputs = $(BUILD)/$(1)/5_route.stamp $(route_tcl) flow/lib/final.tcl flow/lib/gds_check.py \
+  flow/$(1)/setup.tcl $(call sdc_file,$(1)) \
+  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.stamp $(BUILD)/$(p)/7_views.stamp))
+views_inputs = $(BUILD)/$(1)/6_final.stamp $(common_tcl) flow/lib/corners.tcl flow/lib/views.tcl \
+  $(call sdc_file,$(1))
+
+# The shift mode gets its own hold repair in a second session, and a third times the
+# result in the main mode again.
+cts_command = openroad -no_init -exit flow/lib/cts.tcl && \
+  if [ -n "$(call shift_sdc_file,$(1))" ]; then \
+    SHIFT_SDC=$(call shift_sdc_file,$(1)) openroad -no_init -exit flow/lib/cts_shift.tcl && input=4_3_shift; \
+  else input=4_2_func; fi && \
+  FIGURES_INPUT=$$input FIGURES_OUTPUT=4_cts FIGURES_STAGE=cts openroad -no_init -exit flow/lib/figures.tcl
+
+gds_command = openroad -no_init -exit flow/lib/final.tcl && \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+    -rd in_def=$(BUILD)/$(1)/final.def -rd design_name=$(1) \
+    -rd in_files="$$(cat $(BUILD)/$(1)/gds_inputs.txt)" -rd seal_file= \
+    -rd out_file=$(BUILD)/$(1)/final.gds -r $(FLOW_HOME)/util/def2stream.py && \
+  $(PYTHON_EXE) flow/lib/gds_check.py $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(1) $(BUILD)/$(1)/reports/gds_vias.txt
+
+cts-%: scan-%
+	$(call stage,$*,4_cts,$(call cts_inputs,$*),$(BUILD)/$*/4_cts.odb,$(call cts_command,$*))
+
+route-%: cts-%
+	$(call stage,$*,5_route,$(call route_inputs,$*),$(BUILD)/$*/5_route.odb,openroad -no_init -exit flow/lib/route.tcl)
+
+final-%: route-%
+	$(call stage,$*,6_final,$(call final_inputs,$*),$(BUILD)/$*/final.gds,$(call gds_command,$*))
+
+# One session for each corner, as write_timing_model needs.
+views-%: final-%
+	$(call stage,$*,7_views,$(call views_inputs,$*),$(BUILD)/$*/views/$*.lef,for corner in $(CORNERS); do CORNER=$$corner openroad -no_init -exit flow/lib/views.tcl || exit 1; done)
+
+final-rpe_top: $(addprefix views-,$(PARTITIONS))
+
+# SIGN-OFF
+# Each level is judged whole in a folder of its own. The top's run needs the partitions'
+# passing runs, so they come first.
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff
+signoff-%: final-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+signoff-rpe_top: $(addprefix signoff-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
+
+signoff: $(addprefix views-,$(PARTITIONS)) $(addprefix signoff-,$(LEVELS))
+
 # Layout picture of the placed level, for runs/. The headless renderer draws cells only
 # at about 4 pixels a micron, so the picture is drawn large and halved.
 image-%: place-%
@@ -140,3 +198,4 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 include ci.mk
+include project.mk

@@ -13,7 +13,7 @@ CI_STEPS := lock \
   bench-rpe_slice bench-rpe_region_table bench-rpe_top \
   $(addprefix mutants-,$(CI_MUTANT_LEVELS)) \
   coverage-rpe_slice coverage-rpe_region_table coverage-rpe_top \
-  four-state \
+  four-state project-checks-bad-input \
   flow-rpe_slice \
   early-rpe_slice early-rpe_region_table early-rpe_top \
   floorplan-check-rpe_slice \
@@ -46,6 +46,9 @@ ci-mutants-%:
 
 ci-coverage-%:
 	signoff run signoff/$*.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/$*.coverage
+
+ci-project-checks-bad-input:
+	$(MAKE) --no-print-directory project-checks-bad-input
 
 ci-four-state:
 	scripts/four_state_sim.sh

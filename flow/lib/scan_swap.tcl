@@ -38,7 +38,7 @@ set ties 0
 dict for {clock flops} $tie_groups {
   for {set i 0} {$i < [llength $flops]} {incr i 32} {
     set tie [odb::dbInst_create $block $tie_master scan_tie_$ties]
-    set net [odb::dbNet_create $block scan_tie_$ties]
+    set net [odb::dbNet_create $block scan_tie_net_$ties]
     [$tie findITerm [lindex $tie_low 1]] connect $net
     foreach flop [lrange $flops $i [expr {$i + 31}]] {
       [$flop findITerm SI] connect $net

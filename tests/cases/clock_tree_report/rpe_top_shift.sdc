@@ -1,0 +1,6 @@
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_max_transition -clock_path 60 [all_clocks]
+set_case_analysis 1 [get_ports scan_en]
+set_false_path -from [get_ports rst_n]

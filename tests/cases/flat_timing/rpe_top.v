@@ -1,0 +1,27 @@
+module rpe_top(clk, rst_n, scan_en);
+  input clk;
+  input rst_n;
+  input scan_en;
+  wire [3:0] grant;
+  wire [11:0] count;
+  wire [3:0] miss;
+  wire answer;
+  wire [3:0] busy;
+  wire lookup;
+  wire clk_top;
+  BUFx4_ASAP7_75t_L clock_root (.A(clk), .Y(clk_top));
+  DFFHQNx1_ASAP7_75t_L \u_write_grant.wo_grant[0]_reg  (.CLK(clk_top), .D(busy[0]), .QN(grant[0]));
+  DFFHQNx1_ASAP7_75t_L \u_write_grant.wo_grant[1]_reg  (.CLK(clk_top), .D(busy[1]), .QN(grant[1]));
+  DFFHQNx1_ASAP7_75t_L \u_write_grant.wo_grant[2]_reg  (.CLK(clk_top), .D(busy[2]), .QN(grant[2]));
+  DFFHQNx1_ASAP7_75t_L \u_write_grant.wo_grant[3]_reg  (.CLK(clk_top), .D(busy[3]), .QN(grant[3]));
+  AND3x1_ASAP7_75t_R \u_write_grant.busy_0  (.A(count[0]), .B(count[1]), .C(count[2]), .Y(busy[0]));
+  AND3x1_ASAP7_75t_R \u_write_grant.busy_1  (.A(count[3]), .B(count[4]), .C(count[5]), .Y(busy[1]));
+  AND3x1_ASAP7_75t_R \u_write_grant.busy_2  (.A(count[6]), .B(count[7]), .C(count[8]), .Y(busy[2]));
+  AND3x1_ASAP7_75t_R \u_write_grant.busy_3  (.A(count[9]), .B(count[10]), .C(count[11]), .Y(busy[3]));
+  OR4x1_ASAP7_75t_R \u_miss.any  (.A(miss[0]), .B(miss[1]), .C(miss[2]), .D(miss[3]), .Y(lookup));
+  rpe_slice u_slice0 (.clk(clk_top), .wo_grant(grant[0]), .wo_count(count[2:0]), .miss_valid(miss[0]), .fill_valid(answer));
+  rpe_slice u_slice1 (.clk(clk_top), .wo_grant(grant[1]), .wo_count(count[5:3]), .miss_valid(miss[1]), .fill_valid(answer));
+  rpe_slice u_slice2 (.clk(clk_top), .wo_grant(grant[2]), .wo_count(count[8:6]), .miss_valid(miss[2]), .fill_valid(answer));
+  rpe_slice u_slice3 (.clk(clk_top), .wo_grant(grant[3]), .wo_count(count[11:9]), .miss_valid(miss[3]), .fill_valid(answer));
+  rpe_region_table u_region_table (.clk(clk_top), .lookup_valid(lookup), .answer_valid(answer));
+endmodule
