@@ -189,6 +189,9 @@ zero at addresses 0 to 255. ``ready`` rises at the 258th rising edge with ``rst_
 stays high until the next reset. Every descriptor then reads as zero, so it is invalid. The
 page list is not cleared.
 
+The ``ready`` register drives only its pin and is placed beside it. The sweep reads a second
+register that holds the inverse of ``ready``, which keeps synthesis from merging the two.
+
 Configuration access
 --------------------
 
@@ -280,10 +283,10 @@ clock-to-output followed by at most four levels of selection.
      - 48
    * - configuration input, held and read data registers, sequence
      - 145
-   * - sweep counter, ``ready``, read-bank and lane registers
-     - 20
+   * - sweep counter, ``ready`` and its inverse, read-bank and lane registers
+     - 21
    * - total
-     - about 455, with 7 clock gates
+     - about 456, with 7 clock gates
 
 A first mapping to the ASAP7 library (before buffering and hold fixing) gives about 2,800
-cells, of which 455 are flops. The hold cells at the SRAM inputs (about 850 pins) come on top.
+cells, of which 456 are flops. The hold cells at the SRAM inputs (about 850 pins) come on top.

@@ -62,13 +62,15 @@ deliver a slot.
      - line data and byte mask, row
    * - S3
      - Four tag compares run on the registered row, with the way select and the key and
-       line-limit check. The mask gives the full and partial flags.
-     - hit or miss, failure, frame, row, line data
+       line-limit check. The mask gives the full and partial flags. The write-combining tag, owner
+       and valid bit of the slot's index are read.
+     - hit or miss, failure, frame, row, line data, write-combining row
    * - S4
      - The physical line is formed. A full line is pushed to the write-out queue. A partial line
-       is looked up in the write-combining tags, writes its tag, owner and valid bit and reads its
-       index. A packet-end slot reads its bitmap row and its entry's count and flags. A miss is
-       registered and requested, and a failure marks the message in error.
+       is compared with its registered write-combining row, writes its tag, owner and valid bit
+       and reads its index from the register files. A packet-end slot reads its bitmap row and
+       its entry's count and flags. A miss is registered and requested, and a failure marks the
+       message in error.
      - write-combining kind, old line and owner, new line data, entry count and flags
    * - S5
      - The write-combining merge runs with the S6 forward, and a filled or evicted line is pushed
@@ -209,7 +211,10 @@ index ``h[9:0]``) and line ``n``, the region page is ``n[21:10]``, the set is
 
 The 256 way-valid bits are flops. They are read for the S1 set in the cycle the slot leaves S1 and
 travel with it to S4. They cannot change between the SRAM read in S0 and that cycle, because a
-fill moves the front. An invalidation clears them all in the cycle after the ``invalidate`` pulse.
+fill moves the front. The valid bits of a fill are written one cycle after the fill cycle, which
+keeps the stall decode out of the 256 flops. Nothing reads them in that cycle, because S0 waits
+in the fill cycle and S1 is empty in the next. An invalidation clears them all in the cycle after
+the ``invalidate`` pulse.
 It is given only while the slice is idle.
 
 In S3 a way hits when its travelling valid bit is set and its tag matches. A hit fails when its key
@@ -235,18 +240,22 @@ The SRAM is accessed by this priority in each cycle:
      - S1 set
 
 A miss registered in S4 raises ``miss_valid`` for the next cycle only, with the handle and
-``n[21:10]``. The answer pins go into the answer register, which holds the answer until the
-missed slot leaves S4. In the next cycle the slot's frame and failure registers take the answer,
-with the slot's own ``n[9:0]`` checked against ``fill_limit``, so S4 always translates from its
-own registers. The answer's error flag and limit are copied beside them in the same cycle, and
-the filled way is built from that copy. The slot leaves two cycles after ``fill_valid`` at the
-earliest, unless a freeze or another hold stops the front. A good answer is written into the
-victim way of the S4 set, which is the first way whose valid bit is clear, else the way named by a
-2-bit round-robin counter of the slice that advances on every fill into a full set. The rest of
-the row comes from the S4 row register. An error answer writes nothing and the slot fails.
+``n[21:10]``. The answer pins go into the answer register, which holds the answer until the missed
+slot leaves S4. The flops of ``fill_valid`` and ``invalidate`` at the pins have no reset, so that
+no gate stands between a pin and its flop. Both pins are low while the slice is in reset. In the
+next cycle the slot's frame and failure registers take the answer, with the slot's own ``n[9:0]``
+checked against ``fill_limit``, so S4 always translates from its own registers. The answer's error
+flag and limit are copied beside them in the same cycle, and the filled way is built from that
+copy. The slot leaves two cycles after ``fill_valid`` at the earliest, unless a freeze or another
+hold stops the front. A good answer is written into the victim way of the S4 set, which is the
+first way whose valid bit is clear, else the way named by a 2-bit round-robin counter of the slice
+that advances on every fill into a full set. The rest of the row comes from the S4 row register. An
+error answer writes nothing and the slot fails.
 
 In the fill cycle every slot in S1, S2 or S3 of the same set takes the filled way and its valid bit
-into its row, and the S3 compare of that cycle sees it as well. From the S4 miss flop (cycle 0),
+into its row, and the S3 compare of that cycle sees it as well. These rows are loaded only when the
+front moves, which with a missed slot in S4 happens only in its fill cycle, so the forward is
+decided from the S4 slot's flops without the stall decode. From the S4 miss flop (cycle 0),
 ``miss_valid`` is high in cycle 1, and an answer on the pins in cycle 8 is written at the end of
 cycle 10, when the front moves again. This is within the interface limit of 11 cycles, and the
 extra cycle takes the answer register out of the S4 paths to the queue and the write-combining
@@ -264,6 +273,23 @@ therefore has zero data outside its strobes.
 A partial slot (mask neither empty nor full) that passes translation decides its kind in S4 from
 the tag, owner and valid bit of its index, and writes its own tag, owner and valid bit there in the
 same cycle.
+
+The tag, owner and valid bit are read from the 128 rows by the S3 index and registered as the slot
+moves into S4, so S4 only compares them with its physical line and entry. The row select is
+decoded from the S2 index and registered one-hot as the slot moves into S3. Two changes to the row
+can fall into that cycle, and both are forwarded:
+
+* The S4 slot that leaves writes the same index. The registered row is then the leaving slot's
+  tag and owner, with the valid bit set. The front loads S4 only when the S4 slot leaves, so this
+  is decided from flops.
+* The sweep clears the valid bit of the same index. The registered valid bit is then clear.
+
+While the slot waits in S4 only the sweep can change its row, and a sweep read of its index clears
+the registered valid bit as well.
+
+The rows take the frame of a written tag from their own copy of the S4 frame register. The copy
+is held inverted, which keeps synthesis from merging it with the frame register, so that it can be
+placed among the rows.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +314,9 @@ same index, and otherwise the register-file read issued at S4. A register-file r
 being written gives no data, so a partial S4 slot whose index the S6 slot writes in the same cycle
 is held for a cycle (write hold). Neighbouring slots on one line never need it, and slots two apart
 on one line are rare. S6 writes the whole merged line and its mask (zero when the merge filled it)
-in the cycle it leaves.
+in the cycle it leaves. The full flag is registered beside the merged mask, and the mask is emptied
+after the S6 register. Whether the S6 slot has the S5 index is registered as the two slots move,
+so the select of the old line starts from a flop.
 
 The register files have one read port, used by this priority:
 
@@ -298,8 +326,8 @@ The register files have one read port, used by this priority:
    could leave, so the read does not wait for the stall decision.
 #. The sweep.
 
-The lookup of the tags, owners and valid bits is shared between a partial S4 slot and the sweep in
-the same way, and is chosen from flops.
+The register-file address is chosen in the same way, from flops. The sweep reads the tag of its
+index through a row select of its own, from a one-hot copy of its registered index.
 
 Completion bitmaps
 ------------------
@@ -313,6 +341,7 @@ The packet count is learnt from the packet-end slot of the packet with ``beat_la
 packet + 1) and kept per entry. As a packet-end slot leaves S4 it also registers its entry's
 row-valid flag, count-known flag and last packet index (its own packet when it has ``beat_last``),
 so the S5 test starts from flops. Nothing writes them in between, because of the packet-end hold.
+The entry select for this read is decoded in S3 and registered one-hot with the slot.
 The S5 test calls a message complete when its count is known and every bit below the count is
 set. The slot carries a complete flag into S6, and the entry's complete flag is set as the slot
 leaves S6.
@@ -325,7 +354,9 @@ buffer holds one line, pushed by an S5 merge or eviction or captured by the swee
 at most one line per cycle. The side buffer moves only in a cycle in which S4 holds no full line
 or the slice is frozen, so the queue's input select does not wait for the S4 slot's stall and
 translation check. A line enters only while the queue holds fewer than ``WRITE_QUEUE_DEPTH``
-lines.
+lines. The select takes only the freeze causes that come from flops (the side buffer and the
+total). The third cause is a full queue, in which no line enters, so the 624 selects do not wait
+for the miss and hold decode.
 
 A swept line leaves the write-combining buffer through the same port as an evicted line. The
 sweep reads only while the side buffer is empty and the S5 slot cannot push, and in the cycle of
@@ -333,12 +364,37 @@ its capture S5 holds no write-combining slot, so the two never meet.
 
 The queue is a head register, which drives ``wo_line``, ``wo_data``, ``wo_strb`` and ``wo_entry``,
 and a body of ``WRITE_QUEUE_DEPTH`` - 1 entries. An entry holds the line (42 bits), data (512),
-strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. It only
-enables the head's clock gate and moves the body pointers and ``wo_count``, because the head's
-next value is the body's oldest entry, or the incoming line when the body is empty, whether or not
-the grant is high. The grant reaches clock-gate enables only, because ``wo_count`` and the body
-pointers are clock gated and move by one step when enabled. The head and body occupancy follow
-from ``wo_count``, which includes the head.
+strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. The
+head's next value is the body's oldest entry, or the incoming line when the body is empty, whether
+or not the grant is high. The head and body occupancy follow from the count, which includes the
+head.
+
+The grant arrives late from the top, so it reaches only three clock-gate enables, each through a
+single gate whose other input is a flop or a short decode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - enable
+   * - head
+     - the grant, or the head is empty and S4 holds a full line or the side buffer holds one
+   * - count
+     - the grant exclusive-or a push (or the local reset)
+   * - body read pointer
+     - the grant (or the local reset)
+
+An empty head is loaded whenever a line could enter, and the count decides whether it holds one.
+The read pointer moves on every grant, because with an empty body it may point anywhere. A push
+into the body goes to the slot after the body's entries, (read pointer + count - 1) mod
+(``WRITE_QUEUE_DEPTH`` - 1), which needs no write pointer. A push into the head writes that slot
+as well, where nothing is stored. The top holds the grant low while the slice is in reset.
+
+``wo_count`` and ``done_valid`` have their own registers, which drive only their pins and are
+placed beside them. The logic reads a second register of ``wo_count``, kept inverted so that
+synthesis cannot merge the two. Its view of ``done_valid`` comes from a flag set when an event is
+loaded and from ``done_ack`` registered at the pin, so its logic is not shared with the port
+register and ``done_ack`` reaches the port register through a single gate.
 
 The top grants where ``wo_count`` less its previous grant is above zero, and the slice does not
 count a pop in its room check. At depth 1 a line therefore leaves every third cycle, at depth 2 two
@@ -374,7 +430,8 @@ A line is counted for its entry when it is pushed, never for an empty mask:
      - its read data are captured, one cycle after the sweep read
      - message being completed
 
-A count is registered in that cycle and added to the entry's 9-bit counter in the next. A write
+A count is registered in that cycle, with its entry in binary and one-hot, and added to the
+entry's 9-bit counter in the next. A write
 response (registered at the pin) decrements its entry's counter, and one with ``resp_error`` marks
 the entry in error. A response for an entry whose counter is zero changes nothing and becomes a
 done event of kind 1. A slice total of counted lines is kept as well, and the freeze at a total
@@ -522,20 +579,23 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 3.
      - 320
    * - rotator (S1 to S4 line data, residual data)
      - 2,900
-   * - translation cache (valid bits, rows of S2 to S4, answer and its S4 copy, miss)
-     - 1,180
+   * - translation cache (valid bits and their fill write, rows of S2 to S4, answer and its S4
+       copy, frame copy, miss)
+     - 1,220
    * - write-combining tags, owners and valid bits (128 x 42)
      - 5,380
-   * - write-combining S5 and S6 registers, sweep vector and pick
-     - 1,430
-   * - bitmap state (row valid, count known, last packet) and S5 entry state
-     - 660
+   * - write-combining S3 row select, S4 row, S5 and S6 registers, sweep vector and pick
+     - 1,730
+   * - bitmap state (row valid, count known, last packet), one-hot S4 and query entries, S5 entry
+       state
+     - 790
    * - write-out queue (3 x 624), side buffer (624)
      - 2,500
-   * - counters, flags, completion and done registers
-     - 840
+   * - counters, one-hot count entries, flags, completion with its one-hot message, done
+       registers
+     - 1,035
    * - total
-     - about 17,100
+     - about 17,800
 
 Each queue entry adds 624 flops.
 
@@ -547,6 +607,7 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
 * No beat arrives at a full skid, and S0 never consumes from an empty one.
 * An answer arrives only with a miss sent and no answer held, and the fill cycle has a missed slot.
 * An invalidation finds S1 to S4 empty and the slice idle.
+* The registered write-combining row of a partial S4 slot equals the row of its index.
 * The register-file read and write never meet on one index. The sweep and a partial S4 slot never
   read together, the sweep reads only valid lines whose vector bit is set, and a partial slot never
   leaves S4 without its read. The sweep's capture never meets a write-combining slot in S5, and an
@@ -559,3 +620,4 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
 * No counter passes 256, the total with the count register stays within 256, and no message
   completes twice.
 * ``done_ack`` comes only with ``done_valid``.
+* Each port register equals the logic's copy (``wo_count``, ``done_valid``).

@@ -132,6 +132,7 @@ module rpe_slice #(
   logic         s4_miss;
   logic         s4_fail;
   logic [31:0]  s4_frame;
+  logic [31:0]  s4_frame_inverse;
   logic [41:0]  s4_physical;
   logic         fill_have;
 
@@ -141,6 +142,7 @@ module rpe_slice #(
   logic         freeze_queue;
   logic         freeze_side;
   logic         freeze_total;
+  logic         freeze_early;
   logic         freeze;
   logic         sweep_allow;
   logic         miss_wait;
@@ -169,6 +171,7 @@ module rpe_slice #(
   logic [5:0]   s5_evict_owner;
 
   // queue, bitmap and tracker
+  logic [2:0]   queue_count;
   logic         side_held;
   logic         s4_push;
   logic         s5_full;
@@ -178,6 +181,7 @@ module rpe_slice #(
   logic [8:0]   entry_count;
   logic         clear;
   logic [5:0]   clear_entry;
+  logic [63:0]  clear_select;
   logic         total_high;
   logic         total_low;
 
@@ -240,11 +244,12 @@ module rpe_slice #(
   // queue or the side buffer could overflow in this cycle. Up to two counts are in their register
   // and two more can start, so the total is held at 250 to keep it within 256.
   assign s4_push_possible = s4_valid && s4_full && !s4_fail && (!s4_miss || fill_have);
-  assign side_can_move    = !(s4_valid && s4_full) && (wo_count < 3'(WRITE_QUEUE_DEPTH));
-  assign freeze_queue     = (wo_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
+  assign side_can_move    = !(s4_valid && s4_full) && (queue_count < 3'(WRITE_QUEUE_DEPTH));
+  assign freeze_queue     = (queue_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
   assign freeze_side      = side_held && s5_may_push && !side_can_move;
   assign freeze_total     = total_high;
-  assign freeze           = freeze_queue || freeze_side || freeze_total;
+  assign freeze_early     = freeze_side || freeze_total;
+  assign freeze           = freeze_queue || freeze_early;
   assign sweep_allow      = total_low;
 
   assign miss_wait   = s4_miss && !fill_have;
@@ -432,6 +437,7 @@ module rpe_slice #(
     .fill_have       (fill_have),
     .s4_fail         (s4_fail),
     .s4_frame        (s4_frame),
+    .s4_frame_inverse (s4_frame_inverse),
     .miss_valid      (miss_valid),
     .miss_region     (miss_region),
     .miss_page       (miss_page)
@@ -447,11 +453,15 @@ module rpe_slice #(
     .scan_en        (scan_en),
     .front_move     (front_move),
     .s3_partial     (s3_valid && s3_partial),
+    .s3_load        (front_move && s2_valid),
+    .s2_index       (s2_line[6:0]),
     .s3_index       (s3_line[6:0]),
+    .s4_load        (front_move && s3_valid),
     .s4_advance     (s4_advance),
     .s4_partial     (s4_valid && s4_partial),
     .s4_fail        (s4_fail),
     .s4_physical    (s4_physical),
+    .s4_frame_inverse (s4_frame_inverse),
     .s4_entry       (s4_entry),
     .s4_data        (s4_data),
     .s4_mask        (s4_mask),
@@ -480,6 +490,8 @@ module rpe_slice #(
     .clk         (clk),
     .rst_n         (reset_n),
     .scan_en     (scan_en),
+    .s4_load     (front_move && s3_valid),
+    .s3_entry    (s3_entry),
     .s4_read     (s4_advance && s4_packet_end),
     .s4_entry    (s4_entry),
     .s4_packet   (s4_packet),
@@ -491,6 +503,7 @@ module rpe_slice #(
     .s5_full     (s5_full),
     .clear       (clear),
     .clear_entry (clear_entry),
+    .clear_select (clear_select),
     .query_entry (sweep_entry),
     .query_count (entry_count)
   );
@@ -503,7 +516,7 @@ module rpe_slice #(
     .rst_n         (reset_n),
     .scan_en     (scan_en),
     .s4_full     (s4_valid && s4_full),
-    .freeze      (freeze),
+    .freeze_early (freeze_early),
     .s4_push     (s4_push),
     .s4_line     (s4_physical),
     .s4_data     (s4_data),
@@ -515,6 +528,7 @@ module rpe_slice #(
     .side_entry  (side_entry),
     .wo_grant    (wo_grant),
     .wo_count    (wo_count),
+    .queue_count (queue_count),
     .wo_line     (wo_line),
     .wo_data     (wo_data),
     .wo_strb     (wo_strb),
@@ -548,6 +562,7 @@ module rpe_slice #(
     .entry_count       (entry_count),
     .clear             (clear),
     .clear_entry       (clear_entry),
+    .clear_select      (clear_select),
     .total_high        (total_high),
     .total_low         (total_low),
     .done_valid        (done_valid),
@@ -571,7 +586,7 @@ module rpe_slice #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(s4_push && (wo_count >= 3'(WRITE_QUEUE_DEPTH))));
+      assert (!(s4_push && (queue_count >= 3'(WRITE_QUEUE_DEPTH))));
       assert (!(invalidate && !idle));
       assert (bitmap_hold == (s4_valid && s4_packet_end && s5_valid && s5_packet_end));
       assert (WRITE_QUEUE_DEPTH >= 1 && WRITE_QUEUE_DEPTH <= 4);

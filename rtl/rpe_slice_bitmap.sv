@@ -3,6 +3,8 @@ module rpe_slice_bitmap (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        s4_load,               // the S3 slot moves into S4
+  input  logic [5:0]  s3_entry,
   input  logic        s4_read,               // a packet-end slot leaves S4
   input  logic [5:0]  s4_entry,
   input  logic [7:0]  s4_packet,
@@ -14,6 +16,7 @@ module rpe_slice_bitmap (
   output logic        s5_full,
   input  logic        clear,
   input  logic [5:0]  clear_entry,
+  input  logic [63:0] clear_select,          // one-hot clear_entry
   input  logic [5:0]  query_entry,
   output logic [8:0]  query_count
 );
@@ -27,11 +30,18 @@ module rpe_slice_bitmap (
   logic [5:0]   sram_address;
   logic [255:0] sram_read_data;
 
+  logic [63:0]  s4_entry_bit;                // one-hot s4_entry
+  logic         s4_known;
+  logic [7:0]   s4_last_packet;
+  logic         s4_row_valid;
+  logic         s4_select_clk;
   logic         s5_write;
   logic         s5_known;                    // entry state read when the slot left S4
   logic [7:0]   s5_last_packet;
   logic         s5_row_valid;
   logic         s5_clk;
+  logic [63:0]  query_select;                // one-hot query_entry
+  logic [7:0]   query_selected;
   logic [7:0]   query_packet;
   logic [255:0] row_old;
   logic [255:0] row_new;
@@ -56,6 +66,29 @@ module rpe_slice_bitmap (
   // S4 ENTRY STATE
   // The entry's flags and count are read as the slot leaves S4, so S5 starts from flops. Nothing
   // writes them in between, because the packet-end hold keeps a second packet-end slot in S4.
+  // The entry select is decoded in S3 and registered one-hot.
+  rpe_clock_gate u_s4_select_gate (
+    .clk         (clk),
+    .enable      (s4_load),
+    .test_enable (scan_en),
+    .gated_clk   (s4_select_clk)
+  );
+
+  always_ff @(posedge s4_select_clk) begin
+    s4_entry_bit <= 64'd1 << s3_entry;
+  end
+
+  always_comb begin
+    s4_known       = 1'b0;
+    s4_last_packet = '0;
+    s4_row_valid   = 1'b0;
+    for (int e = 0; e < 64; e++) begin
+      s4_known       = s4_known | (count_known[e] & s4_entry_bit[e]);
+      s4_last_packet = s4_last_packet | (last_packet[e] & {8{s4_entry_bit[e]}});
+      s4_row_valid   = s4_row_valid | (row_valid[e] & s4_entry_bit[e]);
+    end
+  end
+
   rpe_clock_gate u_s5_gate (
     .clk         (clk),
     .enable      (s4_read),
@@ -64,9 +97,9 @@ module rpe_slice_bitmap (
   );
 
   always_ff @(posedge s5_clk) begin
-    s5_known       <= s4_last || count_known[s4_entry];
-    s5_last_packet <= s4_last ? s4_packet : last_packet[s4_entry];
-    s5_row_valid   <= row_valid[s4_entry];
+    s5_known       <= s4_last || s4_known;
+    s5_last_packet <= s4_last ? s4_packet : s4_last_packet;
+    s5_row_valid   <= s4_row_valid;
   end
 
   // S5 BIT SET AND FULL TEST
@@ -87,13 +120,14 @@ module rpe_slice_bitmap (
       row_valid   <= '0;
       count_known <= '0;
     end else begin
-      if (clear) begin
-        row_valid[clear_entry]   <= 1'b0;
-        count_known[clear_entry] <= 1'b0;
-      end
-      if (s5_write) begin
-        row_valid[s5_entry]   <= 1'b1;
-        count_known[s5_entry] <= s5_known;
+      for (int e = 0; e < 64; e++) begin
+        if (s5_write && (s5_entry == 6'(e))) begin
+          row_valid[e]   <= 1'b1;
+          count_known[e] <= s5_known;
+        end else if (clear && clear_select[e]) begin
+          row_valid[e]   <= 1'b0;
+          count_known[e] <= 1'b0;
+        end
       end
     end
   end
@@ -117,9 +151,21 @@ module rpe_slice_bitmap (
     assign last_packet[e] = packet;
   end
 
-  // The queried entry stays the same for several cycles, so its count is registered.
+  // The queried entry stays the same for several cycles, so its select and its count are
+  // registered one after the other.
   always_ff @(posedge clk) begin
-    query_packet <= last_packet[query_entry];
+    query_select <= 64'd1 << query_entry;
+  end
+
+  always_comb begin
+    query_selected = '0;
+    for (int e = 0; e < 64; e++) begin
+      query_selected = query_selected | (last_packet[e] & {8{query_select[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_packet <= query_selected;
   end
 
   assign query_count = {1'b0, query_packet} + 9'd1;
@@ -128,6 +174,7 @@ module rpe_slice_bitmap (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(s4_read && s5_end));
+      assert (!(s4_read && (s4_entry_bit != (64'd1 << s4_entry))));
       assert (!(clear && s5_write && (clear_entry == s5_entry)));
     end
   end

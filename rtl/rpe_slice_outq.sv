@@ -8,7 +8,7 @@ module rpe_slice_outq #(
 
   // sources
   input  logic         s4_full,              // S4 holds a full line, pushed or not
-  input  logic         freeze,
+  input  logic         freeze_early,         // the freeze causes that come from flops
   input  logic         s4_push,
   input  logic [41:0]  s4_line,
   input  logic [511:0] s4_data,
@@ -22,6 +22,7 @@ module rpe_slice_outq #(
   // head towards the top
   input  logic         wo_grant,
   output logic [2:0]   wo_count,
+  output logic [2:0]   queue_count,          // copy of wo_count for the logic
   output logic [41:0]  wo_line,
   output logic [511:0] wo_data,
   output logic [63:0]  wo_strb,
@@ -43,15 +44,15 @@ module rpe_slice_outq #(
 
   logic             push;
   logic [WIDTH-1:0] push_word;
+  logic [2:0]       count;
+  logic [2:0]       count_inverse;
   logic             head_valid;
+  logic             head_wait;
   logic [WIDTH-1:0] head_word;
   logic             head_load;
   logic [WIDTH-1:0] head_next;
   logic             body_empty;
   logic [WIDTH-1:0] body_head;
-  logic             body_load;
-  logic             body_load_kept;
-  logic             body_load_granted;
   logic             count_change;
   logic [2:0]       count_next;
   logic             count_clk;
@@ -65,10 +66,12 @@ module rpe_slice_outq #(
   // QUEUE INPUT
   // One line enters per cycle, so the grant loop never needs more than DEPTH entries. The S4 slot
   // goes first because it cannot wait without freezing the pipeline.
-  assign has_room   = (wo_count < 3'(DEPTH));
+  assign has_room   = (count < 3'(DEPTH));
   // The side buffer moves when S4 holds no full line or in a frozen cycle, so the data select does
-  // not wait for the hold decode and the translation check of the S4 slot.
-  assign s4_first   = s4_full && !freeze;
+  // not wait for the hold decode and the translation check of the S4 slot. The select takes only
+  // the freeze causes that come from flops. The other cause is a full queue, in which nothing
+  // enters, so the 624 selects do not wait for the miss and hold decode either.
+  assign s4_first   = s4_full && !freeze_early;
   assign take_side  = !s4_first && side_held && has_room;
   assign push       = s4_push || take_side;
   assign push_word  = s4_first ? s4_word : side_store;
@@ -98,8 +101,10 @@ module rpe_slice_outq #(
 
   // HEAD
   // The head register drives the ports. Its next value does not depend on the grant, which only
-  // enables its clock and moves the pointers.
-  assign head_load = wo_grant || (!head_valid && push);
+  // enables its clock and moves the read pointer. An empty head is loaded whenever a line could
+  // enter, so the grant meets only flops in the clock-gate enable.
+  assign head_wait = !head_valid && (s4_full || side_held);
+  assign head_load = wo_grant || head_wait;
   assign head_next = body_empty ? push_word : body_head;
 
   rpe_clock_gate u_head_gate (
@@ -113,10 +118,11 @@ module rpe_slice_outq #(
     head_word <= head_next;
   end
 
-  // The grant arrives late from the top, so it only reaches clock-gate enables. The count changes
-  // when a push and a grant do not meet, and then by one either way.
-  assign count_change = (push ^ wo_grant) || !rst_n;
-  assign count_next   = !rst_n ? 3'd0 : (push ? wo_count + 3'd1 : wo_count - 3'd1);
+  // The grant arrives late from the top, so it only reaches clock-gate enables, each through one
+  // gate. The count changes when a push and a grant do not meet, and then by one either way. The
+  // top holds the grant low while the slice is in reset, so the reset enables the count gate.
+  assign count_change = (push || !rst_n) ^ wo_grant;
+  assign count_next   = !rst_n ? 3'd0 : (push ? count + 3'd1 : count - 3'd1);
 
   rpe_clock_gate u_count_gate (
     .clk         (clk),
@@ -125,12 +131,18 @@ module rpe_slice_outq #(
     .gated_clk   (count_clk)
   );
 
+  // The logic reads its own copy of the count, kept inverted so that synthesis cannot merge it
+  // with the port register. The port register then drives its pin alone and is placed beside it.
   always_ff @(posedge count_clk) begin
-    wo_count <= count_next;
+    wo_count      <= count_next;
+    count_inverse <= ~count_next;
   end
 
+  assign count       = ~count_inverse;
+  assign queue_count = count;
+
   // The count includes the head, so the head and body occupancy follow from it.
-  assign head_valid = (wo_count != 3'd0);
+  assign head_valid = (count != 3'd0);
 
   assign wo_line  = head_word[WIDTH-1 -: 42];
   assign wo_data  = head_word[WIDTH-43 -: 512];
@@ -138,33 +150,29 @@ module rpe_slice_outq #(
   assign wo_entry = head_word[5:0];
 
   // BODY
-  assign body_load_kept    = push && head_valid;
-  assign body_load_granted = push && head_valid && !body_empty;
-  assign body_load         = wo_grant ? body_load_granted : body_load_kept;
-
+  // The body entries are the count less one, from the read pointer on, so a push goes to the slot
+  // after them. A push that goes to the head writes that slot as well, which is harmless because
+  // it lies outside the body.
   if (BODY > 0) begin : g_body
     logic [WIDTH-1:0] body_store [BODY];
     logic [1:0]       body_read;
+    logic [2:0]       body_write_sum;
     logic [1:0]       body_write;
-    logic             body_pop;
-
-    assign body_pop = wo_grant && !body_empty;
 
     function automatic logic [1:0] next_slot(input logic [1:0] pointer);
       return (pointer == 2'(BODY - 1)) ? 2'd0 : pointer + 2'd1;
     endfunction
 
+    assign body_write_sum = {1'b0, body_read} + count - 3'd1;
+    assign body_write     = (body_write_sum >= 3'(BODY)) ? 2'(body_write_sum - 3'(BODY))
+                                                         : body_write_sum[1:0];
+
     for (genvar k = 0; k < BODY; k++) begin : g_slot
       logic body_clk;
-      logic slot_kept;
-      logic slot_granted;
-
-      assign slot_kept    = body_load_kept && (body_write == 2'(k));
-      assign slot_granted = body_load_granted && (body_write == 2'(k));
 
       rpe_clock_gate u_gate (
         .clk         (clk),
-        .enable      (wo_grant ? slot_granted : slot_kept),
+        .enable      (push && (body_write == 2'(k))),
         .test_enable (scan_en),
         .gated_clk   (body_clk)
       );
@@ -178,33 +186,22 @@ module rpe_slice_outq #(
       assign body_store[k] = word;
     end
 
-    // The pointers are clock gated as well, so the grant only selects their enables.
+    // The read pointer moves on every grant. With the body empty it may point anywhere, because
+    // the next push into the body goes to the slot it names.
     logic read_clk;
-    logic write_clk;
 
     rpe_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (body_pop || !rst_n),
+      .enable      (wo_grant || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
-    );
-
-    rpe_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (body_load || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (write_clk)
     );
 
     always_ff @(posedge read_clk) begin
       body_read <= rst_n ? next_slot(body_read) : 2'd0;
     end
 
-    always_ff @(posedge write_clk) begin
-      body_write <= rst_n ? next_slot(body_write) : 2'd0;
-    end
-
-    assign body_empty = (wo_count < 3'd2);
+    assign body_empty = (count < 3'd2);
     always_comb begin
       body_head = body_store[0];
       for (int k = 1; k < BODY; k++) begin
@@ -222,9 +219,10 @@ module rpe_slice_outq #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && !has_room));
-      assert (!(wo_grant && (wo_count == 3'd0)));
+      assert (!(wo_grant && (count == 3'd0)));
       assert (!(side_push && side_held && !take_side));
-      assert (!(body_load && (BODY == 0)));
+      assert (!(push && head_valid && !(wo_grant && body_empty) && (BODY == 0)));
+      assert (wo_count == count);
     end
   end
 

@@ -36,6 +36,7 @@ module rpe_slice_tcache (
   output logic         fill_have,
   output logic         s4_fail,
   output logic [31:0]  s4_frame,
+  output logic [31:0]  s4_frame_inverse,     // copy for the write-combining tags
 
   // miss request
   output logic         miss_valid,
@@ -78,6 +79,11 @@ module rpe_slice_tcache (
   logic [255:0] fill_row;
 
   logic         fill_apply;
+  logic         fill_forward;
+  logic         fill_apply_q;                // valid bits written one cycle after the fill
+  logic [5:0]   fill_set_q;
+  logic [3:0]   fill_bits_q;
+  logic         fill_rotate_q;
   logic [63:0]  fill_way;
   logic [3:0]   fill_valid_set;
   logic [1:0]   victim;
@@ -126,16 +132,19 @@ module rpe_slice_tcache (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid_q <= 1'b0;
       fill_ready   <= 1'b0;
       fill_keep    <= 1'b0;
-      invalidate_q <= 1'b0;
     end else begin
-      fill_valid_q <= fill_valid;
       fill_ready   <= fill_valid_q;
       fill_keep    <= fill_have && !cache_fill;
-      invalidate_q <= invalidate;
     end
+  end
+
+  // The pin registers have no reset, so no gate stands between a pin and its flop. Both pins are
+  // low during reset, and every reset lasts long enough to clear the flops through them.
+  always_ff @(posedge clk) begin
+    fill_valid_q <= fill_valid;
+    invalidate_q <= invalidate;
   end
 
   assign fill_have = fill_ready || fill_keep;
@@ -143,6 +152,11 @@ module rpe_slice_tcache (
   // FILL WAY
   // The filled way is built from the S4 copy of the answer, not from the answer register.
   assign fill_apply     = cache_fill && !s4_answer_error;
+
+  // The rows of S1 to S3 are only used as the front moves, and the front moves with a missed
+  // slot in S4 only in its fill cycle. Their forward of the filled way is therefore decided
+  // from flops, without the stall decode.
+  assign fill_forward   = s4_valid && s4_miss && fill_have && !s4_answer_error;
   assign fill_way       = {s4_answer_limit, s4_frame_q, s4_region[15:10], s4_region[9:0],
                            s4_line[21:16]};
   assign fill_valid_set = way_valid[s4_set];
@@ -185,15 +199,32 @@ module rpe_slice_tcache (
   );
 
   // VALID BITS
+  // The valid bits of a fill are written one cycle late, to keep the stall decode out of the 256
+  // flops. Nothing reads them in that cycle, because S0 waits in the fill cycle and S1 is then
+  // empty, and the next fill is many cycles away.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_apply_q <= 1'b0;
+    end else begin
+      fill_apply_q <= fill_apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_set_q    <= s4_set;
+    fill_bits_q   <= fill_valid_set | victim_bit;
+    fill_rotate_q <= (fill_valid_set == 4'hf);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || invalidate_q) begin
       for (int s = 0; s < 64; s++) begin
         way_valid[s] <= 4'd0;
       end
       round_robin <= 2'd0;
-    end else if (fill_apply) begin
-      way_valid[s4_set] <= fill_valid_set | victim_bit;
-      if (fill_valid_set == 4'hf) begin
+    end else if (fill_apply_q) begin
+      way_valid[fill_set_q] <= fill_bits_q;
+      if (fill_rotate_q) begin
         round_robin <= round_robin + 2'd1;
       end
     end
@@ -204,21 +235,21 @@ module rpe_slice_tcache (
   always_comb begin
     s2_row_next   = sram_read_data;
     s2_valid_next = s1_way_valid;
-    if (fill_apply && (s1_set == s4_set)) begin
+    if (fill_forward && (s1_set == s4_set)) begin
       s2_row_next[victim*64 +: 64] = fill_way;
       s2_valid_next = s1_way_valid | victim_bit;
     end
 
     s3_row_next   = s2_row;
     s3_valid_next = s2_way_valid;
-    if (fill_apply && (s2_set == s4_set)) begin
+    if (fill_forward && (s2_set == s4_set)) begin
       s3_row_next[victim*64 +: 64] = fill_way;
       s3_valid_next = s2_way_valid | victim_bit;
     end
 
     s3_row_seen   = s3_row;
     s3_valid_seen = s3_way_valid;
-    if (fill_apply && (s3_set == s4_set)) begin
+    if (fill_forward && (s3_set == s4_set)) begin
       s3_row_seen[victim*64 +: 64] = fill_way;
       s3_valid_seen = s3_way_valid | victim_bit;
     end
@@ -311,10 +342,11 @@ module rpe_slice_tcache (
   assign fill_limit_bad = (fill_limit_q != 10'd0) && (s4_line[9:0] >= fill_limit_q);
 
   always_ff @(posedge translation_clk) begin
-    s4_fail_q       <= fill_valid_q ? (fill_error_q || fill_limit_bad) : s3_fail;
-    s4_frame_q      <= fill_valid_q ? fill_frame_q : s3_way[53:22];
-    s4_answer_error <= fill_error_q;
-    s4_answer_limit <= fill_limit_q;
+    s4_fail_q        <= fill_valid_q ? (fill_error_q || fill_limit_bad) : s3_fail;
+    s4_frame_q       <= fill_valid_q ? fill_frame_q : s3_way[53:22];
+    s4_frame_inverse <= ~(fill_valid_q ? fill_frame_q : s3_way[53:22]);
+    s4_answer_error  <= fill_error_q;
+    s4_answer_limit  <= fill_limit_q;
   end
 
   assign s4_fail       = s4_fail_q;
@@ -352,6 +384,8 @@ module rpe_slice_tcache (
       assert (!(cache_fill && !(s4_valid && s4_miss && fill_have)));
       assert (!(fill_valid_q && !(s4_valid && s4_miss && !fill_have && !front_move)));
       assert (!(invalidate_q && (s1_valid || s2_valid || s3_valid || s4_valid)));
+      assert (!(front_move && (fill_forward != fill_apply)));
+      assert (!(fill_apply_q && (fill_apply || s1_valid || invalidate_q)));
     end
   end
 

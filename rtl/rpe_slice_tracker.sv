@@ -32,6 +32,7 @@ module rpe_slice_tracker (
   input  logic [8:0]  entry_count,
   output logic        clear,
   output logic [5:0]  clear_entry,
+  output logic [63:0] clear_select,         // one-hot clear_entry
   output logic        total_high,           // more than 250 lines counted and not answered
   output logic        total_low,            // fewer than 250
 
@@ -54,6 +55,7 @@ module rpe_slice_tracker (
 
   state_t      state;
   logic [5:0]  message;
+  logic [63:0] message_bit;                  // one-hot message
 
   // counts applied one cycle after the line moved
   logic        pending_s4;
@@ -61,6 +63,9 @@ module rpe_slice_tracker (
   logic        pending_side;
   logic [5:0]  pending_side_entry;
   logic [1:0]  pending_sum;
+  logic [63:0] pending_s4_bit;               // one-hot pending entries
+  logic [63:0] pending_side_bit;
+  logic [8:0]  total_up;
 
   logic        resp_valid_q;
   logic [5:0]  resp_entry_q;
@@ -93,6 +98,9 @@ module rpe_slice_tracker (
   logic        load_completion;
   logic        load_stray;
   logic        load_done;
+  logic        done_loaded;                  // an event was loaded and not acknowledged before
+  logic        done_ack_q;
+  logic        done_held;                    // copy of done_valid for the logic
   logic        done_clk;
 
   // INPUT AND COUNT REGISTERS
@@ -108,15 +116,21 @@ module rpe_slice_tracker (
     end
   end
 
+  // The pending entries are also kept one-hot, so the 64 counters do not decode them.
   always_ff @(posedge clk) begin
     pending_s4_entry    <= count_s4_entry;
     pending_side_entry  <= count_side_entry;
+    pending_s4_bit      <= 64'd1 << count_s4_entry;
+    pending_side_bit    <= 64'd1 << count_side_entry;
     resp_entry_q        <= resp_entry;
     resp_error_q        <= resp_error;
   end
 
+  // The total and its limits are worked out for both values of the response take, which comes
+  // last through the busy flag that the response entry selects.
   assign pending_sum = {1'b0, pending_s4} + {1'b0, pending_side};
-  assign total_next  = total + {7'd0, pending_sum} - {8'd0, resp_take};
+  assign total_up    = total + {7'd0, pending_sum};
+  assign total_next  = resp_take ? total_up - 9'd1 : total_up;
 
   // OUTSTANDING COUNTERS
   // A response for an entry with nothing outstanding is not counted and becomes an event.
@@ -128,8 +142,8 @@ module rpe_slice_tracker (
   always_comb begin
     for (int e = 0; e < 64; e++) begin
       counter_down[e] = resp_valid_q && (resp_entry_q == 6'(e)) && counter_busy[e];
-      counter_step[e] = {2'b00, pending_s4 && (pending_s4_entry == 6'(e))}
-                      + {2'b00, pending_side && (pending_side_entry == 6'(e))}
+      counter_step[e] = {2'b00, pending_s4 && pending_s4_bit[e]}
+                      + {2'b00, pending_side && pending_side_bit[e]}
                       - {2'b00, counter_down[e]};
       counter_next[e] = counter[e] + {{6{counter_step[e][2]}}, counter_step[e]};
       busy_next[e]    = (counter_step[e] == 3'd0) ? counter_busy[e]
@@ -152,8 +166,8 @@ module rpe_slice_tracker (
         counter_busy[e] <= busy_next[e];
       end
       total      <= total_next;
-      total_high <= (total_next > 9'd250);
-      total_low  <= (total_next < 9'd250);
+      total_high <= resp_take ? (total_up > 9'd251) : (total_up > 9'd250);
+      total_low  <= resp_take ? (total_up < 9'd251) : (total_up < 9'd250);
     end
   end
 
@@ -164,7 +178,7 @@ module rpe_slice_tracker (
       complete_flag <= '0;
     end else begin
       for (int e = 0; e < 64; e++) begin
-        if (clear && (clear_entry == 6'(e))) begin
+        if (clear && message_bit[e]) begin
           error_flag[e] <= 1'b0;
         end else if ((error_mark && (error_entry == 6'(e)))
                   || (counter_down[e] && resp_error_q)) begin
@@ -210,21 +224,23 @@ module rpe_slice_tracker (
   // COMPLETION SEQUENCE
   // The sweep starts once the message's last slot has left S6. The event waits until every line of
   // the message has been swept and counted, and every count has returned to zero.
-  assign message_busy = counter_busy[message]
+  assign message_busy = ((counter_busy & message_bit) != '0)
                      || (pending_s4 && (pending_s4_entry == message))
                      || (pending_side && (pending_side_entry == message))
                      || (s5_evict && (s5_evict_owner == message));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state   <= IDLE;
-      message <= 6'd63;
+      state       <= IDLE;
+      message     <= 6'd63;
+      message_bit <= 64'd1 << 63;
     end else begin
       case (state)
         IDLE: begin
           if (complete_flag != '0) begin
-            state   <= MATCH;
-            message <= pick;
+            state       <= MATCH;
+            message     <= pick;
+            message_bit <= pick_bit;
           end
         end
         MATCH: begin
@@ -255,7 +271,7 @@ module rpe_slice_tracker (
   // The message is fixed from MATCH to READY, and its flag settles while it drains, because a
   // response that sets it also keeps the counter busy in the same cycle.
   always_ff @(posedge clk) begin
-    message_error <= error_flag[message];
+    message_error <= ((error_flag & message_bit) != '0);
   end
 
   assign sweep_match  = (state == MATCH);
@@ -263,12 +279,13 @@ module rpe_slice_tracker (
   assign sweep_entry  = message;
   assign clear        = load_completion;
   assign clear_entry  = message;
+  assign clear_select = message_bit;
 
   // DONE EVENTS
   // A completion goes ahead of a waiting response event. Response events that come while one is
   // waiting are merged into it.
-  assign load_completion = !done_valid && (state == READY);
-  assign load_stray      = !done_valid && (state != READY) && stray_pending;
+  assign load_completion = !done_held && (state == READY);
+  assign load_stray      = !done_held && (state != READY) && stray_pending;
   assign load_done       = load_completion || load_stray;
 
   always_ff @(posedge clk) begin
@@ -299,19 +316,32 @@ module rpe_slice_tracker (
     done_error <= load_stray ? 1'b0 : message_error;
   end
 
-  // The acknowledge is used in its own cycle, so the event falls on the next edge.
+  // The acknowledge is used in its own cycle, so the event falls on the next edge. The port
+  // register drives its pin alone and is placed beside it, with the acknowledge one gate away.
+  // The logic reads its own copy, built from a registered acknowledge, so that synthesis neither
+  // merges it with the port register nor shares their input logic.
+  always_ff @(posedge clk) begin
+    done_ack_q <= done_ack;
+  end
+
+  assign done_held = done_loaded && !done_ack_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid <= 1'b0;
+      done_valid  <= 1'b0;
+      done_loaded <= 1'b0;
     end else begin
-      done_valid <= done_valid ? !done_ack : load_done;
+      done_valid  <= load_done || (done_held && !done_ack);
+      done_loaded <= load_done || done_held;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(done_ack && !done_valid));
+      assert (!(done_ack && !done_held));
+      assert (message_bit == (64'd1 << message));
+      assert (done_valid == done_held);
       assert (({1'b0, total} + {8'd0, pending_sum}) <= 10'd256);
       assert (!(complete_valid && complete_flag[complete_entry]));
       for (int e = 0; e < 64; e++) begin

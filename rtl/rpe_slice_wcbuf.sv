@@ -6,12 +6,16 @@ module rpe_slice_wcbuf (
 
   // S3 and S4 slots
   input  logic         front_move,
+  input  logic         s3_load,              // the S2 slot moves into S3
+  input  logic [6:0]   s2_index,
   input  logic         s3_partial,
   input  logic [6:0]   s3_index,
+  input  logic         s4_load,              // the S3 slot moves into S4
   input  logic         s4_advance,
   input  logic         s4_partial,
   input  logic         s4_fail,
   input  logic [41:0]  s4_physical,
+  input  logic [31:0]  s4_frame_inverse,     // s4_physical[41:10] inverted
   input  logic [5:0]   s4_entry,
   input  logic [511:0] s4_data,
   input  logic [63:0]  s4_mask,
@@ -51,16 +55,26 @@ module rpe_slice_wcbuf (
   logic [5:0]   line_owner [128];
   logic [127:0] line_valid;
 
-  // S4 lookup
+  // S3 row read and S4 decision
+  logic [127:0] s3_row_select;               // one-hot S3 index
+  logic         s3_select_clk;
+  logic [34:0]  s3_row_tag;
+  logic [5:0]   s3_row_owner;
+  logic         s3_row_valid;
+  logic         s3_forward;
+  logic         s3_cleared;
+  logic [34:0]  s4_row_tag;
+  logic [5:0]   s4_row_owner;
+  logic         s4_row_valid;
+  logic         s4_cleared;
+  logic         s4_row_clk;
   logic [6:0]   s4_index;
   logic         s4_reads;
   logic         wc_action;
   logic [6:0]   lookup_index;
-  logic [34:0]  lookup_tag;
-  logic [5:0]   lookup_owner;
-  logic         lookup_valid;
   logic         lookup_hit;
   logic [1:0]   s4_kind;
+  logic [34:0]  sweep_tag;
 
   // S5
   logic [1:0]   s5_kind;
@@ -82,12 +96,13 @@ module rpe_slice_wcbuf (
   logic [63:0]  merged_mask;
   logic [511:0] merged_data;
   logic         merged_full;
-  logic [63:0]  state_mask;
 
   // S6
   logic         s6_write;
   logic [6:0]   s6_index;
   logic [511:0] s6_data;
+  logic [63:0]  s6_merged_mask;
+  logic         s6_full;
   logic [63:0]  s6_mask;
 
   // register files
@@ -102,8 +117,17 @@ module rpe_slice_wcbuf (
   logic [127:0] sweep_vector;
   logic [127:0] match_vector;
   logic [127:0] sweep_next;
+  logic [127:0] s4_index_bit;
+  logic         vector_any;
+  logic         vector_other;                // a bit beside the S4 index
+  logic         vector_after_pick;
+  logic         match_any;
+  logic         match_other;
   logic [6:0]   pick_next;
+  logic [127:0] pick_next_bit;
+  logic         lower_seen;
   logic [6:0]   sweep_pick;
+  logic [127:0] sweep_pick_bit;              // one-hot sweep_pick
   logic         pick_stale;
   logic [127:0] pick_bit;
   logic [127:0] write_bit;
@@ -131,8 +155,17 @@ module rpe_slice_wcbuf (
     end
   end
 
+  always_comb begin
+    lower_seen = 1'b0;
+    for (int i = 0; i < 128; i++) begin
+      pick_next_bit[i] = sweep_vector[i] && !lower_seen;
+      lower_seen       = lower_seen || sweep_vector[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    sweep_pick <= pick_next;
+    sweep_pick     <= pick_next;
+    sweep_pick_bit <= pick_next_bit;
   end
 
   always_ff @(posedge clk) begin
@@ -143,30 +176,68 @@ module rpe_slice_wcbuf (
     end
   end
 
-  // S4 LOOKUP
-  // The lookup port serves a partial S4 slot, even one that waits, unless the sweep holds it. The
-  // choice is made from flops to keep the stall logic out of the 128-way tag read.
-  assign lookup_index = (s4_partial && !sweep_priority) ? s4_index : sweep_pick;
+  // S3 ROW READ
+  // The tag, owner and valid bit of the S3 index are registered as the slot moves into S4, so S4
+  // only compares. The S4 slot that leaves in the same cycle may write that index, and the sweep
+  // may clear it, so both are forwarded. While the row waits in S4 only the sweep can change it.
+  // The row select is decoded in S2 and registered one-hot beside the rows.
+  rpe_clock_gate u_s3_select_gate (
+    .clk         (clk),
+    .enable      (s3_load),
+    .test_enable (scan_en),
+    .gated_clk   (s3_select_clk)
+  );
+
+  always_ff @(posedge s3_select_clk) begin
+    s3_row_select <= 128'd1 << s2_index;
+  end
 
   always_comb begin
-    lookup_tag   = '0;
-    lookup_owner = '0;
-    lookup_valid = 1'b0;
+    s3_row_tag   = '0;
+    s3_row_owner = '0;
+    s3_row_valid = 1'b0;
     for (int i = 0; i < 128; i++) begin
-      if (lookup_index == 7'(i)) begin
-        lookup_tag   = lookup_tag | line_tag[i];
-        lookup_owner = lookup_owner | line_owner[i];
-        lookup_valid = lookup_valid | line_valid[i];
-      end
+      s3_row_tag   = s3_row_tag | (line_tag[i] & {35{s3_row_select[i]}});
+      s3_row_owner = s3_row_owner | (line_owner[i] & {6{s3_row_select[i]}});
+      s3_row_valid = s3_row_valid | (line_valid[i] & s3_row_select[i]);
     end
   end
-  assign lookup_hit   = (lookup_tag == s4_physical[41:7]) && (lookup_owner == s4_entry);
+
+  // The S4 slot leaves whenever the front loads S4, so its write is known from flops here.
+  assign s3_forward = s4_partial && !s4_fail && (s4_index == s3_index);
+  assign s3_cleared = sweep_go && (sweep_pick == s3_index);
+  assign s4_cleared = sweep_go && (sweep_pick == s4_index);
+
+  rpe_clock_gate u_s4_row_gate (
+    .clk         (clk),
+    .enable      (s4_load),
+    .test_enable (scan_en),
+    .gated_clk   (s4_row_clk)
+  );
+
+  always_ff @(posedge s4_row_clk) begin
+    s4_row_tag   <= s3_forward ? s4_physical[41:7] : s3_row_tag;
+    s4_row_owner <= s3_forward ? s4_entry : s3_row_owner;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_row_valid <= 1'b0;
+    end else if (s4_load) begin
+      s4_row_valid <= s3_forward || (s3_row_valid && !s3_cleared);
+    end else if (s4_cleared) begin
+      s4_row_valid <= 1'b0;
+    end
+  end
+
+  // S4 DECISION
+  assign lookup_hit = (s4_row_tag == s4_physical[41:7]) && (s4_row_owner == s4_entry);
 
   // A line of another address or of another message is pushed out as a strobed write under its
   // own owner before the new slot takes the index. The kind is decided without the stall, which
   // only selects it as the slot leaves.
   always_comb begin
-    if (!lookup_valid) begin
+    if (!s4_row_valid) begin
       s4_kind = KIND_ALLOC;
     end else if (lookup_hit) begin
       s4_kind = KIND_MERGE;
@@ -202,8 +273,10 @@ module rpe_slice_wcbuf (
     logic [34:0] tag;
     logic [5:0]  owner;
 
+    // The 128 rows take the frame from their own copy, kept inverted so that synthesis cannot
+    // merge it with the frame register, and placed among the rows.
     always_ff @(posedge tag_clk) begin
-      tag   <= s4_physical[41:7];
+      tag   <= {~s4_frame_inverse, s4_physical[9:7]};
       owner <= s4_entry;
     end
 
@@ -212,7 +285,7 @@ module rpe_slice_wcbuf (
 
     assign match_vector[i] = line_valid[i] && (line_owner[i] == sweep_entry);
     assign write_bit[i]    = wc_action && (s4_index == 7'(i));
-    assign pick_bit[i]     = sweep_go && (sweep_pick == 7'(i));
+    assign pick_bit[i]     = sweep_go && sweep_pick_bit[i];
   end
 
   always_ff @(posedge clk) begin
@@ -237,15 +310,19 @@ module rpe_slice_wcbuf (
     s5_entry     <= s4_entry;
     s5_new_data  <= s4_data;
     s5_new_mask  <= s4_mask;
-    s5_old_line  <= {lookup_tag, s4_index};
-    s5_old_owner <= lookup_owner;
+    s5_old_line  <= {s4_row_tag, s4_index};
+    s5_old_owner <= s4_row_owner;
   end
 
+  // The S6 forward is registered as the slots move, so the 576 selects of the old line start
+  // from a flop. It is set when the S5 slot moves on to S6 and the S4 slot takes its index.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_kind <= KIND_NONE;
+      s6_hit  <= 1'b0;
     end else if (!freeze) begin
       s5_kind <= wc_action ? s4_kind : KIND_NONE;
+      s6_hit  <= wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index);
     end
   end
 
@@ -253,7 +330,6 @@ module rpe_slice_wcbuf (
   // The line as it stands is the S6 slot's line on the same index, else the register file. Bytes
   // outside the resulting mask are written as zero.
   assign s5_advance = !freeze && (s5_kind != KIND_NONE);
-  assign s6_hit     = s6_write && (s6_index == s5_index) && (s5_kind != KIND_NONE);
   assign old_data   = s6_hit ? s6_data : read_data;
   assign old_mask   = s6_hit ? s6_mask : read_mask;
   assign keep_old   = (s5_kind == KIND_MERGE) ? old_mask : 64'd0;
@@ -266,9 +342,6 @@ module rpe_slice_wcbuf (
                                              : (old_data[p*8 +: 8] & {8{keep_old[p]}});
     end
   end
-
-  // A line filled by the merge leaves, and its index stays valid with an empty mask.
-  assign state_mask = merged_full ? 64'd0 : merged_mask;
 
   // LINE OUT OF S5
   // A swept line leaves through the same port as an evicted one. S5 then holds no write-combining
@@ -297,10 +370,15 @@ module rpe_slice_wcbuf (
   );
 
   always_ff @(posedge s6_clk) begin
-    s6_index <= s5_index;
-    s6_data  <= merged_data;
-    s6_mask  <= state_mask;
+    s6_index       <= s5_index;
+    s6_data        <= merged_data;
+    s6_merged_mask <= merged_mask;
+    s6_full        <= merged_full;
   end
+
+  // A line filled by the merge leaves, and its index stays valid with an empty mask. The mask is
+  // emptied after the S6 register, to keep the full test out of the 64 mask flops.
+  assign s6_mask = s6_full ? 64'd0 : s6_merged_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,6 +389,10 @@ module rpe_slice_wcbuf (
   end
 
   // REGISTER FILES
+  // The read port serves a partial S4 slot, even one that waits, unless the sweep holds it. The
+  // choice is made from flops to keep the stall logic out of the address.
+  assign lookup_index = (s4_partial && !sweep_priority) ? s4_index : sweep_pick;
+
   // In a frozen cycle the S5 slot's index is read again, because the read data lasts one cycle.
   // A partial S4 slot reads in every cycle that it could leave, so the read enable does not wait
   // for the front's stall decision. A read for a slot that stays is harmless.
@@ -361,6 +443,15 @@ module rpe_slice_wcbuf (
     end
   end
 
+  // Whether bits remain is worked out for each case of the sweep read and the S4 write, which are
+  // never together, so the two late enables only select the result.
+  assign s4_index_bit      = 128'd1 << s4_index;
+  assign vector_any        = (sweep_vector != '0);
+  assign vector_other      = ((sweep_vector & ~s4_index_bit) != '0);
+  assign vector_after_pick = ((sweep_vector & ~sweep_pick_bit) != '0);
+  assign match_any         = (match_vector != '0);
+  assign match_other       = ((match_vector & ~s4_index_bit) != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_vector   <= '0;
@@ -369,7 +460,13 @@ module rpe_slice_wcbuf (
       sweep_priority <= 1'b0;
     end else begin
       sweep_vector   <= sweep_next;
-      sweep_pending  <= (sweep_next != '0);
+      if (sweep_match) begin
+        sweep_pending <= wc_action ? match_other : match_any;
+      end else if (sweep_go) begin
+        sweep_pending <= vector_after_pick;
+      end else begin
+        sweep_pending <= wc_action ? vector_other : vector_any;
+      end
       sweep_inflight <= sweep_go;
       if (sweep_go || (sweep_hold && !freeze)) begin
         sweep_priority <= 1'b0;
@@ -386,8 +483,15 @@ module rpe_slice_wcbuf (
     .gated_clk   (sweep_clk)
   );
 
+  always_comb begin
+    sweep_tag = '0;
+    for (int i = 0; i < 128; i++) begin
+      sweep_tag = sweep_tag | (line_tag[i] & {35{sweep_pick_bit[i]}});
+    end
+  end
+
   always_ff @(posedge sweep_clk) begin
-    sweep_line <= {lookup_tag, sweep_pick};
+    sweep_line <= {sweep_tag, sweep_pick};
   end
 
   assign sweep_capture = sweep_inflight && (read_mask != 64'd0);
@@ -403,6 +507,14 @@ module rpe_slice_wcbuf (
       assert (!(sweep_go && !line_valid[sweep_pick]));
       assert (!(sweep_inflight && (reread || (s5_advance && (s5_kind != KIND_ALLOC) && !s6_hit))));
       assert (!(sweep_go && !sweep_vector[sweep_pick]));
+      assert (sweep_pending == (sweep_vector != '0));
+      assert (!(s4_partial && (s4_frame_inverse != ~s4_physical[41:10])));
+      assert (s6_hit == (s6_write && (s6_index == s5_index) && (s5_kind != KIND_NONE)));
+      assert (!(s3_partial && (s3_row_select != (128'd1 << s3_index))));
+      assert (!(sweep_go && (sweep_pick_bit != (128'd1 << sweep_pick))));
+      assert (!(s4_partial && (s4_row_valid != line_valid[s4_index])));
+      assert (!(s4_partial && s4_row_valid && (s4_row_tag != line_tag[s4_index])));
+      assert (!(s4_partial && s4_row_valid && (s4_row_owner != line_owner[s4_index])));
     end
   end
 
