@@ -187,6 +187,22 @@ module rpe_tb;
     .bresp      (wr1_bresp)
   );
 
+  // DESIGN ASSERTIONS
+  // The design's own assertions stay off until rst_n has been low for eight edges, longer than
+  // the reset takes to reach every level, since a netlist simulation starts from random state.
+  initial begin
+    int low_edges;
+    $assertoff;
+    low_edges = 0;
+    while (low_edges < 8) begin
+      @(posedge clk);
+      if (!rst_n) begin
+        low_edges++;
+      end
+    end
+    $asserton;
+  end
+
   // CLOCK
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
