@@ -20,3 +20,28 @@ r06a,rpe_slice,place,-544.8,-783033.6,-3.9,,,11200.5,53.6,65830,RTL c9bfe81; por
 r06b,rpe_region_table,place,-90.9,-3622.8,-7.2,,,,,,synthesis buffers removed before placement; reverted
 r06b,rpe_slice,place,-1421.0,-3393337.9,,,,,54.1,,synthesis buffers removed before placement; reverted
 r06c,rpe_top,place,,,,,,,,32553,global placement done; 614 cells over the partitions; legalization with 60 um displacement stopped after 20 min
+r08a,rpe_top,place,,,,,,,,,hard blockages over the partitions; cells moved off them; each group member to its nearest box; DPL-0036 on 35 ingress flops in the middle channel's mouth
+r08b,rpe_top,place,-344.3,-90421.5,-7.2,,,6408.4,83.6,35425,group boxes filled evenly by row area; west strip 11.66 um; legal; worst read_pointer to base_value
+r08c,rpe_top,place,-371.6,-103879.4,-7.2,,,6360.3,83.6,35182,port registers held in 20 um windows at their pins
+r08d,rpe_top,place,,,,,,,,,rx_credit_reg held at its pin; its input path -576.0 ps before repair; stopped
+r08e,rpe_top,place,-90.0,-127.8,-7.2,,,6367.0,83.6,35242,setup repair at the end of placement; kept; worst wr0_bid to wr0_bready_reg (RTL); SLVT 11.9%
+r08f,rpe_top,place,-273.7,-14456.1,-7.2,,,6336.6,83.6,35095,B channel pins at the slices' east end; bready path +14.8; read_pointer to reply_address -273.7
+r08g,rpe_top,place,-1121.6,-98227.0,-7.2,,,6398.0,83.6,35386,configuration registers fenced in the north strip; state machine paths; dropped
+r08h,rpe_top,place,,,,,,,,,only configuration operand registers fenced; -623.6 ps at the region table's cfg_index during repair; stopped
+r08i,rpe_top,place,-273.8,-14218.1,-7.2,,,6336.7,83.6,35095,r08f with rx_credit_reg in the ingress group; dropped
+r08j,rpe_top,scan,,,,,,,,,r08e stitched: 16 chains of 5094 to 5095; shift simulation 16 of 16 chains pass; floorplan check 18 of 18
+r07a,rpe_region_table,cts,-137.5,-1380.4,4.2,,,714.0,53.5,4778,memory clocks fed from above the leaves through own buffers; 702 hold buffers; setup misses only on scan ports
+r07a,rpe_region_table,grt,-126.3,-2467.4,4.4,0,,714.0,53.5,4778,adjustments M2 0.45 M3 0.3 M4 to M6 0.25
+r07a,rpe_region_table,route,-114.7,-821.6,-3.1,0,6,,95.1,4786,after repair on global routes; 20 router passes; six M4 markers at stacked memory pins; utilization counts fill
+r07a,rpe_region_table,final,-88.5,-342.4,-7.4,0,6,,95.1,4786,extracted; signoff FAIL on electrical (scan_en slew 13 ns and 13 unbuffered inputs) slack routing gatesim mutants record
+r07b,rpe_slice,place,-413.9,-372690.6,-6.2,,,11939.6,53.9,71249,working-tree RTL ahead of dbee764
+r07b,rpe_slice,cts,-286.0,-278361.6,-153.9,,,13823.2,59.7,93761,memories fed from one level-2 net; 527 ps skew; 20677 hold buffers; stopped
+r07c,rpe_slice,cts,,,,,,,,,nine register files on one shared leaf: their clocks 350 to 420 ps late; stopped in setup repair
+r07d,rpe_region_table,final,-91.3,-314.1,-32.6,0,6,,95.1,5225,scan_en repaired; input buffers; hold margin 25; setup repair on global routes removed port buffers (hold SS -38.5)
+r07e,rpe_region_table,cts,-137.0,-2259.3,14.8,,,766.0,53.8,5325,setup repair keeps buffers; shift pass 92 hold misses and 112 buffers
+r07e,rpe_region_table,grt,-120.4,-4123.8,13.7,0,,766.0,53.8,5325,
+r07e,rpe_region_table,route,-117.3,-1008.8,6.7,0,6,791.7,54.0,5362,8 router passes; cell area and utilization before fill
+r07e,rpe_region_table,final,-81.5,-467.6,8.0,0,6,791.7,54.0,5362,extracted; hold SS 0.9; GDS vias checked; views written
+r07f,rpe_slice,place,-580.9,-421409.8,-5.0,,,12097.5,54.0,70998,RTL dbee764
+r07f,rpe_slice,cts,-375.1,-199062.8,-185.1,,,13999.9,59.8,91620,each memory on a leaf of its own; 360 ps skew between registers; 17578 hold buffers; stopped before the shift pass
+r08k,rpe_top,cts,-7446.6,,,,,,,,clock tree on the slice placed view (1564 ps insertion delay): 2582 delay buffers; 13.8 ns register latency; 15811 hold endpoints; stopped

@@ -17,6 +17,561 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Feed points under the bumps, written by flow/rpe_top/bumps.tcl from the top's power grid.
+[power]
+sources.VDD = [
+  ["M9", 21.830, 19.000],
+  ["M9", 21.830, 23.000],
+  ["M9", 21.830, 27.000],
+  ["M9", 21.830, 31.000],
+  ["M9", 21.830, 69.000],
+  ["M9", 21.830, 73.000],
+  ["M9", 21.830, 77.000],
+  ["M9", 21.830, 81.000],
+  ["M9", 21.830, 119.000],
+  ["M9", 21.830, 123.000],
+  ["M9", 21.830, 127.000],
+  ["M9", 21.830, 131.000],
+  ["M9", 21.830, 169.000],
+  ["M9", 21.830, 173.000],
+  ["M9", 21.830, 177.000],
+  ["M9", 21.830, 181.000],
+  ["M9", 21.830, 219.000],
+  ["M9", 21.830, 223.000],
+  ["M9", 21.830, 227.000],
+  ["M9", 21.830, 231.000],
+  ["M9", 21.830, 269.000],
+  ["M9", 21.830, 273.000],
+  ["M9", 21.830, 277.000],
+  ["M9", 21.830, 281.000],
+  ["M9", 21.830, 319.000],
+  ["M9", 21.830, 323.000],
+  ["M9", 21.830, 327.000],
+  ["M9", 21.830, 331.000],
+  ["M9", 71.830, 19.000],
+  ["M9", 71.830, 23.000],
+  ["M9", 71.830, 27.000],
+  ["M9", 71.830, 31.000],
+  ["M9", 71.830, 69.000],
+  ["M9", 71.830, 73.000],
+  ["M9", 71.830, 77.000],
+  ["M9", 71.830, 81.000],
+  ["M9", 71.830, 119.000],
+  ["M9", 71.830, 123.000],
+  ["M9", 71.830, 127.000],
+  ["M9", 71.830, 131.000],
+  ["M9", 71.830, 169.000],
+  ["M9", 71.830, 173.000],
+  ["M9", 71.830, 177.000],
+  ["M9", 71.830, 181.000],
+  ["M9", 71.830, 219.000],
+  ["M9", 71.830, 223.000],
+  ["M9", 71.830, 227.000],
+  ["M9", 71.830, 231.000],
+  ["M9", 71.830, 269.000],
+  ["M9", 71.830, 273.000],
+  ["M9", 71.830, 277.000],
+  ["M9", 71.830, 281.000],
+  ["M9", 71.830, 319.000],
+  ["M9", 71.830, 323.000],
+  ["M9", 71.830, 327.000],
+  ["M9", 71.830, 331.000],
+  ["M9", 121.830, 19.000],
+  ["M9", 121.830, 23.000],
+  ["M9", 121.830, 27.000],
+  ["M9", 121.830, 31.000],
+  ["M9", 121.830, 69.000],
+  ["M9", 121.830, 73.000],
+  ["M9", 121.830, 77.000],
+  ["M9", 121.830, 81.000],
+  ["M9", 121.830, 119.000],
+  ["M9", 121.830, 123.000],
+  ["M9", 121.830, 127.000],
+  ["M9", 121.830, 131.000],
+  ["M9", 121.830, 169.000],
+  ["M9", 121.830, 173.000],
+  ["M9", 121.830, 177.000],
+  ["M9", 121.830, 181.000],
+  ["M9", 121.830, 219.000],
+  ["M9", 121.830, 223.000],
+  ["M9", 121.830, 227.000],
+  ["M9", 121.830, 231.000],
+  ["M9", 121.830, 269.000],
+  ["M9", 121.830, 273.000],
+  ["M9", 121.830, 277.000],
+  ["M9", 121.830, 281.000],
+  ["M9", 121.830, 319.000],
+  ["M9", 121.830, 323.000],
+  ["M9", 121.830, 327.000],
+  ["M9", 121.830, 331.000],
+  ["M9", 171.830, 19.000],
+  ["M9", 171.830, 23.000],
+  ["M9", 171.830, 27.000],
+  ["M9", 171.830, 31.000],
+  ["M9", 171.830, 69.000],
+  ["M9", 171.830, 73.000],
+  ["M9", 171.830, 77.000],
+  ["M9", 171.830, 81.000],
+  ["M9", 171.830, 119.000],
+  ["M9", 171.830, 123.000],
+  ["M9", 171.830, 127.000],
+  ["M9", 171.830, 131.000],
+  ["M9", 171.830, 169.000],
+  ["M9", 171.830, 173.000],
+  ["M9", 171.830, 177.000],
+  ["M9", 171.830, 181.000],
+  ["M9", 171.830, 219.000],
+  ["M9", 171.830, 223.000],
+  ["M9", 171.830, 227.000],
+  ["M9", 171.830, 231.000],
+  ["M9", 171.830, 269.000],
+  ["M9", 171.830, 273.000],
+  ["M9", 171.830, 277.000],
+  ["M9", 171.830, 281.000],
+  ["M9", 171.830, 319.000],
+  ["M9", 171.830, 323.000],
+  ["M9", 171.830, 327.000],
+  ["M9", 171.830, 331.000],
+  ["M9", 221.830, 19.000],
+  ["M9", 221.830, 23.000],
+  ["M9", 221.830, 27.000],
+  ["M9", 221.830, 31.000],
+  ["M9", 221.830, 69.000],
+  ["M9", 221.830, 73.000],
+  ["M9", 221.830, 77.000],
+  ["M9", 221.830, 81.000],
+  ["M9", 221.830, 119.000],
+  ["M9", 221.830, 123.000],
+  ["M9", 221.830, 127.000],
+  ["M9", 221.830, 131.000],
+  ["M9", 221.830, 169.000],
+  ["M9", 221.830, 173.000],
+  ["M9", 221.830, 177.000],
+  ["M9", 221.830, 181.000],
+  ["M9", 221.830, 219.000],
+  ["M9", 221.830, 223.000],
+  ["M9", 221.830, 227.000],
+  ["M9", 221.830, 231.000],
+  ["M9", 221.830, 269.000],
+  ["M9", 221.830, 273.000],
+  ["M9", 221.830, 277.000],
+  ["M9", 221.830, 281.000],
+  ["M9", 221.830, 319.000],
+  ["M9", 221.830, 323.000],
+  ["M9", 221.830, 327.000],
+  ["M9", 221.830, 331.000],
+  ["M9", 271.830, 19.000],
+  ["M9", 271.830, 23.000],
+  ["M9", 271.830, 27.000],
+  ["M9", 271.830, 31.000],
+  ["M9", 271.830, 69.000],
+  ["M9", 271.830, 73.000],
+  ["M9", 271.830, 77.000],
+  ["M9", 271.830, 81.000],
+  ["M9", 271.830, 119.000],
+  ["M9", 271.830, 123.000],
+  ["M9", 271.830, 127.000],
+  ["M9", 271.830, 131.000],
+  ["M9", 271.830, 169.000],
+  ["M9", 271.830, 173.000],
+  ["M9", 271.830, 177.000],
+  ["M9", 271.830, 181.000],
+  ["M9", 271.830, 219.000],
+  ["M9", 271.830, 223.000],
+  ["M9", 271.830, 227.000],
+  ["M9", 271.830, 231.000],
+  ["M9", 271.830, 269.000],
+  ["M9", 271.830, 273.000],
+  ["M9", 271.830, 277.000],
+  ["M9", 271.830, 281.000],
+  ["M9", 271.830, 319.000],
+  ["M9", 271.830, 323.000],
+  ["M9", 271.830, 327.000],
+  ["M9", 271.830, 331.000],
+  ["M9", 321.830, 19.000],
+  ["M9", 321.830, 23.000],
+  ["M9", 321.830, 27.000],
+  ["M9", 321.830, 31.000],
+  ["M9", 321.830, 69.000],
+  ["M9", 321.830, 73.000],
+  ["M9", 321.830, 77.000],
+  ["M9", 321.830, 81.000],
+  ["M9", 321.830, 119.000],
+  ["M9", 321.830, 123.000],
+  ["M9", 321.830, 127.000],
+  ["M9", 321.830, 131.000],
+  ["M9", 321.830, 169.000],
+  ["M9", 321.830, 173.000],
+  ["M9", 321.830, 177.000],
+  ["M9", 321.830, 181.000],
+  ["M9", 321.830, 219.000],
+  ["M9", 321.830, 223.000],
+  ["M9", 321.830, 227.000],
+  ["M9", 321.830, 231.000],
+  ["M9", 321.830, 269.000],
+  ["M9", 321.830, 273.000],
+  ["M9", 321.830, 277.000],
+  ["M9", 321.830, 281.000],
+  ["M9", 321.830, 319.000],
+  ["M9", 321.830, 323.000],
+  ["M9", 321.830, 327.000],
+  ["M9", 321.830, 331.000],
+  ["M9", 371.830, 19.000],
+  ["M9", 371.830, 23.000],
+  ["M9", 371.830, 27.000],
+  ["M9", 371.830, 31.000],
+  ["M9", 371.830, 69.000],
+  ["M9", 371.830, 73.000],
+  ["M9", 371.830, 77.000],
+  ["M9", 371.830, 81.000],
+  ["M9", 371.830, 119.000],
+  ["M9", 371.830, 123.000],
+  ["M9", 371.830, 127.000],
+  ["M9", 371.830, 131.000],
+  ["M9", 371.830, 169.000],
+  ["M9", 371.830, 173.000],
+  ["M9", 371.830, 177.000],
+  ["M9", 371.830, 181.000],
+  ["M9", 371.830, 219.000],
+  ["M9", 371.830, 223.000],
+  ["M9", 371.830, 227.000],
+  ["M9", 371.830, 231.000],
+  ["M9", 371.830, 269.000],
+  ["M9", 371.830, 273.000],
+  ["M9", 371.830, 277.000],
+  ["M9", 371.830, 281.000],
+  ["M9", 371.830, 319.000],
+  ["M9", 371.830, 323.000],
+  ["M9", 371.830, 327.000],
+  ["M9", 371.830, 331.000],
+  ["M9", 421.830, 19.000],
+  ["M9", 421.830, 23.000],
+  ["M9", 421.830, 27.000],
+  ["M9", 421.830, 31.000],
+  ["M9", 421.830, 69.000],
+  ["M9", 421.830, 73.000],
+  ["M9", 421.830, 77.000],
+  ["M9", 421.830, 81.000],
+  ["M9", 421.830, 119.000],
+  ["M9", 421.830, 123.000],
+  ["M9", 421.830, 127.000],
+  ["M9", 421.830, 131.000],
+  ["M9", 421.830, 169.000],
+  ["M9", 421.830, 173.000],
+  ["M9", 421.830, 177.000],
+  ["M9", 421.830, 181.000],
+  ["M9", 421.830, 219.000],
+  ["M9", 421.830, 223.000],
+  ["M9", 421.830, 227.000],
+  ["M9", 421.830, 231.000],
+  ["M9", 421.830, 269.000],
+  ["M9", 421.830, 273.000],
+  ["M9", 421.830, 277.000],
+  ["M9", 421.830, 281.000],
+  ["M9", 421.830, 319.000],
+  ["M9", 421.830, 323.000],
+  ["M9", 421.830, 327.000],
+  ["M9", 421.830, 331.000],
+  ["M9", 471.830, 19.000],
+  ["M9", 471.830, 23.000],
+  ["M9", 471.830, 27.000],
+  ["M9", 471.830, 31.000],
+  ["M9", 471.830, 69.000],
+  ["M9", 471.830, 73.000],
+  ["M9", 471.830, 77.000],
+  ["M9", 471.830, 81.000],
+  ["M9", 471.830, 119.000],
+  ["M9", 471.830, 123.000],
+  ["M9", 471.830, 127.000],
+  ["M9", 471.830, 131.000],
+  ["M9", 471.830, 169.000],
+  ["M9", 471.830, 173.000],
+  ["M9", 471.830, 177.000],
+  ["M9", 471.830, 181.000],
+  ["M9", 471.830, 219.000],
+  ["M9", 471.830, 223.000],
+  ["M9", 471.830, 227.000],
+  ["M9", 471.830, 231.000],
+  ["M9", 471.830, 269.000],
+  ["M9", 471.830, 273.000],
+  ["M9", 471.830, 277.000],
+  ["M9", 471.830, 281.000],
+  ["M9", 471.830, 319.000],
+  ["M9", 471.830, 323.000],
+  ["M9", 471.830, 327.000],
+  ["M9", 471.830, 331.000],
+  ["M9", 521.830, 19.000],
+  ["M9", 521.830, 23.000],
+  ["M9", 521.830, 27.000],
+  ["M9", 521.830, 31.000],
+  ["M9", 521.830, 69.000],
+  ["M9", 521.830, 73.000],
+  ["M9", 521.830, 77.000],
+  ["M9", 521.830, 81.000],
+  ["M9", 521.830, 119.000],
+  ["M9", 521.830, 123.000],
+  ["M9", 521.830, 127.000],
+  ["M9", 521.830, 131.000],
+  ["M9", 521.830, 169.000],
+  ["M9", 521.830, 173.000],
+  ["M9", 521.830, 177.000],
+  ["M9", 521.830, 181.000],
+  ["M9", 521.830, 219.000],
+  ["M9", 521.830, 223.000],
+  ["M9", 521.830, 227.000],
+  ["M9", 521.830, 231.000],
+  ["M9", 521.830, 269.000],
+  ["M9", 521.830, 273.000],
+  ["M9", 521.830, 277.000],
+  ["M9", 521.830, 281.000],
+  ["M9", 521.830, 319.000],
+  ["M9", 521.830, 323.000],
+  ["M9", 521.830, 327.000],
+  ["M9", 521.830, 331.000]
+]
+sources.VSS = [
+  ["M9", 40.580, 44.000],
+  ["M9", 40.580, 48.000],
+  ["M9", 40.580, 52.000],
+  ["M9", 40.580, 56.000],
+  ["M9", 40.580, 94.000],
+  ["M9", 40.580, 98.000],
+  ["M9", 40.580, 102.000],
+  ["M9", 40.580, 106.000],
+  ["M9", 40.580, 144.000],
+  ["M9", 40.580, 148.000],
+  ["M9", 40.580, 152.000],
+  ["M9", 40.580, 156.000],
+  ["M9", 40.580, 194.000],
+  ["M9", 40.580, 198.000],
+  ["M9", 40.580, 202.000],
+  ["M9", 40.580, 206.000],
+  ["M9", 40.580, 244.000],
+  ["M9", 40.580, 248.000],
+  ["M9", 40.580, 252.000],
+  ["M9", 40.580, 256.000],
+  ["M9", 40.580, 294.000],
+  ["M9", 40.580, 298.000],
+  ["M9", 40.580, 302.000],
+  ["M9", 40.580, 306.000],
+  ["M9", 90.580, 44.000],
+  ["M9", 90.580, 48.000],
+  ["M9", 90.580, 52.000],
+  ["M9", 90.580, 56.000],
+  ["M9", 90.580, 94.000],
+  ["M9", 90.580, 98.000],
+  ["M9", 90.580, 102.000],
+  ["M9", 90.580, 106.000],
+  ["M9", 90.580, 144.000],
+  ["M9", 90.580, 148.000],
+  ["M9", 90.580, 152.000],
+  ["M9", 90.580, 156.000],
+  ["M9", 90.580, 194.000],
+  ["M9", 90.580, 198.000],
+  ["M9", 90.580, 202.000],
+  ["M9", 90.580, 206.000],
+  ["M9", 90.580, 244.000],
+  ["M9", 90.580, 248.000],
+  ["M9", 90.580, 252.000],
+  ["M9", 90.580, 256.000],
+  ["M9", 90.580, 294.000],
+  ["M9", 90.580, 298.000],
+  ["M9", 90.580, 302.000],
+  ["M9", 90.580, 306.000],
+  ["M9", 140.580, 44.000],
+  ["M9", 140.580, 48.000],
+  ["M9", 140.580, 52.000],
+  ["M9", 140.580, 56.000],
+  ["M9", 140.580, 94.000],
+  ["M9", 140.580, 98.000],
+  ["M9", 140.580, 102.000],
+  ["M9", 140.580, 106.000],
+  ["M9", 140.580, 144.000],
+  ["M9", 140.580, 148.000],
+  ["M9", 140.580, 152.000],
+  ["M9", 140.580, 156.000],
+  ["M9", 140.580, 194.000],
+  ["M9", 140.580, 198.000],
+  ["M9", 140.580, 202.000],
+  ["M9", 140.580, 206.000],
+  ["M9", 140.580, 244.000],
+  ["M9", 140.580, 248.000],
+  ["M9", 140.580, 252.000],
+  ["M9", 140.580, 256.000],
+  ["M9", 140.580, 294.000],
+  ["M9", 140.580, 298.000],
+  ["M9", 140.580, 302.000],
+  ["M9", 140.580, 306.000],
+  ["M9", 190.580, 44.000],
+  ["M9", 190.580, 48.000],
+  ["M9", 190.580, 52.000],
+  ["M9", 190.580, 56.000],
+  ["M9", 190.580, 94.000],
+  ["M9", 190.580, 98.000],
+  ["M9", 190.580, 102.000],
+  ["M9", 190.580, 106.000],
+  ["M9", 190.580, 144.000],
+  ["M9", 190.580, 148.000],
+  ["M9", 190.580, 152.000],
+  ["M9", 190.580, 156.000],
+  ["M9", 190.580, 194.000],
+  ["M9", 190.580, 198.000],
+  ["M9", 190.580, 202.000],
+  ["M9", 190.580, 206.000],
+  ["M9", 190.580, 244.000],
+  ["M9", 190.580, 248.000],
+  ["M9", 190.580, 252.000],
+  ["M9", 190.580, 256.000],
+  ["M9", 190.580, 294.000],
+  ["M9", 190.580, 298.000],
+  ["M9", 190.580, 302.000],
+  ["M9", 190.580, 306.000],
+  ["M9", 240.580, 44.000],
+  ["M9", 240.580, 48.000],
+  ["M9", 240.580, 52.000],
+  ["M9", 240.580, 56.000],
+  ["M9", 240.580, 94.000],
+  ["M9", 240.580, 98.000],
+  ["M9", 240.580, 102.000],
+  ["M9", 240.580, 106.000],
+  ["M9", 240.580, 144.000],
+  ["M9", 240.580, 148.000],
+  ["M9", 240.580, 152.000],
+  ["M9", 240.580, 156.000],
+  ["M9", 240.580, 194.000],
+  ["M9", 240.580, 198.000],
+  ["M9", 240.580, 202.000],
+  ["M9", 240.580, 206.000],
+  ["M9", 240.580, 244.000],
+  ["M9", 240.580, 248.000],
+  ["M9", 240.580, 252.000],
+  ["M9", 240.580, 256.000],
+  ["M9", 240.580, 294.000],
+  ["M9", 240.580, 298.000],
+  ["M9", 240.580, 302.000],
+  ["M9", 240.580, 306.000],
+  ["M9", 290.580, 44.000],
+  ["M9", 290.580, 48.000],
+  ["M9", 290.580, 52.000],
+  ["M9", 290.580, 56.000],
+  ["M9", 290.580, 94.000],
+  ["M9", 290.580, 98.000],
+  ["M9", 290.580, 102.000],
+  ["M9", 290.580, 106.000],
+  ["M9", 290.580, 144.000],
+  ["M9", 290.580, 148.000],
+  ["M9", 290.580, 152.000],
+  ["M9", 290.580, 156.000],
+  ["M9", 290.580, 194.000],
+  ["M9", 290.580, 198.000],
+  ["M9", 290.580, 202.000],
+  ["M9", 290.580, 206.000],
+  ["M9", 290.580, 244.000],
+  ["M9", 290.580, 248.000],
+  ["M9", 290.580, 252.000],
+  ["M9", 290.580, 256.000],
+  ["M9", 290.580, 294.000],
+  ["M9", 290.580, 298.000],
+  ["M9", 290.580, 302.000],
+  ["M9", 290.580, 306.000],
+  ["M9", 340.580, 44.000],
+  ["M9", 340.580, 48.000],
+  ["M9", 340.580, 52.000],
+  ["M9", 340.580, 56.000],
+  ["M9", 340.580, 94.000],
+  ["M9", 340.580, 98.000],
+  ["M9", 340.580, 102.000],
+  ["M9", 340.580, 106.000],
+  ["M9", 340.580, 144.000],
+  ["M9", 340.580, 148.000],
+  ["M9", 340.580, 152.000],
+  ["M9", 340.580, 156.000],
+  ["M9", 340.580, 194.000],
+  ["M9", 340.580, 198.000],
+  ["M9", 340.580, 202.000],
+  ["M9", 340.580, 206.000],
+  ["M9", 340.580, 244.000],
+  ["M9", 340.580, 248.000],
+  ["M9", 340.580, 252.000],
+  ["M9", 340.580, 256.000],
+  ["M9", 340.580, 294.000],
+  ["M9", 340.580, 298.000],
+  ["M9", 340.580, 302.000],
+  ["M9", 340.580, 306.000],
+  ["M9", 390.580, 44.000],
+  ["M9", 390.580, 48.000],
+  ["M9", 390.580, 52.000],
+  ["M9", 390.580, 56.000],
+  ["M9", 390.580, 94.000],
+  ["M9", 390.580, 98.000],
+  ["M9", 390.580, 102.000],
+  ["M9", 390.580, 106.000],
+  ["M9", 390.580, 144.000],
+  ["M9", 390.580, 148.000],
+  ["M9", 390.580, 152.000],
+  ["M9", 390.580, 156.000],
+  ["M9", 390.580, 194.000],
+  ["M9", 390.580, 198.000],
+  ["M9", 390.580, 202.000],
+  ["M9", 390.580, 206.000],
+  ["M9", 390.580, 244.000],
+  ["M9", 390.580, 248.000],
+  ["M9", 390.580, 252.000],
+  ["M9", 390.580, 256.000],
+  ["M9", 390.580, 294.000],
+  ["M9", 390.580, 298.000],
+  ["M9", 390.580, 302.000],
+  ["M9", 390.580, 306.000],
+  ["M9", 440.580, 44.000],
+  ["M9", 440.580, 48.000],
+  ["M9", 440.580, 52.000],
+  ["M9", 440.580, 56.000],
+  ["M9", 440.580, 94.000],
+  ["M9", 440.580, 98.000],
+  ["M9", 440.580, 102.000],
+  ["M9", 440.580, 106.000],
+  ["M9", 440.580, 144.000],
+  ["M9", 440.580, 148.000],
+  ["M9", 440.580, 152.000],
+  ["M9", 440.580, 156.000],
+  ["M9", 440.580, 194.000],
+  ["M9", 440.580, 198.000],
+  ["M9", 440.580, 202.000],
+  ["M9", 440.580, 206.000],
+  ["M9", 440.580, 244.000],
+  ["M9", 440.580, 248.000],
+  ["M9", 440.580, 252.000],
+  ["M9", 440.580, 256.000],
+  ["M9", 440.580, 294.000],
+  ["M9", 440.580, 298.000],
+  ["M9", 440.580, 302.000],
+  ["M9", 440.580, 306.000],
+  ["M9", 490.580, 44.000],
+  ["M9", 490.580, 48.000],
+  ["M9", 490.580, 52.000],
+  ["M9", 490.580, 56.000],
+  ["M9", 490.580, 94.000],
+  ["M9", 490.580, 98.000],
+  ["M9", 490.580, 102.000],
+  ["M9", 490.580, 106.000],
+  ["M9", 490.580, 144.000],
+  ["M9", 490.580, 148.000],
+  ["M9", 490.580, 152.000],
+  ["M9", 490.580, 156.000],
+  ["M9", 490.580, 194.000],
+  ["M9", 490.580, 198.000],
+  ["M9", 490.580, 202.000],
+  ["M9", 490.580, 206.000],
+  ["M9", 490.580, 244.000],
+  ["M9", 490.580, 248.000],
+  ["M9", 490.580, 252.000],
+  ["M9", 490.580, 256.000],
+  ["M9", 490.580, 294.000],
+  ["M9", 490.580, 298.000],
+  ["M9", 490.580, 302.000],
+  ["M9", 490.580, 306.000]
+]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

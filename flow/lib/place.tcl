@@ -18,13 +18,16 @@ buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_$primary_tag
 set block [ord::get_db_block]
 set holds {}
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set members {}
   foreach group [$region getGroups] {
     lappend members {*}[$group getInsts]
     odb::dbGroup_destroy $group
   }
-  lappend holds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members
+  lappend holds $boxes $members
   odb::dbRegion_destroy $region
 }
 
@@ -38,21 +41,66 @@ estimate_parasitics -placement
 write_stage 3_1_global
 elapsed "global placement"
 
-foreach {box members} $holds {
+# A region of several boxes fills them evenly: each member goes to the nearest box that
+# still has room for its share of the group's area, by the boxes' row area with a tenth
+# to spare. A region of one box takes every member.
+proc row_area {box} {
   lassign $box x1 y1 x2 y2
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set dx [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+    set dy [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + $dx * double($dy)}]
+    }
+  }
+  return $area
+}
+
+foreach {boxes members} $holds {
+  set group_area 0.0
+  set moves {}
   foreach inst $members {
     set master [$inst getMaster]
+    set group_area [expr {$group_area + [$master getWidth] * double([$master getHeight])}]
     lassign [$inst getLocation] x y
-    set x [expr {min(max($x, $x1), $x2 - [$master getWidth])}]
-    set y [expr {min(max($y, $y1), $y2 - [$master getHeight])}]
-    $inst setLocation $x $y
+    set choices {}
+    set index 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set to_x [expr {min(max($x, $x1), $x2 - [$master getWidth])}]
+      set to_y [expr {min(max($y, $y1), $y2 - [$master getHeight])}]
+      lappend choices [list [expr {abs($to_x - $x) + abs($to_y - $y)}] $to_x $to_y $index]
+      incr index
+    }
+    set choices [lsort -real -index 0 $choices]
+    lappend moves [list [lindex $choices 0 0] $inst $choices]
+  }
+  set rows [lmap box $boxes {row_area $box}]
+  set total_rows [expr {max([tcl::mathop::+ 0.0 {*}$rows], 1.0)}]
+  set room [lmap area $rows {expr {1.1 * $group_area * $area / $total_rows}}]
+  foreach move [lsort -real -index 0 $moves] {
+    lassign $move distance inst choices
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * double([$master getHeight])}]
+    set pick [lindex $choices 0]
+    foreach choice $choices {
+      if {[lindex $room [lindex $choice 3]] >= $size} {
+        set pick $choice
+        break
+      }
+    }
+    lassign $pick distance to_x to_y index
+    lset room $index [expr {[lindex $room $index] - $size}]
+    $inst setLocation $to_x $to_y
   }
 }
 
 # Output buffers go to their pins where the port registers now stand. A port register
 # that also feeds the logic stays put, and so does its buffer.
 set held [dict create]
-foreach {box members} $holds {
+foreach {boxes members} $holds {
   foreach inst $members {
     dict set held [$inst getName] 1
   }
@@ -86,14 +134,24 @@ foreach bterm [$block getBTerms] {
 }
 
 # ELECTRICAL REPAIR AND LEGALIZATION
+# A level with partitions supplies clear_blockages in its setup.
+if {[llength $black_boxes] > 0} {
+  clear_blockages
+}
 repair_design
 elapsed "electrical repair"
 
-# Over a hardened partition there are no rows, yet repair buffers land on the routes of
-# long nets across it. They may move up to 60 um, more than half a partition across.
+detailed_placement
+
+# SETUP REPAIR
+# At a level with partitions, the crossings between strips and channels are long wires
+# whose drivers only setup repair sizes. Repair of every endpoint takes about six minutes
+# on the top.
 if {[llength $black_boxes] > 0} {
-  detailed_placement -max_displacement {60 60}
-} else {
+  estimate_parasitics -placement
+  utl::info FLW 41 [format "before setup repair: %.1f ps worst slack" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  repair_timing -setup -setup_margin 0
+  elapsed "setup repair"
   detailed_placement
 }
 optimize_mirroring
@@ -105,3 +163,43 @@ elapsed "legalization"
 
 source flow/lib/report.tcl
 report_stage place
+
+# STRIP FILL
+# A top's floorplan keeps the boxes of the strips and channels between its partitions.
+# Each is reported with the area of its rows and of the cells that stand in it.
+set strips [odb::dbStringProperty_find $block strips]
+if {[llength $black_boxes] > 0 && $strips ne "NULL"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set fill [dict create]
+  foreach {name box} [$strips getValue] {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set rows [expr {[row_area [list $x1 $y1 $x2 $y2]] / ($dbu * $dbu)}]
+    dict set fill $name [list $x1 $y1 $x2 $y2 $rows 0.0 0]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {name entry} $fill {
+      lassign $entry x1 y1 x2 y2 rows area count
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        dict set fill $name [list $x1 $y1 $x2 $y2 $rows $area [incr count]]
+        break
+      }
+    }
+  }
+  set file [open $out/reports/place_strips.txt w]
+  puts $file "# strip, width x height um, row area um2, cells (taps included), cell area um2, fill %"
+  dict for {name entry} $fill {
+    lassign $entry x1 y1 x2 y2 rows area count
+    puts $file [format "%-16s %6.2f x %6.2f %9.1f %6d %8.1f %5.1f" $name \
+      [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] $rows $count $area \
+      [expr {100.0 * $area / max($rows, 1.0)}]]
+  }
+  close $file
+}

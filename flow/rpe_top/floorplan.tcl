@@ -38,9 +38,10 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # write-out bus lies at the same x and the crossbar takes the four copies straight down
 # on M7. The region table stands east of them. Partitions sit on a grid of 0.432 um in x
 # and 0.192 um in y, which keeps their M4 and M5 pins on the top's tracks.
-set column_gap [expr {($die_width - $slice_width - $table_width) / 3}]
+# The west strip holds the input flops and most of the ingress FIFO (about 2,100 um2 of
+# flops), so it gets the widest strip allowed. The middle and east strips share the rest.
 set row_gap [expr {($die_height - 4 * $slice_height) / 5}]
-set slice_x [on_grid $column_gap 0.432]
+set slice_x [expr {floor($strip_max / 0.432 + 1e-9) * 0.432}]
 foreach index {0 1 2 3} {
   set y [on_grid [expr {$row_gap + (3 - $index) * ($slice_height + $row_gap)}] 0.192]
   dict set slice_y $index $y
@@ -49,6 +50,20 @@ foreach index {0 1 2 3} {
 set table_x [on_grid [expr {($slice_x + $slice_width + $die_width - $table_width) / 2}] 0.432]
 set table_y [on_grid [expr {($die_height - $table_height) / 2}] 0.192]
 place_macro [$block findInst u_region_table] $table_x $table_y R0
+
+# KEEP-OUTS
+# No row lies over a partition or its halo, yet global placement and electrical repair
+# put cells there. Hard blockages keep them in the strips and channels.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+}
 
 # STRIPS AND CHANNELS
 set slice_bottom [dict get $slice_y 3]
@@ -70,63 +85,27 @@ dict for {name width} $strips {
       $name $width $strip_min $strip_max]
   }
 }
+# The strips' boxes are kept in the database for the placement report of their fill.
+set table_right [expr {$table_x + $table_width}]
+set table_top [expr {$table_y + $table_height}]
+set slice_right [expr {$slice_x + $slice_width}]
+set boxes [list \
+  west [list 0 0 $slice_x $die_height] \
+  south [list $slice_x 0 $table_x $slice_bottom] \
+  north [list $slice_x $slice_top $table_x $die_height] \
+  middle [list $slice_right $slice_bottom $table_x $slice_top] \
+  east [list $table_right 0 $die_width $die_height] \
+  south_of_table [list $table_x 0 $table_right $table_y] \
+  north_of_table [list $table_x $table_top $table_right $die_height]]
+foreach index {1 2 3} {
+  lappend boxes channel$index [list $slice_x [expr {[dict get $slice_y $index] + $slice_height}] \
+    $slice_right [dict get $slice_y [expr {$index - 1}]]]
+}
+odb::dbStringProperty_create $block strips $boxes
+
 utl::info FLW 72 [format "die %.3f x %.3f um; slice %.3f x %.3f um; region table %.3f x %.3f um" \
   $die_width $die_height $slice_width $slice_height $table_width $table_height]
 utl::info FLW 73 "strips and channels (um): [dict map {name width} $strips {format %.2f $width}]"
-
-# LOGIC GROUPS
-# Each group is held to its boxes by an inclusive region; other cells may still use them.
-proc fence {name patterns boxes} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set members {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
-    }
-  }
-  if {[llength $members] == 0} {
-    utl::error FLW 74 "no instance matches $patterns for the group $name"
-  }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  utl::info FLW 75 "group $name: [llength $members] instances"
-}
-
-# The ingress FIFO fills the west strip and the west mouths of the channels between the
-# slices, under the spine.
-set mouth 60.0
-set ingress_boxes [list [list 0 0 $slice_x $die_height]]
-foreach index {1 2 3} {
-  lappend ingress_boxes [list $slice_x [expr {[dict get $slice_y $index] + $slice_height}] \
-    [expr {$slice_x + $mouth}] [dict get $slice_y [expr {$index - 1}]]]
-}
-fence ingress {u_ingress.*} $ingress_boxes
-
-# The grant register, the crossbar and the AW and W buffers of both ports fill the south
-# strip.
-fence write_ports {u_write_grant.* u_write_port0.* u_write_port1.*} \
-  [list [list 0 0 $die_width $slice_bottom]]
-
-# The semaphore buffer sits in the strips north and east of the region table, within 40 um
-# of the north-east corner, where the semaphore pins stand in both revisions.
-set corner 40.0
-set table_right [expr {$table_x + $table_width}]
-set table_top [expr {$table_y + $table_height}]
-fence semaphore {u_completion.u_buffer.*} [list \
-  [list [expr {$die_width - $corner}] $table_top $die_width $die_height] \
-  [list $table_right [expr {$die_height - $corner}] $die_width $table_top]]
 
 # PINS
 # Clock and reset in the middle of the west edge, the ingress pins north and south of them.
@@ -181,6 +160,78 @@ foreach entry [lsort -real -index 0 [lsort -index 1 $wanted]] {
 if {$next > $die_width - $strip_max} {
   utl::error FLW 77 "the write-port pins run to $next um, past the south edge"
 }
+
+# PORT REGISTERS
+# Flattening names a port register after its port (wr0_wdata_reg, sem_address_reg), so
+# the groups below miss them. Each is held within 20 um of its own pin, as in the
+# partitions. A register that also feeds the logic (rx_credit_reg) stays free, because its
+# input path comes from the steering logic. The scan pins are left to the chain stitching,
+# and inputs that the logic leaves unread have no net.
+foreach {edge patterns} {west rx_* south {wr0_* wr1_*} north sem_*} {
+  set held_ports {}
+  foreach name [ports_matching {*}$patterns] {
+    if {[[$block findBTerm $name] getNet] ne "NULL"} {
+      lappend held_ports $name
+    }
+  }
+  hold_near_pins ports_$edge $held_ports 20.0
+}
+
+# LOGIC GROUPS
+# Each group is held to its boxes by an inclusive region; other cells may still use them.
+# A port register already held at its pin stays out of the group.
+proc fence {name patterns boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 74 "no instance matches $patterns for the group $name"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 75 "group $name: [llength $members] instances"
+}
+
+# The ingress FIFO fills the west strip and the west mouths of the channels between the
+# slices, under the spine.
+set mouth 60.0
+set ingress_boxes [list [list 0 0 $slice_x $die_height]]
+foreach index {1 2 3} {
+  lappend ingress_boxes [list $slice_x [expr {[dict get $slice_y $index] + $slice_height}] \
+    [expr {$slice_x + $mouth}] [dict get $slice_y [expr {$index - 1}]]]
+}
+fence ingress {u_ingress.*} $ingress_boxes
+
+# The grant register, the crossbar and the AW and W buffers of both ports fill the south
+# strip.
+fence write_ports {u_write_grant.* u_write_port0.* u_write_port1.*} \
+  [list [list 0 0 $die_width $slice_bottom]]
+
+# The semaphore buffer sits in the strips north and east of the region table, within 40 um
+# of the north-east corner, where the semaphore pins stand in both revisions.
+set corner 40.0
+fence semaphore {u_completion.u_buffer.*} [list \
+  [list [expr {$die_width - $corner}] $table_top $die_width $die_height] \
+  [list $table_right [expr {$die_height - $corner}] $die_width $table_top]]
 
 # POWER
 # M1 and M2 rails and M5 and M6 straps feed the top's own rows in the strips and channels.

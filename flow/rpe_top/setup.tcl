@@ -36,3 +36,91 @@ set max_routing_layer M7
 
 # PLACEMENT
 set place_density 0.62
+
+# LEGALIZATION
+# Hard blockages cover the partitions and their halos. Global placement still leaves a few
+# cells there, and repair and the tree builder put buffers on the routes of nets across
+# them. Each such cell is moved just past the nearest edge that lies in the core and
+# outside every blockage, so that legalization needs only short moves. Every stage's
+# detailed_placement does this first.
+proc clear_blockages {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2
+      if {$x >= $x2 || $x + $width <= $x1 || $y >= $y2 || $y + $height <= $y1} {
+        continue
+      }
+      set best {}
+      foreach spot [list [list [expr {$x1 - $width}] $y] [list $x2 $y] \
+          [list $x [expr {$y1 - $height}]] [list $x $y2]] {
+        lassign $spot to_x to_y
+        if {$to_x < [$core xMin] || $to_x + $width > [$core xMax] ||
+            $to_y < [$core yMin] || $to_y + $height > [$core yMax]} {
+          continue
+        }
+        set free 1
+        foreach other $keepouts {
+          lassign $other ox1 oy1 ox2 oy2
+          if {$to_x < $ox2 && $to_x + $width > $ox1 && $to_y < $oy2 && $to_y + $height > $oy1} {
+            set free 0
+            break
+          }
+        }
+        set move [expr {abs($to_x - $x) + abs($to_y - $y)}]
+        if {$free && ($best eq "" || $move < [lindex $best 0])} {
+          set best [list $move $to_x $to_y]
+        }
+      }
+      if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+      }
+      break
+    }
+  }
+  utl::info FLW 40 "$moved cells moved out of the blockages"
+}
+
+# The setup is also read by synthesis and plain Tcl, where the placer does not exist.
+if {[info commands detailed_placement] ne "" && [info commands legalize_in_rows] eq ""} {
+  rename detailed_placement legalize_in_rows
+  proc detailed_placement {args} {
+    clear_blockages
+    legalize_in_rows {*}$args
+  }
+}
+
+# CLOCK TREE AND TIMING REPAIR
+# The partitions stay on the tree. Their views give the clock pin's insertion delay, which
+# the tree builder balances against the top's own flops.
+set cts_detached_masters {}
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set cts_ndr root_only
+set cts_memory_levels_up 1
+set setup_margin_ps 10
+set hold_margin_ps 15
+set setup_repair_options {}
+
+# ROUTING
+# Over the partitions only M7 is free, so the top's crossings run there.
+set min_routing_layer M2
+set clock_min_routing_layer M4
+set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_repair_timing 1
