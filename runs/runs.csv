@@ -45,3 +45,7 @@ r07e,rpe_region_table,final,-81.5,-467.6,8.0,0,6,791.7,54.0,5362,extracted; hold
 r07f,rpe_slice,place,-580.9,-421409.8,-5.0,,,12097.5,54.0,70998,RTL dbee764
 r07f,rpe_slice,cts,-375.1,-199062.8,-185.1,,,13999.9,59.8,91620,each memory on a leaf of its own; 360 ps skew between registers; 17578 hold buffers; stopped before the shift pass
 r08k,rpe_top,cts,-7446.6,,,,,,,,clock tree on the slice placed view (1564 ps insertion delay): 2582 delay buffers; 13.8 ns register latency; 15811 hold endpoints; stopped
+r07g,rpe_region_table,cts,-135.2,-2107.5,14.5,,,772.2,53.9,5357,first repair with 20% slew margin; shift pass 90 hold misses and 106 buffers
+r07g,rpe_region_table,grt,-115.8,-3782.5,15.0,0,,772.2,53.9,5357,
+r07g,rpe_region_table,route,-115.8,-933.6,7.7,0,6,795.4,54.0,5384,8 router passes; cell area and utilization before fill
+r07g,rpe_region_table,final,-77.1,-434.5,9.1,0,6,795.4,54.0,5384,extracted; hold SS -1.1; GDS vias checked; views written

@@ -30,3 +30,20 @@ set max_routing_layer M6
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE AND TIMING REPAIR
+set cts_detached_masters $macros
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set cts_ndr root_only
+set cts_memory_levels_up 1
+set setup_margin_ps 10
+set hold_margin_ps 25  ;# 15 left -5.6 ps at FF on input ports after routing (run r07a)
+set setup_repair_options {}
+
+# ROUTING
+set min_routing_layer M2
+set clock_min_routing_layer M4
+set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+set route_repair_timing 1
+set route_end_iteration 8  ;# six markers at stacked macro pins stay from the third pass on (run r07a)

@@ -29,3 +29,22 @@ set max_routing_layer M6
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE AND TIMING REPAIR
+# Setup repair is limited to the worst fifth of the failing endpoints while the RTL is
+# being retimed, because a full pass at -545 ps would run for hours.
+set cts_detached_masters $macros
+set cts_cluster_size 30
+set cts_cluster_diameter 60
+set cts_ndr root_only
+set cts_memory_levels_up 0  ;# a feed from the trunk put 200 ps on a quarter of the registers (run r07b)
+set setup_margin_ps 10
+set hold_margin_ps 15
+set setup_repair_options {-repair_tns 20}
+
+# ROUTING
+set min_routing_layer M2
+set clock_min_routing_layer M4
+set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+set route_repair_timing 0  ;# left out while the RTL is being retimed, to keep a pass to GDS within two hours
+set route_end_iteration 12

@@ -1,0 +1,226 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+
+read_db $out/3_2_scan.odb
+read_corner_views {SS FF}
+load_timing $::env(SDC)
+set_dont_use $dont_use_place
+set block [ord::get_db_block]
+
+proc legalize {} {
+  if {[llength $::black_boxes] > 0} {
+    detailed_placement -max_displacement {60 60}
+  } else {
+    detailed_placement
+  }
+}
+
+# SCAN NETS AND INPUT BUFFERS
+# Stitching joins flops across the block after placement repair, so the chain nets and
+# scan enable are repaired for slew and load here. Scan enable's case analysis is lifted
+# for it, because repair passes over a constant net (13 ns of slew at the flops' SE pins
+# in run r07a). The constraints are read again after the tree, which restores it.
+# Every input gets a buffer at its pin, as sign-off requires of a port that switches.
+# The slew margin covers the step from placement estimates to routed wires, which left
+# scan enable 7% over the limit (run r07e).
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_$primary_tag
+estimate_parasitics -placement
+repair_design -slew_margin 20
+legalize
+elapsed "scan net repair"
+
+# MEMORY CLOCK PINS
+# The tree builder puts memories on a macro tree of their own, which clocked them far
+# from the flops that talk to them. Their clock pins are taken off before the tree is
+# built and hung on the nearest leaf of the register tree under the same root after it.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] ni $cts_detached_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend detached $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+utl::info FLW 60 "[expr {[llength $detached] / 2}] macro clock pins taken off the tree"
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, in place of the platform's
+# 51 ohm/um. Flops and clock buffers are in the first threshold voltage.
+repair_clock_inverters
+set_wire_rc -clock -layer M5
+set tree_buffer BUFx12_ASAP7_75t_$primary_tag
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr -dont_use_dummy_load
+elapsed "clock tree"
+
+# Leaves are the tree's nets that reach register clock pins, found below each macro
+# pin's old net through buffers and inverters only, so a gated memory stays gated.
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each memory gets one tree buffer at its clock pins, fed from the tree net whose pins
+# lie nearest and that feeds no other memory yet: a leaf net, or with
+# cts_memory_levels_up the net that many levels above the leaves, which clocks the
+# memory earlier and meets part of its 50 ps of input hold by clock placement. Memories
+# that shared a leaf loaded it with 60 fF of wire, which took 350 ps onto their clocks.
+set memory_pins [dict create]
+foreach {iterm name} $detached {
+  dict lappend memory_pins [[$iterm getInst] getName] $iterm $name
+}
+set used_feeds [dict create]
+set memory_index 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {memory pins} $memory_pins {
+  lassign $pins iterm name
+  set root [$block findNet $name]
+  set feeds [dict create]
+  foreach leaf [tree_leaves $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set net $leaf
+    for {set depth 0} {$depth < $cts_memory_levels_up} {incr depth} {
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+    }
+    dict set feeds [$net getName] $net
+  }
+  lassign [pin_center $iterm] x y
+  set best $root
+  set best_distance 0
+  foreach pass {free any} {
+    dict for {feed net} $feeds {
+      if {$pass eq "free" && [dict exists $used_feeds $feed]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        lassign [pin_center $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq $root || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $root} {
+      break
+    }
+  }
+  dict set used_feeds [$best getName] 1
+  set loads {}
+  foreach {pin pin_net} $pins {
+    $pin connect $best
+    lappend loads [$pin getName]
+  }
+  insert_buffer -buffer_cell $tree_buffer -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkmem_$memory_index -net_name clkmem_net_$memory_index
+  [$iterm getNet] setSigType CLOCK
+  utl::info FLW 61 [format "%s fed from %s through clkmem_%d, %.1f um from its nearest pin" \
+    $memory [$best getName] $memory_index [expr {$best_distance / double($dbu)}]]
+  incr memory_index
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+legalize
+estimate_parasitics -placement
+write_stage 4_1_tree
+report_clock_skew -setup > $out/reports/cts_skew.txt
+report_clock_skew -hold >> $out/reports/cts_skew.txt
+elapsed "memory clock pins"
+
+# PORT BUDGETS
+# The constraints are read again with the tree in place, so every port budget takes its
+# reference pin from the built tree.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Setup first at both corners, then hold with a margin that leaves room for the routed
+# parasitics and for the top's flat timing. Setup repair keeps existing buffers, because
+# it took out the input buffers and hold buffers of the ports (run r07d).
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal {*}$setup_repair_options
+elapsed "setup repair"
+report_worst_slack -max
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+elapsed "hold repair"
+legalize
+check_placement
+estimate_parasitics -placement
+write_stage 4_2_func
+
+source flow/lib/report.tcl
+report_stage cts_func
+report_corners cts_func

@@ -1,0 +1,31 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+
+read_db $out/4_2_func.odb
+read_corner_views {SS FF}
+set_dont_use $dont_use_place
+set ::clock_tree_built 1
+load_timing $::env(SHIFT_SDC)
+set_wire_rc -clock -layer M5
+
+# SHIFT HOLD
+# With scan_en held high, OpenSTA passes no clock edge through a clock gate whose test
+# enable is high and leaves the registers behind it untimed. Scan enable is freed here
+# so that every chain link, gated or not, gets its hold check at both corners.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+elapsed "shift hold repair"
+
+if {[llength $black_boxes] > 0} {
+  detailed_placement -max_displacement {60 60}
+} else {
+  detailed_placement
+}
+check_placement
+estimate_parasitics -placement
+write_stage 4_3_shift
+
+source flow/lib/report.tcl
+report_stage cts_shift
+report_corners cts_shift
