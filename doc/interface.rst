@@ -131,8 +131,10 @@ zero). ``awid`` is {slice[1:0], message entry[5:0]}, which is the message number
 fields swapped. AW and W of one write are loaded together and may be accepted in any order or
 cycle. ``awvalid`` and ``wvalid`` never depend on the ready inputs and stay high with stable
 payload until accepted. ``bready`` comes from a flop and is the same on both ports. It is
-low during reset and initialization, and otherwise low only in the cycle after one in which some
-slice's response queue, counting the responses accepted in that cycle, would hold more than four.
+low during reset and initialization, and otherwise low only in the cycle after one in which it
+was high and some slice's response queue, counting the responses accepted in the cycle before,
+would hold more than two at the end of that cycle. After initialization it is never low in two
+consecutive cycles.
 It never depends on ``bvalid`` or ``bid`` of the same cycle. ``bresp`` other than OKAY (0) marks the message in error. A write's two ports are
 chosen by the block; the same line can go out on either port, and writes to different lines
 are in no defined order.

@@ -18,11 +18,11 @@ produces it, cycle by cycle.
      - placement
    * - reset
      - ``rpe_top_reset``
-     - 13
+     - 19
      - west, middle
    * - ingress pin flops, credits, FIFO
      - ``rpe_top_ingress``
-     - 5,806
+     - 6,066
      - west strip and the west mouths of the channels
    * - steering and spine register
      - ``rpe_top_steer``
@@ -46,7 +46,7 @@ produces it, cycle by cycle.
      - south strip, at the pins
    * - write responses
      - ``rpe_top_response``, ``rpe_top_response_queue``
-     - 195
+     - 198
      - south strip, east end
    * - completion writer
      - ``rpe_top_completion``, ``rpe_top_output_buffer``
@@ -54,12 +54,12 @@ produces it, cycle by cycle.
      - north-east corner
    * - total
      -
-     - about 9,850
+     - about 10,120
      -
 
-The counts are from the RTL. Yosys merges registers that have the same input (the replicated
-resets and the four ``invalidate`` flops), so its count is about 9,830 flops. The top also holds
-45 clock gates and 80 lockup latches.
+The counts are from the RTL. Yosys merges registers that have the same input (the four
+``invalidate`` flops and the two ``bready`` flops), so its count is about 10,110 flops. The top
+also holds 47 clock gates and 80 lockup latches.
 
 Reset
 -----
@@ -68,6 +68,11 @@ Reset
 registers: six for the top units and one for each partition. Each partition registers its reset
 once more beside its pin, so the top units take a second register stage too, and every level
 enters and leaves reset on the same edge. Every reset is synchronous and active low.
+
+Synthesis merges registers that have the same input. Each of the eleven first-stage registers
+therefore also takes its own output, in a term that is always true, and the mapper removes the
+term after the merge has run. The synthesized netlist must show all 17 registers (11 first
+stage and 6 second stage) besides the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +126,23 @@ is reset.
    * - ``rx_credit``
      - 1
      - 0
-     - the credit pin
+     - the credit pin, which drives nothing else
+   * - ``credit_returned_n``
+     - 1
+     - 1
+     - inverted copy of ``rx_credit`` for the credit count
    * - ``write_pointer``, ``read_pointer``
      - 4 + 4
      - 0
      - FIFO pointers with a wrap bit
+   * - ``head_select``
+     - 41 x 3
+     - 0
+     - copies of ``read_pointer[2:0]``, one per 16 bits of the head
+   * - ``held_packet``
+     - 136
+     - none
+     - copy of a configuration packet at the head (word 2, word 1, opcode)
    * - FIFO entries
      - 8 x 643
      - none
@@ -141,7 +158,15 @@ after each pop. The loop from a credit to the beat's pop is four cycles when the
 in the next cycle, well inside the eight credits, so the FIFO sustains one beat per cycle.
 
 Each FIFO entry has its own clock gate, enabled by a push to that entry. The head is an 8-to-1
-mux on ``read_pointer``.
+mux of 643 bits. A single 3-bit select would drive all 643 muxes through a deep buffer tree, so
+every group of 16 bits has its own copy of the read pointer (``head_select``). The copies are
+counters of their own under one clock gate, enabled by a pop, which keeps synthesis from
+merging them. ``read_pointer`` itself serves only the empty and full flags.
+
+While the configuration decoder is idle, a configuration packet at the head is copied unchanged
+(opcode, word 1 and word 2) into ``held_packet``, which stands beside the FIFO. The decoder
+captures the same packet on the same edge and decodes the copy in the next cycle. The register's
+net is kept in synthesis, so its flops keep the ingress name that the placement group matches.
 
 Steering
 --------
@@ -158,16 +183,18 @@ the slice pins in the next.
 Configuration packets
 ---------------------
 
-When a configuration packet reaches the FIFO head and the decoder is idle, the decoder captures
-the operation and its operands, stops steering and drains. The packet stays at the head until the
-operation has finished, and is then popped like a beat (which returns its credit).
+When a configuration packet reaches the FIFO head and the decoder is idle, the decoder leaves
+Idle and stops steering, while the ingress copies the packet. In the next cycle (Decode) the
+operation and its operands are decoded from the copy into the registers below, and the decoder
+then drains. The packet stays at the head until the operation has finished, and is then popped
+like a beat (which returns its credit).
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - bits
-     - loaded from the head
+     - loaded in Decode from the copy of the head
    * - operation flags
      - 6
      - write (0x01, 0x02), read (0x03, 0x04), page read (0x04), set base (0x05), invalidate
@@ -187,10 +214,10 @@ operation has finished, and is then popped like a beat (which returns its credit
      - word 1, or the opcode zero-extended when the opcode is unknown
    * - reply value
      - 41
-     - 1 at the capture, then ``cfg_rdata`` at ``cfg_done`` of a read (bits [31:0] only for a
+     - 1 in Decode, then ``cfg_rdata`` at ``cfg_done`` of a read (bits [31:0] only for a
        page read)
 
-The sequence has five states.
+The sequence has six states.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +227,10 @@ The sequence has five states.
      - action on leaving
    * - Idle
      - a configuration packet is at the head
-     - capture the registers above
+     - the ingress copies the packet
+   * - Decode
+     - always, after one cycle
+     - load the registers above
    * - Drain
      - the drain condition holds
      - one-cycle ``cfg_valid`` for opcodes 0x01 to 0x04, one-cycle ``invalidate`` to all slices
@@ -216,7 +246,10 @@ The sequence has five states.
      - pop the packet from the FIFO
 
 Opcodes 0x05 and 0x06 go from Drain to Pop, and an unknown opcode goes from Drain to Reply. The
-new base is in the base register from the cycle after the base write.
+new base is in the base register from the cycle after the base write. Decode lengthens an
+operation only when the drain condition already holds at the capture. After a steered beat the
+drain takes at least five cycles, so there the cycle is hidden. The Interface specification
+sets no latency for configuration answers.
 
 Drain condition
 ~~~~~~~~~~~~~~~
@@ -333,16 +366,26 @@ The constant fields are ``awlen`` 0, ``awsize`` 6, ``awburst`` 1 and ``wlast`` 1
 Write responses
 ---------------
 
-Each port has pin flops for the accepted response (``bvalid & bready``), ``bid`` and
-``bresp != 0``. From there the response is pushed into the queue of slice ``bid[7:6]``. Each
-slice has a four-entry queue that takes up to two responses a cycle (port 0's first) and sends
-one a cycle through its output register (``resp_valid``, ``resp_entry``, ``resp_error``).
+Each port has pin flops for ``bvalid``, ``bid`` and ``bresp``, with no gate in front. A
+response was accepted when the valid flop is high and ``bready`` was high in the same cycle,
+which a flop (``offered``) keeps. From there the response is pushed into the queue of slice
+``bid[7:6]``. Each slice has a four-entry queue that takes up to two responses a cycle (port 0's
+first) and sends one a cycle through its output register (``resp_valid``, ``resp_entry``,
+``resp_error``).
 
-``bready`` is a flop, the same for both ports. It is high in the next cycle when ``ready`` is
-registered high and, for every slice, the queue's count after this cycle plus the responses
-accepted in this cycle for that slice is at most four. This is exact. A response accepted in
-cycle t is queued at the end of t+1, and a non-empty queue sends one response in every cycle, so
-such a queue holds at most three when two more arrive.
+``bready`` is a flop, the same for both ports, and it is computed from registered state only.
+It is high in the next cycle when ``ready`` is registered high and either ``bready`` is low now
+or every slice's queue will hold at most two after this cycle, counting the responses in the pin
+flops. A response accepted in cycle t is queued at the end of t+1, and a non-empty queue sends
+one response in every cycle. With ``bready`` high, up to two responses for one slice may be
+accepted in this cycle and two more in the next. A queue of at most two then holds at most three
+when the second pair arrives. With ``bready`` low nothing is accepted in this cycle, and a queue
+of four holds at most three when the next pair arrives.
+
+``bready`` therefore falls for one cycle after a cycle with ``bready`` high in which some queue
+would hold more than two. The rule does not use ``bvalid`` and ``bid`` of the same cycle, because
+these would put the slice decode, the count and the wire from the pins in front of the
+``bready`` flop.
 
 Completion writer
 -----------------
@@ -412,12 +455,18 @@ Every gate is an ``rpe_clock_gate`` with ``test_enable`` on ``scan_en``.
    * - FIFO entries
      - 8
      - push into the entry
+   * - head select copies
+     - 1
+     - pop, or reset
+   * - copy of a configuration packet
+     - 1
+     - decoder idle and a configuration packet at the head
    * - spine payload
      - 1
      - steer
    * - configuration operation, operands, reply value
      - 3
-     - capture, or ``cfg_done`` in Table for the value
+     - Decode, or ``cfg_done`` in Table for the value
    * - miss request registers, lookup operands
      - 5
      - ``miss_valid`` of the slice, any request
@@ -439,8 +488,9 @@ Verilator, Yosys and Icarus all read. The latency check keeps a small age counte
 only the assertion uses, so synthesis must read the RTL with ``read_slang --ignore-assertions``
 for the counter to be removed.
 
-* the FIFO is never pushed when full and never popped when empty, and both credit counts stay at
-  eight or below,
+* the FIFO is never pushed when full and never popped when empty, both credit counts stay at
+  eight or below, every ``head_select`` copy equals ``read_pointer[2:0]`` and the inverted
+  credit copy matches ``rx_credit``,
 * at most one slice valid is set in the spine register,
 * ``cfg_done`` comes only while the decoder waits for it, and nothing is steered during a
   configuration packet,

@@ -91,6 +91,10 @@ module rpe_top (
   logic [15:0]  head_region;
   logic [31:0]  head_offset;
   logic [7:0]   head_packet;
+  logic         config_busy;
+  logic [7:0]   held_opcode;
+  logic [63:0]  held_word1;
+  logic [63:0]  held_word2;
 
   rpe_top_ingress u_ingress (
     .clk          (clk),
@@ -118,12 +122,15 @@ module rpe_top (
     .head_message (head_message),
     .head_region  (head_region),
     .head_offset  (head_offset),
-    .head_packet  (head_packet)
+    .head_packet  (head_packet),
+    .config_idle  (!config_busy),
+    .held_opcode  (held_opcode),
+    .held_word1   (held_word1),
+    .held_word2   (held_word2)
   );
 
   // STEERING
   logic         steer;
-  logic         config_busy;
   logic         config_pop;
   logic [3:0]   beat_hold;
   logic [3:0]   beat_valid;
@@ -191,9 +198,9 @@ module rpe_top (
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_config    (head_config),
-    .head_opcode    (head_data[7:0]),
-    .head_word1     (head_data[127:64]),
-    .head_word2     (head_data[191:128]),
+    .held_opcode    (held_opcode),
+    .held_word1     (held_word1),
+    .held_word2     (held_word2),
     .busy           (config_busy),
     .pop            (config_pop),
     .steer          (steer),

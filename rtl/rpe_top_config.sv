@@ -7,9 +7,9 @@ module rpe_top_config (
   // FIFO HEAD
   input  logic        head_valid,
   input  logic        head_config,
-  input  logic [7:0]  head_opcode,
-  input  logic [63:0] head_word1,
-  input  logic [63:0] head_word2,
+  input  logic [7:0]  held_opcode,      // copy of the head taken while idle
+  input  logic [63:0] held_word1,
+  input  logic [63:0] held_word2,
   output logic        busy,
   output logic        pop,
 
@@ -46,6 +46,7 @@ module rpe_top_config (
 
   typedef enum logic [2:0] {
     Idle,
+    Decode,
     Drain,
     Table,
     Reply,
@@ -54,27 +55,30 @@ module rpe_top_config (
 
   state_t state;
   logic   capture;
+  logic   decode;
 
   assign capture = state == Idle && head_valid && head_config;
+  assign decode  = state == Decode;
   assign busy    = state != Idle;
   assign pop     = state == Pop;
 
   // OPCODE DECODE
-  logic head_write_descriptor;
-  logic head_write_page;
-  logic head_read_descriptor;
-  logic head_read_page;
-  logic head_set_base;
-  logic head_invalidate;
-  logic head_unknown;
+  // The ingress copies the packet on the capture edge, and the copy is decoded in Decode.
+  logic held_write_descriptor;
+  logic held_write_page;
+  logic held_read_descriptor;
+  logic held_read_page;
+  logic held_set_base;
+  logic held_invalidate;
+  logic held_unknown;
 
-  assign head_write_descriptor = head_opcode == 8'h01;
-  assign head_write_page       = head_opcode == 8'h02;
-  assign head_read_descriptor  = head_opcode == 8'h03;
-  assign head_read_page        = head_opcode == 8'h04;
-  assign head_set_base         = head_opcode == 8'h05;
-  assign head_invalidate       = head_opcode == 8'h06;
-  assign head_unknown          = head_opcode == 8'h00 || head_opcode > 8'h06;
+  assign held_write_descriptor = held_opcode == 8'h01;
+  assign held_write_page       = held_opcode == 8'h02;
+  assign held_read_descriptor  = held_opcode == 8'h03;
+  assign held_read_page        = held_opcode == 8'h04;
+  assign held_set_base         = held_opcode == 8'h05;
+  assign held_invalidate       = held_opcode == 8'h06;
+  assign held_unknown          = held_opcode == 8'h00 || held_opcode > 8'h06;
 
   // OPERATION REGISTER
   logic operation_clk;
@@ -87,7 +91,7 @@ module rpe_top_config (
 
   rpe_clock_gate u_operation_gate (
     .clk         (clk),
-    .enable      (capture || !rst_n),
+    .enable      (decode || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (operation_clk)
   );
@@ -103,14 +107,14 @@ module rpe_top_config (
       cfg_write     <= 1'b0;
       cfg_page      <= 1'b0;
     end else begin
-      op_write      <= head_write_descriptor || head_write_page;
-      op_read       <= head_read_descriptor || head_read_page;
-      op_read_page  <= head_read_page;
-      op_set_base   <= head_set_base;
-      op_invalidate <= head_invalidate;
-      op_unknown    <= head_unknown;
-      cfg_write     <= head_write_descriptor || head_write_page;
-      cfg_page      <= head_write_page || head_read_page;
+      op_write      <= held_write_descriptor || held_write_page;
+      op_read       <= held_read_descriptor || held_read_page;
+      op_read_page  <= held_read_page;
+      op_set_base   <= held_set_base;
+      op_invalidate <= held_invalidate;
+      op_unknown    <= held_unknown;
+      cfg_write     <= held_write_descriptor || held_write_page;
+      cfg_page      <= held_write_page || held_read_page;
     end
   end
 
@@ -122,15 +126,15 @@ module rpe_top_config (
 
   rpe_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (decode),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    reply_address <= head_unknown ? {56'd0, head_opcode} : head_word1;
-    word2          <= head_write_page ? {32'd0, head_word2[31:0]} : head_word2;
-    cfg_index      <= head_write_page || head_read_page ? head_word1[11:0] : {2'd0, head_word1[9:0]};
+    reply_address <= held_unknown ? {56'd0, held_opcode} : held_word1;
+    word2         <= held_write_page ? {32'd0, held_word2[31:0]} : held_word2;
+    cfg_index     <= held_write_page || held_read_page ? held_word1[11:0] : {2'd0, held_word1[9:0]};
   end
 
   assign cfg_wdata    = word2[40:0];
@@ -141,7 +145,7 @@ module rpe_top_config (
   logic value_clk;
   logic value_load;
 
-  assign value_load = capture || (state == Table && cfg_done);
+  assign value_load = decode || (state == Table && cfg_done);
 
   rpe_clock_gate u_value_gate (
     .clk         (clk),
@@ -151,7 +155,7 @@ module rpe_top_config (
   );
 
   always_ff @(posedge value_clk) begin
-    if (capture) begin
+    if (decode) begin
       reply_value <= 41'd1;
     end else if (op_read_page) begin
       reply_value <= {9'd0, cfg_rdata[31:0]};
@@ -192,8 +196,12 @@ module rpe_top_config (
       case (state)
         Idle: begin
           if (capture) begin
-            state <= Drain;
+            state <= Decode;
           end
+        end
+
+        Decode: begin
+          state <= Drain;
         end
 
         Drain: begin

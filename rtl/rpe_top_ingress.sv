@@ -29,12 +29,20 @@ module rpe_top_ingress (
   output logic [7:0]   head_message,
   output logic [15:0]  head_region,
   output logic [31:0]  head_offset,
-  output logic [7:0]   head_packet
+  output logic [7:0]   head_packet,
+
+  // CONFIGURATION OPERANDS
+  input  logic         config_idle,
+  output logic [7:0]   held_opcode,
+  output logic [63:0]  held_word1,
+  output logic [63:0]  held_word2
 );
 
   localparam int Width = 643;
   localparam int Depth = 8;
   localparam logic [3:0] Credits = 4'd8;
+  localparam int GroupWidth = 16;
+  localparam int Groups = (Width + GroupWidth - 1) / GroupWidth;
 
   // PIN FLOPS
   logic             pin_valid;
@@ -48,9 +56,12 @@ module rpe_top_ingress (
   end
 
   // CREDITS
+  // The credit pin register drives the pin alone. The count takes a copy held inverted, so
+  // synthesis keeps the two apart.
   logic       ready_q;
   logic [3:0] credit_count;          // returned and not yet used
   logic [3:0] return_count;          // owed to the sender
+  logic       credit_returned_n;
   logic       push;
   logic       issue;
 
@@ -59,15 +70,17 @@ module rpe_top_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q      <= 1'b0;
-      credit_count <= 4'd0;
-      return_count <= Credits;
-      rx_credit    <= 1'b0;
+      ready_q           <= 1'b0;
+      credit_count      <= 4'd0;
+      return_count      <= Credits;
+      rx_credit         <= 1'b0;
+      credit_returned_n <= 1'b1;
     end else begin
-      ready_q      <= ready;
-      credit_count <= credit_count + 4'(rx_credit) - 4'(push);
-      return_count <= return_count + 4'(pop) - 4'(issue);
-      rx_credit    <= issue;
+      ready_q           <= ready;
+      credit_count      <= credit_count + 4'(!credit_returned_n) - 4'(push);
+      return_count      <= return_count + 4'(pop) - 4'(issue);
+      rx_credit         <= issue;
+      credit_returned_n <= !issue;
     end
   end
 
@@ -110,8 +123,59 @@ module rpe_top_ingress (
     assign entry[i] = stored;
   end
 
+  // HEAD SELECT
+  // Each group of 16 bits of the head multiplexer has its own copy of the read pointer, so no
+  // select bit drives more than one group. Every copy counts on its own, which keeps synthesis
+  // from merging them.
+  logic                   select_clk;
+  logic [Groups-1:0][2:0] head_select;
+
+  rpe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (pop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int g = 0; g < Groups; g++) begin
+      if (!rst_n) begin
+        head_select[g] <= 3'd0;
+      end else begin
+        head_select[g] <= head_select[g] + 3'd1;
+      end
+    end
+  end
+
   // HEAD
-  assign {head_config, head_last, head_end, head_packet, head_offset, head_region, head_message, head_byte_en, head_data} = entry[read_pointer[2:0]];
+  logic [Width-1:0] head;
+
+  for (genvar b = 0; b < Width; b++) begin : g_head
+    assign head[b] = entry[head_select[b / GroupWidth]][b];
+  end
+
+  assign {head_config, head_last, head_end, head_packet, head_offset, head_region, head_message, head_byte_en, head_data} = head;
+
+  // CONFIGURATION OPERANDS
+  // While the decoder is idle, a configuration packet at the head is copied unchanged. The
+  // decoder captures the same packet on the same edge and decodes the copy a cycle later.
+  // Flattening names a flop after the top's net unless its own net is kept, and the ingress
+  // placement group finds its flops by the ingress name.
+  logic                held_clk;
+  (* keep *) logic [135:0] held_packet;
+
+  rpe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (config_idle && head_config),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_packet <= {head_data[191:64], head_data[7:0]};
+  end
+
+  assign {held_word2, held_word1, held_opcode} = held_packet;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -119,6 +183,10 @@ module rpe_top_ingress (
       a_no_overflow: assert (!(push && full));
       a_pop_from_head: assert (!pop || head_valid);
       a_credit_bound: assert (credit_count <= Credits && return_count <= Credits);
+      a_credit_copy: assert (credit_returned_n == !rx_credit);
+      for (int g = 0; g < Groups; g++) begin
+        a_select_copy: assert (head_select[g] == read_pointer[2:0]);
+      end
     end
   end
 

@@ -20,11 +20,18 @@ module rpe_top_reset (
   // stage too and every level enters and leaves reset on the same edge.
   logic [5:0] unit_stage_rst_n;
 
+  // Synthesis merges registers that share their input, so each first-stage register also takes
+  // its own output in a term that is always true. The mapper removes the term afterwards, and
+  // the registers stay apart.
   always_ff @(posedge clk) begin
-    unit_stage_rst_n <= {6{sync_rst_n}};
-    unit_rst_n       <= unit_stage_rst_n;
-    slice_rst_n      <= {4{sync_rst_n}};
-    table_rst_n      <= sync_rst_n;
+    for (int i = 0; i < 6; i++) begin
+      unit_stage_rst_n[i] <= sync_rst_n && (unit_stage_rst_n[i] || sync_rst_n);
+    end
+    for (int s = 0; s < 4; s++) begin
+      slice_rst_n[s] <= sync_rst_n && (slice_rst_n[s] || sync_rst_n);
+    end
+    table_rst_n <= sync_rst_n && (table_rst_n || sync_rst_n);
+    unit_rst_n  <= unit_stage_rst_n;
   end
 
 endmodule

@@ -18,30 +18,32 @@ module rpe_top_response (
 );
 
   // PIN FLOPS
-  logic [1:0]      accepted;
+  // Every B channel input goes straight to a flop. The valid flops have no reset, because the
+  // registered bready of the same cycle qualifies them and is reset.
   logic            ready_q;
+  logic            offered;              // bready in the cycle of the pin flops
+  logic [1:0]      pin_valid;
+  logic [1:0][7:0] pin_id;
+  logic [1:0][1:0] pin_resp;
   logic [1:0]      taken;
-  logic [1:0][7:0] taken_id;
-  logic [1:0]      taken_error;
-
-  assign accepted = bvalid & bready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      taken   <= 2'd0;
+      offered <= 1'b0;
     end else begin
       ready_q <= ready;
-      taken   <= accepted;
+      offered <= bready[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      taken_id[p]    <= bid[p];
-      taken_error[p] <= bresp[p] != 2'd0;
-    end
+    pin_valid <= bvalid;
+    pin_id    <= bid;
+    pin_resp  <= bresp;
   end
+
+  assign taken = pin_valid & {2{offered}};
 
   // SLICE QUEUES
   logic [3:0][2:0] next_count;
@@ -51,10 +53,10 @@ module rpe_top_response (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .push0      (taken[0] && taken_id[0][7:6] == 2'(s)),
-      .push1      (taken[1] && taken_id[1][7:6] == 2'(s)),
-      .entry0     ({taken_error[0], taken_id[0][5:0]}),
-      .entry1     ({taken_error[1], taken_id[1][5:0]}),
+      .push0      (taken[0] && pin_id[0][7:6] == 2'(s)),
+      .push1      (taken[1] && pin_id[1][7:6] == 2'(s)),
+      .entry0     ({pin_resp[0] != 2'd0, pin_id[0][5:0]}),
+      .entry1     ({pin_resp[1] != 2'd0, pin_id[1][5:0]}),
       .resp_valid (resp_valid[s]),
       .resp_entry (resp_entry[s]),
       .resp_error (resp_error[s]),
@@ -63,22 +65,17 @@ module rpe_top_response (
   end
 
   // READY
-  // Responses accepted in a cycle reach the queue two edges later, and a queue that holds any
-  // response passes one to its slice in every cycle. A queue that holds at most four, counting
-  // those still in the pin flops, can then take two more accepted in the next cycle.
-  logic [1:0] accepted_slice0;
-  logic [1:0] accepted_slice1;
-  logic       room;
-
-  assign accepted_slice0 = bid[0][7:6];
-  assign accepted_slice1 = bid[1][7:6];
+  // bready comes from registered state only. A response accepted in cycle t is pushed at the
+  // end of t+1, and a queue that holds any response passes one to its slice in every cycle.
+  // While bready is high, two responses for one slice may be accepted in this cycle and two in
+  // the next, so bready stays high only while every queue will hold at most two after this
+  // cycle. While it is low nothing is accepted, and even a full queue has room for the next two.
+  logic room;
 
   always_comb begin
-    logic [2:0] reserved;
     room = 1'b1;
     for (int s = 0; s < 4; s++) begin
-      reserved = next_count[s] + 3'(accepted[0] && accepted_slice0 == 2'(s)) + 3'(accepted[1] && accepted_slice1 == 2'(s));
-      if (reserved > 3'd4) begin
+      if (next_count[s] > 3'd2) begin
         room = 1'b0;
       end
     end
@@ -88,7 +85,7 @@ module rpe_top_response (
     if (!rst_n) begin
       bready <= 2'd0;
     end else begin
-      bready <= {2{ready_q && room}};
+      bready <= {2{ready_q && (room || !bready[0])}};
     end
   end
 
