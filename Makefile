@@ -49,9 +49,12 @@ partitions: $(addprefix abstract-,$(PARTITIONS))
 
 synth_inputs = $(call rtl_files,$(1)) flow/lib/synth.tcl flow/lib/platform.tcl \
   flow/$(1)/setup.tcl
+# The top reads a partition's routed views once they exist, or the folder of views that
+# PARTITION_VIEWS_<partition> names, and its placed abstract until then.
+partition_views = $(sort $(wildcard $(BUILD)/$(1)/$(or $(PARTITION_VIEWS_$(1)),views)/$(1)*))
 floorplan_inputs = $(BUILD)/$(1)/1_synth.stamp $(common_tcl) flow/lib/floorplan.tcl \
   flow/lib/scan_swap.tcl flow/lib/pdn.tcl flow/$(1)/setup.tcl $(call floorplan_script,$(1)) \
-  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_abstract.stamp))
+  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_abstract.stamp $(call partition_views,$(p))))
 place_inputs = $(BUILD)/$(1)/2_floorplan.stamp $(common_tcl) flow/lib/place.tcl \
   flow/lib/report.tcl flow/$(1)/setup.tcl $(call sdc_file,$(1))
 abstract_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/abstract.tcl \

@@ -6,6 +6,43 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 file mkdir $out/reports
 
+# PARTITION VIEWS
+# A partition is read by its routed views once they exist, and by its placed abstract until
+# then. PARTITION_VIEWS_<partition> names another folder of views under the partition's
+# build, such as the views written from its clock tree database.
+set corner_roles {SS slow TT typical FF fast}
+
+proc partition_view_dir {partition} {
+  set override PARTITION_VIEWS_$partition
+  if {[info exists ::env($override)] && $::env($override) ne ""} {
+    set folder build/$partition/$::env($override)
+    if {![file exists $folder/$partition.lef]} {
+      utl::error FLW 22 "no views of $partition in $folder"
+    }
+    return $folder
+  }
+  if {[file exists build/$partition/views/$partition.lef]} {
+    return build/$partition/views
+  }
+  return {}
+}
+
+proc partition_lef {partition} {
+  set folder [partition_view_dir $partition]
+  if {$folder eq ""} {
+    return build/$partition/$partition.lef
+  }
+  return $folder/$partition.lef
+}
+
+proc partition_lib {partition corner} {
+  set folder [partition_view_dir $partition]
+  if {$folder eq ""} {
+    return build/$partition/${partition}_$corner.lib
+  }
+  return $folder/${partition}_[dict get $::corner_roles $corner].lib
+}
+
 # VIEWS
 proc read_physical_views {} {
   global tech_lef stdcell_lefs macros black_boxes
@@ -17,7 +54,7 @@ proc read_physical_views {} {
     read_lef [macro_lef $macro]
   }
   foreach partition $black_boxes {
-    read_lef build/$partition/$partition.lef
+    read_lef [partition_lef $partition]
   }
 }
 
@@ -30,7 +67,7 @@ proc read_timing_views {corner} {
     read_liberty [macro_lib $macro]
   }
   foreach partition $black_boxes {
-    read_liberty build/$partition/${partition}_$corner.lib
+    read_liberty [partition_lib $partition $corner]
   }
 }
 

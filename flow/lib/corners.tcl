@@ -4,18 +4,6 @@
 suppress_message STA 1111
 suppress_message STA 1140
 
-set corner_roles {SS slow TT typical FF fast}
-
-# A hardened partition is timed by its routed views once they exist, and by its placed
-# abstract until then.
-proc partition_lib {partition corner} {
-  set routed build/$partition/views/${partition}_[dict get $::corner_roles $corner].lib
-  if {[file exists $routed]} {
-    return $routed
-  }
-  return build/$partition/${partition}_$corner.lib
-}
-
 proc read_corner_views {corners} {
   global macros black_boxes
   define_corners {*}$corners
