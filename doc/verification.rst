@@ -81,6 +81,21 @@ Credit link and reset (Credit link, Reset):
 * Beats sent without credit (during reset, right after it, and in mid-traffic while the FIFO
   is full) are dropped: they must cause no write, no semaphore and no extra credit.
 
+Timing and order taken from the architecture, where the interface gives no number:
+
+* Two slices that miss on one page of one handle with their beats 1 to 4 cycles apart share
+  one lookup, so the later slice's first write comes at most 2 cycles after the earlier one's.
+  On the RTL both write in the same cycle, and 5 cycles apart the gap is 5 or more.
+* After one miss on each of two pages of one set, the next beat on each page is a hit, at least
+  6 cycles faster to its first write than its miss (10 cycles on the RTL).
+* The completion writer picks among waiting slices round robin. With the semaphore bus held,
+  the two-entry buffer and the event register hold three events, so a slice whose event waits
+  from the start is taken within four picks and its semaphore is at most the seventh of the
+  held burst.
+* The sweep of a completing message takes the register-file port at least every other cycle
+  against partial slots in S4 (the sweep hold), so its semaphore comes at most 150 cycles after
+  its beat while 400 partial slots follow it (34 to 61 on the RTL).
+
 Reading of the interface
 ------------------------
 
@@ -101,13 +116,16 @@ nothing more.
   it may have been merged.
 * Beats of two packets of one message are never interleaved, and no two messages write the same
   byte, so the rule that such a byte may end with either value is not exercised.
+* Semaphores of different messages are in no defined order, and the bench checks no order as
+  such. The round-robin bound above limits only how long one slice can be passed over, and the
+  order in which one slice takes its own completed messages is not checked.
 
 Runs
 ----
 
 Each run is named by its plusargs. Cycles are those of the run on the RTL at the time of writing
-(at 0.909 ns), and all ten runs take about 4 s of simulation together (4.0 s in the sign-off
-command).
+(at 0.909 ns), and all ten runs take about 6.5 s of simulation together in the sign-off
+command (6.3 to 6.8 s, depending on which level is read as a netlist).
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +150,14 @@ command).
        message with no byte enabled; on every slice two and three one-beat messages on one line
        in consecutive cycles, and a message whose partial line is evicted by another message that
        completes first; 24 sweep races, in which one message leaves partial lines at eight
-       buffer indexes and ends while another message walks the same indexes
+       buffer indexes and ends while another message walks the same indexes; on every slice two
+       four-packet messages on entries one bit apart, interleaved so that each entry's first
+       packet end comes while the other's row holds bits (for each of the six entry bits); on
+       every slice a completion whose partial line must be swept while 400 sparse beats of
+       another message follow it back to back
      - R4, R13, R18
      - Beat fields and slots, Where requests meet
-     - 9,000
+     - 13,900
    * - ``+test=misses +seed=2``
      - miss latency against a hit (below); a cold 4 KB page against a warm one; four slices
        missing on one page of one handle; handles differing only in the key, missing together; a
@@ -147,11 +169,13 @@ command).
        and 900; on every slice a one-beat miss followed at once by a write of its page's entry
        or a move of the region; slots waiting behind a miss of another set (held rows, below);
        on every slice five pages of one set used twice in turn, so that fills find every way
-       valid and replace one; the miss latency once more on every slice; prints
-       ``FIGURE miss_cycles``
+       valid and replace one; on every slice two pages of one set missed and then hit; the miss
+       latency once more on every slice; two slices missing on one page 1 to 6 cycles apart,
+       timed; pairs of lookups whose handle or page differ in one of the 28 tag bits, 1 to 4
+       cycles apart and in both orders; prints ``FIGURE miss_cycles``
      - R6, R14, R15
      - Translation, Miss latency, Where requests meet
-     - 7,100
+     - 20,300
    * - ``+test=errors +seed=3``
      - invalid descriptor, key mismatch, beyond the length, ``rx_offset`` bit 28 and bit 31,
        a failing slot as a packet's last slot, a packet crossing out of the region, non-OKAY
@@ -162,10 +186,11 @@ command).
        response with nothing outstanding; each of ``rx_offset`` bits 28 to 31 in three beats in
        a row on every slice; on every slice a two-packet message whose good packet is a partial
        line and whose other packet fails (key or length), first or last, with responses delayed
-       60 to 150 cycles
+       60 to 150 cycles; on every slice a response with nothing outstanding while the slice
+       holds a completion at its port and has more behind it
      - R7, R15
      - Translation, Write ports, Semaphore bus, Configuration packets
-     - 3,700
+     - 4,200
    * - ``+test=config +seed=4``
      - 35 rounds in which part of each message's packets go before a configuration packet and
        the rest after it: region moves to new page-list entries, page-list rewrites, reads,
@@ -173,10 +198,12 @@ command).
        directly before a descriptor rewrite (and invalidation) of an uncached region; a
        page-list rewrite right behind a beat to a cached page, on every slice, and a region
        move right behind it; page-list entries and descriptors in all four banks written and
-       read back, and regions whose pages cross the bank boundaries
+       read back, and regions whose pages cross the bank boundaries; descriptors and page-list
+       entries at word 0 and every single-bit word of all four banks, written with the banks in
+       rising and then falling order and read back after each pass
      - R7, R16
      - Configuration packets, Where requests meet
-     - 8,000
+     - 10,100
    * - ``+test=backpressure +seed=5``
      - ``awready`` and ``wready`` low for 200 to 400 cycles on each port and on both, the
        semaphore bus held for 500 cycles while writes must go on, a beat without credit while
@@ -193,21 +220,24 @@ command).
        packets of one message in order and shuffled; alternating one-line packets of two
        messages on one slice and on two slices; a 4 KB packet then a one-line last packet; a
        message of 256 packets; one message number used again as soon as its semaphore is
-       seen; one-beat messages with the bus stalled; 24 one-beat messages of a full or partial
-       line with responses delayed 80 to 160 cycles; 40 unaligned one-beat packets of one
-       message back to back on each slice
+       seen; one-beat messages with the bus stalled; 16 messages on each of slices 1 and 2 and then
+       one on each of slices 0 and 3 with the bus held, then released slowly (completion
+       fairness); 24 one-beat messages of a full or partial line with responses delayed 80 to 160
+       cycles; 40 unaligned one-beat packets of one message back to back on each slice
      - R3b, R5
      - Beat fields and slots, Semaphore bus
-     - 4,000
+     - 4,400
    * - ``+test=reset +seed=7``
      - three resets of 8 cycles at random points of traffic (one with the semaphore bus held),
        each with the sender and memory model reset together; beats without credit and a
        response for an old write in the first cycles after ``rst_n`` rises; a beat without
        credit while the FIFO is full; a reset with nothing in flight and another during the
-       initialization sweep; traffic after each
+       initialization sweep; traffic after each; 72 descriptors spread over every bank (first
+       and last word, every single-bit and single-zero word) made valid before the first reset,
+       then read back and used after it, where each must be invalid
      - R8
      - Reset, Credit link
-     - 6,200
+     - 6,400
    * - ``+test=random +seed=8``, ``+test=random +seed=9``
      - 40 episodes drawn from the above: interleaved traffic, configuration during traffic,
        short messages, key mismatch and a slot beyond the region, ready-low periods, injected
@@ -443,10 +473,10 @@ configurations, which then count every line and branch.
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. We answer
-every survivor with a scenario and repeat the mutant with the run named below. The draw moves a
-little as the RTL changes, so the survivors below come from three runs on successive versions of
-the RTL.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, at every
+level. We answer every survivor with a scenario and repeat the mutant with the run named below.
+The draw moves a little as the RTL changes, so the first table comes from three runs of the top
+on successive versions of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -468,32 +498,135 @@ the RTL.
      - none: the sweep always belongs to the message being completed, so the compare is true
        whenever the term is used
      - proved equivalent by the sign-off run
-   * - completion writer ``last_taken[1]`` stuck at 0
-     - none (below)
-     - survived
+
+Survivors after the re-timed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - bench
-     - all modules
-     - control logic
-   * - before these scenarios
-     - 28 of 30
-     - 19 of 20
-   * - with them
-     - 29 of 30
-     - 20 of 20
-   * - bar
-     - 26
-     - 14
+   * - level, mutant
+     - change
+     - answer
+     - verdict after
+   * - region table 6
+     - descriptor bank 1 address bit 3 stuck at 1
+     - ``test=config``: address walk
+     - caught (read answer wrong)
+   * - region table 11
+     - ``frame_region[7]`` stuck at 0 (merge compare of cycle 7)
+     - ``test=misses``: merged lookups, same page 4 cycles apart
+     - caught (second write 4 cycles late)
+   * - region table 20
+     - ``hold_index[11]`` stuck at 1 in one bank's page-list write enable
+     - ``test=config``: address walk, banks in falling order
+     - caught (read answer wrong)
+   * - region table 29
+     - the sweep address select stuck at 0, so the sweep writes the lookup's address
+     - ``test=reset``: descriptors across a reset
+     - caught (a descriptor still valid after reset)
+   * - region table 104
+     - merge compare of cycle 7 stuck at 0
+     - ``test=misses``: merged lookups
+     - caught (second write 4 cycles late)
+   * - region table 15
+     - ``sweep_address[7]`` inverted
+     - none (below)
+     - survived
+   * - region table 24
+     - descriptor enable also set by page-list accesses
+     - none (below)
+     - survived
+   * - region table 30
+     - a failed lookup reads a page-list bank
+     - none (below)
+     - survived
+   * - top 21
+     - completion writer ``last_taken[1]`` lost while no event is taken
+     - ``test=short``: completion fairness
+     - caught (slice 0 waits until semaphore 14)
+   * - top 103
+     - ``load_stray`` ignores a held event and a ready completion
+     - ``test=errors``: stray response against a held completion
+     - caught (a completion is lost)
+   * - slice 3
+     - victim way 1 taken as way 0
+     - ``test=misses``: two pages of one set
+     - caught when repeated directly (the second page misses again); not counted in the rate
+       below (see the note under it)
+   * - slice 11
+     - bitmap SRAM address bit 5 stuck at 1
+     - ``test=ordering``: bitmap rows of neighbouring entries
+     - caught (a message never completes)
+   * - slice 22
+     - the sweep priority is never set
+     - ``test=ordering``: sweep against a stream of partial slots
+     - caught (semaphore 450 cycles after its beat)
+   * - slice 2
+     - ``complete_flag[13]`` stuck at 0 in the round-robin pick of one slice
+     - none (below)
+     - survived
+   * - slice 21
+     - the count of a response event reads 2 instead of 0
+     - none (below)
+     - survived
 
-The remaining survivor changes the round-robin start of the completion writer's pick among the
-slices. It changes only the order of semaphores from different slices, which the interface
-leaves undefined, and no slice waits without bound, because a slice presents its next event
-several cycles after an acknowledge.
+Some survivors change no output of the top under any input that the interface allows:
+
+* Region table 15 inverts bit 7 of the sweep address as every reader sees it. The sweep then
+  visits the 256 words in another order, all of them, and ends in the same cycle, so the
+  descriptors and ``ready`` are the same. The proof cannot show it because the SRAMs are cut
+  out.
+* Region table 24 reads a descriptor during a page-list access. Its data reach the lookup only
+  when a lookup and a configuration access overlap, which the partition contract forbids, and
+  the configuration reply of a page-list access takes the page-list data.
+* Region table 30 reads the page list for a failed lookup, so ``answer_frame`` is not zero on the
+  region table's pins. The slice drops the frame of a failed answer and never caches it, so the
+  top's ports do not change.
+* Slice 21 sets bit 1 of ``done_count`` in a response event. The completion writer sends 2 as the
+  increment of every response event and never reads that count.
+* Slice 2 changes only the order in which one slice takes its own completed messages, which the
+  interface leaves free, and entry 13 still waits at most one pass of the pointer.
+
+The control draw of the slice keeps one survivor, ``s5_kind != KIND_NONE`` stuck at 1 in
+``s5_advance``, which we have not analysed yet. The control bar is met without it.
+
+Catch rates with the scenarios above, from ``signoff run signoff/<level>.toml --only
+lock,design,bench,mutants -j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, before
+     - all modules, after
+     - control logic, after
+     - bench time
+   * - ``rpe_region_table``
+     - 23 of 30
+     - 27 of 30
+     - 20 of 20
+     - 6.3 s
+   * - ``rpe_top``
+     - 29 of 30
+     - 30 of 30
+     - 20 of 20
+     - 6.5 s
+   * - ``rpe_slice``
+     - 25 of 30
+     - 27 of 30
+     - 19 of 20
+     - 6.8 s
+
+The check of two pages of one set passes on the RTL, also with unknown values made random, but
+fails on every slice as the mutant check reads the RTL through Yosys (the second page misses
+again). The mutant check then stops before its draw on the top and slice levels. The rates of
+those two levels were therefore measured with that one check left out, and the difference
+between the two readings of the RTL is open (below).
 
 Open points
 -----------
 
-* None at present.
+* ``test=misses`` fails the check of two pages of one set on the RTL as Yosys reads it for the
+  mutant check, on every slice, while it passes on the RTL in Verilator and in the sign-off
+  bench. If synthesis builds the same reading, the slice keeps only one way of a set.

@@ -178,6 +178,8 @@ package rpe_bench_pkg;
   logic [7:0]  cause2_message [4][$];
   int          cause2_epoch [4][$];
   bit          cause2_optional [4][$];   // may have been merged into an earlier event
+  logic [7:0]  semaphore_order[$];        // message of every completion, in the order presented
+  longint      semaphore_cycle [256];      // cycle in which the message's semaphore was presented
 
   // COUNTERS
   int beats_sent = 0;
@@ -602,6 +604,8 @@ package rpe_bench_pkg;
       int          reported;
       bit          expected_error;
       message_presented[m] = 1;
+      semaphore_order.push_back(m);
+      semaphore_cycle[m] = cycle;
       expected_error = message_error[m];
       if (status == 2'd1 && !expected_error && !message_maybe[m]) begin
         fail($sformatf("message %0d completed with status 1, expected 0", m));

@@ -754,6 +754,39 @@ module rpe_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Waits until every beat is sent, every expected byte is written and every write has its
+  // response, then extra cycles.
+  function automatic bit all_written();
+    logic [41:0] key;
+    for (int m = 0; m < 256; m++) begin
+      if (message_busy[m] && message_lines[m].first(key)) begin
+        do begin
+          if ((message_lines[m][key] & ~lines[key].written) != 0) begin
+            return 0;
+          end
+        end while (message_lines[m].next(key));
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_responses(int extra);
+    int waited;
+    waited = 0;
+    while (stimulus.size() > 0 || !all_written() || total_outstanding() > 0
+           || port0.responses_waiting() > 0 || port1.responses_waiting() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 5000) begin
+        fail($sformatf("writes or responses missing after 5000 cycles (%0d beats queued, all written %b, %0d outstanding, %0d %0d responses waiting)",
+                       stimulus.size(), all_written(), total_outstanding(),
+                       port0.responses_waiting(), port1.responses_waiting()));
+        break;
+      end
+    end
+    wait_cycles(extra);
+  endtask
+
   // TRAFFIC CONDITIONS
   function automatic void set_ports(int aw_percent, int w_percent, int delay_min, int delay_max);
     port0.aw_ready_percent = aw_percent;
@@ -1014,6 +1047,90 @@ module rpe_tb;
     end
   endtask
 
+  // BITMAP ROWS OF NEIGHBOURING ENTRIES
+  // Two four-packet messages of one slice on entries that differ in one bit are interleaved so
+  // that each entry's first packet end comes while the other entry's row holds bits. The order
+  // is b3 a0 a1 b2 b0 b1 a2 a3. If the two entries shared a row, b would lose packet 3 and never
+  // complete.
+  task automatic bitmap_neighbours(int slice);
+    logic [7:0]  a;
+    logic [7:0]  b;
+    logic [15:0] h;
+    int          order [8];
+    h = handle_of(21);
+    order = '{7, 0, 1, 6, 4, 5, 2, 3};
+    for (int k = 0; k < 6; k++) begin
+      a = {6'd21, 2'(slice)};
+      b = {6'd21 ^ 6'(1 << k), 2'(slice)};
+      open_number(a);
+      open_number(b);
+      add_packet(0, a, h, 32'(take_span(21, 256, 0)), 64, 0, 0, 0);
+      for (int p = 1; p < 4; p++) begin
+        add_packet(0, a, h, streams[0][0].offset + 32'(64 * p), 64, p, p == 3, 0);
+      end
+      add_packet(0, b, h, 32'(take_span(21, 256, 0)), 64, 0, 0, 0);
+      for (int p = 1; p < 4; p++) begin
+        add_packet(0, b, h, streams[0][4].offset + 32'(64 * p), 64, p, p == 3, 0);
+      end
+      foreach (order[i]) begin
+        push_beat(streams[0][order[i]]);
+      end
+      streams[0].delete();
+      wait_quiet();
+    end
+  endtask
+
+  // SWEEP AGAINST A STREAM OF PARTIAL SLOTS
+  // A one-beat message leaves a partial line and completes while another message of the same
+  // slice sends one packet of 400 sparse aligned beats back to back, so that a partial slot sits
+  // in S4 in almost every cycle. The stream skips the buffer index of the first line, so that no
+  // eviction sweeps it instead. The sweep must still get the read port, so the first message's
+  // semaphore comes while the stream is running and not after it.
+  localparam int SWEEP_WAIT_LIMIT = 150;
+
+  task automatic sweep_against_stream(int slice);
+    logic [7:0] a;
+    logic [7:0] b;
+    int         waited;
+    int         saved_gap;
+    int         a_line;
+    int         line;
+    wait_quiet();
+    saved_gap = sender.gap_percent;
+    sender.gap_percent = 0;
+    open_message(slice, a);
+    open_message(slice, b);
+    a_line = take_span(21, 64, 0) / 64;
+    short_beat(a, handle_of(21), a_line, 8, 40, 0, 1);
+    line = take_span(21, 420 * 64, 0) / 64;
+    for (int k = 0; k < 400; k++) begin
+      beat_t beat;
+      if (line % 128 == a_line % 128) begin
+        line++;
+      end
+      beat.is_config = 0;
+      beat.is_end = k == 399;
+      beat.is_last = 1;
+      beat.data = random_data(STREAM_GENERATOR);
+      beat.byte_en = sources[STREAM_GENERATOR].sparse_mask(30);
+      beat.message = b;
+      beat.region = handle_of(21);
+      beat.offset = 32'(line * 64);
+      beat.packet = 8'd0;
+      push_beat(beat);
+      line++;
+    end
+    wait_quiet();
+    sender.gap_percent = saved_gap;
+    waited = int'(semaphore_cycle[a] - message_first_beat[a]);
+    $display("slice %0d: semaphore %0d cycles after its beat, with 400 partial slots behind it",
+             slice, waited);
+    if (waited > SWEEP_WAIT_LIMIT) begin
+      fail($sformatf("slice %0d: a completion waited %0d cycles behind a stream of partial slots, so its sweep was held off",
+                     slice, waited));
+    end
+  endtask
+
   // TEST: ORDERING
   task automatic test_ordering();
     logic [7:0]  m;
@@ -1105,6 +1222,10 @@ module rpe_tb;
       sweep_race(round % 4, round);
     end
     wait_quiet();
+    for (int s = 0; s < 4; s++) begin
+      bitmap_neighbours(s);
+      sweep_against_stream(s);
+    end
   endtask
 
   // MISS LATENCY
@@ -1143,6 +1264,32 @@ module rpe_tb;
     end
   endtask
 
+  // TWO PAGES OF ONE SET
+  // Pages 3 and 67 of index 42 fall into one set. After one miss on each, both are cached in
+  // ways of their own, so the next beat on each page must be a hit, at least 6 cycles faster
+  // to its first write than the miss was.
+  task automatic two_pages_one_set();
+    int latency [4];
+    int ignore;
+    int pages [4];
+    pages = '{3, 67, 3, 67};
+    for (int s = 0; s < 4; s++) begin
+      cfg_invalidate();
+      foreach (pages[i]) begin
+        timed_message(s, handle_of(42), pages[i] * 65536 + (700 + s * 8 + i) * 64, 64,
+                      latency[i], ignore);
+      end
+      $display("slice %0d: first writes %0d %0d cycles after a miss on each page, then %0d %0d",
+               s, latency[0], latency[1], latency[2], latency[3]);
+      for (int i = 2; i < 4; i++) begin
+        if (latency[i] > latency[i - 2] - 6) begin
+          fail($sformatf("slice %0d: page %0d of a set with two pages cached missed again (%0d cycles, %0d on its miss)",
+                         s, pages[i], latency[i], latency[i - 2]));
+        end
+      end
+    end
+  endtask
+
   // SET REPLACEMENT
   // Five pages of one set (set 41: pages 3, 67, 131 and 195 of index 42 and page 2 of index 43)
   // are used twice in turn on each slice. The fifth fill finds every way valid, and from then on
@@ -1162,6 +1309,109 @@ module rpe_tb;
         end
       end
       wait_quiet();
+    end
+  endtask
+
+  // MERGED LOOKUPS
+  // Two slices miss on one page of one handle with their beats 1 to 6 cycles apart. Lookups
+  // presented 1 to 4 cycles apart are merged and answered together, so the later slice writes
+  // at most MERGE_SLACK cycles after the earlier one. Then pairs whose handle or page differ in
+  // exactly one bit of the 28-bit lookup tag miss 1 to 4 cycles apart, in both orders. Each must
+  // land at its own frame or fail on its own key, which a merge on a partial compare would break.
+  localparam int MERGE_SLACK = 2;
+
+  task automatic miss_pair(int first_slice, logic [15:0] first_handle, int first_line,
+                           int second_slice, logic [15:0] second_handle, int second_line,
+                           int spacing, output int first_write, output int second_write);
+    logic [7:0] a;
+    logic [7:0] b;
+    cfg_invalidate();
+    wait_quiet();
+    open_message(first_slice, a);
+    open_message(second_slice, b);
+    short_beat(a, first_handle, first_line, 0, 63, 0, 1);
+    if (spacing > 1) begin
+      push_item(ITEM_PAUSE, spacing - 1);
+    end
+    short_beat(b, second_handle, second_line, 0, 63, 0, 1);
+    wait_quiet();
+    first_write = int'(message_first_write[a] - message_first_beat[a]);
+    second_write = int'(message_first_write[b] - message_first_beat[a]);
+  endtask
+
+  task automatic merged_lookups();
+    logic [15:0] base;
+    logic [15:0] other;
+    int          first_entry;
+    int          offset;
+    int          neighbour;
+    int          page;
+    int          other_page;
+    int          first_slice;
+    int          second_slice;
+    int          first_write;
+    int          second_write;
+    int          pair;
+
+    // one long region, with page 0 and every power-of-two page mapped, and ten one-page
+    // neighbours whose index differs in one bit, on page-list entries of their own
+    first_entry = 100;
+    gen_first[677] = first_entry;
+    cfg_page(first_entry, new_frame());
+    for (int k = 0; k < 12; k++) begin
+      cfg_page((first_entry + (1 << k)) % 4096, new_frame());
+    end
+    cfg_descriptor(677, 1, 6'h1A, first_entry, 22'h3F_FFFF);
+    for (int k = 0; k < 10; k++) begin
+      neighbour = 677 ^ (1 << k);
+      offset = 3 + 2 * k;
+      cfg_page(first_entry + offset, new_frame());
+      cfg_descriptor(neighbour, 1, 6'h1A, first_entry + offset, 1024);
+    end
+    base = handle_of(677);
+
+    // same handle and page
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int round = 0; round < 2; round++) begin
+        first_slice = (spacing + round) % 4;
+        second_slice = (first_slice + 1 + round) % 4;
+        miss_pair(first_slice, base, 300 + spacing * 4 + round, second_slice, base,
+                  301 + spacing * 4 + round + 40, spacing, first_write, second_write);
+        $display("lookups %0d cycles apart: first writes %0d and %0d cycles after the first beat",
+                 spacing, first_write, second_write);
+        if (spacing <= 4 && second_write - first_write > MERGE_SLACK) begin
+          fail($sformatf("slices %0d and %0d missing on one page %0d cycles apart: second write %0d cycles after the first, so the lookups were not merged",
+                         first_slice, second_slice, spacing, second_write - first_write));
+        end
+      end
+    end
+
+    // tags one bit apart: bits 0 to 9 of the index, 10 to 15 of the key, then page bits 0 to 11
+    pair = 0;
+    for (int tag_bit = 0; tag_bit < 28; tag_bit++) begin
+      other = base;
+      page = 0;
+      other_page = 0;
+      if (tag_bit < 16) begin
+        other[tag_bit] = !other[tag_bit];
+      end else begin
+        other_page = 1 << (tag_bit - 16);
+      end
+      for (int spacing = 1; spacing <= 4; spacing++) begin
+        for (int order = 0; order < 2; order++) begin
+          first_slice = (tag_bit + spacing + order) % 4;
+          second_slice = (first_slice + 1 + (tag_bit + order) % 3) % 4;
+          if (order == 0) begin
+            miss_pair(first_slice, base, page * 1024 + (pair % 500), second_slice, other,
+                      other_page * 1024 + 500 + (pair % 500), spacing, first_write,
+                      second_write);
+          end else begin
+            miss_pair(first_slice, other, other_page * 1024 + (pair % 500), second_slice, base,
+                      page * 1024 + 500 + (pair % 500), spacing, first_write, second_write);
+          end
+          pair++;
+        end
+      end
     end
   endtask
 
@@ -1336,7 +1586,9 @@ module rpe_tb;
     drain_against_miss();
     held_rows(miss_first);
     set_replacement();
+    two_pages_one_set();
     miss_every_slice();
+    merged_lookups();
     $display("FIGURE miss_cycles %0d", miss_cycles);
   endtask
 
@@ -1464,6 +1716,39 @@ module rpe_tb;
     wait_quiet();
   endtask
 
+  // STRAY RESPONSE AGAINST A HELD COMPLETION
+  // With the semaphore bus held, three messages of the next slice fill the completion writer,
+  // then three messages complete on the slice under test, so that one completion is held at its
+  // port and the next ones wait behind it. A response with nothing outstanding then arrives for
+  // that slice. Every semaphore and the error event must come once the bus runs again.
+  task automatic stray_against_held(int slice, logic [15:0] handle);
+    logic [7:0] m;
+    logic [7:0] stray;
+    wait_quiet();
+    sem_low_until = cycle + 100000;
+    for (int i = 0; i < 3; i++) begin
+      open_message((slice + 1) % 4, m);
+      short_beat(m, handle, 900 + 8 * slice + i, 0, 63, 0, 1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      open_message(slice, m);
+      short_beat(m, handle, 940 + 8 * slice + i, 0, 63, 0, 1);
+    end
+    wait_responses(40);
+    stray = 8'(slice);
+    while (message_busy[stray]) begin
+      stray = stray + 8'd4;
+    end
+    if (slice % 2 == 0) begin
+      port0.inject(awid_of(stray), 2'b00);
+    end else begin
+      port1.inject(awid_of(stray), 2'b00);
+    end
+    wait_cycles(30);
+    sem_low_until = cycle;
+    wait_quiet();
+  endtask
+
   // TEST: ERRORS
   task automatic test_errors();
     logic [7:0]  m;
@@ -1545,6 +1830,9 @@ module rpe_tb;
     port0.inject(awid_of(8'd204), 2'b00);
     port1.inject(awid_of(8'd248), 2'b00);
     wait_quiet();
+    for (int s = 0; s < 4; s++) begin
+      stray_against_held(s, good);
+    end
 
     // repair: beats to the invalid descriptor, its configuration, then valid beats, unbroken
     open_message(0, m);
@@ -1688,6 +1976,35 @@ module rpe_tb;
     flush_streams(6, 60);
   endtask
 
+  // ADDRESS WALK
+  // In every bank, descriptors and page-list entries at word 0 and at every single-bit word
+  // address are written and then read back, once with the banks in rising order and once in
+  // falling order. A stuck or shared address bit, or a write that reaches another bank, leaves
+  // some entry with another entry's value.
+  task automatic address_walk();
+    int words [9];
+    words = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < 4; step++) begin
+        int bank;
+        bank = pass == 0 ? step : 3 - step;
+        foreach (words[i]) begin
+          cfg_descriptor(bank * 256 + words[i], random_percent(STREAM_GENERATOR, 80),
+                         6'(random32(STREAM_GENERATOR)), random_range(STREAM_GENERATOR, 0, 4095),
+                         random_range(STREAM_GENERATOR, 1, 22'h3F_FFFF));
+          cfg_page(bank * 1024 + 4 * words[i] + 2, new_frame());
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        foreach (words[i]) begin
+          cfg_read_descriptor(bank * 256 + words[i]);
+          cfg_read_page(bank * 1024 + 4 * words[i] + 2);
+        end
+      end
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_config();
     logic [7:0] m;
     int         alternative;
@@ -1794,6 +2111,7 @@ module rpe_tb;
       cfg_read_descriptor(bank * 256 + 255);
     end
     wait_quiet();
+    address_walk();
     for (int round = 0; round < 3; round++) begin
       next_entry = 1022 + round * 1024;
       region_setup(310 + round, 6'(round + 20), 4 * 1024, -1);
@@ -1960,6 +2278,59 @@ module rpe_tb;
     wait_quiet(40000);
   endtask
 
+  // COMPLETION FAIRNESS
+  // With the semaphore bus held, slices 1 and 2 complete 16 messages each, which fills the
+  // two-entry semaphore buffer and the event register, and then slices 0 and 3 complete one
+  // each. The completion writer picks among waiting slices round robin, so once the bus runs
+  // slowly again, slices 0 and 3 are each taken within four picks, and their semaphores are
+  // among the first seven since the hold began.
+  localparam int FAIR_POSITION = 7;
+
+  task automatic completion_fairness();
+    logic [7:0] m;
+    logic [7:0] late [2];
+    int         first;
+    int         position;
+    int         saved_percent;
+    wait_quiet();
+    set_ports(100, 100, 2, 12);
+    first = semaphore_order.size();
+    sem_low_until = cycle + 100000;
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 1; s <= 2; s++) begin
+        open_message(s, m);
+        add_packet(0, m, handle_of(81), 32'(take_span(81, 64, 0)), 64, 0, 1, 0);
+      end
+    end
+    flush_in_order(1);
+    wait_responses(40);
+    open_message(0, late[0]);
+    open_message(3, late[1]);
+    foreach (late[i]) begin
+      add_packet(0, late[i], handle_of(81), 32'(take_span(81, 64, 0)), 64, 0, 1, 0);
+    end
+    flush_in_order(1);
+    wait_responses(40);
+    saved_percent = sem_ready_percent;
+    sem_ready_percent = 25;
+    sem_low_until = cycle;
+    wait_quiet();
+    sem_ready_percent = saved_percent;
+    foreach (late[i]) begin
+      position = -1;
+      for (int k = first; k < semaphore_order.size() && position < 0; k++) begin
+        if (semaphore_order[k] == late[i]) begin
+          position = k - first + 1;
+        end
+      end
+      $display("slice %0d: semaphore %0d of the held burst", late[i][1:0], position);
+      if (position < 0 || position > FAIR_POSITION) begin
+        fail($sformatf("slice %0d waited with its completion until semaphore %0d of the held burst, after more than three picks of other slices",
+                       late[i][1:0], position));
+      end
+    end
+  endtask
+
   // TEST: SHORT MESSAGES
   task automatic test_short();
     logic [7:0] m;
@@ -2043,6 +2414,8 @@ module rpe_tb;
     flush_in_order(1);
     wait_quiet();
 
+    completion_fairness();
+
     // one-beat messages of a full line and of part of a line, with slow responses
     gen_next[80] = 0;
     set_ports(100, 100, 80, 160);
@@ -2067,6 +2440,46 @@ module rpe_tb;
       end
     end
     flush_in_order(1);
+    wait_quiet();
+  endtask
+
+  // DESCRIPTORS ACROSS A RESET
+  // Descriptors at the first and last word and at every single-bit and single-zero word of each
+  // bank are made valid before a reset. Reset must make every one of them invalid, so each reads
+  // back invalid afterwards and a beat to one fails.
+  function automatic void spread_indexes(ref int indexes[$]);
+    indexes.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      indexes.push_back(bank * 256);
+      indexes.push_back(bank * 256 + 255);
+      for (int k = 0; k < 8; k++) begin
+        indexes.push_back(bank * 256 + (1 << k));
+        indexes.push_back(bank * 256 + (255 ^ (1 << k)));
+      end
+    end
+  endfunction
+
+  task automatic spread_descriptors();
+    int indexes[$];
+    spread_indexes(indexes);
+    foreach (indexes[i]) begin
+      cfg_descriptor(indexes[i], 1, 6'h15, 0, 22'h3F_FFFF);
+    end
+    cfg_page(0, new_frame());
+    wait_quiet();
+  endtask
+
+  task automatic spread_after_reset();
+    logic [7:0] m;
+    int         indexes[$];
+    spread_indexes(indexes);
+    foreach (indexes[i]) begin
+      cfg_read_descriptor(indexes[i]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      open_message(s, m);
+      short_beat(m, {6'h15, 10'(indexes[s * 18 + 3])}, 5 + s, 0, 63, 0, 1);
+    end
     wait_quiet();
   endtask
 
@@ -2096,6 +2509,7 @@ module rpe_tb;
     region_setup(91, 6'h3E, 4 * 1024, -1);
     random_traffic(8, 90, 91, 2000, 4);
     wait_quiet();
+    spread_descriptors();
 
     for (int round = 0; round < 3; round++) begin
       region_setup(90, 6'h3F, 4 * 1024, -1);
@@ -2113,6 +2527,9 @@ module rpe_tb;
       end
       reset_and_check(8, old_id);
       sem_low_until = 0;
+      if (round == 0) begin
+        spread_after_reset();
+      end
       if (round == 2) begin
         region_setup(91, 6'h3E, 4 * 1024, -1);
         port0.aw_low_until = cycle + 800;
