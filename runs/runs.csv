@@ -49,3 +49,7 @@ r07g,rpe_region_table,cts,-135.2,-2107.5,14.5,,,772.2,53.9,5357,first repair wit
 r07g,rpe_region_table,grt,-115.8,-3782.5,15.0,0,,772.2,53.9,5357,
 r07g,rpe_region_table,route,-115.8,-933.6,7.7,0,6,795.4,54.0,5384,8 router passes; cell area and utilization before fill
 r07g,rpe_region_table,final,-77.1,-434.5,9.1,0,6,795.4,54.0,5384,extracted; hold SS -1.1; GDS vias checked; views written
+r09,rpe_slice,place,-580.9,-421409.8,-5.0,,,12097.5,54.0,70998,RTL dbee764; placement unchanged from r07f
+r09,rpe_slice,cts,-374.7,-105743.1,-137.8,,,13671.9,58.8,85027,func pass; memory buffers beside their feeds one level above the leaves; hold margin 0 and cap of 12% reached at 9678 buffers
+r09,rpe_slice,cts,-426.0,-471694.5,-69.8,,,14462.2,61.2,95868,after the shift pass (cap reached at 10841 buffers); 20519 hold buffers; 335 ps hold skew at one long leaf; views_cts written
+r09,rpe_slice,grt,,,,145358,,14462.2,61.2,95868,first pass of the global router; 87% at the write-combining tag table (128 gated rows); stage stopped in its congestion iterations

@@ -113,11 +113,16 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each memory gets one tree buffer at its clock pins, fed from the tree net whose pins
-# lie nearest and that feeds no other memory yet: a leaf net, or with
-# cts_memory_levels_up the net that many levels above the leaves, which clocks the
-# memory earlier and meets part of its 50 ps of input hold by clock placement. Memories
-# that shared a leaf loaded it with 60 fF of wire, which took 350 ps onto their clocks.
+# Each memory gets one tree buffer, fed from the tree net whose pins lie nearest and
+# that feeds no other memory yet: a leaf net, or with cts_memory_levels_up the net that
+# many levels above the leaves, which clocks the memory earlier and meets part of its
+# 50 ps of input hold by clock placement. Memories that shared a leaf loaded it with
+# 60 fF of wire, which took 350 ps onto their clocks. The buffer stands at the memory's
+# clock pins, or with cts_memory_buffer_at feed beside the feed's nearest pin, so that
+# the wire to the memory hangs on the memory's own buffer and not on a register leaf.
+# Memories may then share a feed, which adds only a buffer's input to it.
+set buffer_at_feed [expr {[info exists cts_memory_buffer_at] && $cts_memory_buffer_at eq "feed"}]
+set feed_passes [expr {$buffer_at_feed ? {any} : {free any}}]
 set memory_pins [dict create]
 foreach {iterm name} $detached {
   dict lappend memory_pins [[$iterm getInst] getName] $iterm $name
@@ -151,7 +156,8 @@ dict for {memory pins} $memory_pins {
   lassign [pin_center $iterm] x y
   set best $root
   set best_distance 0
-  foreach pass {free any} {
+  set best_point [list $x $y]
+  foreach pass $feed_passes {
     dict for {feed net} $feeds {
       if {$pass eq "free" && [dict exists $used_feeds $feed]} {
         continue
@@ -165,6 +171,7 @@ dict for {memory pins} $memory_pins {
         if {$best eq $root || $distance < $best_distance} {
           set best $net
           set best_distance $distance
+          set best_point [list $other_x $other_y]
         }
       }
     }
@@ -178,8 +185,9 @@ dict for {memory pins} $memory_pins {
     $pin connect $best
     lappend loads [$pin getName]
   }
+  lassign [expr {$buffer_at_feed ? $best_point : [list $x $y]}] buffer_x buffer_y
   insert_buffer -buffer_cell $tree_buffer -load_pins $loads \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name clkmem_$memory_index -net_name clkmem_net_$memory_index
   [$iterm getNet] setSigType CLOCK
   utl::info FLW 61 [format "%s fed from %s through clkmem_%d, %.1f um from its nearest pin" \
@@ -210,11 +218,18 @@ report_worst_slack -min
 # TIMING REPAIR
 # Setup first at both corners, then hold with a margin that leaves room for the routed
 # parasitics and for the top's flat timing. Setup repair keeps existing buffers, because
-# it took out the input buffers and hold buffers of the ports (run r07d).
+# it took out the input buffers and hold buffers of the ports (run r07d). A level can
+# cap the hold buffers with hold_buffer_percent. Reaching the cap (RSZ-0060) ends the
+# repair with the buffers in place, and the stage goes on.
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal {*}$setup_repair_options
 elapsed "setup repair"
 report_worst_slack -max
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 30
+}
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 62 "hold repair stopped: $message"
+}
 elapsed "hold repair"
 legalize
 check_placement

@@ -14,7 +14,12 @@ set_wire_rc -clock -layer M5
 # so that every chain link, gated or not, gets its hold check at both corners.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 30
+}
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 63 "shift hold repair stopped: $message"
+}
 elapsed "shift hold repair"
 
 if {[llength $black_boxes] > 0} {

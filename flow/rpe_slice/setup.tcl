@@ -37,10 +37,15 @@ set cts_detached_masters $macros
 set cts_cluster_size 30
 set cts_cluster_diameter 60
 set cts_ndr root_only
-set cts_memory_levels_up 0  ;# a feed from the trunk put 200 ps on a quarter of the registers (run r07b)
+set cts_memory_levels_up 1
+set cts_memory_buffer_at feed  ;# memory wires of up to 143 um on register leaves put 360 ps of skew between registers (run r07f)
 set setup_margin_ps 10
-set hold_margin_ps 15
 set setup_repair_options {-repair_tns 20}
+
+# Hold repair is bounded while setup misses by 580 ps from the RTL, so that a first pass
+# reaches sign-off and every miss is measured there.
+set hold_margin_ps 0
+set hold_buffer_percent 12
 
 # ROUTING
 set min_routing_layer M2
