@@ -53,3 +53,7 @@ r09,rpe_slice,place,-580.9,-421409.8,-5.0,,,12097.5,54.0,70998,RTL dbee764; plac
 r09,rpe_slice,cts,-374.7,-105743.1,-137.8,,,13671.9,58.8,85027,func pass; memory buffers beside their feeds one level above the leaves; hold margin 0 and cap of 12% reached at 9678 buffers
 r09,rpe_slice,cts,-426.0,-471694.5,-69.8,,,14462.2,61.2,95868,after the shift pass (cap reached at 10841 buffers); 20519 hold buffers; 335 ps hold skew at one long leaf; views_cts written
 r09,rpe_slice,grt,,,,145358,,14462.2,61.2,95868,first pass of the global router; 87% at the write-combining tag table (128 gated rows); stage stopped in its congestion iterations
+r10a,rpe_top,place,-143.7,-10912.1,,,,,86.9,,RTL f41a743; slice outline 463.10 um from its floorplan with the old slice timing view; west strip 5.62 um; trial
+r10b,rpe_top,place,-122.2,-4365.1,-7.7,,,6402.1,86.9,36515,new slice placed abstract; west 5.62 middle 4.32 east 1.46 um; 134 failing endpoints; worst held_packet to reply_address; SLVT 6.5%
+r10c,rpe_top,scan,,,,,,,,,r10b stitched: 16 chains of 5112 to 5113; shift simulation 16 of 16; floorplan check 18 of 18; early signoff 5 passed
+r10d,rpe_top,cts,,,,,,,,,slice views from its tree database; scan net repair made no progress in 33 min; stopped

@@ -38,16 +38,20 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # write-out bus lies at the same x and the crossbar takes the four copies straight down
 # on M7. The region table stands east of them. Partitions sit on a grid of 0.432 um in x
 # and 0.192 um in y, which keeps their M4 and M5 pins on the top's tracks.
-# The west strip holds the input flops and most of the ingress FIFO (about 2,100 um2 of
-# flops), so it gets the widest strip allowed. The middle and east strips share the rest.
+# Across the die the slices and the region table leave only the three strips. The middle
+# strip keeps at least strip_min for the arbiter. The region table has no pins on its east
+# edge, so the east strip may shrink to the core margin. The west strip holds the input
+# flops and the head of the ingress FIFO and takes the rest, up to 12 um.
 set row_gap [expr {($die_height - 4 * $slice_height) / 5}]
-set slice_x [expr {floor($strip_max / 0.432 + 1e-9) * 0.432}]
+set across [expr {$die_width - $slice_width - $table_width}]
+set slice_x [expr {floor(min($strip_max, $across - $strip_min - $core_margin) / 0.432 + 1e-9) * 0.432}]
 foreach index {0 1 2 3} {
   set y [on_grid [expr {$row_gap + (3 - $index) * ($slice_height + $row_gap)}] 0.192]
   dict set slice_y $index $y
   place_macro [$block findInst u_slice$index] $slice_x $y R0
 }
-set table_x [on_grid [expr {($slice_x + $slice_width + $die_width - $table_width) / 2}] 0.432]
+set table_x [expr {max(ceil(($slice_x + $slice_width + $strip_min) / 0.432 - 1e-9) * 0.432,
+  [on_grid [expr {($slice_x + $slice_width + $die_width - $table_width) / 2}] 0.432])}]
 set table_y [on_grid [expr {($die_height - $table_height) / 2}] 0.192]
 place_macro [$block findInst u_region_table] $table_x $table_y R0
 
@@ -80,9 +84,10 @@ foreach index {1 2 3} {
     [expr {[dict get $slice_y [expr {$index - 1}]] - [dict get $slice_y $index] - $slice_height}]
 }
 dict for {name width} $strips {
-  if {$width > $strip_max + 1e-6 || $width < $strip_min - 1e-6} {
+  set least [expr {$name eq "east" ? $core_margin : $strip_min}]
+  if {$width > $strip_max + 1e-6 || $width < $least - 1e-6} {
     utl::error FLW 71 [format "strip %s is %.3f um, outside %.2f to %.2f um; the partition outlines do not fit a 3:2 die" \
-      $name $width $strip_min $strip_max]
+      $name $width $least $strip_max]
   }
 }
 # The strips' boxes are kept in the database for the placement report of their fill.
@@ -211,10 +216,11 @@ proc fence {name patterns boxes} {
   utl::info FLW 75 "group $name: [llength $members] instances"
 }
 
-# The ingress FIFO fills the west strip and the west mouths of the channels between the
-# slices, under the spine.
-set mouth 60.0
-set ingress_boxes [list [list 0 0 $slice_x $die_height]]
+# The ingress FIFO fills the west strip and the west mouths of the north strip and of the
+# channels between the slices, under the spine. Each mouth ends past the beat pins.
+set mouth 90.0
+set ingress_boxes [list [list 0 0 $slice_x $die_height] \
+  [list $slice_x $slice_top [expr {$slice_x + $mouth}] $die_height]]
 foreach index {1 2 3} {
   lappend ingress_boxes [list $slice_x [expr {[dict get $slice_y $index] + $slice_height}] \
     [expr {$slice_x + $mouth}] [dict get $slice_y [expr {$index - 1}]]]
