@@ -9,8 +9,9 @@ the behaviour seen at them are those of the interface specification, section "Pa
 This note describes the slice as built, with the rules that its verification needs.
 
 The slice is built from eight units below ``rpe_slice``, which holds the stage valids, the slot
-fields of every stage and the stall logic. The reset input is registered once beside its pin and the slice runs on that
-local reset, so every control flop is cleared on the fifth edge after the top's ``rst_n`` falls.
+fields of every stage and the stall logic. The reset input is registered once beside its pin and
+the slice runs on that local reset, so every control flop is cleared on the fifth edge after the
+top's ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +90,9 @@ Stalls and freeze
 
 Every stall is decoded from flops with a few gates. Stalls drive clock-gate enables and SRAM
 enables only. The packet-end hold is itself a flop, set from the slots that S4 and S5 will hold
-in the next cycle. There are five holds of the front and one freeze of the whole slice.
+in the next cycle. So are the miss wait and the flag that the S4 slot may push a full line, which
+are also updated when the answer reaches the S4 registers. There are five holds of the front and
+one freeze of the whole slice.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +216,9 @@ The 256 way-valid bits are flops. They are read for the S1 set in the cycle the 
 travel with it to S4. They cannot change between the SRAM read in S0 and that cycle, because a
 fill moves the front. The valid bits of a fill are written one cycle after the fill cycle, which
 keeps the stall decode out of the 256 flops. Nothing reads them in that cycle, because S0 waits
-in the fill cycle and S1 is empty in the next. An invalidation clears them all in the cycle after
-the ``invalidate`` pulse.
-It is given only while the slice is idle.
+in the fill cycle and S1 is empty in the next. An invalidation clears them all two cycles after
+the ``invalidate`` pulse, from a register beside the valid bits, because the pin register stands
+at the slice edge. It is given only while the slice is idle.
 
 In S3 a way hits when its travelling valid bit is set and its tag matches. A hit fails when its key
 differs from the handle's key, or when its limit is not zero and ``n[9:0]`` is not below the limit.
@@ -255,11 +258,20 @@ error answer writes nothing and the slot fails.
 In the fill cycle every slot in S1, S2 or S3 of the same set takes the filled way and its valid bit
 into its row, and the S3 compare of that cycle sees it as well. These rows are loaded only when the
 front moves, which with a missed slot in S4 happens only in its fill cycle, so the forward is
-decided from the S4 slot's flops without the stall decode. From the S4 miss flop (cycle 0),
-``miss_valid`` is high in cycle 1, and an answer on the pins in cycle 8 is written at the end of
-cycle 10, when the front moves again. This is within the interface limit of 11 cycles, and the
-extra cycle takes the answer register out of the S4 paths to the queue and the write-combining
-tags.
+decided from the S4 slot's flops without the stall decode.
+
+The forward into each of the three rows and the victim are registered one cycle ahead. A forward
+can only begin in a cycle in which the front waits, so the sets compared for it are those of the
+next cycle, and the victim cannot change while the missed slot waits in S4. For the same reason the
+S3 slot and the answer are fixed in the cycle before the forward, and the filled way is compared
+with the S3 slot in that cycle. The S3 compare checks the registered ways, and the forward selects
+the registered result of the filled way in place of the victim's. Each way is checked for key and
+limit on its own, because a tag is never held in two ways of a set.
+
+From the S4 miss flop (cycle 0), ``miss_valid`` is high in cycle 1, and an answer on the pins in
+cycle 8 is written at the end of cycle 10, when the front moves again. This is within the interface
+limit of 11 cycles, and the extra cycle takes the answer register out of the S4 paths to the queue
+and the write-combining tags.
 
 Write-combining buffer
 ----------------------
@@ -276,8 +288,9 @@ same cycle.
 
 The tag, owner and valid bit are read from the 128 rows by the S3 index and registered as the slot
 moves into S4, so S4 only compares them with its physical line and entry. The row select is
-decoded from the S2 index and registered one-hot as the slot moves into S3. Two changes to the row
-can fall into that cycle, and both are forwarded:
+decoded from the S2 index and registered one-hot as the slot moves into S3, and it moves on with
+the slot into S4, where it selects the row that the slot writes. Two changes to the row can fall
+into that cycle, and both are forwarded:
 
 * The S4 slot that leaves writes the same index. The registered row is then the leaving slot's
   tag and owner, with the valid bit set. The front loads S4 only when the S4 slot leaves, so this
@@ -286,6 +299,11 @@ can fall into that cycle, and both are forwarded:
 
 While the slot waits in S4 only the sweep can change its row, and a sweep read of its index clears
 the registered valid bit as well.
+
+The merge kind of the S5 slot and the S6 forward each drive several hundred selects, so each is
+kept in two flops, the second inverted. The side buffer takes its line byte by byte: the slot's
+byte where a merge has one, else the old byte under the old mask. For an eviction or a swept line
+this is the old line, because such a line is pushed only with a mask that is not empty.
 
 The rows take the frame of a written tag from their own copy of the S4 frame register. The copy
 is held inverted, which keeps synthesis from merging it with the frame register, so that it can be
@@ -356,7 +374,8 @@ or the slice is frozen, so the queue's input select does not wait for the S4 slo
 translation check. A line enters only while the queue holds fewer than ``WRITE_QUEUE_DEPTH``
 lines. The select takes only the freeze causes that come from flops (the side buffer and the
 total). The third cause is a full queue, in which no line enters, so the 624 selects do not wait
-for the miss and hold decode.
+for the miss and hold decode. The select itself is registered from the S4 slot, the total and the
+side buffer of the next cycle, in two flops (one inverted) that drive half of the selects each.
 
 A swept line leaves the write-combining buffer through the same port as an evicted line. The
 sweep reads only while the side buffer is empty and the S5 slot cannot push, and in the cycle of
@@ -367,7 +386,8 @@ and a body of ``WRITE_QUEUE_DEPTH`` - 1 entries. An entry holds the line (42 bit
 strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. The
 head's next value is the body's oldest entry, or the incoming line when the body is empty, whether
 or not the grant is high. The head and body occupancy follow from the count, which includes the
-head.
+head. Whether the body is empty is also registered beside the count, in two flops (one inverted)
+that select half of the head's next value each.
 
 The grant arrives late from the top, so it reaches only three clock-gate enables, each through a
 single gate whose other input is a flop or a short decode:
@@ -430,13 +450,14 @@ A line is counted for its entry when it is pushed, never for an empty mask:
      - its read data are captured, one cycle after the sweep read
      - message being completed
 
-A count is registered in that cycle, with its entry in binary and one-hot, and added to the
-entry's 9-bit counter in the next. A write
-response (registered at the pin) decrements its entry's counter, and one with ``resp_error`` marks
-the entry in error. A response for an entry whose counter is zero changes nothing and becomes a
-done event of kind 1. A slice total of counted lines is kept as well, and the freeze at a total
-above 250 leaves room for the two counts in the register and two more that can start, so no
-counter passes 256.
+A count is registered in that cycle, with its entry in binary and one-hot (all zero without an
+S4 count), and added to the entry's 9-bit counter in the next. Each counter forms its sums for +1, +2
+and -1 from its own flops, and the counts and the response only select one of them. A write
+response is registered at the pin and once more beside the counters, there with its entry one-hot,
+and then decrements its entry's counter, and one with ``resp_error`` marks the entry in error. A
+response for an entry whose counter is zero changes nothing and becomes a done event of kind 1. A
+slice total of counted lines is kept as well, and the freeze at a total above 250 leaves room for
+the two counts in the register and two more that can start, so no counter passes 256.
 
 The completion sequence takes one message at a time:
 
@@ -471,9 +492,10 @@ The completion sequence takes one message at a time:
 An S4 slot that writes a tag clears the same index in the vector, so a line evicted during the
 sweep is pushed once, by its eviction. The sweep takes the read port in a cycle without a partial
 S4 slot. When it has lost once, it holds the S4 slot for a cycle. It does not read in a frozen
-cycle or when the total is 250 or more. The registered index is stale in the first cycle after the
-vector is built and in the cycle after an S4 slot cleared that very index, and the sweep does not
-read with a stale index.
+cycle or when the total is 250 or more. Its view of the freeze takes the total from an inverted
+copy of the total flag, so that this flag can be placed beside the sweep. The registered index is
+stale in the first cycle after the vector is built and in the cycle after an S4 slot cleared that
+very index, and the sweep does not read with a stale index.
 
 The done registers drive ``done_valid``, ``done_kind``, ``done_entry``, ``done_count`` and
 ``done_error``. The count and the error flag of the message being completed are registered

@@ -618,15 +618,12 @@ lock,design,bench,mutants -j 3``:
      - 19 of 20
      - 6.8 s
 
-The check of two pages of one set passes on the RTL, also with unknown values made random, but
-fails on every slice as the mutant check reads the RTL through Yosys (the second page misses
-again). The mutant check then stops before its draw on the top and slice levels. The rates of
-those two levels were therefore measured with that one check left out, and the difference
-between the two readings of the RTL is open (below).
-
-Open points
------------
-
-* ``test=misses`` fails the check of two pages of one set on the RTL as Yosys reads it for the
-  mutant check, on every slice, while it passes on the RTL in Verilator and in the sign-off
-  bench. If synthesis builds the same reading, the slice keeps only one way of a set.
+The check of two pages of one set first failed on every slice as the mutant check reads the
+RTL through Yosys. Yosys wrote the translation cache's writes into a part-select at
+``victim*64`` as a select at a negative offset, which Verilator 5.046 reads as no offset, so
+ways 1 to 3 of a fill were written as zeros in that reading only. An equivalence check in Yosys
+showed the cache's own reading correct, and the synthesized slice passed every gate-level run.
+The cache now merges the victim way through a per-way select, both readings agree, and the rates
+above for the top and the slice were measured again with the check in (top 30 of 30 and 20 of
+20, slice 27 of 30 and 19 of 20). The rates before that fix were measured on a reading whose
+ways 1 to 3 were always zero.

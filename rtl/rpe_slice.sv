@@ -128,9 +128,14 @@ module rpe_slice #(
   logic [63:0]  s4_mask;
   logic         s4_full;
   logic         s3_partial;
+  logic         s3_full;
   logic         s4_partial;
+  logic         s3_good;
   logic         s4_miss;
+  logic         s4_wait;
   logic         s4_fail;
+  logic         fill_arrive;
+  logic         fill_good;
   logic [31:0]  s4_frame;
   logic [31:0]  s4_frame_inverse;
   logic [41:0]  s4_physical;
@@ -145,7 +150,6 @@ module rpe_slice #(
   logic         freeze_early;
   logic         freeze;
   logic         sweep_allow;
-  logic         miss_wait;
   logic         bitmap_hold;
   logic         s4_hold;
   logic         front_move;
@@ -183,6 +187,10 @@ module rpe_slice #(
   logic [5:0]   clear_entry;
   logic [63:0]  clear_select;
   logic         total_high;
+  logic         total_high_next;
+  logic         total_high_n;
+  logic         s4_full_next;
+  logic         s5_may_push_next;
   logic         total_low;
 
   logic         s1_clk;
@@ -243,7 +251,18 @@ module rpe_slice #(
   // Every stall is decoded from flops. A freeze stops S0 to S6 and the sweep, and is raised when the
   // queue or the side buffer could overflow in this cycle. Up to two counts are in their register
   // and two more can start, so the total is held at 250 to keep it within 256.
-  assign s4_push_possible = s4_valid && s4_full && !s4_fail && (!s4_miss || fill_have);
+  // Whether the S4 slot may push a full line is registered from the slot that S4 will hold, and
+  // taken again from the answer when it arrives.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s4_push_possible <= 1'b0;
+    end else if (front_move) begin
+      s4_push_possible <= s3_valid && s3_full && s3_good;
+    end else if (fill_arrive) begin
+      s4_push_possible <= s4_valid && s4_full && fill_good;
+    end
+  end
+
   assign side_can_move    = !(s4_valid && s4_full) && (queue_count < 3'(WRITE_QUEUE_DEPTH));
   assign freeze_queue     = (queue_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
   assign freeze_side      = side_held && s5_may_push && !side_can_move;
@@ -252,8 +271,7 @@ module rpe_slice #(
   assign freeze           = freeze_queue || freeze_early;
   assign sweep_allow      = total_low;
 
-  assign miss_wait   = s4_miss && !fill_have;
-  assign s4_hold     = s4_valid && (miss_wait || bitmap_hold || sweep_hold || write_hold);
+  assign s4_hold     = s4_wait || (s4_valid && (bitmap_hold || sweep_hold || write_hold));
   assign front_move  = !freeze && !s4_hold;
   assign cache_fill  = front_move && s4_valid && s4_miss;
   assign s0_move     = front_move && !cache_fill;
@@ -405,6 +423,7 @@ module rpe_slice #(
     .s4_data    (s4_data),
     .s4_mask    (s4_mask),
     .s3_partial (s3_partial),
+    .s3_full    (s3_full),
     .s4_full    (s4_full),
     .s4_partial (s4_partial)
   );
@@ -433,8 +452,12 @@ module rpe_slice #(
     .fill_frame      (fill_frame),
     .fill_limit      (fill_limit),
     .invalidate      (invalidate),
+    .s3_good         (s3_good),
     .s4_miss         (s4_miss),
     .fill_have       (fill_have),
+    .fill_arrive     (fill_arrive),
+    .fill_good       (fill_good),
+    .s4_wait         (s4_wait),
     .s4_fail         (s4_fail),
     .s4_frame        (s4_frame),
     .s4_frame_inverse (s4_frame_inverse),
@@ -443,8 +466,9 @@ module rpe_slice #(
     .miss_page       (miss_page)
   );
 
-  assign s4_physical = {s4_frame, s4_line[9:0]};
-  assign s4_push     = s4_advance && s4_full && !s4_fail;
+  assign s4_physical  = {s4_frame, s4_line[9:0]};
+  assign s4_full_next = front_move ? (s3_valid && s3_full) : (s4_valid && s4_full);
+  assign s4_push     = front_move && s4_push_possible;
 
   // WRITE-COMBINING BUFFER
   rpe_slice_wcbuf u_wcbuf (
@@ -466,6 +490,7 @@ module rpe_slice #(
     .s4_data        (s4_data),
     .s4_mask        (s4_mask),
     .freeze         (freeze),
+    .sweep_freeze   (freeze_queue || freeze_side || !total_high_n),
     .sweep_match    (sweep_match),
     .sweep_active   (sweep_active),
     .sweep_entry    (sweep_entry),
@@ -481,6 +506,7 @@ module rpe_slice #(
     .side_strb      (side_strb),
     .side_entry     (side_entry),
     .s5_may_push    (s5_may_push),
+    .s5_may_push_next (s5_may_push_next),
     .s5_evict       (s5_evict),
     .s5_evict_owner (s5_evict_owner)
   );
@@ -517,6 +543,9 @@ module rpe_slice #(
     .scan_en     (scan_en),
     .s4_full     (s4_valid && s4_full),
     .freeze_early (freeze_early),
+    .s4_full_next (s4_full_next),
+    .total_high_next (total_high_next),
+    .s5_may_push_next (s5_may_push_next),
     .s4_push     (s4_push),
     .s4_line     (s4_physical),
     .s4_data     (s4_data),
@@ -564,6 +593,8 @@ module rpe_slice #(
     .clear_entry       (clear_entry),
     .clear_select      (clear_select),
     .total_high        (total_high),
+    .total_high_next   (total_high_next),
+    .total_high_n      (total_high_n),
     .total_low         (total_low),
     .done_valid        (done_valid),
     .done_kind         (done_kind),
@@ -589,6 +620,7 @@ module rpe_slice #(
       assert (!(s4_push && (queue_count >= 3'(WRITE_QUEUE_DEPTH))));
       assert (!(invalidate && !idle));
       assert (bitmap_hold == (s4_valid && s4_packet_end && s5_valid && s5_packet_end));
+      assert (s4_push_possible == (s4_valid && s4_full && !s4_fail && (!s4_miss || fill_have)));
       assert (WRITE_QUEUE_DEPTH >= 1 && WRITE_QUEUE_DEPTH <= 4);
     end
   end

@@ -9,6 +9,9 @@ module rpe_slice_outq #(
   // sources
   input  logic         s4_full,              // S4 holds a full line, pushed or not
   input  logic         freeze_early,         // the freeze causes that come from flops
+  input  logic         s4_full_next,         // the same three for the next cycle
+  input  logic         total_high_next,
+  input  logic         s5_may_push_next,
   input  logic         s4_push,
   input  logic [41:0]  s4_line,
   input  logic [511:0] s4_data,
@@ -40,6 +43,8 @@ module rpe_slice_outq #(
   logic [WIDTH-1:0] side_store;
   logic             take_side;
   logic             s4_first;
+  logic             s4_first_n;            // inverted copy for half of the selects
+  logic             side_held_next;
   logic             has_room;
 
   logic             push;
@@ -52,6 +57,8 @@ module rpe_slice_outq #(
   logic             head_load;
   logic [WIDTH-1:0] head_next;
   logic             body_empty;
+  logic             body_empty_q;          // body_empty beside the count, for half the head
+  logic             body_used_q;           // its inverse, for the other half
   logic [WIDTH-1:0] body_head;
   logic             count_change;
   logic [2:0]       count_next;
@@ -71,10 +78,24 @@ module rpe_slice_outq #(
   // not wait for the hold decode and the translation check of the S4 slot. The select takes only
   // the freeze causes that come from flops. The other cause is a full queue, in which nothing
   // enters, so the 624 selects do not wait for the miss and hold decode either.
-  assign s4_first   = s4_full && !freeze_early;
+  // The select is registered from the next cycle's S4 line, total and side buffer, and kept in two
+  // flops, the second inverted, because it drives 624 selects.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_first   <= 1'b0;
+      s4_first_n <= 1'b1;
+    end else begin
+      s4_first   <= s4_full_next && !total_high_next && !(side_held_next && s5_may_push_next);
+      s4_first_n <= !(s4_full_next && !total_high_next && !(side_held_next && s5_may_push_next));
+    end
+  end
+
   assign take_side  = !s4_first && side_held && has_room;
   assign push       = s4_push || take_side;
-  assign push_word  = s4_first ? s4_word : side_store;
+  assign push_word[WIDTH-1:WIDTH/2] = s4_first ? s4_word[WIDTH-1:WIDTH/2]
+                                               : side_store[WIDTH-1:WIDTH/2];
+  assign push_word[WIDTH/2-1:0]     = s4_first_n ? side_store[WIDTH/2-1:0]
+                                                 : s4_word[WIDTH/2-1:0];
 
   // SIDE BUFFER
   // One line, from S5 or from the sweep, is enough, because every unaligned packet leaves S4 two
@@ -91,11 +112,13 @@ module rpe_slice_outq #(
     side_store <= side_word;
   end
 
+  assign side_held_next = (side_held && !take_side) || side_push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_held <= 1'b0;
     end else begin
-      side_held <= (side_held && !take_side) || side_push;
+      side_held <= side_held_next;
     end
   end
 
@@ -105,7 +128,10 @@ module rpe_slice_outq #(
   // enter, so the grant meets only flops in the clock-gate enable.
   assign head_wait = !head_valid && (s4_full || side_held);
   assign head_load = wo_grant || head_wait;
-  assign head_next = body_empty ? push_word : body_head;
+  assign head_next[WIDTH-1:WIDTH/2] = body_empty_q ? push_word[WIDTH-1:WIDTH/2]
+                                                   : body_head[WIDTH-1:WIDTH/2];
+  assign head_next[WIDTH/2-1:0]     = body_used_q ? body_head[WIDTH/2-1:0]
+                                                  : push_word[WIDTH/2-1:0];
 
   rpe_clock_gate u_head_gate (
     .clk         (clk),
@@ -136,6 +162,8 @@ module rpe_slice_outq #(
   always_ff @(posedge count_clk) begin
     wo_count      <= count_next;
     count_inverse <= ~count_next;
+    body_empty_q  <= (count_next < 3'd2);
+    body_used_q   <= (count_next >= 3'd2);
   end
 
   assign count       = ~count_inverse;
@@ -223,6 +251,10 @@ module rpe_slice_outq #(
       assert (!(side_push && side_held && !take_side));
       assert (!(push && head_valid && !(wo_grant && body_empty) && (BODY == 0)));
       assert (wo_count == count);
+      assert (s4_first == (s4_full && !freeze_early));
+      assert (s4_first_n == !s4_first);
+      assert (body_empty_q == body_empty);
+      assert (body_used_q == !body_empty);
     end
   end
 

@@ -14,6 +14,7 @@ module rpe_slice_rotator (
   output logic [511:0] s4_data,
   output logic [63:0]  s4_mask,
   output logic         s3_partial,
+  output logic         s3_full,
   output logic         s4_full,
   output logic         s4_partial
 );
@@ -156,10 +157,11 @@ module rpe_slice_rotator (
   always_ff @(posedge s4_clk) begin
     s4_data    <= s3_data;
     s4_mask    <= s3_mask;
-    s4_full    <= (s3_mask == '1);
+    s4_full    <= s3_full;
     s4_partial <= s3_partial;
   end
 
-  assign s3_partial = (s3_mask != '0) && (s3_mask != '1);
+  assign s3_full    = (s3_mask == '1);
+  assign s3_partial = (s3_mask != '0) && !s3_full;
 
 endmodule

@@ -31,9 +31,15 @@ module rpe_slice_tcache (
   input  logic [9:0]   fill_limit,
   input  logic         invalidate,
 
+  // S3 result, for the registered stall terms
+  output logic         s3_good,              // hit without failure
+
   // S4 translation
   output logic         s4_miss,
   output logic         fill_have,
+  output logic         fill_arrive,          // the answer reaches the S4 registers in this cycle
+  output logic         fill_good,            // and the slot passes with it
+  output logic         s4_wait,              // the S4 slot waits for its answer
   output logic         s4_fail,
   output logic [31:0]  s4_frame,
   output logic [31:0]  s4_frame_inverse,     // copy for the write-combining tags
@@ -48,6 +54,7 @@ module rpe_slice_tcache (
   logic [3:0]   way_valid [64];
   logic [1:0]   round_robin;
   logic         invalidate_q;
+  logic         invalidate_clear;            // copy beside the valid bits, one cycle later
 
   logic         fill_valid_q;
   logic         fill_ready;                  // the answer is in the S4 translation registers
@@ -80,12 +87,23 @@ module rpe_slice_tcache (
 
   logic         fill_apply;
   logic         fill_forward;
+  logic         fill_forward_q;              // fill_forward one cycle ahead
+  logic         fill_forward_next;
+  logic         s2_forward;                  // the fill reaches each row, from flops
+  logic         s3_forward;
+  logic         seen_forward;
+  logic [3:0]   s2_replace;                  // way that the fill replaces in each row
+  logic [3:0]   s3_replace;
+  logic [3:0]   seen_replace;
+  logic         fill_match_q;                // filled way against the S3 slot, one cycle ahead
+  logic         fill_bad_q;
   logic         fill_apply_q;                // valid bits written one cycle after the fill
   logic [5:0]   fill_set_q;
   logic [3:0]   fill_bits_q;
   logic         fill_rotate_q;
   logic [63:0]  fill_way;
   logic [3:0]   fill_valid_set;
+  logic [1:0]   victim_next;
   logic [1:0]   victim;
   logic [3:0]   victim_bit;
 
@@ -97,11 +115,14 @@ module rpe_slice_tcache (
   logic [3:0]   s3_valid_seen;
 
   logic [15:0]  s3_tag;
+  logic [3:0]   row_match;
+  logic [3:0]   row_bad;
+  logic         fill_match;
+  logic         fill_bad;
   logic [3:0]   s3_match;
+  logic [3:0]   s3_bad;
   logic         s3_hit;
   logic [63:0]  s3_way;
-  logic         s3_key_bad;
-  logic         s3_limit_bad;
   logic         s3_fail;
   logic         s3_miss;
   logic         fill_limit_bad;
@@ -147,6 +168,16 @@ module rpe_slice_tcache (
     invalidate_q <= invalidate;
   end
 
+  // The pin register stands at the slice edge, so the 256 valid bits are cleared from a second
+  // register one cycle later. The top follows an invalidation with no beat for several cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_clear <= 1'b0;
+    end else begin
+      invalidate_clear <= invalidate_q;
+    end
+  end
+
   assign fill_have = fill_ready || fill_keep;
 
   // FILL WAY
@@ -163,23 +194,67 @@ module rpe_slice_tcache (
 
   always_comb begin
     if (!fill_valid_set[0]) begin
-      victim = 2'd0;
+      victim_next = 2'd0;
     end else if (!fill_valid_set[1]) begin
-      victim = 2'd1;
+      victim_next = 2'd1;
     end else if (!fill_valid_set[2]) begin
-      victim = 2'd2;
+      victim_next = 2'd2;
     end else if (!fill_valid_set[3]) begin
-      victim = 2'd3;
+      victim_next = 2'd3;
     end else begin
-      victim = round_robin;
+      victim_next = round_robin;
     end
+  end
+
+  // The victim is registered. A missed slot waits in S4 for many cycles before its fill, and its
+  // set, the valid bits and the round robin do not change in that time.
+  always_ff @(posedge clk) begin
+    victim <= victim_next;
   end
 
   assign victim_bit = 4'b0001 << victim;
 
+  // FORWARD CONTROL
+  // The forward of the fill cycle and the way it replaces in each row are registered one cycle
+  // ahead. The forward can only begin in a cycle in which the front waits, so the sets compared
+  // here are those of the next cycle.
+  assign fill_forward_next = !front_move
+                          && (fill_valid_q ? (s4_valid && s4_miss && !fill_error_q)
+                                           : fill_forward_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_forward_q <= 1'b0;
+      s2_forward     <= 1'b0;
+      s3_forward     <= 1'b0;
+      seen_forward   <= 1'b0;
+    end else begin
+      fill_forward_q <= fill_forward_next;
+      s2_forward     <= fill_forward_next && (s1_set == s4_set);
+      s3_forward     <= fill_forward_next && (s2_set == s4_set);
+      seen_forward   <= fill_forward_next && (s3_set == s4_set);
+    end
+  end
+
+  assign s2_replace   = victim_bit & {4{s2_forward}};
+  assign s3_replace   = victim_bit & {4{s3_forward}};
+  assign seen_replace = victim_bit & {4{seen_forward}};
+
+  // The S3 slot and the answer do not change between the cycle before a forward and the forward,
+  // so the filled way is compared with the S3 slot one cycle ahead, from the answer register.
+  always_ff @(posedge clk) begin
+    fill_match_q <= ({s4_region[9:0], s4_line[21:16]} == s3_tag);
+    fill_bad_q   <= (s4_region[15:10] != s3_region[15:10])
+                 || ((fill_limit_q != 10'd0) && (s3_line_in_page >= fill_limit_q));
+  end
+
+  // The victim way is written by a select per way, not by a part-select at a variable offset.
+  // Yosys turns that into a shift which its Verilog writer emits with a negative offset for ways
+  // 1 to 3, and a simulation of that netlist then reads the way as out of range and loses it.
   always_comb begin
-    fill_row = s4_row;
-    fill_row[victim*64 +: 64] = fill_way;
+    for (int w = 0; w < 4; w++) begin
+      fill_row[w*64 +: 64] = victim_bit[w] ? fill_way : s4_row[w*64 +: 64];
+    end
   end
 
   // TRANSLATION SRAM
@@ -217,7 +292,7 @@ module rpe_slice_tcache (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || invalidate_q) begin
+    if (!rst_n || invalidate_clear) begin
       for (int s = 0; s < 64; s++) begin
         way_valid[s] <= 4'd0;
       end
@@ -233,27 +308,16 @@ module rpe_slice_tcache (
   // ROW UPDATES ON A FILL
   // Every slot in S1 to S3 of the filled set takes the new way and its valid bit.
   always_comb begin
-    s2_row_next   = sram_read_data;
-    s2_valid_next = s1_way_valid;
-    if (fill_forward && (s1_set == s4_set)) begin
-      s2_row_next[victim*64 +: 64] = fill_way;
-      s2_valid_next = s1_way_valid | victim_bit;
-    end
-
-    s3_row_next   = s2_row;
-    s3_valid_next = s2_way_valid;
-    if (fill_forward && (s2_set == s4_set)) begin
-      s3_row_next[victim*64 +: 64] = fill_way;
-      s3_valid_next = s2_way_valid | victim_bit;
-    end
-
-    s3_row_seen   = s3_row;
-    s3_valid_seen = s3_way_valid;
-    if (fill_forward && (s3_set == s4_set)) begin
-      s3_row_seen[victim*64 +: 64] = fill_way;
-      s3_valid_seen = s3_way_valid | victim_bit;
+    for (int w = 0; w < 4; w++) begin
+      s2_row_next[w*64 +: 64] = s2_replace[w] ? fill_way : sram_read_data[w*64 +: 64];
+      s3_row_next[w*64 +: 64] = s3_replace[w] ? fill_way : s2_row[w*64 +: 64];
+      s3_row_seen[w*64 +: 64] = seen_replace[w] ? fill_way : s3_row[w*64 +: 64];
     end
   end
+
+  assign s2_valid_next = s1_way_valid | s2_replace;
+  assign s3_valid_next = s2_way_valid | s3_replace;
+  assign s3_valid_seen = s3_way_valid | seen_replace;
 
   // S1 REGISTER
   rpe_clock_gate u_s1_gate (
@@ -300,19 +364,30 @@ module rpe_slice_tcache (
   // S3 HIT CHECK
   assign s3_tag = {s3_region[9:0], s3_page_high};
 
+  // The registered ways and the filled way are compared side by side, and the forward only
+  // selects between the results. Each way is checked for key and limit on its own, which gives
+  // the result of the matching way, since a tag is never in two ways of a set.
+  assign fill_match = (fill_way[15:0] == s3_tag);
+  assign fill_bad   = (fill_way[21:16] != s3_region[15:10])
+                   || ((fill_way[63:54] != 10'd0) && (s3_line_in_page >= fill_way[63:54]));
+
   always_comb begin
     s3_way = '0;
     for (int w = 0; w < 4; w++) begin
-      s3_match[w] = s3_valid_seen[w] && (s3_row_seen[w*64 +: 16] == s3_tag);
-      s3_way      = s3_way | (s3_row_seen[w*64 +: 64] & {64{s3_match[w]}});
+      row_match[w] = s3_way_valid[w] && (s3_row[w*64 +: 16] == s3_tag);
+      s3_match[w]  = seen_replace[w] ? fill_match_q : row_match[w];
+      row_bad[w]   = (s3_row[w*64 + 16 +: 6] != s3_region[15:10])
+                  || ((s3_row[w*64 + 54 +: 10] != 10'd0)
+                   && (s3_line_in_page >= s3_row[w*64 + 54 +: 10]));
+      s3_bad[w]    = seen_replace[w] ? fill_bad_q : row_bad[w];
+      s3_way       = s3_way | (s3_row_seen[w*64 +: 64] & {64{s3_match[w]}});
     end
   end
 
-  assign s3_hit       = (s3_match != 4'd0);
-  assign s3_key_bad   = (s3_way[21:16] != s3_region[15:10]);
-  assign s3_limit_bad = (s3_way[63:54] != 10'd0) && (s3_line_in_page >= s3_way[63:54]);
-  assign s3_fail      = s3_beyond || (s3_hit && (s3_key_bad || s3_limit_bad));
-  assign s3_miss      = !s3_beyond && !s3_hit;
+  assign s3_hit  = (s3_match != 4'd0);
+  assign s3_fail = s3_beyond || ((s3_match & s3_bad) != 4'd0);
+  assign s3_miss = !s3_beyond && !s3_hit;
+  assign s3_good = s3_hit && !s3_fail;
 
   // S4 REGISTER
   rpe_clock_gate u_s4_gate (
@@ -342,15 +417,29 @@ module rpe_slice_tcache (
   assign fill_limit_bad = (fill_limit_q != 10'd0) && (s4_line[9:0] >= fill_limit_q);
 
   always_ff @(posedge translation_clk) begin
-    s4_fail_q        <= fill_valid_q ? (fill_error_q || fill_limit_bad) : s3_fail;
-    s4_frame_q       <= fill_valid_q ? fill_frame_q : s3_way[53:22];
-    s4_frame_inverse <= ~(fill_valid_q ? fill_frame_q : s3_way[53:22]);
+    s4_fail_q        <= s4_wait ? (fill_error_q || fill_limit_bad) : s3_fail;
+    s4_frame_q       <= s4_wait ? fill_frame_q : s3_way[53:22];
+    s4_frame_inverse <= ~(s4_wait ? fill_frame_q : s3_way[53:22]);
     s4_answer_error  <= fill_error_q;
     s4_answer_limit  <= fill_limit_q;
   end
 
   assign s4_fail       = s4_fail_q;
   assign s4_frame      = s4_frame_q;
+  assign fill_arrive   = fill_valid_q;
+  assign fill_good     = !(fill_error_q || fill_limit_bad);
+
+  // The wait for the answer is registered from the slot that S4 will hold. A slot that enters
+  // S4 waits when it missed, and a waiting slot stops waiting once its answer arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_wait <= 1'b0;
+    end else if (front_move) begin
+      s4_wait <= s3_valid && s3_miss;
+    end else if (fill_valid_q) begin
+      s4_wait <= 1'b0;
+    end
+  end
 
   // MISS REQUEST
   assign miss_next = s4_valid && s4_miss && !miss_sent;
@@ -383,9 +472,20 @@ module rpe_slice_tcache (
       assert (!(fill_valid && !(miss_sent && !fill_have)));
       assert (!(cache_fill && !(s4_valid && s4_miss && fill_have)));
       assert (!(fill_valid_q && !(s4_valid && s4_miss && !fill_have && !front_move)));
-      assert (!(invalidate_q && (s1_valid || s2_valid || s3_valid || s4_valid)));
+      assert (!(invalidate_clear && (s1_valid || s2_valid || s3_valid || s4_valid)));
       assert (!(front_move && (fill_forward != fill_apply)));
-      assert (!(fill_apply_q && (fill_apply || s1_valid || invalidate_q)));
+      assert (!(fill_apply_q && (fill_apply || s1_valid || invalidate_clear)));
+      assert (fill_forward_q == fill_forward);
+      assert (!(fill_forward && (s3_set == s4_set)
+                && ((fill_match_q != fill_match) || (fill_bad_q != fill_bad))));
+      assert (!(((front_move && s3_valid) || fill_valid_q) && (s4_wait != fill_valid_q)));
+      assert (!(fill_forward && (victim != victim_next)));
+      assert (s4_wait == (s4_valid && s4_miss && !fill_have));
+      assert (!(s3_valid && ((s3_match & (s3_match - 4'd1)) != 4'd0)));
+      assert (!(s3_valid && (s3_match != (s3_valid_seen & {s3_row_seen[192 +: 16] == s3_tag,
+                                                           s3_row_seen[128 +: 16] == s3_tag,
+                                                           s3_row_seen[64 +: 16] == s3_tag,
+                                                           s3_row_seen[0 +: 16] == s3_tag}))));
     end
   end
 

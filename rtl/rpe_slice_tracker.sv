@@ -34,6 +34,8 @@ module rpe_slice_tracker (
   output logic [5:0]  clear_entry,
   output logic [63:0] clear_select,         // one-hot clear_entry
   output logic        total_high,           // more than 250 lines counted and not answered
+  output logic        total_high_next,
+  output logic        total_high_n,         // inverted copy of total_high for the sweep
   output logic        total_low,            // fewer than 250
 
   // done events
@@ -63,19 +65,31 @@ module rpe_slice_tracker (
   logic        pending_side;
   logic [5:0]  pending_side_entry;
   logic [1:0]  pending_sum;
-  logic [63:0] pending_s4_bit;               // one-hot pending entries
-  logic [63:0] pending_side_bit;
+  logic [63:0] pending_s4_bit;               // one-hot pending entry, zero without a count
+  logic [63:0] pending_side_bit;             // one-hot pending entry
   logic [8:0]  total_up;
 
-  logic        resp_valid_q;
+  logic        resp_valid_q;                 // pin registers
   logic [5:0]  resp_entry_q;
   logic        resp_error_q;
+  logic        resp_valid_p;                 // copy beside the counters
+  logic [5:0]  resp_entry_p;
+  logic [63:0] resp_bit_p;                   // one-hot resp_entry_p, zero without a response
+  logic        resp_error_p;
   logic        resp_take;
   logic        stray_event;
 
   logic [8:0]  counter [64];
   logic [8:0]  counter_next [64];
-  logic [2:0]  counter_step [64];
+  logic [8:0]  counter_up [64];
+  logic [8:0]  counter_up2 [64];
+  logic [8:0]  counter_less [64];
+  logic [63:0] counter_one;
+  logic [63:0] side_up;
+  logic [63:0] step_up;
+  logic [63:0] step_up2;
+  logic [63:0] step_down;
+  logic [63:0] step_none;
   logic [63:0] counter_down;
   logic [63:0] busy_next;
   logic [63:0] counter_busy;                 // counter not zero
@@ -104,26 +118,35 @@ module rpe_slice_tracker (
   logic        done_clk;
 
   // INPUT AND COUNT REGISTERS
+  // The pending entries and the response entry are also kept one-hot, so the 64 counters do not
+  // decode them. The S4 count and the response are cleared from their one-hot copies when absent.
+  // The side count keeps its flag apart, because it is decided late from the register-file data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_s4    <= 1'b0;
-      pending_side  <= 1'b0;
-      resp_valid_q  <= 1'b0;
+      pending_s4       <= 1'b0;
+      pending_side     <= 1'b0;
+      pending_s4_bit   <= '0;
+      resp_bit_p       <= '0;
+      resp_valid_q     <= 1'b0;
+      resp_valid_p     <= 1'b0;
     end else begin
-      pending_s4    <= count_s4;
-      pending_side  <= count_side;
-      resp_valid_q  <= resp_valid;
+      pending_s4       <= count_s4;
+      pending_side     <= count_side;
+      pending_s4_bit   <= count_s4 ? (64'd1 << count_s4_entry) : 64'd0;
+      resp_bit_p       <= resp_valid_q ? (64'd1 << resp_entry_q) : 64'd0;
+      resp_valid_q     <= resp_valid;
+      resp_valid_p     <= resp_valid_q;
     end
   end
 
-  // The pending entries are also kept one-hot, so the 64 counters do not decode them.
   always_ff @(posedge clk) begin
     pending_s4_entry    <= count_s4_entry;
     pending_side_entry  <= count_side_entry;
-    pending_s4_bit      <= 64'd1 << count_s4_entry;
     pending_side_bit    <= 64'd1 << count_side_entry;
     resp_entry_q        <= resp_entry;
     resp_error_q        <= resp_error;
+    resp_entry_p        <= resp_entry_q;
+    resp_error_p        <= resp_error_q;
   end
 
   // The total and its limits are worked out for both values of the response take, which comes
@@ -131,23 +154,37 @@ module rpe_slice_tracker (
   assign pending_sum = {1'b0, pending_s4} + {1'b0, pending_side};
   assign total_up    = total + {7'd0, pending_sum};
   assign total_next  = resp_take ? total_up - 9'd1 : total_up;
+  assign total_high_next = resp_take ? (total_up > 9'd251) : (total_up > 9'd250);
 
   // OUTSTANDING COUNTERS
   // A response for an entry with nothing outstanding is not counted and becomes an event.
-  assign resp_take   = resp_valid_q && counter_busy[resp_entry_q];
-  assign stray_event = resp_valid_q && !counter_busy[resp_entry_q];
+  // The response is registered once more beside the counters, because the pin registers stand at
+  // the slice edge and the entry decode fans out to all 64 counters.
+  assign resp_take   = ((resp_bit_p & counter_busy) != '0);
+  assign stray_event = resp_valid_p && !resp_take;
 
-  // Each counter takes one signed step from -1 to +2. The decrement is decoded per entry, so the
-  // counters do not wait for the busy flag selected by the response entry.
+  // Each counter takes one signed step from -1 to +2. The sums are formed from the counter alone
+  // and the step only selects one of them. The decrement is decoded per entry, so the counters do
+  // not wait for the busy flag selected by the response entry.
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      counter_down[e] = resp_valid_q && (resp_entry_q == 6'(e)) && counter_busy[e];
-      counter_step[e] = {2'b00, pending_s4 && pending_s4_bit[e]}
-                      + {2'b00, pending_side && pending_side_bit[e]}
-                      - {2'b00, counter_down[e]};
-      counter_next[e] = counter[e] + {{6{counter_step[e][2]}}, counter_step[e]};
-      busy_next[e]    = (counter_step[e] == 3'd0) ? counter_busy[e]
-                      : (!counter_step[e][2] || (counter[e] != 9'd1));
+      counter_up[e]   = counter[e] + 9'd1;
+      counter_up2[e]  = counter[e] + 9'd2;
+      counter_less[e] = counter[e] - 9'd1;
+      counter_one[e]  = (counter[e] == 9'd1);
+      counter_down[e] = resp_bit_p[e] && counter_busy[e];
+      side_up[e]      = pending_side && pending_side_bit[e];
+      step_up2[e]     = pending_s4_bit[e] && side_up[e] && !counter_down[e];
+      step_up[e]      = ((pending_s4_bit[e] ^ side_up[e]) && !counter_down[e])
+                     || (pending_s4_bit[e] && side_up[e] && counter_down[e]);
+      step_down[e]    = !pending_s4_bit[e] && !side_up[e] && counter_down[e];
+      step_none[e]    = !(step_up2[e] || step_up[e] || step_down[e]);
+      counter_next[e] = (counter_up[e] & {9{step_up[e]}})
+                      | (counter_up2[e] & {9{step_up2[e]}})
+                      | (counter_less[e] & {9{step_down[e]}})
+                      | (counter[e] & {9{step_none[e]}});
+      busy_next[e]    = step_up[e] || step_up2[e] || (step_down[e] && !counter_one[e])
+                     || (step_none[e] && counter_busy[e]);
     end
   end
 
@@ -159,6 +196,7 @@ module rpe_slice_tracker (
       counter_busy <= '0;
       total      <= 9'd0;
       total_high <= 1'b0;
+      total_high_n <= 1'b1;
       total_low  <= 1'b1;
     end else begin
       for (int e = 0; e < 64; e++) begin
@@ -166,7 +204,8 @@ module rpe_slice_tracker (
         counter_busy[e] <= busy_next[e];
       end
       total      <= total_next;
-      total_high <= resp_take ? (total_up > 9'd251) : (total_up > 9'd250);
+      total_high <= total_high_next;
+      total_high_n <= !total_high_next;
       total_low  <= resp_take ? (total_up < 9'd251) : (total_up < 9'd250);
     end
   end
@@ -181,7 +220,7 @@ module rpe_slice_tracker (
         if (clear && message_bit[e]) begin
           error_flag[e] <= 1'b0;
         end else if ((error_mark && (error_entry == 6'(e)))
-                  || (counter_down[e] && resp_error_q)) begin
+                  || (counter_down[e] && resp_error_p)) begin
           error_flag[e] <= 1'b1;
         end
 
@@ -298,7 +337,7 @@ module rpe_slice_tracker (
 
   always_ff @(posedge clk) begin
     if (stray_event && (!stray_pending || load_stray)) begin
-      stray_entry <= resp_entry_q;
+      stray_entry <= resp_entry_p;
     end
   end
 
@@ -343,6 +382,9 @@ module rpe_slice_tracker (
       assert (message_bit == (64'd1 << message));
       assert (done_valid == done_held);
       assert (({1'b0, total} + {8'd0, pending_sum}) <= 10'd256);
+      assert (pending_s4_bit == (pending_s4 ? (64'd1 << pending_s4_entry) : 64'd0));
+      assert (pending_side_bit == (64'd1 << pending_side_entry));
+      assert (resp_bit_p == (resp_valid_p ? (64'd1 << resp_entry_p) : 64'd0));
       assert (!(complete_valid && complete_flag[complete_entry]));
       for (int e = 0; e < 64; e++) begin
         assert (counter[e] <= 9'd256);

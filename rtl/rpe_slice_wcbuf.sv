@@ -20,6 +20,7 @@ module rpe_slice_wcbuf (
   input  logic [511:0] s4_data,
   input  logic [63:0]  s4_mask,
   input  logic         freeze,
+  input  logic         sweep_freeze,         // the freeze, from copies placed by the sweep
 
   // completion sweep
   input  logic         sweep_match,          // build the match vector of sweep_entry
@@ -41,6 +42,7 @@ module rpe_slice_wcbuf (
 
   // S5 state
   output logic         s5_may_push,
+  output logic         s5_may_push_next,
   output logic         s5_evict,
   output logic [5:0]   s5_evict_owner
 );
@@ -78,6 +80,11 @@ module rpe_slice_wcbuf (
 
   // S5
   logic [1:0]   s5_kind;
+  logic         s5_merge;                    // two copies of the merge kind for the line selects
+  logic         s5_merge_n;
+  logic         s6_hit_n;                    // inverted copy of s6_hit for half of the old line
+  logic [63:0]  side_new;
+  logic [63:0]  side_keep;
   logic [6:0]   s5_index;
   logic [41:0]  s5_physical;
   logic [5:0]   s5_entry;
@@ -117,7 +124,7 @@ module rpe_slice_wcbuf (
   logic [127:0] sweep_vector;
   logic [127:0] match_vector;
   logic [127:0] sweep_next;
-  logic [127:0] s4_index_bit;
+  logic [127:0] s4_index_bit;               // one-hot S4 index
   logic         vector_any;
   logic         vector_other;                // a bit beside the S4 index
   logic         vector_after_pick;
@@ -218,6 +225,7 @@ module rpe_slice_wcbuf (
   always_ff @(posedge s4_row_clk) begin
     s4_row_tag   <= s3_forward ? s4_physical[41:7] : s3_row_tag;
     s4_row_owner <= s3_forward ? s4_entry : s3_row_owner;
+    s4_index_bit <= s3_row_select;
   end
 
   always_ff @(posedge clk) begin
@@ -265,7 +273,7 @@ module rpe_slice_wcbuf (
 
     rpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (wc_action && (s4_index == 7'(i))),
+      .enable      (wc_action && s4_index_bit[i]),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
@@ -284,7 +292,7 @@ module rpe_slice_wcbuf (
     assign line_owner[i] = owner;
 
     assign match_vector[i] = line_valid[i] && (line_owner[i] == sweep_entry);
-    assign write_bit[i]    = wc_action && (s4_index == 7'(i));
+    assign write_bit[i]    = wc_action && s4_index_bit[i];
     assign pick_bit[i]     = sweep_go && sweep_pick_bit[i];
   end
 
@@ -316,13 +324,21 @@ module rpe_slice_wcbuf (
 
   // The S6 forward is registered as the slots move, so the 576 selects of the old line start
   // from a flop. It is set when the S5 slot moves on to S6 and the S4 slot takes its index.
+  // The merge kind and the forward select drive several hundred loads each, so each is kept twice,
+  // the second copy inverted so that synthesis cannot merge the two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5_kind <= KIND_NONE;
-      s6_hit  <= 1'b0;
+      s5_kind    <= KIND_NONE;
+      s5_merge   <= 1'b0;
+      s5_merge_n <= 1'b1;
+      s6_hit     <= 1'b0;
+      s6_hit_n   <= 1'b1;
     end else if (!freeze) begin
-      s5_kind <= wc_action ? s4_kind : KIND_NONE;
-      s6_hit  <= wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index);
+      s5_kind    <= wc_action ? s4_kind : KIND_NONE;
+      s5_merge   <= wc_action && (s4_kind == KIND_MERGE);
+      s5_merge_n <= !(wc_action && (s4_kind == KIND_MERGE));
+      s6_hit     <= wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index);
+      s6_hit_n   <= !(wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index));
     end
   end
 
@@ -330,9 +346,10 @@ module rpe_slice_wcbuf (
   // The line as it stands is the S6 slot's line on the same index, else the register file. Bytes
   // outside the resulting mask are written as zero.
   assign s5_advance = !freeze && (s5_kind != KIND_NONE);
-  assign old_data   = s6_hit ? s6_data : read_data;
-  assign old_mask   = s6_hit ? s6_mask : read_mask;
-  assign keep_old   = (s5_kind == KIND_MERGE) ? old_mask : 64'd0;
+  assign old_data[255:0]   = s6_hit ? s6_data[255:0] : read_data[255:0];
+  assign old_data[511:256] = s6_hit_n ? read_data[511:256] : s6_data[511:256];
+  assign old_mask          = s6_hit ? s6_mask : read_mask;
+  assign keep_old          = s5_merge ? old_mask : 64'd0;
   assign merged_mask = keep_old | s5_new_mask;
   assign merged_full = (merged_mask == '1);
 
@@ -350,14 +367,25 @@ module rpe_slice_wcbuf (
                    && (((s5_kind == KIND_MERGE) && merged_full)
                     || ((s5_kind == KIND_EVICT) && (old_mask != 64'd0)));
   assign side_push  = s5_push || sweep_capture;
-  assign side_line  = (s5_kind == KIND_MERGE) ? s5_physical
-                    : (sweep_inflight ? sweep_line : s5_old_line);
-  assign side_data  = (s5_kind == KIND_MERGE) ? merged_data : old_data;
-  assign side_strb  = (s5_kind == KIND_MERGE) ? 64'hffff_ffff_ffff_ffff : old_mask;
-  assign side_entry = (s5_kind == KIND_MERGE) ? s5_entry
-                    : (sweep_inflight ? sweep_entry : s5_old_owner);
+  // A merged line takes the slot's bytes and the old bytes under the old mask. An evicted or swept
+  // line is pushed only with a mask that is not empty, and its bytes outside the mask are zero, so
+  // the old mask can be applied to it as well. The merge is then selected per byte.
+  assign side_new   = s5_new_mask & {64{s5_merge}};
+  assign side_keep  = old_mask | {64{s5_merge_n}};
+
+  always_comb begin
+    for (int p = 0; p < 64; p++) begin
+      side_data[p*8 +: 8] = side_new[p] ? s5_new_data[p*8 +: 8]
+                                        : (old_data[p*8 +: 8] & {8{side_keep[p]}});
+    end
+  end
+
+  assign side_line  = s5_merge_n ? (sweep_inflight ? sweep_line : s5_old_line) : s5_physical;
+  assign side_strb  = s5_merge_n ? old_mask : 64'hffff_ffff_ffff_ffff;
+  assign side_entry = s5_merge_n ? (sweep_inflight ? sweep_entry : s5_old_owner) : s5_entry;
 
   assign s5_may_push    = (s5_kind == KIND_MERGE) || (s5_kind == KIND_EVICT);
+  assign s5_may_push_next = freeze ? s5_may_push : (wc_action && s4_row_valid);
   assign s5_evict       = (s5_kind == KIND_EVICT);
   assign s5_evict_owner = s5_old_owner;
 
@@ -433,7 +461,8 @@ module rpe_slice_wcbuf (
   assign sweep_request = sweep_active && sweep_pending && !pick_stale && sweep_room
                       && !sweep_inflight;
   assign sweep_hold    = sweep_priority && s4_partial;
-  assign sweep_go      = sweep_request && sweep_allow && !freeze && (!s4_partial || sweep_priority);
+  assign sweep_go      = sweep_request && sweep_allow && !sweep_freeze
+                      && (!s4_partial || sweep_priority);
 
   always_comb begin
     if (sweep_match) begin
@@ -445,7 +474,6 @@ module rpe_slice_wcbuf (
 
   // Whether bits remain is worked out for each case of the sweep read and the S4 write, which are
   // never together, so the two late enables only select the result.
-  assign s4_index_bit      = 128'd1 << s4_index;
   assign vector_any        = (sweep_vector != '0);
   assign vector_other      = ((sweep_vector & ~s4_index_bit) != '0);
   assign vector_after_pick = ((sweep_vector & ~sweep_pick_bit) != '0);
@@ -510,7 +538,13 @@ module rpe_slice_wcbuf (
       assert (sweep_pending == (sweep_vector != '0));
       assert (!(s4_partial && (s4_frame_inverse != ~s4_physical[41:10])));
       assert (s6_hit == (s6_write && (s6_index == s5_index) && (s5_kind != KIND_NONE)));
+      assert (s6_hit_n == !s6_hit);
+      assert (s5_merge == (s5_kind == KIND_MERGE));
+      assert (s5_merge_n == !s5_merge);
+      assert (sweep_freeze == freeze);
+      assert (!(side_push && (side_data != ((s5_kind == KIND_MERGE) ? merged_data : old_data))));
       assert (!(s3_partial && (s3_row_select != (128'd1 << s3_index))));
+      assert (!(s4_partial && (s4_index_bit != (128'd1 << s4_index))));
       assert (!(sweep_go && (sweep_pick_bit != (128'd1 << sweep_pick))));
       assert (!(s4_partial && (s4_row_valid != line_valid[s4_index])));
       assert (!(s4_partial && s4_row_valid && (s4_row_tag != line_tag[s4_index])));
