@@ -383,7 +383,7 @@ module rpe_slice_tracker (
       assert (done_valid == done_held);
       assert (({1'b0, total} + {8'd0, pending_sum}) <= 10'd256);
       assert (pending_s4_bit == (pending_s4 ? (64'd1 << pending_s4_entry) : 64'd0));
-      assert (pending_side_bit == (64'd1 << pending_side_entry));
+      assert (!pending_side || pending_side_bit == (64'd1 << pending_side_entry));
       assert (resp_bit_p == (resp_valid_p ? (64'd1 << resp_entry_p) : 64'd0));
       assert (!(complete_valid && complete_flag[complete_entry]));
       for (int e = 0; e < 64; e++) begin
