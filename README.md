@@ -9,39 +9,58 @@ and signals every completed message on a semaphore bus. It is implemented in ASA
 `u_slice0` to `u_slice3`) and one region-table partition (`rpe_region_table`), 52 SRAM macros in
 all.
 
-![rpe_slice after global placement](runs/rpe_slice_place.png)
+![rpe_region_table after routing](runs/rpe_region_table_route.png)
 
-`rpe_slice` after global placement (run r05): the SRAM row along the north edge, logic below.
+`rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
+logic and pins on the west edge. The placed top is in `runs/rpe_top_place.png` (run r10b) and the
+placed slice in `runs/rpe_slice_place.png` (run r06a).
 
 ## Targets and results
 
+Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`) | bench `test=workload`, 9e53abc |
-| miss answer without contention | at most 11 cycles | 10 (fill at the end of cycle 10) | bench `test=misses`, 9e53abc |
-| bench runs on RTL, each level | all pass | 10 of 10 | `signoff --only lock,design,bench`, 9e53abc |
-| mutants at the top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants`, 331ecfb |
-| synthesized cells, rpe_slice | at most 66,000 logic cells | 59,540 (63,923 with buffers) | r05, c9bfe81 |
-| synthesized cells, rpe_region_table | at most 57,000 | 2,900 (3,191) | r01, ebc29d6 |
-| synthesized cells, rpe_top (own logic) | at most 36,000 | 29,180 (32,553) | r05, 9e53abc |
-| total cells | about 119,000 | about 292,000 | first synthesis, r05 |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -544.8 ps | r06a, flow of the commit after 7ebd740 |
-| placed WNS at SS, rpe_region_table | no worse than -45 ps | -11.8 ps | r06a, flow of the commit after 7ebd740 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | not reached (DPL-0036) | r05, 9e53abc |
-| starting utilization, rpe_slice | 52% | 53.6% | r05, 9e53abc |
-| scan chains shifting | 16 per level | 16 of 16 at every level | runs/scan-shift-check.rst |
-
-Figures rest on typical-only SRAM views with a 10% derate and are estimates.
+| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`) | bench `test=workload`, 16be8b9 |
+| miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 16be8b9 |
+| bench runs on RTL, each level | all pass | 10 of 10 on every level | `signoff --only lock,design,bench`, 16be8b9 |
+| mutants, rpe_top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 16be8b9 RTL |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, 16be8b9 RTL |
+| mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 16be8b9 (rpe_slice, rpe_top), 07218a9 (rpe_region_table) |
+| no unknown control output after reset | none | none in 811 cycles | `scripts/four_state_sim.sh`, the commit after 16be8b9 |
+| gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
+| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,747 with buffers | trial placement run 3, 16be8b9 |
+| synthesized cells, rpe_region_table | at most 57,000 | 3,192 | dbee764 |
+| synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r10, f41a743 |
+| total cells | about 119,000 | about 310,000 | synthesis, dbee764 and f41a743 |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -510.3 ps | trial placement run 3, 16be8b9 |
+| placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -122.2 ps (-14.3 ps on the narrower slice outline) | r10b, f41a743 |
+| starting utilization, partitions | 52% | slice 54.0%, region table 53.1% | r07f (dbee764), r06a |
+| top channels and strips | at most 12 um | 11.90 um widest | r10b |
+| die outline | 3:2, wide side south | 528.93 x 352.62 um | r10b |
+| SLVT share of cells | at most 32% | placed: slice 11.4%, region table 0%, top 6.5% | r07f, r07g, r10b |
+| scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
+| routed WNS at SS, rpe_region_table | 0 | -77.1 ps extracted (scan ports only at sign-off) | r07g, eb6b7bb |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table run, open items listed; slice and top not routed | r07g |
 
 ## Status
 
-Not signed off. The specification, interface, RTL of every level at full size, testbench,
-reference and Murphi models, constraints per level and mode, and the flow through global
-placement are in place, and CI runs the checks listed below. `WRITE_QUEUE_DEPTH` is 3, the least
-depth that sustains one line per cycle; the total cell count is far above the planned 119,000
-because the function's flops alone exceed it. Placed timing misses at every level, the top does
-not yet legalize, and no level has been routed; these stand in `signoff/pending` with their
-figures. Clock trees, routing, GDS, whole signoff runs and the ECO revision are not done.
+Not signed off. Every level is at full size and passes its bench, coverage and mutant bars. The
+region table is routed and streamed to GDS with its views, and its whole sign-off run fails only
+on items in `signoff/pending` (scan-port slack, scan-enable slew, six M4 spacing markers between
+stacked memories). The slice's clock tree is built but its global routing overflows in the
+write-combining tag table (run r09), so it has no route, GDS or sign-off run yet. The top is
+placed and stitched on the slice's new outline (run r10b, -122.2 ps) and its clock tree stopped
+in scan-net repair. Placed timing of the slice and the top still misses the -45 ps target, with
+the causes listed in `signoff/pending`. The project's own scripts for flat timing and for clock
+insertion and skew across the hierarchy are written and tested on bad inputs, but have not run
+on routed data, because only the region table is routed. RTL freeze has not been declared: the
+slice and top RTL still change for timing.
+
+`WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
+is far above the planned 119,000 because the function's flops alone exceed it.
 
 ## Test
 
@@ -50,15 +69,20 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It compares the locked limits (`signoff lock`), runs `signoff run --only lock,design,bench` for
-each level and the mutants at the top, takes `rpe_slice` through synthesis, scan-flop swap,
-floorplan, power grid and global placement with the flow's own checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supply pins), runs
-`signoff run --early` on every level, holds the placed slice to the floorplan targets with
-`scripts/check_floorplan.py`, and runs the reference model's tests. It prints `N passed, M failed`
-last.
+each level, the mutants at the top and coverage on every level, the four-state simulation in
+Icarus (`scripts/four_state_sim.sh`), the project's checks on their bad inputs
+(`make project-checks-bad-input`), takes `rpe_slice` through synthesis, scan-flop swap, floorplan,
+power grid and global placement with the flow's own checks (unconstrained endpoints, constraints
+that match nothing, illegal macros, unconnected supply pins), runs `signoff run --early` on every
+level, holds the placed slice to the floorplan targets with `scripts/check_floorplan.py`, and runs
+the reference model's tests. It prints `N passed, M failed` last.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL` (LEVEL is `rpe_slice`,
-`rpe_region_table` or `rpe_top`), `make model` (the two Murphi models, outside CI, with rumur).
+Other targets, for LEVEL `rpe_slice`, `rpe_region_table` or `rpe_top`: `make synth-LEVEL`,
+`place-LEVEL`, `scan-LEVEL`, `shift-LEVEL` (scan shift simulation), `cts-LEVEL`, `route-LEVEL`,
+`final-LEVEL` (database, DEF, netlist, SPEF, SDC and GDS), `views-LEVEL` (LEF and one Liberty
+file per corner), `signoff-LEVEL` (the whole sign-off run) and `make signoff` for every level;
+`make project-checks` (flat timing, clock tree across the hierarchy, floorplan and drop targets
+after the sign-off runs) and `make model` (the two Murphi models, outside CI, with rumur).
 
 ## Tools
 
