@@ -56,9 +56,14 @@ utl::info FLW 60 "[expr {[llength $detached] / 2}] macro clock pins taken off th
 repair_clock_inverters
 set_wire_rc -clock -layer M5
 set tree_buffer BUFx12_ASAP7_75t_$primary_tag
+set tree_options {}
+if {[info exists cts_balance_levels] && $cts_balance_levels} {
+  lappend tree_options -balance_levels
+}
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr -dont_use_dummy_load
+  -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr -dont_use_dummy_load \
+  {*}$tree_options
 elapsed "clock tree"
 
 # Leaves are the tree's nets that reach register clock pins, found below each macro

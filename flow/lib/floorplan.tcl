@@ -223,6 +223,9 @@ set site_width 0.054
 if {[info exists floorplan_sizes_die]} {
   set width 0.0
   set height 0.0
+} elseif {[info exists core_height] && [info exists core_width]} {
+  set height [snap $core_height [expr {2 * $row_height}]]
+  set width [snap $core_width [expr {4 * $site_width}]]
 } elseif {[info exists core_height]} {
   set height [snap $core_height [expr {2 * $row_height}]]
   set width [snap [expr {$core_area / $height}] [expr {4 * $site_width}]]

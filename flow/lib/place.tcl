@@ -35,8 +35,13 @@ foreach region [$block getRegions] {
 # One timing-driven reweight, at 30% overflow: each one runs a full electrical repair,
 # about five minutes on a slice. Its buffers are not kept, because the port cells move
 # after placement and the buffers would stay on the old route.
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
-  -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
+  -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1 \
+  {*}$place_options
 estimate_parasitics -placement
 write_stage 3_1_global
 elapsed "global placement"

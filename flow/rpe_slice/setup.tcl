@@ -21,6 +21,7 @@ set synth_vt_excluded {}
 # FLOORPLAN
 set core_utilization 0.52
 set core_height 71.0      ;# four stacked slices beside the region table make a 3:2 die
+set core_width 460.944    ;# fixed, since 0.6% more cell area from synthesis left the top's west strip at 3.0 um
 set core_margin 1.08
 set macro_halo_x 1.0
 set macro_halo_y 1.08
@@ -29,13 +30,15 @@ set max_routing_layer M6
 
 # PLACEMENT
 set place_density 0.62
+set place_routability 1  ;# a trial global route of the placement overflowed in the tag table, M2 and M4 at 73%
 
 # CLOCK TREE AND TIMING REPAIR
 # Setup repair is limited to the worst fifth of the failing endpoints while the RTL is
 # being retimed, because a full pass at -545 ps would run for hours.
 set cts_detached_masters $macros
-set cts_cluster_size 30
-set cts_cluster_diameter 60
+set cts_cluster_size 20
+set cts_cluster_diameter 40  ;# clusters of 30 over 60 um left 335 ps of skew at the long leaves (run r09)
+set cts_balance_levels 1     ;# 228 clock gates put gated branches at other depths than free ones
 set cts_ndr root_only
 set cts_memory_levels_up 1
 set cts_memory_buffer_at feed  ;# memory wires of up to 143 um on register leaves put 360 ps of skew between registers (run r07f)
@@ -49,7 +52,7 @@ set hold_buffer_percent 12
 
 # ROUTING
 set min_routing_layer M2
-set clock_min_routing_layer M4
+set clock_min_routing_layer M2  ;# leaves of the 128 gated tag rows on M4 to M6 took most of the overflow (run r09)
 set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
 set route_repair_timing 0  ;# left out while the RTL is being retimed, to keep a pass to GDS within two hours
 set route_end_iteration 12
