@@ -139,10 +139,11 @@ final-rpe_top: $(addprefix views-,$(PARTITIONS))
 # Each level is judged whole in a folder of its own. The top's run needs the partitions'
 # passing runs, so they come first.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?= --record  # the run's figures go to runs/signoff.csv
 
 .PHONY: signoff
 signoff-%: final-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 signoff-rpe_top: $(addprefix signoff-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 

@@ -8,7 +8,7 @@ rpe_region_table,excepted_endpoints,0
 rpe_region_table,exceptions,2
 rpe_region_table,hold_slack_ns,0.003375
 rpe_region_table,period_ns,0.909
-rpe_region_table,power_mw,49.3535
+rpe_region_table,power_mw,49.3534
 rpe_region_table,setup_slack_ns,-0.07609
 rpe_region_table,synth_cells,3184
 rpe_region_table,timed_endpoints,3568

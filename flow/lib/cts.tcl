@@ -24,6 +24,57 @@ proc legalize {} {
 # The slew margin covers the step from placement estimates to routed wires, which left
 # scan enable 7% over the limit (run r07e).
 unset_case_analysis [get_ports scan_en]
+
+# SCAN ENABLE TREE
+# Repair re-estimates a net after each buffer it adds, which on the top's scan enable of
+# 10,000 pins made no progress in 33 min (run r10d). A level with scan_enable_tree gets a
+# tree first: the pins are split at the median of the longer side until a group holds at
+# most 32, each group gets a buffer at its centre, and the same is done to the buffers'
+# inputs until the port drives at most 32.
+proc split_groups {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+if {[info exists scan_enable_tree] && $scan_enable_tree} {
+  set dbu [$block getDbUnitsPerMicron]
+  set level 0
+  set count 0
+  while 1 {
+    set net [[$block findBTerm scan_en] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend pins [list [$iterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $pins] <= 32} {
+      break
+    }
+    foreach group [split_groups $pins 32] {
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_tag -load_pins [lmap pin $group {lindex $pin 0}] \
+        -location [list $x $y] -buffer_name scan_en_tree_$count -net_name scan_en_tree_net_$count
+      incr count
+    }
+    incr level
+  }
+  utl::info FLW 64 "scan enable tree: $count buffers in $level levels"
+}
+
 buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_$primary_tag
 estimate_parasitics -placement
 repair_design -slew_margin 20
@@ -41,7 +92,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+    if {[$iterm getNet] eq "NULL" || ([[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getNet] getSigType] ne "CLOCK")} {
       continue
     }
     lappend detached $iterm [[$iterm getNet] getName]
@@ -145,7 +196,12 @@ dict for {memory pins} $memory_pins {
       continue
     }
     set net $leaf
-    for {set depth 0} {$depth < $cts_memory_levels_up} {incr depth} {
+    set levels_up $cts_memory_levels_up
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[info exists cts_feed_levels] && [dict exists $cts_feed_levels $master]} {
+      set levels_up [dict get $cts_feed_levels $master]
+    }
+    for {set depth 0} {$depth < $levels_up} {incr depth} {
       set input [[$driver getInst] findITerm A]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} {
         break

@@ -53,6 +53,11 @@ set hold_buffer_percent 12
 # ROUTING
 set min_routing_layer M2
 set clock_min_routing_layer M2  ;# leaves of the 128 gated tag rows on M4 to M6 took most of the overflow (run r09)
-set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+set route_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15}
+# The global router did not converge in 50 passes with 0.45 on M2 and 0.25 above (run r11c),
+# so the slice goes on to detailed routing with what overflow is left.
+set route_drop_ndr 1
+set route_allow_congestion 1
+set route_congestion_iterations 10
 set route_repair_timing 0  ;# left out while the RTL is being retimed, to keep a pass to GDS within two hours
 set route_end_iteration 12

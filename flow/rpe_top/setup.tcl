@@ -107,15 +107,24 @@ if {[info commands detailed_placement] ne "" && [info commands legalize_in_rows]
 }
 
 # CLOCK TREE AND TIMING REPAIR
-# The partitions stay on the tree. Their views give the clock pin's insertion delay, which
-# the tree builder balances against the top's own flops.
-set cts_detached_masters {}
+# The partitions' clock pins are taken off the tree and fed after it, each by a buffer of its
+# own. Left on the tree, they put the top's flops 1.0 to 1.6 ns late (run r12b): the builder
+# balanced the slices' 405 to 645 ps of insertion with delay chains. The slices are fed from
+# the root, because their insertion is the largest, and the region table, with 141 to 211 ps,
+# from two levels above the leaves.
+set cts_detached_masters {rpe_slice rpe_region_table}
+set cts_memory_levels_up 2
+set cts_feed_levels {rpe_slice 10 rpe_region_table 2}
+set cts_memory_buffer_at feed
+set scan_enable_tree 1
 set cts_cluster_size 20
 set cts_cluster_diameter 50
 set cts_ndr root_only
-set cts_memory_levels_up 1
 set setup_margin_ps 10
-set hold_margin_ps 15
+# Hold repair is bounded and without margin, because a cap of 30% (14,857 buffers) still left
+# -257 ps and filled the west strip past legalization in the shift pass (run r12c).
+set hold_margin_ps 0
+set hold_buffer_percent 12
 set setup_repair_options {}
 
 # ROUTING
