@@ -57,3 +57,13 @@ r10a,rpe_top,place,-143.7,-10912.1,,,,,86.9,,RTL f41a743; slice outline 463.10 u
 r10b,rpe_top,place,-122.2,-4365.1,-7.7,,,6402.1,86.9,36515,new slice placed abstract; west 5.62 middle 4.32 east 1.46 um; 134 failing endpoints; worst held_packet to reply_address; SLVT 6.5%
 r10c,rpe_top,scan,,,,,,,,,r10b stitched: 16 chains of 5112 to 5113; shift simulation 16 of 16; floorplan check 18 of 18; early signoff 5 passed
 r10d,rpe_top,cts,,,,,,,,,slice views from its tree database; scan net repair made no progress in 33 min; stopped
+r11a,rpe_slice,place,-474.1,-48248.8,-4.7,,,12196.8,54.3,71383,RTL 0496199; core fixed at 460.94 x 71.28 um; routability-driven placement
+r11b,rpe_slice,cts,-405.7,-68387.5,-93.4,,,14698.4,61.9,96978,clusters of 20 within 40 um with level balancing; register clocks 482 to 638 ps (1% to 99%) and memories 626 to 717 ps at SS; 20743 hold buffers at the 12% cap
+r11c,rpe_slice,grt,,,,,,14698.4,61.9,96978,adjustments M2 0.45 M3 0.3 M4 to M6 0.25: 50 congestion passes left overflow and a second round began as clock NDRs were dropped; stopped after 70 min
+r11d,rpe_slice,grt,-765.3,-343578.7,-333.7,5022,,14698.4,61.9,96978,adjustments M2 0.25 M3 0.15 M4 to M6 0.15; clock NDRs removed; 10 passes; overflow kept (M4 2705 M2 1192 M6 1026)
+r11e,rpe_region_table,final,-77.1,-434.5,9.1,0,6,795.4,54.0,5384,r07g run again on a new machine with identical figures; whole sign-off OPEN on routing slack electrical (all pending)
+r11f,rpe_slice,place,-418.8,-12328.3,,,,,54.6,,slice RTL with 15 reset copies (trial placement); no failing path starts at a reset register
+r12a,rpe_top,place,-33.9,-96.2,-7.3,,,6402.3,86.9,36518,slice placed abstract of 463.10 um and routed region table views
+r12b,rpe_top,cts,-567.7,-384242.9,-403.1,,,,88.2,58549,partitions on the tree: top flops 0.98 to 1.59 ns late after 207 delay buffers for the slices' insertion; 15041 hold buffers at the 30% cap; stopped
+r12c,rpe_top,cts,-201.3,-15748.6,-256.9,,,,88.1,57756,partition clock pins fed after the tree (slices from the root and the region table two levels up); top flops 0.59 to 0.70 ns; 14857 hold buffers at 30%; shift pass failed legalization in the west strip
+r12d,rpe_top,cts,-276.2,-34047.4,-168.8,,,8489.4,88.0,55500,hold repair capped at 12% with no margin (12601 buffers); -198.4 ps after the func pass

@@ -131,5 +131,10 @@ set setup_repair_options {}
 # Over the partitions only M7 is free, so the top's crossings run there.
 set min_routing_layer M2
 set clock_min_routing_layer M4
-set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# With 0.45 on M2 and 0.25 above, the global router was still removing overflow in the strips
+# after its first passes (run r12e), so the top goes on to detailed routing as the slice does.
+set route_drop_ndr 1
+set route_allow_congestion 1
+set route_congestion_iterations 10
 set route_repair_timing 1
