@@ -9,9 +9,9 @@ the behaviour seen at them are those of the interface specification, section "Pa
 This note describes the slice as built, with the rules that its verification needs.
 
 The slice is built from eight units below ``rpe_slice``, which holds the stage valids, the slot
-fields of every stage and the stall logic. The reset input is registered once beside its pin and
-the slice runs on that local reset, so every control flop is cleared on the fifth edge after the
-top's ``rst_n`` falls.
+fields of every stage and the stall logic. The reset input is registered beside its pin and once
+more for each group of control flops (see Reset), so every control flop is cleared on the sixth
+edge after the top's ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +584,62 @@ Idle
 the previous cycle. A held miss keeps its slot in S4. Lines in the side buffer, the queue and the
 write-combining buffer do not count, since they are translated already. A beat that is on the
 pins in cycle t keeps ``idle`` low from cycle t + 2 until it has left S6.
+
+Reset
+-----
+
+The reset register beside the pin drives only the fifteen copies below, one edge later. Each copy
+is placed among its own loads, so the long wire from the pin carries fifteen loads and each
+copy's tree stays within its unit. The copies are built like the top's reset registers: each also
+takes its own output in a term that is always true, so synthesis does not merge them, and the
+mapper removes the term afterwards. The synthesized netlist must show all sixteen registers, with
+the loads below (flops and clock-gate enables reached through the reset logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - clears
+     - loads
+   * - ``stage_reset_n``
+     - stage valids S1 to S6, push and packet-end holds, ``idle``
+     - 9
+   * - ``skid_reset_n``
+     - skid pointers, held count, ``beat_hold``
+     - 12
+   * - ``former_reset_n``
+     - residual valid
+     - 1
+   * - ``cache_reset_n[0]``
+     - valid bits of sets 0 to 31, round robin, answer, forward and miss control
+     - 139
+   * - ``cache_reset_n[1]``
+     - valid bits of sets 32 to 63
+     - 128
+   * - ``combine_reset_n[0]``
+     - line valids, S4 row valid, S5 and S6 kinds, write hold
+     - 138
+   * - ``combine_reset_n[1]``
+     - sweep vector and its three flags
+     - 131
+   * - ``bitmap_reset_n``
+     - row-valid and count-known flags
+     - 128
+   * - ``queue_reset_n``
+     - count and its copy, body read pointer, selects, side buffer flag, two clock-gate enables
+     - 15
+   * - ``tracker_reset_n[0]`` to ``[3]``
+     - counters and busy flags of entries 0 to 15, 16 to 31, 32 to 47 and 48 to 63
+     - 160 each
+   * - ``tracker_reset_n[4]``
+     - pending counts and their one-hot entries, response valids, total and its limits
+     - 144
+   * - ``tracker_reset_n[5]``
+     - error and complete flags, completion sequence with its message, stray flag, done valid
+     - 206
+
+The top's units and the region table clear one edge earlier. The top's note on reset shows why
+the later edge of the slice is not seen at the pins.
 
 Flops
 -----

@@ -65,9 +65,16 @@ Reset
 -----
 
 ``rst_n`` goes only into the two-flop synchronizer (``rpe_sync``). Its output feeds eleven reset
-registers: six for the top units and one for each partition. Each partition registers its reset
-once more beside its pin, so the top units take a second register stage too, and every level
-enters and leaves reset on the same edge. Every reset is synchronous and active low.
+registers: six for the top units and one for each partition. The region table registers its
+reset once more beside its pin, so the top units take a second register stage too, and the two
+enter and leave reset on the same edge. A slice registers its reset beside its pin and then once
+more for each group of its control flops, so the slices enter and leave reset one edge later.
+Every reset is synchronous and active low.
+
+The later edge of the slices is not seen at the pins. The slices' outputs go only to top units,
+which are already in reset when the slices clear. On the way out of reset the top sends a slice
+nothing in the cycle between, because grants, fills and responses answer the slice's own requests,
+and beats and invalidations wait for the first credit.
 
 Synthesis merges registers that have the same input. Each of the eleven first-stage registers
 therefore also takes its own output, in a term that is always true, and the mapper removes the
@@ -88,7 +95,10 @@ stage and 6 second stage) besides the synchronizer.
    * - 4
      - second stage of the top units; local reset register of each partition
    * - 5
-     - control flops take their reset values (falling ``rst_n``) or leave reset (rising)
+     - control flops of the top units and the region table take their reset values (falling
+       ``rst_n``) or leave reset (rising); reset copies of each slice
+   * - 6
+     - control flops of the slices take their reset values or leave reset
 
 So the outputs are at their reset values from the fifth edge after ``rst_n`` falls. After
 reset the region table sweeps its descriptors for 256 cycles and then raises ``ready``. Each unit

@@ -110,8 +110,9 @@ nothing more.
   exists. The beat's own slot always exists, so its failure always marks the message.
 * A read of a descriptor not written since reset checks the valid bit only, because reset is
   specified to make descriptors invalid, not to clear their other fields.
-* Every level is in reset within five edges after ``rst_n`` falls, so the flops clear on the
-  fifth edge at the latest and outputs are judged from the sixth.
+* The top's units and the region table are in reset within five edges after ``rst_n`` falls
+  and the slices within six. Every output comes from a flop of the top's units, so outputs are
+  judged from the sixth edge.
 * An error event of cause 2 that follows an earlier one from the same slice may be missing, as
   it may have been merged.
 * Beats of two packets of one message are never interleaved, and no two messages write the same

@@ -51,11 +51,34 @@ module rpe_slice #(
 );
 
   // RESET
-  // The reset input is registered beside its pin, so the tree to the control flops has a whole cycle.
-  logic reset_n;
+  // The reset input is registered beside its pin and then once more for each group of control
+  // flops, so every copy is placed among its own few hundred loads and the wire across the slice
+  // carries only the copies. The control flops clear one edge later than those of the top's units.
+  logic       reset_n;                  // beside the pin
+  logic       stage_reset_n;            // stage valids, stalls and idle
+  logic       skid_reset_n;
+  logic       former_reset_n;
+  logic [1:0] cache_reset_n;            // control and sets 0 to 31, sets 32 to 63
+  logic [1:0] combine_reset_n;          // line valids and control, sweep
+  logic       bitmap_reset_n;
+  logic       queue_reset_n;
+  logic [5:0] tracker_reset_n;          // counters by quarter, inputs and total, flags and sequence
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // Synthesis merges registers that share their input, so each copy also takes its own output in
+  // a term that is always true. The mapper removes the term after the merge has run.
+  always_ff @(posedge clk) begin
+    stage_reset_n   <= reset_n && (stage_reset_n || reset_n);
+    skid_reset_n    <= reset_n && (skid_reset_n || reset_n);
+    former_reset_n  <= reset_n && (former_reset_n || reset_n);
+    cache_reset_n   <= {2{reset_n}} & (cache_reset_n | {2{reset_n}});
+    combine_reset_n <= {2{reset_n}} & (combine_reset_n | {2{reset_n}});
+    bitmap_reset_n  <= reset_n && (bitmap_reset_n || reset_n);
+    queue_reset_n   <= reset_n && (queue_reset_n || reset_n);
+    tracker_reset_n <= {6{reset_n}} & (tracker_reset_n | {6{reset_n}});
   end
 
   // SKID AND S0
@@ -205,7 +228,7 @@ module rpe_slice #(
   // INPUT SKID
   rpe_slice_skid u_skid (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (skid_reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_word     ({beat_data, beat_byte_en, beat_entry, beat_region, beat_offset, beat_packet,
@@ -222,7 +245,7 @@ module rpe_slice #(
   // S0 SLOT FORMATION
   rpe_slice_former u_former (
     .clk             (clk),
-    .rst_n             (reset_n),
+    .rst_n           (former_reset_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_data       (head_data),
@@ -254,7 +277,7 @@ module rpe_slice #(
   // Whether the S4 slot may push a full line is registered from the slot that S4 will hold, and
   // taken again from the answer when it arrives.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!stage_reset_n) begin
       s4_push_possible <= 1'b0;
     end else if (front_move) begin
       s4_push_possible <= s3_valid && s3_full && s3_good;
@@ -283,7 +306,7 @@ module rpe_slice #(
   // The packet-end hold is registered from the slots that S4 and S5 will hold, to keep it out of
   // the stall decode.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!stage_reset_n) begin
       bitmap_hold <= 1'b0;
     end else begin
       bitmap_hold <= (front_move ? (s3_valid && s3_packet_end) : (s4_valid && s4_packet_end))
@@ -293,7 +316,7 @@ module rpe_slice #(
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!stage_reset_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
@@ -431,7 +454,7 @@ module rpe_slice #(
   // TRANSLATION CACHE
   rpe_slice_tcache u_tcache (
     .clk             (clk),
-    .rst_n             (reset_n),
+    .rst_n           (cache_reset_n),
     .scan_en         (scan_en),
     .s0_read         (s0_read),
     .s0_set          (s0_set),
@@ -473,7 +496,7 @@ module rpe_slice #(
   // WRITE-COMBINING BUFFER
   rpe_slice_wcbuf u_wcbuf (
     .clk            (clk),
-    .rst_n            (reset_n),
+    .rst_n          (combine_reset_n),
     .scan_en        (scan_en),
     .front_move     (front_move),
     .s3_partial     (s3_valid && s3_partial),
@@ -514,7 +537,7 @@ module rpe_slice #(
   // COMPLETION BITMAPS
   rpe_slice_bitmap u_bitmap (
     .clk         (clk),
-    .rst_n         (reset_n),
+    .rst_n       (bitmap_reset_n),
     .scan_en     (scan_en),
     .s4_load     (front_move && s3_valid),
     .s3_entry    (s3_entry),
@@ -539,7 +562,7 @@ module rpe_slice #(
     .DEPTH (WRITE_QUEUE_DEPTH)
   ) u_outq (
     .clk         (clk),
-    .rst_n         (reset_n),
+    .rst_n       (queue_reset_n),
     .scan_en     (scan_en),
     .s4_full     (s4_valid && s4_full),
     .freeze_early (freeze_early),
@@ -568,7 +591,7 @@ module rpe_slice #(
   // COUNTERS AND DONE EVENTS
   rpe_slice_tracker u_tracker (
     .clk               (clk),
-    .rst_n               (reset_n),
+    .rst_n             (tracker_reset_n),
     .scan_en           (scan_en),
     .count_s4          (s4_push),
     .count_s4_entry    (s4_entry),
@@ -606,7 +629,7 @@ module rpe_slice #(
 
   // IDLE
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!stage_reset_n) begin
       idle <= 1'b0;
     end else begin
       idle <= skid_empty && !residual_valid
@@ -616,7 +639,7 @@ module rpe_slice #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (stage_reset_n) begin
       assert (!(s4_push && (queue_count >= 3'(WRITE_QUEUE_DEPTH))));
       assert (!(invalidate && !idle));
       assert (bitmap_hold == (s4_valid && s4_packet_end && s5_valid && s5_packet_end));

@@ -1,7 +1,7 @@
 // Translation cache of the slice with its miss request and fill.
 module rpe_slice_tcache (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic [1:0]   rst_n,                // control and sets 0 to 31, sets 32 to 63
   input  logic         scan_en,
 
   // S0 lookup
@@ -152,7 +152,7 @@ module rpe_slice_tcache (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       fill_ready   <= 1'b0;
       fill_keep    <= 1'b0;
     end else begin
@@ -171,7 +171,7 @@ module rpe_slice_tcache (
   // The pin register stands at the slice edge, so the 256 valid bits are cleared from a second
   // register one cycle later. The top follows an invalidation with no beat for several cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       invalidate_clear <= 1'b0;
     end else begin
       invalidate_clear <= invalidate_q;
@@ -223,7 +223,7 @@ module rpe_slice_tcache (
                                            : fill_forward_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       fill_forward_q <= 1'b0;
       s2_forward     <= 1'b0;
       s3_forward     <= 1'b0;
@@ -278,7 +278,7 @@ module rpe_slice_tcache (
   // flops. Nothing reads them in that cycle, because S0 waits in the fill cycle and S1 is then
   // empty, and the next fill is many cycles away.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       fill_apply_q <= 1'b0;
     end else begin
       fill_apply_q <= fill_apply;
@@ -292,16 +292,20 @@ module rpe_slice_tcache (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || invalidate_clear) begin
-      for (int s = 0; s < 64; s++) begin
+    for (int s = 0; s < 64; s++) begin
+      if (!rst_n[s / 32] || invalidate_clear) begin
         way_valid[s] <= 4'd0;
+      end else if (fill_apply_q && (fill_set_q == 6'(s))) begin
+        way_valid[s] <= fill_bits_q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n[0] || invalidate_clear) begin
       round_robin <= 2'd0;
-    end else if (fill_apply_q) begin
-      way_valid[fill_set_q] <= fill_bits_q;
-      if (fill_rotate_q) begin
-        round_robin <= round_robin + 2'd1;
-      end
+    end else if (fill_apply_q && fill_rotate_q) begin
+      round_robin <= round_robin + 2'd1;
     end
   end
 
@@ -432,7 +436,7 @@ module rpe_slice_tcache (
   // The wait for the answer is registered from the slot that S4 will hold. A slot that enters
   // S4 waits when it missed, and a waiting slot stops waiting once its answer arrives.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       s4_wait <= 1'b0;
     end else if (front_move) begin
       s4_wait <= s3_valid && s3_miss;
@@ -445,7 +449,7 @@ module rpe_slice_tcache (
   assign miss_next = s4_valid && s4_miss && !miss_sent;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       miss_valid <= 1'b0;
       miss_sent  <= 1'b0;
     end else begin
@@ -468,7 +472,7 @@ module rpe_slice_tcache (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n[0]) begin
       assert (!(fill_valid && !(miss_sent && !fill_have)));
       assert (!(cache_fill && !(s4_valid && s4_miss && fill_have)));
       assert (!(fill_valid_q && !(s4_valid && s4_miss && !fill_have && !front_move)));

@@ -1,7 +1,7 @@
 // Outstanding-write counters, completion sequence and done events of the slice.
 module rpe_slice_tracker (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [5:0]  rst_n,                // counters by quarter, inputs, flags
   input  logic        scan_en,
 
   // lines entering the write-out path
@@ -122,7 +122,7 @@ module rpe_slice_tracker (
   // decode them. The S4 count and the response are cleared from their one-hot copies when absent.
   // The side count keeps its flag apart, because it is decided late from the register-file data.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[4]) begin
       pending_s4       <= 1'b0;
       pending_side     <= 1'b0;
       pending_s4_bit   <= '0;
@@ -189,20 +189,24 @@ module rpe_slice_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 64; e++) begin
-        counter[e] <= 9'd0;
+    for (int e = 0; e < 64; e++) begin
+      if (!rst_n[e / 16]) begin
+        counter[e]      <= 9'd0;
+        counter_busy[e] <= 1'b0;
+      end else begin
+        counter[e]      <= counter_next[e];
+        counter_busy[e] <= busy_next[e];
       end
-      counter_busy <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n[4]) begin
       total      <= 9'd0;
       total_high <= 1'b0;
       total_high_n <= 1'b1;
       total_low  <= 1'b1;
     end else begin
-      for (int e = 0; e < 64; e++) begin
-        counter[e]      <= counter_next[e];
-        counter_busy[e] <= busy_next[e];
-      end
       total      <= total_next;
       total_high <= total_high_next;
       total_high_n <= !total_high_next;
@@ -212,7 +216,7 @@ module rpe_slice_tracker (
 
   // ERROR AND COMPLETE FLAGS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[5]) begin
       error_flag    <= '0;
       complete_flag <= '0;
     end else begin
@@ -269,7 +273,7 @@ module rpe_slice_tracker (
                      || (s5_evict && (s5_evict_owner == message));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[5]) begin
       state       <= IDLE;
       message     <= 6'd63;
       message_bit <= 64'd1 << 63;
@@ -328,7 +332,7 @@ module rpe_slice_tracker (
   assign load_done       = load_completion || load_stray;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[5]) begin
       stray_pending <= 1'b0;
     end else begin
       stray_pending <= (stray_pending && !load_stray) || stray_event;
@@ -366,7 +370,7 @@ module rpe_slice_tracker (
   assign done_held = done_loaded && !done_ack_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[5]) begin
       done_valid  <= 1'b0;
       done_loaded <= 1'b0;
     end else begin
@@ -377,7 +381,7 @@ module rpe_slice_tracker (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n[5]) begin
       assert (!(done_ack && !done_held));
       assert (message_bit == (64'd1 << message));
       assert (done_valid == done_held);

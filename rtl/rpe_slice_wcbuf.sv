@@ -1,7 +1,7 @@
 // Write-combining buffer of 128 partial lines with its completion sweep.
 module rpe_slice_wcbuf (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic [1:0]   rst_n,                // line valids and control, sweep
   input  logic         scan_en,
 
   // S3 and S4 slots
@@ -176,7 +176,7 @@ module rpe_slice_wcbuf (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       pick_stale <= 1'b1;
     end else begin
       pick_stale <= sweep_match || (wc_action && (s4_index == pick_next));
@@ -229,7 +229,7 @@ module rpe_slice_wcbuf (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       s4_row_valid <= 1'b0;
     end else if (s4_load) begin
       s4_row_valid <= s3_forward || (s3_row_valid && !s3_cleared);
@@ -258,7 +258,7 @@ module rpe_slice_wcbuf (
   // slot waits a cycle. Slots two apart on one line are rare, since neighbours are forwarded in S5.
   // The hold is registered from the slots that S4 and S6 will hold.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       write_hold <= 1'b0;
     end else begin
       write_hold <= (front_move ? s3_partial : s4_partial)
@@ -297,7 +297,7 @@ module rpe_slice_wcbuf (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       line_valid <= '0;
     end else begin
       line_valid <= (line_valid & ~pick_bit) | write_bit;
@@ -327,7 +327,7 @@ module rpe_slice_wcbuf (
   // The merge kind and the forward select drive several hundred loads each, so each is kept twice,
   // the second copy inverted so that synthesis cannot merge the two.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       s5_kind    <= KIND_NONE;
       s5_merge   <= 1'b0;
       s5_merge_n <= 1'b1;
@@ -409,7 +409,7 @@ module rpe_slice_wcbuf (
   assign s6_mask = s6_full ? 64'd0 : s6_merged_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       s6_write <= 1'b0;
     end else if (!freeze) begin
       s6_write <= (s5_kind != KIND_NONE);
@@ -481,7 +481,7 @@ module rpe_slice_wcbuf (
   assign match_other       = ((match_vector & ~s4_index_bit) != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[1]) begin
       sweep_vector   <= '0;
       sweep_pending  <= 1'b0;
       sweep_inflight <= 1'b0;
@@ -526,7 +526,7 @@ module rpe_slice_wcbuf (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n[0]) begin
       assert (!(s4_reads && sweep_go));
       assert (write_hold == (s4_partial && s6_write && (s6_index == s4_index)));
       assert (!(sweep_inflight && (s5_kind != KIND_NONE)));

@@ -242,9 +242,9 @@ module rpe_tb;
   end
 
   // RESET AND INITIALIZATION WINDOW
-  // Outputs are judged from the sixth edge after rst_n falls, the first edge after every level
-  // is in reset, so that a netlist started from a random state is not judged before reset has
-  // acted.
+  // Outputs are judged from the sixth edge after rst_n falls, the first edge after the top's units
+  // are in reset, so that a netlist started from a random state is not judged before reset has
+  // acted. The slices clear one edge later, and only the top's units read them.
   always @(posedge clk) begin
     if (in_reset_window) begin
       reset_edges++;
