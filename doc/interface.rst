@@ -273,9 +273,12 @@ Reset
 
 ``rst_n`` is asynchronous and active low at the pin. It must be held low for at least 8 cycles
 of a running ``clk``. The block synchronizes it in two flops and drives a registered synchronous
-reset into each partition, which registers it once more before use. All logic is therefore in
-reset within five edges after ``rst_n`` falls and leaves it within five edges after it rises.
-Every flop that carries control state is cleared; data
+reset into each partition, which registers it once more before use. The region table and the
+top's own logic are therefore in reset within five edges after ``rst_n`` falls and leave it
+within five edges after it rises. Each slice registers its reset a third time into copies for
+its groups of control flops, so the slices follow one edge later. Every output comes from the
+top's own flops, so the outputs obey the five-edge bound. Every flop that carries control
+state is cleared; data
 flops and the SRAMs are not, and the SRAMs need no clearing because their valid state is held
 in flops.
 

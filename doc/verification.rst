@@ -88,10 +88,21 @@ Timing and order taken from the architecture, where the interface gives no numbe
   On the RTL both write in the same cycle, and 5 cycles apart the gap is 5 or more.
 * After one miss on each of two pages of one set, the next beat on each page is a hit, at least
   6 cycles faster to its first write than its miss (10 cycles on the RTL).
+* After one miss on each of the 64 sets of the translation cache, the next beat to each of those
+  pages is a hit, with its first write at most 16 cycles after the beat. On the RTL a hit writes
+  after 12 cycles and a miss after 22.
+* Seven pages of one set are filled in turn after an invalidation. The first four take ways 0 to
+  3, and each later fill replaces the way named by the round robin, which starts at way 0 and
+  advances on every fill into a full set. After each of those fills, the last four pages filled
+  must all hit, within the same 16 cycles.
 * The completion writer picks among waiting slices round robin. With the semaphore bus held,
   the two-entry buffer and the event register hold three events, so a slice whose event waits
   from the start is taken within four picks and its semaphore is at most the seventh of the
   held burst.
+* A slice takes its completed messages round robin after the last one taken. With the semaphore
+  bus held, slice 0 completes a message on each of its 64 entries, sent in falling order. The
+  first 8 of its semaphores may have been taken before every entry had completed, and from then
+  on the entries must rise and wrap exactly once.
 * The sweep of a completing message takes the register-file port at least every other cycle
   against partial slots in S4 (the sweep hold), so its semaphore comes at most 150 cycles after
   its beat while 400 partial slots follow it (34 to 61 on the RTL).
@@ -117,16 +128,20 @@ nothing more.
   it may have been merged.
 * Beats of two packets of one message are never interleaved, and no two messages write the same
   byte, so the rule that such a byte may end with either value is not exercised.
-* Semaphores of different messages are in no defined order, and the bench checks no order as
-  such. The round-robin bound above limits only how long one slice can be passed over, and the
-  order in which one slice takes its own completed messages is not checked.
+* The interface puts semaphores of different messages in no defined order. The bench checks
+  order only where the architecture fixes it, in the two round-robin checks above. The bound
+  between slices limits only how long one slice can be passed over, and the order within one
+  slice is checked only while all of its entries wait at once.
 
 Runs
 ----
 
 Each run is named by its plusargs. Cycles are those of the run on the RTL at the time of writing
-(at 0.909 ns), and all ten runs take about 6.5 s of simulation together in the sign-off
-command (6.3 to 6.8 s, depending on which level is read as a netlist).
+(at 0.909 ns). All ten runs took 8.1 s, 9.8 s and 8.7 s of simulation together in the bench
+checks of the slice, the top and the region table (``--only lock,design,bench``) after the
+scenarios for the survivors of the slice's reset copies were added. An earlier bench check of the same RTL had
+recorded 10.3 s and 10.6 s for the slice and the top with fewer cycles, so the figure follows
+the load of the machine more than the cycles.
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +185,15 @@ command (6.3 to 6.8 s, depending on which level is read as a netlist).
        and 900; on every slice a one-beat miss followed at once by a write of its page's entry
        or a move of the region; slots waiting behind a miss of another set (held rows, below);
        on every slice five pages of one set used twice in turn, so that fills find every way
-       valid and replace one; on every slice two pages of one set missed and then hit; the miss
-       latency once more on every slice; two slices missing on one page 1 to 6 cycles apart,
-       timed; pairs of lookups whose handle or page differ in one of the 28 tag bits, 1 to 4
-       cycles apart and in both orders; prints ``FIGURE miss_cycles``
+       valid and replace one; on every slice seven pages of one set filled in turn, with the
+       four pages that the round robin keeps timed after each fill into the full set; on every
+       slice two pages of one set missed and then hit; the miss latency once more on every
+       slice; two slices missing on one page 1 to 6 cycles apart, timed; pairs of lookups whose
+       handle or page differ in one of the 28 tag bits, 1 to 4 cycles apart and in both orders;
+       prints ``FIGURE miss_cycles``
      - R6, R14, R15
      - Translation, Miss latency, Where requests meet
-     - 20,300
+     - 21,500
    * - ``+test=errors +seed=3``
      - invalid descriptor, key mismatch, beyond the length, ``rx_offset`` bit 28 and bit 31,
        a failing slot as a packet's last slot, a packet crossing out of the region, non-OKAY
@@ -223,11 +240,13 @@ command (6.3 to 6.8 s, depending on which level is read as a netlist).
        message of 256 packets; one message number used again as soon as its semaphore is
        seen; one-beat messages with the bus stalled; 16 messages on each of slices 1 and 2 and then
        one on each of slices 0 and 3 with the bus held, then released slowly (completion
-       fairness); 24 one-beat messages of a full or partial line with responses delayed 80 to 160
-       cycles; 40 unaligned one-beat packets of one message back to back on each slice
+       fairness); a message on each of the 64 entries of slice 0 with the bus held, whose
+       semaphores must follow the round robin of entries; 24 one-beat messages of a full or
+       partial line with responses delayed 80 to 160 cycles; 40 unaligned one-beat packets of one
+       message back to back on each slice
      - R3b, R5
      - Beat fields and slots, Semaphore bus
-     - 4,400
+     - 4,900
    * - ``+test=reset +seed=7``
      - three resets of 8 cycles at random points of traffic (one with the semaphore bus held),
        each with the sender and memory model reset together; beats without credit and a
@@ -235,10 +254,14 @@ command (6.3 to 6.8 s, depending on which level is read as a netlist).
        credit while the FIFO is full; a reset with nothing in flight and another during the
        initialization sweep; traffic after each; 72 descriptors spread over every bank (first
        and last word, every single-bit and single-zero word) made valid before the first reset,
-       then read back and used after it, where each must be invalid
+       then read back and used after it, where each must be invalid; on every slice a miss and
+       then a timed hit on each of the 64 translation-cache sets, a reset while every set holds a
+       valid way and all 256 counters are busy (responses held), beats to the same pages that
+       must fail because the descriptor is invalid after reset, and a message on every entry
+       after a new setup
      - R8
      - Reset, Credit link
-     - 6,400
+     - 10,100
    * - ``+test=random +seed=8``, ``+test=random +seed=9``
      - 40 episodes drawn from the above: interleaved traffic, configuration during traffic,
        short messages, key mismatch and a slot beyond the region, ready-low periods, injected
@@ -403,7 +426,7 @@ Misses and weaknesses
 * The throughput figure is measured with ideal ports. Throughput under back-pressure is not
   judged.
 * Resets are 8 cycles long, and each starts at a random phase of the clock. The number of
-  resets per run is small (five in the reset run).
+  resets per run is small (six in the reset run).
 * ``scan_out`` is not checked, and ``scan_en`` stays low.
 * Configuration packets with noise in their unused bits, idle-field noise and sparse byte
   enables are random, but a packet's beats are always contiguous except in the set-refill case
@@ -461,7 +484,7 @@ counts its own files. On the RTL at the time of writing:
 configuration         lines           branches
 ====================  ==============  ==============
 ``rpe_top``           1,144 of 1,146  407 of 408
-``rpe_slice``         630 of 632      243 of 244
+``rpe_slice``         745 of 745      273 of 273
 ``rpe_region_table``  153 of 153      43 of 43
 ====================  ==============  ==============
 
@@ -470,6 +493,11 @@ all valid, which no run reached before. What remains is the ``default`` arm of t
 sequence in ``rpe_slice_tracker``. The state is written only with its five named codes, so no
 input reaches the other three. The arm is excluded with that reason in the top and slice
 configurations, which then count every line and branch.
+
+The slice's row comes from ``signoff run signoff/rpe_slice.toml --only coverage -j 3`` on the
+RTL with the reset copies (72ac72f) and the scenarios for its survivors, with the ``default`` arm
+already left out. The other two rows are from an earlier version, and the top's row still
+counts that arm.
 
 Mutants
 -------
@@ -586,8 +614,10 @@ Some survivors change no output of the top under any input that the interface al
   top's ports do not change.
 * Slice 21 sets bit 1 of ``done_count`` in a response event. The completion writer sends 2 as the
   increment of every response event and never reads that count.
-* Slice 2 changes only the order in which one slice takes its own completed messages, which the
-  interface leaves free, and entry 13 still waits at most one pass of the pointer.
+
+Slice 2 was first listed here as well, since the interface leaves the order of semaphores free.
+The slice's own round robin fixes that order, though, and the semaphore bus shows it, so it now
+has a scenario (see the next section).
 
 The control draw of the slice keeps one survivor, ``s5_kind != KIND_NONE`` stuck at 1 in
 ``s5_advance``, which we have not analysed yet. The control bar is met without it.
@@ -628,3 +658,82 @@ The cache now merges the victim way through a per-way select, both readings agre
 above for the top and the slice were measured again with the check in (top 30 of 30 and 20 of
 20, slice 27 of 30 and 19 of 20). The rates before that fix were measured on a reading whose
 ways 1 to 3 were always zero.
+
+Survivors after the slice's reset copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the slice registered its reset into a copy for each group of control flops (72ac72f), the
+slice draw caught 26 of 30 and 18 of 20. The draw is the same for the same RTL. Each mutant of
+the cache's valid bits reaches one set only, because the clear of every set is a gate of its
+own in the netlist. The top's draw, run once the first four answers below were in, left one
+survivor of its own in the slice's cache.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - answer
+     - verdict after
+   * - slice 3
+     - ``rst_n[1]`` stuck at 1 in the clear of set 32, so reset leaves that set's ways valid
+     - ``test=reset``: every cache set across a reset
+     - caught (a beat under the invalid descriptor hits the old way and is written)
+   * - slice 102
+     - ``rst_n[1]`` inverted in the clear of set 62, so the set is cleared in every cycle out of
+       reset
+     - ``test=reset``: the timed hit on every set
+     - caught (page 34 misses again, first write after 22 cycles)
+   * - slice 96
+     - the reset of ``counter[56]`` lost
+     - ``test=reset``: a reset with every counter busy, then a message on every entry
+     - caught (message 224 never completes, and the slice's later completions wait behind it)
+   * - slice 2
+     - ``complete_flag[13]`` stuck at 0 in the round-robin pick
+     - ``test=short``: completion order within a slice
+     - caught (entry 13 is taken last instead of after entry 12)
+   * - top 7
+     - ``fill_apply_q`` stuck at 1 in the round-robin advance of slice 3's cache, so the counter
+       advances in every cycle while the set in S4 is full
+     - ``test=misses``: replacement order
+     - caught (the fifth fill evicts page 195 in place of page 3, so page 195 misses again)
+   * - slice 25
+     - the count of a response event reads 2 instead of 0 (slice 21 above)
+     - none
+     - survived
+   * - slice 29
+     - ``s4_valid && s4_miss`` stuck at 1 in ``fill_forward_next``
+     - none
+     - survived
+
+The reset scenario relies on the specification's reset rules. Reset clears every control flop,
+which includes the cache's valid bits, and leaves every descriptor invalid. Every descriptor or
+page-list write invalidates the caches, so only a beat sent after reset without such a write
+can show a valid bit that reset missed. Such a beat must fail, and a stale way makes it write.
+Before the scenario, every run reached the cache after a reset only through a setup that
+invalidated it first, so a valid bit that reset missed was cleared anyway. No run timed a hit
+in set 62 either, so a set that never keeps a way cost only misses. Likewise, the earlier set
+replacement scenario makes every beat miss, so it could not tell which way a fill replaced.
+
+Two survivors are left, and neither changes an output of the top under the interface:
+
+* Slice 25 is slice 21 of the earlier draw. The completion writer never reads the count of a
+  response event. The slice's own ``done_count`` pin does change, but the bench sees only the
+  top's ports.
+* Slice 29 drops the check for a missed slot in S4 from the forward decision of the next cycle.
+  That term is read only in the cycle after ``fill_valid``, and the top answers only a miss that
+  the slice has sent, whose slot waits in S4 until the answer is taken. The term is therefore
+  always true when it is read. The proof drives ``fill_valid`` freely, so it cannot show this.
+
+Catch rates, from ``signoff run signoff/<level>.toml --only mutants -j 3``:
+
+=================  ==========================  ==========================
+level              all modules                 control logic
+=================  ==========================  ==========================
+``rpe_slice``      26 of 30, then 28 of 30     18 of 20, then 20 of 20
+``rpe_top``        29 of 30, then 30 of 30     20 of 20, then 20 of 20
+=================  ==========================  ==========================
+
+The first slice figures are from before any of these scenarios, and the first top figures
+already include the four that answer slice mutants. The scenarios add about 3,450 cycles to
+``test=reset``, 490 to ``test=short`` and 530 to ``test=misses``.

@@ -1312,6 +1312,55 @@ module rpe_tb;
     end
   endtask
 
+  // REPLACEMENT ORDER
+  // Seven pages of set 41 are filled in turn on every slice after an invalidation. The first four
+  // take the free ways 0 to 3. Each later fill into the full set replaces the way named by the
+  // round robin, which starts at way 0 and advances by one on every such fill, so the set then
+  // holds the last four pages filled. They are sent back to back after each of those fills, and
+  // every one must hit.
+  localparam int HIT_LIMIT = 16;
+
+  task automatic replacement_order();
+    logic [7:0] m;
+    logic [7:0] probes[$];
+    int         indexes [7];
+    int         pages [7];
+    int         latency;
+    indexes = '{42, 42, 42, 42, 43, 41, 40};
+    pages = '{3, 67, 131, 195, 2, 0, 1};
+    cfg_invalidate();
+    wait_quiet();
+    for (int fill = 0; fill < 7; fill++) begin
+      for (int s = 0; s < 4; s++) begin
+        open_message(s, m);
+        short_beat(m, handle_of(indexes[fill]), pages[fill] * 1024 + 804 + 8 * fill + s, 0, 63,
+                   0, 1);
+      end
+      wait_quiet();
+      if (fill < 4) begin
+        continue;
+      end
+
+      probes.delete();
+      for (int k = fill - 3; k <= fill; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          open_message(s, m);
+          probes.push_back(m);
+          short_beat(m, handle_of(indexes[k]), pages[k] * 1024 + 800 + 8 * fill + s, 0, 63, 0,
+                     1);
+        end
+      end
+      wait_quiet();
+      foreach (probes[i]) begin
+        latency = int'(message_first_write[probes[i]] - message_first_beat[probes[i]]);
+        if (message_first_write[probes[i]] < 0 || latency > HIT_LIMIT) begin
+          fail($sformatf("slice %0d: after fill %0d of set 41, fill %0d missed again (first write %0d cycles after its beat), so the round robin replaced the wrong way",
+                         i % 4, fill, fill - 3 + i / 4, latency));
+        end
+      end
+    end
+  endtask
+
   // MERGED LOOKUPS
   // Two slices miss on one page of one handle with their beats 1 to 6 cycles apart. Lookups
   // presented 1 to 4 cycles apart are merged and answered together, so the later slice writes
@@ -1586,6 +1635,7 @@ module rpe_tb;
     drain_against_miss();
     held_rows(miss_first);
     set_replacement();
+    replacement_order();
     two_pages_one_set();
     miss_every_slice();
     merged_lookups();
@@ -2331,6 +2381,51 @@ module rpe_tb;
     end
   endtask
 
+  // COMPLETION ORDER WITHIN A SLICE
+  // With the semaphore bus held, one slice completes a one-beat message on each of its 64
+  // entries, sent in falling entry order. The slice takes completed entries round robin after the
+  // last one taken. The first few semaphores of the burst were taken before every flag was set,
+  // and from then on the entries must rise and wrap exactly once.
+  localparam int ORDER_SKIP = 8;
+
+  task automatic completion_order(int slice);
+    logic [7:0] m;
+    int         first;
+    int         entries[$];
+    int         descents;
+    wait_quiet();
+    first = semaphore_order.size();
+    sem_low_until = cycle + 100000;
+    for (int e = 63; e >= 0; e--) begin
+      m = {6'(e), 2'(slice)};
+      open_number(m);
+      add_packet(0, m, handle_of(81), 32'(take_span(81, 64, 0)), 64, 0, 1, 0);
+    end
+    flush_in_order(1);
+    wait_responses(40);
+    sem_low_until = cycle;
+    wait_quiet();
+
+    for (int k = first; k < semaphore_order.size(); k++) begin
+      if (semaphore_order[k][1:0] == 2'(slice)) begin
+        entries.push_back(int'(semaphore_order[k][7:2]));
+      end
+    end
+    repeat (ORDER_SKIP) begin
+      void'(entries.pop_front());
+    end
+    descents = 0;
+    foreach (entries[i]) begin
+      if (entries[(i + 1) % entries.size()] < entries[i]) begin
+        descents++;
+      end
+    end
+    if (descents != 1) begin
+      fail($sformatf("slice %0d: completions taken out of round-robin order, entries %p",
+                     slice, entries));
+    end
+  endtask
+
   // TEST: SHORT MESSAGES
   task automatic test_short();
     logic [7:0] m;
@@ -2415,6 +2510,7 @@ module rpe_tb;
     wait_quiet();
 
     completion_fairness();
+    completion_order(0);
 
     // one-beat messages of a full line and of part of a line, with slow responses
     gen_next[80] = 0;
@@ -2500,6 +2596,83 @@ module rpe_tb;
     $display("first credit %0d cycles after rst_n rose", first_credit_latency);
   endtask
 
+  // EVERY CACHE SET AND EVERY ENTRY ACROSS A RESET
+  // Pages 0 to 63 of one handle fall into the 64 sets of the translation cache, one each. Every
+  // slice misses once on each page and then hits each page again with the responses held, which
+  // leaves every way that was filled valid and every counter of every slice busy when reset
+  // comes. The descriptor is invalid after reset, so a beat to any of those pages must fail and
+  // not hit a stale way, and after a new setup every entry must complete again.
+  localparam int EVERY_SET_INDEX = 92;
+
+  task automatic beat_on_every_set(int line_in_page, ref logic [7:0] opened[$]);
+    logic [7:0] m;
+    opened.delete();
+    for (int page = 0; page < 64; page++) begin
+      for (int s = 0; s < 4; s++) begin
+        open_message(s, m);
+        opened.push_back(m);
+        short_beat(m, handle_of(EVERY_SET_INDEX), page * 1024 + line_in_page + 8 * s, 0, 63, 0, 1);
+      end
+    end
+  endtask
+
+  task automatic every_set_across_reset();
+    logic [7:0]  m;
+    logic [7:0]  opened[$];
+    logic [15:0] h;
+    int          waited;
+    int          latency;
+    int          slowest;
+    wait_quiet();
+    ideal_conditions();
+    region_setup(EVERY_SET_INDEX, 6'h3D, 64 * 1024, -1);
+    h = handle_of(EVERY_SET_INDEX);
+
+    // one miss on every set
+    beat_on_every_set(0, opened);
+    wait_quiet(4000);
+
+    // a hit on every set, responses held
+    port0.response_hold = 1;
+    port1.response_hold = 1;
+    beat_on_every_set(1, opened);
+    waited = 0;
+    while ((stimulus.size() > 0 || !all_written()) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    slowest = 0;
+    foreach (opened[i]) begin
+      latency = int'(message_first_write[opened[i]] - message_first_beat[opened[i]]);
+      if (message_first_write[opened[i]] < 0 || latency > HIT_LIMIT) begin
+        fail($sformatf("slice %0d: page %0d (set %0d) of a warm handle missed again, first write %0d cycles after its beat",
+                       i % 4, i / 4, (i / 4) ^ (EVERY_SET_INDEX % 64), latency));
+      end
+      if (latency > slowest) begin
+        slowest = latency;
+      end
+    end
+    $display("every set cached on every slice: first write at most %0d cycles after the beat",
+             slowest);
+
+    // reset with every counter busy, then the same pages under an invalid descriptor
+    reset_and_check(8, awid_of(opened[0]));
+    port0.response_hold = 0;
+    port1.response_hold = 0;
+    beat_on_every_set(2, opened);
+    wait_quiet(4000);
+
+    // every entry of every slice once more
+    region_setup(EVERY_SET_INDEX, 6'h3D, 64 * 1024, -1);
+    for (int k = 0; k < 64; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        open_message(s, m);
+        short_beat(m, h, 512 + 4 * k + s, 0, 63, 0, 1);
+      end
+    end
+    wait_quiet(4000);
+  endtask
+
   task automatic test_reset();
     logic [7:0] old_id;
     illegal_beat(8'h44);
@@ -2551,6 +2724,7 @@ module rpe_tb;
     region_setup(91, 6'h3E, 4 * 1024, -1);
     random_traffic(8, 91, 91, 2000, 4);
     wait_quiet();
+    every_set_across_reset();
   endtask
 
   // TEST: RANDOM MIX
