@@ -409,6 +409,20 @@ Each check was shown to fail once on a behavioural stand-in of the block with a 
 corrupted data, a semaphore before the last response, a wrong ``awid``, a beat taken without
 credit, a wrong status, a changing semaphore payload and more than 256 writes outstanding.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 12c6d06. Its last change gave the slice 15 copies of its
+registered reset, one for each group of control flops, because 540 of the 594 slice endpoints
+under -45 ps in a trial placement started at the single reset register. From this commit on, a
+change under ``rtl/`` needs a reason from a report, a review finding or a failing test, and
+its commit message gives that reason. Coverage of lines and branches, at 90% or more on every
+level, is part of CI.
+
+The layouts of the first full pass (runs r11 and r12) were built from the RTL of 0496199,
+which differs from the frozen RTL only in the slice's reset copies. The next pass starts from
+the frozen RTL.
+
 Misses and weaknesses
 ---------------------
 
