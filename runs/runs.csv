@@ -67,3 +67,7 @@ r12a,rpe_top,place,-33.9,-96.2,-7.3,,,6402.3,86.9,36518,slice placed abstract of
 r12b,rpe_top,cts,-567.7,-384242.9,-403.1,,,,88.2,58549,partitions on the tree: top flops 0.98 to 1.59 ns late after 207 delay buffers for the slices' insertion; 15041 hold buffers at the 30% cap; stopped
 r12c,rpe_top,cts,-201.3,-15748.6,-256.9,,,,88.1,57756,partition clock pins fed after the tree (slices from the root and the region table two levels up); top flops 0.59 to 0.70 ns; 14857 hold buffers at 30%; shift pass failed legalization in the west strip
 r12d,rpe_top,cts,-276.2,-34047.4,-168.8,,,8489.4,88.0,55500,hold repair capped at 12% with no margin (12601 buffers); -198.4 ps after the func pass
+r11g,rpe_slice,route,-765.3,-343599.5,-333.7,5022,55206,14698.4,61.9,96978,detailed routing from the r11d global routes with two passes (105721 then 55206 violations); 36 GB at eight threads; cell area and utilization before fill
+r11h,rpe_slice,final,-695.0,-553577.2,-321.7,5022,55206,14698.4,61.9,96978,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL (see signoff/pending)
+r12e,rpe_top,grt,-619.9,-478376.0,-183.4,,,8489.4,88.0,55500,adjustments M2 0.3 M3 0.2 M4 to M7 0.15; 10 passes; overflow kept; repair on the global routes stalled in route updates and was stopped
+r12f,rpe_top,route,,,,,,,,,detailed routing from the r12e global routes; two sessions ran out of memory beside the slice's; alone it had not finished its first pass when the session ended

@@ -1,5 +1,6 @@
 include = "signoff/rpe_slice.limits.toml"
 design = "designs/rpe_slice.json"
+patience = 3
 
 [files]
 synth = "build/rpe_slice/1_synth.v"

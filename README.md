@@ -12,8 +12,9 @@ all.
 ![rpe_region_table after routing](runs/rpe_region_table_route.png)
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
-logic and pins on the west edge. The placed top is in `runs/rpe_top_place.png` (run r10b) and the
-placed slice in `runs/rpe_slice_place.png` (run r06a).
+logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r11h),
+the placed top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
+`runs/rpe_slice_place.png` (run r06a).
 
 ## Targets and results
 
@@ -23,41 +24,50 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 |---|---|---|---|
 | cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`) | bench `test=workload`, 16be8b9 |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 16be8b9 |
-| bench runs on RTL, each level | all pass | 10 of 10 on every level | `signoff --only lock,design,bench`, 16be8b9 |
-| mutants, rpe_top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 16be8b9 RTL |
-| mutants, rpe_slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, 16be8b9 RTL |
+| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8 |
+| mutants, rpe_top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 357f8a8 |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, 357f8a8 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
-| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 16be8b9 (rpe_slice, rpe_top), 07218a9 (rpe_region_table) |
-| no unknown control output after reset | none | none in 811 cycles | `scripts/four_state_sim.sh`, the commit after 16be8b9 |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 357f8a8 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
+| no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,747 with buffers | trial placement run 3, 16be8b9 |
+| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,757 with buffers | trial placement r11f, 72ac72f |
 | synthesized cells, rpe_region_table | at most 57,000 | 3,192 | dbee764 |
 | synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r10, f41a743 |
-| total cells | about 119,000 | about 310,000 | synthesis, dbee764 and f41a743 |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -510.3 ps | trial placement run 3, 16be8b9 |
+| total cells | about 119,000 | about 312,000 | synthesis, 72ac72f |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -418.8 ps (-474.1 ps before the reset copies) | r11f, 72ac72f (r11a, 0496199 RTL) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -122.2 ps (-14.3 ps on the narrower slice outline) | r10b, f41a743 |
-| starting utilization, partitions | 52% | slice 54.0%, region table 53.1% | r07f (dbee764), r06a |
-| top channels and strips | at most 12 um | 11.90 um widest | r10b |
-| die outline | 3:2, wide side south | 528.93 x 352.62 um | r10b |
-| SLVT share of cells | at most 32% | placed: slice 11.4%, region table 0%, top 6.5% | r07f, r07g, r10b |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -33.9 ps | r12a, 57c8932 |
+| starting utilization, partitions | 52% | slice 54.3%, region table 53.1% | r11a, r11e |
+| top channels and strips | at most 12 um | 11.90 um widest | r12a |
+| die outline | 3:2, wide side south | 528.93 x 352.62 um | r12a |
+| SLVT share of cells | at most 32% | placed: slice 12.8%, region table 0%, top 6.7% | r11a, r11e, r12a |
 | scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
-| routed WNS at SS, rpe_region_table | 0 | -77.1 ps extracted (scan ports only at sign-off) | r07g, eb6b7bb |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table run, open items listed; slice and top not routed | r07g |
+| routed WNS at SS, rpe_region_table | 0 | -77.1 ps extracted (scan ports only at sign-off) | r07g, eb6b7bb; again in r11e, 57c8932 |
+| routed WNS at SS, rpe_slice | 0 | -695.0 ps extracted, hold -321.7 ps at FF, 55,206 router violations | r11h, 57c8932 (0496199 RTL) |
+| routed WNS at SS, rpe_top | 0 | not routed: detailed routing did not finish | r12 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (all in pending); rpe_slice FAIL; rpe_top not run | r11e, r11h |
+| flat timing across the hierarchy | no failing path | not run on routed data (no routed top) | |
 
 ## Status
 
-Not signed off. Every level is at full size and passes its bench, coverage and mutant bars. The
-region table is routed and streamed to GDS with its views, and its whole sign-off run fails only
-on items in `signoff/pending` (scan-port slack, scan-enable slew, six M4 spacing markers between
-stacked memories). The slice's clock tree is built but its global routing overflows in the
-write-combining tag table (run r09), so it has no route, GDS or sign-off run yet. The top is
-placed and stitched on the slice's new outline (run r10b, -122.2 ps) and its clock tree stopped
-in scan-net repair. Placed timing of the slice and the top still misses the -45 ps target, with
-the causes listed in `signoff/pending`. The project's own scripts for flat timing and for clock
-insertion and skew across the hierarchy are written and tested on bad inputs, but have not run
-on routed data, because only the region table is routed. RTL freeze has not been declared: the
-slice and top RTL still change for timing.
+Not signed off. RTL freeze is declared at commit 12c6d06 (see `doc/verification.rst`), and
+every level is at full size and passes its bench, coverage and mutant bars. The first full
+pass (runs r11 and r12, RTL of 0496199, which lacks only the slice's reset copies) stands as
+follows.
+
+- The region table is routed and streamed with its views, and its whole sign-off run is OPEN
+  only on items in `signoff/pending` (run r11e).
+- The slice is routed and streamed with its views, with 55,206 router violations left after
+  two detailed passes, -695.0 ps of setup at SS and -321.7 ps of hold at FF after extraction
+  (run r11h). Its whole sign-off run fails, as listed in `signoff/pending`.
+- The top is placed at -33.9 ps and has its clock tree and global routes (run r12), but its
+  detailed routing did not finish in this pass, so it has no GDS or sign-off run. The flat
+  timing and the clock scripts across the hierarchy need the top's extracted netlist and have
+  run only on bad inputs.
+
+The causes and the next changes are in `runs/r11-first-pass.rst`: the slice's density and hold
+buffers, the top's strips, and scan chains stitched without regard to the clock tree.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
 is far above the planned 119,000 because the function's flops alone exceed it.
