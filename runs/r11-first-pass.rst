@@ -107,8 +107,8 @@ recomputing the congested nets' routes after every buffer. It was stopped, and d
 routing started from the saved global routes without that repair.
 
 Two detailed-routing sessions ran out of memory beside the slice's (36 to 40 GB at eight
-threads). Run alone, the first detailed pass had reported no tenth of its work after
-15 minutes, and the session ended before it did. The top therefore has no GDS, no routed
+threads). A third, at seven threads beside the slice's sign-off run, grew to 32 GB in half an
+hour without reporting a tenth of its first pass, and was killed for memory as well. The top therefore has no GDS, no routed
 netlist and no sign-off run from this pass, and the flat timing and the clock scripts across
 the hierarchy, which need the top's extracted netlist, did not run on routed data.
 

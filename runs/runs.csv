@@ -70,4 +70,4 @@ r12d,rpe_top,cts,-276.2,-34047.4,-168.8,,,8489.4,88.0,55500,hold repair capped a
 r11g,rpe_slice,route,-765.3,-343599.5,-333.7,5022,55206,14698.4,61.9,96978,detailed routing from the r11d global routes with two passes (105721 then 55206 violations); 36 GB at eight threads; cell area and utilization before fill
 r11h,rpe_slice,final,-695.0,-553577.2,-321.7,5022,55206,14698.4,61.9,96978,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL (see signoff/pending)
 r12e,rpe_top,grt,-619.9,-478376.0,-183.4,,,8489.4,88.0,55500,adjustments M2 0.3 M3 0.2 M4 to M7 0.15; 10 passes; overflow kept; repair on the global routes stalled in route updates and was stopped
-r12f,rpe_top,route,,,,,,,,,detailed routing from the r12e global routes; two sessions ran out of memory beside the slice's; alone it had not finished its first pass when the session ended
+r12f,rpe_top,route,,,,,,,,,detailed routing from the r12e global routes; three sessions ran out of memory; the last grew to 32 GB at seven threads in 30 min without a tenth of its first pass
