@@ -22,11 +22,15 @@ common_tcl := flow/lib/platform.tcl flow/lib/common.tcl
 # STAGE RUNNER
 # A stage runs again only when the content of its inputs changes, since every session
 # lays the checkout anew and file dates say nothing. Its stamp holds a hash of the tool
-# versions, the input names and contents, the upstream stamps among them.
+# versions, the input names and contents, the upstream stamps among them. An input written
+# FILE@SECTION counts only the lines of FILE ahead of the comment '# SECTION', so that a
+# routing setting does not send a level back to synthesis.
 # Arguments: level, stage, inputs, output, command.
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@hash=$$( { echo "$(TOOLS)"; echo "$(3)"; cat $(3); } | sha256sum | cut -c1-16 ); \
+	@hash=$$( { echo "$(TOOLS)"; echo "$(3)"; for input in $(3); do \
+	    case $$input in *@*) sed "/^# $${input#*@}/,\$$d" $${input%@*};; *) cat $$input;; esac; \
+	  done; } | sha256sum | cut -c1-16 ); \
 	stamp=$(BUILD)/$(1)/$(2).stamp; log=$(BUILD)/$(1)/logs/$(2).log; \
 	if [ -f $$stamp ] && [ -e $(4) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "$(1) $(2): up to date"; \
@@ -48,15 +52,15 @@ all: place-rpe_top
 partitions: $(addprefix abstract-,$(PARTITIONS))
 
 synth_inputs = $(call rtl_files,$(1)) flow/lib/synth.tcl flow/lib/platform.tcl \
-  flow/$(1)/setup.tcl
+  flow/$(1)/setup.tcl@FLOORPLAN
 # The top reads a partition's routed views once they exist, or the folder of views that
 # PARTITION_VIEWS_<partition> names, and its placed abstract until then.
 partition_views = $(sort $(wildcard $(BUILD)/$(1)/$(or $(PARTITION_VIEWS_$(1)),views)/$(1)*))
 floorplan_inputs = $(BUILD)/$(1)/1_synth.stamp $(common_tcl) flow/lib/floorplan.tcl \
-  flow/lib/scan_swap.tcl flow/lib/pdn.tcl flow/$(1)/setup.tcl $(call floorplan_script,$(1)) \
+  flow/lib/scan_swap.tcl flow/lib/pdn.tcl flow/$(1)/setup.tcl@CLOCK $(call floorplan_script,$(1)) \
   $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_abstract.stamp $(call partition_views,$(p))))
 place_inputs = $(BUILD)/$(1)/2_floorplan.stamp $(common_tcl) flow/lib/place.tcl \
-  flow/lib/report.tcl flow/$(1)/setup.tcl $(call sdc_file,$(1))
+  flow/lib/report.tcl flow/$(1)/setup.tcl@CLOCK $(call sdc_file,$(1))
 abstract_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/abstract.tcl \
   $(call sdc_file,$(1))
 
@@ -79,7 +83,7 @@ floorplan-rpe_top: partitions
 # SCAN
 # Chains are stitched by location on the placed database; the top needs the partitions'
 # chain reports to balance its own segments.
-scan_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl \
+scan_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl@CLOCK \
   $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/3_2_scan.stamp))
 
 scan-%: place-%
@@ -96,8 +100,10 @@ shift-%: scan-%
 shift_sdc_file = $(wildcard constraints/$(1)_shift.sdc)
 route_tcl := $(common_tcl) flow/lib/corners.tcl flow/lib/report.tcl
 cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_shift.tcl \
-  flow/lib/figures.tcl flow/$(1)/setup.tcl $(call sdc_file,$(1)) $(call shift_sdc_file,$(1))
-route_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
+  flow/lib/figures.tcl flow/$(1)/setup.tcl@ROUTING $(call sdc_file,$(1)) $(call shift_sdc_file,$(1))
+grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl flow/$(1)/setup.tcl \
+  $(call sdc_file,$(1))
+route_inputs = $(BUILD)/$(1)/5_1_grt.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
   $(call sdc_file,$(1))
 final_inputs = $(BUILD)/$(1)/5_route.stamp $(route_tcl) flow/lib/final.tcl flow/lib/gds_check.py \
   flow/$(1)/setup.tcl $(call sdc_file,$(1)) \
@@ -123,7 +129,10 @@ gds_command = openroad -no_init -exit flow/lib/final.tcl && \
 cts-%: scan-%
 	$(call stage,$*,4_cts,$(call cts_inputs,$*),$(BUILD)/$*/4_cts.odb,$(call cts_command,$*))
 
-route-%: cts-%
+grt-%: cts-%
+	$(call stage,$*,5_1_grt,$(call grt_inputs,$*),$(BUILD)/$*/5_grt.odb,openroad -no_init -exit flow/lib/global_route.tcl)
+
+route-%: grt-%
 	$(call stage,$*,5_route,$(call route_inputs,$*),$(BUILD)/$*/5_route.odb,openroad -no_init -exit flow/lib/route.tcl)
 
 final-%: route-%

@@ -396,6 +396,24 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 set chain_order [lsort -real -index 1 $chain_order]
 
+# A flop's clock group is the net on its clock pin before the tree: a clock gate's output
+# or the clock itself.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 104 "[$flop getName] has no clock net"
+  }
+  return [$net getName]
+}
+
+if {![info exists scan_group_window]} {
+  set scan_group_window 20.0
+}
+if {[info exists ::env(SCAN_GROUP_WINDOW)]} {
+  set scan_group_window $::env(SCAN_GROUP_WINDOW)
+}
+set group_changes_plain 0
+set group_changes 0
 set chains [dict create]
 set next 0
 for {set strip 0} {$strip < $chain_count} {incr strip} {
@@ -423,7 +441,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set lane_of [dict create]
   foreach record $members {
     set lane [expr {min($lanes - 1, int(([lindex $record 2] - $low) / $width * $lanes))}]
-    dict lappend lane_of $lane $record
+    dict lappend lane_of $lane [list {*}$record $lane]
   }
   set lane_members {}
   for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -433,21 +451,79 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set lane_members [lreverse $lane_members]
   }
 
-  set order {}
+  set visits {}
   set outward 1
   foreach lane $lane_members {
     set sorted [lsort -real -index 1 $lane]
     if {!$outward} {
       set sorted [lreverse $sorted]
     }
-    foreach record $sorted {
-      set flop [lindex $record 0]
-      lappend order $flop
-      if {[dict exists $second_stage $flop]} {
-        lappend order [dict get $second_stage $flop]
-      }
-    }
+    lappend visits {*}$sorted
     set outward [expr {!$outward}]
+  }
+
+  # Within each window of a lane the flops of one clock group follow one another, and the
+  # group that ended the last window comes first. A link between two gates' branches of the
+  # tree needed a hold buffer in the shift mode wherever the branches' arrivals differed
+  # (run r12d), and windows keep the chain's wire near that of the location order.
+  set ranked {}
+  set previous_group ""
+  set last_group ""
+  set window_start ""
+  set window {}
+  lappend visits {}
+  foreach record $visits {
+    if {$record ne ""} {
+      set group [clock_group [lindex $record 0]]
+      if {$previous_group ne "" && $group ne $previous_group} {
+        incr group_changes_plain
+      }
+      set previous_group $group
+    }
+    if {$record eq "" || ($window_start ne "" &&
+        abs([lindex $record 1] - $window_start) > $scan_group_window * $dbu) ||
+        ([llength $window] > 0 && [lindex $record 3] != [lindex $window 0 3])} {
+      set rank [dict create]
+      if {$last_group ne ""} {
+        dict set rank $last_group 0
+      }
+      set entries {}
+      foreach member $window {
+        set member_group [lindex $member 4]
+        if {![dict exists $rank $member_group]} {
+          dict set rank $member_group [dict size $rank]
+        }
+        lappend entries [list [lindex $member 0] [dict get $rank $member_group] $member_group]
+      }
+      set entries [lsort -integer -index 1 $entries]
+      if {[llength $entries] > 0} {
+        set last_group [lindex $entries end 2]
+      }
+      lappend ranked {*}$entries
+      set window {}
+      set window_start ""
+    }
+    if {$record eq ""} {
+      break
+    }
+    if {$window_start eq ""} {
+      set window_start [lindex $record 1]
+    }
+    lappend window [list {*}$record $group]
+  }
+
+  set order {}
+  set previous_group ""
+  foreach entry $ranked {
+    lassign $entry flop rank group
+    if {$previous_group ne "" && $group ne $previous_group} {
+      incr group_changes
+    }
+    set previous_group $group
+    lappend order $flop
+    if {[dict exists $second_stage $flop]} {
+      lappend order [dict get $second_stage $flop]
+    }
   }
   dict set chains $k $order
 }
@@ -592,6 +668,7 @@ puts $handle "clock_gates $gates"
 puts $handle "clock_gates_joined_to_scan_en $gates_joined"
 puts $handle "tie_cells_removed $ties_removed"
 puts $handle "partition_chains_unknown $unknown_total"
+puts $handle "clock_group_changes $group_changes (by location alone $group_changes_plain)"
 puts $handle ""
 puts $handle "# chain, length, inversion parity (1: scan_out is the inverse of scan_in), own flops,"
 puts $handle "# estimated wire in um, first and last own flop, segments from scan_in to scan_out"
@@ -603,7 +680,8 @@ close $handle
 set lengths [lsort -integer $lengths]
 utl::info FLW 98 "scan stitch: [llength $flops] flops in $chain_count chains of\
   [lindex $lengths 0] to [lindex $lengths end], $gates_joined clock gates and $flops_joined\
-  flops joined to scan_en, $ties_removed tie cells removed"
+  flops joined to scan_en, $ties_removed tie cells removed, $group_changes clock group\
+  changes on the chains (by location alone $group_changes_plain)"
 if {$plain_flops > 0} {
   utl::warn FLW 99 "$plain_flops flops without scan"
 }

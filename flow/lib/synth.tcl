@@ -31,6 +31,14 @@ setattr -unset init
 hierarchy -check -top $design
 tee -q -o $out/reports/synth_elaborated.txt stat
 
+# ARRAYS
+# Arrays are mapped to flops at their RTL word width. The memory passes of synth folded
+# u_tracker.counter, which is written whole, into two words of 288 bits, and the flops then
+# took names of other RTL bits, which failed the routed netlist's register match.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -noabc -extra-map $kogge_stone

@@ -20,7 +20,7 @@ set synth_vt_excluded {*_SLVT_*}  ;# the mapper chose 44% SLVT here, over the 32
 
 # FLOORPLAN
 set core_utilization 0.52
-set core_height 326.5     ;# four slice outlines of 73.16 um and three 12 um channels, less the margins
+set core_height 332.1     ;# four slice outlines of 74.52 um and three 12 um channels, less the margins
 set core_min_width 52.0   ;# two macro columns with their channels and a 10 um logic strip
 set core_margin 1.08
 set macro_halo_x 1.0

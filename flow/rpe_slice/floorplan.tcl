@@ -40,11 +40,13 @@ set middle [expr {$die_width / 2}]
 place_pin_row {rst_n clk} north [expr {$middle - 0.5}] [expr {$middle + 0.5}]
 
 # WRITE-OUT PINS
-# A band of 160 um under the write-out queue, east of the spine band, so that the top's
-# M7 wires from the slices above pass between these pins.
+# A band of 240 um under the write-out queue, east of the spine band, so that the top's
+# M7 wires from the slices above pass between these pins. Over the lowest slice three
+# buses share it, about half of its M7 tracks; at 160 um the top's global routes overflowed
+# there (run r12e).
 set write_out_pins [ports_matching wo_grant wo_count* wo_entry* wo_line* wo_strb* wo_data*]
 set band_start [expr {$core_left + $beat_band + 4.0}]
-place_pin_row $write_out_pins south $band_start [expr {$band_start + 160.0}]
+place_pin_row $write_out_pins south $band_start [expr {$band_start + 240.0}]
 
 # EAST PINS
 # Listed from south to north: scan at the south end, as at the top, then completion,

@@ -20,8 +20,10 @@ set synth_vt_excluded {}
 
 # FLOORPLAN
 set core_utilization 0.52
-set core_height 71.0      ;# four stacked slices beside the region table make a 3:2 die
-set core_width 460.944    ;# fixed, since 0.6% more cell area from synthesis left the top's west strip at 3.0 um
+# Fixed outline. At 460.94 x 71.28 um the top's west strip was 5.6 um and its FIFO failed
+# legalization (run r12c); this taller outline of the same area leaves 11.7 um.
+set core_height 72.36
+set core_width 454.032
 set core_margin 1.08
 set macro_halo_x 1.0
 set macro_halo_y 1.08

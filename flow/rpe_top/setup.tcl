@@ -137,4 +137,4 @@ set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_drop_ndr 1
 set route_allow_congestion 1
 set route_congestion_iterations 10
-set route_repair_timing 1
+set route_repair_timing 0  ;# repair on the global routes stalled, recomputing congested routes after every buffer (run r12e)
