@@ -22,7 +22,8 @@ lassign [size_of rpe_slice] slice_width slice_height
 lassign [size_of rpe_region_table] table_width table_height
 set strip_max 12.0
 set strip_min 4.32
-set die_height [expr {min(4 * $slice_height + 5 * $strip_max, $table_height + 2 * $strip_max,
+# The slices sit on a grid of 0.192 um, so each gap is kept 0.1 um short of strip_max.
+set die_height [expr {min(4 * $slice_height + 5 * ($strip_max - 0.1), $table_height + 2 * $strip_max,
   ($slice_width + $table_width + 3 * $strip_max) / 1.5)}]
 set die_height [expr {floor($die_height / 0.54 + 1e-9) * 0.54}]
 set die_width [expr {1.5 * $die_height}]
