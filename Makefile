@@ -100,7 +100,8 @@ shift-%: scan-%
 shift_sdc_file = $(wildcard constraints/$(1)_shift.sdc)
 route_tcl := $(common_tcl) flow/lib/corners.tcl flow/lib/report.tcl
 cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_shift.tcl \
-  flow/lib/figures.tcl flow/$(1)/setup.tcl@ROUTING $(call sdc_file,$(1)) $(call shift_sdc_file,$(1))
+  flow/lib/figures.tcl flow/$(1)/setup.tcl@ROUTING $(call sdc_file,$(1)) $(call shift_sdc_file,$(1)) \
+  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_views.stamp))
 grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl flow/$(1)/setup.tcl \
   $(call sdc_file,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
@@ -128,6 +129,16 @@ gds_command = openroad -no_init -exit flow/lib/final.tcl && \
 
 cts-%: scan-%
 	$(call stage,$*,4_cts,$(call cts_inputs,$*),$(BUILD)/$*/4_cts.odb,$(call cts_command,$*))
+
+# A partition's views from its clock tree, with wires estimated, serve the top from its own
+# clock tree until the routed views exist.
+tree_views_inputs = $(BUILD)/$(1)/4_cts.stamp $(common_tcl) flow/lib/corners.tcl flow/lib/views.tcl \
+  $(call sdc_file,$(1))
+tree-views-%: cts-%
+	$(call stage,$*,4_views,$(call tree_views_inputs,$*),$(BUILD)/$*/views_cts/$*.lef,for corner in $(CORNERS); do CORNER=$$corner VIEWS_DB=$(BUILD)/$*/4_cts.odb VIEWS_DIR=$(BUILD)/$*/views_cts VIEWS_PARASITICS=placement openroad -no_init -exit flow/lib/views.tcl || exit 1; done)
+
+cts-rpe_top grt-rpe_top route-rpe_top: export TREE_VIEWS = 1
+cts-rpe_top: $(addprefix tree-views-,$(PARTITIONS))
 
 grt-%: cts-%
 	$(call stage,$*,5_1_grt,$(call grt_inputs,$*),$(BUILD)/$*/5_grt.odb,openroad -no_init -exit flow/lib/global_route.tcl)

@@ -8,8 +8,10 @@ file mkdir $out/reports
 
 # PARTITION VIEWS
 # A partition is read by its routed views once they exist, and by its placed abstract until
-# then. PARTITION_VIEWS_<partition> names another folder of views under the partition's
-# build, such as the views written from its clock tree database.
+# then. From the top's clock tree on (TREE_VIEWS), the views of the partition's clock tree
+# stand in for the routed ones, because the placed abstract loads its clock pin with every
+# register (18.5 ns of slew at a slice's clock pin). PARTITION_VIEWS_<partition> names
+# another folder of views under the partition's build.
 set corner_roles {SS slow TT typical FF fast}
 
 proc partition_view_dir {partition} {
@@ -23,6 +25,12 @@ proc partition_view_dir {partition} {
   }
   if {[file exists build/$partition/views/$partition.lef]} {
     return build/$partition/views
+  }
+  if {[info exists ::env(TREE_VIEWS)] && $::env(TREE_VIEWS)} {
+    if {![file exists build/$partition/views_cts/$partition.lef]} {
+      utl::error FLW 23 "no clock-tree views of $partition in build/$partition/views_cts"
+    }
+    return build/$partition/views_cts
   }
   return {}
 }

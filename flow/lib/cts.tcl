@@ -178,6 +178,7 @@ proc pin_center {iterm} {
 # the wire to the memory hangs on the memory's own buffer and not on a register leaf.
 # Memories may then share a feed, which adds only a buffer's input to it.
 set buffer_at_feed [expr {[info exists cts_memory_buffer_at] && $cts_memory_buffer_at eq "feed"}]
+set buffer_at_both [expr {[info exists cts_memory_buffer_at] && $cts_memory_buffer_at eq "both"}]
 set feed_passes [expr {$buffer_at_feed ? {any} : {free any}}]
 set memory_pins [dict create]
 foreach {iterm name} $detached {
@@ -250,6 +251,15 @@ dict for {memory pins} $memory_pins {
   insert_buffer -buffer_cell $tree_buffer -load_pins $loads \
     -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name clkmem_$memory_index -net_name clkmem_net_$memory_index
+  # With cts_memory_buffer_at both, a second buffer beside the feed drives the long wire,
+  # so that neither the feed nor the memory's own buffer carries it.
+  if {$buffer_at_both} {
+    lassign $best_point feed_x feed_y
+    set memory_buffer [[net_driver [$iterm getNet]] getInst]
+    insert_buffer -buffer_cell $tree_buffer -load_pins [list [[$memory_buffer findITerm A] getName]] \
+      -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
+      -buffer_name clkmem_feed_$memory_index -net_name clkmem_feed_net_$memory_index
+  }
   [$iterm getNet] setSigType CLOCK
   utl::info FLW 61 [format "%s fed from %s through clkmem_%d, %.1f um from its nearest pin" \
     $memory [$best getName] $memory_index [expr {$best_distance / double($dbu)}]]

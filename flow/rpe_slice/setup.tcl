@@ -42,8 +42,13 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40  ;# clusters of 30 over 60 um left 335 ps of skew at the long leaves (run r09)
 set cts_balance_levels 1     ;# 228 clock gates put gated branches at other depths than free ones
 set cts_ndr root_only
-set cts_memory_levels_up 1
-set cts_memory_buffer_at feed  ;# memory wires of up to 143 um on register leaves put 360 ps of skew between registers (run r07f)
+# Each memory is fed four levels above the register leaves, by a buffer beside the feed and
+# one at its clock pins. The ungated registers run 230 ps of delay buffers behind the root and
+# stand far from the memories' west-edge clock pins: fed one level up with one buffer, the
+# memories were clocked 370 ps after their write registers (866 against 476 ps at SS), which
+# cost most of the 20,327 hold buffers (run r13b), and 340 ps after them from the leaves.
+set cts_memory_levels_up 4
+set cts_memory_buffer_at both
 set setup_margin_ps 10
 set setup_repair_options {-repair_tns 20}
 
