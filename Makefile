@@ -102,7 +102,7 @@ route_tcl := $(common_tcl) flow/lib/corners.tcl flow/lib/report.tcl
 cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_shift.tcl \
   flow/lib/figures.tcl flow/$(1)/setup.tcl@ROUTING $(call sdc_file,$(1)) $(call shift_sdc_file,$(1)) \
   $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_views.stamp))
-grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl flow/$(1)/setup.tcl \
+grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl flow/$(1)/setup.tcl@DETAILED \
   $(call sdc_file,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
   $(call sdc_file,$(1))

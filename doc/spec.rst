@@ -450,6 +450,13 @@ The width is the west strip, a slice, the east channel, the region table and the
 strip, 12 + 292 + 12 = 316 um. The die is therefore 474 x 316 um, 3:2 with the wide side south,
 as a first cut to be redone from the first synthesis.
 
+The synthesized slice needs about 34,000 um2 at 52%, so the implemented outlines are larger.
+The slice is 456.19 x 74.52 um and the region table 54.22 x 334.26 um. Four slices and five
+gaps of just under 12 um set the height, and the die is 536.22 x 357.48 um. That leaves 11.66 um
+for the west strip and 6.91 um for the strip between the slices and the region table. A wider,
+flatter slice of the same area left the west strip at 5.6 um, too narrow for the FIFO and its
+hold buffers (run r12c).
+
 Channels of 12 um
 ~~~~~~~~~~~~~~~~~
 
@@ -475,8 +482,9 @@ A slice's write-out port is 627 wires (``wo_line`` 42, ``wo_data`` 512, ``wo_str
 ``wo_entry`` 6, ``wo_count`` 3), about 620. The buses of ``u_slice0``, ``u_slice1`` and
 ``u_slice2`` all pass over ``u_slice3``, so the band there carries 3 x 627 = 1,881 wires. At the
 M7 pitch of 64 nm that is 120 um of tracks. With about a quarter of the tracks taken by the via
-stacks of the power grid and by blockages, the band must be at least 160 um wide. Together with
-the 41 um spine band it takes about 200 um of a slice's 356 um.
+stacks of the power grid and by blockages, the band must be at least 160 um wide. We place it
+240 um wide, about half of its tracks, because at 160 um the top's global routes overflowed
+around it (run r12e).
 
 Miss latency
 ~~~~~~~~~~~~

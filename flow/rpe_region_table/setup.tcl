@@ -46,4 +46,6 @@ set min_routing_layer M2
 set clock_min_routing_layer M4
 set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
 set route_repair_timing 1
+
+# DETAILED ROUTING
 set route_end_iteration 8  ;# six markers at stacked macro pins stay from the third pass on (run r07a)

@@ -67,4 +67,6 @@ set route_drop_ndr 1
 set route_allow_congestion 1
 set route_congestion_iterations 10
 set route_repair_timing 0  ;# left out while the RTL is being retimed, to keep a pass to GDS within two hours
-set route_end_iteration 2  ;# three passes, about 30 min each at eight threads and 36 GB (run r11g)
+
+# DETAILED ROUTING
+set route_end_iteration 5  ;# six passes: global routing now leaves an overflow of 257, against 5,022 in run r11d, where two passes took 70 minutes

@@ -138,4 +138,6 @@ set route_drop_ndr 1
 set route_allow_congestion 1
 set route_congestion_iterations 10
 set route_repair_timing 0  ;# repair on the global routes stalled, recomputing congested routes after every buffer (run r12e)
+
+# DETAILED ROUTING
 set route_end_iteration 2  ;# three passes, as for the slice, while the top is still congested
