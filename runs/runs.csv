@@ -71,3 +71,13 @@ r11g,rpe_slice,route,-765.3,-343599.5,-333.7,5022,55206,14698.4,61.9,96978,detai
 r11h,rpe_slice,final,-695.0,-553577.2,-321.7,5022,55206,14698.4,61.9,96978,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL (see signoff/pending)
 r12e,rpe_top,grt,-619.9,-478376.0,-183.4,,,8489.4,88.0,55500,adjustments M2 0.3 M3 0.2 M4 to M7 0.15; 10 passes; overflow kept; repair on the global routes stalled in route updates and was stopped
 r12f,rpe_top,route,,,,,,,,,detailed routing from the r12e global routes; three sessions ran out of memory; the last grew to 32 GB at seven threads in 30 min without a tenth of its first pass
+r13a,rpe_region_table,final,-77.2,-359.5,-2.3,0,6,761.5,53.1,5238,core 52.06 x 332.10 um for the new slice outline; arrays mapped at RTL width; grouped scan chains; whole sign-off OPEN on routing slack electrical (all pending); cell area and utilization before fill
+r13b,rpe_slice,place,-522.9,-90322.5,-6.7,,,12117.9,54.1,70910,frozen RTL 12c6d06 with arrays mapped at RTL width; core 454.03 x 72.36 um; write-out pin band 240 um; worst paths in u_tracker (pending_side to counter 17 levels)
+r13b,rpe_slice,cts,-290.3,-82026.1,-37.4,,,14449.4,61.1,95276,memories fed one level up with the buffer at the feed: all 11 on one net up to 130 um away and clocked at 866 ps against 476 at their write registers; 20327 hold buffers (func stopped at the 12% cap; shift 10687 for 2056 endpoints); stopped at global route
+r13c,rpe_slice,cts,,,,,,,,,memories fed from register leaves with the buffer at the memory: leaves 65 to 142 um away and memory clocks at 748 ps against 411; stopped after the hook-up
+r13d,rpe_slice,cts,-290.3,-79565.5,-39.8,,,13468.7,58.2,81757,memories fed four levels up through a buffer at the feed and one at the memory; grouped chains: 132 shift hold endpoints and 208 buffers; 6751 hold buffers in all
+r13e,rpe_top,place,-50.7,-350.8,-7.3,,,6486.4,84.6,36461,die 536.22 x 357.48 um on the new slice outline; west strip 11.66 um and 52.0% full (5.62 um and 63.6% in r12a); grouped chains 1196 clock group changes against 6189 by location
+r13e,rpe_top,cts,-5414.8,-14085537.3,,,,,85.6,,on the slice's placed abstract: a slice clock pin loaded with every register had 18.5 ns of slew and 6.27 ns of latency; stopped
+r13d,rpe_slice,grt,-744.2,-131362.1,-204.7,257,,13468.7,58.2,81757,10 passes with adjustments M2 0.25 M3 0.15 M4 to M6 0.15; overflow M4 112 M2 76 M6 57 (5022 in r11d); one -744 ps path from s4_valid to the cache's miss gate and -373 ps after it
+r13f,rpe_top,cts,-520.8,-62817.2,-0.6,,,8038.4,85.4,51951,on the slices' clock-tree views; 10856 hold buffers (func stopped at the 12% cap); worst paths rx_data to u_ingress.pin_beat through 28 hold buffers that shift-mode hold repair added against a leaf 250 ps later than the mean
+r13f,rpe_top,grt,-998.2,-688589.7,-511.3,1142529,,8038.4,85.4,51951,10 passes; overflow M3 858708 (103% of its capacity) M5 169804 M2 73838 M4 32451 while M7 is 11.9% used; beat spine and write-port crossbar nets lead the congested ones

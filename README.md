@@ -31,21 +31,21 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 357f8a8 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,757 with buffers | trial placement r11f, 72ac72f |
-| synthesized cells, rpe_region_table | at most 57,000 | 3,192 | dbee764 |
-| synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r10, f41a743 |
-| total cells | about 119,000 | about 312,000 | synthesis, 72ac72f |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -418.8 ps (-474.1 ps before the reset copies) | r11f, 72ac72f (r11a, 0496199 RTL) |
+| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,453 with buffers | r13b, 5555f7a |
+| synthesized cells, rpe_region_table | at most 57,000 | 3,192 | r13a, 5555f7a |
+| synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r13e, 5555f7a |
+| total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -522.9 ps | r13b, 5555f7a |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -33.9 ps | r12a, 57c8932 |
-| starting utilization, partitions | 52% | slice 54.3%, region table 53.1% | r11a, r11e |
-| top channels and strips | at most 12 um | 11.90 um widest | r12a |
-| die outline | 3:2, wide side south | 528.93 x 352.62 um | r12a |
-| SLVT share of cells | at most 32% | placed: slice 12.8%, region table 0%, top 6.7% | r11a, r11e, r12a |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -50.7 ps | r13e, 5415232 |
+| starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
+| top channels and strips | at most 12 um | 11.90 um widest | r13e |
+| die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
+| SLVT share of cells | at most 32% | placed: slice 11.4%, region table 0%, top 5.8% after the tree | r13b, r13a, r13f |
 | scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
-| routed WNS at SS, rpe_region_table | 0 | -77.1 ps extracted (scan ports only at sign-off) | r07g, eb6b7bb; again in r11e, 57c8932 |
+| routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -695.0 ps extracted, hold -321.7 ps at FF, 55,206 router violations | r11h, 57c8932 (0496199 RTL) |
-| routed WNS at SS, rpe_top | 0 | not routed: detailed routing did not finish | r12 |
+| routed WNS at SS, rpe_top | 0 | not routed: global routes overflow by 1,142,529 | r13f |
 | whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (all in pending); rpe_slice FAIL; rpe_top not run | r11e, r11h |
 | flat timing across the hierarchy | no failing path | not run on routed data (no routed top) | |
 
