@@ -64,7 +64,9 @@ by the slow corner, and hold is met at both. The SDC is in ps and fF.
 
 Each level builds its own clock tree from its ``clk`` pin. The SRAM clock pins hang on the
 register tree, not on a separate macro tree, so most of the 50 ps of hold at the SRAM inputs is
-met by clock placement. The top's tree drives its own registers and the ``clk`` pins of the five
+met by clock placement. In the slice each memory is fed four levels above the register leaves,
+through a buffer beside that feed and one at the memory, because the ungated registers nearest
+to the memories' clock pins stand 65 to 142 um away. The top's tree drives its own registers and the ``clk`` pins of the five
 partitions, and it is balanced so that the registers of every level share one mean clock arrival.
 The partitions' insertion delay is taken from their Liberty. Clock slew at register clock pins is
 held to sign-off's 60 ps at the typical corner, and the tree is built to meet it at the slow
@@ -119,7 +121,9 @@ Scan and clock gating
 
 Every level has full scan in 16 chains, with ports ``scan_en``, ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The RTL declares them and ties the outputs low, and the flow stitches the
-chains after synthesis. Shift runs at 100 MHz on ``scan_clk``.
+chains after placement. Each chain takes a strip of the level and visits its flops in lanes,
+and within every 20 um of a lane the flops of one clock gate follow one another, so that few
+links join two branches of the tree. Shift runs at 100 MHz on ``scan_clk``.
 
 The top builds its 16 chains by concatenation. Chain ``k`` of the top runs from ``scan_in[k]``
 through the top's own segment and through chain ``k`` of each partition to ``scan_out[k]``. A

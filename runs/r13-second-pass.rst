@@ -143,8 +143,10 @@ the 0.15 adjustment, so the spine alone needs 56 um of it, nearly all. The route
 spread the spine into the west strip, whose M3 and M5 then overflowed, and pushed the nets
 displaced there across the slices, where no layer but M7 is free. A global route of the tree
 alone, before any repair or hold buffer, overflows by the same amount (M3 850,233), so the
-repair buffers are not the cause. The beat band must be about twice as wide, which is a change
-of the slice's pins.
+repair buffers are not the cause. The beat band must be about twice as wide, four M5 tracks a
+pin. The slice's macro row starts east of the band and runs from 70.8 to 275.1 um, so it has
+the room to move east by the 62 um, but the change needs a new placement and routing of the
+slice.
 
 Detailed routing was not attempted on
 these routes in this pass. On the first pass's routes it did not finish a tenth of its first
