@@ -81,3 +81,5 @@ r13e,rpe_top,cts,-5414.8,-14085537.3,,,,,85.6,,on the slice's placed abstract: a
 r13d,rpe_slice,grt,-744.2,-131362.1,-204.7,257,,13468.7,58.2,81757,10 passes with adjustments M2 0.25 M3 0.15 M4 to M6 0.15; overflow M4 112 M2 76 M6 57 (5022 in r11d); one -744 ps path from s4_valid to the cache's miss gate and -373 ps after it
 r13f,rpe_top,cts,-520.8,-62817.2,-0.6,,,8038.4,85.4,51951,on the slices' clock-tree views; 10856 hold buffers (func stopped at the 12% cap); worst paths rx_data to u_ingress.pin_beat through 28 hold buffers that shift-mode hold repair added against a leaf 250 ps later than the mean
 r13f,rpe_top,grt,-998.2,-688589.7,-511.3,1142529,,8038.4,85.4,51951,10 passes; overflow M3 858708 (103% of its capacity) M5 169804 M2 73838 M4 32451 while M7 is 11.9% used; beat spine and write-port crossbar nets lead the congested ones
+r13g,rpe_slice,route,,,,257,7564,13468.7,58.2,81757,six detailed passes from the r13d global routes (76688 33089 33734 13478 8908 7564 violations) in 107 min at eight threads and up to 35 GB; cell area and utilization before fill
+r13g,rpe_slice,final,-644.7,-201885.3,-189.5,257,7564,13468.7,58.2,81757,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL only on the pending row of the register match, which now passes (the row is removed); all else OPEN in pending
