@@ -139,15 +139,55 @@ in y lie mostly on M2 to M6 (M3 46,285, M4 41,905, M2 34,477, M5 31,233, M6 19,3
 259 um apart, has 178 guides on M3, 199 on M2 and none on M7: it runs down the west strip
 instead of over the slices. The slices take the 641 beat pins in a band of 62.5 um, two M5
 tracks a pin, and above that band M7 offers about 11.4 tracks a micron after the straps and
-the 0.15 adjustment, so the spine alone needs 56 um of it, nearly all. The router therefore
-spread the spine into the west strip, whose M3 and M5 then overflowed, and pushed the nets
-displaced there across the slices, where no layer but M7 is free. A global route of the tree
-alone, before any repair or hold buffer, overflows by the same amount (M3 850,233), so the
-repair buffers are not the cause. The beat band must be about twice as wide, four M5 tracks a
-pin. The slice's macro row starts east of the band and runs from 70.8 to 275.1 um, so it has
-the room to move east by the 62 um, but the change needs a new placement and routing of the
-slice.
+the 0.15 adjustment, so the spine alone would need 56 um of it, nearly all. A global route of
+the tree alone, before any repair or hold buffer, overflows by the same amount (M3 850,233), so the
+repair buffers are not the cause.
+
+We tried a beat band twice as wide, four M5 tracks a pin (125 um), in a trial build: the slice
+placed and built to its tree, then the top through global routing (run r13h). The overflow
+rose to 1,281,131 (M3 883,387, M5 231,849, M2 106,417) and M7 stayed at 12.7%, so the spine's
+share of M7 is not the limit, and the change was not kept. Routed alone, the 64
+``beat_byte_en`` nets show the router's preference without congestion: no overflow, 18,762 of
+demand on M3 and 1,472 on M7. The router takes the spine down the west strip on M3 and across
+the channels on M2 and M4, and does not lift it onto M7 over the slices when the strip fills.
+What keeps the congested routes off M7 is not found yet. The next step is to route the spine
+and the write-out buses on M7 by a script of our own before global routing, as the plan
+intends, or to close the west strip's lower layers to them by region adjustments, and to judge
+the result at global route.
 
 Detailed routing was not attempted on
 these routes in this pass. On the first pass's routes it did not finish a tenth of its first
 iteration in 30 minutes (run r12f), and here it would have shared memory with the slice's.
+
+Slice routing and sign-off
+--------------------------
+
+With the memory clocks fed properly and the chains grouped, the slice's global routes overflow
+by 257 (M4 112, M2 76, M6 57), against 5,022 in run r11d, and one path from ``s4_valid`` to the
+cache's miss gate reads -744 ps on them (run r13d). Six detailed passes took 107 minutes at
+eight threads and up to 35 GB:
+
+========= ======== ======== ======== ======== ======== ========
+pass      0        1        2        3        4        5
+========= ======== ======== ======== ======== ======== ========
+markers   76,688   33,089   33,734   13,478   8,908    7,564
+========= ======== ======== ======== ======== ======== ========
+
+The markers that remain lie over the tag table, at x = 355 to 405 um. Extracted, the slice
+reads -644.7 ps of setup at SS (``s4_valid_reg`` to ``u_tcache.u_miss_gate``, whose enable and
+test enable see 1.9 and 2.4 ns of slew on a detoured net) and -174.5 ps of hold at TT, on tag
+rows feeding scan inputs (run r13g). Its whole sign-off run passed 19 checks and failed only on
+the pending row of the register match, which now passes, so the row is removed. LVS finds 180
+shorts (1,164 in run r11h), and the static drop is 0.999% on VDD against 0.5%. The chains of all
+three levels shift in the project's shift simulation (16 of 16 at each).
+
+Not done in this pass
+---------------------
+
+* The top has no detailed routes, GDS or sign-off run, and flat timing and the clock scripts
+  across the hierarchy have not run on routed data.
+* The slice's placement is 104 ps worse than the trial placement of the same RTL (run r11f),
+  mostly in the tracker; the cause is not found. Synthesized alone, the tracker's paths have
+  300 ps or more of slack with any of the array mappings tried.
+* The top's clock tree spreads its registers from 380 to 752 ps, and hold repair in the shift
+  mode padded the ingress input paths with up to 28 buffers.

@@ -50,6 +50,13 @@ Both runs exited with status 1 and every other chain passed. A chain one flop lo
 report says is printed as ``scan_out follows scan_in after 29 cycles with parity 1``, which we
 checked by editing the expected lengths of the region table.
 
+Second pass
+-----------
+
+With the chains grouped by clock gate (run r13), ``make shift-LEVEL`` passed again on the
+stitched databases of every level: 16 of 16 chains in 258 cycles (rpe_region_table), 2,456
+cycles (rpe_slice) and 10,542 cycles through the concatenated top chains.
+
 Notes
 -----
 

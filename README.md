@@ -12,7 +12,7 @@ all.
 ![rpe_region_table after routing](runs/rpe_region_table_route.png)
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
-logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r11h),
+logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r13g),
 the placed top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
 
@@ -44,30 +44,32 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | SLVT share of cells | at most 32% | placed: slice 11.4%, region table 0%, top 5.8% after the tree | r13b, r13a, r13f |
 | scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
-| routed WNS at SS, rpe_slice | 0 | -695.0 ps extracted, hold -321.7 ps at FF, 55,206 router violations | r11h, 57c8932 (0496199 RTL) |
+| routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
 | routed WNS at SS, rpe_top | 0 | not routed: global routes overflow by 1,142,529 | r13f |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (all in pending); rpe_slice FAIL; rpe_top not run | r11e, r11h |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (all in pending); rpe_slice see Status; rpe_top not run (not routed) | r13a, r13g |
 | flat timing across the hierarchy | no failing path | not run on routed data (no routed top) | |
 
 ## Status
 
 Not signed off. RTL freeze is declared at commit 12c6d06 (see `doc/verification.rst`), and
-every level is at full size and passes its bench, coverage and mutant bars. The first full
-pass (runs r11 and r12, RTL of 0496199, which lacks only the slice's reset copies) stands as
-follows.
+every level is at full size and passes its bench, coverage and mutant bars. The second pass
+(run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
 - The region table is routed and streamed with its views, and its whole sign-off run is OPEN
-  only on items in `signoff/pending` (run r11e).
-- The slice is routed and streamed with its views, with 55,206 router violations left after
-  two detailed passes, -695.0 ps of setup at SS and -321.7 ps of hold at FF after extraction
-  (run r11h). Its whole sign-off run fails, as listed in `signoff/pending`.
-- The top is placed at -33.9 ps and has its clock tree and global routes (run r12), but its
-  detailed routing did not finish in this pass, so it has no GDS or sign-off run. The flat
-  timing and the clock scripts across the hierarchy need the top's extracted netlist and have
-  run only on bad inputs.
+  only on items in `signoff/pending` (run r13a).
+- The slice is routed and streamed with its views. Six detailed passes leave 7,564 router
+  violations over the write-combining tag table, and it reads -644.7 ps of setup at SS after
+  extraction (run r13g). Its first whole sign-off run failed only on a pending row that no
+  longer fails (the register match, fixed by mapping arrays at their RTL width), and every
+  other miss is in `signoff/pending`.
+- The top is placed at -50.7 ps and has its clock tree, but its global routes overflow by
+  1,142,529 on layers that the partitions block while M7 above the slices stays 12% used
+  (run r13f). It has no detailed routes, GDS or sign-off run, so the flat timing and the clock
+  scripts across the hierarchy have run only on their bad inputs.
 
-The causes and the next changes are in `runs/r11-first-pass.rst`: the slice's density and hold
-buffers, the top's strips, and scan chains stitched without regard to the clock tree.
+The pass cut the slice's hold buffers from 20,743 to 6,751 (memory clocks fed with their
+registers, scan chains grouped by clock gate). The top's routing is the open problem, and the
+record gives what was tried.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
 is far above the planned 119,000 because the function's flops alone exceed it.
@@ -88,7 +90,7 @@ level, holds the placed slice to the floorplan targets with `scripts/check_floor
 the reference model's tests. It prints `N passed, M failed` last.
 
 Other targets, for LEVEL `rpe_slice`, `rpe_region_table` or `rpe_top`: `make synth-LEVEL`,
-`place-LEVEL`, `scan-LEVEL`, `shift-LEVEL` (scan shift simulation), `cts-LEVEL`, `route-LEVEL`,
+`place-LEVEL`, `scan-LEVEL`, `shift-LEVEL` (scan shift simulation), `cts-LEVEL`, `tree-views-LEVEL` (a partition's views from its clock tree), `grt-LEVEL`, `route-LEVEL`,
 `final-LEVEL` (database, DEF, netlist, SPEF, SDC and GDS), `views-LEVEL` (LEF and one Liberty
 file per corner), `signoff-LEVEL` (the whole sign-off run) and `make signoff` for every level;
 `make project-checks` (flat timing, clock tree across the hierarchy, floorplan and drop targets
