@@ -150,7 +150,10 @@ share of M7 is not the limit, and the change was not kept. Routed alone, the 64
 ``beat_byte_en`` nets show the router's preference without congestion: no overflow, 18,762 of
 demand on M3 and 1,472 on M7. The router takes the spine down the west strip on M3 and across
 the channels on M2 and M4, and does not lift it onto M7 over the slices when the strip fills.
-What keeps the congested routes off M7 is not found yet. The next step is to route the spine
+With the west strip closed on M2 to M6 by an obstruction in a scratch session, the same 64
+nets route over the slices on M7 (16,564 of demand) with an overflow of only 627, most of it
+on M6 at the drops, so M7 over the slices is usable. What keeps the congested routes off M7
+in the full design is not found yet. The next step is to route the spine
 and the write-out buses on M7 by a script of our own before global routing, as the plan
 intends, or to close the west strip's lower layers to them by region adjustments, and to judge
 the result at global route.
@@ -176,8 +179,9 @@ markers   76,688   33,089   33,734   13,478   8,908    7,564
 The markers that remain lie over the tag table, at x = 355 to 405 um. Extracted, the slice
 reads -644.7 ps of setup at SS (``s4_valid_reg`` to ``u_tcache.u_miss_gate``, whose enable and
 test enable see 1.9 and 2.4 ns of slew on a detoured net) and -174.5 ps of hold at TT, on tag
-rows feeding scan inputs (run r13g). Its whole sign-off run passed 19 checks and failed only on
-the pending row of the register match, which now passes, so the row is removed. LVS finds 180
+rows feeding scan inputs (run r13g). Its first whole sign-off run passed 19 checks and failed only on
+the pending row of the register match, which now passes, so the row was removed. Run again,
+the whole sign-off is OPEN with 20 checks passed, every miss on the pending list. LVS finds 180
 shorts (1,164 in run r11h), and the static drop is 0.999% on VDD against 0.5%. The chains of all
 three levels shift in the project's shift simulation (16 of 16 at each).
 

@@ -84,3 +84,4 @@ r13f,rpe_top,grt,-998.2,-688589.7,-511.3,1142529,,8038.4,85.4,51951,10 passes; o
 r13g,rpe_slice,route,,,,257,7564,13468.7,58.2,81757,six detailed passes from the r13d global routes (76688 33089 33734 13478 8908 7564 violations) in 107 min at eight threads and up to 35 GB; cell area and utilization before fill
 r13g,rpe_slice,final,-644.7,-201885.3,-189.5,257,7564,13468.7,58.2,81757,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL only on the pending row of the register match, which now passes (the row is removed); all else OPEN in pending
 r13h,rpe_top,grt,,,,1281131,,,,,trial with the slices' beat pins four M5 tracks apart (125 um band; slice placed and built to its tree only): overflow M3 883387 M5 231849 M2 106417 and M7 still 12.7% used; not kept
+r13g,rpe_slice,signoff,-644.7,,-189.5,257,7564,13313,,,whole sign-off run again after the register-match row was removed: OPEN with 20 checks passed

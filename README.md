@@ -46,7 +46,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
 | routed WNS at SS, rpe_top | 0 | not routed: global routes overflow by 1,142,529 | r13f |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (all in pending); rpe_slice see Status; rpe_top not run (not routed) | r13a, r13g |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN, rpe_slice OPEN (all in pending, 20 checks passed); rpe_top not run (not routed) | r13a, r13g |
 | flat timing across the hierarchy | no failing path | not run on routed data (no routed top) | |
 
 ## Status
@@ -59,9 +59,8 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   only on items in `signoff/pending` (run r13a).
 - The slice is routed and streamed with its views. Six detailed passes leave 7,564 router
   violations over the write-combining tag table, and it reads -644.7 ps of setup at SS after
-  extraction (run r13g). Its first whole sign-off run failed only on a pending row that no
-  longer fails (the register match, fixed by mapping arrays at their RTL width), and every
-  other miss is in `signoff/pending`.
+  extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`,
+  and it now passes the register match, which failed in the first pass.
 - The top is placed at -50.7 ps and has its clock tree, but its global routes overflow by
   1,142,529 on layers that the partitions block while M7 above the slices stays 12% used
   (run r13f). It has no detailed routes, GDS or sign-off run, so the flat timing and the clock
