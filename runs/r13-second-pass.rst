@@ -153,10 +153,11 @@ the channels on M2 and M4, and does not lift it onto M7 over the slices when the
 With the west strip closed on M2 to M6 by an obstruction in a scratch session, the same 64
 nets route over the slices on M7 (16,564 of demand) with an overflow of only 627, most of it
 on M6 at the drops, so M7 over the slices is usable. What keeps the congested routes off M7
-in the full design is not found yet. The next step is to route the spine
-and the write-out buses on M7 by a script of our own before global routing, as the plan
-intends, or to close the west strip's lower layers to them by region adjustments, and to judge
-the result at global route.
+in the full design is not found yet. A global route of the r13f tree with the west strip's
+M3 and M5 adjusted to 0.8 overflowed by 1,249,026 and used 16.4% of M7 (run r13i), so closing
+the strip by adjustments alone does not lift the nets either. The next step is to route the
+spine and the write-out buses on M7 by a script of our own before global routing, as the plan
+intends, and to judge the result at global route.
 
 Detailed routing was not attempted on
 these routes in this pass. On the first pass's routes it did not finish a tenth of its first

@@ -85,3 +85,4 @@ r13g,rpe_slice,route,,,,257,7564,13468.7,58.2,81757,six detailed passes from the
 r13g,rpe_slice,final,-644.7,-201885.3,-189.5,257,7564,13468.7,58.2,81757,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL only on the pending row of the register match, which now passes (the row is removed); all else OPEN in pending
 r13h,rpe_top,grt,,,,1281131,,,,,trial with the slices' beat pins four M5 tracks apart (125 um band; slice placed and built to its tree only): overflow M3 883387 M5 231849 M2 106417 and M7 still 12.7% used; not kept
 r13g,rpe_slice,signoff,-644.7,,-189.5,257,7564,13313,,,whole sign-off run again after the register-match row was removed: OPEN with 20 checks passed
+r13i,rpe_top,grt,-922.1,-848994.5,,1249026,,8038.4,85.4,51951,trial from the r13f tree with the west strip's M3 and M5 adjusted to 0.8: overflow M3 909830 M5 236697 M2 59011 and M7 16.4% used; not kept
