@@ -101,7 +101,7 @@ shift_sdc_file = $(wildcard constraints/$(1)_shift.sdc)
 route_tcl := $(common_tcl) flow/lib/corners.tcl flow/lib/report.tcl
 cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_shift.tcl \
   flow/lib/figures.tcl flow/$(1)/setup.tcl@ROUTING $(call sdc_file,$(1)) $(call shift_sdc_file,$(1)) \
-  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_views.stamp))
+  $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/7_views.stamp))
 grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl flow/$(1)/setup.tcl@DETAILED \
   $(call sdc_file,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
@@ -137,8 +137,10 @@ tree_views_inputs = $(BUILD)/$(1)/4_cts.stamp $(common_tcl) flow/lib/corners.tcl
 tree-views-%: cts-%
 	$(call stage,$*,4_views,$(call tree_views_inputs,$*),$(BUILD)/$*/views_cts/$*.lef,for corner in $(CORNERS); do CORNER=$$corner VIEWS_DB=$(BUILD)/$*/4_cts.odb VIEWS_DIR=$(BUILD)/$*/views_cts VIEWS_PARASITICS=placement openroad -no_init -exit flow/lib/views.tcl || exit 1; done)
 
-cts-rpe_top grt-rpe_top route-rpe_top: export TREE_VIEWS = 1
-cts-rpe_top: $(addprefix tree-views-,$(PARTITIONS))
+# The top's tree is balanced to the partitions' routed views: one balanced to their
+# clock-tree views would carry their estimated latency into hold at sign-off. TREE_VIEWS=1
+# with the tree views above lets a trial of the top start before the partitions are routed.
+cts-rpe_top: $(addprefix views-,$(PARTITIONS))
 
 grt-%: cts-%
 	$(call stage,$*,5_1_grt,$(call grt_inputs,$*),$(BUILD)/$*/5_grt.odb,openroad -no_init -exit flow/lib/global_route.tcl)

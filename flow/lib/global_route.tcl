@@ -38,8 +38,14 @@ if {[info exists route_drop_ndr] && $route_drop_ndr} {
 # Overflow stops the stage here, ahead of detailed routing, since the congestion report
 # says where the placement needs room. A level with route_allow_congestion goes on to
 # detailed routing with it.
-set grt_options [list -congestion_iterations \
-  [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]]
+# A level with route_use_cugr routes with the three-dimensional router (CUGR) in place of
+# FastRoute, whose two-dimensional stage cannot see that over a partition only M7 is free.
+if {[info exists route_use_cugr] && $route_use_cugr} {
+  set grt_options [list -use_cugr]
+} else {
+  set grt_options [list -congestion_iterations \
+    [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]]
+}
 if {[info exists route_allow_congestion] && $route_allow_congestion} {
   lappend grt_options -allow_congestion
 }

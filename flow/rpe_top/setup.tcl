@@ -137,7 +137,14 @@ set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_drop_ndr 1
 set route_allow_congestion 1
 set route_congestion_iterations 10
+# FastRoute routes in two dimensions first, and left 858,708 of overflow on M3 over the slices
+# while M7 there stayed 12% used (run r13f). CUGR assigns layers as it routes: on the same tree
+# it put 9,834 route guides on M7 over the partitions against 445 (run r14a).
+set route_use_cugr 1
 set route_repair_timing 0  ;# repair on the global routes stalled, recomputing congested routes after every buffer (run r12e)
 
 # DETAILED ROUTING
-set route_end_iteration 2  ;# three passes, as for the slice, while the top is still congested
+# One pass: the global routes still overflow in the channels (run r14b), so later passes
+# would spend hours on markers that only a new floorplan removes, and this pass needs a
+# layout of the top for its first sign-off run.
+set route_end_iteration 0
