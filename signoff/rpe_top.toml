@@ -578,16 +578,32 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset pin reaches only the first stage of the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "rst_n is held inactive while the chains shift, and the synchronizer flops are chain cells then"
-
 [[allow]]
 what = "constant_output"
 names = ["wr0_awlen", "wr0_awsize", "wr0_awburst", "wr0_wlast", "wr1_awlen", "wr1_awsize", "wr1_awburst", "wr1_wlast"]
 reason = "every write is one 64-byte INCR beat, so these AXI fields are fixed by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["wr0_awaddr[0]", "wr0_awaddr[1]", "wr0_awaddr[2]", "wr0_awaddr[3]", "wr0_awaddr[4]",
+  "wr0_awaddr[5]", "wr1_awaddr[0]", "wr1_awaddr[1]", "wr1_awaddr[2]", "wr1_awaddr[3]",
+  "wr1_awaddr[4]", "wr1_awaddr[5]"]
+reason = "every write is one aligned 64-byte line, so the six low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["sem_increment[41]", "sem_increment[42]", "sem_increment[43]", "sem_increment[44]",
+  "sem_increment[45]", "sem_increment[46]", "sem_increment[47]", "sem_increment[48]",
+  "sem_increment[49]", "sem_increment[50]", "sem_increment[51]", "sem_increment[52]",
+  "sem_increment[53]", "sem_increment[54]", "sem_increment[55]", "sem_increment[56]",
+  "sem_increment[57]", "sem_increment[58]", "sem_increment[59]", "sem_increment[60]",
+  "sem_increment[61]", "sem_increment[62]", "sem_increment[63]"]
+reason = "the increment carries a packet count or a configuration read's 41-bit descriptor or 32-bit frame, so bits 63 to 41 are zero"
+
+[[allow]]
+what = "latch"
+names = ["u_lockup_*"]
+reason = "lockup latches where the top's scan chains enter a partition's chains; each opens on the low clock phase, so the partition's first flop takes the bit after the edge"
 
 [[mode]]
 name = "func"

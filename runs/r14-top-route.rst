@@ -1,0 +1,77 @@
+First layout of the top
+=======================
+
+Runs r14a and r14b take the top from its clock tree through global and detailed routing to a
+GDS, with the partitions as routed and streamed in runs r13a (region table) and r13g (slice).
+The result is dirty: the routes detour around full channels, and one detailed pass leaves
+529,673 router violations. It is the layout that the top's first whole sign-off run judges.
+
+Why FastRoute could not route the top
+-------------------------------------
+
+Over a partition only M7 is free, and M7 runs north to south. In the congestion report of
+run r13f, 9,796 of the listed vertical edges over the slices have a capacity of 0, and the
+guides of the final routes lie over the partitions on M2 (30,556), M3 (19,900), M4 (5,332) and
+M5 (3,986), against 445 on M7. The beat spine net ``beat_data[304]``, which joins a driver in
+the channel above slice 1 to four slice pins that all stand at x = 55.02 um, went west to the
+strip at x = 1 to 12 um and back, in steps of one cell on alternating layers, rather than down
+M7 at x = 55 um. FastRoute routes in two dimensions and assigns layers afterwards, and here it
+did not put the vertical routes over the slices on M7, where the capacity is.
+
+CUGR, which the same global router offers with ``-use_cugr``, routes in three dimensions. From
+the r13f tree, in a scratch session without pin access (run r14a), it put 9,834 route guides on
+M7 over the partitions and left 20,712 nets overflowing after its pattern stages. Layer
+adjustments of 0 and 0.1 on every layer gave 372,893 and 434,932 of its wire overflow against
+366,272, so the adjustments are not what limits it. The top's setup now sets
+``route_use_cugr``; the partitions keep FastRoute.
+
+The top's clock tree on the routed views
+----------------------------------------
+
+The top's tree is now built against the partitions' routed views (``make views-LEVEL``), which
+the Makefile makes a prerequisite and hashes, instead of their clock-tree views. After the
+tree, setup reads -251.4 ps at SS (-520.8 ps in run r13f) and hold -126.5 ps at FF (run r14b).
+Hold repair stopped at its cap in both modes: 6,092 buffers for 6,483 endpoints in the func
+mode and 6,823 for 3,734 in the shift mode, 12,915 in all. The registers' clock arrivals
+spread from 556 to 751 ps between the 1st and 99th percentiles, and the input flops
+``u_ingress.pin_beat`` reach 930 ps, so their hold against ``rx_data`` needs 290 ps that the
+port's budget, measured from the mean arrival, does not give.
+
+Global routing by CUGR
+----------------------
+
+On the r14b tree CUGR leaves 45,551 nets overflowing after its maze stage, with 447,535 of wire
+overflow in its own measure and 2.54 m of wire (run r14b). Counted from the guides, per cell of
+the routing grid:
+
+============ ========================== ========================== ==========================
+layer        channels                   south strip                west strip
+============ ========================== ========================== ==========================
+M3 (up)      mean 5.6, 15% over 85%     mean 5.2, 8% over 85%      mean 16.5, 75% over 85%
+M4 (across)  mean 14.5, 67% over 85%    mean 14.6, 78% over 85%    mean 8.1, 30% over 85%
+M6 (across)  mean 7.0, 53% over 85%     mean 7.4, 60% over 85%     mean 3.7, 12% over 85%
+M7 (up)      mean 3.3, 11% over 85%     mean 2.1, 2% over 85%      mean 5.4, 17% over 85%
+============ ========================== ========================== ==========================
+
+The capacities per grid cell are 15.8 tracks on M3, 11.9 on M4, 8.9 on M6 and M7; over the
+slices M7 holds a mean of 3.4. The channels and the south strip run out of tracks across
+(M4, M6), since only they carry routes east and west, and the west strip runs out of tracks
+up and down (M3). The nets' horizontal spans add to 440 mm, 211 mm of it on the 19,256 nets
+that repair and hold buffering created and 139 mm on synthesis's own nets, against about
+28 mm for the write-out buses and 13 mm for the FIFO head. So the hold buffers and the
+spread of the top's logic along the channels fill them, more than the buses do.
+
+Detours of 200 to 300 um then load nets in the write ports (197 fF on
+``u_write_port0.u_data.tail[123]_reg/QN``) and the clock, and setup reads -6,498.6 ps on the
+global routes.
+
+Detailed routing and GDS
+------------------------
+
+One detailed pass took 85 minutes at eight threads, up to 39 GB, and left 529,673 violations
+(the router's own count, DRT-0199; its report lists at most 10,000 of each kind, so the flow's
+count of 70,119 from the report is low). The top stage stops after that pass, since later passes would
+spend hours on violations that only a less crowded channel removes. The GDS has every signal
+via (141,900 V1 to 56,805 V6) and the partitions' streams. Extracted, setup reads -9,706.8 ps
+at SS and hold -1,922.7 ps at SS, both on detoured nets (run r14b). The picture
+``runs/rpe_top_route.png`` shows the top's M7 routes over the slices.

@@ -13,7 +13,8 @@ all.
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
 logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r13g),
-the placed top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
+the routed top in `runs/rpe_top_route.png` (run r14b, its M7 routes over the slices), the placed
+top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
 
 ## Targets and results
@@ -45,9 +46,9 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
-| routed WNS at SS, rpe_top | 0 | not routed: global routes overflow by 1,142,529 | r13f |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN, rpe_slice OPEN (all in pending, 20 checks passed); rpe_top not run (not routed) | r13a, r13g |
-| flat timing across the hierarchy | no failing path | not run on routed data (no routed top) | |
+| routed WNS at SS, rpe_top | 0 | -9,706.8 ps at sign-off, hold -1,922.7 ps at SS, 529,673 router violations after one pass | r14b, f59e94d |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN, rpe_slice OPEN (all in pending, 20 checks passed); rpe_top stopped by the machine's memory after 16 checks passed and 8 failed, routing, DRC and LVS not finished | r13a, r13g, r14b |
+| flat timing across the hierarchy | no failing path | fails: -9,706.9 ps setup and -1,922.7 ps hold at SS in the func mode; R12's answer into u_slice1 at -1,598.0 ps and its miss paths at -932.9 ps hold at SS | `make project-checks` on r13a, r13g, r14b, f59e94d |
 
 ## Status
 
@@ -61,14 +62,20 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   violations over the write-combining tag table, and it reads -644.7 ps of setup at SS after
   extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`,
   and it now passes the register match, which failed in the first pass.
-- The top is placed at -50.7 ps and has its clock tree, but its global routes overflow by
-  1,142,529 on layers that the partitions block while M7 above the slices stays 12% used
-  (run r13f). It has no detailed routes, GDS or sign-off run, so the flat timing and the clock
-  scripts across the hierarchy have run only on their bad inputs.
+- The top is routed and streamed (run r14b, `runs/r14-top-route.rst`), dirty: its global
+  routes (CUGR, which puts the routes over the slices on M7) still overflow in the channels,
+  one detailed pass leaves 529,673 router violations, and the detoured nets read -9,706.8 ps
+  of setup at SS after extraction. Its whole sign-off run stopped when the sign-off process
+  reached the machine's memory (46.7 GB) while its DRC ran, after 16 checks passed and 8
+  failed, each of the 8 now in `signoff/pending` or mended in its configuration. The
+  routing, DRC and LVS checks of the top have not finished (see the record).
+- Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
+  parasitics of all three levels, in both modes at SS and FF (`runs/r14-flat-timing.txt`):
+  they fail, as the top's detoured routes make them fail.
 
-The pass cut the slice's hold buffers from 20,743 to 6,751 (memory clocks fed with their
-registers, scan chains grouped by clock gate). The top's routing is the open problem, and the
-record gives what was tried.
+The top's channels are the open problem: hold buffers (12,915 after the tree) and the top's
+logic spread along the channels fill their east-west tracks, and the top's tree spreads its
+registers' clocks from 556 to 751 ps before routing. The record gives the figures.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
 is far above the planned 119,000 because the function's flops alone exceed it.
