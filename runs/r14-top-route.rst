@@ -75,3 +75,39 @@ spend hours on violations that only a less crowded channel removes. The GDS has 
 via (141,900 V1 to 56,805 V6) and the partitions' streams. Extracted, setup reads -9,706.8 ps
 at SS and hold -1,922.7 ps at SS, both on detoured nets (run r14b). The picture
 ``runs/rpe_top_route.png`` shows the top's M7 routes over the slices.
+
+Sign-off of the top
+-------------------
+
+The whole run (``make signoff-rpe_top``'s command, eight jobs) judged 24 checks in 37 minutes:
+16 passed (among them the benches, coverage, mutants, gate-level runs, placement, grid,
+power, parasitics, corners, macros and the constraints' checks) and 8 failed. The sign-off
+process then grew to 46.7 GB while its DRC windows ran (100 of 389 were done) and the
+machine's memory stopped it, so the run wrote no report and ``runs/signoff.csv`` has no row
+for the top.
+
+============== ============================================================================
+check          what failed (run r14b)
+============== ============================================================================
+structure      80 lockup latches and 35 constant outputs not listed under ``[[allow]]``
+crossings      the shift-mode entry for ``rst_n`` matched nothing: in the shift mode the
+               synchronizer's first stage takes its scan input, so ``rst_n`` reaches no flop
+equiv, rtl     16 lockup latches ``u_lockup_slice0.g_chain[*].u_latch``, whose input the
+               stitcher moves from ``scan_in`` to the end of the top's own chain segment
+slack          -9.707 ns setup and -1.923 ns hold at SS, -1.117 ns output hold at
+               ``sem_valid``, -2.10 ns pulse width at a clock pin with 2.3 ns of slew
+electrical     8,281 pins over the slew limit at SS (up to 18.38 ns), 645 over the load limit
+clocks         port-register skew 1.371 ns at SS, clock-pin slew up to 2,347 ps at TT
+ir             14.4% drop on VDD and 199% on VSS, the second from supply shorts
+============== ============================================================================
+
+The first two were the configuration's: the latches and the constant bits (the six low
+address bits of each write port and bits 63 to 41 of ``sem_increment``) are now listed with
+their reasons, and the shift-mode crossing entry is removed. Run alone, both checks pass
+(``--only structure,crossings``, out folder ``build/signoff/rpe_top_structure``). The other six
+are pending rows with these figures.
+
+The routing check then ran apart (``--only routing,drc,lvs,levels,goals,faults``): it checks
+the routes in strips, and its first strip, 28.8 um wide over the west strip, took 17.5 minutes
+and found 43,712 markers. At that pace the whole die would take over three hours, so it was
+stopped.

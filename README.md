@@ -40,9 +40,10 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -50.7 ps | r13e, 5415232 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
-| top channels and strips | at most 12 um | 11.90 um widest | r13e |
+| top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r13e, r14b (`runs/r14-target-check.txt`) |
+| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's sign-off run stopped); that run's IR check read 14.4% on VDD, 15.4% with the slice's 0.999% | r14b, r13g |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
-| SLVT share of cells | at most 32% | placed: slice 11.4%, region table 0%, top 5.8% after the tree | r13b, r13a, r13f |
+| SLVT share of cells | at most 32% | final: slice 10.7%, region table 1.4%, top 7.7% | r13g, r13a, r14b (`runs/r14-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
