@@ -20,10 +20,11 @@ did not put the vertical routes over the slices on M7, where the capacity is.
 
 CUGR, which the same global router offers with ``-use_cugr``, routes in three dimensions. From
 the r13f tree, in a scratch session without pin access (run r14a), it put 9,834 route guides on
-M7 over the partitions and left 20,712 nets overflowing after its pattern stages. Layer
-adjustments of 0 and 0.1 on every layer gave 372,893 and 434,932 of its wire overflow against
-366,272, so the adjustments are not what limits it. The top's setup now sets
-``route_use_cugr``; the partitions keep FastRoute.
+M7 over the partitions and left 20,712 nets overflowing after its pattern stages, with 366,272
+of wire overflow in its own measure. The top's setup now sets ``route_use_cugr``; the
+partitions keep FastRoute. On the r14b tree below, scratch sessions with layer adjustments of
+0 and of 0.1 on every layer, and with 0.5 on M2 and the flow's values above, left 372,893,
+434,932 and 380,094 of wire overflow, so the adjustments are not what limits it.
 
 The top's clock tree on the routed views
 ----------------------------------------
@@ -54,7 +55,9 @@ M7 (up)      mean 3.3, 11% over 85%     mean 2.1, 2% over 85%      mean 5.4, 17%
 ============ ========================== ========================== ==========================
 
 The capacities per grid cell are 15.8 tracks on M3, 11.9 on M4, 8.9 on M6 and M7; over the
-slices M7 holds a mean of 3.4. The channels and the south strip run out of tracks across
+slices M7 holds a mean of 3.4. M2, with 14.6 tracks across, holds a mean of only 1.6 in the
+channels, so CUGR leaves the lowest layer across nearly empty where the others overflow; why
+is not found yet. The channels and the south strip run out of tracks across
 (M4, M6), since only they carry routes east and west, and the west strip runs out of tracks
 up and down (M3). The nets' horizontal spans add to 440 mm, 211 mm of it on the 19,256 nets
 that repair and hold buffering created and 139 mm on synthesis's own nets, against about

@@ -86,7 +86,7 @@ r13g,rpe_slice,final,-644.7,-201885.3,-189.5,257,7564,13468.7,58.2,81757,extract
 r13h,rpe_top,grt,,,,1281131,,,,,trial with the slices' beat pins four M5 tracks apart (125 um band; slice placed and built to its tree only): overflow M3 883387 M5 231849 M2 106417 and M7 still 12.7% used; not kept
 r13g,rpe_slice,signoff,-644.7,,-189.5,257,7564,13313,,,whole sign-off run again after the register-match row was removed: OPEN with 20 checks passed
 r13i,rpe_top,grt,-922.1,-848994.5,,1249026,,8038.4,85.4,51951,trial from the r13f tree with the west strip's M3 and M5 adjusted to 0.8: overflow M3 909830 M5 236697 M2 59011 and M7 16.4% used; not kept
-r14a,rpe_top,grt,,,,,,,,,trial from the r13f tree with CUGR in place of FastRoute (scratch session without pin access or timing): 9834 route guides on M7 over the partitions against 445; CUGR wire overflow 366272 with 20712 nets overflowing after pattern routing; adjustments of 0 and 0.1 on every layer gave 372893 and 434932
+r14a,rpe_top,grt,,,,,,,,,trial from the r13f tree with CUGR in place of FastRoute (scratch session without pin access or timing): 9834 route guides on M7 over the partitions against 445; CUGR wire overflow 366272 with 20712 nets overflowing after pattern routing; on the r14b tree adjustments of 0 and 0.1 on every layer and 0.5 on M2 gave 372893 434932 and 380094 in scratch sessions
 r14b,rpe_top,cts,-251.4,-61847.5,-126.5,,,8360.5,85.6,54462,tree balanced to the partitions' routed views (r13a and r13g); 12915 hold buffers; top registers up to 751 ps against 204 ps at the slices' clock pins; worst setup wr0_wready into the write port's tail gate enable
 r14b,rpe_top,grt,-6498.6,-5802932.7,-1458.7,447535,,8360.5,85.6,54462,CUGR: wire overflow 447535 (its own measure) and 45551 nets overflowing after maze routing; horizontal M4 over 85% of capacity in 67% of channel and 78% of south-strip gcells and M3 in 75% of the west strip; detours of 200 to 300 um load the write ports' nets (197 fF) and the clock
 r14b,rpe_top,route,,,,447535,529673,8360.5,85.6,54462,one detailed pass from the CUGR routes in 85 min at eight threads and up to 39 GB; 529673 violations by the router's count (its report lists at most 10000 of each kind); cell area and utilization before fill
