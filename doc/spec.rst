@@ -347,7 +347,10 @@ top                   M1 to M7       rails and straps in channels and strips, M8
 
 Over a partition the top routes on M7 only. The signal bands on M7 (spine and write-out) leave
 free the columns where the top's via stacks come down from M8 onto the partitions' M6 supply
-pins.
+pins. The top's global routes are made by CUGR, which assigns layers as it routes; FastRoute,
+which assigns them after a two-dimensional route, kept the routes over the slices off M7
+(runs r13f and r14a, ``runs/r14-top-route.rst``). The partitions keep FastRoute. The top's
+clock tree is balanced to the partitions' routed views.
 
 Power grid and static drop
 --------------------------
