@@ -114,3 +114,26 @@ The routing check then ran apart (``--only routing,drc,lvs,levels,goals,faults``
 the routes in strips, and its first strip, 28.8 um wide over the west strip, took 17.5 minutes
 and found 43,712 markers. At that pace the whole die would take over three hours, so it was
 stopped.
+
+The checks that judge the run as a whole ran apart too: ``levels`` is OPEN, since the
+partitions' own runs are OPEN on their pending rows; ``goals`` passes with the bench's figures
+(65 cycles a packet, 10 for a miss; ``--only bench,goals``); ``faults`` has no entry (N/A).
+
+DRC, and the top's rails over the partitions
+--------------------------------------------
+
+Run apart (``--only drc``, out folder ``build/signoff/rpe_top_drc``, 73 minutes at ten jobs,
+the sign-off process steady at 9 GB), the deck drew 389 of the die's 1,944 windows and failed
+31 of its 34 items. Most markers are V1 spacing: 1,244,887 of V1.S.1 and 1,237,490 of V1.S.2.
+The first of them lies at (87.13, 99.37) um, over slice 2, between two V1 cuts 24 nm apart in
+y: one in a VSS rail of the top at y = 99.36 um, one in a rail of the slice, whose rows are
+offset by its placement. The top's M1 and M2 supply rails run the whole width of the core,
+1.08 to 535.14 um, with a V1 array of 14,835 cuts each: pdngen draws the followpins of the
+top's rows (which stand in the west, middle and east strips at every height) straight across
+the partitions, although the partitions' grid has a halo. 2,476 of the top's 2,634 rail
+pieces on M1 and M2 cross a partition. Over the slices they lie on the slices' own rails and
+wiring, which explains the V1 markers; whether they also cause the 199% drop on VSS is not
+yet checked. The other
+failing rules are spacing, width and bend markers on M2 to M7 and V2 to V6, from the router's
+violations. The top's grid must cut its rails at the partitions' halos; this is the first fix
+for the next layout of the top.

@@ -92,3 +92,4 @@ r14b,rpe_top,grt,-6498.6,-5802932.7,-1458.7,447535,,8360.5,85.6,54462,CUGR: wire
 r14b,rpe_top,route,,,,447535,529673,8360.5,85.6,54462,one detailed pass from the CUGR routes in 85 min at eight threads and up to 39 GB; 529673 violations by the router's count (its report lists at most 10000 of each kind); cell area and utilization before fill
 r14b,rpe_top,final,-9706.8,-10048169.3,-1922.7,447535,529673,8360.5,85.6,54462,extracted; GDS with every signal via and the partitions' streams; flat timing on the sign-off netlists and parasitics: -9706.9 ps setup and -1922.7 ps hold at SS in func; top registers clocked 665 to 2965 ps at SS
 r14b,rpe_top,signoff,-9706.8,,-1922.7,447535,529673,,,,whole sign-off run stopped by the machine's memory (the sign-off process at 46.7 GB during its DRC step) after 24 checks (and three N/A): 16 passed and 8 failed (structure and crossings on entries that the configuration lacked and now has; equiv and rtl on 16 lockup latches; slack electrical clocks ir); routing check then ran one 28.8 um strip in 17.5 min (43712 markers) and was stopped
+r14b,rpe_top,drc,,,,,,,,,sign-off drc apart (389 of 1944 windows in 73 min): 31 of 34 items fail; 1244887 V1.S.1 and 1237490 V1.S.2 markers where the top's M1 and M2 followpins run across the partitions (2476 of 2634 rail pieces cross one) over the partitions' own rails; levels OPEN and goals pass run apart

@@ -48,7 +48,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
 | routed WNS at SS, rpe_top | 0 | -9,706.8 ps at sign-off, hold -1,922.7 ps at SS, 529,673 router violations after one pass | r14b, f59e94d |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN, rpe_slice OPEN (all in pending, 20 checks passed); rpe_top stopped by the machine's memory after 16 checks passed and 8 failed, routing, DRC and LVS not finished | r13a, r13g, r14b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN, rpe_slice OPEN (all in pending, 20 checks passed); rpe_top stopped by the machine's memory after 16 checks passed and 8 failed; apart, its DRC fails 31 of 34 items, routing stopped after one strip, LVS not run | r13a, r13g, r14b |
 | flat timing across the hierarchy | no failing path | fails: -9,706.9 ps setup and -1,922.7 ps hold at SS in the func mode; R12's answer into u_slice1 at -1,598.0 ps and its miss paths at -932.9 ps hold at SS | `make project-checks` on r13a, r13g, r14b, f59e94d |
 
 ## Status
@@ -68,15 +68,18 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   one detailed pass leaves 529,673 router violations, and the detoured nets read -9,706.8 ps
   of setup at SS after extraction. Its whole sign-off run stopped when the sign-off process
   reached the machine's memory (46.7 GB) while its DRC ran, after 16 checks passed and 8
-  failed, each of the 8 now in `signoff/pending` or mended in its configuration. The
-  routing, DRC and LVS checks of the top have not finished (see the record).
+  failed, each of the 8 now in `signoff/pending` or mended in its configuration. Run apart,
+  its DRC fails 31 of 34 items, mostly on V1 spacing where the top's M1 and M2 supply rails
+  run across the partitions: pdngen drew them the whole width of the core. Its routing check
+  was stopped after one strip, and LVS has not run (see the record).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF (`runs/r14-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
 
-The top's channels are the open problem: hold buffers (12,915 after the tree) and the top's
-logic spread along the channels fill their east-west tracks, and the top's tree spreads its
-registers' clocks from 556 to 751 ps before routing. The record gives the figures.
+The top's next layout needs its rails cut at the partitions, and room in its channels: hold
+buffers (12,915 after the tree) and the top's logic spread along the channels fill their
+east-west tracks, and the top's tree spreads its registers' clocks from 556 to 751 ps before
+routing. The record gives the figures.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
 is far above the planned 119,000 because the function's flops alone exceed it.
