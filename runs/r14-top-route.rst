@@ -137,3 +137,21 @@ yet checked. The other
 failing rules are spacing, width and bend markers on M2 to M7 and V2 to V6, from the router's
 violations. The top's grid must cut its rails at the partitions' halos; this is the first fix
 for the next layout of the top.
+
+Weaknesses found and not mended in this pass
+--------------------------------------------
+
+* The top's rails over the partitions (above).
+* The stitcher starts each of the top's chains at ``scan_in``, so the lockup latches ahead of
+  slice 0 take the end of the top's own segment where the RTL gives them ``scan_in``, and equiv
+  and rtl fail on them. Ending each chain with the top's segment after the region table, behind
+  a lockup latch of its own, needs an RTL change, whose reason is this run.
+* The flow's route summary counts the markers in the router's report, which lists at most
+  10,000 of each kind: it read 70,119 for the top against the router's 529,673. Figures here
+  are the router's (DRT-0199).
+* CUGR leaves M2 nearly empty in the channels while M4 and M6 overflow; the cause is not found.
+* Every level's pins straddle its outline: ``place_pin_row`` centres each pin on the edge, so
+  half of its 0.192 um length lies outside. The slice's LEF has ``beat_data[0]`` up to
+  74.616 um against a height of 74.52 um, and the top's global router warns of its own pins.
+* The top's whole sign-off run needs more than the machine's 47 GB on this layout; which check
+  held the memory is not known.
