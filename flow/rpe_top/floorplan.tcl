@@ -241,6 +241,10 @@ fence semaphore {u_completion.u_buffer.*} [list \
   [list $table_right [expr {$die_height - $corner}] $die_width $table_top]]
 
 # POWER
+# The rows are cut at the partitions' halos first, as tapcell would cut them later: pdngen
+# draws the followpins along the rows as they stand, and on uncut rows it ran the M1 and M2
+# rails across the partitions, onto the slices' own rails and wiring (run r14b).
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 # M1 and M2 rails and M5 and M6 straps feed the top's own rows in the strips and channels.
 # M7 straps cross the partitions and drop onto their M6 supply pins. M8 and M9 straps carry
 # the bumps, which stand 50 um apart on each rail, so every fourth strap of a net lies
