@@ -135,13 +135,18 @@ pieces on M1 and M2 cross a partition. Over the slices they lie on the slices' o
 wiring, which explains the V1 markers; whether they also cause the 199% drop on VSS is not
 yet checked. The other
 failing rules are spacing, width and bend markers on M2 to M7 and V2 to V6, from the router's
-violations. The top's grid must cut its rails at the partitions' halos; this is the first fix
-for the next layout of the top.
+violations. The cause is the order of the floorplan: the top builds its grid in its own floorplan script,
+and tapcell cut the rows at the partitions' halos only afterwards, while pdngen draws the
+followpins along the rows as they stand (the partitions build their grid after tapcell, and
+none of their rails crosses a memory). The top's floorplan now runs ``cut_rows`` with the
+same halos ahead of its grid (commit 64ccada). A scratch floorplan of the same netlist then
+has 7,398 rail pieces on M1 and M2 and none over a partition, with the same 2,632 endcaps and
+1,793 taps. The r14b layout predates the fix.
 
 Weaknesses found and not mended in this pass
 --------------------------------------------
 
-* The top's rails over the partitions (above).
+* The top's rails over the partitions (above; mended in the flow, not yet in a layout).
 * The stitcher starts each of the top's chains at ``scan_in``, so the lockup latches ahead of
   slice 0 take the end of the top's own segment where the RTL gives them ``scan_in``, and equiv
   and rtl fail on them. Ending each chain with the top's segment after the region table, behind

@@ -76,7 +76,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   parasitics of all three levels, in both modes at SS and FF (`runs/r14-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
 
-The top's next layout needs its rails cut at the partitions, and room in its channels: hold
+The top's floorplan now cuts its rows at the partitions before its grid is built, so that the
+rails stop there (commit 64ccada; the r14b layout predates it). Its next layout also needs room
+in its channels: hold
 buffers (12,915 after the tree) and the top's logic spread along the channels fill their
 east-west tracks, and the top's tree spreads its registers' clocks from 556 to 751 ps before
 routing. The record gives the figures.
