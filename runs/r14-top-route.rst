@@ -167,7 +167,9 @@ Run r14c: the floorplan with the rails cut
 The top was built again from its floorplan with the rows cut first (commit 64ccada) and taken
 to global routing. The floorplan has no rail over a partition. Placement and the tree came out
 as in r14b: the tree reads -251.4 ps again, with 12,915 hold buffers. Placement reads -121.1 ps
-at SS, against -50.7 ps in r13e, because it is now timed on the partitions' routed views. CUGR
+at SS against -50.7 ps in r13e, on the top's own paths (``u_write_port0.u_data.tail_valid_reg``
+to ``wr0_wstrb``); the partitions' views changed from placed to routed in between, and why the
+same placement reads worse is not found. CUGR
 leaves 45,718 nets overflowing (45,551 in r14b), with 451,142 of wire overflow, and setup reads
 -6,935.4 ps on the global routes. So the rails over the partitions were not what filled the
 channels. They were a fault of their own. The top was not routed further in this pass.

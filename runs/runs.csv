@@ -93,5 +93,5 @@ r14b,rpe_top,route,,,,447535,529673,8360.5,85.6,54462,one detailed pass from the
 r14b,rpe_top,final,-9706.8,-10048169.3,-1922.7,447535,529673,8360.5,85.6,54462,extracted; GDS with every signal via and the partitions' streams; flat timing on the sign-off netlists and parasitics: -9706.9 ps setup and -1922.7 ps hold at SS in func; top registers clocked 665 to 2965 ps at SS
 r14b,rpe_top,signoff,-9706.8,,-1922.7,447535,529673,,,,whole sign-off run stopped by the machine's memory (the sign-off process at 46.7 GB during its DRC step) after 24 checks (and three N/A): 16 passed and 8 failed (structure and crossings on entries that the configuration lacked and now has; equiv and rtl on 16 lockup latches; slack electrical clocks ir); routing check then ran one 28.8 um strip in 17.5 min (43712 markers) and was stopped
 r14b,rpe_top,drc,,,,,,,,,sign-off drc apart (389 of 1944 windows in 73 min): 31 of 34 items fail; 1244887 V1.S.1 and 1237490 V1.S.2 markers where the top's M1 and M2 followpins run across the partitions (2476 of 2634 rail pieces cross one) over the partitions' own rails; levels OPEN and goals pass run apart
-r14c,rpe_top,place,-121.1,-1561.7,,,,,84.6,,floorplan with the rows cut before the grid (64ccada): 7398 M1 and M2 rail pieces and none over a partition; the same placement as r13e (its tree below is identical), now timed on the partitions' routed views; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb
+r14c,rpe_top,place,-121.1,-1561.7,,,,,84.6,,floorplan with the rows cut before the grid (64ccada): 7398 M1 and M2 rail pieces and none over a partition; the same placement as r13e by its tree's figures, read with the partitions' routed views in place of their placed abstracts; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb, why worse than r13e not found
 r14c,rpe_top,grt,-6935.4,-5368014.6,,451142,,8360.5,85.6,54462,CUGR on the same tree as r14b (-251.4 ps after it; 12915 hold buffers): 45718 nets overflowing after maze routing and 2.54 m of wire; the rails over the partitions did not cause the congestion; not routed further in this pass
