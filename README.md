@@ -38,7 +38,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -522.9 ps | r13b, 5555f7a |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -50.7 ps | r13e, 5415232 |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -121.1 ps (-50.7 ps in r13e, before the partitions' routed views) | r14c, 64ccada |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r13e, r14b (`runs/r14-target-check.txt`) |
 | IR drop, top and worst partition added | at most 3% | not measured by the check (the top's sign-off run stopped); that run's IR check read 14.4% on VDD, 15.4% with the slice's 0.999% | r14b, r13g |
