@@ -105,9 +105,9 @@ Scan
 ----
 
 The block has full scan in 16 chains. ``scan_en`` high selects shift, which runs at 100 MHz on
-``clk``, and opens every clock gate. Each chain runs from ``scan_in[k]`` through the top level's
-own flops and through chain ``k`` of each partition to ``scan_out[k]``, with a lockup latch at
-every partition boundary, so the chip sees 16 plain chains. The chain lengths come from the scan
+``clk``, and opens every clock gate. Each chain runs from ``scan_in[k]`` through chain ``k`` of
+each partition and then through the top level's own flops to ``scan_out[k]``, with a lockup
+latch at every partition boundary, so the chip sees 16 plain chains. The chain lengths come from the scan
 netlist (to be recorded by the integrator from ``runs/``). The test pins are on the east edge,
 south end.
 

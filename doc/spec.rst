@@ -126,8 +126,9 @@ and within every 20 um of a lane the flops of one clock gate follow one another,
 links join two branches of the tree. Shift runs at 100 MHz on ``scan_clk``.
 
 The top builds its 16 chains by concatenation. Chain ``k`` of the top runs from ``scan_in[k]``
-through the top's own segment and through chain ``k`` of each partition to ``scan_out[k]``. A
-lockup latch is placed at each partition boundary, so a partition clocked later than the top's
+through chain ``k`` of each partition and then through the top's own segment to
+``scan_out[k]``. A lockup latch is placed at each partition boundary, ahead of each partition
+and behind the last, so a partition clocked later than the top's
 registers costs no hold margin in shift. The order of the partitions on a chain follows their
 placement and is set by the top's scan script. No chain ends on the first stage of a
 synchronizer.

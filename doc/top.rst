@@ -59,7 +59,7 @@ produces it, cycle by cycle.
 
 The counts are from the RTL. Yosys merges registers that have the same input (the four
 ``invalidate`` flops and the two ``bready`` flops), so its count is about 10,110 flops. The top
-also holds 47 clock gates and 80 lockup latches.
+also holds 47 clock gates and 96 lockup latches.
 
 Reset
 -----
@@ -445,10 +445,11 @@ Scan and test
 -------------
 
 Chain k runs from ``scan_in[k]`` through a lockup latch into ``u_slice0``, through a lockup
-latch between each pair of slices, through a lockup latch into ``u_region_table``, and out at
-``scan_out[k]``. The flow inserts the top's own segment between ``scan_in[k]`` and the first
-latch. The latches are ``DLLx1_ASAP7_75t_L`` (transparent while ``clk`` is low) in
-``rpe_lockup``, 16 per boundary. The partitions tie their scan outputs low in the RTL, so the RTL
+latch between each pair of slices, through a lockup latch into ``u_region_table``, through a
+lockup latch behind it (``u_lockup_top``) and out at ``scan_out[k]``. The flow inserts the
+top's own segment between ``u_lockup_top`` and ``scan_out[k]``, so every latch keeps the input
+that the RTL gives it. The latches are ``DLLx1_ASAP7_75t_L`` (transparent while ``clk`` is low)
+in ``rpe_lockup``, 16 per boundary, 96 in all. The partitions tie their scan outputs low in the RTL, so the RTL
 chains carry zeros.
 
 Clock gates

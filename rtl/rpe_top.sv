@@ -378,11 +378,14 @@ module rpe_top (
   );
 
   // SCAN CHAINS
-  // Chain k runs from scan_in[k] through the top's own segment, the slices in order and the
-  // region table to scan_out[k], with a lockup latch ahead of each partition.
+  // Chain k runs from scan_in[k] through the slices in order and the region table, then
+  // through the top's own segment to scan_out[k], with a lockup latch ahead of each
+  // partition and one behind the region table. The layout flow inserts the top's segment
+  // between u_lockup_top and scan_out, so every latch keeps the input it has here.
   logic [3:0][15:0] slice_scan_in;
   logic [3:0][15:0] slice_scan_out;
   logic [15:0]      table_scan_in;
+  logic [15:0]      table_scan_out;
 
   rpe_lockup u_lockup_slice0 (
     .clk      (clk),
@@ -412,6 +415,12 @@ module rpe_top (
     .clk      (clk),
     .data_in  (slice_scan_out[3]),
     .data_out (table_scan_in)
+  );
+
+  rpe_lockup u_lockup_top (
+    .clk      (clk),
+    .data_in  (table_scan_out),
+    .data_out (scan_out)
   );
 
   // SLICES
@@ -588,7 +597,7 @@ module rpe_top (
     .rst_n         (table_rst_n),
     .scan_en       (scan_en),
     .scan_in       (table_scan_in),
-    .scan_out      (scan_out),
+    .scan_out      (table_scan_out),
     .ready         (table_ready),
     .lookup_valid  (lookup_valid),
     .lookup_mask   (lookup_mask),

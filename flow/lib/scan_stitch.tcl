@@ -208,7 +208,7 @@ proc trace_chain {k net} {
         if {$point ne ""} {
           set wire [expr {$wire + [distance $point [location $inst]]}]
         }
-        set point ""
+        set point [location $inst]
         lappend path lockup
         set net [[$inst findITerm Q] getNet]
       }
@@ -529,10 +529,53 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
 }
 
 # STITCHING
-# A partition's scan_out is tied low by the RTL, through the port buffer. At the top,
-# scan_in already feeds the lockup latch ahead of the first partition, and that load moves
-# to the end of the top's own segment.
+# A partition's scan_out is tied low by the RTL, through the port buffer. At the top, the
+# RTL chain already runs from scan_in through the partitions to a lockup latch that drives
+# scan_out, and the top's own segment goes between that latch and scan_out, so every latch
+# keeps the input that the RTL gives it. chain_tail returns the load on the latch's side of
+# the output path and the latch's net, or nothing where scan_out has no latch behind it.
+proc chain_tail {k} {
+  set load [[ord::get_db_block] findBTerm "scan_out\[$k\]"]
+  set net [port_net "scan_out\[$k\]"]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[string match DLL* [master_of $inst]]} {
+      return [list $load $net]
+    }
+    if {[pass_through $inst] < 0} {
+      return {}
+    }
+    set load [input_iterm $inst]
+    set net [$load getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+}
+
 dict for {k order} $chains {
+  set tail [chain_tail $k]
+  if {[llength $tail] > 0} {
+    lassign $tail load previous
+    set index 0
+    foreach flop $order {
+      move_pin [$flop findITerm SI] $previous
+      set previous [output_net [$flop findITerm QN] scan_chain_${k}_$index]
+      incr index
+    }
+    if {[string match *BTerm* $load]} {
+      $load disconnect
+      $load connect $previous
+    } else {
+      move_pin $load $previous
+    }
+    continue
+  }
+
   set in_net [port_net "scan_in\[$k\]"]
   set onward [$in_net getITerms]
 
