@@ -72,6 +72,13 @@ The partitions' insertion delay is taken from their Liberty. Clock slew at regis
 held to sign-off's 60 ps at the typical corner, and the tree is built to meet it at the slow
 corner.
 
+Sign-off holds the registers on port paths within 5% of the period of their mean clock arrival,
+and the port budgets count from that mean. After the tree, the flow moves each port register
+whose arrival lies more than 20 ps from the median of them all onto the nearest leaf of its own
+branch (below the same clock gate) whose registers arrive within 10 ps of it, if one stands
+within 60 um. Hold is repaired with buffers and the HB delay cells (RVT), which the platform
+otherwise bars; a delay cell stands in for several buffers in the strips and channels.
+
 Reset
 -----
 

@@ -276,6 +276,176 @@ report_clock_skew -setup > $out/reports/cts_skew.txt
 report_clock_skew -hold >> $out/reports/cts_skew.txt
 elapsed "memory clock pins"
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period of the mean clock
+# arrival of those registers, and the port budgets count from that mean. The tree builder
+# does not balance them apart from the other registers: the top's input flops came out
+# from 565 to 930 ps with a mean of 646 ps (run r14c), and those at 930 ps needed 360 ps
+# of hold buffering against their ports. With cts_port_window_ps, each port register whose
+# arrival lies further than that from the median of them all is moved to the nearest leaf
+# net of its own branch (below the same clock gate, or none) whose registers arrive within
+# half the window of the median, within cts_port_reach_um.
+proc leaf_branch {net} {
+  set guard 0
+  while {[incr guard] < 100} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return [$net getName]
+    }
+    set net $input
+  }
+  return [$net getName]
+}
+
+if {[info exists cts_port_window_ps]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  # Port registers, found through the netlist: forward from each data input and backward
+  # from each data output, through logic cells, to the first flops.
+  proc is_flop {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+  }
+  set port_cells [dict create]
+  set seen [dict create]
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getNet] eq "NULL" || $name in $cts_port_excluded || [string match scan_* $name]} {
+      continue
+    }
+    lappend pending [list [$bterm getIoType] [$bterm getNet]]
+  }
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach entry $pending {
+      lassign $entry direction net
+      if {[dict exists $seen $direction,[$net getName]] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set seen $direction,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|DLL)} [[$inst getMaster] getName]] ||
+            [[$iterm getMTerm] getName] eq "CLK"} {
+          continue
+        }
+        if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+          if {[is_flop $inst]} {
+            dict set port_cells [$inst getName] $inst
+          } else {
+            foreach other [$inst getITerms] {
+              if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                lappend next [list INPUT [$other getNet]]
+              }
+            }
+          }
+        } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {[is_flop $inst]} {
+            dict set port_cells [$inst getName] $inst
+          } else {
+            foreach other [$inst getITerms] {
+              if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend next [list OUTPUT [$other getNet]]
+              }
+            }
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  proc clock_arrival {inst} {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 66 "no timing pin for [$inst getName]/CLK"
+    }
+    return [get_property $pin arrival_max_rise]
+  }
+  set arrivals [dict create]
+  dict for {name inst} $port_cells {
+    dict set arrivals $name [clock_arrival $inst]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  # Leaf nets with their mean register arrival, branch and driver location.
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        set total [expr {$total + [clock_arrival $inst]}]
+        incr count
+      }
+    }
+    set driver [net_driver $net]
+    if {$count == 0 || $driver eq "NULL"} {
+      continue
+    }
+    set mean [expr {$total / $count}]
+    if {abs($mean - $median) <= $cts_port_window_ps / 2.0} {
+      lappend leaves [list $net [leaf_branch $net] [pin_center $driver] 0]
+    }
+  }
+  set moved 0
+  set kept 0
+  set reach [expr {$cts_port_reach_um * $dbu}]
+  dict for {name inst} $port_cells {
+    if {abs([dict get $arrivals $name] - $median) <= $cts_port_window_ps} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set branch [leaf_branch [$clock_pin getNet]]
+    lassign [pin_center $clock_pin] x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_branch_name point added
+      if {$leaf_branch_name eq $branch && $added < 8} {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance <= $reach && ($best < 0 || $distance < $best_distance)} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      incr kept
+      continue
+    }
+    set leaf [lindex $leaves $best]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $leaf 0]
+    lset leaves $best 3 [expr {[lindex $leaf 3] + 1}]
+    incr moved
+  }
+  estimate_parasitics -placement
+  set after {}
+  dict for {name inst} $port_cells {
+    lappend after [clock_arrival $inst]
+  }
+  set after [lsort -real $after]
+  utl::info FLW 65 [format "port registers: %d, median %.1f ps, %.1f to %.1f ps before; %d moved to leaves within %.0f ps, %d without one in reach; %.1f to %.1f ps after" \
+    [dict size $port_cells] $median [lindex $sorted 0] [lindex $sorted end] $moved \
+    [expr {$cts_port_window_ps / 2.0}] $kept [lindex $after 0] [lindex $after end]]
+  elapsed "port registers"
+}
+
 # PORT BUDGETS
 # The constraints are read again with the tree in place, so every port budget takes its
 # reference pin from the built tree.
@@ -298,10 +468,19 @@ report_worst_slack -max
 if {![info exists hold_buffer_percent]} {
   set hold_buffer_percent 30
 }
+# The platform bars the HB delay cells with the other fractional-drive cells. A level that
+# names them in hold_delay_cells frees them for hold repair alone, where one such cell
+# stands in for several buffers.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 62 "hold repair stopped: $message"
 }
 elapsed "hold repair"
+if {[info exists hold_delay_cells]} {
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
 legalize
 check_placement
 estimate_parasitics -placement

@@ -17,10 +17,19 @@ estimate_parasitics -placement
 if {![info exists hold_buffer_percent]} {
   set hold_buffer_percent 30
 }
+# The platform bars the HB delay cells with the other fractional-drive cells. A level that
+# names them in hold_delay_cells frees them for hold repair alone, where one such cell
+# stands in for several buffers.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
   utl::warn FLW 63 "shift hold repair stopped: $message"
 }
 elapsed "shift hold repair"
+if {[info exists hold_delay_cells]} {
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
 
 if {[llength $black_boxes] > 0} {
   detailed_placement -max_displacement {60 60}

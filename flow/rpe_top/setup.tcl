@@ -126,6 +126,15 @@ set setup_margin_ps 10
 set hold_margin_ps 0
 set hold_buffer_percent 12
 set setup_repair_options {}
+# Hold repair with buffers alone put 12,915 cells into the strips and channels (run r14b);
+# with the HB delay cells freed for it, the same tree took 5,780 and met hold in both
+# modes but for the input flops below (run r15a, on the r14c placement).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Port registers are held near the median clock arrival of them all (see cts.tcl). Clock,
+# reset and scan pins are no port paths.
+set cts_port_window_ps 20
+set cts_port_reach_um 60
+set cts_port_excluded {clk rst_n scan_en}
 
 # ROUTING
 # Over the partitions only M7 is free, so the top's crossings run there.
