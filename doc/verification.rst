@@ -423,6 +423,18 @@ The layouts of the first full pass (runs r11 and r12) were built from the RTL of
 which differs from the frozen RTL only in the slice's reset copies. The next pass starts from
 the frozen RTL.
 
+Changes after the freeze:
+
+=========  ==============================================================================
+commit     change and reason
+=========  ==============================================================================
+fcdcf71    ``rpe_top`` gains ``u_lockup_top`` between the region table's ``scan_out`` and
+           ``scan_out``, and the top's own scan segment moves to the end of each chain.
+           Reason: the top's sign-off run of r14b failed ``equiv`` and ``rtl`` on the 16
+           latches of ``u_lockup_slice0``, whose input the stitcher had moved from
+           ``scan_in`` to the end of the top's segment.
+=========  ==============================================================================
+
 Misses and weaknesses
 ---------------------
 

@@ -53,7 +53,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 12c6d06 (see `doc/verification.rst`), and
+Not signed off. RTL freeze is declared at commit 12c6d06, with one change since, for a report (fcdcf71; see `doc/verification.rst`), and
 every level is at full size and passes its bench, coverage and mutant bars. The second pass
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
