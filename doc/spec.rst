@@ -76,8 +76,14 @@ Sign-off holds the registers on port paths within 5% of the period of their mean
 and the port budgets count from that mean. After the tree, the flow moves each port register
 whose arrival lies more than 20 ps from the median of them all onto the nearest leaf of its own
 branch (below the same clock gate) whose registers arrive within 10 ps of it, if one stands
-within 60 um. Hold is repaired with buffers and the HB delay cells (RVT), which the platform
-otherwise bars; a delay cell stands in for several buffers in the strips and channels.
+within 60 um. The rest are grouped, up to 16 within 25 um, and each group gets a tree buffer
+of its own, fed from the net of its branch within 150 um whose arrival suits the median, and
+corrected from the group's measured arrival by another feed or by up to three buffers in front
+of it. Hold is repaired with buffers and the HB delay cells (RVT), which the platform otherwise
+bars; a delay cell stands in for several buffers in the strips and channels. The main mode's
+repair stops where more delay would break setup; the shift mode's repair, timed at 100 MHz,
+then repairs only the chain links, because the data pins see the same tree and the same
+minimum port delays in both modes.
 
 Reset
 -----

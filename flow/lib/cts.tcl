@@ -401,7 +401,7 @@ if {[info exists cts_port_window_ps]} {
     }
   }
   set moved 0
-  set kept 0
+  set unplaced {}
   set reach [expr {$cts_port_reach_um * $dbu}]
   dict for {name inst} $port_cells {
     if {abs([dict get $arrivals $name] - $median) <= $cts_port_window_ps} {
@@ -425,7 +425,7 @@ if {[info exists cts_port_window_ps]} {
       incr index
     }
     if {$best < 0} {
-      incr kept
+      lappend unplaced $inst
       continue
     }
     set leaf [lindex $leaves $best]
@@ -435,14 +435,185 @@ if {[info exists cts_port_window_ps]} {
     incr moved
   }
   estimate_parasitics -placement
+
+  # The registers left over get leaves of their own. They are grouped by branch, up to 16
+  # within 25 um of the group's first, and each group gets a tree buffer at its centre, fed
+  # from a net of its branch, leaf or trunk, within cts_port_feed_reach_um, whose arrival
+  # lies a buffer's delay (35 ps) ahead of the median; the feed is then corrected by the
+  # group's measured arrival. Run r15c took the 726 port registers that found no leaf in
+  # reach from 652 to 920 ps to 800 to 877 ps (1st to 99th percentile) around a median of
+  # 808 ps.
+  set feeds {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    lappend feeds [list $net [leaf_branch $net] [pin_center $driver] [get_property $pin arrival_max_rise]]
+  }
+  set groups {}
+  foreach inst [lsort -command {apply {{a b} {
+      expr {[lindex [[$a findITerm CLK] getAvgXY] 1] - [lindex [[$b findITerm CLK] getAvgXY] 1]}}}} $unplaced] {
+    set branch [leaf_branch [[$inst findITerm CLK] getNet]]
+    lassign [pin_center [$inst findITerm CLK]] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_branch seed members
+      if {$group_branch eq $branch && [llength $members] < 16 &&
+          abs([lindex $seed 0] - $x) + abs([lindex $seed 1] - $y) <= 25.0 * $dbu} {
+        lset groups $index 2 [concat $members [list $inst]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $branch [list $x $y] [list $inst]]
+    }
+  }
+  set fed 0
+  set group_index 0
+  set feed_reach [expr {$cts_port_feed_reach_um * $dbu}]
+  proc feed_arrival {net} {
+    set driver [net_driver $net]
+    return [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  }
+  # Picks the feed of the branch whose arrival, with 0.2 ps for each um of wire to the
+  # group, comes nearest the target, within reach.
+  proc pick_feed {branch x y target} {
+    set best ""
+    set best_cost 0
+    foreach feed $::feeds {
+      lassign $feed net feed_branch point
+      if {$feed_branch ne $branch || ([dict exists $::feed_use [$net getName]] &&
+          [dict get $::feed_use [$net getName]] >= 2)} {
+        continue
+      }
+      set distance [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($::dbu)}]
+      if {$distance * $::dbu > $::feed_reach} {
+        continue
+      }
+      set cost [expr {abs([feed_arrival $net] + 0.2 * $distance - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    return $best
+  }
+  # No feed takes more than two group buffers, since each brings a long wire to its net
+  # and slows the feed's own registers.
+  set feed_use [dict create]
+  proc pick_feed_cost {net x y target} {
+    set driver [net_driver $net]
+    lassign [pin_center $driver] fx fy
+    set distance [expr {(abs($fx - $x) + abs($fy - $y)) / double($::dbu)}]
+    return [expr {abs([feed_arrival $net] + 0.2 * $distance - $target)}]
+  }
+  set placed_groups {}
+  foreach group $groups {
+    lassign $group branch seed members
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [pin_center [$inst findITerm CLK]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set best [pick_feed $branch $x $y [expr {$median - 35.0}]]
+    if {$best eq ""} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkport_$group_index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clkport_net_$group_index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    dict incr feed_use [$best getName]
+    [$buffer findITerm Y] connect $leaf_net
+    foreach inst $members {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+    lappend placed_groups [list $buffer $branch $x $y $members]
+    incr fed [llength $members]
+    incr group_index
+  }
+  # Each group's feed is then moved, up to five times, by the group's error: a group that
+  # arrives late takes a feed that much earlier, and one that arrives early a later one.
+  set padding [dict create]
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach group $placed_groups {
+      lassign $group buffer branch x y members
+      set total 0.0
+      foreach inst $members {
+        set total [expr {$total + [clock_arrival $inst]}]
+      }
+      set error [expr {$total / [llength $members] - $median}]
+      if {abs($error) <= $cts_port_window_ps / 2.0} {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set current [$input getNet]
+      set chain_name [$buffer getName]
+      set next ""
+      set target [expr {[get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise] - $error}]
+      if {![dict exists $padding $chain_name]} {
+        set next [pick_feed $branch $x $y $target]
+      }
+      # A new feed must come at least 5 ps nearer the target than the present one.
+      if {$next ne "" && [$next getName] ne [$current getName] &&
+          [pick_feed_cost $next $x $y $target] < abs($error) - 5.0} {
+        dict incr feed_use [$current getName] -1
+        dict incr feed_use [$next getName]
+        $input disconnect
+        $input connect $next
+        incr changed
+        continue
+      }
+      # A group that arrives early and finds no later feed gets a buffer more in front
+      # of its own, up to three, and keeps its feed from then on.
+      if {$error < 0 && (![dict exists $padding $chain_name] || [dict get $padding $chain_name] < 3)} {
+        dict incr padding $chain_name
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] \
+          ${chain_name}_pad[dict get $padding $chain_name]]
+        $pad setLocation [expr {int($x)}] [expr {int($y)}]
+        $pad setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block [$pad getName]_net]
+        $pad_net setSigType CLOCK
+        $input disconnect
+        [$pad findITerm A] connect $current
+        [$pad findITerm Y] connect $pad_net
+        $input connect $pad_net
+        incr changed
+      }
+    }
+    utl::info FLW 67 "port register feeds, round $round: $changed moved"
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
   set after {}
   dict for {name inst} $port_cells {
     lappend after [clock_arrival $inst]
   }
   set after [lsort -real $after]
-  utl::info FLW 65 [format "port registers: %d, median %.1f ps, %.1f to %.1f ps before; %d moved to leaves within %.0f ps, %d without one in reach; %.1f to %.1f ps after" \
+  set count [llength $after]
+  utl::info FLW 65 [format "port registers: %d, median %.1f ps, %.1f to %.1f ps before; %d moved to leaves within %.0f ps, %d in %d groups fed by buffers of their own, %d left; %.1f to %.1f ps after (1st to 99th percentile %.1f to %.1f ps)" \
     [dict size $port_cells] $median [lindex $sorted 0] [lindex $sorted end] $moved \
-    [expr {$cts_port_window_ps / 2.0}] $kept [lindex $after 0] [lindex $after end]]
+    [expr {$cts_port_window_ps / 2.0}] $fed $group_index [expr {[llength $unplaced] - $fed}] \
+    [lindex $after 0] [lindex $after end] [lindex $after [expr {$count / 100}]] \
+    [lindex $after [expr {$count - 1 - $count / 100}]]]
   elapsed "port registers"
 }
 

@@ -13,6 +13,24 @@ set_wire_rc -clock -layer M5
 # enable is high and leaves the registers behind it untimed. Scan enable is freed here
 # so that every chain link, gated or not, gets its hold check at both corners.
 unset_case_analysis [get_ports scan_en]
+
+# SCAN PATHS ONLY
+# The main mode's hold repair stops short where more delay would break setup. This pass,
+# timed at the shift clock's 10 ns, would repair the same data paths at the main mode's
+# expense: it took the top's input paths from -427.5 to -582.9 ps of setup in the main
+# mode (run r15b). The data pins see the same tree and the same minimum port delays in
+# both modes, so a level with shift_hold_scan_only repairs here only what the data pins
+# do not end: chain links, lockup latches and clock-gate enables.
+if {[info exists shift_hold_scan_only] && $shift_hold_scan_only} {
+  set data_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend data_pins [sta::find_pin "[$inst getName]/D"]
+    }
+  }
+  set_false_path -hold -to $data_pins
+  utl::info FLW 68 "shift hold repair leaves the D pins of [llength $data_pins] flops to the main mode"
+}
 estimate_parasitics -placement
 if {![info exists hold_buffer_percent]} {
   set hold_buffer_percent 30

@@ -134,7 +134,12 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # reset and scan pins are no port paths.
 set cts_port_window_ps 20
 set cts_port_reach_um 60
+set cts_port_feed_reach_um 150
 set cts_port_excluded {clk rst_n scan_en}
+# The shift pass repairs chain links only; the data pins are the main mode's (see
+# cts_shift.tcl). With both, the r15b placement needed 3,460 hold buffers in place of
+# 5,507, and setup after the tree read -427.4 ps in place of -582.9 ps (run r15c).
+set shift_hold_scan_only 1
 
 # ROUTING
 # Over the partitions only M7 is free, so the top's crossings run there.
