@@ -95,3 +95,7 @@ r14b,rpe_top,signoff,-9706.8,,-1922.7,447535,529673,,,,whole sign-off run stoppe
 r14b,rpe_top,drc,,,,,,,,,sign-off drc apart (389 of 1944 windows in 73 min): 31 of 34 items fail; 1244887 V1.S.1 and 1237490 V1.S.2 markers where the top's M1 and M2 followpins run across the partitions (2476 of 2634 rail pieces cross one) over the partitions' own rails; levels OPEN and goals pass run apart
 r14c,rpe_top,place,-121.1,-1561.7,,,,,84.6,,floorplan with the rows cut before the grid (64ccada): 7398 M1 and M2 rail pieces and none over a partition; the same placement as r13e by its tree's figures, read with the partitions' routed views in place of their placed abstracts; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb, why worse than r13e not found
 r14c,rpe_top,grt,-6935.4,-5368014.6,,451142,,8360.5,85.6,54462,CUGR on the same tree as r14b (-251.4 ps after it; 12915 hold buffers): 45718 nets overflowing after maze routing and 2.54 m of wire; the rails over the partitions did not cause the congestion; not routed further in this pass
+r15a,rpe_top,cts,-214.3,-63567.2,,,,7937.7,85.4,47330,scratch clock tree on the r14c placement with the HB delay cells freed for hold repair: 4831 hold buffers in the func pass and 949 in the shift pass (12915 in r14b); the input flops at 930 ps keep -152 ps of hold; -balance_levels gave the same tree; func figures from the func pass
+r15b,rpe_top,place,-166.8,-4124.6,-7.2,,,6463.3,84.6,36389,RTL fcdcf71 (u_lockup_top after the region table); chains of 5170 to 5171 flops end with the top's own segment and shift 16 of 16; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb
+r15b,rpe_top,cts,-582.9,-122825.5,0.0,,,7922.0,85.4,47717,HB delay cells for hold repair: 4549 hold buffers in the func pass and 958 in the shift pass; port registers 652 to 920 ps at SS around a median of 808 ps (7 of 733 moved onto a nearer leaf); the shift pass's hold repair on the input paths took func setup from -427.5 to -582.9 ps (rx_data to u_ingress.pin_beat)
+r15b,rpe_top,grt,-6825.8,-4900618.0,-1431.8,376051,,7922.0,85.4,47717,CUGR: 39742 nets overflowing after maze routing (45718 in r14c) and wire overflow 376051 (451142)
