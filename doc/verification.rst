@@ -763,3 +763,14 @@ level              all modules                 control logic
 The first slice figures are from before any of these scenarios, and the first top figures
 already include the four that answer slice mutants. The scenarios add about 3,450 cycles to
 ``test=reset``, 490 to ``test=short`` and 530 to ``test=misses``.
+
+Survivor after the top's last lockup latches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``u_lockup_top`` (fcdcf71) the top's draw changed: ``make ci`` caught 29 of 30 and 20 of
+20. The survivor is top 26, the clock pin of ``u_lockup_top.g_chain[7].u_latch`` stuck at 1, so
+the latch never opens. Its input is the region table's ``scan_out[7]``, which the RTL ties low,
+so the latch and ``scan_out[7]`` hold zero with or without the mutant from a start of zeros; the
+proof cuts latches out, so it cannot show this. No bench was written for it: a test would need
+a scan output that is not constant in the RTL, or a latch that starts at one. It is listed here
+as a survivor and not answered.

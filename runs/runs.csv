@@ -82,7 +82,7 @@ r13d,rpe_slice,grt,-744.2,-131362.1,-204.7,257,,13468.7,58.2,81757,10 passes wit
 r13f,rpe_top,cts,-520.8,-62817.2,-0.6,,,8038.4,85.4,51951,on the slices' clock-tree views; 10856 hold buffers (func stopped at the 12% cap); worst paths rx_data to u_ingress.pin_beat through 28 hold buffers that shift-mode hold repair added against a leaf 250 ps later than the mean
 r13f,rpe_top,grt,-998.2,-688589.7,-511.3,1142529,,8038.4,85.4,51951,10 passes; overflow M3 858708 (103% of its capacity) M5 169804 M2 73838 M4 32451 while M7 is 11.9% used; beat spine and write-port crossbar nets lead the congested ones
 r13g,rpe_slice,route,,,,257,7564,13468.7,58.2,81757,six detailed passes from the r13d global routes (76688 33089 33734 13478 8908 7564 violations) in 107 min at eight threads and up to 35 GB; cell area and utilization before fill
-r13g,rpe_slice,final,-644.7,-201885.3,-189.5,257,7564,13468.7,58.2,81757,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL only on the pending row of the register match, which now passes (the row is removed); all else OPEN in pending
+r13g,rpe_slice,final,-644.7,-201885.3,-189.5,257,7564,13468.7,58.2,81757,extracted; GDS vias checked; routed views one corner a session; whole sign-off FAIL only on the pending row of the register match; which now passes (the row is removed); all else OPEN in pending
 r13h,rpe_top,grt,,,,1281131,,,,,trial with the slices' beat pins four M5 tracks apart (125 um band; slice placed and built to its tree only): overflow M3 883387 M5 231849 M2 106417 and M7 still 12.7% used; not kept
 r13g,rpe_slice,signoff,-644.7,,-189.5,257,7564,13313,,,whole sign-off run again after the register-match row was removed: OPEN with 20 checks passed
 r13i,rpe_top,grt,-922.1,-848994.5,,1249026,,8038.4,85.4,51951,trial from the r13f tree with the west strip's M3 and M5 adjusted to 0.8: overflow M3 909830 M5 236697 M2 59011 and M7 16.4% used; not kept
@@ -93,9 +93,12 @@ r14b,rpe_top,route,,,,447535,529673,8360.5,85.6,54462,one detailed pass from the
 r14b,rpe_top,final,-9706.8,-10048169.3,-1922.7,447535,529673,8360.5,85.6,54462,extracted; GDS with every signal via and the partitions' streams; flat timing on the sign-off netlists and parasitics: -9706.9 ps setup and -1922.7 ps hold at SS in func; top registers clocked 665 to 2965 ps at SS
 r14b,rpe_top,signoff,-9706.8,,-1922.7,447535,529673,,,,whole sign-off run stopped by the machine's memory (the sign-off process at 46.7 GB during its DRC step) after 24 checks (and three N/A): 16 passed and 8 failed (structure and crossings on entries that the configuration lacked and now has; equiv and rtl on 16 lockup latches; slack electrical clocks ir); routing check then ran one 28.8 um strip in 17.5 min (43712 markers) and was stopped
 r14b,rpe_top,drc,,,,,,,,,sign-off drc apart (389 of 1944 windows in 73 min): 31 of 34 items fail; 1244887 V1.S.1 and 1237490 V1.S.2 markers where the top's M1 and M2 followpins run across the partitions (2476 of 2634 rail pieces cross one) over the partitions' own rails; levels OPEN and goals pass run apart
-r14c,rpe_top,place,-121.1,-1561.7,,,,,84.6,,floorplan with the rows cut before the grid (64ccada): 7398 M1 and M2 rail pieces and none over a partition; the same placement as r13e by its tree's figures, read with the partitions' routed views in place of their placed abstracts; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb, why worse than r13e not found
+r14c,rpe_top,place,-121.1,-1561.7,,,,,84.6,,floorplan with the rows cut before the grid (64ccada): 7398 M1 and M2 rail pieces and none over a partition; the same placement as r13e by its tree's figures; read with the partitions' routed views in place of their placed abstracts; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb; why worse than r13e not found
 r14c,rpe_top,grt,-6935.4,-5368014.6,,451142,,8360.5,85.6,54462,CUGR on the same tree as r14b (-251.4 ps after it; 12915 hold buffers): 45718 nets overflowing after maze routing and 2.54 m of wire; the rails over the partitions did not cause the congestion; not routed further in this pass
 r15a,rpe_top,cts,-214.3,-63567.2,,,,7937.7,85.4,47330,scratch clock tree on the r14c placement with the HB delay cells freed for hold repair: 4831 hold buffers in the func pass and 949 in the shift pass (12915 in r14b); the input flops at 930 ps keep -152 ps of hold; -balance_levels gave the same tree; func figures from the func pass
 r15b,rpe_top,place,-166.8,-4124.6,-7.2,,,6463.3,84.6,36389,RTL fcdcf71 (u_lockup_top after the region table); chains of 5170 to 5171 flops end with the top's own segment and shift 16 of 16; worst u_write_port0.u_data.tail_valid_reg to wr0_wstrb
 r15b,rpe_top,cts,-582.9,-122825.5,0.0,,,7922.0,85.4,47717,HB delay cells for hold repair: 4549 hold buffers in the func pass and 958 in the shift pass; port registers 652 to 920 ps at SS around a median of 808 ps (7 of 733 moved onto a nearer leaf); the shift pass's hold repair on the input paths took func setup from -427.5 to -582.9 ps (rx_data to u_ingress.pin_beat)
 r15b,rpe_top,grt,-6825.8,-4900618.0,-1431.8,376051,,7922.0,85.4,47717,CUGR: 39742 nets overflowing after maze routing (45718 in r14c) and wire overflow 376051 (451142)
+r15b,rpe_top,route,,,,376051,330019,7922.0,85.4,47717,one detailed pass in 54 min at eight threads; peak 23.4 GB (r14b: 85 min; 41.6 GB); 330019 violations by the router's count (the flow's capped count 64647); cell area and utilization before fill
+r15b,rpe_top,final,-9610.4,-8566636.1,-1919.0,376051,330019,7922.0,85.4,47717,extracted; GDS with the partitions' streams; setup and hold set by nets that detour around full channels
+r15b,rpe_top,signoff,-9610.4,,-1919.0,376051,126150,,,,whole sign-off run (four jobs) stopped by the machine's memory after 30 min (the sign-off process at 46 GB): lock size design equiv structure crossings placement grid bench gatesim coverage macros rtl parasitics corners power passed and slack and electrical were open on their rows; apart: routing 126150 markers and 66807 shorts (552 s); exceptions constrained sdc passed; clocks (port skew 0.873 ns) ir (14.4% VDD) and levels open; lvs alone reached 35 GB and was stopped by the machine after 22 min

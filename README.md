@@ -13,7 +13,7 @@ all.
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
 logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r13g),
-the routed top in `runs/rpe_top_route.png` (run r14b, its M7 routes over the slices), the placed
+the routed top in `runs/rpe_top_route.png` (run r15b, its M7 routes over the slices), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
 
@@ -26,7 +26,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`) | bench `test=workload`, 16be8b9 |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 16be8b9 |
 | bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8 |
-| mutants, rpe_top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, 357f8a8 |
+| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71 |
 | mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, 357f8a8 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
 | coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 357f8a8 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
@@ -38,17 +38,17 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -522.9 ps | r13b, 5555f7a |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -121.1 ps (-50.7 ps in r13e, before the partitions' routed views) | r14c, 64ccada |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -166.8 ps (-121.1 ps in r14c, -50.7 ps in r13e) | r15b, fcdcf71 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r13e, r14b (`runs/r14-target-check.txt`) |
-| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's sign-off run stopped); that run's IR check read 14.4% on VDD, 15.4% with the slice's 0.999% | r14b, r13g |
+| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run stopped); its IR check, run apart, read 14.43% on VDD, 15.4% with the slice's 0.999% | r15b, r13g |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 1.4%, top 7.7% | r13g, r13a, r14b (`runs/r14-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
-| routed WNS at SS, rpe_top | 0 | -9,706.8 ps at sign-off, hold -1,922.7 ps at SS, 529,673 router violations after one pass | r14b, f59e94d |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN, rpe_slice OPEN (all in pending, 20 checks passed); rpe_top stopped by the machine's memory after 16 checks passed and 8 failed; apart, its DRC fails 31 of 34 items, routing stopped after one strip, LVS not run | r13a, r13g, r14b |
+| routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (24 passed), rpe_slice OPEN (20 passed), all in pending; rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r13a and r13g repeated, r15b |
 | flat timing across the hierarchy | no failing path | fails: -9,706.9 ps setup and -1,922.7 ps hold at SS in the func mode; R12's answer into u_slice1 at -1,598.0 ps and its miss paths at -932.9 ps hold at SS | `make project-checks` on r13a, r13g, r14b, f59e94d |
 
 ## Status
@@ -58,30 +58,29 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
 - The region table is routed and streamed with its views, and its whole sign-off run is OPEN
-  only on items in `signoff/pending` (run r13a).
+  only on items in `signoff/pending` (run r13a, repeated on the current RTL in r15b).
 - The slice is routed and streamed with its views. Six detailed passes leave 7,564 router
   violations over the write-combining tag table, and it reads -644.7 ps of setup at SS after
-  extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`,
-  and it now passes the register match, which failed in the first pass.
-- The top is routed and streamed (run r14b, `runs/r14-top-route.rst`), dirty: its global
-  routes (CUGR, which puts the routes over the slices on M7) still overflow in the channels,
-  one detailed pass leaves 529,673 router violations, and the detoured nets read -9,706.8 ps
-  of setup at SS after extraction. Its whole sign-off run stopped when the sign-off process
-  reached the machine's memory (46.7 GB) while its DRC ran, after 16 checks passed and 8
-  failed, each of the 8 now in `signoff/pending` or mended in its configuration. Run apart,
-  its DRC fails 31 of 34 items, mostly on V1 spacing where the top's M1 and M2 supply rails
-  run across the partitions: pdngen drew them the whole width of the core. Its routing check
-  was stopped after one strip, and LVS has not run (see the record).
+  extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`
+  (repeated on the current RTL in r15b); its drc and lvs fail.
+- The top is routed and streamed (run r15b, `runs/r15-top-second-layout.rst`), dirty: its
+  global routes still overflow in the channels (39,742 nets), one detailed pass leaves 330,019
+  router violations (529,673 in r14b), and the detoured nets read -9,610.4 ps of setup at SS
+  after extraction. Its whole sign-off run stopped again at the machine's memory (the sign-off
+  process at 46 GB after 30 minutes), after 16 checks passed and slack and electrical were
+  open on their rows. Every other check was run apart: routing, clocks, ir and drc are open on
+  their rows, exceptions, constrained, sdc, bench and goals pass, mutants pass in `make ci`,
+  levels is open on the partitions' OPEN runs, and lvs alone needs more than the machine's
+  memory (stopped at 35 GB). So the top has no whole run with a report; see the record.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
-  parasitics of all three levels, in both modes at SS and FF (`runs/r14-flat-timing.txt`):
+  parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
 
-The top's floorplan now cuts its rows at the partitions before its grid is built, so that the
-rails stop there (commit 64ccada; the r14b layout predates it). Its next layout also needs room
-in its channels: hold
-buffers (12,915 after the tree) and the top's logic spread along the channels fill their
-east-west tracks, and the top's tree spreads its registers' clocks from 556 to 751 ps before
-routing. The record gives the figures.
+The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
+cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
+tried in a scratch run r15c) needs 3,460 and brings the port registers' clocks within 800 to
+877 ps. The channels still overflow; the next layout of the top needs fewer wires along them,
+and the slice needs a clean route so that its own drc and lvs pass.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
 is far above the planned 119,000 because the function's flops alone exceed it.
