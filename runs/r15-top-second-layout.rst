@@ -115,6 +115,19 @@ fails both (``rpe_slice:drc:*``, ``rpe_slice:lvs:shorts``), so the top's lvs pre
 the slices' layouts too; that reading is not verified. The top's routing check, which r14b
 could not finish, now completes in nine minutes on the cleaner layout.
 
+Flat timing and targets
+-----------------------
+
+``make project-checks`` ran on the sign-off netlists and parasitics of r15b and of the
+partitions' repeated runs (``runs/r15-flat-timing.txt``, ``runs/r15-target-check.txt``).
+Flat timing fails as the top's own timing does: -9,610.6 ps setup and -1,919.0 ps hold at SS
+in the func mode. R12's answer into ``u_slice0`` reads -602.9 ps of setup (-1,598.0 ps into
+``u_slice1`` in r14b) and the slices' miss paths -509.2 ps of hold. In the shift mode the new
+latches ``u_lockup_top`` read -421.5 ps of hold at SS from the region table's ``scan_out``, on
+r15b's routes. After routing the top's registers are clocked from 727.9 to 2,947.0 ps at SS
+(mean 1,651.8 ps; 665 to 2,965 ps in r14b). The target check passes every target it can
+measure and misses the summed IR drop, which needs the top's report.
+
 Run r15c: the tree for the next pass
 ------------------------------------
 
@@ -145,3 +158,10 @@ Weaknesses found and not mended in this pass
   write port's address head, need their clock gate fed earlier.
 * The flow's route summary still counts the markers of the router's report, which lists at
   most 10,000 of each kind (64,647 for r15b against the router's 330,019).
+* The top's ``lvs`` needs more memory than the machine has while the partitions' own drc and
+  lvs fail, so the top has no whole sign-off run with a report, and ``record`` and the summed
+  IR drop cannot be judged.
+* The top's mutant draw on the RTL of fcdcf71 keeps one survivor (26, a ``u_lockup_top``
+  latch's clock stuck at 1), which no test answers (``doc/verification.rst``).
+* ``u_lockup_top`` reads -421.5 ps of hold at SS in the shift mode in flat timing, from the
+  region table's ``scan_out`` on r15b's routes.

@@ -49,7 +49,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
 | whole sign-off run | SIGNOFF PASS | rpe_region_table OPEN (24 passed), rpe_slice OPEN (20 passed), all in pending; rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r13a and r13g repeated, r15b |
-| flat timing across the hierarchy | no failing path | fails: -9,706.9 ps setup and -1,922.7 ps hold at SS in the func mode; R12's answer into u_slice1 at -1,598.0 ps and its miss paths at -932.9 ps hold at SS | `make project-checks` on r13a, r13g, r14b, f59e94d |
+| flat timing across the hierarchy | no failing path | fails: -9,610.6 ps setup and -1,919.0 ps hold at SS in the func mode; R12's answer into u_slice0 at -602.9 ps and its miss paths at -509.2 ps hold at SS | `make project-checks` on r13a, r13g (repeated) and r15b, 5cc0e11 (`runs/r15-flat-timing.txt`) |
 
 ## Status
 
