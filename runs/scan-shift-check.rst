@@ -57,6 +57,13 @@ With the chains grouped by clock gate (run r13), ``make shift-LEVEL`` passed aga
 stitched databases of every level: 16 of 16 chains in 258 cycles (rpe_region_table), 2,456
 cycles (rpe_slice) and 10,542 cycles through the concatenated top chains.
 
+Chains ending with the top's own segment
+----------------------------------------
+
+With ``u_lockup_top`` after the region table (fcdcf71, run r15b), each top chain runs through
+the partitions first and ends with the top's own 629 or 630 flops. ``make shift-rpe_top``
+passed on the stitched top: 16 of 16 chains of 5,170 or 5,171 flops in 10,542 cycles.
+
 Notes
 -----
 

@@ -25,7 +25,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 |---|---|---|---|
 | cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`) | bench `test=workload`, 16be8b9 |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 16be8b9 |
-| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8 |
+| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71 |
 | mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71 |
 | mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, 357f8a8 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
@@ -40,11 +40,11 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -166.8 ps (-121.1 ps in r14c, -50.7 ps in r13e) | r15b, fcdcf71 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
-| top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r13e, r14b (`runs/r14-target-check.txt`) |
+| top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r15b (`runs/r15-target-check.txt`) |
 | IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run stopped); its IR check, run apart, read 14.43% on VDD, 15.4% with the slice's 0.999% | r15b, r13g |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
-| SLVT share of cells | at most 32% | final: slice 10.7%, region table 1.4%, top 7.7% | r13g, r13a, r14b (`runs/r14-target-check.txt`) |
-| scan chains shifting | 16 per level | 16 of 16 at every level | r10c and `runs/scan-shift-check.rst` |
+| SLVT share of cells | at most 32% | final: slice 10.7%, region table 1.4%, top 9.1% | r13g, r13a, r15b (`runs/r15-target-check.txt`) |
+| scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
 | routed WNS at SS, rpe_region_table | 0 | -76.2 ps at sign-off (scan ports only) | r13a, 5555f7a |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
