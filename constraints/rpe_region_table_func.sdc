@@ -26,6 +26,14 @@ if {![info exists ::sdc_port_drivers] || $::sdc_port_drivers} {
 }
 set_load 10 [all_outputs]
 
+# DESIGN RULES
+# The flow repairs slew below Liberty's 320 ps, because detailed routes came out up to 3%
+# slower than the global routes that its last repair saw (run r13a). Sign-off sets no
+# repair_slew_limit_ps and keeps Liberty's limit.
+if {[info exists ::repair_slew_limit_ps]} {
+    set_max_transition $::repair_slew_limit_ps [current_design]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

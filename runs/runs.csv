@@ -102,3 +102,5 @@ r15b,rpe_top,grt,-6825.8,-4900618.0,-1431.8,376051,,7922.0,85.4,47717,CUGR: 3974
 r15b,rpe_top,route,,,,376051,330019,7922.0,85.4,47717,one detailed pass in 54 min at eight threads; peak 23.4 GB (r14b: 85 min; 41.6 GB); 330019 violations by the router's count (the flow's capped count 64647); cell area and utilization before fill
 r15b,rpe_top,final,-9610.4,-8566636.1,-1919.0,376051,330019,7922.0,85.4,47717,extracted; GDS with the partitions' streams; setup and hold set by nets that detour around full channels
 r15b,rpe_top,signoff,-9610.4,,-1919.0,376051,126150,,,,whole sign-off run (four jobs) stopped by the machine's memory after 30 min (the sign-off process at 46 GB): lock size design equiv structure crossings placement grid bench gatesim coverage macros rtl parasitics corners power passed and slack and electrical were open on their rows; apart: routing 126150 markers and 66807 shorts (552 s); exceptions constrained sdc passed; clocks (port skew 0.873 ns) ir (14.4% VDD) and levels open; lvs alone reached 35 GB and was stopped by the machine after 22 min
+r16a,rpe_region_table,final,1.0,0.0,12.6,0,0,,,5070,scan pins on the west edge at the heights of their chains (chain ends within 12 um of their pins; 41 to 145 um of scan wire a chain against 480 to 735); memories 0.48 um apart in each column; flow slew limit 280 ps; the router finished clean in its second pass
+r16a,rpe_region_table,signoff,2.5,,11.0,0,0,,,,whole sign-off run SIGNOFF PASS with 27 checks passed (drc lvs routing slack electrical among them); setup +2.45 ps at SS (scan_in[15] to cfg_rdata[21]_reg/SI); worst slew 289 ps; figures renewed in runs/signoff.csv

@@ -26,10 +26,14 @@ proc column_width {column} {
 set east_x [expr {$core_right - [column_width $east_column]}]
 set west_x [expr {$east_x - [macro_channel [[lindex $east_column 0] getMaster]] \
   - [column_width $west_column]}]
+# A memory's read_data[0] pin lies 48 nm above its bottom edge, and its access wire broke
+# the M4 spacing to the obstruction of a memory stacked flush below it (runs r07g, r13a).
+# The memories in a column therefore stand macro_gap apart.
+set macro_gap 0.48
 foreach column [list $west_column $east_column] x [list $west_x $east_x] {
-  set y $core_top
+  set y [expr {$core_top + $macro_gap}]
   foreach inst $column {
-    set y [expr {$y - [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y - $macro_gap - [[$inst getMaster] getHeight] / double($dbu)}]
     place_macro $inst $x $y R0
   }
   if {$y < $core_bottom + 20.0} {
@@ -55,9 +59,52 @@ place_pin_row $config_pins west [expr {$core_bottom + 2 * $quarter + 1.0}] \
 place_pin_row $read_pins west [expr {$core_bottom + 3 * $quarter}] [expr {$core_top - 1.0}]
 
 # SCAN PINS
-# On the south edge, east end, toward the top's test pins.
-place_pin_row [ports_matching scan_en scan_in* scan_out*] south \
-  [expr {$core_right - 20.0}] [expr {$core_right - 1.0}]
+# The stitcher cuts the flops into one strip a chain across the edge that holds the scan
+# pins and starts and ends each chain at that edge. From the south edge its strips were
+# 1 um wide and ran the whole 200 um flop band of the west strip, so chain ends stood up
+# to 330 um from their pins (run r13a). On the west edge the strips are cut by height,
+# and each pair of pins stands at the height of its own strip: scan_in a quarter of the
+# strip above its foot, scan_out a quarter below its head. The heights follow the spread
+# of the flops in the placement of run r13a.
+set scan_in_heights {113.9 134.1 150.3 159.1 163.1 166.9 170.7 174.9 179.3 183.7 188.5 194.8 203.4 219.0 239.9 280.3}
+set scan_out_heights {124.5 142.9 155.3 161.1 165.0 168.8 172.7 177.2 181.4 185.7 191.4 198.0 211.0 225.7 259.9 300.5}
+
+# Each pin takes the nearest M4 track at least two tracks clear of the pins placed so far.
+set taken {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    set box [$bterm getBBox]
+    if {[$box xMin] <= 0} {
+      lappend taken [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+proc place_west_pin {pin height} {
+  set track [expr {round(($height - 0.012) / 0.048) * 0.048 + 0.012}]
+  for {set step 0} {$step < 100} {incr step} {
+    set candidate [expr {$track + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * 0.048}]
+    set clear 1
+    foreach other $::taken {
+      if {abs($other - $candidate) < 0.095} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      place_pin -pin_name $pin -layer M4 -location [list 0 $candidate] -pin_size {0.192 0.024}
+      lappend ::taken $candidate
+      return
+    }
+  }
+  utl::error FLW 42 "no free M4 track near $height um for $pin"
+}
+for {set k 0} {$k < 16} {incr k} {
+  place_west_pin "scan_in\[$k\]" [lindex $scan_in_heights $k]
+  place_west_pin "scan_out\[$k\]" [lindex $scan_out_heights $k]
+}
+
+# Scan enable stays on the south edge, east end, toward the top's test pins.
+place_pin_row scan_en south [expr {$core_right - 2.0}] [expr {$core_right - 1.0}]
 
 # PORT CELLS
 hold_near_pins west_edge [concat $lookup_pins $answer_pins $config_pins $read_pins] 20.0

@@ -40,6 +40,7 @@ set cts_memory_levels_up 1
 set setup_margin_ps 10
 set hold_margin_ps 25  ;# 15 left -5.6 ps at FF on input ports after routing (run r07a)
 set setup_repair_options {}
+set repair_slew_limit_ps 280  ;# the func SDC reads it; 320 left 330.5 ps after detailed routing (run r13a)
 
 # ROUTING
 set min_routing_layer M2
