@@ -104,3 +104,5 @@ r15b,rpe_top,final,-9610.4,-8566636.1,-1919.0,376051,330019,7922.0,85.4,47717,ex
 r15b,rpe_top,signoff,-9610.4,,-1919.0,376051,126150,,,,whole sign-off run (four jobs) stopped by the machine's memory after 30 min (the sign-off process at 46 GB): lock size design equiv structure crossings placement grid bench gatesim coverage macros rtl parasitics corners power passed and slack and electrical were open on their rows; apart: routing 126150 markers and 66807 shorts (552 s); exceptions constrained sdc passed; clocks (port skew 0.873 ns) ir (14.4% VDD) and levels open; lvs alone reached 35 GB and was stopped by the machine after 22 min
 r16a,rpe_region_table,final,1.0,0.0,12.6,0,0,,,5070,scan pins on the west edge at the heights of their chains (chain ends within 12 um of their pins; 41 to 145 um of scan wire a chain against 480 to 735); memories 0.48 um apart in each column; flow slew limit 280 ps; the router finished clean in its second pass
 r16a,rpe_region_table,signoff,2.5,,11.0,0,0,,,,whole sign-off run SIGNOFF PASS with 27 checks passed (drc lvs routing slack electrical among them); setup +2.45 ps at SS (scan_in[15] to cfg_rdata[21]_reg/SI); worst slew 289 ps; figures renewed in runs/signoff.csv
+r16b,rpe_top,grt,,,,95611,,,,,scratch CUGR runs on r15b's tree: with M1 below the signal layers (pin access only) M2 carries wires and the wire overflow falls from 374138 to 95611; with the write ports' gates moved to the south strip as well 32097 (29714 nets overflowing and 2155 mm of wire against 2423 mm); no detailed route or timing on these
+r16c,rpe_top,place,-224.8,-3198.7,,7873,,,84.6,,trial placement in a scratch build with the write ports' fan-in in their group (7210 gates joined) and the partitions' views of r13g and r16a; worst u_config.state[0]_reg to rx_credit_reg (17 levels; -83.8 ps in r15b); CUGR on the placement without a tree: wire overflow 7873; south strip 43.2% filled and channel3 12.7% (28.7% in r15b)

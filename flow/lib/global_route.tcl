@@ -17,8 +17,19 @@ proc legalize {} {
 }
 
 # LAYERS
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+# CUGR takes its lowest layer for pin access only and puts no wire on it, so with M2 at the
+# bottom the top's channels went without M2 (1 to 3% used, run r15b). It is given the layer
+# below as well, with no capacity there; detailed routing keeps to the level's layers.
+set global_min_layer $min_routing_layer
+if {[info exists route_use_cugr] && $route_use_cugr} {
+  set global_min_layer [[[ord::get_db_tech] findRoutingLayer \
+    [expr {[[[ord::get_db_tech] findLayer $min_routing_layer] getRoutingLevel] - 1}]] getName]
+}
+set_routing_layers -signal $global_min_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
+if {$global_min_layer ne $min_routing_layer} {
+  set_global_routing_layer_adjustment $global_min_layer 1.0
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -233,6 +233,76 @@ fence ingress {u_ingress.*} $ingress_boxes
 fence write_ports {u_write_grant.* u_write_port0.* u_write_port1.*} \
   [list [list 0 0 $die_width $slice_bottom]]
 
+# Flat synthesis names the ports' gates _N_, so the group above holds only their flops.
+# Left free, 6,714 of the gates sat in the channel above the south strip and every path
+# from flop to flop crossed the lowest slice twice on M7 (run r15b, 43% of the ports' cell
+# area). A gate with most of its loads in the group, or in the port registers held at the
+# south pins, joins it, repeated back through the fan-in until no more join.
+proc join_fanin {name neighbours} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set near [dict create]
+  set queue {}
+  foreach other [$block getGroups] {
+    foreach pattern [concat $name $neighbours] {
+      if {[string match $pattern [$other getName]]} {
+        dict set near [$other getName] 1
+        lappend queue {*}[$other getInsts]
+        break
+      }
+    }
+  }
+  set joined 0
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach member $queue {
+      foreach iterm [$member getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set inst [$driver getInst]
+          set master [$inst getMaster]
+          if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] ||
+              [string match ICG* [$master getName]]} {
+            continue
+          }
+          set inside 0
+          set outside 0
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} {
+              continue
+            }
+            incr outside [llength [$load_net getBTerms]]
+            foreach load [$load_net getITerms] {
+              if {![$load isInputSignal]} {
+                continue
+              }
+              set load_group [[$load getInst] getGroup]
+              if {$load_group ne "NULL" && [dict exists $near [$load_group getName]]} {
+                incr inside
+              } else {
+                incr outside
+              }
+            }
+          }
+          if {$inside > $outside} {
+            $group addInst $inst
+            lappend next $inst
+            incr joined
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  utl::info FLW 76 "group $name: $joined gates of its fan-in joined"
+}
+join_fanin write_ports {ports_south_*}
+
 # The semaphore buffer sits in the strips north and east of the region table, within 40 um
 # of the north-east corner, where the semaphore pins stand in both revisions.
 set corner 40.0
