@@ -31,7 +31,11 @@ set strap_pitch 5.4
 set max_routing_layer M6
 
 # PLACEMENT
-set place_density 0.62
+# After the tree of run r13g, the tag table's window (x 355 to 410, y 15 to 45 um) held cells
+# over 70.5% of its area (1,345 scan flops, 129 clock gates, 1,451 hold buffers), placed at
+# the target of 0.62 before the tree and hold repair added theirs; cells covered 48.9% of the
+# core outside the macros. 7,295 of the 7,564 violations that the router left lay there.
+set place_density 0.55
 set place_routability 1  ;# a trial global route of the placement overflowed in the tag table, M2 and M4 at 73%
 
 # CLOCK TREE AND TIMING REPAIR
@@ -69,4 +73,6 @@ set route_congestion_iterations 10
 set route_repair_timing 0  ;# left out while the RTL is being retimed, to keep a pass to GDS within two hours
 
 # DETAILED ROUTING
-set route_end_iteration 5  ;# six passes: global routing now leaves an overflow of 257, against 5,022 in run r11d, where two passes took 70 minutes
+# Six passes left 7,564 violations in run r13g (76,688 33,089 33,734 13,478 8,908 7,564) in 94
+# minutes; the router stops early once none is left.
+set route_end_iteration 19
