@@ -106,3 +106,5 @@ r16a,rpe_region_table,final,1.0,0.0,12.6,0,0,,,5070,scan pins on the west edge a
 r16a,rpe_region_table,signoff,2.5,,11.0,0,0,,,,whole sign-off run SIGNOFF PASS with 27 checks passed (drc lvs routing slack electrical among them); setup +2.45 ps at SS (scan_in[15] to cfg_rdata[21]_reg/SI); worst slew 289 ps; figures renewed in runs/signoff.csv
 r16b,rpe_top,grt,,,,95611,,,,,scratch CUGR runs on r15b's tree: with M1 below the signal layers (pin access only) M2 carries wires and the wire overflow falls from 374138 to 95611; with the write ports' gates moved to the south strip as well 32097 (29714 nets overflowing and 2155 mm of wire against 2423 mm); no detailed route or timing on these
 r16c,rpe_top,place,-224.8,-3198.7,,7873,,,84.6,,trial placement in a scratch build with the write ports' fan-in in their group (7210 gates joined) and the partitions' views of r13g and r16a; worst u_config.state[0]_reg to rx_credit_reg (17 levels; -83.8 ps in r15b); CUGR on the placement without a tree: wire overflow 7873; south strip 43.2% filled and channel3 12.7% (28.7% in r15b)
+r16d,rpe_top,place,-263.1,-54170.0,,8579,,,,,trial placement (scratch): the decoder's sequencer with its whole fan-in in channel2; gates shared with the reply and table registers moved west and the slices' idle to reply_valid_reg failed by 263 ps; dropped
+r16e,rpe_top,place,-164.1,-1190.0,,6578,,,,,trial placement (scratch): the config copy (u_ingress.held_packet) in the north strip; the decoder's operand registers with their fan-in at the north strip's east end; the sequencer's flops and their gates toward the FIFO in channel2 east of the FIFO's mouth; channel2 filled 16.4% (19.3% in r16c); worst beat_valid[1]_reg to u_config.state[1]_reg (11 levels); kept

@@ -226,6 +226,14 @@ foreach index {1 2 3} {
   lappend ingress_boxes [list $slice_x [expr {[dict get $slice_y $index] + $slice_height}] \
     [expr {$slice_x + $mouth}] [dict get $slice_y [expr {$index - 1}]]]
 }
+
+# The decoder's copy of a configuration packet stands in the north strip, east of the mouth,
+# and its operand registers at the strip's east end with their muxes. Its 136 bits then run
+# along the north strip, which was nearly empty, instead of along channel2. Together with
+# the sequencer's move below, channel2's fill fell from 19.3% to 16.4% and CUGR's overflow
+# on the placement from 7,873 to 6,578 (run r16c against run r16e).
+fence config_copy {u_ingress.held_packet*} \
+  [list [list [expr {$slice_x + $mouth}] $slice_top 300.0 $die_height]]
 fence ingress {u_ingress.*} $ingress_boxes
 
 # The grant register, the crossbar and the AW and W buffers of both ports fill the south
@@ -302,6 +310,85 @@ proc join_fanin {name neighbours} {
   utl::info FLW 76 "group $name: $joined gates of its fan-in joined"
 }
 join_fanin write_ports {ports_south_*}
+
+# Combinational cells reached from the given cells, forwards through outputs or backwards
+# through data inputs, up to the next flop, clock gate, partition or port.
+proc cone_of {insts direction} {
+  set found [dict create]
+  set queue $insts
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach member $queue {
+      foreach iterm [$member getITerms] {
+        if {[set net [$iterm getNet]] eq "NULL"} {
+          continue
+        }
+        if {$direction eq "forward" ? ![$iterm isOutputSignal] :
+            ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SE SI}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+            continue
+          }
+          set inst [$other getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] ||
+              [dict exists $found [$inst getName]]} {
+            continue
+          }
+          dict set found [$inst getName] $inst
+          lappend next $inst
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# Global placement runs without the regions and put the decoder's sequencer by the region
+# table, so its state reached the FIFO's pop and credit return across the die and back
+# (run r16c, -224.8 ps over 17 levels). The sequencer's flops and the gates from them to
+# the FIFO's flops and the spine registers are moved together into channel2, just east of
+# the FIFO's mouth (run r16e, -164.1 ps). Their fan-in stays by the table: taken along, it
+# shares gates with the reply and table registers, and the paths from the slices' idle to
+# those registers then failed by 263 ps (run r16d).
+set sequencer {}
+set fifo_side {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_config.state* $name] || [string match u_config.steer_age* $name] ||
+      [string match u_config.op_* $name]} {
+    lappend sequencer $inst
+  } elseif {[[$inst getMaster] isSequential] && ([string match u_ingress.* $name] ||
+      [string match rx_* $name] || [string match beat_* $name])} {
+    lappend fifo_side $inst
+  }
+}
+set sequencer_x [expr {$slice_x + $mouth}]
+fence sequencer {u_config.state* u_config.steer_age* u_config.op_*} [list [list $sequencer_x \
+  [expr {[dict get $slice_y 2] + $slice_height}] [expr {$sequencer_x + 60.0}] [dict get $slice_y 1]]]
+set toward_fifo [cone_of $fifo_side backward]
+set gates [dict create]
+dict for {name inst} [cone_of $sequencer forward] {
+  if {[dict exists $toward_fifo $name]} {
+    dict set gates $name $inst
+  }
+}
+set group [$block findGroup sequencer]
+dict for {name inst} $gates {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+utl::info FLW 78 "group sequencer: [dict size $gates] gates joined"
+
+# Decoder operands
+fence config_operands {reply_address* base_value* cfg_index*} [list \
+  [list [expr {$table_x - 100.0}] $slice_top $table_x $die_height] \
+  [list $table_x $table_top [expr {$die_width - 40.0}] $die_height]]
+join_fanin config_operands {}
 
 # The semaphore buffer sits in the strips north and east of the region table, within 40 um
 # of the north-east corner, where the semaphore pins stand in both revisions.
