@@ -31,7 +31,8 @@ produces it, cycle by cycle.
    * - configuration decoder
      - ``rpe_top_config``
      - 202
-     - channel between the slices and the region table
+     - sequencer in the second channel by the FIFO's mouth, operands at the north strip's east
+       end, the rest between the slices and the region table
    * - miss arbiter
      - ``rpe_top_miss``
      - 155
@@ -174,9 +175,11 @@ counters of their own under one clock gate, enabled by a pop, which keeps synthe
 merging them. ``read_pointer`` itself serves only the empty and full flags.
 
 While the configuration decoder is idle, a configuration packet at the head is copied unchanged
-(opcode, word 1 and word 2) into ``held_packet``, which stands beside the FIFO. The decoder
-captures the same packet on the same edge and decodes the copy in the next cycle. The register's
-net is kept in synthesis, so its flops keep the ingress name that the placement group matches.
+(opcode, word 1 and word 2) into ``held_packet``. The decoder captures the same packet on the
+same edge and decodes the copy in the next cycle. The register's net is kept in synthesis, so
+its flops keep the ingress name that the placement groups match. The copy has a group of its
+own in the north strip, so that its 136 bits run east along that strip to the operand
+registers rather than along the channels.
 
 Steering
 --------
