@@ -108,3 +108,7 @@ r16b,rpe_top,grt,,,,95611,,,,,scratch CUGR runs on r15b's tree: with M1 below th
 r16c,rpe_top,place,-224.8,-3198.7,,7873,,,84.6,,trial placement in a scratch build with the write ports' fan-in in their group (7210 gates joined) and the partitions' views of r13g and r16a; worst u_config.state[0]_reg to rx_credit_reg (17 levels; -83.8 ps in r15b); CUGR on the placement without a tree: wire overflow 7873; south strip 43.2% filled and channel3 12.7% (28.7% in r15b)
 r16d,rpe_top,place,-263.1,-54170.0,,8579,,,,,trial placement (scratch): the decoder's sequencer with its whole fan-in in channel2; gates shared with the reply and table registers moved west and the slices' idle to reply_valid_reg failed by 263 ps; dropped
 r16e,rpe_top,place,-164.1,-1190.0,,6578,,,,,trial placement (scratch): the config copy (u_ingress.held_packet) in the north strip; the decoder's operand registers with their fan-in at the north strip's east end; the sequencer's flops and their gates toward the FIFO in channel2 east of the FIFO's mouth; channel2 filled 16.4% (19.3% in r16c); worst beat_valid[1]_reg to u_config.state[1]_reg (11 levels); kept
+r16,rpe_slice,place,-547.5,-60731.8,,,,,54.2,,placement density 0.55 (0.62 in r13b) for the tag table's window; the window 49.5% filled before the tree
+r16,rpe_slice,cts,-397.0,-114048.5,,,,13730.9,59.0,84968,9743 hold buffers (8541 func and 1202 shift); the tag table's window back to about 70% filled, most hold buffers there leading to scan inputs between clock gates
+r16,rpe_slice,grt,-679.8,-492084.2,,2454,,13730.9,59.0,84968,overflow moved from the tag table to the macro row at x 210 to 235 um (bitmap inputs and write-combining read data over the memories on M6)
+r16,rpe_slice,route,,,,2454,443,,,,detailed passes 0 to 12 left 73138 23235 22112 4493 2571 1748 1435 1167 1046 940 762 606 443 violations; in the 13th pass the kernel stopped the router (30 GB) when make ci ran beside it; no database written
