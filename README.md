@@ -63,7 +63,10 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
 - The slice is routed and streamed with its views. Six detailed passes leave 7,564 router
   violations over the write-combining tag table, and it reads -644.7 ps of setup at SS after
   extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`
-  (repeated on the current RTL in r15b); its drc and lvs fail.
+  (repeated on the current RTL in r15b); its drc and lvs fail. A new placement at a density
+  of 0.55 with 20 detailed passes (run r16) was down to 443 violations after 13 passes when
+  the machine's memory ran out and the router was stopped, so no new layout exists yet; the
+  committed settings route it again.
 - The top is routed and streamed (run r15b, `runs/r15-top-second-layout.rst`), dirty: its
   global routes still overflow in the channels (39,742 nets), one detailed pass leaves 330,019
   router violations (529,673 in r14b), and the detoured nets read -9,610.4 ps of setup at SS
@@ -80,8 +83,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
 The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
 cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
 tried in a scratch run r15c) needs 3,460 and brings the port registers' clocks within 800 to
-877 ps. The channels still overflow; the next layout of the top needs fewer wires along them,
-and the slice needs a clean route so that its own drc and lvs pass.
+877 ps. For the channels, global routing now has M2 for wires and the write ports' gates and
+the decoder's packet copy are placed out of the channels (runs r16b to r16e,
+`runs/r16-region-table-signoff-and-channels.rst`): on r15b's tree the global routes' wire
+overflow falls from 374,138 to 32,097. The top has not been laid out with these changes yet,
+and the slice still needs a clean route so that its own drc and lvs pass.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
 is far above the planned 119,000 because the function's flops alone exceed it.
