@@ -112,3 +112,5 @@ r16,rpe_slice,place,-547.5,-60731.8,,,,,54.2,,placement density 0.55 (0.62 in r1
 r16,rpe_slice,cts,-397.0,-114048.5,,,,13730.9,59.0,84968,9743 hold buffers (8541 func and 1202 shift); the tag table's window back to about 70% filled, most hold buffers there leading to scan inputs between clock gates
 r16,rpe_slice,grt,-679.8,-492084.2,,2454,,13730.9,59.0,84968,overflow moved from the tag table to the macro row at x 210 to 235 um (bitmap inputs and write-combining read data over the memories on M6)
 r16,rpe_slice,route,,,,2454,443,,,,detailed passes 0 to 12 left 73138 23235 22112 4493 2571 1748 1435 1167 1046 940 762 606 443 violations; in the 13th pass the kernel stopped the router (30 GB) when make ci ran beside it; no database written
+r16f,rpe_top,place,-139.1,-1260.0,,6125,,,,,trial placement (scratch) on r16e: the sequencer's fan-in gates whose loads stay with the sequencer or the FIFO's flops (30 gates); beat_hold to rx_credit still -60.4 ps; TNS up from eight wr0_wstrb endpoints; dropped
+r16g,rpe_top,place,-155.8,-860.0,,6813,,,,,trial placement (scratch) on r16e: as r16f with the FIFO's and steering's clock gates counted in (75 gates); no beat_hold path among the worst 120; worst the u_lockup_top chain-0 latch to scan_out[0] before stitching; kept

@@ -384,6 +384,66 @@ dict for {name inst} $gates {
 }
 utl::info FLW 78 "group sequencer: [dict size $gates] gates joined"
 
+# Sequencer fan-in
+# A gate of the sequencer's fan-in joins it unless a load leads on to another register. The
+# drained compare also feeds reply_valid_reg and cfg_valid_reg, so it stays by the table and
+# only its last gates come west. The FIFO side and its clock gates count as the sequencer's
+# own, which brings in the gates from the slices' beat_hold. On the placement WNS went from
+# -164.1 to -155.8 ps and TNS from -1.19 to -0.86 ns, with CUGR's overflow at 6,813 against
+# 6,578 (run r16g against run r16e). Without the FIFO side, beat_hold still failed by 60 ps
+# and TNS rose to -1.26 ns (run r16f).
+set own [dict create]
+foreach inst [concat $sequencer $fifo_side] {
+  dict set own [$inst getName] 1
+}
+set clock_gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      ([string match u_ingress.* $name] || [string match u_steer.* $name])} {
+    dict set own $name 1
+    lappend clock_gates $inst
+  }
+}
+set fanin [cone_of $sequencer backward]
+set allowed [dict merge $toward_fifo [cone_of $clock_gates backward] $fanin]
+set shared [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $allowed {
+    if {[dict exists $shared $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set outside [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        set other [[$load getInst] getName]
+        if {[$load isInputSignal] && ([dict exists $shared $other] ||
+            !([dict exists $allowed $other] || [dict exists $own $other]))} {
+          incr outside
+        }
+      }
+      if {$outside > 0} {
+        dict set shared $name 1
+        set changed 1
+        break
+      }
+    }
+  }
+}
+set joined 0
+dict for {name inst} $fanin {
+  if {![dict exists $shared $name] && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 79 "group sequencer: $joined gates of its fan-in joined"
+
 # Decoder operands
 fence config_operands {reply_address* base_value* cfg_index*} [list \
   [list [expr {$table_x - 100.0}] $slice_top $table_x $die_height] \
