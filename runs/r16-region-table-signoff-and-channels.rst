@@ -103,6 +103,29 @@ channel2's fill falls from 19.3% to 16.4%. Its worst path is ``beat_valid[1]_reg
 back. r16e's floorplan is committed (edd1062). The CUGR figures on a placement without a tree
 are not comparable with r15b's after the tree; no detailed route or timing was run on them.
 
+The floorplan of r16e was then taken through the tree to global routing in a scratch build
+(r16h), with r15c's tree settings and the slice's r13g views:
+
+======================================= ==================== ====================
+figure                                  r15b                 r16h
+======================================= ==================== ====================
+hold buffers after the tree             5,507                6,090
+setup after the tree, SS                -582.9 ps            -660.6 ps
+CUGR wire overflow                      376,051              35,746
+wire length of the global routes        2,438 mm             2,181 mm
+horizontal use over capacity, south     0.86                 0.76
+strip, channel3, channel2, channel1     0.96, 0.81, 0.56     0.75, 0.64, 0.59
+vertical use over capacity, west strip  0.87                 0.86
+setup on the global routes, SS          -6,825.8 ps          -17,209.3 ps
+======================================= ==================== ====================
+
+Setup after the tree is set by ``u_slice0/beat_hold`` into the clock-gate enables of steering
+and ingress (11 to 14 levels). Setup on the global routes is set by a few short nets in full
+spots of the south strip whose guides detour: ``net161`` joins two cells 25 um apart and got
+1,190 um of guides (13 um in r15b). Why CUGR detours so far there was not found. The south
+strip now holds the write ports' gates, and its horizontal overflow (10,729 by the guides'
+own count) is the largest after channel2's.
+
 Not run
 -------
 
