@@ -13,7 +13,10 @@ place_pin_row $beat_pins north $core_left [expr {$core_left + $beat_band}]
 # One row along the north edge, east of the beat pins, in the order of the data flow:
 # translation cache, write-combining buffer, completion bitmaps. Each macro faces west,
 # into the channel that holds its pin escapes and hold buffers, and the logic runs
-# along the south half under the row.
+# along the south half under the row. The bitmap at the east end faces east instead, toward
+# its own logic: facing west, its inputs and the write-combining read data crossed the last
+# memories on M6, and global routing overflowed by 2,454 there (run r16); facing east, by 176
+# (run r16i).
 set cache {}
 set bitmap {}
 foreach inst [instances_of fakeram7_64x256] {
@@ -27,8 +30,14 @@ set row [concat $cache [instances_of fakeregfile_128x64] $bitmap]
 set x [expr {$core_left + $beat_band}]
 foreach inst $row {
   set master [$inst getMaster]
-  set x [expr {$x + [macro_channel $master]}]
-  place_macro $inst $x [expr {$core_top - [$master getHeight] / double($dbu)}] R0
+  if {$inst in $bitmap} {
+    set x [expr {$x + 2 * $macro_halo_x}]
+    set orient MY
+  } else {
+    set x [expr {$x + [macro_channel $master]}]
+    set orient R0
+  }
+  place_macro $inst $x [expr {$core_top - [$master getHeight] / double($dbu)}] $orient
   set x [expr {$x + [$master getWidth] / double($dbu)}]
 }
 if {$x > $core_right - 20.0} {
