@@ -59,8 +59,26 @@ detailed route from 6 to 20 passes.
 
 In the 13th pass, after 2 h 50 min, the machine's memory ran out and the kernel stopped the
 router (30 GB), because ``make ci`` had been started beside it and its synthesis took 16 GB.
-No routed database was written. The slice's build keeps the r13g layout and views, and the
-stamps from placement on are those of this run, so the next ``make`` routes it again.
+No routed database was written. The slice's build keeps the r13g layout and views.
+
+The overflow over the macro row came from the bitmap memory: it faced west, while its logic
+lies east of it, so the hold buffers of its inputs stood in the channels west of the last
+write-combining memories and its inputs crossed those memories on M6. A scratch trial with the
+bitmap facing east (r16i, four threads) overflowed by 176 in global routing, against 2,454:
+
+============================ =============== ===============
+figure                       r16             r16i
+============================ =============== ===============
+placement, SS                -547.5 ps       -620.3 ps
+setup after the tree, SS     -397.0 ps       -333.7 ps (func)
+hold buffers after the tree  9,743           13,534
+global-route overflow        2,454           176
+setup on global routes, SS   -679.8 ps       -629.6 ps
+============================ =============== ===============
+
+The bitmap now faces east (b279018), and the slice was taken again to global routing in the
+project's build; the shift mode's 3,895 hold buffers in r16i (1,202 in r16) were not
+explained.
 
 Top channels (r16b to r16e)
 ---------------------------
