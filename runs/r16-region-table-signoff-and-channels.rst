@@ -76,7 +76,7 @@ global-route overflow        2,454           176
 setup on global routes, SS   -679.8 ps       -629.6 ps
 ============================ =============== ===============
 
-The bitmap now faces east (b279018), and the slice was taken again to global routing in the
+The bitmap now faces east (6940f03), and the slice was taken again to global routing in the
 project's build; the shift mode's 3,895 hold buffers in r16i (1,202 in r16) were not
 explained.
 
@@ -118,7 +118,7 @@ the region table, to ``rx_credit_reg`` in the west strip (17 levels, -83.8 ps in
 keeps the sequencer by the FIFO's mouth and the copy's 136 bits along the north strip;
 channel2's fill falls from 19.3% to 16.4%. Its worst path is ``beat_valid[1]_reg`` to
 ``u_config.state[1]_reg`` (11 levels), out to the decoder's compare logic by the table and
-back. r16e's floorplan is committed (edd1062). The CUGR figures on a placement without a tree
+back. r16e's floorplan is committed (817f7c1). The CUGR figures on a placement without a tree
 are not comparable with r15b's after the tree; no detailed route or timing was run on them.
 
 The floorplan of r16e was then taken through the tree to global routing in a scratch build

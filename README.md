@@ -36,7 +36,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | synthesized cells, rpe_region_table | at most 57,000 | 3,192 | r13a, 5555f7a |
 | synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r13e, 5555f7a |
 | total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, b279018 |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, 6940f03 |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -166.8 ps (-121.1 ps in r14c, -50.7 ps in r13e) | r15b, fcdcf71 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
