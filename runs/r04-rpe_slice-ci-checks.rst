@@ -31,3 +31,8 @@ that names nothing stops ``make place-*`` at its first step.
 Run time of the clean ``ci-flow`` at eight threads, with other jobs on the machine: synthesis
 2 to 3 minutes, floorplan 15 s, placement 14 to 16 minutes, checks 1 minute, so 18 to
 20 minutes in all. Global placement's timing-driven repair is most of it.
+
+A mirrored macro's origin lies on its far edge, so from run r16j, where the bitmap memory faces
+east, the grid checks read each macro's lower-left corner. On r16j's placed slice the checks
+pass, and with the mirrored bitmap moved 10 nm east they fail with
+``macro u_bitmap.u_sram.u_macro at (236.692, 26.640) is off the site grid or the M4 tracks``.

@@ -41,7 +41,10 @@ foreach inst $macros {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name lies outside the core"
   }
-  lassign [$inst getOrigin] x y
+  # A mirrored macro's origin lies on its far edge, so the grids are checked at the lower-left
+  # corner, where place_macro puts every macro.
+  set x [$box xMin]
+  set y [$box yMin]
   if {$x % $grid || $y % $grid} {
     lappend failures "macro $name is off the manufacturing grid"
   }
