@@ -118,3 +118,5 @@ r16h,rpe_top,cts,-660.6,-147664.7,,,,,85.6,,scratch build of the r16e floorplan 
 r16h,rpe_top,grt,-17209.3,-11264982.3,,35746,,,85.6,,CUGR with M1 below: wire overflow 35746 (376051 in r15b) and 2181 mm of wire (2438 mm); horizontal use over capacity south strip 0.76 channel3 0.75 channel2 0.64 channel1 0.59 (r15b 0.86 0.96 0.81 0.56); some short nets in full spots got guides of about 1 mm (net161: 1190 um for a 25 um connection; 13 um in r15b) and set the global-route timing
 r16i,rpe_slice,grt,-629.6,-864711.4,,176,,,59.8,,scratch trial at four threads with the bitmap memory facing east toward its logic: overflow 176 (2454 in r16); placement -620.3 ps (-547.5); 13534 hold buffers after the tree (9639 func and 3895 shift; 9743 in r16); kept for routability
 r16j,rpe_slice,place,-620.3,-106543.2,,,,,54.1,,project build with the bitmap facing east (6940f03) at eight threads: the same placement figures as r16i at four; worst u_outq.count_inverse[1]_reg to u_tracker.pending_s4_bit[28]_reg (27 levels)
+r16j,rpe_slice,cts,-422.4,,-89.0,,,,59.8,88773,13534 hold buffers (9639 func and 3895 shift); same tree figures as the four-thread trial r16i
+r16j,rpe_slice,grt,-629.6,-864711.4,,176,,,59.8,88773,overflow 176 (2454 in r16); the slice's detailed route is left for the next pass, since about three hours of routing would not end before this pass closes
