@@ -65,8 +65,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`
   (repeated on the current RTL in r15b); its drc and lvs fail. A new placement at a density
   of 0.55 with 20 detailed passes (run r16) was down to 443 violations after 13 passes when
-  the machine's memory ran out and the router was stopped, so no new layout exists yet; the
-  committed settings route it again.
+  the machine's memory ran out and the router was stopped, so no new layout exists yet. With
+  the bitmap memory facing east toward its logic, the slice's global routes overflow by 176
+  in place of 2,454 (run r16j, taken to global routing); its detailed route comes next.
 - The top is routed and streamed (run r15b, `runs/r15-top-second-layout.rst`), dirty: its
   global routes still overflow in the channels (39,742 nets), one detailed pass leaves 330,019
   router violations (529,673 in r14b), and the detoured nets read -9,610.4 ps of setup at SS
