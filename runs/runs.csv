@@ -109,7 +109,7 @@ r16c,rpe_top,place,-224.8,-3198.7,,7873,,,84.6,,trial placement in a scratch bui
 r16d,rpe_top,place,-263.1,-54170.0,,8579,,,,,trial placement (scratch): the decoder's sequencer with its whole fan-in in channel2; gates shared with the reply and table registers moved west and the slices' idle to reply_valid_reg failed by 263 ps; dropped
 r16e,rpe_top,place,-164.1,-1190.0,,6578,,,,,trial placement (scratch): the config copy (u_ingress.held_packet) in the north strip; the decoder's operand registers with their fan-in at the north strip's east end; the sequencer's flops and their gates toward the FIFO in channel2 east of the FIFO's mouth; channel2 filled 16.4% (19.3% in r16c); worst beat_valid[1]_reg to u_config.state[1]_reg (11 levels); kept
 r16,rpe_slice,place,-547.5,-60731.8,,,,,54.2,,placement density 0.55 (0.62 in r13b) for the tag table's window; the window 49.5% filled before the tree
-r16,rpe_slice,cts,-397.0,-114048.5,,,,13730.9,59.0,84968,9743 hold buffers (8541 func and 1202 shift); the tag table's window back to about 70% filled, most hold buffers there leading to scan inputs between clock gates
+r16,rpe_slice,cts,-397.0,-114048.5,,,,13730.9,59.0,84968,9743 hold buffers (8541 func and 1202 shift); the tag table's window back to about 70% filled; most hold buffers there leading to scan inputs between clock gates
 r16,rpe_slice,grt,-679.8,-492084.2,,2454,,13730.9,59.0,84968,overflow moved from the tag table to the macro row at x 210 to 235 um (bitmap inputs and write-combining read data over the memories on M6)
 r16,rpe_slice,route,,,,2454,443,,,,detailed passes 0 to 12 left 73138 23235 22112 4493 2571 1748 1435 1167 1046 940 762 606 443 violations; in the 13th pass the kernel stopped the router (30 GB) when make ci ran beside it; no database written
 r16f,rpe_top,place,-139.1,-1260.0,,6125,,,,,trial placement (scratch) on r16e: the sequencer's fan-in gates whose loads stay with the sequencer or the FIFO's flops (30 gates); beat_hold to rx_credit still -60.4 ps; TNS up from eight wr0_wstrb endpoints; dropped
@@ -119,4 +119,15 @@ r16h,rpe_top,grt,-17209.3,-11264982.3,,35746,,,85.6,,CUGR with M1 below: wire ov
 r16i,rpe_slice,grt,-629.6,-864711.4,,176,,,59.8,,scratch trial at four threads with the bitmap memory facing east toward its logic: overflow 176 (2454 in r16); placement -620.3 ps (-547.5); 13534 hold buffers after the tree (9639 func and 3895 shift; 9743 in r16); kept for routability
 r16j,rpe_slice,place,-620.3,-106543.2,,,,,54.1,,project build with the bitmap facing east (6940f03) at eight threads: the same placement figures as r16i at four; worst u_outq.count_inverse[1]_reg to u_tracker.pending_s4_bit[28]_reg (27 levels)
 r16j,rpe_slice,cts,-422.4,,-89.0,,,,59.8,88773,13534 hold buffers (9639 func and 3895 shift); same tree figures as the four-thread trial r16i
-r16j,rpe_slice,grt,-629.6,-864711.4,,176,,,59.8,88773,overflow 176 (2454 in r16); the slice's detailed route is left for the next pass, since about three hours of routing would not end before this pass closes
+r16j,rpe_slice,grt,-629.6,-864711.4,,176,,,59.8,88773,overflow 176 (2454 in r16); the slice's detailed route is left for the next pass: about three hours of routing would not end before this pass closes
+r17a,rpe_region_table,final,1.0,0.0,12.6,0,0,,,5070,new machine with an empty build: make rebuilt the table from 9214f24 in 13 min with the same final figures as r16a; the router finished clean
+r17a,rpe_region_table,signoff,2.5,,11.0,0,0,,,,whole sign-off run SIGNOFF PASS with 27 checks passed in about 9 min at four jobs; the same figures as r16a (runs/signoff.csv unchanged)
+r17b,rpe_slice,place,-620.3,-106543.2,,,,14005.5,54.1,,new machine: make rebuilt the slice from 9214f24 with the same placement as r16j
+r17b,rpe_slice,cts,-422.4,-420001.7,-89.0,,,,59.8,88773,the same tree as r16j (9639 func and 3895 shift hold buffers); the stage's worst path in a new session is the input wo_grant to u_outq.u_head_gate (its budget counts from the port registers' mean arrival)
+r17b,rpe_slice,grt,-629.6,-864711.4,,176,,14005.5,59.8,88773,the same global routes as r16j
+r17c,rpe_top,place,-157.1,-744.7,-7.2,,,6546.4,84.7,36700,project build (floorplan of r16g) with the slice's placed abstract of r17b and the region table's routed views of r17a
+r17c,rpe_top,cts,-350.6,-23643.2,-1.9,,,8063.2,85.5,46505,trial without stamps on the slice's clock-tree views of r17b (TREE_VIEWS=1): 3639 hold buffers (3416 func and 223 shift; 6090 in r16h); worst a u_lockup_top latch to beat_offset[31]_reg/SI then u_slice0/beat_hold to the ingress and steering clock-gate enables
+r17c,rpe_top,grt,-7684.4,-3556033.6,-2402.2,15350,,8063.2,85.5,46505,trial: CUGR wire overflow 15350 (35746 in r16h) and 2028 mm of wire (2181); worst u_ingress.entry[2506]_reg to u_ingress.return_count[2]_reg in the west strip (16 levels) on detoured guides; not taken to detailed routing
+r17d,rpe_slice,cts,-422.4,-426631.8,-82.2,,,,58.7,81343,scratch trial from the r17b stitched database at three threads: HB delay cells for hold repair and the shift pass on scan links only; 6104 hold cells (6037 func and 67 shift; 13534 in r17b) and repair no longer stopped at its cap
+r17f,rpe_slice,cts,-333.4,-221267.6,-163.5,,,,58.4,80583,scratch trial: r17d and gate levelling (53 clock gates moved up 87 tree buffers; 23 buffers removed); 5365 hold cells; worst hold the input invalidate to u_tcache.invalidate_q_reg
+r17g,rpe_slice,cts,-331.0,-77178.4,-156.2,,,,58.5,80773,scratch trial: r17f and the port registers held to their median (2651 registers; 504 to 619 ps after against 497 to 723 before); 5457 hold cells; worst hold rst_n to reset_n_reg; committed on branch slice-tree (bc11bba)

@@ -45,10 +45,10 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
-| routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b |
+| routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b); rpe_slice OPEN (20 passed), all in pending; rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r13a and r13g repeated, r15b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed), all in pending; rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r13a and r13g repeated, r15b |
 | flat timing across the hierarchy | no failing path | fails: -9,610.6 ps setup and -1,919.0 ps hold at SS in the func mode; R12's answer into u_slice0 at -602.9 ps and its miss paths at -509.2 ps hold at SS | `make project-checks` on r13a, r13g (repeated) and r15b, 5cc0e11 (`runs/r15-flat-timing.txt`) |
 
 ## Status
