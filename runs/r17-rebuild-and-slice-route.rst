@@ -31,6 +31,66 @@ four jobs. ``make ci`` ran on 9214f24: 15 of its 16 steps passed and the last, t
 tests, failed because pytest was not installed on the new machine outside ``.ci/run`` (which
 installs it); installed, ``make ci-model-tests`` passed its 18 tests.
 
+The slice's detailed route (r17b)
+---------------------------------
+
+The slice's detailed route ran its 20 passes at eight threads in 2 h 53 min, with a peak of
+35.2 GB, alone on the machine but for trials at three and four threads:
+
+======= ========== ======= ========== ======= ==========
+pass    violations pass    violations pass    violations
+======= ========== ======= ========== ======= ==========
+0       66,550     7       1,422      14      242
+1       21,207     8       1,166      15      203
+2       21,339     9       1,019      16      172
+3       4,478      10      597        17      174
+4       2,620      11      417        18      125
+5       1,905      12      317        19      120
+6       1,736      13      272
+======= ========== ======= ========== ======= ==========
+
+r16 had 443 left after its 13th pass, r13g 7,564 after six. Of the 120 left, 117 lie over
+the write-combining tag table (x 375 to 425 um, y 20 to 40 um), the window where r13g's
+violations lay: 45 metal spacing, 31 end-of-line keep-out, 14 shorts, 11 end-of-line
+spacing, 10 rechecks, 7 cut spacing and 2 cut shorts, most on M3. Extracted, the slice
+reads -658.1 ps of setup and -284.3 ps of hold at SS (``final`` stage); the routed picture
+is ``runs/rpe_slice_route.png``.
+
+A routing ECO on the routed database was tried in a scratch folder: the 83 nets that the
+router's report names and 3,339 more whose pins span a marker's window lost their wires and
+were routed again (``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). Its first pass grew past 23 GB at a fifth of the die, with the sign-off
+run and the top's flow beside it, and the kernel stopped it at 31.7 GB. No result came of it.
+
+The slice's whole sign-off run (r17b)
+-------------------------------------
+
+``signoff run signoff/rpe_slice.toml -j 4 --record`` on the r17b layout took 43 minutes and
+ended ``SIGNOFF OPEN``: 20 checks passed, and routing, ir, drc, lvs, slack, clocks and
+electrical are open on their rows in ``signoff/pending``, which now give this run's figures.
+
+=============================== ============================ ============================
+item                            r13g                         r17b
+=============================== ============================ ============================
+setup at SS                     -644.7 ps                    -567.3 ps, 3,399 endpoints
+hold at SS                      -154.5 ps                    -284.3 ps, 3,419 endpoints
+lvs                             180 shorts                   11 shorts
+routing markers                 30 of 34 rule classes        110 markers, 21 of 25 items
+drc, windows drawn              10 of 13 rule groups fail    2 of 5 items fail (M4.S.2,
+                                                             M5.S.2, two markers each)
+slew over 320 ps at SS          4,235 pins                   3,435 pins
+clock-pin slew at TT            228.8 ps                     481.3 ps
+port-register skew at SS        96.1 ps                      217.4 ps
+static drop, VDD                0.999%                       0.999%
+=============================== ============================ ============================
+
+The worst hold now runs from the read data of ``u_wcbuf.g_data[1]`` to its ``write_data``
+registers, which ``u_s6_gate`` clocks late (see the tree below). One register,
+``u_tcache.invalidate_q_reg``, sets the clock figures: its clock pin reads 481.3 ps of slew at
+TT, 0.884 ns of arrival against a mean of 0.667 ns, and 124.1 ps short of the minimum pulse
+width; why its clock net is so slow was not looked into. All but two of the routing markers
+lie at x 390 to 412 um over the tag table, and the two drc items that fail are there too.
+
 The top's tree and global routes (r17c, trial)
 ----------------------------------------------
 
@@ -118,7 +178,10 @@ In r17g the port registers (2,651) spread from 496.8 to 723.1 ps before and from
 their own. Its worst setup path is ``s4_valid_reg`` to ``u_tcache.u_miss_gate`` (-331.0 ps,
 10 levels), and its worst hold ``rst_n`` to ``reset_n_reg`` (-156.2 ps): the slice's
 configuration leaves ``rst_n`` out of the port registers, as the top does for its reset
-synchronizer, although here it feeds a port register. The changes are committed on branch
+synchronizer, although here it feeds a port register. Built again from the
+branch's commit at four threads, the stage gave the same figures, and its global routes read
+-493.0 ps (TNS -328.5 ns) with an overflow of 109 and 1,410 mm of wire, against -629.6 ps
+(-864.7 ns), 176 and 1,427 mm in r17b. The changes are committed on branch
 ``slice-tree`` (bc11bba) and are not yet on ``main``, because the slice's routed layout of
 r17b, from which its views and sign-off run come, was built without them.
 

@@ -131,3 +131,7 @@ r17c,rpe_top,grt,-7684.4,-3556033.6,-2402.2,15350,,8063.2,85.5,46505,trial: CUGR
 r17d,rpe_slice,cts,-422.4,-426631.8,-82.2,,,,58.7,81343,scratch trial from the r17b stitched database at three threads: HB delay cells for hold repair and the shift pass on scan links only; 6104 hold cells (6037 func and 67 shift; 13534 in r17b) and repair no longer stopped at its cap
 r17f,rpe_slice,cts,-333.4,-221267.6,-163.5,,,,58.4,80583,scratch trial: r17d and gate levelling (53 clock gates moved up 87 tree buffers; 23 buffers removed); 5365 hold cells; worst hold the input invalidate to u_tcache.invalidate_q_reg
 r17g,rpe_slice,cts,-331.0,-77178.4,-156.2,,,,58.5,80773,scratch trial: r17f and the port registers held to their median (2651 registers; 504 to 619 ps after against 497 to 723 before); 5457 hold cells; worst hold rst_n to reset_n_reg; committed on branch slice-tree (bc11bba)
+r17g,rpe_slice,grt,-493.0,-328498.9,,109,,,58.5,80773,scratch: the branch slice-tree (bc11bba) built again at four threads (tree figures as above); overflow 109 (176 in r17b) and 1410 mm of wire (1427); not taken to detailed routing
+r17b,rpe_slice,route,,,,176,120,14005.5,59.8,88773,20 detailed passes in 2 h 53 min at eight threads and up to 35.2 GB (443 left after 13 passes in r16; 7564 after six in r13g); 117 of the 120 over the write-combining tag table at x 375 to 425 um; cell area before fill
+r17b,rpe_slice,final,-658.1,-977443.2,-284.3,176,120,14005.5,59.8,88773,extracted; GDS; views one corner a session; picture runs/rpe_slice_route.png
+r17b,rpe_slice,signoff,-567.3,,-284.3,176,110,13857.6,,,whole sign-off run in 43 min at four jobs: OPEN with 20 checks passed; routing (110 markers) ir drc lvs (11 shorts) slack clocks electrical open on their pending rows; worst hold from u_wcbuf.g_data[1] read data to its write_data registers

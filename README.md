@@ -12,7 +12,7 @@ all.
 ![rpe_region_table after routing](runs/rpe_region_table_route.png)
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
-logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r13g),
+logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r17b),
 the routed top in `runs/rpe_top_route.png` (run r15b, its M7 routes over the slices), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
@@ -46,9 +46,9 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
-| routed WNS at SS, rpe_slice | 0 | -644.7 ps at sign-off, hold -174.5 ps at TT, 7,564 router violations | r13g, ae77f70 |
+| routed WNS at SS, rpe_slice | 0 | -567.3 ps at sign-off, hold -284.3 ps at SS, 120 router violations (7,564 in r13g) | r17b, 9214f24 |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed), all in pending; rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r13a and r13g repeated, r15b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed, r17b, 9214f24; open routing, ir, drc, lvs, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r17a and r17b, 9214f24; rpe_top r15b |
 | flat timing across the hierarchy | no failing path | fails: -9,610.6 ps setup and -1,919.0 ps hold at SS in the func mode; R12's answer into u_slice0 at -602.9 ps and its miss paths at -509.2 ps hold at SS | `make project-checks` on r13a, r13g (repeated) and r15b, 5cc0e11 (`runs/r15-flat-timing.txt`) |
 
 ## Status
@@ -58,16 +58,16 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
 - The region table is signed off: its whole sign-off run ends SIGNOFF PASS (run r16a, commit
-  1e7065b), after its scan pins moved to the heights of their chains on the west edge and its
-  stacked memories were set apart.
-- The slice is routed and streamed with its views. Six detailed passes leave 7,564 router
-  violations over the write-combining tag table, and it reads -644.7 ps of setup at SS after
-  extraction (run r13g). Its whole sign-off run is OPEN only on items in `signoff/pending`
-  (repeated on the current RTL in r15b); its drc and lvs fail. A new placement at a density
-  of 0.55 with 20 detailed passes (run r16) was down to 443 violations after 13 passes when
-  the machine's memory ran out and the router was stopped, so no new layout exists yet. With
-  the bitmap memory facing east toward its logic, the slice's global routes overflow by 176
-  in place of 2,454 (run r16j, taken to global routing); its detailed route comes next.
+  1e7065b, and again with the same figures on a new machine in r17a, commit 9214f24).
+- The slice is routed and streamed with its views (run r17b, `runs/r17-rebuild-and-slice-route.rst`):
+  20 detailed passes leave 120 router violations (7,564 in r13g), 117 of them over the
+  write-combining tag table, and it reads -567.3 ps of setup and -284.3 ps of hold at SS at
+  sign-off. Its whole sign-off run is OPEN, 20 checks passed and the other seven (routing,
+  ir, drc, lvs with 11 shorts, slack, clocks, electrical) open on their rows in
+  `signoff/pending`. Its hold misses come from the tree builder's delay buffers ahead of most
+  clock gates: gate levelling, port registers held to their median and HB hold cells take
+  setup after the tree from -422.4 to -331.0 ps and the hold cells from 13,534 to 5,457
+  (trials r17d to r17g, on branch `slice-tree`, not yet routed).
 - The top is routed and streamed (run r15b, `runs/r15-top-second-layout.rst`), dirty: its
   global routes still overflow in the channels (39,742 nets), one detailed pass leaves 330,019
   router violations (529,673 in r14b), and the detoured nets read -9,610.4 ps of setup at SS
