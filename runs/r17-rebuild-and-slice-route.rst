@@ -190,3 +190,36 @@ every trial: in r17f ``invalidate`` to ``u_tcache.invalidate_q_reg`` reads -214.
 stage after repair (-208.9 ps in r17b) and -163.5 ps in a new session, its register clocked at
 723.2 ps. The ports' reference, the port registers' mean clock arrival, reads 517.4 ps inside
 the stage and 567.9 ps in a new session; why the two differ was not found.
+
+The top on the slice's routed views (r17h)
+------------------------------------------
+
+Once the slice's routed views existed, ``make final-rpe_top`` built the top again in the
+project's build: the views are inputs of its floorplan, so it was placed again, and its tree
+is balanced to them.
+
+====================================== ==================== ====================
+figure                                 r17c (trial)         r17h
+====================================== ==================== ====================
+slice views                            r17b, clock tree     r17b, routed
+placement, SS                          -157.1 ps, TNS       -157.0 ps, TNS
+                                       -0.74 ns             -4.71 ns
+port registers, median after the tree  654.0 ps; 526 in 41  694.5 ps; 1,170 in 84
+                                       groups with buffers  groups with buffers
+hold buffers after the tree            3,639                6,692 (6,271 func,
+                                                            421 shift)
+setup after the tree, SS               -350.6 ps            -329.6 ps
+CUGR wire overflow                     15,350               45,841
+wire length of the global routes       2,028 mm             2,206 mm
+setup on the global routes, SS         -7,684.4 ps          -19,553.2 ps
+====================================== ==================== ====================
+
+The slice's two LEFs differ only in the extent of one obstruction (from x 0.103 um in the
+routed views, 1.08 um in the clock-tree views). Their slow Liberty files differ in the
+slice's clock: the clock-tree path reads 461.7 to 529.0 ps at its shortest and 1,009.7 to
+1,093.0 ps at its longest in the routed views, against 417.8 to 461.3 ps and 698.9 to
+773.0 ps in the clock-tree views. The longest is presumably ``u_tcache.invalidate_q_reg``,
+whose clock pin reads 0.884 ns at SS in the slice's sign-off run (not checked against the
+view). On these views the top's port registers' median moved by 40 ps, and twice as many
+port registers got clock buffers of their own and twice as many hold cells were added in the
+strips. Which of these made the overflow triple was not separated.

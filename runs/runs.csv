@@ -135,3 +135,6 @@ r17g,rpe_slice,grt,-493.0,-328498.9,,109,,,58.5,80773,scratch: the branch slice-
 r17b,rpe_slice,route,,,,176,120,14005.5,59.8,88773,20 detailed passes in 2 h 53 min at eight threads and up to 35.2 GB (443 left after 13 passes in r16; 7564 after six in r13g); 117 of the 120 over the write-combining tag table at x 375 to 425 um; cell area before fill
 r17b,rpe_slice,final,-658.1,-977443.2,-284.3,176,120,14005.5,59.8,88773,extracted; GDS; views one corner a session; picture runs/rpe_slice_route.png
 r17b,rpe_slice,signoff,-567.3,,-284.3,176,110,13857.6,,,whole sign-off run in 43 min at four jobs: OPEN with 20 checks passed; routing (110 markers) ir drc lvs (11 shorts) slack clocks electrical open on their pending rows; worst hold from u_wcbuf.g_data[1] read data to its write_data registers
+r17h,rpe_top,place,-157.0,-4713.4,-7.2,,,6535.0,84.7,36675,project build on the slice's routed views of r17b and the region table's of r17a (make final-rpe_top); placed again since the views are floorplan inputs
+r17h,rpe_top,cts,-329.6,-122203.7,-60.3,,,8383.1,85.6,49735,6692 hold cells (6271 func and 421 shift; 3639 in r17c on the clock-tree views); port registers' median 694.5 ps (654.0 in r17c) with 1170 in 84 groups fed by buffers of their own (526 in 41); the slice's routed views read 1009.7 to 1093.0 ps for its longest clock-tree path against 698.9 to 773.0 in its clock-tree views
+r17h,rpe_top,grt,-19553.2,-12463877.3,-3182.0,45841,,8383.1,85.6,49735,CUGR wire overflow 45841 (15350 in r17c) and 2206 mm of wire (2028); one detailed pass follows

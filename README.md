@@ -68,15 +68,19 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   clock gates: gate levelling, port registers held to their median and HB hold cells take
   setup after the tree from -422.4 to -331.0 ps and the hold cells from 13,534 to 5,457
   (trials r17d to r17g, on branch `slice-tree`, not yet routed).
-- The top is routed and streamed (run r15b, `runs/r15-top-second-layout.rst`), dirty: its
-  global routes still overflow in the channels (39,742 nets), one detailed pass leaves 330,019
-  router violations (529,673 in r14b), and the detoured nets read -9,610.4 ps of setup at SS
-  after extraction. Its whole sign-off run stopped again at the machine's memory (the sign-off
-  process at 46 GB after 30 minutes), after 16 checks passed and slack and electrical were
-  open on their rows. Every other check was run apart: routing, clocks, ir and drc are open on
-  their rows, exceptions, constrained, sdc, bench and goals pass, mutants pass in `make ci`,
-  levels is open on the partitions' OPEN runs, and lvs alone needs more than the machine's
-  memory (stopped at 35 GB). So the top has no whole run with a report; see the record.
+- The top's last layout is r15b's (`runs/r15-top-second-layout.rst`), made on the old
+  machine: its global routes overflowed in the channels (39,742 nets), one detailed pass left
+  330,019 router violations, and the detoured nets read -9,610.4 ps of setup at SS after
+  extraction. Its whole sign-off run stopped at the machine's memory (the sign-off process at
+  46 GB after 30 minutes), after 16 checks passed and slack and electrical were open on their
+  rows. Every other check was run apart: routing, clocks, ir and drc are open on their rows,
+  exceptions, constrained, sdc, bench and goals pass, mutants pass in `make ci`, levels is
+  open on the partitions' OPEN runs, and lvs alone needs more than the machine's memory
+  (stopped at 35 GB). So the top has no whole run with a report. On the new machine the top
+  is being built again from the current floorplan on the slice's routed views (run r17h):
+  after the tree it reads -329.6 ps, and its global routes overflow by 45,841 (15,350 on the
+  slice's clock-tree views in trial r17c), because the slice's routed views carry a clock
+  path about 310 ps longer than its tree views did (see the r17 record).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
@@ -87,7 +91,7 @@ tried in a scratch run r15c) needs 3,460 and brings the port registers' clocks w
 877 ps. For the channels, global routing now has M2 for wires and the write ports' gates and
 the decoder's packet copy are placed out of the channels (runs r16b to r16e,
 `runs/r16-region-table-signoff-and-channels.rst`): on r15b's tree the global routes' wire
-overflow falls from 374,138 to 32,097. The top has not been laid out with these changes yet,
+overflow falls from 374,138 to 32,097. The top is being laid out with these changes in r17h,
 and the slice still needs a clean route so that its own drc and lvs pass.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
