@@ -79,8 +79,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   (stopped at 35 GB). So the top has no whole run with a report. On the new machine the top
   is being built again from the current floorplan on the slice's routed views (run r17h):
   after the tree it reads -329.6 ps, and its global routes overflow by 45,841 (15,350 on the
-  slice's clock-tree views in trial r17c), because the slice's routed views carry a clock
-  path about 310 ps longer than its tree views did (see the r17 record).
+  slice's clock-tree views in trial r17c); the slice's routed views carry a longest clock
+  path about 310 ps longer than its tree views did, and which change tripled the overflow
+  was not separated (see the r17 record).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
