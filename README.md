@@ -38,7 +38,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, 6940f03 |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -166.8 ps (-121.1 ps in r14c, -50.7 ps in r13e) | r15b, fcdcf71 |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r15b (`runs/r15-target-check.txt`) |
 | IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run stopped); its IR check, run apart, read 14.43% on VDD, 15.4% with the slice's 0.999% | r15b, r13g |
