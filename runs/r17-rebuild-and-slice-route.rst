@@ -88,7 +88,7 @@ The worst hold now runs from the read data of ``u_wcbuf.g_data[1]`` to its ``wri
 registers, which ``u_s6_gate`` clocks late (see the tree below). One register,
 ``u_tcache.invalidate_q_reg``, sets the clock figures: its clock pin reads 481.3 ps of slew at
 TT, 0.884 ns of arrival against a mean of 0.667 ns, and 124.1 ps short of the minimum pulse
-width; why its clock net is so slow was not looked into. All but two of the routing markers
+width: its leaf's other registers stand 130 um west of it (see the top's section below). All but two of the routing markers
 lie at x 390 to 412 um over the tag table, and the two drc items that fail are there too.
 
 The top's tree and global routes (r17c, trial)
@@ -218,8 +218,13 @@ The slice's two LEFs differ only in the extent of one obstruction (from x 0.103 
 routed views, 1.08 um in the clock-tree views). Their slow Liberty files differ in the
 slice's clock: the clock-tree path reads 461.7 to 529.0 ps at its shortest and 1,009.7 to
 1,093.0 ps at its longest in the routed views, against 417.8 to 461.3 ps and 698.9 to
-773.0 ps in the clock-tree views. The longest is presumably ``u_tcache.invalidate_q_reg``,
-whose clock pin reads 0.884 ns at SS in the slice's sign-off run (not checked against the
-view). On these views the top's port registers' median moved by 40 ps, and twice as many
+773.0 ps in the clock-tree views. On the slice's extracted layout at SS (a probe of
+``final.odb`` with ``final_SS.spef``), two sets of registers see their clock at about
+942 ps: those of ``u_s6_gate``, whose chain of delay buffers gained two long wires in
+routing (``delaybuf_77``, 136.8 ps, and ``delaybuf_72``, 175.3 ps), and
+``u_tcache.invalidate_q_reg``, which stands at x 453.5 um by its pin while the 20 other
+registers of its leaf ``clknet_leaf_86_clk_regs`` stand at x 317 to 323 um (163.3 ps of
+wire, 490 ps of slew at its clock pin). Which of them sets the view's longest path was not
+checked. On these views the top's port registers' median moved by 40 ps, and twice as many
 port registers got clock buffers of their own and twice as many hold cells were added in the
 strips. Which of these made the overflow triple was not separated.

@@ -80,7 +80,8 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   is being built again from the current floorplan on the slice's routed views (run r17h):
   after the tree it reads -329.6 ps, and its global routes overflow by 45,841 (15,350 on the
   slice's clock-tree views in trial r17c); the slice's routed views carry a longest clock
-  path about 310 ps longer than its tree views did, and which change tripled the overflow
+  path about 310 ps longer than its tree views did (two late sets of registers, see the
+  record), and which change tripled the overflow
   was not separated (see the r17 record).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
