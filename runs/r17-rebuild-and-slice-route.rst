@@ -228,3 +228,9 @@ wire, 490 ps of slew at its clock pin). Which of them sets the view's longest pa
 checked. On these views the top's port registers' median moved by 40 ps, and twice as many
 port registers got clock buffers of their own and twice as many hold cells were added in the
 strips. Which of these made the overflow triple was not separated.
+
+Its one detailed pass took 40 minutes at eight threads (peak 21.9 GB) and left 140,057
+violations by the router's count (330,019 in r15b; the flow's capped count reads 61,716).
+Extracted, the top reads -15,608.9 ps of setup and -3,744.5 ps of hold at SS, and -20,266.5
+ps of setup at FF. Its whole sign-off run was started alone on the machine after the GDS was
+written; its outcome is not part of this record.

@@ -138,3 +138,5 @@ r17b,rpe_slice,signoff,-567.3,,-284.3,176,110,13857.6,,,whole sign-off run in 43
 r17h,rpe_top,place,-157.0,-4713.4,-7.2,,,6535.0,84.7,36675,project build on the slice's routed views of r17b and the region table's of r17a (make final-rpe_top); placed again since the views are floorplan inputs
 r17h,rpe_top,cts,-329.6,-122203.7,-60.3,,,8383.1,85.6,49735,6692 hold cells (6271 func and 421 shift; 3639 in r17c on the clock-tree views); port registers' median 694.5 ps (654.0 in r17c) with 1170 in 84 groups fed by buffers of their own (526 in 41); the slice's routed views read 1009.7 to 1093.0 ps for its longest clock-tree path against 698.9 to 773.0 in its clock-tree views
 r17h,rpe_top,grt,-19553.2,-12463877.3,-3182.0,45841,,8383.1,85.6,49735,CUGR wire overflow 45841 (15350 in r17c) and 2206 mm of wire (2028); one detailed pass follows
+r17h,rpe_top,route,,,,45841,140057,8383.1,85.6,49735,one detailed pass in 40 min at eight threads and up to 21.9 GB: 140057 violations by the router's count (the flow's capped count 61716; r15b: 330019); cell area before fill
+r17h,rpe_top,final,-15608.9,-14201005.8,-3744.5,45841,140057,8383.1,85.6,49735,extracted; GDS with the partitions' streams; -20266.5 ps of setup at FF; setup and hold set by nets that detour around full strips

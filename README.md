@@ -82,7 +82,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   slice's clock-tree views in trial r17c); the slice's routed views carry a longest clock
   path about 310 ps longer than its tree views did (two late sets of registers, see the
   record), and which change tripled the overflow
-  was not separated (see the r17 record).
+  was not separated (see the r17 record). One detailed pass leaves 140,057 router violations
+  (330,019 in r15b), and the extracted top reads -15,608.9 ps of setup at SS; its GDS is
+  written, and its whole sign-off run has not yet ended.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
