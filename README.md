@@ -13,7 +13,7 @@ all.
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
 logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r17b),
-the routed top in `runs/rpe_top_route.png` (run r15b, its M7 routes over the slices), the placed
+the routed top in `runs/rpe_top_route.png` (run r17h, its M7 routes over the slices), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
 
