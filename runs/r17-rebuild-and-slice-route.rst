@@ -232,5 +232,13 @@ strips. Which of these made the overflow triple was not separated.
 Its one detailed pass took 40 minutes at eight threads (peak 21.9 GB) and left 140,057
 violations by the router's count (330,019 in r15b; the flow's capped count reads 61,716).
 Extracted, the top reads -15,608.9 ps of setup and -3,744.5 ps of hold at SS, and -20,266.5
-ps of setup at FF. Its whole sign-off run was started alone on the machine after the GDS was
-written; its outcome is not part of this record.
+ps of setup at FF.
+
+Its whole sign-off run (``signoff run signoff/rpe_top.toml -j 4 --record``) ran alone on the
+machine. After 37 minutes, while its routing and drc checks ran, the sign-off process reached
+45.7 GiB resident and the kernel's out-of-memory killer stopped it, as the runs of r14b and
+r15b were stopped at 46 GB. By then 19 checks had passed (lock, size, design, equiv,
+structure, placement, crossings, grid, bench, parasitics, corners, coverage, macros,
+gatesim, rtl, exceptions, constrained, sdc, power) and slack, electrical and clocks were
+open on their rows, which now give r17h's figures; routing, ir, drc, lvs, mutants and levels
+had not ended, and no report was written. So the top still has no whole run with a report.

@@ -48,7 +48,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -567.3 ps at sign-off, hold -284.3 ps at SS, 120 router violations (7,564 in r13g) | r17b, 9214f24 |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed, r17b, 9214f24; open routing, ir, drc, lvs, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory after 16 checks passed and 2 were open; apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r17a and r17b, 9214f24; rpe_top r15b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed, r17b, 9214f24; open routing, ir, drc, lvs, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r17h, after 19 checks passed and 3 were open (r15b: 16 and 2); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r17a and r17b, 9214f24; rpe_top r17h and r15b |
 | flat timing across the hierarchy | no failing path | fails: -9,610.6 ps setup and -1,919.0 ps hold at SS in the func mode; R12's answer into u_slice0 at -602.9 ps and its miss paths at -509.2 ps hold at SS | `make project-checks` on r13a, r13g (repeated) and r15b, 5cc0e11 (`runs/r15-flat-timing.txt`) |
 
 ## Status
@@ -83,8 +83,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   path about 310 ps longer than its tree views did (two late sets of registers, see the
   record), and which change tripled the overflow
   was not separated (see the r17 record). One detailed pass leaves 140,057 router violations
-  (330,019 in r15b), and the extracted top reads -15,608.9 ps of setup at SS; its GDS is
-  written, and its whole sign-off run has not yet ended.
+  (330,019 in r15b), and the extracted top reads -15,608.9 ps of setup at SS. Its GDS is
+  written; its whole sign-off run was stopped by the kernel at 45.7 GiB after 37 minutes,
+  with 19 checks passed and slack, electrical and clocks open, so it has no report either.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
   they fail, as the top's detoured routes make them fail.
