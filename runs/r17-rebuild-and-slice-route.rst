@@ -242,3 +242,16 @@ structure, placement, crossings, grid, bench, parasitics, corners, coverage, mac
 gatesim, rtl, exceptions, constrained, sdc, power) and slack, electrical and clocks were
 open on their rows, which now give r17h's figures; routing, ir, drc, lvs, mutants and levels
 had not ended, and no report was written. So the top still has no whole run with a report.
+
+The checks that did not end were then run apart on the same layout,
+``signoff run signoff/rpe_top.toml --only routing,ir,levels -j 3`` with its own output folder
+(15 minutes): routing is open with 82,524 markers in 42 of 45 items and 23,790 shorts (r15b:
+126,150 and 66,807), ir with 14.44% of static drop on VDD at ``u_slice1`` and 215.8% on VSS
+from supply shorts, and levels on the slice's OPEN run. drc, lvs and mutants were not run
+again on r17h.
+
+Flat timing across the hierarchy (``make flat-timing`` and ``make clock-tree``, about 15
+minutes) then ran on the sign-off netlists and parasitics of r17a, r17b and r17h in both modes
+at SS and FF; the excerpt is ``runs/r17-flat-timing.txt``. It fails as the top's detoured
+routes make it fail: -15,608.9 ps of setup and -3,744.5 ps of hold at SS in the func mode
+(r15b: -9,610.6 and -1,919.0 ps); the clock tree reaches all 82,873 sinks.

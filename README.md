@@ -41,7 +41,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r15b (`runs/r15-target-check.txt`) |
-| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run stopped); its IR check, run apart, read 14.43% on VDD, 15.4% with the slice's 0.999% | r15b, r13g |
+| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run stopped); its IR check, run apart, read 14.44% on VDD, 15.4% with the slice's 0.999% | r17h, r17b |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
@@ -49,7 +49,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_slice | 0 | -567.3 ps at sign-off, hold -284.3 ps at SS, 120 router violations (7,564 in r13g) | r17b, 9214f24 |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
 | whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed, r17b, 9214f24; open routing, ir, drc, lvs, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r17h, after 19 checks passed and 3 were open (r15b: 16 and 2); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r17a and r17b, 9214f24; rpe_top r17h and r15b |
-| flat timing across the hierarchy | no failing path | fails: -9,610.6 ps setup and -1,919.0 ps hold at SS in the func mode; R12's answer into u_slice0 at -602.9 ps and its miss paths at -509.2 ps hold at SS | `make project-checks` on r13a, r13g (repeated) and r15b, 5cc0e11 (`runs/r15-flat-timing.txt`) |
+| flat timing across the hierarchy | no failing path | fails: -15,608.9 ps setup and -3,744.5 ps hold at SS in the func mode; R12's answer into u_slice0 at -3,544.8 ps setup and its miss from u_slice0 at -291.0 ps | `make flat-timing` and `make clock-tree` on r17a, r17b and r17h, 9214f24 (`runs/r17-flat-timing.txt`; r15b's in `runs/r15-flat-timing.txt`) |
 
 ## Status
 
@@ -87,8 +87,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   written; its whole sign-off run was stopped by the kernel at 45.7 GiB after 37 minutes,
   with 19 checks passed and slack, electrical and clocks open, so it has no report either.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
-  parasitics of all three levels, in both modes at SS and FF (`runs/r15-flat-timing.txt`):
-  they fail, as the top's detoured routes make them fail.
+  parasitics of all three levels, in both modes at SS and FF, on r17a, r17b and r17h
+  (`runs/r17-flat-timing.txt`): they fail, as the top's detoured routes make them fail.
+  `make check-targets` was not run again, since it reads the top's sign-off report.
 
 The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
 cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
