@@ -68,24 +68,17 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   clock gates: gate levelling, port registers held to their median and HB hold cells take
   setup after the tree from -422.4 to -331.0 ps and the hold cells from 13,534 to 5,457
   (trials r17d to r17g, on branch `slice-tree`, not yet routed).
-- The top's last layout is r15b's (`runs/r15-top-second-layout.rst`), made on the old
-  machine: its global routes overflowed in the channels (39,742 nets), one detailed pass left
-  330,019 router violations, and the detoured nets read -9,610.4 ps of setup at SS after
-  extraction. Its whole sign-off run stopped at the machine's memory (the sign-off process at
-  46 GB after 30 minutes), after 16 checks passed and slack and electrical were open on their
-  rows. Every other check was run apart: routing, clocks, ir and drc are open on their rows,
-  exceptions, constrained, sdc, bench and goals pass, mutants pass in `make ci`, levels is
-  open on the partitions' OPEN runs, and lvs alone needs more than the machine's memory
-  (stopped at 35 GB). So the top has no whole run with a report. On the new machine the top
-  is being built again from the current floorplan on the slice's routed views (run r17h):
-  after the tree it reads -329.6 ps, and its global routes overflow by 45,841 (15,350 on the
-  slice's clock-tree views in trial r17c); the slice's routed views carry a longest clock
-  path about 310 ps longer than its tree views did (two late sets of registers, see the
-  record), and which change tripled the overflow
-  was not separated (see the r17 record). One detailed pass leaves 140,057 router violations
-  (330,019 in r15b), and the extracted top reads -15,608.9 ps of setup at SS. Its GDS is
-  written; its whole sign-off run was stopped by the kernel at 45.7 GiB after 37 minutes,
-  with 19 checks passed and slack, electrical and clocks open, so it has no report either.
+- The top is routed and streamed again on the new machine (run r17h, on the slice's routed
+  views and the current floorplan; record `runs/r17-rebuild-and-slice-route.rst`), dirty: its
+  global routes overflow by 45,841 (15,350 on the slice's clock-tree views in trial r17c; the
+  routed views carry a longest clock path about 310 ps longer, and which change tripled the
+  overflow was not separated), one detailed pass leaves 140,057 router violations (330,019
+  in r15b), and the extracted top reads -15,608.9 ps of setup at SS. Its whole sign-off run
+  was stopped by the kernel at 45.7 GiB after 37 minutes, as r14b's and r15b's were at 46 GB,
+  with 19 checks passed and slack, electrical and clocks open on their rows; run apart,
+  routing, ir and levels are open on theirs. drc, lvs and mutants were not run again on
+  r17h: on r15b drc was open and lvs alone needed more than the machine's memory (stopped at
+  35 GB), and mutants pass in `make ci`. So the top has no whole run with a report.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r17a, r17b and r17h
   (`runs/r17-flat-timing.txt`): they fail, as the top's detoured routes make them fail.
@@ -97,7 +90,7 @@ tried in a scratch run r15c) needs 3,460 and brings the port registers' clocks w
 877 ps. For the channels, global routing now has M2 for wires and the write ports' gates and
 the decoder's packet copy are placed out of the channels (runs r16b to r16e,
 `runs/r16-region-table-signoff-and-channels.rst`): on r15b's tree the global routes' wire
-overflow falls from 374,138 to 32,097. The top is being laid out with these changes in r17h,
+overflow falls from 374,138 to 32,097. The top was laid out with these changes in r17h,
 and the slice still needs a clean route so that its own drc and lvs pass.
 
 `WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
