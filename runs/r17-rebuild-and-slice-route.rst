@@ -181,9 +181,12 @@ configuration leaves ``rst_n`` out of the port registers, as the top does for it
 synchronizer, although here it feeds a port register. Built again from the
 branch's commit at four threads, the stage gave the same figures, and its global routes read
 -493.0 ps (TNS -328.5 ns) with an overflow of 109 and 1,410 mm of wire, against -629.6 ps
-(-864.7 ns), 176 and 1,427 mm in r17b. The changes are committed on branch
-``slice-tree`` (bc11bba) and are not yet on ``main``, because the slice's routed layout of
-r17b, from which its views and sign-off run come, was built without them.
+(-864.7 ns), 176 and 1,427 mm in r17b. With ``rst_n`` among the port registers
+(run r17i) the stage's worst hold went to -128.5 ps at SS and -84.9 ps at FF, on the region
+table's answer into ``u_tcache.fill_frame_q``, with setup unchanged at -331.0 ps (TNS -77.2
+ns) and 5,463 hold cells. The changes are committed on branch ``slice-tree`` (bc11bba and
+78bc749) and are not yet on ``main``, because the slice's routed layout of r17b, from which
+its views and sign-off run come, was built without them.
 
 The hold misses left after each stage are on input ports, which hold repair left alone in
 every trial: in r17f ``invalidate`` to ``u_tcache.invalidate_q_reg`` reads -214.0 ps inside the

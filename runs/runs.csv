@@ -142,3 +142,4 @@ r17h,rpe_top,route,,,,45841,140057,8383.1,85.6,49735,one detailed pass in 40 min
 r17h,rpe_top,final,-15608.9,-14201005.8,-3744.5,45841,140057,8383.1,85.6,49735,extracted; GDS with the partitions' streams; -20266.5 ps of setup at FF; setup and hold set by nets that detour around full strips
 r17h,rpe_top,signoff,-15609.0,,-3744.5,45841,140057,,,,whole sign-off run (four jobs) stopped by the kernel after 37 min with the sign-off process at 45.7 GiB while routing and drc ran: 19 checks passed and slack electrical clocks open; no report
 r17h,rpe_top,signoff,-15609.0,,-3744.5,45841,82524,,,,apart: --only routing ir levels in its own folder (15 min): routing open with 82524 markers and 23790 shorts; ir 14.44% VDD and 215.8% VSS; levels open on the slice; flat timing on r17a and r17b and r17h in runs/r17-flat-timing.txt
+r17i,rpe_slice,cts,-331.0,-77166.9,-128.5,,,,58.5,80780,scratch: r17g with rst_n among the port registers (branch slice-tree 78bc749); worst hold the region table answer into u_tcache.fill_frame_q; 5463 hold cells

@@ -67,7 +67,7 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   `signoff/pending`. Its hold misses come from the tree builder's delay buffers ahead of most
   clock gates: gate levelling, port registers held to their median and HB hold cells take
   setup after the tree from -422.4 to -331.0 ps and the hold cells from 13,534 to 5,457
-  (trials r17d to r17g, on branch `slice-tree`, not yet routed).
+  (trials r17d to r17i, on branch `slice-tree`, not yet routed).
 - The top is routed and streamed again on the new machine (run r17h, on the slice's routed
   views and the current floorplan; record `runs/r17-rebuild-and-slice-route.rst`), dirty: its
   global routes overflow by 45,841 (15,350 on the slice's clock-tree views in trial r17c; the
