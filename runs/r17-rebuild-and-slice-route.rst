@@ -124,7 +124,7 @@ made the difference to r16h (the sequencer's fan-in of r16g or the slice's new v
 not separated. The trial was not taken to detailed routing: the top's detailed route needed
 23.4 GB in r15b and the slice's detailed route beside it held 23 to 35 GB.
 
-The slice's tree and its hold misses (r17d to r17g)
+The slice's tree and its hold misses (r17d to r17i)
 ---------------------------------------------------
 
 Before hold repair the slice's tree misses hold at SS on 6,022 endpoints in the main mode
