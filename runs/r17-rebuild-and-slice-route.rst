@@ -29,7 +29,8 @@ top, placement          -157.1 ps, TNS -0.74 ns            r16g (scratch): -155.
 The region table was built in 13 minutes and its whole sign-off run took about 9 minutes at
 four jobs. ``make ci`` ran on 9214f24: 15 of its 16 steps passed and the last, the model
 tests, failed because pytest was not installed on the new machine outside ``.ci/run`` (which
-installs it); installed, ``make ci-model-tests`` passed its 18 tests.
+installs it); installed, ``make ci-model-tests`` passed its 18 tests, and ``make ci`` on
+commit e8b4c78 passed all 16 steps.
 
 The slice's detailed route (r17b)
 ---------------------------------
