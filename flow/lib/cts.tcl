@@ -117,6 +117,169 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   {*}$tree_options
 elapsed "clock tree"
 
+proc register_arrival_pin {name} {
+  set pin [sta::find_pin $name]
+  set value [get_property $pin arrival_max_rise]
+  return [expr {double($value)}]
+}
+
+# GATE LEVELLING
+# The builder's latency balancing (CTS-0033) puts chains of delaybuf_* buffers ahead of
+# clock gates, and on the slice most gates stood behind 10 to 13 of them: the registers of
+# u_wcbuf.u_s6_gate arrived at 742 ps against 476 ps for those of u_rotator.u_s3_gate,
+# which set the worst hold (-206.5 ps) and most of the 6,022 hold misses before repair
+# (run r17e). With cts_level_gates, a gate whose registers arrive later than the median of
+# all registers by more than the margin moves its clock pin up its chain of tree buffers,
+# as far as the median allows. Tree buffers left without a load are removed.
+proc register_arrival {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return {}
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} {
+    return {}
+  }
+  return [expr {double($value)}]
+}
+proc level_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend found $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+# Arrivals are taken without wire estimates, because estimates made here go stale when
+# the database is edited and stop the buffering of the memories' clocks (EST-0104).
+if {[info exists cts_level_gates] && $cts_level_gates} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set arrival [register_arrival $inst]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 90 "gate levelling found no register clock arrival"
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  utl::info FLW 91 [format "gate levelling: %d registers, median clock arrival %.1f ps, spread %.1f to %.1f ps" \
+    [llength $arrivals] $median [lindex $arrivals 0] [lindex $arrivals end]]
+  set moved_gates 0
+  set moved_levels 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set registers [gate_registers $gate]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [register_arrival $register]}]
+    }
+    set excess [expr {$sum / [llength $registers] - $median}]
+    if {$excess <= $cts_level_margin_ps} {
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set here [register_arrival_pin [$gate getName]/CLK]
+    set target {}
+    set net [$clock_iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [level_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set up [$input getNet]
+      set saving [expr {$here - [register_arrival_pin "[[$driver getInst] getName]/A"]}]
+      if {$saving > $excess - $cts_level_margin_ps / 2.0} {
+        break
+      }
+      set target [list $up $saving]
+      set net $up
+    }
+    if {$target eq ""} {
+      continue
+    }
+    lassign $target up saving
+    set levels 0
+    set walk [$clock_iterm getNet]
+    while {$walk ne $up} {
+      incr levels
+      set walk [[[[level_driver $walk] getInst] findITerm A] getNet]
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $up
+    incr moved_gates
+    incr moved_levels $levels
+    utl::info FLW 92 [format "%s: registers %.1f ps past the median, clock taken %d buffers up (%.1f ps)" \
+      [$gate getName] $excess $levels $saving]
+  }
+  # Tree buffers left driving nothing are removed, back up their chains.
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  utl::info FLW 93 "gate levelling: $moved_gates gates moved up $moved_levels buffers in all, $removed tree buffers removed"
+}
+
 # Leaves are the tree's nets that reach register clock pins, found below each macro
 # pin's old net through buffers and inverters only, so a gated memory stays gated.
 proc tree_leaves {root} {

@@ -44,8 +44,14 @@ set place_routability 1  ;# a trial global route of the placement overflowed in 
 set cts_detached_masters $macros
 set cts_cluster_size 20
 set cts_cluster_diameter 40  ;# clusters of 30 over 60 um left 335 ps of skew at the long leaves (run r09)
-set cts_balance_levels 1     ;# 228 clock gates put gated branches at other depths than free ones
+set cts_balance_levels 1     ;# reported obsolete by the tool (CTS-0132), and so without effect
 set cts_ndr root_only
+# The tree builder's latency balancing put most clock gates behind 10 to 13 delay buffers
+# (run r17e). Gates whose registers arrive more than 30 ps after the median take their clock
+# nearer the root (see cts.tcl): setup after the tree went from -422.4 to -333.4 ps and its
+# TNS from -426.6 to -221.3 ns (runs r17d and r17f).
+set cts_level_gates 1
+set cts_level_margin_ps 30
 # Each memory is fed four levels above the register leaves, by a buffer beside the feed and
 # one at its clock pins. The ungated registers run 230 ps of delay buffers behind the root and
 # stand far from the memories' west-edge clock pins: fed one level up with one buffer, the
@@ -53,13 +59,25 @@ set cts_ndr root_only
 # cost most of the 20,327 hold buffers (run r13b), and 340 ps after them from the leaves.
 set cts_memory_levels_up 4
 set cts_memory_buffer_at both
+# Port registers are held near the median clock arrival of them all (see cts.tcl), as at
+# the top: setup TNS after the tree went from -221.3 to -77.2 ns (runs r17f and r17g). The
+# list of pins left out was taken from the top, where rst_n feeds a synchronizer; here it
+# feeds reset_n_reg, whose hold then set the stage's worst (-156.2 ps at SS, run r17g).
+set cts_port_window_ps 20
+set cts_port_reach_um 60
+set cts_port_feed_reach_um 150
+set cts_port_excluded {clk rst_n scan_en}
 set setup_margin_ps 10
 set setup_repair_options {-repair_tns 20}
 
 # Hold repair is bounded while setup misses by 580 ps from the RTL, so that a first pass
-# reaches sign-off and every miss is measured there.
+# reaches sign-off and every miss is measured there. With the HB delay cells freed for it,
+# as at the top, and the shift pass kept to scan links, the tree needed 6,104 hold cells in
+# place of 13,534 and repair no longer stopped at its cap (run r17d).
 set hold_margin_ps 0
 set hold_buffer_percent 12
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set shift_hold_scan_only 1
 
 # ROUTING
 set min_routing_layer M2
