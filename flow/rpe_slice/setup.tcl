@@ -60,13 +60,14 @@ set cts_level_margin_ps 30
 set cts_memory_levels_up 4
 set cts_memory_buffer_at both
 # Port registers are held near the median clock arrival of them all (see cts.tcl), as at
-# the top: setup TNS after the tree went from -221.3 to -77.2 ns (runs r17f and r17g). The
-# list of pins left out was taken from the top, where rst_n feeds a synchronizer; here it
-# feeds reset_n_reg, whose hold then set the stage's worst (-156.2 ps at SS, run r17g).
+# the top: setup TNS after the tree went from -221.3 to -77.2 ns (runs r17f and r17g). Here
+# rst_n feeds the port register reset_n_reg, not a synchronizer as at the top, so only the
+# clock and scan enable are left out; with rst_n left out as well, the hold of reset_n_reg
+# set the stage's worst (-156.2 ps at SS, run r17g).
 set cts_port_window_ps 20
 set cts_port_reach_um 60
 set cts_port_feed_reach_um 150
-set cts_port_excluded {clk rst_n scan_en}
+set cts_port_excluded {clk scan_en}
 set setup_margin_ps 10
 set setup_repair_options {-repair_tns 20}
 
