@@ -110,11 +110,15 @@ if {[info commands detailed_placement] ne "" && [info commands legalize_in_rows]
 # The partitions' clock pins are taken off the tree and fed after it, each by a buffer of its
 # own. Left on the tree, they put the top's flops 1.0 to 1.6 ns late (run r12b): the builder
 # balanced the slices' 405 to 645 ps of insertion with delay chains. The slices are fed from
-# the root, because their insertion is the largest, and the region table, with 141 to 211 ps,
-# from two levels above the leaves.
+# the clock port, because their insertion is the largest, and the region table, with 141 to
+# 211 ps, from two levels above the leaves. Ten levels above the leaves, as before, fed the
+# slices from the root's delay chain (delaynet_47_core_clk in run r17h), where the tree left
+# 6,271 hold cells at its cap and -121.8 ns of TNS; forty levels, which ends the walk at the
+# port, left 6,064 hold cells without reaching the cap and -7.0 ns (trial r18d, same
+# placement and views).
 set cts_detached_masters {rpe_slice rpe_region_table}
 set cts_memory_levels_up 2
-set cts_feed_levels {rpe_slice 10 rpe_region_table 2}
+set cts_feed_levels {rpe_slice 40 rpe_region_table 2}
 set cts_memory_buffer_at feed
 set scan_enable_tree 1
 set cts_cluster_size 20
