@@ -1,0 +1,133 @@
+The slice's tree routed, and the top's feed and congestion
+==========================================================
+
+Run r18 merges the slice's tree changes (branch ``slice-tree``, trials r17d to r17i) into
+main at commit e55e356 and builds with ``make``: the region table again through its whole
+sign-off run (its clock-tree script changed), the slice from its tree to its views and its
+whole sign-off run, and the top from its tree to GDS on the new slice views. Probes read the
+slice's clock paths on the r17b layout, a trial routes the slice's clocks on M4 and up, and
+a trial feeds the top's slices from the clock port.
+
+Region table (r18a)
+-------------------
+
+The clock-tree script gained the slice's gate levelling, which the region table does not
+use, so its stages from the tree on ran again (13 min at four threads). Its whole sign-off run
+(``-j 3 --record``) ended ``SIGNOFF PASS`` with 27 checks passed and the same figures as
+r16a and r17a: setup +2.45 ps and hold +11.0 ps at sign-off; ``runs/signoff.csv`` did not
+change.
+
+The slice's tree and global routes (r18b)
+-----------------------------------------
+
+The tree stage repeated trial r17i exactly: -331.0 ps of setup at SS with -77.2 ns of TNS, and
+53 clock gates moved up 87 tree buffers in all. The global routes read -723.2 ps with a wire
+overflow of 101 (r17b: -629.6 ps and 176), 87 congested gcells, in two places: over the
+write-combining tag table (x 375 to 425 um) and beside the mask and bitmap memories (x 200
+to 250 um).
+
+The slice's clock paths (probe of r17b)
+---------------------------------------
+
+On the extracted r17b layout at SS (``read_spef`` of its sign-off corner), the registers'
+clocks arrive at 608 ps at the earliest, 702 ps at the median and 1,089 ps at the latest, with
+the latest percent over 1,061 ps. Two clock paths show why:
+
+- The ungated registers' branch starts with eleven ``delaybuf_*`` cells in a row (240 ps),
+  which the tree builder added to balance this branch against the gated ones, and reaches
+  the register at 617 ps.
+- A gated branch runs five tree levels to 212 ps, then a net of 55 fF (``clknet_3_0_1_clk``)
+  whose load buffer sees 236 ps, then a leaf, the clock gate and three levels of its own
+  tree (702 ps). The branch through ``u_wcbuf.u_s6_gate`` has two such nets, of 137 and
+  175 ps, and clocks the write-combining buffer's ``write_data`` registers at 943 ps.
+
+The routed ``clknet_3_0_1_clk`` spans 150 um, and most of it lies on M2 and M3 in steps of a
+few microns: the slice's clock nets may use M2 to M6 (``clock_min_routing_layer M2``, set in
+r09 when the tag rows' leaves on M4 to M6 took most of the overflow), and M2 and M3 have 46
+and 36 ohm/um against 19 ohm/um for M5, on which the tree was estimated. So the routed
+latency runs past the tree stage's estimate where the global router put clock wires low.
+
+Slice clocks on M4 to M6 (trial r18c)
+-------------------------------------
+
+The r18b tree was routed globally twice in scratch folders at three threads, once as the
+project routes it and once with ``clock_min_routing_layer M4``, and the registers' clock
+arrivals were read on the global routes:
+
+============================== ======================= =======================
+figure                         clocks on M2 to M6      clocks on M4 to M6
+============================== ======================= =======================
+wire overflow                  101                     341 (M4 173, M5 73, M6 65)
+setup at SS                    -723.2 ps               -658.1 ps
+TNS at SS                      -260.7 ns               -235.3 ns
+clock arrival, median          718.1 ps                699.9 ps
+clock arrival, 99th percentile 1,060.1 ps              888.1 ps
+clock arrival, latest          1,086.0 ps              921.8 ps
+============================== ======================= =======================
+
+The first equals r18b's own global route, so the trial repeats the project's stage. Clocks on
+M4 and up take 170 ps off the latest registers (the write-combining buffer's ``write_data``,
+where r17b's worst hold lies) and 65 ps off setup, but not the median, which the delay chain
+sets, and they triple the overflow, in the same two places. The project's detailed route
+went on with clocks on M2 to M6, because r17b's 120 violations were left where the global
+routes overflow and the run is meant to clear drc and lvs; the trial's change waits for a
+remedy of the tag table's crowding.
+
+The top's slice feed (trial r18d)
+---------------------------------
+
+The top's tree fed each slice from ten levels above its leaves, which on r17h's tree is the
+root's delay chain (``delaynet_47_core_clk``). The top's own registers are clocked at about
+694 ps (the port registers' median), a slice's registers some 700 ps after its clock pin, so
+every path into a slice needs hold delay and r17h's repair stopped at its cap with 6,271 hold
+cells. The trial ran the tree stage's main-mode session (``flow/lib/cts.tcl``) on r17h's
+stitched database and the r17b slice views, with the walk taken forty levels up, which ends at
+the clock port, and then the global route stage:
+
+=================================== ========================= =========================
+figure                              r17h (ten levels)         r18d (the port)
+=================================== ========================= =========================
+slices fed from                     delaynet_47_core_clk      clk, 26 to 191 um from
+                                                              their pins
+clock at the slices' pins (SS)      not read                  199 to 285 ps
+port registers, median              694.5 ps                  693.2 ps
+hold cells, main mode               6,271, at the cap         6,064, below the cap
+setup after the tree, SS            -329.6 ps, TNS -121.8 ns  -271.0 ps, TNS -7.0 ns
+CUGR wire overflow                  45,841                    27,682
+setup on the global routes, SS      -19,553.2 ps              -17,115.5 ps
+=================================== ========================= =========================
+
+r17h includes the shift pass's 421 hold cells and r18d does not; r17h's slice pins were not
+read at this stage (after routing, ``u_slice2/clk`` read 235 ps). The port stands at the
+middle of the west edge and the feed buffers drive wires of up to 191 um to the slices'
+pins, so the pins still see 199 to 285 ps. The change takes the repair below its cap and
+most of the TNS away, and ``flow/rpe_top/setup.tcl`` now walks forty levels (commit
+7a822ee).
+
+Where the top's global routes overflow
+--------------------------------------
+
+CUGR writes no congestion report, so ``scripts/guide_demand.tcl`` reads the route guides of a
+global-route database and sets their length on each layer against the tracks of each strip,
+of the partitions and of 5.4 um bins outside the partitions (each guide counted once, in the
+bin of its centre line). On the r17h and r18d global routes:
+
+=================================== ==================== ====================
+figure                              r17h                 r18d
+=================================== ==================== ====================
+west strip, M3 / M5 / M7            92% / 72% / 62%      91% / 71% / 61%
+south strip, M2 / M4                64% / 76%            62% / 74%
+bins over 100%, M2 / M3 / M4        32 / 76 / 105        19 / 61 / 78
+guides on M3 over the slices        2,477 um             135 um
+hottest bins                        west strip's east    south strip, x 75 to
+                                    column, M3, y 189    105 um, M2 and M4 (to
+                                    to 255 um (to 163%)  139%); west strip, M3,
+                                                         y 125 to 170 um (130%)
+=================================== ==================== ====================
+
+The overflow lies in two places: the west strip, where the ingress FIFO's 5,144 entry flops
+and the beat spine to the four slices run upright in at most 12 um on M3 and M5, and the
+south strip at the west end of the write ports, under the slices' write-out pins. Over the
+slices M7 carries 617 to 646 mm of guides and no 5.4 um bin there is full. Neither place
+changes without a change of the floorplan or of the ingress FIFO's place; that is left to
+closure.
