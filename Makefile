@@ -106,7 +106,9 @@ grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl fl
   $(call sdc_file,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_grt.stamp $(route_tcl) flow/lib/route.tcl flow/$(1)/setup.tcl \
   $(call sdc_file,$(1))
-final_inputs = $(BUILD)/$(1)/5_route.stamp $(route_tcl) flow/lib/final.tcl flow/lib/gds_check.py \
+eco_inputs = $(BUILD)/$(1)/5_route.stamp $(route_tcl) flow/lib/eco_route.tcl flow/$(1)/setup.tcl \
+  $(call sdc_file,$(1))
+final_inputs = $(BUILD)/$(1)/5_eco.stamp $(route_tcl) flow/lib/final.tcl flow/lib/gds_check.py \
   flow/$(1)/setup.tcl $(call sdc_file,$(1)) \
   $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.stamp $(BUILD)/$(p)/7_views.stamp))
 views_inputs = $(BUILD)/$(1)/6_final.stamp $(common_tcl) flow/lib/corners.tcl flow/lib/views.tcl \
@@ -148,7 +150,12 @@ grt-%: cts-%
 route-%: grt-%
 	$(call stage,$*,5_route,$(call route_inputs,$*),$(BUILD)/$*/5_route.odb,openroad -no_init -exit flow/lib/route.tcl)
 
-final-%: route-%
+# The routing ECO routes again the nets around the router's last violations (see
+# flow/lib/eco_route.tcl); a level that the router left clean passes through unchanged.
+eco-%: route-%
+	$(call stage,$*,5_eco,$(call eco_inputs,$*),$(BUILD)/$*/5_eco.odb,openroad -no_init -exit flow/lib/eco_route.tcl)
+
+final-%: eco-%
 	$(call stage,$*,6_final,$(call final_inputs,$*),$(BUILD)/$*/final.gds,$(call gds_command,$*))
 
 # One session for each corner, as write_timing_model needs.

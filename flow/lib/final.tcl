@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 set block [ord::get_db_block]
 
 # HAND-OFF FILES

@@ -166,3 +166,6 @@ set route_repair_timing 0  ;# repair on the global routes stalled, recomputing c
 # would spend hours on markers that only a new floorplan removes, and this pass needs a
 # layout of the top for its first sign-off run.
 set route_end_iteration 0
+# No routing ECO: the violations come from global routes that overflow in the strips, which
+# no local reroute clears, and an ECO's first pass covers the whole die again.
+set route_eco 0
