@@ -135,23 +135,32 @@ global_route -end_incremental
 elapsed "global routes of the ECO nets"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did
-# not touch. That net loses its wires too, and the router runs again, up to three times.
+# not touch (run r18b: u_rotator.s2_data[399]_reg/SE). That pin's net loses its wires too,
+# and the router runs again, up to five times.
 set attempt 0
 while 1 {
   incr attempt
-  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $eco_passes -verbose 1} message]} {
+  utl::teeStringBegin
+  set status [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $eco_passes -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$status} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231.*?net ([^ ]+)} $message -> stuck]} {
+  if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
     utl::error FLW 106 "routing ECO: detailed routing stopped: $message"
   }
-  set net [$block findNet $stuck]
-  if {$net eq "NULL"} {
-    utl::error FLW 107 "routing ECO: detailed routing stopped on $stuck, which the database lacks"
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 107 "routing ECO: detailed routing stopped on $pin, whose instance the database lacks"
   }
-  utl::warn FLW 108 "routing ECO: no access point on $stuck; its wires go too"
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 107 "routing ECO: detailed routing stopped on $pin, which has no net"
+  }
+  utl::warn FLW 108 "routing ECO: no access point at $pin; the wires of [[$iterm getNet] getName] go too"
   global_route -start_incremental
-  destroy_wires [list $net]
+  destroy_wires [list [$iterm getNet]]
   global_route -end_incremental
 }
 elapsed "detailed route of the ECO nets"
