@@ -8,9 +8,15 @@ source flow/lib/corners.tcl
 # violations, the nets that it names and every signal net with a pin within eco_halo_um of a
 # marker lose their wires and are routed again, global routes first, so that the router
 # starts those nets afresh among routes that stay. Fill is taken out and put back around it.
-# A level whose router left nothing passes its database on unchanged, as does a level with
-# route_eco 0, whose violations come from global routes that overflow and which no local
-# reroute clears. eco_halo_um (default 1.0) and eco_passes (default 10) may be set.
+# A level whose router left nothing passes its database on unchanged.
+# The ECO runs only at a level that sets route_eco 1. On the r18b slice (69 violations,
+# 1,171 nets chosen) the router's first pass covered the whole die again, as a full route
+# does (15,380 violations at 30% of it, the same count as r18b's own first pass), so the
+# ECO would cost a full route; it was stopped there, and no level sets route_eco yet.
+# eco_halo_um (default 1.0) and eco_passes (default 10) may be set.
+if {![info exists route_eco]} {
+  set route_eco 0
+}
 if {![info exists eco_halo_um]} {
   set eco_halo_um 1.0
 }
@@ -26,7 +32,7 @@ if {[info exists route_eco] && !$route_eco} {
   puts $summary "eco_nets 0"
   close $summary
   write_stage 5_eco
-  utl::info FLW 111 "routing ECO: left out at this level (route_eco 0), so the database is passed on"
+  utl::info FLW 111 "routing ECO: not asked for at this level (route_eco 0), so the database is passed on"
   exit
 }
 if {![file exists $report]} {
