@@ -26,6 +26,82 @@ overflow of 101 (r17b: -629.6 ps and 176), 87 congested gcells, in two places: o
 write-combining tag table (x 375 to 425 um) and beside the mask and bitmap memories (x 200
 to 250 um).
 
+The slice's detailed route (r18b)
+---------------------------------
+
+The detailed route ran its 20 passes at eight threads in 2 h 49 min, peak 34.6 GB, with
+the trials above beside it at three and four threads:
+
+======= ========== ======= ========== ======= ==========
+pass    violations pass    violations pass    violations
+======= ========== ======= ========== ======= ==========
+0       64,708     7       925        14      134
+1       20,995     8       775        15      136
+2       20,078     9       683        16      123
+3       4,469      10      453        17      123
+4       2,237      11      315        18      88
+5       1,497      12      166        19      69
+6       1,075      13      145
+======= ========== ======= ========== ======= ==========
+
+All 69 lie over the write-combining tag table (x 375 to 425 um), as r17b's did: 26 metal
+spacing, 20 end-of-line keep-out, 10 shorts, 7 rechecks and 6 end-of-line spacing, most near
+the M5 straps' via stacks at x 390, 401 and 406 um. Extracted, the slice reads -655.2 ps of
+setup and -260.5 ps of hold at SS (-263.7 ps at FF); r17b read -658.1 and -284.3 ps.
+
+The routing ECO (r18b)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A routing ECO stage now stands between detailed routing and final (``flow/lib/eco_route.tcl``,
+``make eco-LEVEL``): it reads the router's last report line by line (an unread line stops it,
+seen on a copy of r17b's report with one line changed), and routes again the nets that the
+report names and every signal net with a pin within 1 um of a marker, global routes first.
+On r18b it chose 1,171 nets for the 69 violations (45 named). Its first try stopped two
+minutes into the router's first pass on DRT-1231, a pin without an access point
+(``u_rotator.s2_data[399]_reg/SE``) on a net that it had not chosen; the stage now takes that
+pin's net too and runs the router again. The second try went past it, but its first pass
+covered the whole die again, as a full route does: 15,380 violations at 30% of it, the count
+of r18b's own first pass at 30%. Ten passes would then cost about as much as the full route
+and end above the 69 it started from, so it was stopped after 25 minutes. The stage now runs
+only where a level sets ``route_eco 1``, and none does; the slice's final stage took the
+router's database as it was. How to route the changed nets alone, with the other wires
+held (the special-net route that some flows use), was not tried.
+
+The slice's whole sign-off run (r18b)
+-------------------------------------
+
+``signoff run signoff/rpe_slice.toml -j 4 --record`` took 57 minutes, beside the top's
+placement and tree, and ended ``SIGNOFF OPEN`` with 20 checks passed, the same seven open as
+in r17b, each on its row in ``signoff/pending``:
+
+=============================== ============================ ============================
+item                            r17b                         r18b
+=============================== ============================ ============================
+setup at SS                     -567.3 ps                    -655.2 ps, 4,959 endpoints
+                                                             (s4_valid_reg to the cache's
+                                                             miss gate)
+hold at SS                      -284.3 ps                    -260.5 ps, 3,605 endpoints
+                                                             (bitmap scan links, SI pins)
+output setup at SS              -91.2 ps at scan_out[9]      -80.1 ps at wo_data[184]
+pulse width                     -124.1 ps at                 passes
+                                invalidate_q_reg
+lvs                             11 shorts                    5 shorts
+routing markers                 110, 21 of 25 items          62, 15 of 19 items (10 shorts)
+drc, windows drawn              M4.S.2, M5.S.2 fail          M4.S.2, M5.S.2 and M4.AUX.3
+                                                             fail (74 of 368 windows)
+slew over 320 ps at SS          3,435 pins                   3,322 pins
+clock-pin slew at TT            481.3 ps                     239.6 ps at s4_packet_end_reg
+port-register skew at SS        217.4 ps                     166.6 ps (reset_n_reg at
+                                                             0.515 ns, mean 0.682 ns)
+static drop, VDD                0.999%                       0.999%
+=============================== ============================ ============================
+
+The tree's changes halved the clock-pin slew and cut the port-register skew and the hold
+miss; setup lost 88 ps at sign-off against r17b, while the tree stage had gained 91 ps, which
+the global routes' -723.2 ps (r17b: -629.6 ps) already showed; which paths moved was not
+read. Every routing marker and drc marker lies over the tag table, so the slice's drc and
+lvs still fail there, and the top's lvs still cannot take the slice as a checked block.
+
 The slice's clock paths (probe of r17b)
 ---------------------------------------
 
@@ -131,3 +207,24 @@ south strip at the west end of the write ports, under the slices' write-out pins
 slices M7 carries 617 to 646 mm of guides and no 5.4 um bin there is full. Neither place
 changes without a change of the floorplan or of the ingress FIFO's place; that is left to
 closure.
+
+The top on the new views (r18e)
+-------------------------------
+
+``make final-rpe_top`` on commit 3d96911 placed the top again (the slice's views are
+floorplan inputs) and built its tree with the slices fed from the clock port:
+
+=================================== ==================== ====================
+figure                              r17h                 r18e
+=================================== ==================== ====================
+setup after placement, SS           -157.0 ps            -146.6 ps
+hold cells after the tree           6,692 (at the cap)   5,747
+setup after the tree, SS            -329.6 ps,           -328.7 ps,
+                                    TNS -122.2 ns        TNS -14.9 ns
+CUGR wire overflow                  45,841               34,662
+setup on the global routes, SS      -19,553.2 ps         -11,515.0 ps
+=================================== ==================== ====================
+
+Its one detailed pass and final stage were running when this record was written; the
+region table's whole sign-off run was repeated on its newly streamed GDS (r18a, PASS), and
+the top's whole sign-off run follows alone on the machine.

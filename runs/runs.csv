@@ -143,3 +143,17 @@ r17h,rpe_top,final,-15608.9,-14201005.8,-3744.5,45841,140057,8383.1,85.6,49735,e
 r17h,rpe_top,signoff,-15609.0,,-3744.5,45841,140057,,,,whole sign-off run (four jobs) stopped by the kernel after 37 min with the sign-off process at 45.7 GiB while routing and drc ran: 19 checks passed and slack electrical clocks open; no report
 r17h,rpe_top,signoff,-15609.0,,-3744.5,45841,82524,,,,apart: --only routing ir levels in its own folder (15 min): routing open with 82524 markers and 23790 shorts; ir 14.44% VDD and 215.8% VSS; levels open on the slice; flat timing on r17a and r17b and r17h in runs/r17-flat-timing.txt
 r17i,rpe_slice,cts,-331.0,-77166.9,-128.5,,,,58.5,80780,scratch: r17g with rst_n among the port registers (branch slice-tree 78bc749); worst hold the region table answer into u_tcache.fill_frame_q; 5463 hold cells
+r18a,rpe_region_table,signoff,2.45,,11.0,,0,,,,whole sign-off run after the tree stage ran again on the merged clock-tree script (e55e356): SIGNOFF PASS with 27 passed and the same figures as r16a and r17a
+r18b,rpe_slice,cts,-331.0,-77166.9,-128.5,,,13595.0,58.5,80780,make on e55e356 (branch slice-tree merged): repeats trial r17i; 53 clock gates moved up 87 tree buffers; 5463 hold cells
+r18b,rpe_slice,grt,-723.2,-260698.9,-371.1,101,,13595.0,58.5,80780,overflow 101 in 87 gcells over the tag table (x 375 to 425 um) and beside the mask and bitmap memories (x 200 to 250 um); clocks on M2 to M6
+r18c,rpe_slice,grt,-658.1,-235287.8,,341,,13595.0,58.5,80780,scratch: r18b's tree with clocks on M4 to M6; latest register clock 921.8 ps against 1086.0 on M2 to M6 and median 699.9 against 718.1; overflow 341 (M4 173 M5 73 M6 65); not taken further
+r18d,rpe_top,cts,-271.0,-7003.8,,,,,85.6,,scratch: main-mode tree session on the r17h placement and the r17b slice views with the slices fed from the clock port (forty levels up); 6064 hold cells below the cap (6271 at the cap in r17h); slices' clock pins at 199 to 285 ps
+r18d,rpe_top,grt,-17115.5,-6854220.4,,27682,,,85.6,,scratch: CUGR on r18d's tree without the shift pass; overflow 27682 (45841 in r17h); guide demand in runs/r18-slice-tree-route-and-top.rst
+r18a,rpe_region_table,signoff,2.45,,11.0,,0,,,,whole sign-off run again after the routing ECO stage (a pass-through here) streamed its GDS anew (3d96911): SIGNOFF PASS with 27 passed and the same figures
+r18b,rpe_slice,route,-723.2,-260719.9,-371.1,101,69,26196.0,96.9,80780,20 detailed passes in 2 h 49 min at eight threads (peak 34.6 GB): 64708 20995 20078 4469 ... 88 69; all 69 over the tag table; cell area and utilization with fill
+r18b,rpe_slice,eco,,,,101,69,,,,routing ECO on 1171 nets (45 named): first try stopped on DRT-1231 at u_rotator.s2_data[399]_reg/SE; second try routed the whole die again (15380 violations at 30% of its first pass) and was stopped after 25 min; the stage is left to levels that set route_eco 1
+r18b,rpe_slice,final,-655.2,-326826.5,-260.5,101,69,13447.2,,80780,extracted; GDS; views one corner a session; -263.7 ps hold at FF
+r18b,rpe_slice,signoff,-655.2,,-263.7,101,62,13447.2,,,whole sign-off run in 57 min at four jobs: OPEN with 20 checks passed; routing (62 markers) ir drc lvs (5 shorts) slack clocks electrical open on their pending rows; pulse width now passes
+r18e,rpe_top,place,-146.6,-730.7,-7.2,,,6536.5,84.7,36688,make on 3d96911: placed again since the slice's views changed; slices fed from the clock port (7a822ee)
+r18e,rpe_top,cts,-328.7,-14901.7,-61.3,,,8264.7,85.6,48681,5747 hold cells (5720 func and 27 shift; 6692 in r17h); port registers' median 682.2 ps with 496 in 38 groups fed by buffers of their own
+r18e,rpe_top,grt,-11515.0,-5605878.4,,34662,,8264.7,85.6,48681,CUGR wire overflow 34662 (45841 in r17h); one detailed pass follows

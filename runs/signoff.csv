@@ -15,15 +15,15 @@ rpe_region_table,timed_endpoints,3568
 rpe_region_table,wire_length_um,118397
 rpe_slice,bench_miss_cycles,10
 rpe_slice,bench_packet_cycles,65
-rpe_slice,cell_area_um2,13857.6
+rpe_slice,cell_area_um2,13447.2
 rpe_slice,core_area_um2,32853.8
 rpe_slice,die_area_um2,33995.4
 rpe_slice,excepted_endpoints,0
 rpe_slice,exceptions,2
-rpe_slice,hold_slack_ns,-0.284291
+rpe_slice,hold_slack_ns,-0.263689
 rpe_slice,period_ns,0.909
-rpe_slice,power_mw,119.815
-rpe_slice,setup_slack_ns,-0.567246
+rpe_slice,power_mw,119.817
+rpe_slice,setup_slack_ns,-0.655201
 rpe_slice,synth_cells,68442
 rpe_slice,timed_endpoints,76494
-rpe_slice,wire_length_um,1.23098e+06
+rpe_slice,wire_length_um,1.22161e+06

@@ -12,7 +12,7 @@ all.
 ![rpe_region_table after routing](runs/rpe_region_table_route.png)
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
-logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r17b),
+logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is routed alike),
 the routed top in `runs/rpe_top_route.png` (run r17h, its M7 routes over the slices), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
@@ -46,9 +46,9 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
-| routed WNS at SS, rpe_slice | 0 | -567.3 ps at sign-off, hold -284.3 ps at SS, 120 router violations (7,564 in r13g) | r17b, 9214f24 |
+| routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, and again in r17a, 9214f24); rpe_slice OPEN (20 passed, r17b, 9214f24; open routing, ir, drc, lvs, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r17h, after 19 checks passed and 3 were open (r15b: 16 and 2); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r17a and r17b, 9214f24; rpe_top r17h and r15b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r17h, after 19 checks passed and 3 were open (r15b: 16 and 2); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r18a and r18b, 3d96911; rpe_top r17h and r15b |
 | flat timing across the hierarchy | no failing path | fails: -15,608.9 ps setup and -3,744.5 ps hold at SS in the func mode; R12's answer into u_slice0 at -3,544.8 ps setup and its miss from u_slice0 at -291.0 ps | `make flat-timing` and `make clock-tree` on r17a, r17b and r17h, 9214f24 (`runs/r17-flat-timing.txt`; r15b's in `runs/r15-flat-timing.txt`) |
 
 ## Status
@@ -58,16 +58,19 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
 - The region table is signed off: its whole sign-off run ends SIGNOFF PASS (run r16a, commit
-  1e7065b, and again with the same figures on a new machine in r17a, commit 9214f24).
-- The slice is routed and streamed with its views (run r17b, `runs/r17-rebuild-and-slice-route.rst`):
-  20 detailed passes leave 120 router violations (7,564 in r13g), 117 of them over the
-  write-combining tag table, and it reads -567.3 ps of setup and -284.3 ps of hold at SS at
-  sign-off. Its whole sign-off run is OPEN, 20 checks passed and the other seven (routing,
-  ir, drc, lvs with 11 shorts, slack, clocks, electrical) open on their rows in
-  `signoff/pending`. Its hold misses come from the tree builder's delay buffers ahead of most
-  clock gates: gate levelling, port registers held to their median and HB hold cells take
-  setup after the tree from -422.4 to -331.0 ps and the hold cells from 13,534 to 5,457
-  (trials r17d to r17i, on branch `slice-tree`, not yet routed).
+  1e7065b, again with the same figures on a new machine in r17a, commit 9214f24, and in r18a,
+  commit 3d96911).
+- The slice is routed and streamed with its views on the merged tree changes (run r18b,
+  `runs/r18-slice-tree-route-and-top.rst`): gate levelling, port registers held to their
+  median and HB hold cells (5,463 hold cells; 13,534 in r17b). 20 detailed passes leave 69
+  router violations (120 in r17b), all over the write-combining tag table, and it reads
+  -655.2 ps of setup and -260.5 ps of hold at SS at sign-off. Its whole sign-off run is OPEN,
+  20 checks passed and the other seven (routing, ir, drc, lvs with 5 shorts, slack, clocks,
+  electrical) open on their rows in `signoff/pending`. A routing ECO stage
+  (`flow/lib/eco_route.tcl`) was tried on it and stopped: the router's first pass covered the
+  whole die again, so the stage runs only where a level sets `route_eco 1`, and none does.
+  The registers' clocks arrive near 700 ps behind an eleven-buffer delay chain, and the
+  routed clock nets on M2 and M3 make the latest 170 ps later than on M4 to M6 (trial r18c).
 - The top is routed and streamed again on the new machine (run r17h, on the slice's routed
   views and the current floorplan; record `runs/r17-rebuild-and-slice-route.rst`), dirty: its
   global routes overflow by 45,841 (15,350 on the slice's clock-tree views in trial r17c; the
@@ -113,7 +116,7 @@ the reference model's tests. It prints `N passed, M failed` last.
 
 Other targets, for LEVEL `rpe_slice`, `rpe_region_table` or `rpe_top`: `make synth-LEVEL`,
 `place-LEVEL`, `scan-LEVEL`, `shift-LEVEL` (scan shift simulation), `cts-LEVEL`, `tree-views-LEVEL` (a partition's views from its clock tree), `grt-LEVEL`, `route-LEVEL`,
-`final-LEVEL` (database, DEF, netlist, SPEF, SDC and GDS), `views-LEVEL` (LEF and one Liberty
+`eco-LEVEL` (the routing ECO, where a level asks for it), `final-LEVEL` (database, DEF, netlist, SPEF, SDC and GDS), `views-LEVEL` (LEF and one Liberty
 file per corner), `signoff-LEVEL` (the whole sign-off run) and `make signoff` for every level;
 `make project-checks` (flat timing, clock tree across the hierarchy, floorplan and drop targets
 after the sign-off runs) and `make model` (the two Murphi models, outside CI, with rumur).
