@@ -223,8 +223,10 @@ setup after the tree, SS            -329.6 ps,           -328.7 ps,
                                     TNS -122.2 ns        TNS -14.9 ns
 CUGR wire overflow                  45,841               34,662
 setup on the global routes, SS      -19,553.2 ps         -11,515.0 ps
+violations after one detailed pass  140,057              109,210 (49 min, 21.9 GB)
+setup, extracted, SS                -15,608.9 ps         -10,963.2 ps
+hold, extracted, SS                 -3,744.5 ps          -2,433.6 ps
 =================================== ==================== ====================
 
-Its one detailed pass and final stage were running when this record was written; the
-region table's whole sign-off run was repeated on its newly streamed GDS (r18a, PASS), and
-the top's whole sign-off run follows alone on the machine.
+The region table's whole sign-off run was repeated on its newly streamed GDS (r18a, PASS),
+and the top's whole sign-off run follows alone on the machine (``-j 4 --record``).

@@ -157,3 +157,5 @@ r18b,rpe_slice,signoff,-655.2,,-263.7,101,62,13447.2,,,whole sign-off run in 57 
 r18e,rpe_top,place,-146.6,-730.7,-7.2,,,6536.5,84.7,36688,make on 3d96911: placed again since the slice's views changed; slices fed from the clock port (7a822ee)
 r18e,rpe_top,cts,-328.7,-14901.7,-61.3,,,8264.7,85.6,48681,5747 hold cells (5720 func and 27 shift; 6692 in r17h); port registers' median 682.2 ps with 496 in 38 groups fed by buffers of their own
 r18e,rpe_top,grt,-11515.0,-5605878.4,,34662,,8264.7,85.6,48681,CUGR wire overflow 34662 (45841 in r17h); one detailed pass follows
+r18e,rpe_top,route,,,,34662,109210,8264.7,85.6,48681,one detailed pass in 49 min at eight threads and up to 21.9 GB: 109210 violations by the router's count (the flow's capped count 54992; r17h: 140057)
+r18e,rpe_top,final,-10963.2,-5864084.4,-2433.6,34662,109210,8264.7,85.6,48681,extracted; GDS with the partitions' streams; -9227.2 ps of setup and -2164.1 ps of hold at FF (r17h: -15608.9 and -3744.5 ps at SS)
