@@ -71,17 +71,16 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   whole die again, so the stage runs only where a level sets `route_eco 1`, and none does.
   The registers' clocks arrive near 700 ps behind an eleven-buffer delay chain, and the
   routed clock nets on M2 and M3 make the latest 170 ps later than on M4 to M6 (trial r18c).
-- The top is routed and streamed again on the new machine (run r17h, on the slice's routed
-  views and the current floorplan; record `runs/r17-rebuild-and-slice-route.rst`), dirty: its
-  global routes overflow by 45,841 (15,350 on the slice's clock-tree views in trial r17c; the
-  routed views carry a longest clock path about 310 ps longer, and which change tripled the
-  overflow was not separated), one detailed pass leaves 140,057 router violations (330,019
-  in r15b), and the extracted top reads -15,608.9 ps of setup at SS. Its whole sign-off run
-  was stopped by the kernel at 45.7 GiB after 37 minutes, as r14b's and r15b's were at 46 GB,
-  with 19 checks passed and slack, electrical and clocks open on their rows; run apart,
-  routing, ir and levels are open on theirs. drc, lvs and mutants were not run again on
-  r17h: on r15b drc was open and lvs alone needed more than the machine's memory (stopped at
-  35 GB), and mutants pass in `make ci`. So the top has no whole run with a report.
+- The top is routed and streamed on the r18b slice views (run r18e, record
+  `runs/r18-slice-tree-route-and-top.rst`), dirty: with the slices fed from the clock port it
+  needs 5,747 hold cells (6,692 in r17h), its global routes overflow by 34,662 (45,841), in
+  the west strip and at the west end of the south strip (`scripts/guide_demand.tcl`), one
+  detailed pass leaves 109,210 router violations (140,057), and the extracted top reads
+  -10,963.2 ps of setup and -2,433.6 ps of hold at SS (extracted final stage, not sign-off).
+  Its previous whole sign-off run (r17h) was stopped by the kernel with the sign-off process
+  at 47.9 GB after 37 minutes, as r14b's and r15b's were, after 19 checks passed; run apart,
+  routing, ir and levels are open on their rows. The top has no whole run with a report;
+  while the slice's drc and lvs fail, the top's lvs traces the slices' layouts too.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r17a, r17b and r17h
   (`runs/r17-flat-timing.txt`): they fail, as the top's detoured routes make them fail.
