@@ -228,5 +228,20 @@ setup, extracted, SS                -15,608.9 ps         -10,963.2 ps
 hold, extracted, SS                 -3,744.5 ps          -2,433.6 ps
 =================================== ==================== ====================
 
-The region table's whole sign-off run was repeated on its newly streamed GDS (r18a, PASS),
-and the top's whole sign-off run follows alone on the machine (``-j 4 --record``).
+The region table's whole sign-off run was repeated on its newly streamed GDS (r18a, PASS).
+
+The top's whole sign-off run (r18e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rpe_top.toml -j 4 --record`` ran alone on the machine under
+``/usr/bin/time -v``. After 37 minutes the kernel's out-of-memory killer stopped it, with
+the sign-off process itself (python3) at 47.8 GB resident, as in r17h (47.9 GB) and at the
+same point. It had judged 26 checks and written no report: 19 passed (lock, size, structure,
+design, equiv, crossings, grid, bench, gatesim, parasitics, placement, corners, coverage,
+macros, rtl, power, exceptions, constrained and sdc), rebuilt, frozen and antenna were N/A,
+and electrical, slack, clocks and ir were open, each on its row in
+``signoff/pending``, which now gives r18e's figures: -10.963 ns of setup and -2.434 ns of hold
+at SS, 14.45% of static drop on VDD. routing, drc, lvs, levels, mutants and the rest were
+not reached. The slice's own run fails drc and lvs, so the top's lvs still has the slice
+traced with the rest, and the process's growth in the last minutes fits that reading; it was
+not verified. So the top still has no whole run with a report.

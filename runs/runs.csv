@@ -159,3 +159,4 @@ r18e,rpe_top,cts,-328.7,-14901.7,-61.3,,,8264.7,85.6,48681,5747 hold cells (5720
 r18e,rpe_top,grt,-11515.0,-5605878.4,,34662,,8264.7,85.6,48681,CUGR wire overflow 34662 (45841 in r17h); one detailed pass follows
 r18e,rpe_top,route,,,,34662,109210,8264.7,85.6,48681,one detailed pass in 49 min at eight threads and up to 21.9 GB: 109210 violations by the router's count (the flow's capped count 54992; r17h: 140057)
 r18e,rpe_top,final,-10963.2,-5864084.4,-2433.6,34662,109210,8264.7,85.6,48681,extracted; GDS with the partitions' streams; -9227.2 ps of setup and -2164.1 ps of hold at FF (r17h: -15608.9 and -3744.5 ps at SS)
+r18e,rpe_top,signoff,-10963.0,,-2433.6,34662,109210,,,,whole sign-off run (four jobs) alone on the machine stopped by the kernel after 37 min with the sign-off process at 47.8 GB: 20 checks passed and electrical slack clocks ir open; no report

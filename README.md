@@ -48,7 +48,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r17h, after 19 checks passed and 3 were open (r15b: 16 and 2); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r18a and r18b, 3d96911; rpe_top r17h and r15b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r18e, after 19 checks passed and 4 were open (r17h: 19 and 3); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r18a and r18b, 3d96911; rpe_top r18e (3d96911) and r15b |
 | flat timing across the hierarchy | no failing path | fails: -15,608.9 ps setup and -3,744.5 ps hold at SS in the func mode; R12's answer into u_slice0 at -3,544.8 ps setup and its miss from u_slice0 at -291.0 ps | `make flat-timing` and `make clock-tree` on r17a, r17b and r17h, 9214f24 (`runs/r17-flat-timing.txt`; r15b's in `runs/r15-flat-timing.txt`) |
 
 ## Status
@@ -77,10 +77,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   the west strip and at the west end of the south strip (`scripts/guide_demand.tcl`), one
   detailed pass leaves 109,210 router violations (140,057), and the extracted top reads
   -10,963.2 ps of setup and -2,433.6 ps of hold at SS (extracted final stage, not sign-off).
-  Its previous whole sign-off run (r17h) was stopped by the kernel with the sign-off process
-  at 47.9 GB after 37 minutes, as r14b's and r15b's were, after 19 checks passed; run apart,
-  routing, ir and levels are open on their rows. The top has no whole run with a report;
-  while the slice's drc and lvs fail, the top's lvs traces the slices' layouts too.
+  Its whole sign-off run, alone on the machine, was stopped by the kernel with the sign-off
+  process at 47.8 GB after 37 minutes, as r14b's, r15b's and r17h's were, after 19 checks
+  passed and electrical, slack, clocks and ir were open on their rows. The top has no whole
+  run with a report; while the slice's drc and lvs fail, the top's lvs presumably traces the
+  slices' layouts too (not verified).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r17a, r17b and r17h
   (`runs/r17-flat-timing.txt`): they fail, as the top's detoured routes make them fail.
