@@ -93,7 +93,5 @@ set route_repair_timing 0  ;# left out while the RTL is being retimed, to keep a
 
 # DETAILED ROUTING
 # Six passes left 7,564 violations in run r13g (76,688 33,089 33,734 13,478 8,908 7,564) in 94
-# minutes; the router stops early once none is left. Twenty passes left 69 (run r18b), and
-# its last passes were still clearing them (134, 136, 123, 123, 88, 69 from the 14th on, four
-# to seven minutes each), so fifteen more are allowed.
-set route_end_iteration 34
+# minutes; the router stops early once none is left.
+set route_end_iteration 19
