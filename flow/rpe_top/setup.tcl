@@ -162,10 +162,12 @@ set route_use_cugr 1
 set route_repair_timing 0  ;# repair on the global routes stalled, recomputing congested routes after every buffer (run r12e)
 
 # DETAILED ROUTING
-# One pass: the global routes still overflow in the channels (run r14b), so later passes
-# would spend hours on markers that only a new floorplan removes, and this pass needs a
-# layout of the top for its first sign-off run.
-set route_end_iteration 0
+# One pass was the rule while the global routes overflowed in the channels (run r14b), so
+# that a layout reached sign-off early. One pass leaves 109,210 violations, 33,856 of them
+# shorts (run r18e), and each whole sign-off run of such a layout has been stopped by the
+# machine's memory (r14b, r15b, r17h, r18e). The slice's router cleared 97% of its first
+# pass's violations in five passes (64,708 to 1,497, run r18b), so the top gets five.
+set route_end_iteration 4
 # No routing ECO: the violations come from global routes that overflow in the strips, which
 # no local reroute clears, and an ECO's first pass covers the whole die again.
 set route_eco 0
