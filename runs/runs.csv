@@ -160,3 +160,9 @@ r18e,rpe_top,grt,-11515.0,-5605878.4,,34662,,8264.7,85.6,48681,CUGR wire overflo
 r18e,rpe_top,route,,,,34662,109210,8264.7,85.6,48681,one detailed pass in 49 min at eight threads and up to 21.9 GB: 109210 violations by the router's count (the flow's capped count 54992; r17h: 140057)
 r18e,rpe_top,final,-10963.2,-5864084.4,-2433.6,34662,109210,8264.7,85.6,48681,extracted; GDS with the partitions' streams; -9227.2 ps of setup and -2164.1 ps of hold at FF (r17h: -15608.9 and -3744.5 ps at SS)
 r18e,rpe_top,signoff,-10963.0,,-2433.6,34662,109210,,,,whole sign-off run (four jobs) alone on the machine stopped by the kernel after 37 min with the sign-off process at 47.8 GB: 20 checks passed and electrical slack clocks ir open; no report
+r19a,rpe_slice,eco,,,,,53030,,,,trial scripts/eco_route_held.tcl on r18b's routing (69 violations): 2910 nets rerouted (pins and wires within 2 um of a marker) with 79676 held as fixed metal; 53030 violations after the first pass; stopped in the second
+r19b,rpe_slice,eco,,,,,22108,,,,trial as r19a with pins within 1 um only: 1171 nets; 28708 violations after the first pass and 22108 after the second; 20 min and 19.5 GB at eight threads; the 81413 held wires came back unchanged
+r19c,rpe_slice,eco,,,,,,,,,trial as r19b keeping the nets' old guides: the first pass's counts at 30% and 60% equalled r19b's; stopped
+r19d,rpe_slice,eco,,,,,1701,,,,trial with the 45 named nets and 5 with a pin on a marker (50 nets) and their old guides: 1701 violations after the first pass; at least 1619 name a rerouted net
+r19e,rpe_top,route,,,,34662,47861,8264.7,85.6,48681,five detailed passes on r18e's tree and global routes in 3 h 56 min at eight threads and up to 23.4 GB: 109210 66556 66568 52478 47861 violations by the router's count (the flow's capped count 32314); 16679 shorts (33856 after r18e's one pass)
+r19e,rpe_top,final,-11205.0,-6040388.6,-2441.2,34662,47861,8264.7,85.6,48681,extracted; GDS with the partitions' streams; -9449.5 ps of setup and -2170.0 ps of hold at FF (r18e: -10963.2 and -2433.6 ps at SS)

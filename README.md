@@ -13,7 +13,7 @@ all.
 
 `rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
 logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is routed alike),
-the routed top in `runs/rpe_top_route.png` (run r17h, its M7 routes over the slices), the placed
+the routed top in `runs/rpe_top_route.png` (run r19e, five detailed passes; its M7 routes over the slices), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
 `runs/rpe_slice_place.png` (run r06a).
 
@@ -41,15 +41,15 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r15b (`runs/r15-target-check.txt`) |
-| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run stopped); its IR check, run apart, read 14.44% on VDD, 15.4% with the slice's 0.999% | r17h, r17b |
+| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run has no report, `runs/r18-target-check.txt`); the top's IR check within r18e's stopped run read 14.45% on VDD, 15.4% with the slice's 0.999% | r18e, r18b, 8d2ef00 |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
-| routed WNS at SS, rpe_top | 0 | -9,610.4 ps at sign-off, hold -1,919.0 ps at SS, 330,019 router violations after one pass (529,673 in r14b) | r15b, ad6b394 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r18e, after 19 checks passed and 4 were open (r17h: 19 and 3); on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r18a and r18b, 3d96911; rpe_top r18e (3d96911) and r15b |
-| flat timing across the hierarchy | no failing path | fails: -15,608.9 ps setup and -3,744.5 ps hold at SS in the func mode; R12's answer into u_slice0 at -3,544.8 ps setup and its miss from u_slice0 at -291.0 ps | `make flat-timing` and `make clock-tree` on r17a, r17b and r17h, 9214f24 (`runs/r17-flat-timing.txt`; r15b's in `runs/r15-flat-timing.txt`) |
+| routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r18e, after 19 checks passed and 4 were open (r17h: 19 and 3); a run on r19e's five-pass layout was started and is not recorded in this table; on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r18a and r18b, 3d96911; rpe_top r18e (3d96911) and r15b |
+| flat timing across the hierarchy | no failing path | fails: -10,963.4 ps setup and -2,433.6 ps hold at SS in the func mode; R12's answer into u_slice0 at -831.1 ps setup and its miss from u_slice0 at -1,003.6 ps | `make project-checks` on r18a, r18b and r18e, 8d2ef00 (`runs/r18-flat-timing.txt`; r17's in `runs/r17-flat-timing.txt`) |
 
 ## Status
 
@@ -69,23 +69,31 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   electrical) open on their rows in `signoff/pending`. A routing ECO stage
   (`flow/lib/eco_route.tcl`) was tried on it and stopped: the router's first pass covered the
   whole die again, so the stage runs only where a level sets `route_eco 1`, and none does.
+  A trial that holds every other net as fixed metal (`scripts/eco_route_held.tcl`, runs
+  r19a to r19d, `runs/r19-held-eco-and-top-passes.rst`) rerouted 50 to 2,910 nets and left
+  1,701 to 53,030 violations: among the held neighbours the rerouted nets find no clean way
+  to their pins. The tag table's window holds cells over 75.3% of its area (50.8% beside
+  it), 225 of them repair_design's long-wire buffers.
   The registers' clocks arrive near 700 ps behind an eleven-buffer delay chain, and the
   routed clock nets on M2 and M3 make the latest 170 ps later than on M4 to M6 (trial r18c).
 - The top is routed and streamed on the r18b slice views (run r18e, record
   `runs/r18-slice-tree-route-and-top.rst`), dirty: with the slices fed from the clock port it
-  needs 5,747 hold cells (6,692 in r17h), its global routes overflow by 34,662 (45,841), in
-  the west strip and at the west end of the south strip (`scripts/guide_demand.tcl`), one
-  detailed pass leaves 109,210 router violations (140,057), and the extracted top reads
-  -10,963.2 ps of setup and -2,433.6 ps of hold at SS (extracted final stage, not sign-off).
-  Its whole sign-off run, alone on the machine, was stopped by the kernel with the sign-off
-  process at 47.8 GB after 37 minutes, as r14b's, r15b's and r17h's were, after 19 checks
-  passed and electrical, slack, clocks and ir were open on their rows. The top has no whole
-  run with a report; while the slice's drc and lvs fail, the top's lvs presumably traces the
-  slices' layouts too (not verified).
+  needs 5,747 hold cells, its global routes overflow by 34,662, in the west strip and at the
+  west end of the south strip (`scripts/guide_demand.tcl`). Its whole sign-off run of r18e,
+  alone on the machine, was stopped by the kernel with the sign-off process at 47.8 GB after
+  37 minutes, as r14b's, r15b's and r17h's were, after 19 checks passed and electrical,
+  slack, clocks and ir were open on their rows. Run r19e (`runs/r19-held-eco-and-top-passes.rst`)
+  routed it again with five detailed passes in place of one: 47,861 router violations with
+  16,679 shorts (109,210 and 33,856 after one pass), -11,205.0 ps of setup and -2,441.2 ps of
+  hold extracted at SS. A whole sign-off run of that layout was started; the top still has
+  no whole run with a report in this commit. While the slice's drc and lvs fail, the top's
+  lvs presumably traces the slices' layouts too (not verified).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
-  parasitics of all three levels, in both modes at SS and FF, on r17a, r17b and r17h
-  (`runs/r17-flat-timing.txt`): they fail, as the top's detoured routes make them fail.
-  `make check-targets` was not run again, since it reads the top's sign-off report.
+  parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r18e
+  (`make project-checks`, `runs/r18-flat-timing.txt`): they fail, as the top's detoured routes
+  make them fail. The target check (`runs/r18-target-check.txt`) passes utilization,
+  channels, outline and SLVT, and cannot measure the summed IR drop without the top's
+  sign-off report.
 
 The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
 cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
@@ -141,7 +149,7 @@ of its inputs changes.
 | `tests/` | reference model tests and their cases |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and trial scripts named as such |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions per level for sign-off |
 | `doc/` | specification, interface, micro-architecture, verification, review table, integration notes |
