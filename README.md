@@ -85,9 +85,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   slack, clocks and ir were open on their rows. Run r19e (`runs/r19-held-eco-and-top-passes.rst`)
   routed it again with five detailed passes in place of one: 47,861 router violations with
   16,679 shorts (109,210 and 33,856 after one pass), -11,205.0 ps of setup and -2,441.2 ps of
-  hold extracted at SS. A whole sign-off run of that layout was started; the top still has
-  no whole run with a report in this commit. While the slice's drc and lvs fail, the top's
-  lvs presumably traces the slices' layouts too (not verified).
+  hold extracted at SS. A whole sign-off run of that layout was started; its lvs check ended
+  within the machine's memory (6 of 7 items passed, 430 shorts in the top's own wiring), and
+  traced the partitions to their pins without checking inside them, so the earlier belief that
+  it traced the slices' layouts was wrong. The top still has no whole run with a report in
+  this commit.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r18e
   (`make project-checks`, `runs/r18-flat-timing.txt`): they fail, as the top's detoured routes
