@@ -99,4 +99,29 @@ FF; the detours of the later passes cost 242 ps of setup. The GDS holds the part
 streams of r18a and r18b, and the picture ``runs/rpe_top_route.png`` is drawn from this
 database.
 
-Its whole sign-off run (``-j 8 --record``) started at once, alone on the machine.
+The top's whole sign-off run (r19e)
+-----------------------------------
+
+The whole run (``signoff run signoff/rpe_top.toml -j 8 --record``) started at once, alone on
+the machine, and ended ``SIGNOFF OPEN`` after 1 h 51 min with the sign-off process at
+24.6 GB at most: the top's first whole run with a report. 21 checks passed; open on their
+rows in ``signoff/pending``:
+
+- slack: -11.205 ns setup at SS (port_select[0]_reg to wr0_wstrb[23]_reg, 6,907 of 23,326
+  endpoints), -2.441 ns hold at SS, -1.399 ns output setup at wr1_wstrb[0] and -0.642 ns
+  output hold at scan_out[6];
+- electrical: 4,220 pins over the slew limit at SS (worst 16.61 ns at
+  beat_byte_en[29]_reg/SI) and 622 over the load limit (worst 350.6 fF at hold14039/Y);
+- clocks: port-register skew 1.331 ns at SS and clock-pin slew 1,892.7 ps at TT;
+- ir: 14.445% on VDD and 227.65% on VSS (the latter through supply shorts);
+- lvs: 6 of 7 items passed, 430 shorts in the top's own wiring; its note says that the
+  partitions were traced to their pins and not checked inside, so the belief that the top's
+  lvs traced the slices' layouts was wrong; it ended at 2,779 s;
+- routing: 61,410 markers in 37 of 40 items;
+- drc: 5,805 markers in 21 of 24 items, in the 389 of 1,944 windows that the deck drew
+  (M4.S.2 2,202, M4.AUX.3 600, M4.S.1 516 among them), 6,661 s;
+- levels: the slice's run (r18b) is OPEN.
+
+The earlier runs (r14b, r15b, r17h, r18e) were stopped at 47.8 to 47.9 GB on layouts with
+33,856 to 66,807 router shorts; this one, with 16,679, peaked at 24.6 GB. That points to the shorts as what set the
+process's memory; it was not measured check by check.

@@ -27,3 +27,18 @@ rpe_slice,setup_slack_ns,-0.655201
 rpe_slice,synth_cells,68442
 rpe_slice,timed_endpoints,76494
 rpe_slice,wire_length_um,1.22161e+06
+rpe_top,bench_miss_cycles,10
+rpe_top,bench_packet_cycles,65
+rpe_top,cell_area_um2,7996.43
+rpe_top,core_area_um2,189762
+rpe_top,die_area_um2,191688
+rpe_top,excepted_endpoints,4
+rpe_top,exceptions,6
+rpe_top,hold_slack_ns,-2.44124
+rpe_top,max_delays_ns,0.909
+rpe_top,period_ns,0.909
+rpe_top,power_mw,575.875
+rpe_top,setup_slack_ns,-11.205
+rpe_top,synth_cells,33806
+rpe_top,timed_endpoints,49418
+rpe_top,wire_length_um,2.01953e+06

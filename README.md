@@ -48,7 +48,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top stopped by the machine's memory again in r18e, after 19 checks passed and 4 were open (r17h: 19 and 3); a run on r19e's five-pass layout was started and is not recorded in this table; on r15b, apart, its routing (126,150 markers), drc (24 of 27 items), clocks, ir and levels are open, the rest pass, and lvs alone needs more than the machine's memory | r18a and r18b, 3d96911; rpe_top r18e (3d96911) and r15b |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r18a and r18b, 3d96911; rpe_top r19e, bdd9dd4 |
 | flat timing across the hierarchy | no failing path | fails: -10,963.4 ps setup and -2,433.6 ps hold at SS in the func mode; R12's answer into u_slice0 at -831.1 ps setup and its miss from u_slice0 at -1,003.6 ps | `make project-checks` on r18a, r18b and r18e, 8d2ef00 (`runs/r18-flat-timing.txt`; r17's in `runs/r17-flat-timing.txt`) |
 
 ## Status
@@ -85,11 +85,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   slack, clocks and ir were open on their rows. Run r19e (`runs/r19-held-eco-and-top-passes.rst`)
   routed it again with five detailed passes in place of one: 47,861 router violations with
   16,679 shorts (109,210 and 33,856 after one pass), -11,205.0 ps of setup and -2,441.2 ps of
-  hold extracted at SS. A whole sign-off run of that layout was started; its lvs check ended
-  within the machine's memory (6 of 7 items passed, 430 shorts in the top's own wiring), and
-  traced the partitions to their pins without checking inside them, so the earlier belief that
-  it traced the slices' layouts was wrong. The top still has no whole run with a report in
-  this commit.
+  hold extracted at SS. Its whole sign-off run ends SIGNOFF OPEN (1 h 51 min, 24.6 GB at
+  most, 21 checks passed; routing, drc, lvs with 430 shorts, slack, ir, clocks, electrical
+  and levels open on their rows in `signoff/pending`), the top's first whole run with a
+  report. Its lvs traced the partitions to their pins without checking inside them, so the
+  earlier belief that it traced the slices' layouts was wrong.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r18e
   (`make project-checks`, `runs/r18-flat-timing.txt`): they fail, as the top's detoured routes
