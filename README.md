@@ -41,7 +41,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r15b (`runs/r15-target-check.txt`) |
-| IR drop, top and worst partition added | at most 3% | not measured by the check (the top's whole sign-off run has no report, `runs/r18-target-check.txt`); the top's IR check within r18e's stopped run read 14.45% on VDD, 15.4% with the slice's 0.999% | r18e, r18b, 8d2ef00 |
+| IR drop, top and worst partition added | at most 3% | 228.649%: the top's VSS at 227.65% through supply shorts (14.445% on VDD) and the slice's 0.999% (`runs/r19-target-check.txt`) | r19e, r18b, 6474499 |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
 | SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
