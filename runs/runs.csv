@@ -167,3 +167,4 @@ r19d,rpe_slice,eco,,,,,1701,,,,trial with the 45 named nets and 5 with a pin on 
 r19e,rpe_top,route,,,,34662,47861,8264.7,85.6,48681,five detailed passes on r18e's tree and global routes in 3 h 56 min at eight threads and up to 23.4 GB: 109210 66556 66568 52478 47861 violations by the router's count (the flow's capped count 32314); 16679 shorts (33856 after r18e's one pass)
 r19e,rpe_top,final,-11205.0,-6040388.6,-2441.2,34662,47861,8264.7,85.6,48681,extracted; GDS with the partitions' streams; -9449.5 ps of setup and -2170.0 ps of hold at FF (r18e: -10963.2 and -2433.6 ps at SS)
 r19e,rpe_top,signoff,-11205.0,,-2441.2,34662,47861,7996.4,85.6,48683,whole sign-off run (eight jobs) alone on the machine: SIGNOFF OPEN in 1 h 51 min with the sign-off process at 24.6 GB; 21 passed; routing (61410 markers in 37 of 40 items) drc (5805 markers in 21 of 24 items in 389 of 1944 windows) lvs (430 shorts) slack ir clocks electrical and levels open
+r19e,rpe_top,flat,-11205.3,-10796889.0,-2441.2,,,,,,flat timing on the sign-off netlists and parasitics of r18a r18b and r19e (make project-checks at four threads: 48 min and 7.7 GB); top registers clocked 603.4 to 3496.2 ps at SS; R12 answer into u_slice0 -824.9 ps and miss from u_slice0 -1025.5 ps; runs/r19-flat-timing.txt

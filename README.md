@@ -39,17 +39,17 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, 6940f03 |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
-| starting utilization, partitions | 52% | slice 54.1%, region table 52.4% | r13b, r13a |
-| top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r15b (`runs/r15-target-check.txt`) |
+| starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
+| top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | IR drop, top and worst partition added | at most 3% | 228.649%: the top's VSS at 227.65% through supply shorts (14.445% on VDD) and the slice's 0.999% (`runs/r19-target-check.txt`) | r19e, r18b, 6474499 |
-| die outline | 3:2, wide side south | 536.22 x 357.48 um | r13e |
-| SLVT share of cells | at most 32% | final: slice 10.7%, region table 14.0%, top 9.1% | r13g, r16a (flow report), r15b (`runs/r15-target-check.txt`) |
+| die outline | 3:2, wide side south | 536.22 x 357.48 um, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
+| SLVT share of cells | at most 32% | final: slice 10.8%, region table 0.7%, top 8.1% | r18b, r18a, r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
 | whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r18a and r18b, 3d96911; rpe_top r19e, bdd9dd4 |
-| flat timing across the hierarchy | no failing path | fails: -10,963.4 ps setup and -2,433.6 ps hold at SS in the func mode; R12's answer into u_slice0 at -831.1 ps setup and its miss from u_slice0 at -1,003.6 ps | `make project-checks` on r18a, r18b and r18e, 8d2ef00 (`runs/r18-flat-timing.txt`; r17's in `runs/r17-flat-timing.txt`) |
+| flat timing across the hierarchy | no failing path | fails: -11,205.3 ps setup and -2,441.2 ps hold at SS in the func mode; R12's answer into u_slice0 at -824.9 ps setup and its miss from u_slice0 at -1,025.5 ps; the top's register clocks spread over 2,892.8 ps | `make project-checks` on r18a, r18b and r19e, 6bc9e92 (`runs/r19-flat-timing.txt`; r18's in `runs/r18-flat-timing.txt`) |
 
 ## Status
 
@@ -91,11 +91,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   report. Its lvs traced the partitions to their pins without checking inside them, so the
   earlier belief that it traced the slices' layouts was wrong.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
-  parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r18e
-  (`make project-checks`, `runs/r18-flat-timing.txt`): they fail, as the top's detoured routes
-  make them fail. The target check (`runs/r18-target-check.txt`) passes utilization,
-  channels, outline and SLVT, and cannot measure the summed IR drop without the top's
-  sign-off report.
+  parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
+  (`make project-checks`, `runs/r19-flat-timing.txt`): they fail, as the top's detoured routes
+  make them fail (its register clocks arrive from 603.4 to 3,496.2 ps at SS). The target
+  check (`runs/r19-target-check.txt`) passes utilization, channels, outline and SLVT, and
+  misses the summed IR drop (228.649%).
 
 The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
 cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
