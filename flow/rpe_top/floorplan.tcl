@@ -133,7 +133,9 @@ place_pin_row [ports_matching scan_en scan_in* scan_out*] east 4.0 20.0
 
 # Write ports on the south edge. Each pin stands under the slice pin that feeds it, with wr0
 # and wr1 side by side two M5 tracks apart. Pins without a slice pin (valids, readies,
-# responses and constant fields) go under wo_grant.
+# responses and constant fields) stand west of wo_grant, four M5 tracks apart. Packed under
+# wo_grant, they and the address pins filled 10 um of the edge at the two-track pitch, and
+# the global routes there came to 128% of the M4 tracks (run r19e).
 proc slice_pin_x {name} {
   set master [[ord::get_db] findMaster rpe_slice]
   set mterm [$master findMTerm $name]
@@ -145,16 +147,26 @@ proc slice_pin_x {name} {
 }
 
 set wanted {}
+set unsourced {}
 foreach pin [ports_matching wr0_* wr1_*] {
   regexp {^wr(\d)_([a-z]+)(?:\[(\d+)\])?$} $pin -> port field bit
-  set source wo_grant
+  set source {}
   switch $field {
     wdata { set source "wo_data\[$bit\]" }
     wstrb { set source "wo_strb\[$bit\]" }
     awaddr { if {$bit >= 6} { set source "wo_line\[[expr {$bit - 6}]\]" } }
     awid { if {$bit < 6} { set source "wo_entry\[$bit\]" } }
   }
-  lappend wanted [list [expr {$slice_x + [slice_pin_x $source]}] $port $pin]
+  if {$source eq ""} {
+    lappend unsourced $pin
+  } else {
+    lappend wanted [list [expr {$slice_x + [slice_pin_x $source]}] $port $pin]
+  }
+}
+set x [expr {$slice_x + [slice_pin_x wo_grant] - 0.192 * [llength $unsourced]}]
+foreach pin $unsourced {
+  lappend wanted [list $x 0 $pin]
+  set x [expr {$x + 0.192}]
 }
 set next $strip_max
 foreach entry [lsort -real -index 0 [lsort -index 1 $wanted]] {
