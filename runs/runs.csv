@@ -168,3 +168,9 @@ r19e,rpe_top,route,,,,34662,47861,8264.7,85.6,48681,five detailed passes on r18e
 r19e,rpe_top,final,-11205.0,-6040388.6,-2441.2,34662,47861,8264.7,85.6,48681,extracted; GDS with the partitions' streams; -9449.5 ps of setup and -2170.0 ps of hold at FF (r18e: -10963.2 and -2433.6 ps at SS)
 r19e,rpe_top,signoff,-11205.0,,-2441.2,34662,47861,7996.4,85.6,48683,whole sign-off run (eight jobs) alone on the machine: SIGNOFF OPEN in 1 h 51 min with the sign-off process at 24.6 GB; 21 passed; routing (61410 markers in 37 of 40 items) drc (5805 markers in 21 of 24 items in 389 of 1944 windows) lvs (430 shorts) slack ir clocks electrical and levels open
 r19e,rpe_top,flat,-11205.3,-10796889.0,-2441.2,,,,,,flat timing on the sign-off netlists and parasitics of r18a r18b and r19e (make project-checks at four threads: 48 min and 7.7 GB); top registers clocked 603.4 to 3496.2 ps at SS; R12 answer into u_slice0 -824.9 ps and miss from u_slice0 -1025.5 ps; runs/r19-flat-timing.txt
+r20a,rpe_top,grt,-17162.3,-3005615.6,-704.7,75409,,8107.4,85.5,47735,trial on 9aa2989 from a scratch worktree at eight threads: ingress pins in four groups of 161 at the beat strips' mouths; placed -286.9 ps; 4977 hold cells; west strip M3 85% of its tracks; hottest bins at channel1's mouth
+r20b,rpe_top,grt,-14665.3,-11204664.6,-3016.6,107731,,7935.3,85.4,46259,trial as r20a with each group's FIFO entries and spine flops held to the west strip beside the group and the mouth (90 um) and the decoder's copied bits in the north group; placed -238.9 ps; bins at the mouths' west ends at two to four times their M2 and M3 tracks
+r20c,rpe_top,grt,-23207.8,-2544083.4,-2014.9,127901,,7843.9,85.3,45409,trial as r20b with the groups held to the mouths only (150 um) and r20e's write-port pins; 1583 of 5144 entries left in the west strip by legalization; bins up to seven times their M2 tracks
+r20d,rpe_top,grt,-8822.7,-6887368.3,-2882.6,44302,,8279.6,85.6,48520,trial on r19e's pins with the spine flops held in 8 um boxes over their beat pins and r20e's write-port pins (seven threads); the spine's M3 guides in the west strip rose from 15229 to 19477 um
+r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r19e's floorplan with the 52 unsourced write-port pins four M5 tracks apart west of wo_grant (seven threads); placed -142.3 ps; tree -214.7 ps; 5742 hold cells; the same routes with region adjustments of 0.5 on M3 and M5 in the west and middle strips
+r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity

@@ -90,6 +90,15 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   and levels open on their rows in `signoff/pending`), the top's first whole run with a
   report. Its lvs traced the partitions to their pins without checking inside them, so the
   earlier belief that it traced the slices' layouts was wrong.
+- The top's floorplan was tried five ways up to global routing (runs r20a to r20f,
+  `runs/r20-top-floorplan-trials.rst`). Grouping the ingress pins and their FIFO bits at the
+  mouths of the beat strips raised CUGR's overflow from 34,662 to between 75,409 and 127,901,
+  and holding the spine flops over their beat pins left the spine's wires in the west strip.
+  The write-port pins that no slice pin feeds now stand west of `wo_grant`, and M3 and M5 are
+  held back at global routing, which brings the west strip's M3 guides from 92% to 66% of its
+  tracks and setup on the global routes from -11,515.0 ps (r19e) to -4,951.6 ps (r20f),
+  commit 214fb3b. The flow's final summary counts filler cells in its SLVT share (70.6% for
+  the slice); the target's figure is the target check's.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
   (`make project-checks`, `runs/r19-flat-timing.txt`): they fail, as the top's detoured routes
