@@ -54,7 +54,7 @@ tracks, without adjustments.
 - r20d: r19e's pins, with the spine flops held in boxes 8 um wide over their slices' beat
   pins, in the beat strip nearest to the pin of their bit, and the write ports' pins as in
   r20e.
-- r20e: r19e's floorplan, with the write ports' 52 pins that no slice pin feeds (valids,
+- r20e: r19e's floorplan, with the write ports' 76 pins that no slice pin feeds (valids,
   readies, responses and constant fields) in a row four M5 tracks apart west of ``wo_grant``,
   in place of packed under it with the address pins.
 - r20f: r20e's tree routed again with M3 at 0.5 and M5 at 0.35 in place of 0.2 and 0.15
@@ -74,9 +74,11 @@ r20c   -228.3     -521.8     4,488  127,901    -23,207.8  92 / 69 / 55   71 / 10
 r20d   -142.3     -236.6     5,344  44,302     -8,822.7   92 / 73 / 63   22 / 67 / 71
 r20e   -142.3     -214.7     5,742  30,674     -8,890.2   92 / 72 / 62   11 / 56 / 58
 r20f   (r20e)     (r20e)     5,742  44,415     -4,951.6   66 / 59 / 65   11 / 5 / 98
+r20h   (r20e)     (r20e)     5,742  58,418     -7,448.0   66 / 60 / 66   22 / 6 / 14
 ====== ========== ========== ====== ========== ========== ============== ==============
 
-r19e's placement and tree are r18e's. r20f's overflow counts against the smaller capacity
+r20h is r20f with M4 at 0.3 in place of 0.15. r19e's placement and tree are r18e's. The
+overflow of r20f and r20h counts against the smaller capacity
 that its adjustments leave, so it does not compare with the others; the guide demand does,
 since it counts every track.
 
@@ -103,12 +105,17 @@ rather than straight over the slices on M7. Only holding back M3 and M5 as a who
 moved them: the west strip's M3 fell to 66% of its tracks and the middle strip's to 46%,
 M3 bins over 100% from 56 to 5, and setup on the global routes gained 3.9 ns. The hot bins
 left are M4 in the south strip (x 81 to 92 um and 313 to 329 um) and at channel2's mouth,
-and the hold cells on the spine remain.
+and the hold cells on the spine remain. Holding back M4 as well (r20h) cleared most M4 bins
+(98 to 14) but doubled the M2 bins and cost 2.5 ns of setup on the global routes, so M4
+stays at 0.15.
 
 The write-port pins (r20e) gain little alone (overflow 30,674 against 34,662, setup on the
 global routes -8,890.2 against -11,515.0 ps) and are kept. Commit 214fb3b takes r20e's pin
-row and r20f's adjustments into the flow; the top is being built again from its floorplan at
-eight threads (r20g), up to global routing in this session.
+row and r20f's adjustments into the flow. ``make grt-rpe_top`` then built the top again from
+its floorplan at eight threads (r20g, 47 min, 2.7 GB at most) and gave r20e's placement and
+tree and r20f's global routes exactly: placed -142.3 ps, -214.7 ps after the tree with 5,742
+hold cells, overflow 44,415 and -4,951.6 ps and -2,063.1 ps of hold on the global routes.
+The thread count changed from seven to eight between them without changing a figure.
 
 Other findings
 --------------

@@ -172,5 +172,7 @@ r20a,rpe_top,grt,-17162.3,-3005615.6,-704.7,75409,,8107.4,85.5,47735,trial on 9a
 r20b,rpe_top,grt,-14665.3,-11204664.6,-3016.6,107731,,7935.3,85.4,46259,trial as r20a with each group's FIFO entries and spine flops held to the west strip beside the group and the mouth (90 um) and the decoder's copied bits in the north group; placed -238.9 ps; bins at the mouths' west ends at two to four times their M2 and M3 tracks
 r20c,rpe_top,grt,-23207.8,-2544083.4,-2014.9,127901,,7843.9,85.3,45409,trial as r20b with the groups held to the mouths only (150 um) and r20e's write-port pins; 1583 of 5144 entries left in the west strip by legalization; bins up to seven times their M2 tracks
 r20d,rpe_top,grt,-8822.7,-6887368.3,-2882.6,44302,,8279.6,85.6,48520,trial on r19e's pins with the spine flops held in 8 um boxes over their beat pins and r20e's write-port pins (seven threads); the spine's M3 guides in the west strip rose from 15229 to 19477 um
-r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r19e's floorplan with the 52 unsourced write-port pins four M5 tracks apart west of wo_grant (seven threads); placed -142.3 ps; tree -214.7 ps; 5742 hold cells; the same routes with region adjustments of 0.5 on M3 and M5 in the west and middle strips
+r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r19e's floorplan with the 76 unsourced write-port pins four M5 tracks apart west of wo_grant (seven threads); placed -142.3 ps; tree -214.7 ps; 5742 hold cells; the same routes with region adjustments of 0.5 on M3 and M5 in the west and middle strips
 r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity
+r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M4 at 0.3 as well (seven threads): M4 bins over 100% 14 (98) but M2 bins 22 (11); not kept
+r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail

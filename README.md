@@ -97,7 +97,8 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   The write-port pins that no slice pin feeds now stand west of `wo_grant`, and M3 and M5 are
   held back at global routing, which brings the west strip's M3 guides from 92% to 66% of its
   tracks and setup on the global routes from -11,515.0 ps (r19e) to -4,951.6 ps (r20f),
-  commit 214fb3b. The flow's final summary counts filler cells in its SLVT share (70.6% for
+  commit 214fb3b. The top was built again on them up to global routing (r20g, the same
+  figures), and is not yet routed in detail. The flow's final summary counts filler cells in its SLVT share (70.6% for
   the slice); the target's figure is the target check's.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
