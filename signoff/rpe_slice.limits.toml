@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 68500
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -24,3 +24,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 35400

@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 34000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -47,3 +47,7 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_packet_cycles"
 max = 65.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 200000
