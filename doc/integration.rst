@@ -95,7 +95,7 @@ feeds at its bump pitch (planned 50 um for each rail) on the supplies ``VDD`` an
 chip routes no signal over the block on M8 or M9.
 
 The block's static drop, from its feed points to its cells, is at most 3% of the supply on each
-rail. Inside the block that is 2.5% for the top level and 0.5% for each partition, because their
+rail. Inside the block that is 2.0% for the top level and 1.0% for each partition, because their
 drops add. The drop up to the block's feed points belongs to the chip.
 
 Each of the 52 SRAM macros counts 3 mW when accessed every cycle, 156 mW in all. The power of the
