@@ -62,9 +62,33 @@ proc report_stage {stage} {
   }
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+  # THRESHOLD VOLTAGES
+  # The SLVT share counts the cells that the target check counts: standard cells with a
+  # signal pin, so fillers, decaps, taps and macros are left out.
+  set logic_masters [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+      }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          dict set logic_masters [$master getName] 1
+          break
+        }
+      }
+    }
+  }
+  set logic_cells 0
   set slvt 0
   foreach inst [$block getInsts] {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $logic_masters $name]} {
+      continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     }
   }
@@ -80,7 +104,7 @@ proc report_stage {stage} {
     cells $cells cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
     core_area_um2 [format %.1f $core_area] \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
-    slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]]
+    slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $logic_cells)}]]]
   set file [open $out/reports/${stage}_summary.txt w]
   dict for {key value} $summary {
     puts $file "$key $value"

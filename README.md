@@ -100,8 +100,9 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   held back at global routing, which brings the west strip's M3 guides from 92% to 66% of its
   tracks and setup on the global routes from -11,515.0 ps (r19e) to -4,951.6 ps (r20f),
   commit 214fb3b. The top was built again on them up to global routing (r20g, the same
-  figures), and is not yet routed in detail. The flow's final summary counts filler cells in its SLVT share (70.6% for
-  the slice); the target's figure is the target check's.
+  figures), and is not yet routed in detail. The flow's stage summaries count their SLVT
+  share over the cells that the target check counts, without fillers, decaps and taps: 10.8% for
+  r18b's final slice, where the summary had read 70.6% with its fillers.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
   (`make project-checks`, `runs/r19-flat-timing.txt`): they fail, as the top's detoured routes
