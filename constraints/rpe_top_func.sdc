@@ -69,8 +69,11 @@ set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
-# rst_n is asynchronous at the pin and feeds only the first stage of the reset synchronizer, so it gets no input delay.
-# Its wire to that stage is bounded to one period, so the reset is seen by the edge after it changes.
+# rst_n is asynchronous at the pin and feeds only the first stage of the reset synchronizer. It takes the
+# ordinary 40% input delay all the same, because without a clocked arrival that stage is an unconstrained endpoint.
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# The input delay and the wire to that stage are bounded to one period, so the reset is seen by the edge after it changes.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 # The synchronizer takes rst_n at any time relative to the clock, so its hold check is cut.
 set_false_path -hold -from [get_ports rst_n]
