@@ -38,7 +38,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 311,000 (4 x 68,453 + 33,805 + 3,192 = 310,809) | r13a, r13b, r13e, 5555f7a |
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, 6940f03 |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -142.3 ps, TNS -2.43 ns (-157.0 ps in r17h, -50.7 ps in r13e) | r20g, 214fb3b |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | IR drop, rpe_slice | at most 1.0% | 0.999% on VDD and 0.951% on VSS | r18b, 3d96911 |
