@@ -9,6 +9,17 @@ gds = "build/rpe_slice/final.gds"
 
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The top holds the functional ports still while the chains shift, and the shift constraints
+# give every port the same 80% of the scan period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_pct = [0.0, 80.0]
 output_pct = [0.0, 80.0]
 driver = "BUFx4_ASAP7_75t_R"
