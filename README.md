@@ -50,7 +50,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r18a and r18b, 3d96911; rpe_top r19e, bdd9dd4 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r18a and r18b, 3d96911; rpe_top r19e, bdd9dd4 |
 | flat timing across the hierarchy | no failing path | fails: -11,205.3 ps setup and -2,441.2 ps hold at SS in the func mode; R12's answer into u_slice0 at -824.9 ps setup and its miss from u_slice0 at -1,025.5 ps; the top's register clocks spread over 2,892.8 ps | `make project-checks` on r18a, r18b and r19e, 6bc9e92 (`runs/r19-flat-timing.txt`; r18's in `runs/r18-flat-timing.txt`) |
 
 ## Status
@@ -68,7 +68,8 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   router violations (120 in r17b), all over the write-combining tag table, and it reads
   -655.2 ps of setup and -260.5 ps of hold at SS at sign-off. Its whole sign-off run is OPEN,
   20 checks passed and the other seven (routing, ir, drc, lvs with 5 shorts, slack, clocks,
-  electrical) open on their rows in `signoff/pending`. A routing ECO stage
+  electrical) open. All but ir stand on their rows in `signoff/pending`, and ir's 0.999% is
+  within the partition's share of 1.0% that followed. A routing ECO stage
   (`flow/lib/eco_route.tcl`) was tried on it and stopped: the router's first pass covered the
   whole die again, so the stage runs only where a level sets `route_eco 1`, and none does.
   A trial that holds every other net as fixed metal (`scripts/eco_route_held.tcl`, runs
