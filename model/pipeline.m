@@ -164,6 +164,8 @@ var
   bitmap_out: Bits;
   packet_count: array [Entry] of PacketCount;
   message_error: array [Entry] of boolean;
+  mark_valid: boolean;            -- error mark of an S4 slot, applied one cycle later
+  mark_entry: Entry;
   completion: array [Entry] of Completion;
 
   -- WRITE-COMBINING BUFFER (one index)
@@ -530,7 +532,14 @@ var
   kept: SkidCount;
   bitmap_before: array [Entry] of Bits;
   rowvalid_before: array [Entry] of boolean;
+  next_mark_valid: boolean;
+  next_mark_entry: Entry;
 begin
+  if mark_valid then
+    message_error[mark_entry] := true;
+  end;
+  next_mark_valid := false;
+  undefine next_mark_entry;
   bitmap_before := bitmap_sram;
   rowvalid_before := bitmap_rowvalid;
   frozen := Frozen();
@@ -716,7 +725,8 @@ begin
         if answer_ok then
           n5.frame := answer_frame;
         else
-          message_error[s4.entry] := true;
+          next_mark_valid := true;
+          next_mark_entry := s4.entry;
           for i: Lane do n5.lanes[i] := false; end;
           undefine n5.frame;
         end;
@@ -1079,6 +1089,12 @@ begin
   end;
 
   s0 := n0; s1 := n1; s2 := n2; s3 := n3; s4 := n4; s5 := n5; s6 := n6;
+  mark_valid := next_mark_valid;
+  if next_mark_valid then
+    mark_entry := next_mark_entry;
+  else
+    undefine mark_entry;
+  end;
   Refresh();
 end;
 
@@ -1114,6 +1130,8 @@ ruleset sc: Scenario do
       completion[e] := Open;
       counter[e] := 0;
     end;
+    mark_valid := false;
+    undefine mark_entry;
     EmptySlot(link_steer);
     EmptySlot(link_spine);
     for j: SkidIndex do EmptySlot(skid[j]); end;

@@ -65,7 +65,7 @@ module rpe_slice_tracker (
   logic        pending_side;
   logic [5:0]  pending_side_entry;
   logic [1:0]  pending_sum;
-  logic [63:0] pending_s4_bit;               // one-hot pending entry, zero without a count
+  logic [63:0] pending_s4_bit;               // one-hot pending entry
   logic [63:0] pending_side_bit;             // one-hot pending entry
   logic [8:0]  total_up;
 
@@ -85,6 +85,7 @@ module rpe_slice_tracker (
   logic [8:0]  counter_up2 [64];
   logic [8:0]  counter_less [64];
   logic [63:0] counter_one;
+  logic [63:0] s4_up;
   logic [63:0] side_up;
   logic [63:0] step_up;
   logic [63:0] step_up2;
@@ -95,6 +96,8 @@ module rpe_slice_tracker (
   logic [63:0] counter_busy;                 // counter not zero
   logic [8:0]  total;
   logic [8:0]  total_next;
+  logic        error_mark_q;                 // error mark, applied one cycle late
+  logic [63:0] error_bit_q;                  // one-hot entry of the error mark
   logic [63:0] error_flag;
   logic [63:0] complete_flag;
 
@@ -119,20 +122,19 @@ module rpe_slice_tracker (
 
   // INPUT AND COUNT REGISTERS
   // The pending entries and the response entry are also kept one-hot, so the 64 counters do not
-  // decode them. The S4 count and the response are cleared from their one-hot copies when absent.
-  // The side count keeps its flag apart, because it is decided late from the register-file data.
+  // decode them. The response is cleared from its one-hot copy when absent. Both counts keep
+  // their flags apart, because the S4 count comes from the stall decode and the side count from
+  // the register-file data, both late, and each flag then loads a single flop.
   always_ff @(posedge clk) begin
     if (!rst_n[4]) begin
       pending_s4       <= 1'b0;
       pending_side     <= 1'b0;
-      pending_s4_bit   <= '0;
       resp_bit_p       <= '0;
       resp_valid_q     <= 1'b0;
       resp_valid_p     <= 1'b0;
     end else begin
       pending_s4       <= count_s4;
       pending_side     <= count_side;
-      pending_s4_bit   <= count_s4 ? (64'd1 << count_s4_entry) : 64'd0;
       resp_bit_p       <= resp_valid_q ? (64'd1 << resp_entry_q) : 64'd0;
       resp_valid_q     <= resp_valid;
       resp_valid_p     <= resp_valid_q;
@@ -141,6 +143,7 @@ module rpe_slice_tracker (
 
   always_ff @(posedge clk) begin
     pending_s4_entry    <= count_s4_entry;
+    pending_s4_bit      <= 64'd1 << count_s4_entry;
     pending_side_entry  <= count_side_entry;
     pending_side_bit    <= 64'd1 << count_side_entry;
     resp_entry_q        <= resp_entry;
@@ -173,11 +176,12 @@ module rpe_slice_tracker (
       counter_less[e] = counter[e] - 9'd1;
       counter_one[e]  = (counter[e] == 9'd1);
       counter_down[e] = resp_bit_p[e] && counter_busy[e];
+      s4_up[e]        = pending_s4 && pending_s4_bit[e];
       side_up[e]      = pending_side && pending_side_bit[e];
-      step_up2[e]     = pending_s4_bit[e] && side_up[e] && !counter_down[e];
-      step_up[e]      = ((pending_s4_bit[e] ^ side_up[e]) && !counter_down[e])
-                     || (pending_s4_bit[e] && side_up[e] && counter_down[e]);
-      step_down[e]    = !pending_s4_bit[e] && !side_up[e] && counter_down[e];
+      step_up2[e]     = s4_up[e] && side_up[e] && !counter_down[e];
+      step_up[e]      = ((s4_up[e] ^ side_up[e]) && !counter_down[e])
+                     || (s4_up[e] && side_up[e] && counter_down[e]);
+      step_down[e]    = !s4_up[e] && !side_up[e] && counter_down[e];
       step_none[e]    = !(step_up2[e] || step_up[e] || step_down[e]);
       counter_next[e] = (counter_up[e] & {9{step_up[e]}})
                       | (counter_up2[e] & {9{step_up2[e]}})
@@ -215,6 +219,21 @@ module rpe_slice_tracker (
   end
 
   // ERROR AND COMPLETE FLAGS
+  // The mark of a failed S4 slot comes from the stall decode, so it is registered with its entry
+  // one-hot and sets the flag a cycle later. Every slot of a message has left S6 before its
+  // completion starts, so the flag is still settled several cycles before the message is ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n[5]) begin
+      error_mark_q <= 1'b0;
+    end else begin
+      error_mark_q <= error_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_bit_q <= 64'd1 << error_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n[5]) begin
       error_flag    <= '0;
@@ -223,7 +242,7 @@ module rpe_slice_tracker (
       for (int e = 0; e < 64; e++) begin
         if (clear && message_bit[e]) begin
           error_flag[e] <= 1'b0;
-        end else if ((error_mark && (error_entry == 6'(e)))
+        end else if ((error_mark_q && error_bit_q[e])
                   || (counter_down[e] && resp_error_p)) begin
           error_flag[e] <= 1'b1;
         end
@@ -386,10 +405,12 @@ module rpe_slice_tracker (
       assert (message_bit == (64'd1 << message));
       assert (done_valid == done_held);
       assert (({1'b0, total} + {8'd0, pending_sum}) <= 10'd256);
-      assert (pending_s4_bit == (pending_s4 ? (64'd1 << pending_s4_entry) : 64'd0));
+      assert (!pending_s4 || pending_s4_bit == (64'd1 << pending_s4_entry));
       assert (!pending_side || pending_side_bit == (64'd1 << pending_side_entry));
       assert (resp_bit_p == (resp_valid_p ? (64'd1 << resp_entry_p) : 64'd0));
       assert (!(complete_valid && complete_flag[complete_entry]));
+      assert (!(error_mark && clear && (error_entry == message)));
+      assert (!(error_mark && (state != IDLE) && (error_entry == message)));
       for (int e = 0; e < 64; e++) begin
         assert (counter[e] <= 9'd256);
       end
