@@ -50,10 +50,10 @@ module rpe_slice_outq #(
   logic             push;
   logic [WIDTH-1:0] push_word;
   logic [2:0]       count;
-  logic [2:0]       count_inverse;
+  logic [2:0]       count_port_n;          // inverted port register of the count
   logic             head_valid;
   logic             head_wait;
-  logic [WIDTH-1:0] head_word;
+  logic [WIDTH-1:0] head_word_n;           // inverted head
   logic             head_load;
   logic [WIDTH-1:0] head_next;
   logic             body_empty;
@@ -125,7 +125,9 @@ module rpe_slice_outq #(
   // HEAD
   // The head register drives the ports. Its next value does not depend on the grant, which only
   // enables its clock and moves the read pointer. An empty head is loaded whenever a line could
-  // enter, so the grant meets only flops in the clock-gate enable.
+  // enter, so the grant meets only flops in the clock-gate enable. The head is stored inverted,
+  // because the library's flops have only an inverted output, which then drives the pin with no
+  // gate between.
   assign head_wait = !head_valid && (s4_full || side_held);
   assign head_load = wo_grant || head_wait;
   assign head_next[WIDTH-1:WIDTH/2] = body_empty_q ? push_word[WIDTH-1:WIDTH/2]
@@ -141,9 +143,15 @@ module rpe_slice_outq #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_word <= head_next;
+    head_word_n <= ~head_next;
   end
 
+  assign wo_line  = ~head_word_n[WIDTH-1 -: 42];
+  assign wo_data  = ~head_word_n[WIDTH-43 -: 512];
+  assign wo_strb  = ~head_word_n[69:6];
+  assign wo_entry = ~head_word_n[5:0];
+
+  // COUNT
   // The grant arrives late from the top, so it only reaches clock-gate enables, each through one
   // gate. The count changes when a push and a grant do not meet, and then by one either way. The
   // top holds the grant low while the slice is in reset, so the reset enables the count gate.
@@ -157,25 +165,20 @@ module rpe_slice_outq #(
     .gated_clk   (count_clk)
   );
 
-  // The logic reads its own copy of the count, kept inverted so that synthesis cannot merge it
-  // with the port register. The port register then drives its pin alone and is placed beside it.
+  // The port register is kept inverted so that synthesis cannot merge it with the logic's copy.
+  // It then drives its pin alone from the flop's output and is placed beside it.
   always_ff @(posedge count_clk) begin
-    wo_count      <= count_next;
-    count_inverse <= ~count_next;
-    body_empty_q  <= (count_next < 3'd2);
-    body_used_q   <= (count_next >= 3'd2);
+    count_port_n <= ~count_next;
+    count        <= count_next;
+    body_empty_q <= (count_next < 3'd2);
+    body_used_q  <= (count_next >= 3'd2);
   end
 
-  assign count       = ~count_inverse;
+  assign wo_count    = ~count_port_n;
   assign queue_count = count;
 
   // The count includes the head, so the head and body occupancy follow from it.
   assign head_valid = (count != 3'd0);
-
-  assign wo_line  = head_word[WIDTH-1 -: 42];
-  assign wo_data  = head_word[WIDTH-43 -: 512];
-  assign wo_strb  = head_word[69:6];
-  assign wo_entry = head_word[5:0];
 
   // BODY
   // The body entries are the count less one, from the read pointer on, so a push goes to the slot
