@@ -55,8 +55,9 @@ deliver a slot.
      - slot fields, beat data and byte enables, shift, set
    * - S1
      - The translation SRAM output holds the slot's row, and the valid bits of its set are
-       selected. Data and byte enables are rotated by whole 8-byte words.
-     - row (256 bits) with the valid bits, word-rotated data
+       selected. Data are rotated by whole 8-byte words under a word select decoded in S0, byte
+       enables by the whole shift, and the byte select and the merge selects of S2 are decoded.
+     - row (256 bits) with the valid bits, word-rotated data, line masks and selects
    * - S2
      - Data are rotated by bytes and the residual's bytes are merged below the shift. The residual
        register is written.
@@ -186,10 +187,39 @@ lookup.
 Byte rotator
 ------------
 
-Beat byte i goes to line position (i + s) mod 64, where s is the offset's bits [5:0]. S1 rotates by
-s[5:3] whole 8-byte words and S2 by s[2:0] bytes. The result gives the slot's line at positions s
-to 63 and the spill at positions 0 to s - 1. The residual register is written at the end of S2 by
-every beat slot, with the spill bytes and their enables as its mask.
+Beat byte i goes to line position (i + s) mod 64, where s is the offset's bits [5:0]. S1 rotates
+the data by s[5:3] whole 8-byte words and S2 by s[2:0] bytes. The result gives the slot's line at
+positions s to 63 and the spill at positions 0 to s - 1. The residual register is written at the
+end of S2 by every beat slot, with the spill bytes and their enables as its mask.
+
+Neither rotate stage decodes the shift for its data. S0 decodes s[5:3] into a one-hot word select,
+which S1 keeps in one copy for each line word (8 x 8 bits), so that each copy drives 64 data bits
+near its word. Everything else that the shift decides for a byte is worked out in S1 and
+registered with the word-rotated data, so S2 holds only a one-hot 8-way select and a 2-way merge
+per byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - S2 register
+     - bits
+     - contents
+   * - ``s2_byte_select``
+     - 8 x 8
+     - one-hot s[2:0], one copy for each line word, so that each copy drives 64 bits
+   * - ``s2_use_residual``
+     - 64
+     - the position takes the residual: a flush slot, or a position below s in a slot that
+       continues the previous beat
+   * - ``s2_own_mask``
+     - 64
+     - the slot's rotated byte enables at positions s to 63
+   * - ``s2_spill_mask``
+     - 64
+     - the rotated byte enables below s, the residual's next mask
+
+The byte enables are only 64 bits, so S1 rotates them by the whole shift at once. The line mask
+is the residual's mask where the residual is taken, and the own mask elsewhere.
 
 Translation cache
 -----------------
@@ -389,6 +419,9 @@ or not the grant is high. The head and body occupancy follow from the count, whi
 head. Whether the body is empty is also registered beside the count, in two flops (one inverted)
 that select half of the head's next value each.
 
+The library's flops have only an inverted output, so the head is stored inverted and each flop
+drives its pin with no gate after it. The same holds for the port register of ``wo_count``.
+
 The grant arrives late from the top, so it reaches only three clock-gate enables, each through a
 single gate whose other input is a flop or a short decode:
 
@@ -411,10 +444,11 @@ into the body goes to the slot after the body's entries, (read pointer + count -
 as well, where nothing is stored. The top holds the grant low while the slice is in reset.
 
 ``wo_count`` and ``done_valid`` have their own registers, which drive only their pins and are
-placed beside them. The logic reads a second register of ``wo_count``, kept inverted so that
-synthesis cannot merge the two. Its view of ``done_valid`` comes from a flag set when an event is
-loaded and from ``done_ack`` registered at the pin, so its logic is not shared with the port
-register and ``done_ack`` reaches the port register through a single gate.
+placed beside them. The logic reads a second register of ``wo_count``, and the port register is
+the inverted one, so that synthesis cannot merge the two. Its view of ``done_valid`` comes from
+a flag set when an event is loaded and from ``done_ack`` registered at the pin, so its logic is
+not shared with the port register and ``done_ack`` reaches the port register through a single
+gate.
 
 The top grants where ``wo_count`` less its previous grant is above zero, and the slice does not
 count a pop in its room check. At depth 1 a line therefore leaves every third cycle, at depth 2 two
@@ -450,12 +484,17 @@ A line is counted for its entry when it is pushed, never for an empty mask:
      - its read data are captured, one cycle after the sweep read
      - message being completed
 
-A count is registered in that cycle, with its entry in binary and one-hot (all zero without an
-S4 count), and added to the entry's 9-bit counter in the next. Each counter forms its sums for +1, +2
-and -1 from its own flops, and the counts and the response only select one of them. A write
+A count is registered in that cycle, with its entry in binary and one-hot, and added to the
+entry's 9-bit counter in the next. Both counts keep their flag apart from the one-hot entry, which
+is loaded in every cycle, so the late flag from the stall decode or the register-file data loads
+one flop and not 64. Each counter forms its sums for +1, +2 and -1 from its own flops, and the
+counts and the response only select one of them. A write
 response is registered at the pin and once more beside the counters, there with its entry one-hot,
 and then decrements its entry's counter, and one with ``resp_error`` marks the entry in error. A
-response for an entry whose counter is zero changes nothing and becomes a done event of kind 1. A
+response for an entry whose counter is zero changes nothing and becomes a done event of kind 1.
+The mark of an S4 slot that fails is registered in the same way, a flag and its entry one-hot,
+and sets the entry's error flag one cycle later. Every slot of a message leaves S6 before the
+message's completion starts, so the flag is settled long before the message is ready. A
 slice total of counted lines is kept as well, and the freeze at a total above 250 leaves room for
 the two counts in the register and two more that can start, so no counter passes 256.
 
@@ -626,17 +665,19 @@ the loads below (flops and clock-gate enables reached through the reset logic).
      - row-valid and count-known flags
      - 128
    * - ``queue_reset_n``
-     - count and its copy, body read pointer, selects, side buffer flag, two clock-gate enables
+     - count and its port register, body read pointer, selects, side buffer flag, two clock-gate
+       enables
      - 15
    * - ``tracker_reset_n[0]`` to ``[3]``
      - counters and busy flags of entries 0 to 15, 16 to 31, 32 to 47 and 48 to 63
      - 160 each
    * - ``tracker_reset_n[4]``
-     - pending counts and their one-hot entries, response valids, total and its limits
-     - 144
+     - pending counts, the response's one-hot entry, response valids, total and its limits
+     - 80
    * - ``tracker_reset_n[5]``
-     - error and complete flags, completion sequence with its message, stray flag, done valid
-     - 206
+     - error mark, error and complete flags, completion sequence with its message, stray flag,
+       done valid
+     - 207
 
 The top's units and the region table clear one edge earlier. The top's note on reset shows why
 the later edge of the slice is not seen at the pins.
@@ -655,8 +696,8 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 3.
      - 1,930
    * - residual control and stage fields with valids
      - 320
-   * - rotator (S1 to S4 line data, residual data)
-     - 2,900
+   * - rotator (S1 to S4 line data, S1 and S2 selects, S2 masks, residual data)
+     - 3,150
    * - translation cache (valid bits and their fill write, rows of S2 to S4, answer and its S4
        copy, frame copy, miss)
      - 1,220
@@ -669,11 +710,11 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 3.
      - 790
    * - write-out queue (3 x 624), side buffer (624)
      - 2,500
-   * - counters, one-hot count entries, flags, completion with its one-hot message, done
-       registers
-     - 1,035
+   * - counters, one-hot count and error entries, flags, completion with its one-hot message,
+       done registers
+     - 1,100
    * - total
-     - about 17,800
+     - about 18,100
 
 Each queue entry adds 624 flops.
 
@@ -696,6 +737,6 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
 * No line enters a full queue, no grant meets an empty queue, and the side buffer never
   overflows.
 * No counter passes 256, the total with the count register stays within 256, and no message
-  completes twice.
+  completes twice. No S4 slot marks an error for the message being completed.
 * ``done_ack`` comes only with ``done_valid``.
 * Each port register equals the logic's copy (``wo_count``, ``done_valid``).

@@ -774,3 +774,13 @@ so the latch and ``scan_out[7]`` hold zero with or without the mutant from a sta
 proof cuts latches out, so it cannot show this. No bench was written for it: a test would need
 a scan output that is not constant in the RTL, or a latch that starts at one. It is listed here
 as a survivor and not answered.
+
+Survivor after the slice's retime
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retime of the rotator, the tracker's count and error registers and the queue's port
+registers changed the slice's draw. ``signoff run signoff/rpe_slice.toml --only mutants -j 3`` caught 29
+of 30 and 20 of 20. Three mutants of the draw fall in the new S2 selects and masks of the
+rotator, and the benches catch all three. The survivor is slice 26, the count of a response event
+that reads 2 instead of 0, which is slice 21 and 25 of the earlier draws and is left unanswered
+for the reason given there.
