@@ -176,3 +176,5 @@ r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r1
 r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity
 r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M4 at 0.3 as well (seven threads): M4 bins over 100% 14 (98) but M2 bins 22 (11); not kept
 r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail
+r21a,rpe_slice,place,-474.4,-90014.1,-7.2,,,12450.6,55.1,71282,retimed rotator tracker and queue with the queue's count and read pointer clocked every cycle (two threads; 44 min; 1.4 GB): rotator S2 to S3 +341.3; tracker -317.6 at pending_s4; wo_grant to count_port_n[1] -283.7 and S1 to S2 -252.8; not kept
+r21b,rpe_slice,place,-341.5,-40802.9,-7.2,,,12526.9,55.3,71030,r21a with the three queue clock gates back and the S1 word select one-hot per line word (two threads; 36 min; 1.5 GB): rotator S2 to S3 +367.6 and S1 to S2 +36.9; tracker -341.5 at pending_s4 from queue_count through the stall decode; wo_grant +50.2; wo outputs -9.1

@@ -27,16 +27,16 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 16be8b9 |
 | bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71 |
 | mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71 |
-| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, 357f8a8 |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, 02a51a3 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
-| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 357f8a8 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 02a51a3 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,453 with buffers | r13b, 5555f7a |
+| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,272 with buffers (68,453 in r13b) | r21b, 02a51a3 |
 | synthesized cells, rpe_region_table | at most 57,000 | 3,192 | r13a, 5555f7a |
 | synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r13e, 5555f7a |
 | total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, 6940f03 |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -341.5 ps (-620.3 ps in r16j, -522.9 ps in r13b) | r21b, 02a51a3 |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
@@ -57,6 +57,10 @@ Not signed off. RTL freeze is declared at commit 12c6d06, with one change since,
 every level is at full size and passes its bench, coverage and mutant bars. The second pass
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
+- The slice's rotator, tracker and write-out queue were retimed on the RTL since, with the same
+  cycles at the ports (run r21, `runs/r21-slice-retime.rst`). Placed at SS the slice reads
+  -341.5 ps in place of -620.3 ps (r16j), and its worst paths now run from the queue's count
+  through the stall decode. No later stage was built from this RTL.
 - The region table is signed off: its whole sign-off run ends SIGNOFF PASS (run r16a, commit
   1e7065b, again with the same figures on a new machine in r17a, commit 9214f24, and in r18a,
   commit 3d96911).
