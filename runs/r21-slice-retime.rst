@@ -97,4 +97,6 @@ Open and unchecked
   where an SDFHx1 drives 9.4 fF to its output buffer. Sizing is left to the repair after the
   tree. At r18b's final stage the head's clock also arrived 101 ps after the mean (740.6
   against 639.3 ps), which placement does not show either.
-- No stage after placement ran on this RTL, and gatesim and equiv were not run.
+- No stage after placement ran on this RTL, so gatesim, equiv and the checks on the final
+  netlist were not run. The four-state simulation (``scripts/four_state_sim.sh``) passes on it
+  with no unknown control output in 822 cycles.
