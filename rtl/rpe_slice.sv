@@ -1,6 +1,6 @@
 // Placement slice that writes one line slot per cycle and reports completed messages.
 module rpe_slice #(
-  parameter int WRITE_QUEUE_DEPTH = 3
+  parameter int WRITE_QUEUE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -164,24 +164,53 @@ module rpe_slice #(
   logic [41:0]  s4_physical;
   logic         fill_have;
 
-  // stalls
+  // stalls of this cycle, decoded from flops for the checks and the queue's input select
   logic         s4_push_possible;
   logic         side_can_move;
   logic         freeze_queue;
   logic         freeze_side;
   logic         freeze_total;
   logic         freeze_early;
-  logic         freeze;
   logic         sweep_allow;
   logic         bitmap_hold;
   logic         s4_hold;
+  logic         s4_missed;
+
+  // stalls of the next cycle
+  logic         s4_valid_next;
+  logic         s4_push_possible_next;
+  logic         take_side;
+  logic         queue_push;
+  logic [2:0]   queue_bound;
+  logic         side_held_next;
+  logic         side_can_move_next;
+  logic         freeze_next;
+  logic         bitmap_hold_next;
+  logic         s4_wait_next;
+  logic         combine_hold_next;
+  logic         s4_hold_next;
+  logic         move_next;
+
+  // registered stall copies, one per group of loads
+  logic         stage_move;
+  logic         former_move;
+  logic         rotator_move;
+  logic         cache_move;
+  logic         combine_move;
+  logic         bitmap_move;
+  logic         queue_move;
+  logic         tracker_move;
+  logic         stage_freeze;
+  logic         combine_freeze;
+  logic         sweep_freeze;
+  logic         bitmap_freeze;
+  logic         tracker_freeze;
+
+  logic         freeze;
   logic         front_move;
-  logic         cache_fill;
-  logic         s0_move;
   logic         s0_read;
   logic         s4_advance;
   logic         s5_advance;
-  logic         s6_advance;
 
   // write-combining buffer
   logic         sweep_hold;
@@ -211,7 +240,6 @@ module rpe_slice #(
   logic [63:0]  clear_select;
   logic         total_high;
   logic         total_high_next;
-  logic         total_high_n;
   logic         s4_full_next;
   logic         s5_may_push_next;
   logic         total_low;
@@ -251,7 +279,7 @@ module rpe_slice #(
     .head_data       (head_data),
     .head_select     (head_select),
     .entry_control   (entry_control),
-    .move            (s0_move),
+    .move            (former_move && !s4_missed),
     .slot_valid      (s0_slot),
     .consume         (consume),
     .slot_flush      (s0_flush),
@@ -271,48 +299,147 @@ module rpe_slice #(
   );
 
   // STALLS
-  // Every stall is decoded from flops. A freeze stops S0 to S6 and the sweep, and is raised when the
-  // queue or the side buffer could overflow in this cycle. Up to two counts are in their register
-  // and two more can start, so the total is held at 250 to keep it within 256.
+  // The freeze and the front's move are decided one cycle ahead and kept in a flop for each group
+  // of loads, placed among them, so the decode and the wire across the slice take a whole cycle.
+  // A freeze stops S0 to S6 and the sweep, and is raised when the queue or the side buffer could
+  // overflow. Up to two counts are in their register and two more can start, so the total is
+  // held at 250 to keep it within 256.
   // Whether the S4 slot may push a full line is registered from the slot that S4 will hold, and
   // taken again from the answer when it arrives.
+  assign s4_push_possible_next = front_move ? (s3_valid && s3_full && s3_good)
+                               : fill_arrive ? (s4_valid && s4_full && fill_good)
+                               : s4_push_possible;
+
   always_ff @(posedge clk) begin
     if (!stage_reset_n) begin
       s4_push_possible <= 1'b0;
-    end else if (front_move) begin
-      s4_push_possible <= s3_valid && s3_full && s3_good;
-    end else if (fill_arrive) begin
-      s4_push_possible <= s4_valid && s4_full && fill_good;
+    end else begin
+      s4_push_possible <= s4_push_possible_next;
     end
   end
 
-  assign side_can_move    = !(s4_valid && s4_full) && (queue_count < 3'(WRITE_QUEUE_DEPTH));
-  assign freeze_queue     = (queue_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
-  assign freeze_side      = side_held && s5_may_push && !side_can_move;
-  assign freeze_total     = total_high;
-  assign freeze_early     = freeze_side || freeze_total;
-  assign freeze           = freeze_queue || freeze_early;
-  assign sweep_allow      = total_low;
+  assign side_can_move = !(s4_valid && s4_full) && (queue_count < 3'(WRITE_QUEUE_DEPTH));
+  assign freeze_queue  = (queue_count >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible;
+  assign freeze_side   = side_held && s5_may_push && !side_can_move;
+  assign freeze_total  = total_high;
+  assign freeze_early  = freeze_side || freeze_total;
+  assign sweep_allow   = total_low;
+  assign s4_missed     = s4_valid && s4_miss;
+  assign s4_hold       = s4_wait || (s4_valid && (bitmap_hold || sweep_hold || write_hold));
 
-  assign s4_hold     = s4_wait || (s4_valid && (bitmap_hold || sweep_hold || write_hold));
-  assign front_move  = !freeze && !s4_hold;
-  assign cache_fill  = front_move && s4_valid && s4_miss;
-  assign s0_move     = front_move && !cache_fill;
-  assign s0_read     = s0_move && s0_slot;
-  assign s4_advance  = front_move && s4_valid;
-  assign s5_advance  = !freeze && s5_valid;
-  assign s6_advance  = !freeze && s6_valid;
+  // The grant of this cycle arrives too late to be counted, so the next cycle's queue is taken
+  // to hold every line that it holds now and the one pushed in this cycle. At the top's grant
+  // rate the queue then streams at one line per cycle from a depth of 4.
+  assign take_side          = side_held && (queue_count < 3'(WRITE_QUEUE_DEPTH))
+                           && !(s4_valid && s4_full && !freeze_early);
+  assign queue_push         = s4_push || take_side;
+  assign queue_bound        = queue_count + 3'(queue_push);
+  assign side_held_next     = (side_held && !take_side) || side_push;
+  assign side_can_move_next = !s4_full_next && (queue_bound < 3'(WRITE_QUEUE_DEPTH));
+  assign freeze_next = ((queue_bound >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible_next)
+                    || (side_held_next && s5_may_push_next && !side_can_move_next)
+                    || total_high_next;
 
   // The packet-end hold is registered from the slots that S4 and S5 will hold, to keep it out of
   // the stall decode.
+  assign bitmap_hold_next = (front_move ? (s3_valid && s3_packet_end) : (s4_valid && s4_packet_end))
+                         && (freeze ? (s5_valid && s5_packet_end) : (s4_advance && s4_packet_end));
+
   always_ff @(posedge clk) begin
     if (!stage_reset_n) begin
       bitmap_hold <= 1'b0;
     end else begin
-      bitmap_hold <= (front_move ? (s3_valid && s3_packet_end) : (s4_valid && s4_packet_end))
-                  && (freeze ? (s5_valid && s5_packet_end) : (s4_advance && s4_packet_end));
+      bitmap_hold <= bitmap_hold_next;
     end
   end
+
+  assign s4_valid_next = front_move ? s3_valid : s4_valid;
+  assign s4_hold_next  = s4_wait_next
+                      || (s4_valid_next && (bitmap_hold_next || combine_hold_next));
+  assign move_next     = !freeze_next && !s4_hold_next;
+
+  // Synthesis merges registers that share their input, so each copy also takes its own output in
+  // a term that is always true, as the reset copies do.
+  always_ff @(posedge clk) begin
+    if (!stage_reset_n) begin
+      stage_move     <= 1'b1;
+      rotator_move   <= 1'b1;
+      stage_freeze   <= 1'b0;
+    end else begin
+      stage_move     <= move_next && (stage_move || move_next);
+      rotator_move   <= move_next && (rotator_move || move_next);
+      stage_freeze   <= freeze_next && (stage_freeze || freeze_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!former_reset_n) begin
+      former_move <= 1'b1;
+    end else begin
+      former_move <= move_next && (former_move || move_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cache_reset_n[0]) begin
+      cache_move <= 1'b1;
+    end else begin
+      cache_move <= move_next && (cache_move || move_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!combine_reset_n[0]) begin
+      combine_move   <= 1'b1;
+      combine_freeze <= 1'b0;
+    end else begin
+      combine_move   <= move_next && (combine_move || move_next);
+      combine_freeze <= freeze_next && (combine_freeze || freeze_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!combine_reset_n[1]) begin
+      sweep_freeze <= 1'b0;
+    end else begin
+      sweep_freeze <= freeze_next && (sweep_freeze || freeze_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bitmap_reset_n) begin
+      bitmap_move   <= 1'b1;
+      bitmap_freeze <= 1'b0;
+    end else begin
+      bitmap_move   <= move_next && (bitmap_move || move_next);
+      bitmap_freeze <= freeze_next && (bitmap_freeze || freeze_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!queue_reset_n) begin
+      queue_move <= 1'b1;
+    end else begin
+      queue_move <= move_next && (queue_move || move_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tracker_reset_n[4]) begin
+      tracker_move   <= 1'b1;
+      tracker_freeze <= 1'b0;
+    end else begin
+      tracker_move   <= move_next && (tracker_move || move_next);
+      tracker_freeze <= freeze_next && (tracker_freeze || freeze_next);
+    end
+  end
+
+  // stage group
+  assign freeze      = stage_freeze;
+  assign front_move  = stage_move;
+  assign s0_read     = front_move && !s4_missed && s0_slot;
+  assign s4_advance  = front_move && s4_valid;
+  assign s5_advance  = !freeze && s5_valid;
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
@@ -434,15 +561,15 @@ module rpe_slice #(
   rpe_slice_rotator u_rotator (
     .clk        (clk),
     .scan_en    (scan_en),
-    .s1_load    (s0_read),
+    .s1_load    (rotator_move && !s4_missed && s0_slot),
     .s0_data    (s0_data),
     .s0_byte_en (s0_byte_en),
     .s0_shift   (s0_shift),
     .s0_flush   (s0_flush),
     .s0_merge   (s0_merge),
-    .s2_load    (front_move && s1_valid),
-    .s3_load    (front_move && s2_valid),
-    .s4_load    (front_move && s3_valid),
+    .s2_load    (rotator_move && s1_valid),
+    .s3_load    (rotator_move && s2_valid),
+    .s4_load    (rotator_move && s3_valid),
     .s4_data    (s4_data),
     .s4_mask    (s4_mask),
     .s3_partial (s3_partial),
@@ -456,14 +583,14 @@ module rpe_slice #(
     .clk             (clk),
     .rst_n           (cache_reset_n),
     .scan_en         (scan_en),
-    .s0_read         (s0_read),
+    .s0_read         (cache_move && !s4_missed && s0_slot),
     .s0_set          (s0_set),
-    .front_move      (front_move),
+    .front_move      (cache_move),
     .s1_valid        (s1_valid),
     .s2_valid        (s2_valid),
     .s3_valid        (s3_valid),
     .s4_valid        (s4_valid),
-    .cache_fill      (cache_fill),
+    .cache_fill      (cache_move && s4_missed),
     .s3_region       (s3_region),
     .s3_page_high    (s3_line[21:16]),
     .s3_line_in_page (s3_line[9:0]),
@@ -481,6 +608,7 @@ module rpe_slice #(
     .fill_arrive     (fill_arrive),
     .fill_good       (fill_good),
     .s4_wait         (s4_wait),
+    .s4_wait_next    (s4_wait_next),
     .s4_fail         (s4_fail),
     .s4_frame        (s4_frame),
     .s4_frame_inverse (s4_frame_inverse),
@@ -491,20 +619,20 @@ module rpe_slice #(
 
   assign s4_physical  = {s4_frame, s4_line[9:0]};
   assign s4_full_next = front_move ? (s3_valid && s3_full) : (s4_valid && s4_full);
-  assign s4_push     = front_move && s4_push_possible;
+  assign s4_push      = front_move && s4_push_possible;
 
   // WRITE-COMBINING BUFFER
   rpe_slice_wcbuf u_wcbuf (
     .clk            (clk),
     .rst_n          (combine_reset_n),
     .scan_en        (scan_en),
-    .front_move     (front_move),
+    .front_move     (combine_move),
     .s3_partial     (s3_valid && s3_partial),
-    .s3_load        (front_move && s2_valid),
+    .s3_load        (combine_move && s2_valid),
     .s2_index       (s2_line[6:0]),
     .s3_index       (s3_line[6:0]),
-    .s4_load        (front_move && s3_valid),
-    .s4_advance     (s4_advance),
+    .s4_load        (combine_move && s3_valid),
+    .s4_advance     (combine_move && s4_valid),
     .s4_partial     (s4_valid && s4_partial),
     .s4_fail        (s4_fail),
     .s4_physical    (s4_physical),
@@ -512,8 +640,8 @@ module rpe_slice #(
     .s4_entry       (s4_entry),
     .s4_data        (s4_data),
     .s4_mask        (s4_mask),
-    .freeze         (freeze),
-    .sweep_freeze   (freeze_queue || freeze_side || !total_high_n),
+    .freeze         (combine_freeze),
+    .sweep_freeze   (sweep_freeze),
     .sweep_match    (sweep_match),
     .sweep_active   (sweep_active),
     .sweep_entry    (sweep_entry),
@@ -521,6 +649,7 @@ module rpe_slice #(
     .sweep_allow    (sweep_allow),
     .sweep_hold     (sweep_hold),
     .write_hold     (write_hold),
+    .hold_next      (combine_hold_next),
     .sweep_pending  (sweep_pending),
     .sweep_inflight (sweep_inflight),
     .side_push      (side_push),
@@ -539,13 +668,13 @@ module rpe_slice #(
     .clk         (clk),
     .rst_n       (bitmap_reset_n),
     .scan_en     (scan_en),
-    .s4_load     (front_move && s3_valid),
+    .s4_load     (bitmap_move && s3_valid),
     .s3_entry    (s3_entry),
-    .s4_read     (s4_advance && s4_packet_end),
+    .s4_read     (bitmap_move && s4_valid && s4_packet_end),
     .s4_entry    (s4_entry),
     .s4_packet   (s4_packet),
     .s4_last     (s4_last),
-    .freeze      (freeze),
+    .freeze      (bitmap_freeze),
     .s5_end      (s5_valid && s5_packet_end),
     .s5_entry    (s5_entry),
     .s5_packet   (s5_packet),
@@ -566,10 +695,10 @@ module rpe_slice #(
     .scan_en     (scan_en),
     .s4_full     (s4_valid && s4_full),
     .freeze_early (freeze_early),
-    .s4_full_next (s4_full_next),
+    .s4_full_next (queue_move ? (s3_valid && s3_full) : (s4_valid && s4_full)),
     .total_high_next (total_high_next),
     .s5_may_push_next (s5_may_push_next),
-    .s4_push     (s4_push),
+    .s4_push     (queue_move && s4_push_possible),
     .s4_line     (s4_physical),
     .s4_data     (s4_data),
     .s4_entry    (s4_entry),
@@ -593,16 +722,16 @@ module rpe_slice #(
     .clk               (clk),
     .rst_n             (tracker_reset_n),
     .scan_en           (scan_en),
-    .count_s4          (s4_push),
+    .count_s4          (tracker_move && s4_push_possible),
     .count_s4_entry    (s4_entry),
     .count_side        (side_push),
     .count_side_entry  (side_entry),
-    .error_mark        (s4_advance && s4_fail),
+    .error_mark        (tracker_move && s4_valid && s4_fail),
     .error_entry       (s4_entry),
     .resp_valid        (resp_valid),
     .resp_entry        (resp_entry),
     .resp_error        (resp_error),
-    .complete_valid    (s6_advance && s6_complete),
+    .complete_valid    (!tracker_freeze && s6_valid && s6_complete),
     .complete_entry    (s6_entry),
     .s5_evict          (s5_evict),
     .s5_evict_owner    (s5_evict_owner),
@@ -617,7 +746,7 @@ module rpe_slice #(
     .clear_select      (clear_select),
     .total_high        (total_high),
     .total_high_next   (total_high_next),
-    .total_high_n      (total_high_n),
+    .total_high_n      (),
     .total_low         (total_low),
     .done_valid        (done_valid),
     .done_kind         (done_kind),
@@ -645,6 +774,14 @@ module rpe_slice #(
       assert (bitmap_hold == (s4_valid && s4_packet_end && s5_valid && s5_packet_end));
       assert (s4_push_possible == (s4_valid && s4_full && !s4_fail && (!s4_miss || fill_have)));
       assert (WRITE_QUEUE_DEPTH >= 1 && WRITE_QUEUE_DEPTH <= 4);
+      assert ({former_move, rotator_move, cache_move, combine_move, bitmap_move, queue_move,
+               tracker_move} == {7{stage_move}});
+      assert ({combine_freeze, sweep_freeze, bitmap_freeze, tracker_freeze} == {4{stage_freeze}});
+      assert (front_move == (!freeze && !s4_hold));
+      assert (!((freeze_queue || freeze_early) && !freeze));
+      assert (!(freeze && !freeze_queue && !freeze_early
+                && (queue_count + 3'd1 < 3'(WRITE_QUEUE_DEPTH))));
+      assert (queue_count <= 3'(WRITE_QUEUE_DEPTH));
     end
   end
 

@@ -40,6 +40,7 @@ module rpe_slice_tcache (
   output logic         fill_arrive,          // the answer reaches the S4 registers in this cycle
   output logic         fill_good,            // and the slot passes with it
   output logic         s4_wait,              // the S4 slot waits for its answer
+  output logic         s4_wait_next,         // and in the next cycle
   output logic         s4_fail,
   output logic [31:0]  s4_frame,
   output logic [31:0]  s4_frame_inverse,     // copy for the write-combining tags
@@ -435,13 +436,13 @@ module rpe_slice_tcache (
 
   // The wait for the answer is registered from the slot that S4 will hold. A slot that enters
   // S4 waits when it missed, and a waiting slot stops waiting once its answer arrives.
+  assign s4_wait_next = front_move ? (s3_valid && s3_miss) : (s4_wait && !fill_valid_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n[0]) begin
       s4_wait <= 1'b0;
-    end else if (front_move) begin
-      s4_wait <= s3_valid && s3_miss;
-    end else if (fill_valid_q) begin
-      s4_wait <= 1'b0;
+    end else begin
+      s4_wait <= s4_wait_next;
     end
   end
 

@@ -30,6 +30,7 @@ module rpe_slice_wcbuf (
   input  logic         sweep_allow,          // the swept line can still be counted
   output logic         sweep_hold,           // the sweep takes the read port from the S4 slot
   output logic         write_hold,           // the S6 slot writes the S4 slot's index
+  output logic         hold_next,            // either hold in the next cycle
   output logic         sweep_pending,
   output logic         sweep_inflight,
 
@@ -140,6 +141,9 @@ module rpe_slice_wcbuf (
   logic [127:0] write_bit;
   logic         sweep_request;
   logic         sweep_priority;
+  logic         sweep_priority_next;
+  logic         s4_partial_next;
+  logic         write_hold_next;
   logic         sweep_go;
 
   logic         s5_clk;
@@ -257,13 +261,16 @@ module rpe_slice_wcbuf (
   // A read of the index that the S6 slot writes in the same cycle would give no data, so the S4
   // slot waits a cycle. Slots two apart on one line are rare, since neighbours are forwarded in S5.
   // The hold is registered from the slots that S4 and S6 will hold.
+  assign s4_partial_next = front_move ? s3_partial : s4_partial;
+  assign write_hold_next = s4_partial_next
+                        && (freeze ? s6_write : (s5_kind != KIND_NONE))
+                        && ((front_move ? s3_index : s4_index) == (freeze ? s6_index : s5_index));
+
   always_ff @(posedge clk) begin
     if (!rst_n[0]) begin
       write_hold <= 1'b0;
     end else begin
-      write_hold <= (front_move ? s3_partial : s4_partial)
-                 && (freeze ? s6_write : (s5_kind != KIND_NONE))
-                 && ((front_move ? s3_index : s4_index) == (freeze ? s6_index : s5_index));
+      write_hold <= write_hold_next;
     end
   end
 
@@ -496,13 +503,14 @@ module rpe_slice_wcbuf (
         sweep_pending <= wc_action ? vector_other : vector_any;
       end
       sweep_inflight <= sweep_go;
-      if (sweep_go || (sweep_hold && !freeze)) begin
-        sweep_priority <= 1'b0;
-      end else if (sweep_request && sweep_allow && s4_partial) begin
-        sweep_priority <= 1'b1;
-      end
+      sweep_priority <= sweep_priority_next;
     end
   end
+
+  // The holds of the next cycle go to the slice's stall decode, which registers them.
+  assign sweep_priority_next = !(sweep_go || (sweep_hold && !freeze))
+                            && (sweep_priority || (sweep_request && sweep_allow && s4_partial));
+  assign hold_next = write_hold_next || (sweep_priority_next && s4_partial_next);
 
   rpe_clock_gate u_sweep_gate (
     .clk         (clk),
