@@ -12,7 +12,7 @@ MODELS := protocol pipeline
 
 PROTOCOL_FIXES := FIX_DRAIN_IDLE FIX_DRAIN_LINK FIX_LOOKUP_KEY FIX_COMPLETION
 PIPELINE_FIXES := FIX_R3 FIX_R4 FIX_R5 FIX_R6 FIX_S1_REREAD FIX_S0_WAIT FIX_FILL_EDGE FIX_S5_REREAD \
-                  FIX_OWNER FIX_EVICT_OWNER FIX_EMPTY_SWEEP
+                  FIX_OWNER FIX_EVICT_OWNER FIX_EMPTY_SWEEP FIX_FREEZE_PUSH
 
 .PHONY: model faults test tools clean
 

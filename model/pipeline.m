@@ -11,6 +11,7 @@ const
   FIX_OWNER: true;       -- write-combining hit compares the owner as well as the address
   FIX_EVICT_OWNER: true; -- an evicted line leaves under its own owner
   FIX_EMPTY_SWEEP: true; -- a sweep slot that finds no line of its message forwards nothing
+  FIX_FREEZE_PUSH: true; -- the freeze decided a cycle ahead counts the line pushed in that cycle
   CHECK_REPEATED_MISS: true;
 
   -- SIZES
@@ -177,6 +178,7 @@ var
   -- WRITE-OUT AND AXI
   queue: array [QueueIndex] of Write;
   queue_count: QueueCount;
+  freeze: boolean;                    -- freeze flop, decided in the cycle before
   flight: array [FlightIndex] of Write;
   flight_count: 0..FLIGHT;
   counter: array [Entry] of Outstanding;
@@ -348,7 +350,7 @@ end;
 
 function Frozen(): boolean;
 begin
-  return queue_count = QUEUE_DEPTH | (FIX_R3 & total = LIMIT);
+  return freeze;
 end;
 
 function LimitHold(): boolean;
@@ -530,7 +532,9 @@ var
   kept: SkidCount;
   bitmap_before: array [Entry] of Bits;
   rowvalid_before: array [Entry] of boolean;
+  queue_before: QueueCount;
 begin
+  queue_before := queue_count;
   bitmap_before := bitmap_sram;
   rowvalid_before := bitmap_rowvalid;
   frozen := Frozen();
@@ -1078,6 +1082,17 @@ begin
     end;
   end;
 
+  -- FREEZE OF THE NEXT CYCLE
+  -- The grant of this cycle is not counted, so the queue is taken to keep the line it pops.
+  if !FIX_FREEZE_PUSH then
+    freeze := queue_before = QUEUE_DEPTH;
+  elsif grant then
+    freeze := queue_count + 1 >= QUEUE_DEPTH;
+  else
+    freeze := queue_count = QUEUE_DEPTH;
+  end;
+  freeze := freeze | (FIX_R3 & total = LIMIT);
+
   s0 := n0; s1 := n1; s2 := n2; s3 := n3; s4 := n4; s5 := n5; s6 := n6;
   Refresh();
 end;
@@ -1148,6 +1163,7 @@ ruleset sc: Scenario do
     undefine wcb_out;
     undefine queue;
     queue_count := 0;
+    freeze := false;
     undefine flight;
     flight_count := 0;
     total := 0;
