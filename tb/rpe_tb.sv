@@ -892,6 +892,8 @@ module rpe_tb;
     logic [15:0] h;
     real         all_slices;
     real         hot;
+    real         alternate [2];
+    real         worst;
     ideal_conditions();
     region_setup(5, 6'h11, 8 * 1024, -1);
     h = handle_of(5);
@@ -934,9 +936,31 @@ module rpe_tb;
     wait_quiet();
     hot = packet_cycles(4);
 
+    // two messages alternating on one slice, with their lines on other write-combining indexes
+    // and then on the same ones, where every packet boundary evicts the other message's line
+    for (int layout = 0; layout < 2; layout++) begin
+      open_message(0, m[0]);
+      open_message(0, m[1]);
+      for (int k = 0; k < 20; k++) begin
+        for (int j = 0; j < 2; j++) begin
+          add_packet(0, m[j], h, 32'(j * (2 * 65536 + (layout == 0 ? 2048 : 0)) + k * 4096 + 32),
+                     4096, k, k == 19, 0);
+        end
+      end
+      end_cycles.delete();
+      push_item(ITEM_MEASURE_ON, 0);
+      flush_in_order(1);
+      push_item(ITEM_MEASURE_OFF, 0);
+      wait_quiet();
+      alternate[layout] = packet_cycles(4);
+    end
+
     $display("unaligned 4 KB packets on hits: %0.2f cycles each on four slices, %0.2f on one hot message",
              all_slices, hot);
-    $display("FIGURE packet_cycles %0.2f", all_slices > hot ? all_slices : hot);
+    $display("two alternating messages on one slice: %0.2f cycles each, %0.2f with their lines on the same write-combining indexes",
+             alternate[0], alternate[1]);
+    worst = all_slices > hot ? all_slices : hot;
+    $display("FIGURE packet_cycles %0.2f", worst > alternate[0] ? worst : alternate[0]);
   endtask
 
   // One beat that is a whole packet, carrying bytes first to last of a region line.
