@@ -329,14 +329,15 @@ module rpe_slice #(
 
   // The grant of this cycle arrives too late to be counted, so the next cycle's queue is taken
   // to hold every line that it holds now and the one pushed in this cycle. At the top's grant
-  // rate the queue then streams at one line per cycle from a depth of 4.
+  // rate the queue then streams at one line per cycle from a depth of 4. A full queue freezes
+  // when S4 will hold any full line, so the S3 translation check stays out of the decode.
   assign take_side          = side_held && (queue_count < 3'(WRITE_QUEUE_DEPTH))
                            && !(s4_valid && s4_full && !freeze_early);
   assign queue_push         = s4_push || take_side;
   assign queue_bound        = queue_count + 3'(queue_push);
   assign side_held_next     = (side_held && !take_side) || side_push;
   assign side_can_move_next = !s4_full_next && (queue_bound < 3'(WRITE_QUEUE_DEPTH));
-  assign freeze_next = ((queue_bound >= 3'(WRITE_QUEUE_DEPTH)) && s4_push_possible_next)
+  assign freeze_next = ((queue_bound >= 3'(WRITE_QUEUE_DEPTH)) && s4_full_next)
                     || (side_held_next && s5_may_push_next && !side_can_move_next)
                     || total_high_next;
 
