@@ -959,6 +959,12 @@ module rpe_tb;
              all_slices, hot);
     $display("two alternating messages on one slice: %0.2f cycles each, %0.2f with their lines on the same write-combining indexes",
              alternate[0], alternate[1]);
+    // The side buffer may freeze the slice for one cycle at each packet boundary on shared
+    // indexes, where the eviction and the merge both push a line from S5.
+    if (alternate[1] > 66.0) begin
+      fail($sformatf("bench: %0.2f cycles per packet on shared write-combining indexes, at most 66",
+                     alternate[1]));
+    end
     worst = all_slices > hot ? all_slices : hot;
     $display("FIGURE packet_cycles %0.2f", worst > alternate[0] ? worst : alternate[0]);
   endtask
