@@ -1091,7 +1091,12 @@ begin
   else
     freeze := queue_count = QUEUE_DEPTH;
   end;
-  freeze := freeze | (FIX_R3 & total = LIMIT);
+  -- The total is taken as it was before this cycle's response.
+  if respond != FLIGHT then
+    freeze := freeze | (FIX_R3 & total + 1 >= LIMIT);
+  else
+    freeze := freeze | (FIX_R3 & total = LIMIT);
+  end;
 
   s0 := n0; s1 := n1; s2 := n2; s3 := n3; s4 := n4; s5 := n5; s6 := n6;
   Refresh();

@@ -240,6 +240,8 @@ module rpe_slice #(
   logic [63:0]  clear_select;
   logic         total_high;
   logic         total_high_next;
+  logic         total_high_early;
+  logic         total_near;
   logic         s4_full_next;
   logic         s5_may_push_next;
   logic         total_low;
@@ -330,7 +332,8 @@ module rpe_slice #(
   // The grant of this cycle arrives too late to be counted, so the next cycle's queue is taken
   // to hold every line that it holds now and the one pushed in this cycle. At the top's grant
   // rate the queue then streams at one line per cycle from a depth of 4. A full queue freezes
-  // when S4 will hold any full line, so the S3 translation check stays out of the decode.
+  // when S4 will hold any full line, so the S3 translation check stays out of the decode. The
+  // total is taken without this cycle's response, whose take waits for a 64-way busy select.
   assign take_side          = side_held && (queue_count < 3'(WRITE_QUEUE_DEPTH))
                            && !(s4_valid && s4_full && !freeze_early);
   assign queue_push         = s4_push || take_side;
@@ -339,7 +342,7 @@ module rpe_slice #(
   assign side_can_move_next = !s4_full_next && (queue_bound < 3'(WRITE_QUEUE_DEPTH));
   assign freeze_next = ((queue_bound >= 3'(WRITE_QUEUE_DEPTH)) && s4_full_next)
                     || (side_held_next && s5_may_push_next && !side_can_move_next)
-                    || total_high_next;
+                    || total_high_early;
 
   // The packet-end hold is registered from the slots that S4 and S5 will hold, to keep it out of
   // the stall decode.
@@ -747,6 +750,7 @@ module rpe_slice #(
     .clear_select      (clear_select),
     .total_high        (total_high),
     .total_high_next   (total_high_next),
+    .total_high_early  (total_high_early),
     .total_high_n      (),
     .total_low         (total_low),
     .done_valid        (done_valid),
@@ -769,6 +773,10 @@ module rpe_slice #(
 
   // CHECKS
   always_ff @(posedge clk) begin
+    total_near <= total_high_early;
+  end
+
+  always_ff @(posedge clk) begin
     if (stage_reset_n) begin
       assert (!(s4_push && (queue_count >= 3'(WRITE_QUEUE_DEPTH))));
       assert (!(invalidate && !idle));
@@ -780,7 +788,7 @@ module rpe_slice #(
       assert ({combine_freeze, sweep_freeze, bitmap_freeze, tracker_freeze} == {4{stage_freeze}});
       assert (front_move == (!freeze && !s4_hold));
       assert (!((freeze_queue || freeze_early) && !freeze));
-      assert (!(freeze && !freeze_queue && !freeze_early
+      assert (!(freeze && !freeze_queue && !freeze_early && !total_near
                 && (queue_count + 3'd1 < 3'(WRITE_QUEUE_DEPTH))));
       assert (queue_count <= 3'(WRITE_QUEUE_DEPTH));
     end

@@ -35,6 +35,7 @@ module rpe_slice_tracker (
   output logic [63:0] clear_select,         // one-hot clear_entry
   output logic        total_high,           // more than 250 lines counted and not answered
   output logic        total_high_next,
+  output logic        total_high_early,     // the same without the response of this cycle
   output logic        total_high_n,         // inverted copy of total_high for the sweep
   output logic        total_low,            // fewer than 250
 
@@ -155,6 +156,7 @@ module rpe_slice_tracker (
   assign total_up    = total + {7'd0, pending_sum};
   assign total_next  = resp_take ? total_up - 9'd1 : total_up;
   assign total_high_next = resp_take ? (total_up > 9'd251) : (total_up > 9'd250);
+  assign total_high_early = (total_up > 9'd250);
 
   // OUTSTANDING COUNTERS
   // A response for an entry with nothing outstanding is not counted and becomes an event.
