@@ -85,11 +85,16 @@ It holds, at reduced width:
   whose read gives garbage when the same word is written in that cycle,
 * a write-out queue of 2 entries, two writes in flight, a counter per entry and a slice total
   with a limit of 4,
+* the freeze flop, decided in each cycle for the next from the queue and the total as they
+  stand after the cycle, with the queue counted without the grant of the cycle and the total
+  without its response,
 * completion: the sweep slot through S4 to S6, the drain of the counter and the done event.
 
 The sizes keep the rules that matter at full size. The limit of 4 is the one buffer line plus
 three, as 256 is more than the 128 lines plus three. The queue pops on any cycle the top chooses,
-so its depth of 2 says nothing about throughput.
+so its depth of 2 says nothing about throughput. The model's freeze is raised by a full queue or
+the limit, and leaves out the RTL's further terms (a full line in S4 and the side buffer),
+which only narrow it.
 
 Eight scenarios of three to five beats each give the collisions: packet ends back to back on
 one line, two messages on one line and an eviction by another address, a cold page with a slot
@@ -147,6 +152,9 @@ Writing the models needed the rules below. Each is proposed for the specificatio
    sweep slot checks the owner again in S4. A sweep slot that finds the line taken by another
    message is an empty slot and forwards nothing.
 #. The done event is raised when the sweep has ended and the counter is zero.
+#. The freeze is decided one cycle ahead and held in a flop. The grant of that cycle is not known
+   in time, so the queue is counted with the line that the grant may pop and with the line
+   pushed in the cycle. The total is counted without the cycle's response in the same way.
 #. The freeze at 256 outstanding writes stops S0 to S6 and the sweep. It is free of deadlock
    only because the limit exceeds the write-combining lines plus the lines in S5 and S6
    (128 + 2 < 256). With a smaller limit every counted line can be inside the slice when the
@@ -264,9 +272,10 @@ clock cycle. Each trace is proposed as a bench case.
        writes, so S1 later leaves with an undefined row.
      - a one-beat message ending just before a miss of another message
    * - pipeline ``FIX_S5_REREAD``
-     - 13
-     - The fourth write reaches the limit with a packet end in S5. The freeze lasts one cycle,
-       and the bitmap row that S5 read is gone when it moves on.
+     - 14
+     - The fourth write is counted in the cycle of a response, so the total without the response
+       reaches the limit with a packet end in S5. The freeze lasts one cycle, and the bitmap row
+       that S5 read is gone when it moves on.
      - 256 writes outstanding with packet ends arriving
    * - pipeline ``FIX_OWNER`` (R13)
      - 11
@@ -279,14 +288,20 @@ clock cycle. Each trace is proposed as a bench case.
        byte and is counted for message 1.
      - as above, with message 0 completing after message 1
    * - pipeline ``FIX_EMPTY_SWEEP``
-     - 13
+     - 12
      - One message's sweep is requested for its line, and a slot of the other message takes that
        line one cycle before the sweep slot reaches S4. The sweep slot does nothing but forwards
        the line as gone, so the next slot skips the eviction of the other message's line, which
-       is never written. After 13 steps that message can no longer complete.
+       is never written. After 12 steps that message can no longer complete.
      - unaligned packet ends of two messages on one slice, interleaved
+   * - pipeline ``FIX_FREEZE_PUSH``
+     - 15
+     - The freeze flop is set from the queue count before the cycle's push. With no grant, the
+       second of the scenario's writes fills the queue while the flop is set from a count of one,
+       so the slice is not frozen and the third write enters a full queue.
+     - the grant held low while writes stream
    * - pipeline limit 3 (deadlock)
-     - 5
+     - 15
      - With one buffer line and a limit of 3, the buffer, S5 and S6 hold the three counted lines
        when the freeze takes hold. Nothing is in the queue, so no response comes.
      - none (the margin is 126 lines at full size)
@@ -299,8 +314,8 @@ clock cycle. Each trace is proposed as a bench case.
 Runs
 ----
 
-These are the runs of ``make -f model/Makefile model`` on 4 threads and of the fault target on
-one thread. The times are those of the checker alone, without generation and compilation (about
+These are the runs of ``make -C model model THREADS=2`` and of the fault target on one thread
+on 88ad9d4. The times are those of the checker alone, without generation and compilation (about
 half a minute for the pipeline checker).
 
 .. list-table::
@@ -315,16 +330,17 @@ half a minute for the pipeline checker).
      - 44 bytes
      - 60,755
      - 193,138
-     - 1.7 s
+     - 2.2 s
    * - ``pipeline.m``
-     - 151 bytes
-     - 138,103
-     - 374,620
-     - 31 s
+     - 152 bytes
+     - 159,755
+     - 444,788
+     - 45.7 s
 
 Most of the pipeline's time is the liveness pass, which walks the state graph again until it
-settles. Each fault run takes under a second, except the two deadlocks (about 50 s each, since a
-liveness failure is known only after the full search) and the stale hit (15 s).
+settles. Each fault run takes a few seconds, except the two deadlocks (about 57 s each, since a
+liveness failure is known only after the full search), the stale hit (14 s) and the overflow
+without the push (10 s).
 
 Reference model
 ---------------
