@@ -302,7 +302,7 @@ module rpe_slice #(
 
   // STALLS
   // The freeze and the front's move are decided one cycle ahead and kept in a flop for each group
-  // of loads, placed among them, so the decode and the wire across the slice take a whole cycle.
+  // of loads, so the decode and each copy's wire to its loads take a whole cycle.
   // A freeze stops S0 to S6 and the sweep, and is raised when the queue or the side buffer could
   // overflow. Up to two counts are in their register and two more can start, so the total is
   // held at 250 to keep it within 256.
