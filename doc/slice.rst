@@ -88,11 +88,9 @@ in a cycle in which it is held.
 Stalls and freeze
 -----------------
 
-Every stall is decoded from flops with a few gates. Stalls drive clock-gate enables and SRAM
-enables only. The packet-end hold is itself a flop, set from the slots that S4 and S5 will hold
-in the next cycle. So are the miss wait and the flag that the S4 slot may push a full line, which
-are also updated when the answer reaches the S4 registers. There are five holds of the front and
-one freeze of the whole slice.
+Stalls drive clock-gate enables and SRAM enables only. There are five holds of the front and one
+freeze of the whole slice. The front moves when the slice is not frozen and the S4 slot is not
+held, and S5 and S6 move when it is not frozen.
 
 .. list-table::
    :header-rows: 1
@@ -121,17 +119,136 @@ one freeze of the whole slice.
      - any of the three conditions below
      - S0 to S6 and the sweep
 
-The freeze is raised when one of these holds:
+The freeze is raised for a cycle when one of these holds in it:
 
-* The write-out queue holds ``WRITE_QUEUE_DEPTH`` lines and the S4 slot may push a full line (a
-  full mask that has not failed, with a hit or with its answer present).
+* The write-out queue, counted as below, is full, and the S4 slot holds a full line, whether it
+  passed translation or not.
 * The side buffer holds a line, the S5 slot may push one (a merge or an eviction), and the side
-  buffer cannot move into the queue in this cycle (S4 holds a full line or the queue is full).
+  buffer cannot move into the queue (S4 holds a full line or the queue, counted as below, is full).
 * More than 250 lines are counted outstanding in the slice.
 
-The grant is not used by the freeze, so a queue that is full is frozen even in a cycle that pops
-it. A freeze never stops a read that is already on a register-file or SRAM output from being used,
+A freeze never stops a read that is already on a register-file or SRAM output from being used,
 because every such output is read again in each frozen cycle (see the hazards below).
+
+Decision one cycle ahead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The freeze and the front's move are decided in the cycle before they act, and registered. The
+terms they are made of are flops, set from the slots that the stages will hold in the next
+cycle: the miss wait, the packet-end hold, the write hold, the sweep priority and the flag that
+the S4 slot may push a full line, where the miss wait and that flag are also updated when the
+answer reaches the S4 registers. The decode therefore works on the next values of these flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - next value
+     - from
+   * - S4 valid and full line
+     - the S3 slot when the front moves, else the S4 slot
+   * - miss wait
+     - ``u_tcache.s4_wait_next``, the S3 miss when the front moves
+   * - sweep and write holds
+     - ``u_wcbuf.hold_next``, from the sweep priority and the S3 or S4 index
+   * - packet-end hold
+     - the packet ends of the slots that S4 and S5 will hold
+   * - side buffer
+     - the line that stays unless it enters the queue in this cycle, or the line pushed by S5 or
+       the sweep
+   * - S5 slot may push
+     - ``u_wcbuf.s5_may_push_next``
+   * - total above 250
+     - ``u_tracker.total_high_early``, the total with the counts in their register and without
+       the write response of this cycle
+
+The grant of the current cycle arrives from the top too late for the decode, so the queue of the
+next cycle is counted as the lines it holds now plus the line that enters in this cycle, without
+the pop. A full queue freezes the slice for any full line in S4, so that the S3 hit and limit
+check stay out of the decode, and the S4 slot may push only when it holds a full line that passed
+translation (the push flag). The total is taken without the write response of the cycle, whose
+take waits for the busy flag that the response's entry selects among 64. Every other term is
+exact. The slice is therefore frozen in every cycle in which a queue that is full in that cycle
+meets a pushing S4 slot, or the side buffer or the total asks for it, and in addition only where
+the count without the pop reaches the depth or the total without the response passes 250. Such a
+freeze leaves the queue at most one line short of full, or follows a total of 251 that a
+response brought back to 250.
+
+The move and the freeze are each kept in one flop per group of loads, so that each copy drives
+the enables of one unit, and the decode and every wire from a copy to its loads have a whole
+cycle. The decode reads the move and the freeze of the current cycle from the stage copies.
+Each copy also takes its own output in a term that is always true, as the reset copies do, so
+that synthesis does not merge them, and the mapper removes the term afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - reset
+     - drives
+     - loads
+   * - ``stage_move``
+     - ``stage_reset_n``
+     - stage valids S1 to S4, gates ``u_s1_gate`` to ``u_s5_gate``, push flag, packet-end hold,
+       the next cycle's decode
+     - 24, 5 gates
+   * - ``rotator_move``
+     - ``stage_reset_n``
+     - the rotator's S1 to S4 and residual gates
+     - 5 gates
+   * - ``former_move``
+     - ``former_reset_n``
+     - slot formation and the skid's consume
+     - 13, 4 gates
+   * - ``cache_move``
+     - ``cache_reset_n[0]``
+     - the cache's S1 to S4 and translation gates, miss wait, forward control, SRAM
+     - 21, 5 gates, 1 memory
+   * - ``combine_move``
+     - ``combine_reset_n[0]``
+     - the write-combining row select, S4 row, tag rows, S5 and sweep
+     - 412, 131 gates
+   * - ``bitmap_move``
+     - ``bitmap_reset_n``
+     - the bitmap's S4 select and S5 gates, SRAM
+     - 3, 2 gates, 1 memory
+   * - ``queue_move``
+     - ``queue_reset_n``
+     - the queue's push, count and body gates, input select
+     - 12, 4 gates
+   * - ``tracker_move``
+     - ``tracker_reset_n[4]``
+     - the S4 count and the error mark
+     - 129
+   * - ``stage_freeze``
+     - ``stage_reset_n``
+     - stage valids S5 and S6, ``u_s6_gate``, packet-end hold, the next cycle's decode
+     - 11, 1 gate
+   * - ``combine_freeze``
+     - ``combine_reset_n[0]``
+     - the S5 and S6 kinds, the S6 gate, register-file enables
+     - 37, 2 gates, 9 memories
+   * - ``sweep_freeze``
+     - ``combine_reset_n[1]``
+     - the sweep read and its vector
+     - 278, 1 gate, 9 memories
+   * - ``bitmap_freeze``
+     - ``bitmap_reset_n``
+     - the bitmap write and the 64 count gates
+     - 193, 64 gates, 1 memory
+   * - ``tracker_freeze``
+     - ``tracker_reset_n[4]``
+     - the complete flags
+     - 64
+
+The loads are the flops, clock-gate enables and memories reached through logic in the
+synthesized netlists of runs r21a to r21c (commits 27e0d5f, 923d9e0 and 88ad9d4), which give
+the same counts and where all thirteen copies stand. During reset the copies hold a moving
+front and no freeze, which is what the decode gives on the cleared flops.
+
+Placement does not put every copy among its loads. In r21a all thirteen stood between x 229
+and 310 um beside the decode, and in r21c the former's and the cache's copies stood beside
+their units at x 60 um. The enables reach the far units from the copies with a whole cycle (see
+``runs/r21-slice-stall-copies.rst``).
 
 Input skid
 ----------
@@ -416,15 +533,18 @@ synthesis cannot merge the two. Its view of ``done_valid`` comes from a flag set
 loaded and from ``done_ack`` registered at the pin, so its logic is not shared with the port
 register and ``done_ack`` reaches the port register through a single gate.
 
-The top grants where ``wo_count`` less its previous grant is above zero, and the slice does not
-count a pop in its room check. At depth 1 a line therefore leaves every third cycle, at depth 2 two
-lines leave in three cycles, and from depth 3 one line leaves per cycle. A single push port is what
-lets depth 3 keep that rate. Two pushes in one cycle would drain the queue at each packet boundary
-and cost a frozen cycle per packet. The side buffer lets the merged or evicted line of a packet
-boundary wait until a cycle in which S4 pushes nothing, and every unaligned packet has two such
-cycles. One line is enough for a stream of unaligned packets, because the next merge at a
-boundary comes about 60 cycles later. A second line from S5 while one waits freezes the slice
-until the queue takes the waiting line.
+The top grants where ``wo_count`` less its previous grant is above zero, so with one slice
+streaming the count settles at 2 with a grant in every cycle. The freeze of the next cycle counts
+the queue without this cycle's pop (see Stalls and freeze), so in that state a push brings the
+count to 3. From depth 4 the slice therefore moves one line per cycle. At depth 3 the count of 3
+would freeze it, and the workload measures 85 cycles per 4 KB packet on one hot message there (a
+trial of 27e0d5f at depth 3). The queue takes at most one line a cycle through its single push
+port. Two pushes in one cycle would drain the queue at each packet boundary and cost a frozen
+cycle per packet. The side buffer lets the merged
+or evicted line of a packet boundary wait until a cycle in which S4 pushes nothing, and every
+unaligned packet has two such cycles. One line is enough for a stream of unaligned packets,
+because the next merge at a boundary comes about 60 cycles later. A second line from S5 while one
+waits freezes the slice until the queue takes the waiting line.
 
 Outstanding writes and completion
 ---------------------------------
@@ -528,8 +648,8 @@ Hazards
        takes the filled way when its set matches.
    * - write-out queue depth
      - one message streams unaligned 4 KB packets
-     - The queue has a single push port behind the side buffer, so depth 3 gives one line per
-       cycle.
+     - The queue has a single push port behind the side buffer, and the freeze counts the queue
+       without the pop of the cycle before, so depth 4 gives one line per cycle.
    * - early completion
      - a one-beat 32-byte message: its bitmap is full in S5 before its line is in the buffer
      - The complete flag is set when the last slot leaves S6. The done event waits for the sweep,
@@ -593,7 +713,8 @@ is placed among its own loads, so the long wire from the pin carries fifteen loa
 copy's tree stays within its unit. The copies are built like the top's reset registers: each also
 takes its own output in a term that is always true, so synthesis does not merge them, and the
 mapper removes the term afterwards. The synthesized netlist must show all sixteen registers, with
-the loads below (flops and clock-gate enables reached through the reset logic).
+the loads below (flops and clock-gate enables reached through the reset logic, counted on the
+netlist of run r21c).
 
 .. list-table::
    :header-rows: 1
@@ -602,38 +723,43 @@ the loads below (flops and clock-gate enables reached through the reset logic).
      - clears
      - loads
    * - ``stage_reset_n``
-     - stage valids S1 to S6, push and packet-end holds, ``idle``
-     - 9
+     - stage valids S1 to S6, push and packet-end holds, ``idle``, the stage and rotator copies of
+       the move and the freeze
+     - 11
    * - ``skid_reset_n``
      - skid pointers, held count, ``beat_hold``
      - 12
    * - ``former_reset_n``
-     - residual valid
-     - 1
+     - residual valid, the former's copy of the move
+     - 2
    * - ``cache_reset_n[0]``
-     - valid bits of sets 0 to 31, round robin, answer, forward and miss control
-     - 139
+     - valid bits of sets 0 to 31, round robin, answer, forward and miss control, the cache's copy
+       of the move
+     - 140
    * - ``cache_reset_n[1]``
      - valid bits of sets 32 to 63
      - 128
    * - ``combine_reset_n[0]``
-     - line valids, S4 row valid, S5 and S6 kinds, write hold
-     - 138
+     - line valids, S4 row valid, S5 and S6 kinds, write hold, the buffer's copies of the move and
+       the freeze
+     - 140
    * - ``combine_reset_n[1]``
-     - sweep vector and its three flags
-     - 131
+     - sweep vector and its three flags, the sweep's copy of the freeze
+     - 132
    * - ``bitmap_reset_n``
-     - row-valid and count-known flags
-     - 128
+     - row-valid and count-known flags, the bitmap's copies of the move and the freeze
+     - 130
    * - ``queue_reset_n``
-     - count and its copy, body read pointer, selects, side buffer flag, two clock-gate enables
-     - 15
+     - count and its copy, body read pointer, selects, side buffer flag, two clock-gate enables,
+       the queue's copy of the move
+     - 16
    * - ``tracker_reset_n[0]`` to ``[3]``
      - counters and busy flags of entries 0 to 15, 16 to 31, 32 to 47 and 48 to 63
      - 160 each
    * - ``tracker_reset_n[4]``
-     - pending counts and their one-hot entries, response valids, total and its limits
-     - 144
+     - pending counts and their one-hot entries, response valids, total and its limits, the
+       tracker's copies of the move and the freeze
+     - 145
    * - ``tracker_reset_n[5]``
      - error and complete flags, completion sequence with its message, stray flag, done valid
      - 206
@@ -644,7 +770,7 @@ the later edge of the slice is not seen at the pins.
 Flops
 -----
 
-Counts at ``WRITE_QUEUE_DEPTH`` = 3.
+Counts at ``WRITE_QUEUE_DEPTH`` = 4.
 
 .. list-table::
    :header-rows: 1
@@ -667,15 +793,17 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 3.
    * - bitmap state (row valid, count known, last packet), one-hot S4 and query entries, S5 entry
        state
      - 790
-   * - write-out queue (3 x 624), side buffer (624)
-     - 2,500
+   * - write-out queue (4 x 624), side buffer (624)
+     - 3,120
+   * - copies of the front's move and the freeze
+     - 13
    * - counters, one-hot count entries, flags, completion with its one-hot message, done
        registers
      - 1,035
    * - total
-     - about 17,800
+     - about 18,430
 
-Each queue entry adds 624 flops.
+Each queue entry adds 624 flops. The synthesized netlist of run r21c has 18,674 flops.
 
 Assertions
 ----------
@@ -693,9 +821,20 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
 * The packet-end hold flop equals its decode from the S4 and S5 slots.
 * The bitmap SRAM is never read in S4 and written in S5 in the same cycle, and an entry is never
   cleared while it is written.
-* No line enters a full queue, no grant meets an empty queue, and the side buffer never
-  overflows.
+* No line enters a full queue, no grant meets an empty queue, the count never passes
+  ``WRITE_QUEUE_DEPTH``, and the side buffer never overflows.
+* The copies of the front's move are equal, and so are the copies of the freeze. The move equals
+  its decode from the flops of its cycle, the freeze is raised in every cycle in which that decode
+  finds a cause, and a freeze without such a cause finds the queue at most one line short of
+  full or follows a total above 250 without the response.
 * No counter passes 256, the total with the count register stays within 256, and no message
   completes twice.
 * ``done_ack`` comes only with ``done_valid``.
 * Each port register equals the logic's copy (``wo_count``, ``done_valid``).
+
+Each check of the stall copies and of the queue count was seen to fail once, in the bench's
+workload, back-pressure and random runs on a copy of the RTL with one fault seeded: a copy of the
+move and a copy of the freeze each loaded a cycle late from the stage copy, the packet-end hold
+left out of the next move, the total left out of the next freeze, a freeze raised two lines short
+of a full queue, and the queue counted without the cycle's push. In the last case the queue's
+earlier checks fire first, and the count check fired once they were taken out of the copy.

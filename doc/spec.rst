@@ -36,11 +36,11 @@ limits. Slice ``s`` is instance ``u_slice<s>`` and serves the messages with ``rx
 ``s``.
 
 The one sizing parameter is ``WRITE_QUEUE_DEPTH`` of ``rpe_slice``, the number of entries in the
-write-out queue. An entry is about 620 flops in each of the four slices. The grant loop makes 3
-the smallest depth that moves one line per cycle (see `Write-out queue depth`_), so the depth is
-3 or 4. It is the default value in ``rpe_slice`` and is chosen at the first synthesis as the
-value that brings the total cell count nearest to 119,000. By the flop count both depths put the
-total above that figure, so we start at 3.
+write-out queue. An entry is about 620 flops in each of the four slices. The grant loop and the
+freeze decided a cycle ahead make 4 the smallest depth that moves one line per cycle (see
+`Write-out queue depth`_). The range is 3 or 4. Depth 3 was the default value in ``rpe_slice``
+until the freeze moved a cycle ahead, because by the flop count both depths put the total above
+119,000. The default is now 4.
 
 The requirement's 119,000 cells are an estimate. The flops that the function needs put the total
 near 138,000 at depth 3. We correct the planned size from the first synthesis rather than cut
@@ -209,7 +209,8 @@ S6     write-combining write-back, or the line to the write-out queue
 
 The hit check runs on the registered row, out of the SRAM's read cycle. There are two stalls,
 both from flops. A miss holds S0 to S4 until its answer. A full write-out queue, or 256 writes
-outstanding in the slice, freezes S0 to S6 and the completion sweep in the same cycle.
+outstanding in the slice, freezes S0 to S6 and the completion sweep. Both are decided one cycle
+ahead and registered, and the queue is then counted without the pop of the cycle before.
 
 Region table
 ~~~~~~~~~~~~
@@ -554,7 +555,10 @@ t + 3  2              1      1                 no (queue full)
 
 The loop moves 2 lines in 3 cycles, so a 4 KB packet takes about 96 cycles against the 65
 required. At depth 3 the count settles at 2 with a grant in every cycle, and one line leaves each
-cycle. Depth 3 is therefore the minimum, and the choice between 3 and 4 is made by cell count.
+cycle, as long as the freeze sees the count of its own cycle. The slice decides its freeze one
+cycle ahead, where the grant of that cycle is not yet known, so it counts the queue as the lines
+held plus the line that enters, without the pop. At a count of 2 with a push that is 3, so depth
+3 would freeze the stream, and depth 4 is the minimum.
 
 Ingress FIFO
 ~~~~~~~~~~~~

@@ -153,8 +153,9 @@ the load of the machine more than the cycles.
      - cycles
    * - ``+test=workload``
      - cache warm-up, then back-to-back unaligned 4 KB packets on translation hits, first one
-       message per slice (64 packets) and then one hot message (40 packets); prints
-       ``FIGURE packet_cycles``
+       message per slice (64 packets), then one hot message (40 packets), then two messages
+       alternating on slice 0 (40 packets), with their lines on other write-combining indexes
+       and again on the same ones; prints ``FIGURE packet_cycles`` from all but the last
      - R1, R4, R17
      - Beat fields and slots, Write ports
      - 7,400
@@ -433,6 +434,21 @@ fcdcf71    ``rpe_top`` gains ``u_lockup_top`` between the region table's ``scan_
            Reason: the top's sign-off run of r14b failed ``equiv`` and ``rtl`` on the 16
            latches of ``u_lockup_slice0``, whose input the stitcher had moved from
            ``scan_in`` to the end of the top's segment.
+27e0d5f    ``rpe_slice`` decides its freeze and the front's move one cycle ahead and keeps
+           them in 13 registered copies, one per group of loads, with
+           ``WRITE_QUEUE_DEPTH`` 4; ``u_tcache`` gains ``s4_wait_next`` and ``u_wcbuf``
+           ``hold_next``. Reason: the routed slice of r18b missed setup by 655.2 ps at SS
+           from ``s4_valid_reg`` to ``u_tcache.u_miss_gate``'s enable, with 4,959 failing
+           endpoints, most of them behind the stall decode that reached 229 clock-gate
+           enables along the slice, and its placement (r16j) by 620.3 ps from
+           ``u_outq.count_inverse[1]`` to ``u_tracker.pending_s4_bit``.
+923d9e0    A full queue freezes the next cycle on any full line in S4. Reason: run r21a
+           placed 27e0d5f at -329.2 ps, its copies' inputs at -325.0 ps behind the S3 limit
+           check (``s3_line[4]`` to ``former_move_reg``).
+88ad9d4    The next cycle's freeze takes the total without the cycle's write response
+           (``u_tracker.total_high_early``). Reason: run r21b placed 923d9e0 at -535.2 ps
+           from ``u_tracker.counter_busy[33]`` through the response's busy select to
+           ``former_move_reg``.
 =========  ==============================================================================
 
 Misses and weaknesses
@@ -451,6 +467,11 @@ Misses and weaknesses
   ports, since writes still inside the block are not visible.
 * The throughput figure is measured with ideal ports. Throughput under back-pressure is not
   judged.
+* Two messages alternating on one slice with their lines on the same write-combining indexes
+  take 66 cycles per 4 KB packet, because every packet boundary evicts the other message's
+  partial line (run r21a, and the same on the RTL before 27e0d5f). The workload prints this
+  figure and leaves it out of ``FIGURE packet_cycles``, where the same stream on other indexes
+  takes 65.
 * Resets are 8 cycles long, and each starts at a random phase of the clock. The number of
   resets per run is small (six in the reset run).
 * ``scan_out`` is not checked, and ``scan_en`` stays low.
@@ -510,7 +531,7 @@ counts its own files. On the RTL at the time of writing:
 configuration         lines           branches
 ====================  ==============  ==============
 ``rpe_top``           1,144 of 1,146  407 of 408
-``rpe_slice``         745 of 745      273 of 273
+``rpe_slice``         801 of 801      292 of 292
 ``rpe_region_table``  153 of 153      43 of 43
 ====================  ==============  ==============
 
@@ -521,8 +542,8 @@ input reaches the other three. The arm is excluded with that reason in the top a
 configurations, which then count every line and branch.
 
 The slice's row comes from ``signoff run signoff/rpe_slice.toml --only coverage -j 3`` on the
-RTL with the reset copies (72ac72f) and the scenarios for its survivors, with the ``default`` arm
-already left out. The other two rows are from an earlier version, and the top's row still
+RTL with the stall copies (88ad9d4, with the workload's alternating messages), with the
+``default`` arm left out. The other two rows are from an earlier version, and the top's row still
 counts that arm.
 
 Mutants
@@ -760,6 +781,9 @@ level              all modules                 control logic
 ``rpe_top``        29 of 30, then 30 of 30     20 of 20, then 20 of 20
 =================  ==========================  ==========================
 
+On the stall copies (88ad9d4) the slice catches 28 of 30 and 19 of 20 and the top 29 of 30 and
+20 of 20, the top's survivor being top 26 below.
+
 The first slice figures are from before any of these scenarios, and the first top figures
 already include the four that answer slice mutants. The scenarios add about 3,450 cycles to
 ``test=reset``, 490 to ``test=short`` and 530 to ``test=misses``.
@@ -774,3 +798,26 @@ so the latch and ``scan_out[7]`` hold zero with or without the mutant from a sta
 proof cuts latches out, so it cannot show this. No bench was written for it: a test would need
 a scan output that is not constant in the RTL, or a latch that starts at one. It is listed here
 as a survivor and not answered.
+
+Survivors after the stall copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the freeze decided a cycle ahead (27e0d5f to 88ad9d4) the slice's draw changed. On
+923d9e0 it caught 28 of 30 and 18 of 20, with two new survivors in control logic:
+
+* Slice 93 inverts the side buffer's term in the decode of the current cycle, which the next
+  cycle's queue count reads. Where the eviction and the merge of a packet boundary both push a
+  line from S5, it adds a frozen cycle: two alternating messages on shared write-combining
+  indexes took 67 cycles per packet on a copy of the RTL with the mutant, against 66. The
+  workload now fails above 66 there, and on 88ad9d4 the draw catches it in ``test=workload``.
+* Slice 91 sticks the freeze term at 0 in the slice's copy of the queue's side-buffer select.
+  The count of the next cycle then takes a side line that stays in its buffer while S4 holds a
+  full line, and the side buffer's next value loses that line. The S5 slot of the next cycle is
+  the full line or a bubble, so it cannot push, and the lost line never reaches the freeze. The
+  higher count freezes the slice for one more cycle only where the queue holds three lines and
+  the S4 slot does not push. Only the timing of the ports changes, which the bench does not
+  hold to the cycle. It is listed here as a survivor and not answered.
+
+On 88ad9d4 the slice's draw catches 28 of 30 and 19 of 20 (``signoff run
+signoff/rpe_slice.toml --only mutants -j 3``), with survivors 24 and 27 (slices 25 and 29 of
+the earlier draw, above) and 91.
