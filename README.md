@@ -23,20 +23,20 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`) | bench `test=workload`, 16be8b9 |
-| miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 16be8b9 |
-| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71 |
-| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71 |
-| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, 357f8a8 |
+| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes (`doc/verification.rst`) | bench `test=workload`, 88ad9d4 |
+| miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 88ad9d4 |
+| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on 88ad9d4 |
+| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on 88ad9d4 |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (two survivors that the ports cannot show, and one that changes only the timing of a frozen cycle, in `doc/verification.rst`) | `signoff --only mutants`, 88ad9d4 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
 | coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 357f8a8 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 66,000 logic cells | 68,453 with buffers | r13b, 5555f7a |
+| synthesized cells, rpe_slice | at most 66,000 logic cells | 72,685 with buffers, 18,674 flops, at `WRITE_QUEUE_DEPTH` 4 (68,453 in r13b at 3) | r21c, 88ad9d4 |
 | synthesized cells, rpe_region_table | at most 57,000 | 3,192 | r13a, 5555f7a |
 | synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r13e, 5555f7a |
-| total cells | about 119,000 | about 311,000 | synthesis, 5555f7a |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -620.3 ps (-522.9 ps in r13b) | r16j, 6940f03 |
+| total cells | about 119,000 | about 328,000 (4 x 72,685 from r21c with r13's other levels) | synthesis, 5555f7a and 88ad9d4 |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -1,133.7 ps on an unrepaired net of the answer register; -329.2 ps on the first stall copies (r21a, 27e0d5f), -620.3 ps before them (r16j) | r21c, 88ad9d4 (`runs/r21-slice-stall-copies.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
@@ -53,7 +53,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 12c6d06, with one change since, for a report (fcdcf71; see `doc/verification.rst`), and
+Not signed off. RTL freeze is declared at commit 12c6d06, with changes since for reports (fcdcf71, and the slice's stall in 27e0d5f, 923d9e0 and 88ad9d4; see `doc/verification.rst`), and
 every level is at full size and passes its bench, coverage and mutant bars. The second pass
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
@@ -116,8 +116,10 @@ the decoder's packet copy are placed out of the channels (runs r16b to r16e,
 overflow falls from 374,138 to 32,097. The top was laid out with these changes in r17h,
 and the slice still needs a clean route so that its own drc and lvs pass.
 
-`WRITE_QUEUE_DEPTH` is 3, the least depth that sustains one line per cycle. The total cell count
-is far above the planned 119,000 because the function's flops alone exceed it.
+`WRITE_QUEUE_DEPTH` is 4, the least depth that sustains one line per cycle now that the slice
+decides its freeze a cycle ahead without the grant (run r21, `runs/r21-slice-stall-copies.rst`).
+The total cell count is far above the planned 119,000 because the function's flops alone
+exceed it.
 
 ## Test
 
