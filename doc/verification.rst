@@ -530,7 +530,7 @@ counts its own files. On the RTL at the time of writing:
 ====================  ==============  ==============
 configuration         lines           branches
 ====================  ==============  ==============
-``rpe_top``           1,144 of 1,146  407 of 408
+``rpe_top``           1,330 of 1,330  459 of 459
 ``rpe_slice``         801 of 801      292 of 292
 ``rpe_region_table``  153 of 153      43 of 43
 ====================  ==============  ==============
@@ -543,8 +543,8 @@ configurations, which then count every line and branch.
 
 The slice's row comes from ``signoff run signoff/rpe_slice.toml --only coverage -j 3`` on the
 RTL with the stall copies (88ad9d4, with the workload's alternating messages), with the
-``default`` arm left out. The other two rows are from an earlier version, and the top's row still
-counts that arm.
+``default`` arm left out. The top's row comes from the same command for ``rpe_top`` on the
+same RTL, and the region table's from an earlier version.
 
 Mutants
 -------

@@ -103,9 +103,10 @@ Not done or not checked
   queue's own paths (``clear_entry`` into ``pending_side_bit``, ``wo_grant`` into the queue's
   gates).
 - The side buffer's next value still takes the S5 merge's full test from the register files'
-  output, which sets the copies' worst input in r21c. Taking the buffer as held whenever the S5
-  slot may push would remove that path but freeze the slice at packet boundaries where an
-  eviction pushes nothing, and was not tried.
+  output, which sets the copies' worst input in r21c. A copy of the RTL that takes the buffer as
+  held whenever the S5 slot may push fails, in eight of the ten bench runs, the check that a
+  freeze without a cause of its own cycle finds the queue nearly full or the total high, as it
+  must, since such a freeze then has a further source. It was not placed.
 - The copies are not held among their loads by the flow, and placement moves them with the
   decode from run to run.
 - Two alternating messages whose lines share write-combining indexes take 66 cycles per

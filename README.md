@@ -29,7 +29,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on 88ad9d4 |
 | mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (two survivors that the ports cannot show, and one that changes only the timing of a frozen cycle, in `doc/verification.rst`) | `signoff --only mutants`, 88ad9d4 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
-| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 357f8a8 (rpe_slice), 12c6d06 (rpe_top, rpe_region_table) |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 88ad9d4 (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
 | synthesized cells, rpe_slice | at most 66,000 logic cells | 72,685 with buffers, 18,674 flops, at `WRITE_QUEUE_DEPTH` 4 (68,453 in r13b at 3) | r21c, 88ad9d4 |
