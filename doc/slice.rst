@@ -612,8 +612,9 @@ The completion sequence takes one message at a time:
 An S4 slot that writes a tag clears the same index in the vector, so a line evicted during the
 sweep is pushed once, by its eviction. The sweep takes the read port in a cycle without a partial
 S4 slot. When it has lost once, it holds the S4 slot for a cycle. It does not read in a frozen
-cycle or when the total is 250 or more. Its view of the freeze takes the total from an inverted
-copy of the total flag, so that this flag can be placed beside the sweep. The registered index is
+cycle or when the total is 250 or more. It takes the freeze from its own copy,
+``sweep_freeze`` (see Stalls and freeze). The tracker's inverted copy of the total flag,
+``total_high_n``, which the sweep read before, is no longer read. The registered index is
 stale in the first cycle after the vector is built and in the cycle after an S4 slot cleared that
 very index, and the sweep does not read with a stale index.
 
