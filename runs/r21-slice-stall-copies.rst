@@ -53,8 +53,8 @@ r21a, the first version:
 
   -329.2 sweep_allow_reg/QN   u_wcbuf.g_data[0].u_data.u_macro/ren_in   18   6
   -325.0 s3_line[4]_reg/QN    former_move_reg/D                         20  11
-  -321.0 u_tcache.fill_limit_q[3]_reg/QN   u_tcache.fill_bad_q_reg/D    11   8
   -322.0 s3_line[4]_reg/QN    cache_move_reg/D                          20  11
+  -321.0 u_tcache.fill_limit_q[3]_reg/QN   u_tcache.fill_bad_q_reg/D    11   8
 
 The copies' inputs came through the S3 limit compare in ``u_tcache`` (450 ps of wire from the
 ``s3_line`` flops to the compare, then 460 ps of wire and decode). All thirteen copies stood
@@ -71,8 +71,8 @@ r21b, with the queue term on any full line:
   -340.1 sweep_allow_reg/QN   u_wcbuf.g_data[0].u_data.u_macro/ren_in   20   6
   -256.2 s3_line[3]_reg/QN    u_tcache.fill_bad_q_reg/D                 17   9
 
-The S3 paths left the copies, and the response's busy select behind ``total_high_next`` took
-their place. The former's and the cache's copies were placed farther west than in r21a.
+The S3 paths left the copies' worst 40, and the response's busy select behind
+``total_high_next`` took their place.
 
 r21c, with the total taken without the response:
 
@@ -91,8 +91,9 @@ buffer's push into the next freeze (-419.6 ps). The former's and the cache's cop
 x 60 um beside their units, the other eleven between x 278 and 313 um.
 
 The worst path into any copy was -325.0 ps in r21a, -535.2 ps in r21b and -419.6 ps in r21c,
-where r16j's worst path (-620.3 ps) ran through the stall decode itself. Each change removed
-the path that it was made for, and placement put the decode's other inputs farther away.
+where r16j's worst path (-620.3 ps) ran through the stall decode itself. Each change took the
+path that it was made for out of the worst 40, and placement put the decode's other inputs
+farther away.
 
 Not done or not checked
 -----------------------
