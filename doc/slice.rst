@@ -241,14 +241,14 @@ that synthesis does not merge them, and the mapper removes the term afterwards.
      - 64
 
 The loads are the flops, clock-gate enables and memories reached through logic in the
-synthesized netlists of runs r21a to r21c (commits 27e0d5f, 923d9e0 and 88ad9d4), which give
+synthesized netlists of runs r23a to r23c (commits 27e0d5f, 923d9e0 and 88ad9d4), which give
 the same counts and where all thirteen copies stand. During reset the copies hold a moving
 front and no freeze, which is what the decode gives on the cleared flops.
 
-Placement does not put every copy among its loads. In r21a all thirteen stood between x 229
-and 310 um beside the decode, and in r21c the former's and the cache's copies stood beside
+Placement does not put every copy among its loads. In r23a all thirteen stood between x 229
+and 310 um beside the decode, and in r23c the former's and the cache's copies stood beside
 their units at x 60 um. The enables reach the far units from the copies with a whole cycle (see
-``runs/r21-slice-stall-copies.rst``).
+``runs/r23-slice-stall-copies.rst``).
 
 Input skid
 ----------
@@ -715,7 +715,7 @@ copy's tree stays within its unit. The copies are built like the top's reset reg
 takes its own output in a term that is always true, so synthesis does not merge them, and the
 mapper removes the term afterwards. The synthesized netlist must show all sixteen registers, with
 the loads below (flops and clock-gate enables reached through the reset logic, counted on the
-netlist of run r21c).
+netlist of run r23c).
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +804,7 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 4.
    * - total
      - about 18,430
 
-Each queue entry adds 624 flops. The synthesized netlist of run r21c has 18,674 flops.
+Each queue entry adds 624 flops. The synthesized netlist of run r23c has 18,674 flops.
 
 Assertions
 ----------

@@ -442,11 +442,11 @@ fcdcf71    ``rpe_top`` gains ``u_lockup_top`` between the region table's ``scan_
            endpoints, most of them behind the stall decode that reached 229 clock-gate
            enables along the slice, and its placement (r16j) by 620.3 ps from
            ``u_outq.count_inverse[1]`` to ``u_tracker.pending_s4_bit``.
-923d9e0    A full queue freezes the next cycle on any full line in S4. Reason: run r21a
+923d9e0    A full queue freezes the next cycle on any full line in S4. Reason: run r23a
            placed 27e0d5f at -329.2 ps, its copies' inputs at -325.0 ps behind the S3 limit
            check (``s3_line[4]`` to ``former_move_reg``).
 88ad9d4    The next cycle's freeze takes the total without the cycle's write response
-           (``u_tracker.total_high_early``). Reason: run r21b placed 923d9e0 at -535.2 ps
+           (``u_tracker.total_high_early``). Reason: run r23b placed 923d9e0 at -535.2 ps
            from ``u_tracker.counter_busy[33]`` through the response's busy select to
            ``former_move_reg``.
 =========  ==============================================================================
@@ -469,7 +469,7 @@ Misses and weaknesses
   judged.
 * Two messages alternating on one slice with their lines on the same write-combining indexes
   take 66 cycles per 4 KB packet, because every packet boundary evicts the other message's
-  partial line (run r21a, and the same on the RTL before 27e0d5f). The workload prints this
+  partial line (run r23a, and the same on the RTL before 27e0d5f). The workload prints this
   figure and leaves it out of ``FIGURE packet_cycles``, where the same stream on other indexes
   takes 65.
 * Resets are 8 cycles long, and each starts at a random phase of the clock. The number of

@@ -176,6 +176,6 @@ r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r1
 r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity
 r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M4 at 0.3 as well (seven threads): M4 bins over 100% 14 (98) but M2 bins 22 (11); not kept
 r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail
-r21a,rpe_slice,place,-329.2,-9659.9,-7.2,,,12710.2,55.9,75711,make place-rpe_slice THREADS=2 on 27e0d5f (stall decided a cycle ahead in 13 copies; WRITE_QUEUE_DEPTH 4): worst sweep_allow_reg to u_wcbuf.g_data[0] ren_in; copies' inputs at -325.0 ps from s3_line[4] through the S3 limit check; 73226 cells synthesized
-r21b,rpe_slice,place,-535.2,-17617.7,-7.2,,,12589.6,55.5,74315,as r21a on 923d9e0 (queue term on any full line in S4): worst u_tracker.counter_busy[33] through total_high_next to former_move_reg; 71850 cells synthesized
-r21c,rpe_slice,place,-1133.7,-34978.9,-6.5,,,12708.2,55.8,75325,as r21a on 88ad9d4 (total without the cycle's response): worst u_tcache.fill_limit_q[4] to s4_push_possible_reg with 831 ps slew left by electrical repair; copies' inputs at -419.6 ps from u_wcbuf.s6_hit; 72685 cells synthesized
+r23a,rpe_slice,place,-329.2,-9659.9,-7.2,,,12710.2,55.9,75711,make place-rpe_slice THREADS=2 on 27e0d5f (stall decided a cycle ahead in 13 copies; WRITE_QUEUE_DEPTH 4): worst sweep_allow_reg to u_wcbuf.g_data[0] ren_in; copies' inputs at -325.0 ps from s3_line[4] through the S3 limit check; 73226 cells synthesized
+r23b,rpe_slice,place,-535.2,-17617.7,-7.2,,,12589.6,55.5,74315,as r23a on 923d9e0 (queue term on any full line in S4): worst u_tracker.counter_busy[33] through total_high_next to former_move_reg; 71850 cells synthesized
+r23c,rpe_slice,place,-1133.7,-34978.9,-6.5,,,12708.2,55.8,75325,as r23a on 88ad9d4 (total without the cycle's response): worst u_tcache.fill_limit_q[4] to s4_push_possible_reg with 831 ps slew left by electrical repair; copies' inputs at -419.6 ps from u_wcbuf.s6_hit; 72685 cells synthesized

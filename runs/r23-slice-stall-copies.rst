@@ -1,7 +1,7 @@
 The slice's stall decided a cycle ahead in registered copies
 ============================================================
 
-Run r21 builds the slice from synthesis to placement at two threads on three versions of its
+Run r23 builds the slice from synthesis to placement at two threads on three versions of its
 stall logic, each from ``make place-rpe_slice THREADS=2`` in a scratch build folder, and reads
 the placed timing at SS from ``build/rpe_slice/reports/place_timing.txt`` and
 ``place_paths.txt``.
@@ -32,7 +32,7 @@ the S3 limit check (923d9e0), and the total is taken without the cycle's write r
 take waits for a 64-way busy select (88ad9d4).
 
 ========================== ================ ================ ================ ================
-figure                     r16j (6940f03)   r21a (27e0d5f)   r21b (923d9e0)   r21c (88ad9d4)
+figure                     r16j (6940f03)   r23a (27e0d5f)   r23b (923d9e0)   r23c (88ad9d4)
 ========================== ================ ================ ================ ================
 placed WNS at SS           -620.3 ps        -329.2 ps        -535.2 ps        -1,133.7 ps
 placed TNS at SS           -106.5 ns        -9.66 ns         -17.62 ns        -34.98 ns
@@ -47,7 +47,7 @@ the same netlist. The fourth queue entry adds 624 flops and its selects.
 Worst paths
 -----------
 
-r21a, the first version:
+r23a, the first version:
 
 ::
 
@@ -62,7 +62,7 @@ between x 229 and 310 um, beside the decode rather than among their loads, and n
 copy to its enables is among the worst 40. The register-file read enable of the sweep reaches
 nine macros through a chain of seven buffers, from ``u_tracker``'s ``total_low`` flop at x 426 um.
 
-r21b, with the queue term on any full line:
+r23b, with the queue term on any full line:
 
 ::
 
@@ -74,7 +74,7 @@ r21b, with the queue term on any full line:
 The S3 paths left the copies' worst 40, and the response's busy select behind
 ``total_high_next`` took their place.
 
-r21c, with the total taken without the response:
+r23c, with the total taken without the response:
 
 ::
 
@@ -90,7 +90,7 @@ from the S6 forward select of the write-combining merge, through the merged mask
 buffer's push into the next freeze (-419.6 ps). The former's and the cache's copies stood at
 x 60 um beside their units, the other eleven between x 278 and 313 um.
 
-The worst path into any copy was -325.0 ps in r21a, -535.2 ps in r21b and -419.6 ps in r21c,
+The worst path into any copy was -325.0 ps in r23a, -535.2 ps in r23b and -419.6 ps in r23c,
 where r16j's worst path (-620.3 ps) ran through the stall decode itself. Each change took the
 path that it was made for out of the worst 40, and placement put the decode's other inputs
 farther away.
@@ -104,12 +104,12 @@ Not done or not checked
   queue's own paths (``clear_entry`` into ``pending_side_bit``, ``wo_grant`` into the queue's
   gates).
 - The side buffer's next value still takes the S5 merge's full test from the register files'
-  output, which sets the copies' worst input in r21c. A copy of the RTL that takes the buffer as
+  output, which sets the copies' worst input in r23c. A copy of the RTL that takes the buffer as
   held whenever the S5 slot may push fails, in eight of the ten bench runs, the check that a
   freeze without a cause of its own cycle finds the queue nearly full or the total high, as it
   must, since such a freeze then has a further source. It was not placed.
 - The copies are not held among their loads by the flow, and placement moves them with the
   decode from run to run.
 - Two alternating messages whose lines share write-combining indexes take 66 cycles per
-  packet, on the RTL before r21 as well; the bench holds them to 66.
+  packet, on the RTL before r23 as well; the bench holds them to 66.
 - No clock tree, routing or sign-off run was made on the new RTL.

@@ -32,11 +32,11 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 88ad9d4 (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 66,000 logic cells | 72,685 with buffers, 18,674 flops, at `WRITE_QUEUE_DEPTH` 4 (68,453 in r13b at 3) | r21c, 88ad9d4 |
+| synthesized cells, rpe_slice | at most 66,000 logic cells | 72,685 with buffers, 18,674 flops, at `WRITE_QUEUE_DEPTH` 4 (68,453 in r13b at 3) | r23c, 88ad9d4 |
 | synthesized cells, rpe_region_table | at most 57,000 | 3,192 | r13a, 5555f7a |
 | synthesized cells, rpe_top (own logic) | at most 36,000 | 33,805 with buffers | r13e, 5555f7a |
-| total cells | about 119,000 | about 328,000 (4 x 72,685 from r21c with r13's other levels) | synthesis, 5555f7a and 88ad9d4 |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -1,133.7 ps on an unrepaired net of the answer register; -329.2 ps on the first stall copies (r21a, 27e0d5f), -620.3 ps before them (r16j) | r21c, 88ad9d4 (`runs/r21-slice-stall-copies.rst`) |
+| total cells | about 119,000 | about 328,000 (4 x 72,685 from r23c with r13's other levels) | synthesis, 5555f7a and 88ad9d4 |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -1,133.7 ps on an unrepaired net of the answer register; -329.2 ps on the first stall copies (r23a, 27e0d5f), -620.3 ps before them (r16j) | r23c, 88ad9d4 (`runs/r23-slice-stall-copies.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -157.0 ps (-166.8 ps in r15b, -50.7 ps in r13e) | r17h, 9214f24 |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
@@ -117,7 +117,7 @@ overflow falls from 374,138 to 32,097. The top was laid out with these changes i
 and the slice still needs a clean route so that its own drc and lvs pass.
 
 `WRITE_QUEUE_DEPTH` is 4, the least depth that sustains one line per cycle now that the slice
-decides its freeze a cycle ahead without the grant (run r21, `runs/r21-slice-stall-copies.rst`).
+decides its freeze a cycle ahead without the grant (run r23, `runs/r23-slice-stall-copies.rst`).
 The total cell count is far above the planned 119,000 because the function's flops alone
 exceed it.
 
