@@ -11,6 +11,7 @@ const
   FIX_OWNER: true;       -- write-combining hit compares the owner as well as the address
   FIX_EVICT_OWNER: true; -- an evicted line leaves under its own owner
   FIX_EMPTY_SWEEP: true; -- a sweep slot that finds no line of its message forwards nothing
+  FIX_FREEZE_PUSH: true; -- the freeze decided a cycle ahead counts the line pushed in that cycle
   CHECK_REPEATED_MISS: true;
 
   -- SIZES
@@ -179,6 +180,7 @@ var
   -- WRITE-OUT AND AXI
   queue: array [QueueIndex] of Write;
   queue_count: QueueCount;
+  freeze: boolean;                    -- freeze flop, decided in the cycle before
   flight: array [FlightIndex] of Write;
   flight_count: 0..FLIGHT;
   counter: array [Entry] of Outstanding;
@@ -350,7 +352,7 @@ end;
 
 function Frozen(): boolean;
 begin
-  return queue_count = QUEUE_DEPTH | (FIX_R3 & total = LIMIT);
+  return freeze;
 end;
 
 function LimitHold(): boolean;
@@ -534,7 +536,9 @@ var
   rowvalid_before: array [Entry] of boolean;
   next_mark_valid: boolean;
   next_mark_entry: Entry;
+  queue_before: QueueCount;
 begin
+  queue_before := queue_count;
   if mark_valid then
     message_error[mark_entry] := true;
   end;
@@ -1088,6 +1092,22 @@ begin
     end;
   end;
 
+  -- FREEZE OF THE NEXT CYCLE
+  -- The grant of this cycle is not counted, so the queue is taken to keep the line it pops.
+  if !FIX_FREEZE_PUSH then
+    freeze := queue_before = QUEUE_DEPTH;
+  elsif grant then
+    freeze := queue_count + 1 >= QUEUE_DEPTH;
+  else
+    freeze := queue_count = QUEUE_DEPTH;
+  end;
+  -- The total is taken as it was before this cycle's response.
+  if respond != FLIGHT then
+    freeze := freeze | (FIX_R3 & total + 1 >= LIMIT);
+  else
+    freeze := freeze | (FIX_R3 & total = LIMIT);
+  end;
+
   s0 := n0; s1 := n1; s2 := n2; s3 := n3; s4 := n4; s5 := n5; s6 := n6;
   mark_valid := next_mark_valid;
   if next_mark_valid then
@@ -1166,6 +1186,7 @@ ruleset sc: Scenario do
     undefine wcb_out;
     undefine queue;
     queue_count := 0;
+    freeze := false;
     undefine flight;
     flight_count := 0;
     total := 0;

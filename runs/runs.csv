@@ -178,3 +178,6 @@ r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M
 r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail
 r21a,rpe_slice,place,-474.4,-90014.1,-7.2,,,12450.6,55.1,71282,retimed rotator tracker and queue with the queue's count and read pointer clocked every cycle (two threads; 44 min; 1.4 GB): rotator S2 to S3 +341.3; tracker -317.6 at pending_s4; wo_grant to count_port_n[1] -283.7 and S1 to S2 -252.8; not kept
 r21b,rpe_slice,place,-341.5,-40802.9,-7.2,,,12526.9,55.3,71030,r21a with the three queue clock gates back and the S1 word select one-hot per line word (two threads; 36 min; 1.5 GB): rotator S2 to S3 +367.6 and S1 to S2 +36.9; tracker -341.5 at pending_s4 from queue_count through the stall decode; wo_grant +50.2; wo outputs -9.1
+r23a,rpe_slice,place,-329.2,-9659.9,-7.2,,,12710.2,55.9,75711,make place-rpe_slice THREADS=2 on 27e0d5f (stall decided a cycle ahead in 13 copies; WRITE_QUEUE_DEPTH 4): worst sweep_allow_reg to u_wcbuf.g_data[0] ren_in; copies' inputs at -325.0 ps from s3_line[4] through the S3 limit check; 73226 cells synthesized
+r23b,rpe_slice,place,-535.2,-17617.7,-7.2,,,12589.6,55.5,74315,as r23a on 923d9e0 (queue term on any full line in S4): worst u_tracker.counter_busy[33] through total_high_next to former_move_reg; 71850 cells synthesized
+r23c,rpe_slice,place,-1133.7,-34978.9,-6.5,,,12708.2,55.8,75325,as r23a on 88ad9d4 (total without the cycle's response): worst u_tcache.fill_limit_q[4] to s4_push_possible_reg with 831 ps slew left by electrical repair; copies' inputs at -419.6 ps from u_wcbuf.s6_hit; 72685 cells synthesized
