@@ -99,7 +99,7 @@ shift-%: scan-%
 # partitions' routed views and GDS, which it reads as macros.
 shift_sdc_file = $(wildcard constraints/$(1)_shift.sdc)
 route_tcl := $(common_tcl) flow/lib/corners.tcl flow/lib/report.tcl
-cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_shift.tcl \
+cts_inputs = $(BUILD)/$(1)/3_2_scan.stamp $(route_tcl) flow/lib/cts.tcl flow/lib/cts_top.tcl flow/lib/cts_shift.tcl \
   flow/lib/figures.tcl flow/$(1)/setup.tcl@ROUTING $(call sdc_file,$(1)) $(call shift_sdc_file,$(1)) \
   $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/7_views.stamp))
 grt_inputs = $(BUILD)/$(1)/4_cts.stamp $(route_tcl) flow/lib/global_route.tcl flow/$(1)/setup.tcl@DETAILED \

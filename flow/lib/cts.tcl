@@ -439,6 +439,10 @@ report_clock_skew -setup > $out/reports/cts_skew.txt
 report_clock_skew -hold >> $out/reports/cts_skew.txt
 elapsed "memory clock pins"
 
+if {[info exists cts_partition_balance] && $cts_partition_balance} {
+  source flow/lib/cts_top.tcl
+}
+
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 5% of the period of the mean clock
 # arrival of those registers, and the port budgets count from that mean. The tree builder
@@ -539,6 +543,14 @@ if {[info exists cts_port_window_ps]} {
   }
   set sorted [lsort -real [dict values $arrivals]]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  # With cts_port_target mean, the port registers go to the mean of all registers, which
+  # is what sign-off measures their skew and the port budgets against.
+  if {[info exists cts_port_target] && $cts_port_target eq "mean"} {
+    if {[info commands register_mean] eq ""} {
+      utl::error FLW 150 "cts_port_target mean needs cts_partition_balance"
+    }
+    set median [register_mean]
+  }
   # Leaf nets with their mean register arrival, branch and driver location.
   set leaves {}
   foreach net [$block getNets] {

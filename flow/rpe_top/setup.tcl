@@ -120,6 +120,12 @@ set cts_detached_masters {rpe_slice rpe_region_table}
 set cts_memory_levels_up 2
 set cts_feed_levels {rpe_slice 40 rpe_region_table 2}
 set cts_memory_buffer_at feed
+# The top's registers are then brought to the partitions' register arrival, which the slow
+# views give (see cts_top.tcl). Fed at the port, the slices' registers came at 899 to 985 ps
+# at SS against a mean of 693 ps for the top's own, and the tree left 5,742 hold cells, most
+# of them on the beat pins (r20g). Balanced, it leaves 4,268, of which 426 drive a slice's
+# pins (run r22a).
+set cts_partition_balance 1
 set scan_enable_tree 1
 set cts_cluster_size 20
 set cts_cluster_diameter 50
@@ -134,9 +140,11 @@ set setup_repair_options {}
 # with the HB delay cells freed for it, the same tree took 5,780 and met hold in both
 # modes but for the input flops below (run r15a, on the r14c placement).
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Port registers are held near the median clock arrival of them all (see cts.tcl). Clock,
-# reset and scan pins are no port paths.
+# Port registers are held near the mean clock arrival of all registers, from which sign-off
+# counts both the port budgets and the port-register skew (see cts.tcl). Clock, reset and
+# scan pins are no port paths.
 set cts_port_window_ps 20
+set cts_port_target mean
 set cts_port_reach_um 60
 set cts_port_feed_reach_um 150
 set cts_port_excluded {clk rst_n scan_en}
