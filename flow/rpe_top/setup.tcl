@@ -123,9 +123,13 @@ set cts_memory_buffer_at feed
 # The top's registers are then brought to the partitions' register arrival, which the slow
 # views give (see cts_top.tcl). Fed at the port, the slices' registers came at 899 to 985 ps
 # at SS against a mean of 693 ps for the top's own, and the tree left 5,742 hold cells, most
-# of them on the beat pins (r20g). Balanced, it leaves 4,268, of which 426 drive a slice's
-# pins (run r22a).
+# of them on the beat pins (r20g). Balanced, it leaves 3,940, of which 426 drive a slice's
+# pins (run r22b).
 set cts_partition_balance 1
+# Small gates on the macro tree (response queues, miss requests) put their registers up to
+# 170 ps past the mean (run r22a); levelling takes them up their chains.
+set cts_level_gates 1
+set cts_level_margin_ps 30
 set scan_enable_tree 1
 set cts_cluster_size 20
 set cts_cluster_diameter 50
