@@ -68,13 +68,15 @@ met by clock placement. In the slice each memory is fed four levels above the re
 through a buffer beside that feed and one at the memory, because the ungated registers nearest
 to the memories' clock pins stand 65 to 142 um away. The top's tree drives its own registers and the ``clk`` pins of the five
 partitions, and it is balanced so that the registers of every level share one mean clock arrival.
-The partitions' insertion delay is taken from their Liberty. Clock slew at register clock pins is
+The partitions' insertion delay is taken from their Liberty, as the midpoint of the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in the slow view. Clock slew at register clock pins is
 held to sign-off's 60 ps at the typical corner, and the tree is built to meet it at the slow
 corner.
 
-Sign-off holds the registers on port paths within 5% of the period of their mean clock arrival,
-and the port budgets count from that mean. After the tree, the flow moves each port register
-whose arrival lies more than 20 ps from the median of them all onto the nearest leaf of its own
+Sign-off holds the registers on port paths within 5% of the period of the mean clock arrival of
+all the level's registers, and the port budgets count from that mean. After the tree, the flow moves each port register
+whose arrival lies more than 20 ps from the median of them all (at the top, from the mean of all
+its registers) onto the nearest leaf of its own
 branch (below the same clock gate) whose registers arrive within 10 ps of it, if one stands
 within 60 um. The rest are grouped, up to 16 within 25 um, and each group gets a tree buffer
 of its own, fed from the net of its branch within 150 um whose arrival suits the median, and

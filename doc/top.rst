@@ -494,6 +494,114 @@ Every gate is an ``rpe_clock_gate`` with ``test_enable`` on ``scan_en``.
      - 4
      - base write or reset, event taken, load of the entry
 
+Clock tree
+----------
+
+The top's registers are clocked when the partitions clock theirs, so that beats, fills, grants
+and write-outs cross between the levels without hold cells. A partition's register latency is
+read from its slow view, as the midpoint of the clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs: 699.8 ps for the slice (r18b views) and 180.4 ps for the region
+table (r18a). The chain ahead of the top's tree is sized from the views at each run, so a
+shorter slice latency shortens it, and once the slices' registers come before the top's own
+the slices are padded instead.
+
+The slices are fed at the clock port's net, each by a buffer of its own and a pad chain that
+brings all four to the latest of them. The top's own tree gets a chain of tree buffers in front
+of each of its roots, and the region table takes a feed on the top's tree that lands its
+registers at the same time (``flow/lib/cts_top.tcl``, run r22b at SS):
+
+============================ ==================== ====================
+registers                    clock pin (late)     registers (late)
+============================ ==================== ====================
+top, mean                    12 buffers a root    972.0 ps
+``u_slice0`` to ``u_slice3`` 282.6 to 293.4 ps    982.4 to 993.2 ps
+``u_region_table``           806.1 ps             986.4 ps
+============================ ==================== ====================
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off counts both the port budgets and the port-register skew from the mean clock arrival
+of all the top's registers (``at_mean_arrival`` in the constraints; r19e's clocks check reads
+``mean 1.574`` ns, its ``clock_arrival_core_clk_func_SS_ns``). A port register's latency
+therefore costs a budget only by its distance from that mean, and the specification's skew
+limit allows at most 45.5 ps of it. The port registers are not clocked early from a short
+branch: the 2,066 of them would stand hundreds of ps from the mean of the other 8,142 and fail
+the skew check, for no gain in any budget beyond those 45.5 ps.
+
+With a register at ``M + d`` (``M`` the mean) the budgets leave:
+
+* output setup: 909 ps less the outside share, 27 ps of uncertainty, ``d``, the clock-to-output
+  and the wire to the pin,
+* input setup: 909 ps less the outside share, 27 ps, the wire and the setup time, plus ``d``,
+* input and output hold, against a minimum of 0%: the wire and the clock-to-output (outputs)
+  less the hold time, 8 ps and ``d`` (inputs) or ``-d`` (outputs), and less the 5% early and
+  late derates on the two clock paths. The timer gives no reconvergence credit against a
+  reference pin, so the derates cost about a tenth of the latency, 90 ps at the present
+  900 ps, and the latency itself is what the inputs' and outputs' hold pays for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ports
+     - outside
+     - left after the edge
+     - target
+   * - ingress inputs
+     - ``rx_*`` but ``rx_credit``
+     - 65%
+     - 291 ps
+     - ``M``
+   * - credit output
+     - ``rx_credit``
+     - 65%
+     - 291 ps
+     - ``M``
+   * - write-port outputs
+     - ``wr*_aw*``, ``wr*_w*``, ``wr*_bready``
+     - 50%
+     - 427 ps
+     - ``M``
+   * - write-port inputs
+     - ``wr*_awready``, ``wr*_wready``, ``wr*_bvalid``, ``wr*_bid``, ``wr*_bresp``
+     - 50%
+     - 427 ps
+     - ``M``
+   * - semaphore outputs
+     - ``sem_*`` but ``sem_ready``
+     - 45% (ECO)
+     - 473 ps
+     - ``M``
+   * - semaphore input
+     - ``sem_ready``
+     - 45% (ECO)
+     - 473 ps
+     - ``M``
+   * - scan ends
+     - ``scan_in*``, ``scan_out*``
+     - 40%
+     - 518 ps
+     - ``M``
+
+Every class has its target at the mean. An offset helps one side and costs the other within
+the same 45.5 ps: an early register gains output setup and input hold and loses input setup and
+output hold, and only the outputs' setup and the inputs' hold are short at the tree (78 ps of
+setup at ``rx_credit``, 13 ps at ``wr1_bready``, and -163.2 ps of input hold, which repair
+leaves, in r22b). Two early targets were tried and are not kept:
+
+* inputs 35 ps ahead of the mean, with twelve rounds of feed correction (r22c): the feeds did
+  not settle, and 421 port registers stayed outside the window,
+* every port register 40 ps ahead (r22e): input hold improved to -119.6 ps and output setup to
+  -20.6 ps, but 818 port registers fell outside the window, and the scan inputs' path through
+  the lockup latches into ``u_slice0`` fell from -420.8 to -577.5 ps of setup.
+
+The flow moves each port register to a leaf or a group buffer of its own near ``M``
+(``cts_port_target mean``). At the tree of r22b 423 of the 2,066 port registers stand more than
+45.5 ps from the mean (457 in r20g), most of them ``rx_data`` pin flops in the west strip,
+whose nearest feeds are late leaves, and the 16 lockup latches behind ``scan_in``, which the
+flow does not move.
+
 Checks
 ------
 

@@ -176,3 +176,8 @@ r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r1
 r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity
 r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M4 at 0.3 as well (seven threads): M4 bins over 100% 14 (98) but M2 bins 22 (11); not kept
 r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail
+r22a,rpe_top,grt,-4910.4,-2156775.1,-3800.2,21037,,8150.1,85.5,47274,tree from r20g's scan database at four threads with the top's registers brought to the slices' register arrival (12 chain buffers per root; slices 982 to 993 ps and the top 972 ps late at SS) and port registers to the mean of all registers; tree -497.3 ps with 4268 hold cells; west strip M3 61% of its tracks
+r22b,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22a with the clock gates levelled (18 gates up 26 buffers); tree -420.8 ps with 3940 hold cells (426 at slice pins); clocks on the global routes 907 to 3783 ps against 769 to 1110 ps at the tree; 423 of 2067 port registers beyond 45.5 ps of the mean at SS after the tree (457 in r20g); R12 miss of u_slice0 -81.6 ps hold after the tree
+r22c,rpe_top,cts,-571.4,-31384.9,-145.0,,,8131.3,85.5,47085,r22b with input registers 35 ps ahead of the mean and 12 feed-correction rounds: feeds of 23 groups changed in every round; 4087 hold cells; 421 port registers beyond the window; not kept and global route stopped
+r22d,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22b's flow as committed (0a7883c) run again: the same tree and global routes to the last figure
+r22e,rpe_top,cts,-577.5,-37510.7,-119.6,,,8099.0,85.5,46838,r22b with every port register 40 ps ahead of the mean: input hold -163.2 to -119.6 ps and output setup -70.5 to -20.6 ps but 818 port registers beyond 45.5 ps of the mean and the scan inputs' path into u_slice0 at -577.5 ps; 3888 hold cells; not kept and global route stopped

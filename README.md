@@ -100,6 +100,14 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   commit 214fb3b. The top was built again on them up to global routing (r20g, the same
   figures), and is not yet routed in detail. The flow's final summary counts filler cells in its SLVT share (70.6% for
   the slice); the target's figure is the target check's.
+- The top's tree brings its registers to the partitions' register arrival, which it reads
+  from their slow views (runs r22a to r22e, `runs/r22-top-clock-plan.rst`, commits caf3060
+  and 0a7883c). On r20g's placement the hold cells after the tree fall from 5,742 to 3,940,
+  the spine and the write-out meet setup after the tree, and CUGR's overflow falls from
+  44,415 to 20,150. The scan inputs' paths into the slices now set the worst setup after the
+  tree (-420.8 ps), the input flops' hold reads -163.2 ps, 423 of the 2,066 port registers
+  stand beyond 45.5 ps of the mean, and on the global routes the clock nets' detours set the
+  timing (the top's registers at 907 to 3,783 ps, -5,367.5 ps of setup).
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
   (`make project-checks`, `runs/r19-flat-timing.txt`): they fail, as the top's detoured routes
