@@ -181,3 +181,8 @@ r21b,rpe_slice,place,-341.5,-40802.9,-7.2,,,12526.9,55.3,71030,r21a with the thr
 r23a,rpe_slice,place,-329.2,-9659.9,-7.2,,,12710.2,55.9,75711,make place-rpe_slice THREADS=2 on 27e0d5f (stall decided a cycle ahead in 13 copies; WRITE_QUEUE_DEPTH 4): worst sweep_allow_reg to u_wcbuf.g_data[0] ren_in; copies' inputs at -325.0 ps from s3_line[4] through the S3 limit check; 73226 cells synthesized
 r23b,rpe_slice,place,-535.2,-17617.7,-7.2,,,12589.6,55.5,74315,as r23a on 923d9e0 (queue term on any full line in S4): worst u_tracker.counter_busy[33] through total_high_next to former_move_reg; 71850 cells synthesized
 r23c,rpe_slice,place,-1133.7,-34978.9,-6.5,,,12708.2,55.8,75325,as r23a on 88ad9d4 (total without the cycle's response): worst u_tcache.fill_limit_q[4] to s4_push_possible_reg with 831 ps slew left by electrical repair; copies' inputs at -419.6 ps from u_wcbuf.s6_hit; 72685 cells synthesized
+r22a,rpe_top,grt,-4910.4,-2156775.1,-3800.2,21037,,8150.1,85.5,47274,tree from r20g's scan database at four threads with the top's registers brought to the slices' register arrival (12 chain buffers per root; slices 982 to 993 ps and the top 972 ps late at SS) and port registers to the mean of all registers; tree -497.3 ps with 4268 hold cells; west strip M3 61% of its tracks
+r22b,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22a with the clock gates levelled (18 gates up 26 buffers); tree -420.8 ps with 3940 hold cells (426 at slice pins); clocks on the global routes 907 to 3783 ps against 769 to 1110 ps at the tree; 423 of 2067 port registers beyond 45.5 ps of the mean at SS after the tree (457 in r20g); R12 miss of u_slice0 -81.6 ps hold after the tree
+r22c,rpe_top,cts,-571.4,-31384.9,-145.0,,,8131.3,85.5,47085,r22b with input registers 35 ps ahead of the mean and 12 feed-correction rounds: feeds of 23 groups changed in every round; 4087 hold cells; 421 port registers beyond the window; not kept and global route stopped
+r22d,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22b's flow as committed (0a7883c) run again: the same tree and global routes to the last figure
+r22e,rpe_top,cts,-577.5,-37510.7,-119.6,,,8099.0,85.5,46838,r22b with every port register 40 ps ahead of the mean: input hold -163.2 to -119.6 ps and output setup -70.5 to -20.6 ps but 818 port registers beyond 45.5 ps of the mean and the scan inputs' path into u_slice0 at -577.5 ps; 3888 hold cells; not kept and global route stopped
