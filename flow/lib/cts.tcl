@@ -81,6 +81,64 @@ repair_design -slew_margin 20
 legalize
 elapsed "scan net repair"
 
+# CLOCK GATES
+# Registers behind a clock gate, found through the buffers and inverters below it.
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend found $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# With cts_gates_at_registers, each clock gate moves to the centre of its registers before
+# the tree is built, so that its own tree starts among them and not beside its enable logic.
+if {[info exists cts_gates_at_registers] && $cts_gates_at_registers} {
+  set moved_gates 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set registers [gate_registers $gate]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $registers {
+      lassign [[$register findITerm CLK] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($sum_x / [llength $registers] - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / [llength $registers] - [$master getHeight] / 2.0)}]
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+  }
+  legalize
+  utl::info FLW 94 "$moved_gates clock gates moved to the centre of their registers"
+}
+
 # MEMORY CLOCK PINS
 # The tree builder puts memories on a macro tree of their own, which clocked them far
 # from the flops that talk to them. Their clock pins are taken off before the tree is
@@ -110,6 +168,12 @@ set tree_buffer BUFx12_ASAP7_75t_$primary_tag
 set tree_options {}
 if {[info exists cts_balance_levels] && $cts_balance_levels} {
   lappend tree_options -balance_levels
+}
+# Without the gates' insertion delay, the builder puts the clock gates on the register tree
+# instead of a tree of their own, and inserts no delay buffers to balance the two. Gate
+# levelling below then balances the gated registers.
+if {[info exists cts_insertion_delay] && !$cts_insertion_delay} {
+  lappend tree_options -no_insertion_delay
 }
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -150,32 +214,6 @@ proc level_driver {net} {
   }
   return NULL
 }
-proc gate_registers {gate} {
-  set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
-          lappend found $inst
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
 # Arrivals are taken without wire estimates, because estimates made here go stale when
 # the database is edited and stop the buffering of the memories' clocks (EST-0104).
 if {[info exists cts_level_gates] && $cts_level_gates} {
@@ -196,6 +234,31 @@ if {[info exists cts_level_gates] && $cts_level_gates} {
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   utl::info FLW 91 [format "gate levelling: %d registers, median clock arrival %.1f ps, spread %.1f to %.1f ps" \
     [llength $arrivals] $median [lindex $arrivals 0] [lindex $arrivals end]]
+  # With cts_level_reference ungated, the gated registers are levelled to the median of
+  # the registers that no clock gate drives, the shortest branches of the tree.
+  if {[info exists cts_level_reference] && $cts_level_reference eq "ungated"} {
+    set gated [dict create]
+    foreach gate [$block getInsts] {
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        foreach register [gate_registers $gate] {
+          dict set gated [$register getName] 1
+        }
+      }
+    }
+    set ungated {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]} {
+        set arrival [register_arrival $inst]
+        if {$arrival ne ""} {
+          lappend ungated $arrival
+        }
+      }
+    }
+    set ungated [lsort -real $ungated]
+    set median [lindex $ungated [expr {[llength $ungated] / 2}]]
+    utl::info FLW 95 [format "gate levelling: %d ungated registers, median clock arrival %.1f ps" \
+      [llength $ungated] $median]
+  }
   set moved_gates 0
   set moved_levels 0
   foreach gate [$block getInsts] {
@@ -332,6 +395,151 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# After the slice's gates moved, the wire estimates left by the scan net repair went stale
+# and insert_buffer stopped on EST-0104. The estimates are then made again and the buffer
+# is inserted once more.
+proc insert_tree_buffer {args} {
+  if {[catch {insert_buffer {*}$args} message]} {
+    if {![string match *EST-0104* $message]} {
+      error $message
+    }
+    estimate_parasitics -placement
+    insert_buffer {*}$args
+  }
+}
+
+# CLOCK PIN SLEW
+# A leaf whose registers stand far apart gives its far pins more slew than sign-off allows
+# (r18b: 239.6 ps at TT at s4_packet_end_reg, on a branch of u_s4_gate that spans the die),
+# and gate levelling hangs many clock gates on one net (124 tag-row gates on one net, 248 ps
+# of slew, in a trial). With cts_leaf_slew_ps, the register and clock-gate pins of each clock
+# net with a pin over that slew are split at the median of the longer side until a group
+# spans at most cts_leaf_span_um, and each group gets a tree buffer at its centre. The
+# memories and the port registers are hung on the tree after this.
+proc split_by_span {pins span} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || $width + $height <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_by_span [lrange $sorted $half end] $span]]
+}
+
+if {[info exists cts_leaf_slew_ps]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set span [expr {$cts_leaf_span_um * $dbu}]
+  set nets_split 0
+  set slew_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set slew [get_property [sta::find_pin "[$inst getName]/CLK"] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+      lassign [pin_center $iterm] x y
+      lappend pins [list [$iterm getName] $x $y $iterm]
+    }
+    if {$worst <= $cts_leaf_slew_ps} {
+      continue
+    }
+    foreach group [split_by_span $pins $span] {
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]) / $dbu}]
+      insert_tree_buffer -buffer_cell $tree_buffer -load_pins [lmap pin $group {lindex $pin 0}] \
+        -location [list $x $y] -buffer_name clkslew_$slew_buffers -net_name clkslew_net_$slew_buffers
+      [[lindex $group 0 3] getNet] setSigType CLOCK
+      incr slew_buffers
+    }
+    incr nets_split
+  }
+  estimate_parasitics -placement
+  utl::info FLW 96 "clock pin slew: $nets_split clock nets over $cts_leaf_slew_ps ps split, $slew_buffers tree buffers added"
+  elapsed "clock pin slew"
+}
+
+# UNGATED LEAVES
+# Levelled as far as the tree allows, the gated registers still arrive after the ungated
+# ones, whose leaves hang lowest on the tree. With cts_pad_ungated, each leaf of ungated
+# registers that arrives more than the levelling margin ahead of the gated registers'
+# median gets one more tree buffer in front of its registers, a round at a time, up to
+# four rounds.
+if {[info exists cts_pad_ungated] && $cts_pad_ungated} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gated [dict create]
+  foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      foreach register [gate_registers $gate] {
+        dict set gated [$register getName] 1
+      }
+    }
+  }
+  set pad_buffers 0
+  for {set round 0} {$round < 4} {incr round} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set gated_arrivals {}
+    dict for {name found} $gated {
+      lappend gated_arrivals [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+    }
+    set gated_arrivals [lsort -real $gated_arrivals]
+    set target [expr {[lindex $gated_arrivals [expr {[llength $gated_arrivals] / 2}]] - $cts_level_margin_ps}]
+    set padded 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
+        continue
+      }
+      set pins {}
+      set total 0.0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ||
+            [dict exists $gated [$inst getName]]} {
+          continue
+        }
+        set total [expr {$total + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+        lappend pins $iterm
+      }
+      if {[llength $pins] == 0 || $total / [llength $pins] >= $target} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $pins {
+        lassign [pin_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      insert_tree_buffer -buffer_cell $tree_buffer -load_pins [lmap iterm $pins {$iterm getName}] \
+        -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
+        -buffer_name clkpad_$pad_buffers -net_name clkpad_net_$pad_buffers
+      [[lindex $pins 0] getNet] setSigType CLOCK
+      incr pad_buffers
+      incr padded
+    }
+    utl::info FLW 97 [format "ungated leaves, round %d: %d padded toward %.1f ps" $round $padded $target]
+    if {$padded == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  elapsed "ungated leaves"
+}
+
 # Each memory gets one tree buffer, fed from the tree net whose pins lie nearest and
 # that feeds no other memory yet: a leaf net, or with cts_memory_levels_up the net that
 # many levels above the leaves, which clocks the memory earlier and meets part of its
@@ -411,7 +619,7 @@ dict for {memory pins} $memory_pins {
     lappend loads [$pin getName]
   }
   lassign [expr {$buffer_at_feed ? $best_point : [list $x $y]}] buffer_x buffer_y
-  insert_buffer -buffer_cell $tree_buffer -load_pins $loads \
+  insert_tree_buffer -buffer_cell $tree_buffer -load_pins $loads \
     -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name clkmem_$memory_index -net_name clkmem_net_$memory_index
   # With cts_memory_buffer_at both, a second buffer beside the feed drives the long wire,
@@ -419,7 +627,7 @@ dict for {memory pins} $memory_pins {
   if {$buffer_at_both} {
     lassign $best_point feed_x feed_y
     set memory_buffer [[net_driver [$iterm getNet]] getInst]
-    insert_buffer -buffer_cell $tree_buffer -load_pins [list [[$memory_buffer findITerm A] getName]] \
+    insert_tree_buffer -buffer_cell $tree_buffer -load_pins [list [[$memory_buffer findITerm A] getName]] \
       -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
       -buffer_name clkmem_feed_$memory_index -net_name clkmem_feed_net_$memory_index
   }

@@ -52,6 +52,18 @@ set cts_ndr root_only
 # TNS from -426.6 to -221.3 ns (runs r17d and r17f).
 set cts_level_gates 1
 set cts_level_margin_ps 30
+# The clock gates are sinks of the register tree, without a tree of their own that the
+# builder balanced with eleven delay buffers ahead of the ungated registers (registers near
+# 594 ps at SS in r18b). Each gate stands at the centre of its registers, the gated registers
+# are levelled to the ungated ones, slow clock pins get buffers of their own, and the
+# ungated leaves are then delayed to the gated registers, which levelling leaves near 435 ps
+# (run r21c: 323 to 558 ps at SS, setup -291.7 ps and 4,549 hold cells after the tree).
+set cts_insertion_delay 0
+set cts_gates_at_registers 1
+set cts_level_reference ungated
+set cts_leaf_slew_ps 45  ;# 55 left 64.7 ps at TT at three tag-row pins after the tree (run r21c)
+set cts_leaf_span_um 30
+set cts_pad_ungated 1
 # Each memory is fed four levels above the register leaves, by a buffer beside the feed and
 # one at its clock pins. The ungated registers run 230 ps of delay buffers behind the root and
 # stand far from the memories' west-edge clock pins: fed one level up with one buffer, the
