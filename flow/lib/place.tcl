@@ -31,6 +31,32 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# INFLATED CELLS
+# A level with place_inflated gives the cells that match each pattern a larger master with
+# the same pins for global placement, and their own masters back after it, so that the
+# space between them is kept for the cells that the tree and repair add later.
+set inflated {}
+if {[info exists place_inflated]} {
+  foreach {pattern master_name} $place_inflated {
+    set master [[ord::get_db] findMaster $master_name]
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set own [$inst getMaster]
+      if {![string match $pattern [$inst getName]] || [$own getName] eq $master_name ||
+          [$own getMTermCount] != [$master getMTermCount]} {
+        continue
+      }
+      if {[$inst swapMaster $master]} {
+        lappend inflated $inst $own
+        set area [expr {$area + ([$master getWidth] - [$own getWidth]) * double([$own getHeight])}]
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 44 [format "%d cells of %s placed as %s, %.1f um2 more" [expr {[llength $inflated] / 2}] \
+      $pattern $master_name [expr {$area / ($dbu * $dbu)}]]
+  }
+}
+
 # GLOBAL PLACEMENT
 # One timing-driven reweight, at 30% overflow: each one runs a full electrical repair,
 # about five minutes on a slice. Its buffers are not kept, because the port cells move
@@ -42,6 +68,9 @@ if {[info exists place_routability] && $place_routability} {
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
   -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1 \
   {*}$place_options
+foreach {inst master} $inflated {
+  $inst swapMaster $master
+}
 estimate_parasitics -placement
 write_stage 3_1_global
 elapsed "global placement"

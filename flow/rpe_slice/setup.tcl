@@ -36,6 +36,10 @@ set max_routing_layer M6
 # the target of 0.62 before the tree and hold repair added theirs; cells covered 48.9% of the
 # core outside the macros. 7,295 of the 7,564 violations that the router left lay there.
 set place_density 0.55
+# The write-combining tag rows (5,248 flops, 1,913 um2) are placed as SDFHx4, a quarter
+# wider, and keep the difference as space: placed freely they stood at 75% after the tree
+# (run r19), and every router violation of r18b lay among them.
+set place_inflated {{u_wcbuf.g_tag\\\[*} SDFHx4_ASAP7_75t_L}
 set place_routability 1  ;# a trial global route of the placement overflowed in the tag table, M2 and M4 at 73%
 
 # CLOCK TREE AND TIMING REPAIR
