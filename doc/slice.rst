@@ -677,6 +677,96 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 3.
 
 Each queue entry adds 624 flops.
 
+Floorplan
+---------
+
+The core is 454.03 x 72.36 um inside a margin of 1.08 um. The memories stand in one row along the
+north edge, east of the beat pins, in the order of the data flow: the translation cache, the
+eight write-combining data files and the mask file, and the bitmap memory at the east end. Each
+faces west into a channel that holds its pin escapes, except the bitmap memory, which faces east
+towards its own logic. The logic fills the south half under the row and the east part of the
+core, beyond the bitmap memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - beat pins
+     - north
+     - west end, two M5 tracks a pin
+   * - ``clk``, ``rst_n``
+     - north
+     - middle
+   * - write-out pins
+     - south
+     - a band of 240 um east of the beat pins, so that the top's M7 wires pass between them
+   * - scan, ``idle``, completion, responses, invalidation, fill and miss
+     - east
+     - south to north
+
+The port registers are held within 20 um of their pins, so the lower 20 um under the register
+files is taken by the write-out registers, and other logic fills the band above them.
+
+The write-combining tags, owners and valid bits of the 128 rows (5,248 flops, 1,913 um2) are
+left where global placement puts them, east of the bitmap memory, because room for them beside
+the register files would mean moving that logic east in their place. They are kept apart
+instead. Global placement sees them as SDFHx4 cells, a quarter wider than their own SDFHx1, and
+they get their own cells back before legalization, which leaves 459 um2 of space among them for
+the clock buffers, hold cells and repair buffers that come later. Cells then cover 49.1% of the
+table's window (x 355 to 410 um, y 15 to 45 um) after placement, against 51.3% before, and
+71.7% after the tree, where the slow clock pins' buffers take the space (run r21d). Laid out
+row by row in a box at 40% with other cells kept out, the rows grew the placement's wire length
+by half, since the read multiplexers of all 128 rows then stood outside the box (run r21b).
+
+The rails are on M1 and M2 and the straps on M5 and M6, at a pitch of 5.4 um. Each of the 14
+VDD and 14 VSS straps on M6 is a supply pin along its whole length in the LEF that the flow
+writes, from the west edge of the core to its east edge (454.03 um), so the top's M7 straps land
+on every M6 strap wherever they cross the slice.
+
+Clock tree
+----------
+
+The tree is built from ``clk`` at the middle of the north edge with BUFx12 buffers, its wires
+estimated on M5. The 18,039 flops are 2,017 ungated registers and 16,022 behind 229 clock
+gates, 128 of which are the tag rows with 41 flops each. The clock gates are sinks of the
+register tree, as the registers are. Given a tree of their own, the gates were balanced against
+the ungated registers by a chain of eleven delay buffers ahead of the latter, which clocked the
+registers at 492 to 686 ps at SS (run r18b, placement estimates). The memories' clock pins are
+hung on the register tree after it is built, as the specification's clocking section says.
+
+The latency is planned from the shortest branch. The clock pin stands about 230 um from the
+farthest registers along the core and 70 um from them across it. The tree reaches a leaf of 20
+registers in six BUFx12 levels of 37 to 52 ps each at SS, M5 wire included, so the ungated
+registers arrive at about 300 ps at SS (a median of 302.5 ps in run r21a). A clock gate adds 25
+to 45 ps, and its own tree of one to three levels adds 60 to 170 ps. Hung that many levels nearer the
+root, a gate's registers would arrive with the ungated ones, and every register would be clocked
+at about 300 ps at SS. At the top, the slices' clock pins saw 199 to 285 ps and the top's
+registers about 694 ps at SS (trial r18d), so a slice latency of 700 ps left the slices'
+registers 200 to 290 ps after the top's, which hold repair made up on every path into a slice.
+
+The flow builds the tree in these steps:
+
+* Each clock gate is moved to the centre of its registers, and the tree is built with the gates
+  as sinks and no delay buffers.
+* A gate whose registers arrive more than 30 ps after the ungated registers' median takes its
+  clock from a tree net nearer the root, as far as that median allows.
+* Every clock net with a register or clock-gate pin over 45 ps of slew at SS has those pins
+  split by place into groups that span at most 30 um, each with a buffer of its own. Gate
+  levelling would otherwise hang up to 124 tag-row gates on one net.
+* A leaf of ungated registers that arrives more than 30 ps ahead of the gated registers' median
+  gets a buffer in front of its registers, one a round, in at most four rounds.
+* The memories and then the port registers are hung on the tree, as before.
+
+The plan is not met yet. A gate's saving is counted on the tree before it moves, and the nets
+nearer the root then carry the moved gates' wires, so the gated registers stay near 435 ps at
+SS. The ungated leaves are therefore delayed to them by up to four buffers, and the registers
+arrive at 341 to 539 ps at SS with a median of 443 ps (run r21d, placement estimates). The
+limit is set by the gates whose registers spread over the slice, such as ``u_wcbuf.u_s5_gate``
+with 665 registers and the write-out queue's gates with 624 each. Their own trees take 150 to 170
+ps, so they need copies of the gate, each among one part of its registers, to meet 300 ps.
+
 Assertions
 ----------
 
