@@ -715,8 +715,9 @@ the register files would mean moving that logic east in their place. They are ke
 instead. Global placement sees them as SDFHx4 cells, a quarter wider than their own SDFHx1, and
 they get their own cells back before legalization, which leaves 459 um2 of space among them for
 the clock buffers, hold cells and repair buffers that come later. Cells then cover 49.1% of the
-table's window (x 355 to 410 um, y 15 to 45 um) after placement, against 51.3% before, and
-71.7% after the tree, where the slow clock pins' buffers take the space (run r21d). Laid out
+table's window (x 355 to 410 um, y 15 to 45 um) after placement, against 51.3% before (run
+r21d), and 67.4% after the tree, against 71.1%, and the global routes overflow there by 8 in
+place of 21 (trial r21e). Laid out
 row by row in a box at 40% with other cells kept out, the rows grew the placement's wire length
 by half, since the read multiplexers of all 128 rows then stood outside the box (run r21b).
 
@@ -752,7 +753,7 @@ The flow builds the tree in these steps:
   as sinks and no delay buffers.
 * A gate whose registers arrive more than 30 ps after the ungated registers' median takes its
   clock from a tree net nearer the root, as far as that median allows.
-* Every clock net with a register or clock-gate pin over 45 ps of slew at SS has those pins
+* Every clock net with a register or clock-gate pin over 55 ps of slew at SS has those pins
   split by place into groups that span at most 30 um, each with a buffer of its own. Gate
   levelling would otherwise hang up to 124 tag-row gates on one net.
 * A leaf of ungated registers that arrives more than 30 ps ahead of the gated registers' median

@@ -57,9 +57,9 @@ hold cells                      5,463             7,254             4,549
 window's cells after the tree   71.1%             74.3%             70.9%
 =============================== ================= ================= =================
 
-r18b's clock figures were read on its own ``4_cts.odb``, its timing is its stage's summary. The
-slow-pin limit is now 45 ps, since three tag-row pins ended at 64.7 ps at TT after hold repair
-and legalization in r21c.
+r18b's clock figures were read on its own ``4_cts.odb``, its timing is its stage's summary.
+Three tag-row pins ended at 64.7 ps at TT after hold repair and legalization in r21c, so r21d
+ran with a slow-pin limit of 45 ps.
 
 The plan of about 300 ps at SS is not met: the gated registers stay near 435 ps, because a
 gate's saving is counted on the tree before it moves and the nets nearer the root then carry
@@ -148,10 +148,33 @@ explains; which paths moved was not read. After the tree the worst path is the i
 ``wo_grant`` into the enable of the write-out queue's count gate (-412.8 ps in the stage's
 last session, -346.1 ps in its main-mode session), a gate that levelling clocks one buffer
 earlier. The port registers came out at 421.2 to 537.3 ps (1st to 99th percentile) after their
-step, and 898 of 2,652 lie more than 45.5 ps from their mean at SS, against none in r21c. Trial
-r21e ran the tree stage on r21d's stitched database with the limit at 55 ps and found the port
-registers at 423.2 to 550.1 ps after their step, so the spread follows the new placement and
-not the limit; why the step leaves them so was not found.
+step, and 898 of 2,652 lie more than 45.5 ps from their mean at SS, against none in r21c.
+
+Trial r21e ran the tree stage on r21d's stitched database with the limit at 55 ps (149 nets
+split with 630 buffers) in a scratch folder at two threads:
+
+=============================== ================= =================
+figure after the tree's stage   r21d (45 ps)      r21e (55 ps)
+=============================== ================= =================
+registers at SS (min / median   341.0 / 443.3 /   341.0 / 436.4 /
+/ max)                          539.1 ps          551.6 ps
+port registers over 45.5 ps     898               838
+from their mean at SS
+clock-pin slew at TT            50.3 ps           61.0 ps, 2 over 60
+setup at SS, TNS                -412.8 ps,        -312.9 ps,
+                                -55.2 ns          -56.6 ns
+hold at SS, FF                  -82.9, -58.0 ps   -169.8, -111.6 ps
+hold cells                      5,145             4,944
+window's cells after the tree   71.7%             67.4%
+=============================== ================= =================
+
+r21e's tree was routed globally in its folder at six threads: an overflow of 64 in 56 gcells,
+8 of it in the window, with -499.4 ps of setup and -273.1 ns of TNS and 1,386,733 um of wire.
+At 55 ps the rows keep part of their space and the window's overflow falls from 21 (r18b) to
+8, while two pins stay 1 ps over the slew limit and hold is worse than at 45 ps. The slice's
+setting is back at 55 ps for this, so its next build takes r21e's setting and not r21d's; the
+build folder holds r21d's. The port registers' spread (423.2 to 550.1 ps after their step in
+r21e) follows the new placement and not the limit; why the step leaves them so was not found.
 
 The supply pins
 ---------------
@@ -174,9 +197,10 @@ Not done and unchecked
   r21d. Copies of the widely spread gates, and levelling that counts the moved gates' wires,
   are not tried.
 * The ungated leaves take up to four buffers each, a short chain where the builder used eleven.
-* The rows do not stand beside the register files, and the window's overflow rose from 21 to
-  30. r21e's tree at 55 ps was not taken to global routing, and keeping the slow-pin buffers
-  off the rows was not tried.
+* The rows do not stand beside the register files. Keeping the slow-pin buffers off the rows,
+  and a limit between 45 and 55 ps, were not tried, and r21e's setting was not built again
+  with make.
+* Two clock pins read 61.0 ps at TT in r21e, over the specification's 60 ps.
 * The port-register spread of r21d (898 registers over 45.5 ps at SS) is not explained.
 * No detailed route, sign-off run or drop analysis ran, so the router violations, the LVS
   shorts, the routed clock figures and the drop are not measured again. The figures above rest

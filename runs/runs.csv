@@ -183,3 +183,5 @@ r21c,rpe_slice,grt,-554.7,-307967.8,-179.7,106,,13653.3,58.7,80501,r21c's tree r
 r21d,rpe_slice,place,-361.5,-24627.0,-7.2,,,12143.9,54.1,70999,make scan-rpe_slice at six threads: the tag rows placed as SDFHx4 (459 um2 more) and given SDFHx1 back after global placement; wire length 892331 um at the timing reweight; window 49.1% (r18b 51.3%); checks-rpe_slice and check_floorplan.py --before-scan pass
 r21d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make grt-rpe_slice at six threads on r21d's placement with the slow-pin limit at 45 ps (406 nets; 1785 buffers) and ungated leaves delayed in four rounds toward 419.2 ps; registers 341.0 to 539.1 ps at SS (median 443.3); 898 port registers over 45.5 ps from their mean; clock-pin slew 50.3 ps at TT; 5145 hold cells; window 71.7%; main-mode session -346.1 ps
 r21d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
+r21e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r21d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
+r21e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r21e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r21d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps

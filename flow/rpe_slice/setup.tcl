@@ -65,7 +65,10 @@ set cts_level_margin_ps 30
 set cts_insertion_delay 0
 set cts_gates_at_registers 1
 set cts_level_reference ungated
-set cts_leaf_slew_ps 45  ;# 55 left 64.7 ps at TT at three tag-row pins after the tree (run r21c)
+# At 45 ps the slow-pin step split 406 nets with 1,785 buffers, which took the tag rows'
+# space: 30 of the global routes' overflow lay in their window, against 8 at 55 ps, which
+# leaves two pins at 61.0 ps at TT (runs r21d and r21e).
+set cts_leaf_slew_ps 55
 set cts_leaf_span_um 30
 set cts_pad_ungated 1
 # Each memory is fed four levels above the register leaves, by a buffer beside the feed and
