@@ -716,10 +716,10 @@ instead. Global placement sees them as SDFHx4 cells, a quarter wider than their 
 they get their own cells back before legalization, which leaves 459 um2 of space among them for
 the clock buffers, hold cells and repair buffers that come later. Cells then cover 49.1% of the
 table's window (x 355 to 410 um, y 15 to 45 um) after placement, against 51.3% before (run
-r21d), and 67.4% after the tree, against 71.1%, and the global routes overflow there by 8 in
-place of 21 (trial r21e). Laid out
+r26d), and 67.4% after the tree, against 71.1%, and the global routes overflow there by 8 in
+place of 21 (trial r26e). Laid out
 row by row in a box at 40% with other cells kept out, the rows grew the placement's wire length
-by half, since the read multiplexers of all 128 rows then stood outside the box (run r21b).
+by half, since the read multiplexers of all 128 rows then stood outside the box (run r26b).
 
 The rails are on M1 and M2 and the straps on M5 and M6, at a pitch of 5.4 um. Each of the 14
 VDD and 14 VSS straps on M6 is a supply pin along its whole length in the LEF that the flow
@@ -740,7 +740,7 @@ hung on the register tree after it is built, as the specification's clocking sec
 The latency is planned from the shortest branch. The clock pin stands about 230 um from the
 farthest registers along the core and 70 um from them across it. The tree reaches a leaf of 20
 registers in six BUFx12 levels of 37 to 52 ps each at SS, M5 wire included, so the ungated
-registers arrive at about 300 ps at SS (a median of 302.5 ps in run r21a). A clock gate adds 25
+registers arrive at about 300 ps at SS (a median of 302.5 ps in run r26a). A clock gate adds 25
 to 45 ps, and its own tree of one to three levels adds 60 to 170 ps. Hung that many levels nearer the
 root, a gate's registers would arrive with the ungated ones, and every register would be clocked
 at about 300 ps at SS. At the top, the slices' clock pins saw 199 to 285 ps and the top's
@@ -763,7 +763,7 @@ The flow builds the tree in these steps:
 The plan is not met yet. A gate's saving is counted on the tree before it moves, and the nets
 nearer the root then carry the moved gates' wires, so the gated registers stay near 435 ps at
 SS. The ungated leaves are therefore delayed to them by up to four buffers, and the registers
-arrive at 341 to 539 ps at SS with a median of 443 ps (run r21d, placement estimates). The
+arrive at 341 to 539 ps at SS with a median of 443 ps (run r26d, placement estimates). The
 limit is set by the gates whose registers spread over the slice, such as ``u_wcbuf.u_s5_gate``
 with 665 registers and the write-out queue's gates with 624 each. Their own trees take 150 to 170
 ps, so they need copies of the gate, each among one part of its registers, to meet 300 ps.

@@ -176,12 +176,12 @@ r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r1
 r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity
 r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M4 at 0.3 as well (seven threads): M4 bins over 100% 14 (98) but M2 bins 22 (11); not kept
 r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail
-r21a,rpe_slice,cts,-353.0,-209617.7,-230.7,,,13839.6,59.3,82890,trial from r18b's stitched database in a scratch folder at six threads: no insertion delay (no delay buffers) and gates at their registers and levelled to the ungated registers' median (229 gates up 267 buffers) and slow register pins split (91 nets; 402 buffers); registers 270.7 to 603.1 ps at SS (median 448.6); hold repair stopped at -230.7 ps at FF with 7254 hold cells; main mode only (shift pass not run)
-r21b,rpe_slice,place,,,,,,,,,trial: the 128 tag rows laid out FIRM in a box at x 320 to 435 um and y 1.08 to 44.28 um at 39.2% under a soft blockage; global placement's wire length at the timing reweight 1337424 um against 896352 um (r18b) and routability congestion 1.68 against 1.22; stopped after 31 min
-r21c,rpe_slice,cts,-291.7,-63025.2,-88.2,,,13653.3,58.7,80501,trial as r21a from r18b's stitched database at two threads with gate pins split as well (104 nets; 449 buffers) and ungated leaves delayed by up to four buffers (106 88 82 66 leaves); registers 323.2 to 557.8 ps at SS (median 435.5); port registers within 27.6 ps of their mean; clock-pin slew 64.7 ps at TT; 4549 hold cells; window 70.9%
-r21c,rpe_slice,grt,-554.7,-307967.8,-179.7,106,,13653.3,58.7,80501,r21c's tree routed globally in its scratch folder at two threads: overflow 106 in 91 gcells (17 in the tag table's window x 355 to 410 um y 15 to 45 um; r18b 21 of 101); 1414056 um of wire
-r21d,rpe_slice,place,-361.5,-24627.0,-7.2,,,12143.9,54.1,70999,make scan-rpe_slice at six threads: the tag rows placed as SDFHx4 (459 um2 more) and given SDFHx1 back after global placement; wire length 892331 um at the timing reweight; window 49.1% (r18b 51.3%); checks-rpe_slice and check_floorplan.py --before-scan pass
-r21d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make grt-rpe_slice at six threads on r21d's placement with the slow-pin limit at 45 ps (406 nets; 1785 buffers) and ungated leaves delayed in four rounds toward 419.2 ps; registers 341.0 to 539.1 ps at SS (median 443.3); 898 port registers over 45.5 ps from their mean; clock-pin slew 50.3 ps at TT; 5145 hold cells; window 71.7%; main-mode session -346.1 ps
-r21d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
-r21e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r21d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
-r21e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r21e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r21d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps
+r26a,rpe_slice,cts,-353.0,-209617.7,-230.7,,,13839.6,59.3,82890,trial from r18b's stitched database in a scratch folder at six threads: no insertion delay (no delay buffers) and gates at their registers and levelled to the ungated registers' median (229 gates up 267 buffers) and slow register pins split (91 nets; 402 buffers); registers 270.7 to 603.1 ps at SS (median 448.6); hold repair stopped at -230.7 ps at FF with 7254 hold cells; main mode only (shift pass not run)
+r26b,rpe_slice,place,,,,,,,,,trial: the 128 tag rows laid out FIRM in a box at x 320 to 435 um and y 1.08 to 44.28 um at 39.2% under a soft blockage; global placement's wire length at the timing reweight 1337424 um against 896352 um (r18b) and routability congestion 1.68 against 1.22; stopped after 31 min
+r26c,rpe_slice,cts,-291.7,-63025.2,-88.2,,,13653.3,58.7,80501,trial as r26a from r18b's stitched database at two threads with gate pins split as well (104 nets; 449 buffers) and ungated leaves delayed by up to four buffers (106 88 82 66 leaves); registers 323.2 to 557.8 ps at SS (median 435.5); port registers within 27.6 ps of their mean; clock-pin slew 64.7 ps at TT; 4549 hold cells; window 70.9%
+r26c,rpe_slice,grt,-554.7,-307967.8,-179.7,106,,13653.3,58.7,80501,r26c's tree routed globally in its scratch folder at two threads: overflow 106 in 91 gcells (17 in the tag table's window x 355 to 410 um y 15 to 45 um; r18b 21 of 101); 1414056 um of wire
+r26d,rpe_slice,place,-361.5,-24627.0,-7.2,,,12143.9,54.1,70999,make scan-rpe_slice at six threads: the tag rows placed as SDFHx4 (459 um2 more) and given SDFHx1 back after global placement; wire length 892331 um at the timing reweight; window 49.1% (r18b 51.3%); checks-rpe_slice and check_floorplan.py --before-scan pass
+r26d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make grt-rpe_slice at six threads on r26d's placement with the slow-pin limit at 45 ps (406 nets; 1785 buffers) and ungated leaves delayed in four rounds toward 419.2 ps; registers 341.0 to 539.1 ps at SS (median 443.3); 898 port registers over 45.5 ps from their mean; clock-pin slew 50.3 ps at TT; 5145 hold cells; window 71.7%; main-mode session -346.1 ps
+r26d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
+r26e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r26d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
+r26e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r26e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r26d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps

@@ -61,13 +61,13 @@ set cts_level_margin_ps 30
 # 594 ps at SS in r18b). Each gate stands at the centre of its registers, the gated registers
 # are levelled to the ungated ones, slow clock pins get buffers of their own, and the
 # ungated leaves are then delayed to the gated registers, which levelling leaves near 435 ps
-# (run r21c: 323 to 558 ps at SS, setup -291.7 ps and 4,549 hold cells after the tree).
+# (run r26c: 323 to 558 ps at SS, setup -291.7 ps and 4,549 hold cells after the tree).
 set cts_insertion_delay 0
 set cts_gates_at_registers 1
 set cts_level_reference ungated
 # At 45 ps the slow-pin step split 406 nets with 1,785 buffers, which took the tag rows'
 # space: 30 of the global routes' overflow lay in their window, against 8 at 55 ps, which
-# leaves two pins at 61.0 ps at TT (runs r21d and r21e).
+# leaves two pins at 61.0 ps at TT (runs r26d and r26e).
 set cts_leaf_slew_ps 55
 set cts_leaf_span_um 30
 set cts_pad_ungated 1
