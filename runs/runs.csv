@@ -186,3 +186,12 @@ r22b,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22a with t
 r22c,rpe_top,cts,-571.4,-31384.9,-145.0,,,8131.3,85.5,47085,r22b with input registers 35 ps ahead of the mean and 12 feed-correction rounds: feeds of 23 groups changed in every round; 4087 hold cells; 421 port registers beyond the window; not kept and global route stopped
 r22d,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22b's flow as committed (0a7883c) run again: the same tree and global routes to the last figure
 r22e,rpe_top,cts,-577.5,-37510.7,-119.6,,,8099.0,85.5,46838,r22b with every port register 40 ps ahead of the mean: input hold -163.2 to -119.6 ps and output setup -70.5 to -20.6 ps but 818 port registers beyond 45.5 ps of the mean and the scan inputs' path into u_slice0 at -577.5 ps; 3888 hold cells; not kept and global route stopped
+r26a,rpe_slice,cts,-353.0,-209617.7,-230.7,,,13839.6,59.3,82890,trial from r18b's stitched database in a scratch folder at six threads: no insertion delay (no delay buffers) and gates at their registers and levelled to the ungated registers' median (229 gates up 267 buffers) and slow register pins split (91 nets; 402 buffers); registers 270.7 to 603.1 ps at SS (median 448.6); hold repair stopped at -230.7 ps at FF with 7254 hold cells; main mode only (shift pass not run)
+r26b,rpe_slice,place,,,,,,,,,trial: the 128 tag rows laid out FIRM in a box at x 320 to 435 um and y 1.08 to 44.28 um at 39.2% under a soft blockage; global placement's wire length at the timing reweight 1337424 um against 896352 um (r18b) and routability congestion 1.68 against 1.22; stopped after 31 min
+r26c,rpe_slice,cts,-291.7,-63025.2,-88.2,,,13653.3,58.7,80501,trial as r26a from r18b's stitched database at two threads with gate pins split as well (104 nets; 449 buffers) and ungated leaves delayed by up to four buffers (106 88 82 66 leaves); registers 323.2 to 557.8 ps at SS (median 435.5); port registers within 27.6 ps of their mean; clock-pin slew 64.7 ps at TT; 4549 hold cells; window 70.9%
+r26c,rpe_slice,grt,-554.7,-307967.8,-179.7,106,,13653.3,58.7,80501,r26c's tree routed globally in its scratch folder at two threads: overflow 106 in 91 gcells (17 in the tag table's window x 355 to 410 um y 15 to 45 um; r18b 21 of 101); 1414056 um of wire
+r26d,rpe_slice,place,-361.5,-24627.0,-7.2,,,12143.9,54.1,70999,make scan-rpe_slice at six threads: the tag rows placed as SDFHx4 (459 um2 more) and given SDFHx1 back after global placement; wire length 892331 um at the timing reweight; window 49.1% (r18b 51.3%); checks-rpe_slice and check_floorplan.py --before-scan pass
+r26d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make grt-rpe_slice at six threads on r26d's placement with the slow-pin limit at 45 ps (406 nets; 1785 buffers) and ungated leaves delayed in four rounds toward 419.2 ps; registers 341.0 to 539.1 ps at SS (median 443.3); 898 port registers over 45.5 ps from their mean; clock-pin slew 50.3 ps at TT; 5145 hold cells; window 71.7%; main-mode session -346.1 ps
+r26d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
+r26e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r26d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
+r26e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r26e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r26d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps

@@ -36,6 +36,10 @@ set max_routing_layer M6
 # the target of 0.62 before the tree and hold repair added theirs; cells covered 48.9% of the
 # core outside the macros. 7,295 of the 7,564 violations that the router left lay there.
 set place_density 0.55
+# The write-combining tag rows (5,248 flops, 1,913 um2) are placed as SDFHx4, a quarter
+# wider, and keep the difference as space: placed freely they stood at 75% after the tree
+# (run r19), and every router violation of r18b lay among them.
+set place_inflated {{u_wcbuf.g_tag\\\[*} SDFHx4_ASAP7_75t_L}
 set place_routability 1  ;# a trial global route of the placement overflowed in the tag table, M2 and M4 at 73%
 
 # CLOCK TREE AND TIMING REPAIR
@@ -52,6 +56,21 @@ set cts_ndr root_only
 # TNS from -426.6 to -221.3 ns (runs r17d and r17f).
 set cts_level_gates 1
 set cts_level_margin_ps 30
+# The clock gates are sinks of the register tree, without a tree of their own that the
+# builder balanced with eleven delay buffers ahead of the ungated registers (registers near
+# 594 ps at SS in r18b). Each gate stands at the centre of its registers, the gated registers
+# are levelled to the ungated ones, slow clock pins get buffers of their own, and the
+# ungated leaves are then delayed to the gated registers, which levelling leaves near 435 ps
+# (run r26c: 323 to 558 ps at SS, setup -291.7 ps and 4,549 hold cells after the tree).
+set cts_insertion_delay 0
+set cts_gates_at_registers 1
+set cts_level_reference ungated
+# At 45 ps the slow-pin step split 406 nets with 1,785 buffers, which took the tag rows'
+# space: 30 of the global routes' overflow lay in their window, against 8 at 55 ps, which
+# leaves two pins at 61.0 ps at TT (runs r26d and r26e).
+set cts_leaf_slew_ps 55
+set cts_leaf_span_um 30
+set cts_pad_ungated 1
 # Each memory is fed four levels above the register leaves, by a buffer beside the feed and
 # one at its clock pins. The ungated registers run 230 ps of delay buffers behind the root and
 # stand far from the memories' west-edge clock pins: fed one level up with one buffer, the
