@@ -4,7 +4,8 @@ Design review
 The plan of the design, which the specification records, was reviewed by reading against the
 requirements before design work. Each finding below was shown with a concrete failing case, and
 the plan was fixed. R1 to R12 come from the first review and R13 to R17 from a second review of
-the plan. R18 to R20 were found by the Murphi pipeline model while the slice was written. Work that later changes the architecture is reviewed the same way and added here.
+the plan. R18 to R20 were found by the Murphi pipeline model while the slice was written. Work that later changes the architecture is reviewed the same way and added here. R21 to R26
+review the stall decided a cycle ahead, in the last section.
 
 The last column names the bench run, model or flow run that covers the finding. Bench runs are
 named by their plusargs (``test=workload`` and so on). The results are kept in ``runs/`` and in
@@ -192,3 +193,178 @@ the sign-off reports, not in this table.
      - serious
      - A slot frozen in S5 reads its index and its bitmap row again in every frozen cycle.
      - pipeline model (switch ``FIX_S5_REREAD``); ``test=backpressure``
+
+Stall decided a cycle ahead
+---------------------------
+
+Commits 27e0d5f to 88ad9d4, merged in 869d0b1, make the slice decide its freeze and the front's
+move in the cycle before they act, from the next values of the flops that they were decoded from.
+Each is held in registered copies, thirteen in all, one per group of loads. The grant of the
+cycle is not counted, so ``WRITE_QUEUE_DEPTH`` went from 3 to 4. This logic was reviewed on
+869d0b1 against the specification and ``doc/slice.rst``, and the RTL was not changed.
+
+We read ``rtl/rpe_slice.sv`` with the next-value terms of ``u_tcache``, ``u_wcbuf``, ``u_outq``
+and ``u_tracker``, and compared each term with the decode of the same stall in its own cycle on
+a68bf67, the retimed RTL before the change. We also read the stall sections of ``doc/slice.rst``
+and ``doc/spec.rst``, ``doc/models.rst``, ``model/pipeline.m`` and
+``runs/r23-slice-stall-copies.rst``. These runs were made, with their files under ``build/``:
+
+* the ten bench runs of ``designs/rpe_slice.json``, built directly with Verilator on 869d0b1,
+  all ``BENCH PASS``,
+* the same runs on a copy of the slice that counts, for each instance, the frozen cycles by
+  cause and the holds that meet a freeze (``build/probe/``), all ``BENCH PASS``,
+* the same runs on the RTL of a68bf67, at depth 3 with the stall decoded in its own cycle, all
+  ``BENCH PASS``,
+* the same runs on five copies of the RTL with one term changed each (``build/faults/``), and
+  directed cases on a copy of the bench (``build/review_tb/``), also on two copies of the first
+  fault with its checks taken out,
+* ``make -C model model THREADS=2``, with 60,755 states for the protocol model and 159,755 for
+  the pipeline model, both without error, and five copies of the pipeline model with one rule
+  changed (``build/modelexp/``),
+* ``scripts/four_state_sim.sh``, which ends ``XCHECK PASS`` after 822 cycles judged.
+
+The bench figures are the same before and after the change:
+
+=============================================== ================ ================
+bench figure                                    a68bf67          869d0b1
+=============================================== ================ ================
+cycles per 4 KB packet, one hot message         65.00            65.00
+cycles per 4 KB packet, one message per slice   64.00            64.00
+two alternating messages, other indexes         65.00            65.00
+two alternating messages, shared indexes        66.00            66.00
+``FIGURE miss_cycles``                          10               10
+=============================================== ================ ================
+
+The counting copy gives these totals over the ten runs and four slices on 869d0b1. A frozen
+cycle may have more than one cause.
+
+========================================================================== ==========
+figure                                                                     cycles
+========================================================================== ==========
+slice cycles after reset                                                   414,064
+frozen                                                                     5,188
+full queue with a pushing S4 slot, in the frozen cycle                     3,227
+side buffer, in the frozen cycle                                           1,067
+total above 250, in the frozen cycle                                       167
+no cause of its own cycle, queue one line short of full                    738
+no cause of its own cycle, total brought back to 250 by a response         5
+no cause of its own cycle, otherwise                                       0
+S4 push and side-buffer push together                                      1,169
+side line taken by the queue in a frozen cycle                             198
+frozen with an S4 hold (miss wait, packet end, write or sweep)             0
+frozen with a full queue and a full S4 line that cannot push               0
+frozen with an answer held for the S4 slot                                 0
+========================================================================== ==========
+
+The queue count reached 4 and the total 252 at most, and no assertion fired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case, or case tried
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R21
+     - No bench run freezes the slice while S4 is held, so the freeze arms of the registered
+       holds are never used. A copy of the RTL whose packet-end hold takes the next S5 slot
+       from S4 even in a frozen cycle passes all ten runs, and so does a copy whose write hold
+       takes the next S6 slot from S5 even in a frozen cycle.
+       The directed case sends 24 one-line packets of one message to slice 0 in four rounds,
+       with ``wr0_awready`` and ``wr1_awready`` low for 20 to 29 cycles from the start of each
+       round. The queue fills while every second cycle is a packet-end hold, and 21 frozen
+       cycles meet the hold. On the first copy the packet-end hold check fails at 391 ns. With
+       that check taken out, the bitmap's check of an S4 read against an S5 write fails at
+       394 ns, and with both taken out the packet's bit is lost, the message never completes
+       and the run ends ``BENCH FAIL`` when the block does not drain. On 869d0b1 the case
+       passes. The write-hold copy was not traced.
+     - serious (verification)
+     - The design is correct here. The backpressure run should take the directed case, and a
+       case that freezes on the total or the side buffer during write and sweep holds, so that
+       these arms are checked.
+     - no bench run, the directed case in ``build/review_tb/`` and a pipeline model copy
+       (R23)
+   * - R22
+     - Two messages alternate unaligned 4 KB packets on one slice with their lines on the same
+       write-combining indexes. Each packet boundary evicts the other message's half line twice,
+       from S5 in consecutive cycles. The first reaches the side buffer one cycle after the
+       first of the two S4 cycles without a full line, and the second finds it still held behind
+       a full S4 line. The slice freezes for a cycle at each boundary (41 side-buffer freezes on
+       slice 0 in ``test=workload``) and a packet takes 66 cycles against the specification's
+       65. The same holds on a68bf67, so the change did not cause it. The bench accepts 66 and
+       leaves the case out of ``FIGURE packet_cycles``, and no bench check holds that figure
+       to 65 (only the top's sign-off goal does).
+     - minor
+     - 66 cycles per 64 beats still carry 1.07 G beats a second against the 781 M of 400 Gb/s.
+       Either the specification states 66 for this case, or the side buffer gets a second line
+       (624 flops), which by the same count lets both evicted lines enter at the next boundary.
+       The second line was not tried.
+     - ``test=workload`` (the shared-index figure)
+   * - R23
+     - The pipeline model keeps only the freeze as a flop. Its holds are decoded in their own
+       cycle, lines enter its queue only from S6, and it has no side buffer, write hold or sweep
+       priority. ``doc/models.rst`` says that the RTL's further terms only narrow the freeze,
+       but the side buffer is a cause of its own. Copies of the model were run. Raising the
+       queue term only when the next S6 slot pushes, as the RTL raises it for a full line in S4,
+       passes every check with 153,327 states and loses only the cover of an answer waiting
+       behind a freeze. Taking the pusher of the current cycle instead fails "write-out queue
+       overflow" in 1 s. The packet-end hold as a flop decided a cycle ahead passes with
+       159,755 states, and without its freeze arm it fails "bitmap lost the bit of an ended
+       packet" after 15 steps (the shortest trace, on one thread).
+     - minor
+     - The model should take the hold flop as in the copy, and the note should name the side
+       buffer as an unmodelled cause. The side-buffer term is checked only by the RTL
+       assertions and the bench.
+     - pipeline model copies in ``build/modelexp/``
+   * - R24
+     - Every term of the next freeze and move was compared with the decode of its own cycle.
+       The miss wait, the packet-end, write and sweep holds, the side buffer and the S5 push flag
+       are exact, so the miss is still written in cycle 10. The queue is counted without the
+       pop, a full queue freezes on any full S4 line, and the total is taken without the
+       response, all three on the safe side. Copies
+       with one term changed were run. The side term on this cycle's side buffer fails eight of
+       ten runs, the S5 push flag without its freeze arm fails four at the side-buffer overflow
+       check, and the queue term on the exact push flag passes all ten.
+     - none
+     - No fix. The conservative queue term is for timing only, as 923d9e0 states. Its cost in
+       the bench is 743 frozen cycles without a cause of their own, 4 of them in
+       ``test=workload``, and the figures above do not move.
+     - ``test=backpressure``, ``test=random``, slice assertions
+   * - R25
+     - The queue, the side buffer and the total were watched for overflow. A packet boundary
+       that pushes two lines in one cycle sends the S4 line to the queue and the S5 line to the
+       side buffer (1,169 cycles), and the side line enters in a frozen cycle when the freeze
+       is its own (198 cycles). The queue reached 4 lines and the total 252, and the overflow
+       checks stayed silent.
+     - none
+     - No fix. The freeze above 250 leaves room for the two counts in the register and two
+       more that can start.
+     - ``test=backpressure`` (256 outstanding), slice assertions
+   * - R26
+     - The copies load the same decode on the same edge without an enable, and are reset from
+       copies of one reset register that all clear and release on one edge, to a moving front
+       and no freeze, which the decode gives on the cleared flops. The copy checks held in all
+       runs, through the six resets of ``test=reset``. ``scan_en`` reaches only the clock-gate
+       test enables, and the copies are ungated flops, so after a shift they hold chain data
+       until the first functional edge loads all of them from the one decode.
+     - none
+     - No fix.
+     - ``test=reset``, ``scripts/four_state_sim.sh``
+
+Not checked in this review:
+
+* No proof was made that each next-value term equals the decode of its cycle. The terms were
+  read, and the assertions judge only the combinations that the runs reach, which leave out
+  every freeze during an S4 hold (R21).
+* The write-hold copy was not traced to a failure, and the freeze arm of the sweep priority was
+  not changed in any copy.
+* A freeze during a miss wait, with an answer held, and a full queue against a full S4 line
+  that cannot push occur in no run. Their terms were only read, and a freeze would add to the
+  miss latency under contention.
+* Scan shift and capture were not simulated, since every run holds ``scan_en`` low, and no
+  gate-level run was made on the new RTL.
+* The copies' loads, placement and timing, the synthesized copy count, mutants and coverage
+  were not run again here. They stand as recorded for r23 and 88ad9d4.
+* The second side-buffer line of R22 was not tried.
