@@ -216,8 +216,8 @@ and ``doc/spec.rst``, ``doc/models.rst``, ``model/pipeline.m`` and
 * the same runs on the RTL of a68bf67, at depth 3 with the stall decoded in its own cycle, all
   ``BENCH PASS``,
 * the same runs on five copies of the RTL with one term changed each (``build/faults/``), and
-  directed cases on a copy of the bench (``build/review_tb/``), also on two copies of the first
-  fault with its checks taken out,
+  directed cases on a copy of the bench (``build/review_tb/``), also on three copies of the
+  first two faults with their checks taken out,
 * ``make -C model model THREADS=2``, with 60,755 states for the protocol model and 159,755 for
   the pipeline model, both without error, and five copies of the pipeline model with one rule
   changed (``build/modelexp/``),
@@ -278,13 +278,18 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
        cycles meet the hold. On the first copy the packet-end hold check fails at 391 ns. With
        that check taken out, the bitmap's check of an S4 read against an S5 write fails at
        394 ns, and with both taken out the packet's bit is lost, the message never completes
-       and the run ends ``BENCH FAIL`` when the block does not drain. On 869d0b1 the case
-       passes. The write-hold copy was not traced.
+       and the run ends ``BENCH FAIL`` when the block does not drain. A second case holds the
+       write responses while slice 0 takes a long aligned packet of 236 to 241 lines and then
+       20 pairs of two-slot packets of two messages, whose lines share write-combining indexes
+       two slots apart. Every group of four slots then has a write hold while the total passes
+       250, and 73 frozen cycles meet a write hold. The write-hold copy fails its check there
+       at 1,251 ns. With that check and the register-file check taken out, an S4 slot reads the
+       index that S6 writes, and three messages signal completion before some of their bytes
+       are written (``BENCH FAIL``). Both cases pass on 869d0b1.
      - serious (verification)
-     - The design is correct here. The backpressure run should take the directed case, and a
-       case that freezes on the total or the side buffer during write and sweep holds, so that
-       these arms are checked.
-     - no bench run, the directed case in ``build/review_tb/`` and a pipeline model copy
+     - The design is correct here. The backpressure run should take both directed cases, and
+       one with a sweep hold in a frozen cycle, so that these arms are checked.
+     - no bench run, the directed cases in ``build/review_tb/`` and a pipeline model copy
        (R23)
    * - R22
      - Two messages alternate unaligned 4 KB packets on one slice with their lines on the same
@@ -358,8 +363,8 @@ Not checked in this review:
 * No proof was made that each next-value term equals the decode of its cycle. The terms were
   read, and the assertions judge only the combinations that the runs reach, which leave out
   every freeze during an S4 hold (R21).
-* The write-hold copy was not traced to a failure, and the freeze arm of the sweep priority was
-  not changed in any copy.
+* The freeze arm of the sweep priority was not changed in any copy, and no case freezes the
+  slice during a sweep hold.
 * A freeze during a miss wait, with an answer held, and a full queue against a full S4 line
   that cannot push occur in no run. Their terms were only read, and a freeze would add to the
   miss latency under contention.
