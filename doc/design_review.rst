@@ -294,9 +294,9 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
    * - R22
      - Two messages alternate unaligned 4 KB packets on one slice with their lines on the same
        write-combining indexes. Each packet boundary evicts the other message's half line twice,
-       from S5 in consecutive cycles. The first reaches the side buffer one cycle after the
-       first of the two S4 cycles without a full line, and the second finds it still held behind
-       a full S4 line. The slice freezes for a cycle at each boundary (41 side-buffer freezes on
+       from S5 in consecutive cycles. The first is held in the side buffer only from the cycle
+       after the two S4 cycles without a full line, and the second arrives while it still waits
+       behind a full S4 line. The slice freezes for a cycle at each boundary (41 side-buffer freezes on
        slice 0 in ``test=workload``) and a packet takes 66 cycles against the specification's
        65. The same holds on a68bf67, so the change did not cause it. The bench accepts 66 and
        leaves the case out of ``FIGURE packet_cycles``, and no bench check holds that figure
@@ -331,7 +331,10 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
        response, all three on the safe side. Copies
        with one term changed were run. The side term on this cycle's side buffer fails eight of
        ten runs, the S5 push flag without its freeze arm fails four at the side-buffer overflow
-       check, and the queue term on the exact push flag passes all ten.
+       check, and the queue term on the exact push flag passes all ten. A third directed case
+       puts a miss in the middle of a packet of slice 0 while both AW channels are low, so that
+       the missed full line waits in S4 against a full queue for 10 frozen cycles and its
+       answer is held through 47 frozen cycles. It passes on 869d0b1.
      - none
      - No fix. The conservative queue term is for timing only, as 923d9e0 states. Its cost in
        the bench is 743 frozen cycles without a cause of their own, 4 of them in
@@ -366,8 +369,8 @@ Not checked in this review:
 * The freeze arm of the sweep priority was not changed in any copy, and no case freezes the
   slice during a sweep hold.
 * A freeze during a miss wait, with an answer held, and a full queue against a full S4 line
-  that cannot push occur in no run. Their terms were only read, and a freeze would add to the
-  miss latency under contention.
+  that cannot push occur in no bench run, only in the third directed case (R24). The miss
+  latency that such a freeze adds was not measured.
 * Scan shift and capture were not simulated, since every run holds ``scan_en`` low, and no
   gate-level run was made on the new RTL.
 * The copies' loads, placement and timing, the synthesized copy count, mutants and coverage
