@@ -271,7 +271,8 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
      - No bench run freezes the slice while S4 is held, so the freeze arms of the registered
        holds are never used. A copy of the RTL whose packet-end hold takes the next S5 slot
        from S4 even in a frozen cycle passes all ten runs, and so does a copy whose write hold
-       takes the next S6 slot from S5 even in a frozen cycle.
+       takes the next S6 slot from S5 even in a frozen cycle. Line and branch coverage reads
+       100% because each arm is reached, but never with a hold in S4.
        The directed case sends 24 one-line packets of one message to slice 0 in four rounds,
        with ``wr0_awready`` and ``wr1_awready`` low for 20 to 29 cycles from the start of each
        round. The queue fills while every second cycle is a packet-end hold, and 21 frozen
