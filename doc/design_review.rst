@@ -272,8 +272,8 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
        holds are never used. A copy of the RTL whose packet-end hold takes the next S5 slot
        from S4 even in a frozen cycle passes all ten runs, and so does a copy whose write hold
        takes the next S6 slot from S5 even in a frozen cycle. Line and branch coverage reads
-       100% because each arm is reached, but never with a hold in S4.
-       The directed case sends 24 one-line packets of one message to slice 0 in four rounds,
+       100% because each arm is reached, but never with a hold in S4. The first directed case
+       sends 24 one-line packets of one message to slice 0 in four rounds,
        with ``wr0_awready`` and ``wr1_awready`` low for 20 to 29 cycles from the start of each
        round. The queue fills while every second cycle is a packet-end hold, and 21 frozen
        cycles meet the hold. On the first copy the packet-end hold check fails at 391 ns. With
@@ -297,9 +297,9 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
        write-combining indexes. Each packet boundary evicts the other message's half line twice,
        from S5 in consecutive cycles. The first is held in the side buffer only from the cycle
        after the two S4 cycles without a full line, and the second arrives while it still waits
-       behind a full S4 line. The slice freezes for a cycle at each boundary (41 side-buffer freezes on
-       slice 0 in ``test=workload``) and a packet takes 66 cycles against the specification's
-       65. The same holds on a68bf67, so the change did not cause it. The bench accepts 66 and
+       behind a full S4 line. The slice freezes for a cycle at each boundary (41 side-buffer
+       freezes on slice 0 in ``test=workload``), and a packet takes 66 cycles against the
+       specification's 65. The same holds on a68bf67, so the change did not cause it. The bench accepts 66 and
        leaves the case out of ``FIGURE packet_cycles``, and no bench check holds that figure
        to 65 (only the top's sign-off goal does).
      - minor
