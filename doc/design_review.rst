@@ -4,8 +4,8 @@ Design review
 The plan of the design, which the specification records, was reviewed by reading against the
 requirements before design work. Each finding below was shown with a concrete failing case, and
 the plan was fixed. R1 to R12 come from the first review and R13 to R17 from a second review of
-the plan. R18 to R20 were found by the Murphi pipeline model while the slice was written. Work that later changes the architecture is reviewed the same way and added here. R21 to R26
-review the stall decided a cycle ahead, in the last section.
+the plan. R18 to R20 were found by the Murphi pipeline model while the slice was written. Work that later changes the architecture is reviewed the same way and added here.
+R21 to R26 review the stall decided a cycle ahead, in the last section.
 
 The last column names the bench run, model or flow run that covers the finding. Bench runs are
 named by their plusargs (``test=workload`` and so on). The results are kept in ``runs/`` and in
@@ -299,9 +299,9 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
        after the two S4 cycles without a full line, and the second arrives while it still waits
        behind a full S4 line. The slice freezes for a cycle at each boundary (41 side-buffer
        freezes on slice 0 in ``test=workload``), and a packet takes 66 cycles against the
-       specification's 65. The same holds on a68bf67, so the change did not cause it. The bench accepts 66 and
-       leaves the case out of ``FIGURE packet_cycles``, and no bench check holds that figure
-       to 65 (only the top's sign-off goal does).
+       specification's 65. The same holds on a68bf67, so the change did not cause it. The
+       bench accepts 66 and leaves the case out of ``FIGURE packet_cycles``, and no bench check
+       holds that figure to 65 (only the top's sign-off goal does).
      - minor
      - 66 cycles per 64 beats still carry 1.07 G beats a second against the 781 M of 400 Gb/s.
        Either the specification states 66 for this case, or the side buffer gets a second line
