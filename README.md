@@ -23,7 +23,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes (`doc/verification.rst`) | bench `test=workload`, 88ad9d4 |
+| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes, a miss listed in `signoff/pending` (design review R22) | bench `test=workload`, 88ad9d4 |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 88ad9d4 |
 | bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on 88ad9d4 |
 | mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on 88ad9d4 |
