@@ -230,5 +230,37 @@ early: $(addprefix place-,$(PARTITIONS)) synth-rpe_top
 clean-%:
 	rm -rf $(BUILD)/$*
 
+# ECO REVISION B
+# Revision B is an ECO on revision A's routed database, read as it stands, so these targets
+# never rebuild a level of revision A. ECO_ROUTE=global stops the routing at global routes.
+ECO_B_LEVELS := rpe_top
+ECO_ROUTE ?= detailed
+eco_b_env = LEVEL=$(1) BUILD=$(BUILD)/$(1)_b SETUP=flow/$(1)/setup.tcl THREADS=$(THREADS) \
+  SDC=constraints/$(1)_eco_func.sdc ECO_START=$(BUILD)/$(1)/final.odb ECO_ROUTE=$(ECO_ROUTE)
+eco_b_gds = GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+  -rd in_def=$(1)/final.def -rd design_name=$(2) -rd in_files="$$(cat $(1)/gds_inputs.txt)" \
+  -rd seal_file= -rd out_file=$(1)/final.gds -r $(FLOW_HOME)/util/def2stream.py && \
+  $(PYTHON_EXE) flow/lib/gds_check.py $(1)/final.gds $(1)/final.def $(2) $(1)/reports/gds_vias.txt
+
+.PHONY: $(addprefix eco-b-,$(ECO_B_LEVELS)) check-eco-b eco-check-bad-input
+$(addprefix eco-b-,$(ECO_B_LEVELS)): eco-b-%:
+	@test -f $(BUILD)/$*/final.odb || { echo "eco-b-$*: revision A's $(BUILD)/$*/final.odb is missing"; exit 1; }
+	@mkdir -p $(BUILD)/$*_b/logs $(BUILD)/$*_b/reports
+	( export $(call eco_b_env,$*); openroad -no_init -exit flow/$*/eco_b.tcl ) > $(BUILD)/$*_b/logs/5_eco.log 2>&1
+	( export $(call eco_b_env,$*); openroad -no_init -exit flow/lib/final.tcl && \
+	  $(call eco_b_gds,$(BUILD)/$*_b,$*) ) > $(BUILD)/$*_b/logs/6_final.log 2>&1
+	$(MAKE) --no-print-directory check-eco-b
+
+check-eco-b:
+	openroad -python -no_splash scripts/check_eco.py --build $(BUILD)
+
+# The planted faults of tests/cases/check_eco on a copy of revision B's top must fail the check.
+eco-check-bad-input:
+	@mkdir -p $(BUILD)/eco_bad_input/rpe_top_b
+	ln -sfn $(abspath $(BUILD)/rpe_top) $(BUILD)/eco_bad_input/rpe_top
+	( export $(call eco_b_env,rpe_top) BUILD=$(BUILD)/eco_bad_input/rpe_top_b ECO_DATABASE=$(BUILD)/rpe_top_b/final.odb; \
+	  openroad -no_init -exit tests/cases/check_eco/plant_faults.tcl ) > $(BUILD)/eco_bad_input/plant_faults.log 2>&1
+	$(call expect_failure,check_eco,openroad -python -no_splash scripts/check_eco.py --build $(BUILD)/eco_bad_input,^FAIL .*rpe_top: no flop)
+
 include ci.mk
 include project.mk

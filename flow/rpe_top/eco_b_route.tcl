@@ -1,0 +1,93 @@
+# DETAILED ROUTING OF THE CHANGED NETS
+# A plain detailed_route on a routed database rips up and routes every regular net again, so
+# for the router's session every other signal net is held as fixed metal: made special, its
+# wire copied shape by shape into a special wire and its guides set aside, since the router
+# stops on the guides of a net whose pins it no longer reaches (DRT-0218).
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      lappend shapes [$path_shape cget -shape]
+    }
+  }
+  return $shapes
+}
+
+proc hold_nets {block changed} {
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    set length -1
+    if {$wire ne "NULL"} {
+      set length [$wire length]
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes $wire] {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $net setSpecial
+    dict set held [$net getName] [list $net $length $guides]
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  dict for {name entry} $held {
+    lassign $entry net length guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
+  }
+}
+
+set held [hold_nets $block $nets]
+utl::info FLW 123 "ECO: [dict size $held] nets held for the router"
+set route_passes [expr {[info exists route_end_iteration] ? $route_end_iteration : 20}]
+detailed_route -output_drc $out/reports/eco_b_drc.rpt -droute_end_iter $route_passes -verbose 1
+release_nets $held
+elapsed "detailed route of the changed nets"
+
+set changed_wires 0
+dict for {name entry} $held {
+  lassign $entry net length guides
+  set wire [$net getWire]
+  if {($wire eq "NULL" ? -1 : [$wire length]) != $length} {
+    incr changed_wires
+  }
+}
+if {$changed_wires > 0} {
+  utl::error FLW 124 "ECO: $changed_wires held nets changed their wires"
+}
+set handle [open $out/reports/eco_b_drc.rpt]
+record router_violations_changed_nets [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
