@@ -254,13 +254,16 @@ $(addprefix eco-b-,$(ECO_B_LEVELS)): eco-b-%:
 check-eco-b:
 	openroad -python -no_splash scripts/check_eco.py --build $(BUILD)
 
-# The planted faults of tests/cases/check_eco on a copy of revision B's top must fail the check.
+# The check must fail on revision B's top with the faults of tests/cases/check_eco planted, and
+# on a database that does not exist.
 eco-check-bad-input:
 	@mkdir -p $(BUILD)/eco_bad_input/rpe_top_b
 	ln -sfn $(abspath $(BUILD)/rpe_top) $(BUILD)/eco_bad_input/rpe_top
 	( export $(call eco_b_env,rpe_top) BUILD=$(BUILD)/eco_bad_input/rpe_top_b ECO_DATABASE=$(BUILD)/rpe_top_b/final.odb; \
 	  openroad -no_init -exit tests/cases/check_eco/plant_faults.tcl ) > $(BUILD)/eco_bad_input/plant_faults.log 2>&1
 	$(call expect_failure,check_eco,openroad -python -no_splash scripts/check_eco.py --build $(BUILD)/eco_bad_input,^FAIL .*rpe_top: no flop)
+	$(call expect_failure,check_eco_missing,openroad -python -no_splash scripts/check_eco.py --build $(BUILD)/eco_bad_input \
+	  --eco-database missing.odb,^FAIL .*cannot measure)
 
 include ci.mk
 include project.mk
