@@ -15,3 +15,4 @@ The documents:
 * `Verification <verification.rst>`_: the testbench and its runs
 * `Design review <design_review.rst>`_: the review table
 * `Integration notes <integration.rst>`_: what the chip must provide and what it receives
+* `Revision B <eco.rst>`_: the semaphore ECO on the routed top

@@ -106,6 +106,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   make them fail (its register clocks arrive from 603.4 to 3,496.2 ps at SS). The target
   check (`runs/r19-target-check.txt`) passes utilization, channels, outline and SLVT, and
   misses the summed IR drop (228.649%).
+- Revision B, the ECO that moves the semaphore pins to the east edge at the 50% and 45% port
+  budgets (`doc/eco.rst`), was tried on r19e's top (run r21e, `runs/r21-eco-revision-b.rst`):
+  136 cells changed (0.28% of 48,683), `equiv`, `rtl` and `frozen` pass on
+  `signoff/rpe_top_eco.toml` (r21f), `sem_ready` misses by 32.8 ps on placement estimates, and
+  the changed nets have global routes only.
 
 The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
 cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
@@ -140,6 +145,8 @@ Other targets, for LEVEL `rpe_slice`, `rpe_region_table` or `rpe_top`: `make syn
 file per corner), `signoff-LEVEL` (the whole sign-off run) and `make signoff` for every level;
 `make project-checks` (flat timing, clock tree across the hierarchy, floorplan and drop targets
 after the sign-off runs) and `make model` (the two Murphi models, outside CI, with rumur).
+Revision B has `make eco-b-rpe_top` (the ECO on revision A's routed top, into `build/rpe_top_b`),
+`make check-eco-b` and `make eco-check-bad-input`.
 
 ## Tools
 
@@ -164,5 +171,5 @@ of its inputs changes.
 | `scripts/` | the project's own checks, and trial scripts named as such |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions per level for sign-off |
-| `doc/` | specification, interface, micro-architecture, verification, review table, integration notes |
+| `doc/` | specification, interface, micro-architecture, verification, review table, integration notes, revision B |
 | `runs/` | run table, run records, layout pictures and report excerpts |
