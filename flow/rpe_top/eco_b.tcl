@@ -195,6 +195,89 @@ record cells_resized [dict size $resized]
 record semaphore_slack_resized_ps [semaphore_slack]
 elapsed "resizing"
 
+# MOVES
+# A gate that is left on the worst path of a failing semaphore port moves to the middle of the
+# pins that it connects to, and stays there only if the worst path through its output gains.
+# Revision A placed the gates of sem_ready's path in the east channel, 125 um from the new pin
+# and as far from the clock gate that they enable.
+proc connected_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lassign [$other getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  list [expr {$sum_x / max(1, $count)}] [expr {$sum_y / max(1, $count)}]
+}
+
+proc output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+      if {$slack ne "INF" && $slack ne ""} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc pin_name {iterm} {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set changes 0
+  foreach port [get_ports sem_*] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "INF" || $slack eq "" || $slack >= 0} {
+      continue
+    }
+    foreach gate [path_gates [port_path $port]] {
+      set inst [$block findInst $gate]
+      if {[dict exists $moved $gate]} {
+        continue
+      }
+      set before [output_slack $inst]
+      lassign [$inst getLocation] x y
+      lassign [connected_centre $inst] centre_x centre_y
+      $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+      estimate_parasitics -placement
+      if {[output_slack $inst] > $before + 0.5} {
+        dict set moved $gate [expr {[dict exists $resized $gate] ? [dict get $resized $gate] :
+          [[$inst getMaster] getName]}]
+        incr changes
+      } else {
+        $inst setLocation $x $y
+        estimate_parasitics -placement
+      }
+    }
+  }
+  if {$changes == 0} {
+    break
+  }
+}
+record cells_moved [dict size $moved]
+record semaphore_slack_moved_ps [semaphore_slack]
+elapsed "moves"
+
 # BUFFERING
 # A net between a port buffer and the logic whose pins break the slew or load limit after the
 # moves gets a buffer halfway along it. Constant nets from the tie cells are left as they are.
@@ -209,10 +292,6 @@ proc limit_violators {file} {
   }
   close $handle
   return $pins
-}
-
-proc pin_name {iterm} {
-  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
 
 set violators [limit_violators $out/reports/eco_b_limits_resized.txt]
