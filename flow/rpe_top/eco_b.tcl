@@ -42,6 +42,16 @@ proc record {name values} {
 remove_fillers
 estimate_parasitics -placement
 record semaphore_slack_start_ps [semaphore_slack]
+
+# The global router follows the edits from here on, and routes the nets that they touch at
+# the end. Started after the edits, it kept the old guides of the moved cells' nets, and the
+# detailed router then ran the semaphore nets over the region table to the old pins (run r21g).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 elapsed "start"
 
 # PIN MOVES
@@ -385,9 +395,6 @@ foreach pin $semaphore_pins {
 }
 record nets_rerouted [dict size $nets]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_min_routing_layer-$max_routing_layer
-global_route -start_incremental
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -395,6 +402,32 @@ foreach net [dict values $nets] {
   }
 }
 global_route -end_incremental
+
+# Over a partition the top routes on M7 alone, so a guide of a changed net below M7 there is
+# counted.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set crossing 0
+foreach net [dict values $nets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] >= [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach partition $partitions {
+      if {[$box xMin] < [$partition xMax] && [$box xMax] > [$partition xMin] &&
+          [$box yMin] < [$partition yMax] && [$box yMax] > [$partition yMin]} {
+        incr crossing
+        break
+      }
+    }
+  }
+}
+record guides_below_m7_over_partitions $crossing
 elapsed "global routes of the changed nets"
 
 # ECO_ROUTE=global stops at the global routes, where the detailed route would not fit the
