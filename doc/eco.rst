@@ -48,19 +48,21 @@ asks make to rebuild a level of revision A) and writes ``build/rpe_top_b``. The 
    drive of its own family and threshold voltage that gives the port the best slack, judged on
    placement estimates made again after every swap. Flops, clock gates and clock buffers keep
    their size.
-5. Buffering: a net between a port buffer and the logic that breaks the slew or load limit
+5. Moves: a gate still on such a path moves to the middle of the pins that it connects to,
+   and stays there only if the worst path through its output gains.
+6. Buffering: a net between a port buffer and the logic that breaks the slew or load limit
    gets a buffer halfway along it.
-6. Placement of the changed cells: every other cell is LOCKED around ``detailed_placement``,
+7. Placement of the changed cells: every other cell is LOCKED around ``detailed_placement``,
    and PLACED again after it.
-7. Incremental routing: the nets of the changed cells and of the moved pins lose their wires
+8. Incremental routing: the nets of the changed cells and of the moved pins lose their wires
    and get global routes (``global_route -start_incremental`` and ``-end_incremental``). Then
    ``flow/rpe_top/eco_b_route.tcl`` routes them in detail with every other signal net held as
    fixed metal for the router's session, as the trial script ``scripts/eco_route_held.tcl``
    did on the slice (run r19). ``ECO_ROUTE=global`` stops at the global routes.
-8. Fill, then the main flow's final stage (``flow/lib/final.tcl``: database, DEF, netlist,
+9. Fill, then the main flow's final stage (``flow/lib/final.tcl``: database, DEF, netlist,
    extraction, SDC and timing) and the GDS with its via check, into ``build/rpe_top_b``.
-9. ``make check-eco-b`` (``scripts/check_eco.py``) measures the limits of the ECO that
-   signoff does not.
+10. ``make check-eco-b`` (``scripts/check_eco.py``) measures the limits of the ECO that
+    signoff does not.
 
 The stage's figures are in ``build/rpe_top_b/reports/eco_b_summary.txt`` and its changed cells
 in ``eco_b_cells.txt``.
@@ -70,18 +72,19 @@ Cell counts
 
 The top's cells are its standard cells with signal pins, without fill, taps and partitions:
 48,683 in revision A's r19e layout, so 4% is 1,947. Counted by ``scripts/check_eco.py`` on
-run r21e (``runs/r21-eco-revision-b.rst``):
+run r21h (``runs/r21-eco-revision-b.rst``):
 
 ====================== ========== ===== ======= ===== ======= ======= ==========
 level                  revision A added resized moved removed changed limit (4%)
 ====================== ========== ===== ======= ===== ======= ======= ==========
-``rpe_top``            48,683     1     4       131   0       136     1,947
+``rpe_top``            48,683     1     4       133   0       138     1,947
 ``rpe_slice``          unchanged  0     0       0     0       0
 ``rpe_region_table``   unchanged  0     0       0     0       0
 ====================== ========== ===== ======= ===== ======= ======= ==========
 
-The 131 moved cells are port buffers. The 132nd, on ``sem_ready``, was moved and resized and is
-counted once, among the resized. No flop or latch was added or removed: the top holds 10,213
+Of the 133 moved cells, 131 are port buffers and two are long-wire buffers on ``sem_ready``'s
+path. The 132nd port buffer, on ``sem_ready``, was moved and resized and is counted once, among
+the resized. No flop or latch was added or removed: the top holds 10,213
 of them, without its clock gates, in both revisions.
 
 Proof of equivalence
@@ -111,7 +114,7 @@ the two levels take every register and every SRAM pin as a comparison point.
    * - ``rpe_top``
      - pass: 1,430 outputs, 10,208 registers, 2,978 partition inputs
      - pass: 1,430 outputs, 10,213 registers, 2,978 partition inputs
-     - r21f, revision B (55 s and 176 s)
+     - r21h, revision B
    * - ``rpe_slice``
      - pass: 676 outputs, 18,039 registers, 1,844 SRAM inputs
      - pass: 676 outputs, 18,010 registers, 1,844 SRAM inputs
@@ -126,17 +129,17 @@ the two levels take every register and every SRAM pin as a comparison point.
 Sign-off results of revision B
 ------------------------------
 
-Only these ran, on run r21e's layout (``runs/r21-eco-revision-b.rst``):
+Only these ran, on run r21h's layout (``runs/r21-eco-revision-b.rst``):
 
 ================================================= =====================================================
 check                                             result
 ================================================= =====================================================
 ``signoff validate signoff/rpe_top_eco.toml``     valid
-``equiv`` and ``rtl`` (run r21f)                  pass, 6 of 6 items each
-``frozen`` (run r21f)                             pass, 8 of 8 items: ports, logic, clock tree,
+``equiv`` and ``rtl``                             pass, 6 of 6 items each
+``frozen``                                        pass, 8 of 8 items: ports, logic, clock tree,
                                                   outline and the wires of V7, M8, V8 and M9
 ``make check-eco-b``                              pass, 5 of 5 items
-worst semaphore slack at SS, placement estimates  -32.8 ps at ``sem_ready`` (-63.6 ps with revision
+worst semaphore slack at SS, placement estimates  -16.6 ps at ``sem_ready`` (-63.6 ps with revision
                                                   A's layout under the same constraints)
 ================================================= =====================================================
 
@@ -145,6 +148,8 @@ whose clock arrives 210 ps before the mean arrival that the budget counts from. 
 belongs to the frozen tree.
 
 The r19e layout that revision B starts from is not clean (47,861 router violations), so every
-figure of r21e is a trial figure. In r21e the changed nets have global routes only, so its GDS
-lacks their wires and its extraction does not cover them. The whole sign-off run of revision B
-has not been made.
+figure of r21h is a trial figure. In r21h the changed nets have global routes only, so its GDS
+lacks their wires and its extraction does not cover them. Their detailed route, with the other
+nets held, was tried once on guides that still led to the old pins (run r21g): five passes took
+16 min 42 s and 9.36 GB and left 431 markers, and the router then crashed while it wrote its
+wires into the database. The whole sign-off run of revision B has not been made.

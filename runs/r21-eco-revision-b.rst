@@ -4,15 +4,21 @@ Revision B on the top's r19e layout
 Run r21 tries the revision B stage (``make eco-b-rpe_top``, ``doc/eco.rst``) on the best routed
 top at hand, r19e's ``build/rpe_top/final.odb`` (47,861 router violations), with the r18b slice
 and the r18a region table. The r19e layout is not clean, so its figures are trial figures.
-Everything ran at two threads.
+Every run was made at two threads with the Makefile's environment for the stage, by hand, so
+that each could write a folder of its own; r21h's folder is ``build/rpe_top_b``.
 
-The ECO stage (r21e)
---------------------
+======= ========================================================= ==========================
+run     stage as committed                                        routing
+======= ========================================================= ==========================
+r21e    pins, port buffers, resizing, buffering                   global, started late
+r21g    r21e with the moves of the gates on failing paths         detailed, on old guides
+r21h    r21g with the global router started ahead of the edits    global
+======= ========================================================= ==========================
 
-The stage ran with ``ECO_ROUTE=global``, so the changed nets got global routes and no wires
-(9 min 44 s, 3.6 GB at most). It was run by hand with the Makefile's environment and then the
-main flow's final stage and GDS (3 min 7 s and 1 min 8 s, 3.1 and 2.0 GB), and
-``make check-eco-b``. From ``build/rpe_top_b/reports/eco_b_summary.txt``::
+The semaphore paths (r21h)
+--------------------------
+
+From ``build/rpe_top_b/reports/eco_b_summary.txt`` (9 min 7 s, 3.3 GB at most)::
 
     semaphore_slack_start_ps -63.551052 1
     semaphore_pins_moved 132
@@ -20,39 +26,46 @@ main flow's final stage and GDS (3 min 7 s and 1 min 8 s, 3.1 and 2.0 GB), and
     semaphore_slack_pins_moved_ps -63.42926 1
     cells_resized 4
     semaphore_slack_resized_ps -32.5896 1
+    cells_moved 134
+    semaphore_slack_moved_ps -16.388113 1
     cells_added 1
-    semaphore_slack_placed_ps -32.753578 1
-    nets_rerouted 249
+    semaphore_slack_placed_ps -16.579294 1
+    nets_rerouted 251
+    guides_below_m7_over_partitions 151
     route_step global
 
 Each slack is the worst of the 132 semaphore ports at SS on placement estimates under the ECO
 constraints, followed by the number of failing ports. With revision A's pins the output ports
-already had 286 ps to spare (``sem_address[0]``), and the only failing port was ``sem_ready``:
-its path runs through its port buffer, three gates and two long-wire buffers into the enable of
-``u_completion.u_buffer.u_tail_gate``, whose clock arrives at 644.2 ps against the 854.3 ps of
-the mean arrival that the budgets count from. The moves of the pins and port buffers changed
-little. Resizing took the port buffer to BUFx6f and ``_51491_`` (OR2x2 to x6), ``_51492_``
-(INVx1 to x3) and ``_51493_`` (AND3x1 to x4), and gained 31 ps. One buffer went into the net
-from ``sem_valid``'s driver to its port buffer, which broke the slew limit once the port
-buffer stood 123 um from the driver.
+already had 286 ps to spare (``sem_address[0]``), and the only failing port was ``sem_ready``.
+Its path runs through its port buffer, three gates and two long-wire buffers into the enable
+of ``u_completion.u_buffer.u_tail_gate``, whose clock arrives at 644.2 ps against the
+854.3 ps of the mean arrival that the budgets count from. Revision A placed the three gates in
+the east channel at x 467 um, 125 um from the new pin and as far from the clock gate. The moves
+of the pins and port buffers changed little. Resizing took the port buffer to BUFx6f and
+``_51491_`` (OR2x2 to x6), ``_51492_`` (INVx1 to x3) and ``_51493_`` (AND3x1 to x4), and gained
+31 ps. The moves took the two long-wire buffers ``wire9239`` and ``wire9240`` to the middle of
+their pins and gained 16 ps more. One buffer went into the net from ``sem_valid``'s driver to
+its port buffer, which broke the slew limit once the port buffer stood 123 um from the driver.
 
 ======================================== =================== ====================
-figure                                   revision A (r19e)   revision B (r21e)
+figure                                   revision A (r19e)   revision B (r21h)
 ======================================== =================== ====================
 semaphore pins                           132 on the north    132 on the east edge
-worst semaphore slack, 45% budget        -63.6 ps            -32.8 ps
+worst semaphore slack, 45% budget        -63.6 ps            -16.6 ps
 failing semaphore ports                  1 (``sem_ready``)   1 (``sem_ready``)
-cells changed (of 48,683, limit 1,947)   0                   136 (0.28%)
+cells changed (of 48,683, limit 1,947)   0                   138 (0.28%)
 final stage, setup and hold at SS        -11,205.0, -2,441.2 -11,198.0, -2,441.2
-fill cells                               744,518             744,503
 ======================================== =================== ====================
 
-The final stage's figures come from extraction, in which the 249 changed nets have no wires,
-so they say nothing about the semaphore paths.
+The final stage (2 min 6 s, 3.1 GB) and the GDS (40 s, 2.0 GB, every signal via present) ran
+on r21h. Its figures come from extraction, in which the 251 changed nets have no wires, so they
+say nothing about the semaphore paths. 151 global-route guides of 42 changed nets lie below M7
+over a partition's outline, where the top may route on M7 only. They were not looked at one by
+one.
 
-The ECO check, ``make check-eco-b`` on ``build/rpe_top_b/final.odb``::
+The ECO check, ``make check-eco-b`` on r21h's ``final.odb``::
 
-    PASS  rpe_top: cells changed, at most 4% of 48683                        136 (0.28%): 1 added, 4 resized, 131 moved, 0 removed
+    PASS  rpe_top: cells changed, at most 4% of 48683                        138 (0.28%): 1 added, 4 resized, 133 moved, 0 removed
     PASS  rpe_top: no flop or latch added or removed                         10213 before, 10213 after
     PASS  rpe_top: macros and partitions unmoved, outlines unchanged         5 in revision A, 0 changed
     PASS  rpe_top: die and core unchanged                                    die 536.22 x 357.48 um
@@ -61,31 +74,60 @@ The ECO check, ``make check-eco-b`` on ``build/rpe_top_b/final.odb``::
 
 Its bad inputs are in ``runs/eco-check-bad-input.rst``.
 
-Sign-off checks on revision B (r21f)
+Sign-off checks on revision B (r21h)
 ------------------------------------
 
-``signoff run signoff/rpe_top_eco.toml --only equiv,rtl -j 2`` (3 min 2 s, 4.2 GB at most) and
-``--only frozen -j 1`` (3 min 38 s, 4.3 GB)::
+``signoff run signoff/rpe_top_eco.toml --only equiv,rtl,frozen -j 2`` (2 min 22 s, 5.7 GB at
+most)::
 
-    PASS  equiv        6 of 6 items passed, 55 s
-    PASS  rtl          6 of 6 items passed, 176 s
-    PASS  frozen       8 of 8 items passed, 214 s
+    PASS  equiv        6 of 6 items passed, 53 s
+    PASS  frozen       8 of 8 items passed, 134 s
+    PASS  rtl          6 of 6 items passed, 136 s
 
 ``equiv`` proved 1,430 outputs, 10,208 registers and 2,978 partition inputs equal to revision
 A's synthesized netlist, and ``rtl`` 1,430 outputs, 10,213 registers and 2,978 partition inputs
 equal to the RTL, both with ``scan_en`` at 0. ``frozen`` found no change in the ports, the
 logic, the clock tree, the outline or the wires of V7, M8, V8 and M9, and counted 1 cell added,
-4 resized, 133 moved and 248 nets rerouted. It counts a resized cell that legalization moved
+4 resized, 135 moved and 250 nets rerouted. It counts a resized cell that legalization moved
 among the moved as well, which the ECO check does not.
+
+The guides and the detailed route (r21e, r21g)
+----------------------------------------------
+
+r21e ran the stage before the moves were added, and started the global router's incremental
+mode only after the edits. It changed 136 cells (1 added, 4 resized, 131 moved), left
+``sem_ready`` at -32.8 ps, and passed the ECO check, ``equiv``, ``rtl`` and ``frozen``.
+
+r21g ran the stage with the moves and ``ECO_ROUTE=detailed`` under a watch that would have
+stopped it above 9.5 GB. ``flow/rpe_top/eco_b_route.tcl`` held 51,998 nets as fixed metal and
+routed the 251 changed nets in five passes:
+
+======= ========== =====================
+pass    violations memory of the process
+======= ========== =====================
+0       6,754      8.3 GB
+1       1,796      8.8 GB
+2       516
+3       465
+4       431        9.36 GB at most
+======= ========== =====================
+
+The passes took 16 min 42 s. The router then stopped on ``free(): invalid pointer`` while it
+wrote its wires into the database (``drt::io::Writer::updateDb``), so r21g left no database. Of
+its last 431 markers, 288 are shorts, 159 of them naming ``u_region_table``, on M6 between
+x 510 and 520 um and y 330 and 337 um, from the nets of the moved port buffers. Their guides
+were still revision A's, towards the old pins on the north edge: the global router had been
+told of the changes only after they were made. r21h starts it ahead of the edits, and its
+guides for these nets run along the north strip and down the east strip to the new pins.
 
 What failed or went unchecked
 -----------------------------
 
-* ``sem_ready`` still fails by 32.8 ps on placement estimates. The early clock of the tail
-  gate belongs to the frozen tree, and on the rest of the path the resizing found no stronger
-  drive that helped.
-* The changed nets were not routed in detail in r21e, so the GDS lacks their wires, and
-  neither extraction nor the final timing covers them.
+* ``sem_ready`` still fails by 16.6 ps on placement estimates. The early clock of the tail
+  gate belongs to the frozen tree.
+* No detailed route of the changed nets has been written: r21g's router crashed at the end,
+  and r21h stopped at global routes. r21h's GDS lacks the changed nets' wires, and neither
+  extraction nor the final timing covers them.
 * The write ports were not repaired: their constraints are revision A's, and their failures on
   r19e come from its detours.
 * The whole sign-off run of revision B was not made, and the hold of the semaphore outputs was
