@@ -40,7 +40,8 @@ The flow stage
 asks make to rebuild a level of revision A) and writes ``build/rpe_top_b``. The steps are in
 ``flow/rpe_top/eco_b.tcl``:
 
-1. The ECO constraints are read at SS and FF, and fill is removed.
+1. The ECO constraints are read at SS and FF, fill is removed, and the global router starts to
+   follow the edits (``global_route -start_incremental``).
 2. Pin moves: the 132 semaphore pins go to the east edge.
 3. Port buffers: each semaphore pin has a buffer of its own from revision A's port buffering,
    which moves to the east edge of the core beside its pin.
@@ -55,7 +56,7 @@ asks make to rebuild a level of revision A) and writes ``build/rpe_top_b``. The 
 7. Placement of the changed cells: every other cell is LOCKED around ``detailed_placement``,
    and PLACED again after it.
 8. Incremental routing: the nets of the changed cells and of the moved pins lose their wires
-   and get global routes (``global_route -start_incremental`` and ``-end_incremental``). Then
+   and get new global routes (``global_route -end_incremental``). Then
    ``flow/rpe_top/eco_b_route.tcl`` routes them in detail with every other signal net held as
    fixed metal for the router's session, as the trial script ``scripts/eco_route_held.tcl``
    did on the slice (run r19). ``ECO_ROUTE=global`` stops at the global routes.
@@ -84,8 +85,8 @@ level                  revision A added resized moved removed changed limit (4%)
 
 Of the 133 moved cells, 131 are port buffers and two are long-wire buffers on ``sem_ready``'s
 path. The 132nd port buffer, on ``sem_ready``, was moved and resized and is counted once, among
-the resized. No flop or latch was added or removed: the top holds 10,213
-of them, without its clock gates, in both revisions.
+the resized. No flop or latch was added or removed: the top holds 10,213 of them, without its
+clock gates, in both revisions.
 
 Proof of equivalence
 --------------------
@@ -95,7 +96,8 @@ final netlist, read from ``build/rpe_top_b/final.odb``, with revision A's synthe
 (``build/rpe_top/1_synth.v``) and with the frozen RTL under ``rtl/``. Both compare register by
 register from matching start states, with ``scan_en`` held at 0:
 
-* every output port, except the 16 ``scan_out`` bits that scan stitching adds,
+* every output port, except the 16 ``scan_out`` bits, which scan stitching drives after
+  synthesis,
 * the next state, clock and edge, and reset of every register of the top,
 * every input pin of the five partitions, which the top treats as macros.
 
