@@ -247,6 +247,8 @@ $(addprefix eco-b-,$(ECO_B_LEVELS)): eco-b-%:
 	@test -f $(BUILD)/$*/final.odb || { echo "eco-b-$*: revision A's $(BUILD)/$*/final.odb is missing"; exit 1; }
 	@mkdir -p $(BUILD)/$*_b/logs $(BUILD)/$*_b/reports
 	( export $(call eco_b_env,$*); openroad -no_init -exit flow/$*/eco_b.tcl ) > $(BUILD)/$*_b/logs/5_eco.log 2>&1
+	if [ "$(ECO_ROUTE)" = detailed ]; then ( export $(call eco_b_env,$*); \
+	  openroad -no_init -exit flow/$*/eco_b_route.tcl ) > $(BUILD)/$*_b/logs/5_eco_route.log 2>&1; fi
 	( export $(call eco_b_env,$*); openroad -no_init -exit flow/lib/final.tcl && \
 	  $(call eco_b_gds,$(BUILD)/$*_b,$*) ) > $(BUILD)/$*_b/logs/6_final.log 2>&1
 	$(MAKE) --no-print-directory check-eco-b

@@ -430,15 +430,32 @@ foreach net [dict values $nets] {
 record guides_below_m7_over_partitions $crossing
 elapsed "global routes of the changed nets"
 
-# ECO_ROUTE=global stops at the global routes, where the detailed route would not fit the
-# machine; the changed nets then have guides and no wires.
+# CHANGED CELLS
+set handle [open $out/reports/eco_b_cells.txt w]
+foreach {kind cells} [list moved $moved resized $resized added $added] {
+  dict for {name master} $cells {
+    puts $handle "$kind $name $master [[[$block findInst $name] getMaster] getName]"
+  }
+}
+close $handle
+set handle [open $out/reports/eco_b_nets.txt w]
+puts $handle [join [dict keys $nets] \n]
+close $handle
+write_def $out/5_eco_grt.def
+write_guides $out/5_eco_grt.guide
+
+# The detailed route of the changed nets runs in a session of its own (eco_b_route.tcl): in
+# this one the router crashed as it wrote its wires into the database (runs r21g and r21i).
+# ECO_ROUTE=global places the fill here and stops at the global routes, so the changed nets
+# have guides and no wires.
 set route_step [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "detailed"}]
+record route_step $route_step
+close $summary
 if {$route_step eq "detailed"} {
-  source flow/rpe_top/eco_b_route.tcl
+  exit
 } elseif {$route_step ne "global"} {
   utl::error FLW 122 "ECO: ECO_ROUTE is $route_step, not detailed or global"
 }
-record route_step $route_step
 
 # FILL
 set fillers {}
@@ -451,13 +468,3 @@ check_placement
 global_connect
 write_stage 5_eco
 elapsed "fill"
-
-# CHANGED CELLS
-set handle [open $out/reports/eco_b_cells.txt w]
-foreach {kind cells} [list moved $moved resized $resized added $added] {
-  dict for {name master} $cells {
-    puts $handle "$kind $name $master [[[$block findInst $name] getMaster] getName]"
-  }
-}
-close $handle
-close $summary

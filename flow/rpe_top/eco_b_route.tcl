@@ -1,8 +1,33 @@
+source flow/lib/common.tcl
+
 # DETAILED ROUTING OF THE CHANGED NETS
 # A plain detailed_route on a routed database rips up and routes every regular net again, so
 # for the router's session every other signal net is held as fixed metal: made special, its
 # wire copied shape by shape into a special wire and its guides set aside, since the router
 # stops on the guides of a net whose pins it no longer reaches (DRT-0218).
+# The session starts from the stage's DEF and guides, not from its database: on the database
+# the router crashed as it wrote the pins' access points after its last pass (run r21j), where
+# the resized cells kept those of their old masters.
+read_physical_views
+read_def $out/5_eco_grt.def
+read_guides $out/5_eco_grt.guide
+set block [ord::get_db_block]
+set summary [open $out/reports/eco_b_summary.txt a]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$max_routing_layer
+
+proc record {name values} {
+  puts $::summary "$name [join $values " "]"
+  utl::info FLW 120 "ECO: $name [join $values " "]"
+}
+
+set nets [dict create]
+set handle [open $out/reports/eco_b_nets.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set nets $name 1
+}
+close $handle
+
 proc wire_shapes {wire} {
   set shapes {}
   set iterator [odb::dbWirePathItr]
@@ -91,3 +116,16 @@ if {$changed_wires > 0} {
 set handle [open $out/reports/eco_b_drc.rpt]
 record router_violations_changed_nets [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
+
+# FILL
+set fillers {}
+foreach vt $vt_list {
+  set tag [dict get $vt_tags $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement
+global_connect
+write_stage 5_eco
+elapsed "fill"
+close $summary
