@@ -232,9 +232,10 @@ clean-%:
 
 # ECO REVISION B
 # Revision B is an ECO on revision A's routed database, read as it stands, so these targets
-# never rebuild a level of revision A. ECO_ROUTE=global stops the routing at global routes.
+# never rebuild a level of revision A. The routing stops at global routes unless ECO_ROUTE is
+# detailed, whose held-net route has not yet written a database (runs r21g to r21k).
 ECO_B_LEVELS := rpe_top
-ECO_ROUTE ?= detailed
+ECO_ROUTE ?= global
 eco_b_env = LEVEL=$(1) BUILD=$(BUILD)/$(1)_b SETUP=flow/$(1)/setup.tcl THREADS=$(THREADS) \
   SDC=constraints/$(1)_eco_func.sdc ECO_START=$(BUILD)/$(1)/final.odb ECO_ROUTE=$(ECO_ROUTE)
 eco_b_gds = GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd tech_file=$(1)/klayout.lyt -rd layer_map= \

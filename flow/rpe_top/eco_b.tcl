@@ -444,11 +444,11 @@ close $handle
 write_def $out/5_eco_grt.def
 write_guides $out/5_eco_grt.guide
 
-# The detailed route of the changed nets runs in a session of its own (eco_b_route.tcl): in
-# this one the router crashed as it wrote its wires into the database (runs r21g and r21i).
-# ECO_ROUTE=global places the fill here and stops at the global routes, so the changed nets
-# have guides and no wires.
-set route_step [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "detailed"}]
+# ECO_ROUTE=detailed leaves the detailed route of the changed nets to a session of its own
+# (eco_b_route.tcl), since in this one the router crashed as it wrote its wires into the
+# database (runs r21g and r21i). Otherwise the fill goes in here and the changed nets keep
+# their guides without wires.
+set route_step [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "global"}]
 record route_step $route_step
 close $summary
 if {$route_step eq "detailed"} {
