@@ -56,10 +56,11 @@ asks make to rebuild a level of revision A) and writes ``build/rpe_top_b``. The 
 7. Placement of the changed cells: every other cell is LOCKED around ``detailed_placement``,
    and PLACED again after it.
 8. Incremental routing: the nets of the changed cells and of the moved pins lose their wires
-   and get new global routes (``global_route -end_incremental``). Then
-   ``flow/rpe_top/eco_b_route.tcl`` routes them in detail with every other signal net held as
-   fixed metal for the router's session, as the trial script ``scripts/eco_route_held.tcl``
-   did on the slice (run r19). ``ECO_ROUTE=global`` stops at the global routes.
+   and get new global routes (``global_route -end_incremental``). With ``ECO_ROUTE=detailed``
+   the stage writes its DEF and guides, and ``flow/rpe_top/eco_b_route.tcl`` routes the
+   changed nets in detail in a session of its own, with every other signal net held as fixed
+   metal, as the trial script ``scripts/eco_route_held.tcl`` did on the slice (run r19). That
+   route has not yet written a database, so by default the routing stops at the global routes.
 9. Fill, then the main flow's final stage (``flow/lib/final.tcl``: database, DEF, netlist,
    extraction, SDC and timing) and the GDS with its via check, into ``build/rpe_top_b``.
 10. ``make check-eco-b`` (``scripts/check_eco.py``) measures the limits of the ECO that
@@ -151,7 +152,9 @@ belongs to the frozen tree.
 
 The r19e layout that revision B starts from is not clean (47,861 router violations), so every
 figure of r21h is a trial figure. In r21h the changed nets have global routes only, so its GDS
-lacks their wires and its extraction does not cover them. Their detailed route, with the other
-nets held, was tried once on guides that still led to the old pins (run r21g): five passes took
-16 min 42 s and 9.36 GB and left 431 markers, and the router then crashed while it wrote its
-wires into the database. The whole sign-off run of revision B has not been made.
+lacks their wires and its extraction does not cover them. Their detailed route with the other
+nets held was tried four times (runs r21g to r21k). On r21h's guides the router cleared the
+251 changed nets in two passes, in about 9 minutes and 6.3 to 8.9 GB, but each run then ended
+without a database: twice the router crashed as it wrote its wires, and in r21k the held nets
+came back with other wires, which the stage's check stopped. The whole sign-off run of
+revision B has not been made.

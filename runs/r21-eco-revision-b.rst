@@ -7,13 +7,16 @@ and the r18a region table. The r19e layout is not clean, so its figures are tria
 Every run was made at two threads with the Makefile's environment for the stage, by hand, so
 that each could write a folder of its own; r21h's folder is ``build/rpe_top_b``.
 
-======= ========================================================= ==========================
-run     stage as committed                                        routing
-======= ========================================================= ==========================
+======= ========================================================= ==============================
+run     stage                                                     routing
+======= ========================================================= ==============================
 r21e    pins, port buffers, resizing, buffering                   global, started late
 r21g    r21e with the moves of the gates on failing paths         detailed, on old guides
 r21h    r21g with the global router started ahead of the edits    global
-======= ========================================================= ==========================
+r21i    r21h                                                      detailed, in the stage
+r21j    r21h's database                                           detailed, a session of its own
+r21k    r21h's DEF and guides                                     detailed, a session of its own
+======= ========================================================= ==============================
 
 The semaphore paths (r21h)
 --------------------------
@@ -91,43 +94,57 @@ logic, the clock tree, the outline or the wires of V7, M8, V8 and M9, and counte
 4 resized, 135 moved and 250 nets rerouted. It counts a resized cell that legalization moved
 among the moved as well, which the ECO check does not.
 
-The guides and the detailed route (r21e, r21g)
-----------------------------------------------
+The guides and the detailed route (r21e, r21g, r21i to r21k)
+------------------------------------------------------------
 
 r21e ran the stage before the moves were added, and started the global router's incremental
 mode only after the edits. It changed 136 cells (1 added, 4 resized, 131 moved), left
 ``sem_ready`` at -32.8 ps, and passed the ECO check, ``equiv``, ``rtl`` and ``frozen``.
 
-r21g ran the stage with the moves and ``ECO_ROUTE=detailed`` under a watch that would have
-stopped it above 9.5 GB. ``flow/rpe_top/eco_b_route.tcl`` held 51,998 nets as fixed metal and
-routed the 251 changed nets in five passes:
+The detailed routes ran under a watch that would have stopped them above 9.5 GB.
+``flow/rpe_top/eco_b_route.tcl`` held 51,998 nets as fixed metal and routed the 251 changed
+nets (five passes at most):
 
-======= ========== =====================
-pass    violations memory of the process
-======= ========== =====================
-0       6,754      8.3 GB
-1       1,796      8.8 GB
-2       516
-3       465
-4       431        9.36 GB at most
-======= ========== =====================
+======= =============================== ================= ============ ====================
+run     start                           violations        route, peak  end
+======= =============================== ================= ============ ====================
+r21g    the stage's session, old guides 6,754 to 431      16 min 42 s, ``free(): invalid
+                                        in five passes    9.36 GB      pointer`` in the
+                                                                       router's database
+                                                                       update
+r21i    the stage's session             38, then 0        9 min 33 s,  the same
+                                                          8.88 GB
+r21j    r21h's database                 38, then 0        8 min 54 s,  segmentation fault in
+                                                          6.25 GB      ``dbITerm::
+                                                                       setAccessPoint``
+r21k    r21h's DEF and guides           37, then 0        9 min 12 s,  51,886 of 51,998 held
+                                                          7.25 GB      nets with other wires
+                                                                       after, stopped by the
+                                                                       stage's check
+======= =============================== ================= ============ ====================
 
-The passes took 16 min 42 s. The router then stopped on ``free(): invalid pointer`` while it
-wrote its wires into the database (``drt::io::Writer::updateDb``), so r21g left no database. Of
-its last 431 markers, 288 are shorts, 159 of them naming ``u_region_table``, on M6 between
-x 510 and 520 um and y 330 and 337 um, from the nets of the moved port buffers. Their guides
-were still revision A's, towards the old pins on the north edge: the global router had been
-told of the changes only after they were made. r21h starts it ahead of the edits, and its
-guides for these nets run along the north strip and down the east strip to the new pins.
+In r21g the guides were still revision A's, towards the old pins on the north edge, since the
+global router had been told of the changes only after they were made. Of its last 431 markers,
+288 are shorts, 159 of them naming ``u_region_table``, on M6 between x 510 and 520 um and
+y 330 and 337 um, from the nets of the moved port buffers. With r21h's guides, which run along
+the north strip and down the east strip to the new pins, the router cleared the changed nets
+in two passes each time. r21j crashed where the router writes back the pins' access points,
+probably on the four resized cells, whose pins had access points of their old masters. In
+r21k the held nets' wire lengths differed after the route for almost every net, so the check
+stopped the session before it wrote a database; why they differed was not found. No run wrote
+a routed database.
+
+The committed stage writes the DEF and guides after its global routes, and ``ECO_ROUTE=detailed``
+runs r21k's session on them; by default the routing stops at the global routes. A run of the
+committed target, ``make eco-b-rpe_top THREADS=2`` (r21m), RESULT_R21M
 
 What failed or went unchecked
 -----------------------------
 
 * ``sem_ready`` still fails by 16.6 ps on placement estimates. The early clock of the tail
   gate belongs to the frozen tree.
-* No detailed route of the changed nets has been written: r21g's router crashed at the end,
-  and r21h stopped at global routes. r21h's GDS lacks the changed nets' wires, and neither
-  extraction nor the final timing covers them.
+* No detailed route of the changed nets has been written (r21g to r21k). r21h's GDS lacks the
+  changed nets' wires, and neither extraction nor the final timing covers them.
 * The write ports were not repaired: their constraints are revision A's, and their failures on
   r19e come from its detours.
 * The whole sign-off run of revision B was not made, and the hold of the semaphore outputs was
