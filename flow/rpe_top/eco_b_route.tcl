@@ -5,9 +5,10 @@ source flow/lib/common.tcl
 # for the router's session every other signal net is held as fixed metal: made special, its
 # wire copied shape by shape into a special wire and its guides set aside, since the router
 # stops on the guides of a net whose pins it no longer reaches (DRT-0218).
-# The session starts from the stage's DEF and guides, not from its database: on the database
-# the router crashed as it wrote the pins' access points after its last pass (run r21j), where
-# the resized cells kept those of their old masters.
+# The session starts from the stage's DEF and guides, not from its database, on which the
+# router crashed as it wrote the pins' access points after its last pass (run r21j). From the
+# DEF it wrote its wires, but the held nets came back with other wires (run r21k), which the
+# check below stops.
 read_physical_views
 read_def $out/5_eco_grt.def
 read_guides $out/5_eco_grt.guide
