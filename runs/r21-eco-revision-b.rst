@@ -4,8 +4,9 @@ Revision B on the top's r19e layout
 Run r21 tries the revision B stage (``make eco-b-rpe_top``, ``doc/eco.rst``) on the best routed
 top at hand, r19e's ``build/rpe_top/final.odb`` (47,861 router violations), with the r18b slice
 and the r18a region table. The r19e layout is not clean, so its figures are trial figures.
-Every run was made at two threads with the Makefile's environment for the stage, by hand, so
-that each could write a folder of its own; r21h's folder is ``build/rpe_top_b``.
+Every run was made at two threads. r21e to r21k ran the stage by hand with the Makefile's
+environment, each into a folder of its own, and r21m ran the committed target
+(``make eco-b-rpe_top THREADS=2``) into ``build/rpe_top_b``.
 
 ======= ========================================================= ==============================
 run     stage                                                     routing
@@ -16,6 +17,7 @@ r21h    r21g with the global router started ahead of the edits    global
 r21i    r21h                                                      detailed, in the stage
 r21j    r21h's database                                           detailed, a session of its own
 r21k    r21h's DEF and guides                                     detailed, a session of its own
+r21m    the committed target                                      global
 ======= ========================================================= ==============================
 
 The semaphore paths (r21h)
@@ -135,8 +137,10 @@ stopped the session before it wrote a database; why they differed was not found.
 a routed database.
 
 The committed stage writes the DEF and guides after its global routes, and ``ECO_ROUTE=detailed``
-runs r21k's session on them; by default the routing stops at the global routes. A run of the
-committed target, ``make eco-b-rpe_top THREADS=2`` (r21m), RESULT_R21M
+runs r21k's session on them; by default the routing stops at the global routes. The committed
+target (r21m) took 13 min 23 s and 3.6 GB at most, changed the same 138 cells as r21h with the
+same slacks and the same final figures, and passed the ECO check (5 of 5), ``equiv``, ``rtl``
+and ``frozen`` again (2 min 37 s, 5.8 GB).
 
 What failed or went unchecked
 -----------------------------

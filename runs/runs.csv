@@ -182,3 +182,4 @@ r21h,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,committed st
 r21i,rpe_top,eco_b,,,,,0,,,,r21h's stage with ECO_ROUTE=detailed in the stage's session: 251 changed nets routed with 51998 held (38 then 0 violations; 9 min 33 s; 8.88 GB at most); the router crashed writing its wires (free(): invalid pointer) so no database
 r21j,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r21h's database: 38 then 0 violations (8 min 54 s; 6.25 GB); segmentation fault writing access points (dbITerm::setAccessPoint) so no database
 r21k,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r21h's DEF and guides: 37 then 0 violations (9 min 12 s; 7.25 GB); 51886 of 51998 held nets came back with other wire lengths and the check stopped the session before writing
+r21m,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,make eco-b-rpe_top THREADS=2 on the committed Makefile and stage (ECO_ROUTE global by default; 13 min 23 s; 3.6 GB): the same 138 changed cells and slacks as r21h; ECO check 5 of 5; equiv; rtl and frozen pass
