@@ -132,7 +132,8 @@ the two levels take every register and every SRAM pin as a comparison point.
 Sign-off results of revision B
 ------------------------------
 
-Only these ran, on run r21h's layout (``runs/r21-eco-revision-b.rst``):
+Only these ran, on run r21h's layout and again on r21m's, which the committed target made with
+the same changes (``runs/r21-eco-revision-b.rst``):
 
 ================================================= =====================================================
 check                                             result
