@@ -233,7 +233,7 @@ clean-%:
 # ECO REVISION B
 # Revision B is an ECO on revision A's routed database, read as it stands, so these targets
 # never rebuild a level of revision A. The routing stops at global routes unless ECO_ROUTE is
-# detailed, whose held-net route has not yet written a database (runs r21g to r21k).
+# detailed, whose held-net route has not yet written a database (runs r29b to r29f).
 ECO_B_LEVELS := rpe_top
 ECO_ROUTE ?= global
 eco_b_env = LEVEL=$(1) BUILD=$(BUILD)/$(1)_b SETUP=flow/$(1)/setup.tcl THREADS=$(THREADS) \

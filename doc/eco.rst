@@ -74,7 +74,7 @@ Cell counts
 
 The top's cells are its standard cells with signal pins, without fill, taps and partitions:
 48,683 in revision A's r19e layout, so 4% is 1,947. Counted by ``scripts/check_eco.py`` on
-run r21h (``runs/r21-eco-revision-b.rst``):
+run r29c (``runs/r29-eco-revision-b.rst``):
 
 ====================== ========== ===== ======= ===== ======= ======= ==========
 level                  revision A added resized moved removed changed limit (4%)
@@ -117,7 +117,7 @@ the two levels take every register and every SRAM pin as a comparison point.
    * - ``rpe_top``
      - pass: 1,430 outputs, 10,208 registers, 2,978 partition inputs
      - pass: 1,430 outputs, 10,213 registers, 2,978 partition inputs
-     - r21h, revision B
+     - r29c, revision B
    * - ``rpe_slice``
      - pass: 676 outputs, 18,039 registers, 1,844 SRAM inputs
      - pass: 676 outputs, 18,010 registers, 1,844 SRAM inputs
@@ -132,8 +132,8 @@ the two levels take every register and every SRAM pin as a comparison point.
 Sign-off results of revision B
 ------------------------------
 
-Only these ran, on run r21h's layout and again on r21m's, which the committed target made with
-the same changes (``runs/r21-eco-revision-b.rst``):
+Only these ran, on run r29c's layout and again on r29g's, which the committed target made with
+the same changes (``runs/r29-eco-revision-b.rst``):
 
 ================================================= =====================================================
 check                                             result
@@ -152,10 +152,10 @@ whose clock arrives 210 ps before the mean arrival that the budget counts from. 
 belongs to the frozen tree.
 
 The r19e layout that revision B starts from is not clean (47,861 router violations), so every
-figure of r21h is a trial figure. In r21h the changed nets have global routes only, so its GDS
+figure of r29c is a trial figure. In r29c the changed nets have global routes only, so its GDS
 lacks their wires and its extraction does not cover them. Their detailed route with the other
-nets held was tried four times (runs r21g to r21k). On r21h's guides the router cleared the
+nets held was tried four times (runs r29b to r29f). On r29c's guides the router cleared the
 251 changed nets in two passes, in about 9 minutes and 6.3 to 8.9 GB, but each run then ended
-without a database: twice the router crashed as it wrote its wires, and in r21k the held nets
+without a database: twice the router crashed as it wrote its wires, and in r29f the held nets
 came back with other wires, which the stage's check stopped. The whole sign-off run of
 revision B has not been made.

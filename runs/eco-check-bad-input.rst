@@ -6,15 +6,15 @@ ECO check on bad inputs
 level's cells in revision A, no flop or latch added or removed, macros and partitions unmoved
 with their outlines, the same die and core, and the semaphore pins on the east edge within
 40 um of the north-east corner. A level without a revision B folder keeps revision A's
-database and is not compared. The check was run on the trial's revision B top (run r21h,
-``runs/r21-eco-revision-b.rst``), where it passes, and on two bad inputs, where it fails. Both
+database and is not compared. The check was run on the trial's revision B top (run r29c,
+``runs/r29-eco-revision-b.rst``), where it passes, and on two bad inputs, where it fails. Both
 bad runs are repeated by ``make eco-check-bad-input``, which passes only when each fails with
 the line that names its fault.
 
 Bad inputs
 ----------
 
-``tests/cases/check_eco/plant_faults.tcl`` reads r21h's ``build/rpe_top_b/final.odb`` and
+``tests/cases/check_eco/plant_faults.tcl`` reads r29c's ``build/rpe_top_b/final.odb`` and
 writes a copy with four faults, which the check then compares with revision A's top:
 
 * the flop ``sem_address[0]_reg`` removed,
@@ -29,7 +29,7 @@ Results
 -------
 
 ===================================================== ====================== ===========================
-item                                                  r21h                   planted faults
+item                                                  r29c                   planted faults
 ===================================================== ====================== ===========================
 cells changed, at most 4% of 48,683                   138 (0.28%)            FAIL, 2,139 (4.39%)
 no flop or latch added or removed                     10,213 and 10,213      FAIL, 10,212 after
@@ -56,7 +56,7 @@ The missing database::
 
 Every planted fault was found. The 2,133 moved cells are the 2,000 planted moves and the 133
 cells that the ECO itself moved, and the one removed cell is the flop. The same two cases
-failed in the same way on r21e's top.
+failed in the same way on r29a's top.
 
 What failed or went unchecked
 -----------------------------

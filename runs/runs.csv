@@ -176,10 +176,10 @@ r20e,rpe_top,grt,-8890.2,-7098135.5,-4606.2,30674,,8293.7,85.6,48856,trial on r1
 r20f,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,r20e's tree routed with M3 at 0.5 and M5 at 0.35: west strip M3 66% and M5 59% of its tracks (92% and 72% in r20e); M3 bins over 100% 5 (56); overflow counted against the smaller capacity
 r20h,rpe_top,grt,-7448.0,-6901393.6,-3519.6,58418,,8293.7,85.6,48856,r20f with M4 at 0.3 as well (seven threads): M4 bins over 100% 14 (98) but M2 bins 22 (11); not kept
 r20g,rpe_top,grt,-4951.6,-3849080.3,-2063.1,44415,,8293.7,85.6,48856,make grt-rpe_top on 214fb3b at eight threads (47 min and 2.7 GB at most): r20e placement and tree and r20f global routes exactly; placed -142.3 ps; tree -214.7 ps with 5742 hold cells; not routed in detail
-r21e,rpe_top,eco_b,-11198.0,-6036001.2,-2441.2,,,29769.8,96.9,48682,revision B stage by hand at two threads with ECO_ROUTE=global on r19e final.odb: 132 semaphore pins to the east edge; 131 port buffers moved; 4 resized; 1 added; global router started after the edits so the changed nets kept old guides; final figures leave the 249 changed nets out; semaphore slack at SS on placement estimates -63.6 to -32.8 ps (sem_ready)
-r21g,rpe_top,eco_b,,,,,431,,,,r21e's stage with the moves and ECO_ROUTE=detailed: semaphore slack -16.6 ps after placement; 251 nets routed with 51998 held in five passes (6754 to 431 violations; 16 min 42 s; 9.36 GB at most) on r19e's old guides; the router crashed writing its wires (free(): invalid pointer) so no database
-r21h,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,committed stage with the global router started ahead of the edits and ECO_ROUTE=global (9 min 7 s; 3.3 GB): 138 cells changed (1 added; 4 resized; 133 moved); semaphore slack at SS on placement estimates -63.6 to -16.6 ps (sem_ready); 151 guides below M7 over partitions on 42 of 251 changed nets; final figures leave the changed nets out; ECO check; equiv; rtl and frozen pass
-r21i,rpe_top,eco_b,,,,,0,,,,r21h's stage with ECO_ROUTE=detailed in the stage's session: 251 changed nets routed with 51998 held (38 then 0 violations; 9 min 33 s; 8.88 GB at most); the router crashed writing its wires (free(): invalid pointer) so no database
-r21j,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r21h's database: 38 then 0 violations (8 min 54 s; 6.25 GB); segmentation fault writing access points (dbITerm::setAccessPoint) so no database
-r21k,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r21h's DEF and guides: 37 then 0 violations (9 min 12 s; 7.25 GB); 51886 of 51998 held nets came back with other wire lengths and the check stopped the session before writing
-r21m,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,make eco-b-rpe_top THREADS=2 on the committed Makefile and stage (ECO_ROUTE global by default; 13 min 23 s; 3.6 GB): the same 138 changed cells and slacks as r21h; ECO check 5 of 5; equiv; rtl and frozen pass
+r29a,rpe_top,eco_b,-11198.0,-6036001.2,-2441.2,,,29769.8,96.9,48682,revision B stage by hand at two threads with ECO_ROUTE=global on r19e final.odb: 132 semaphore pins to the east edge; 131 port buffers moved; 4 resized; 1 added; global router started after the edits so the changed nets kept old guides; final figures leave the 249 changed nets out; semaphore slack at SS on placement estimates -63.6 to -32.8 ps (sem_ready)
+r29b,rpe_top,eco_b,,,,,431,,,,r29a's stage with the moves and ECO_ROUTE=detailed: semaphore slack -16.6 ps after placement; 251 nets routed with 51998 held in five passes (6754 to 431 violations; 16 min 42 s; 9.36 GB at most) on r19e's old guides; the router crashed writing its wires (free(): invalid pointer) so no database
+r29c,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,committed stage with the global router started ahead of the edits and ECO_ROUTE=global (9 min 7 s; 3.3 GB): 138 cells changed (1 added; 4 resized; 133 moved); semaphore slack at SS on placement estimates -63.6 to -16.6 ps (sem_ready); 151 guides below M7 over partitions on 42 of 251 changed nets; final figures leave the changed nets out; ECO check; equiv; rtl and frozen pass
+r29d,rpe_top,eco_b,,,,,0,,,,r29c's stage with ECO_ROUTE=detailed in the stage's session: 251 changed nets routed with 51998 held (38 then 0 violations; 9 min 33 s; 8.88 GB at most); the router crashed writing its wires (free(): invalid pointer) so no database
+r29e,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r29c's database: 38 then 0 violations (8 min 54 s; 6.25 GB); segmentation fault writing access points (dbITerm::setAccessPoint) so no database
+r29f,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r29c's DEF and guides: 37 then 0 violations (9 min 12 s; 7.25 GB); 51886 of 51998 held nets came back with other wire lengths and the check stopped the session before writing
+r29g,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,make eco-b-rpe_top THREADS=2 on the committed Makefile and stage (ECO_ROUTE global by default; 13 min 23 s; 3.6 GB): the same 138 changed cells and slacks as r29c; ECO check 5 of 5; equiv; rtl and frozen pass

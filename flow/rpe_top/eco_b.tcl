@@ -45,7 +45,7 @@ record semaphore_slack_start_ps [semaphore_slack]
 
 # The global router follows the edits from here on, and routes the nets that they touch at
 # the end. Started after the edits, it kept the old guides of the moved cells' nets, and the
-# detailed router then ran the semaphore nets over the region table to the old pins (run r21g).
+# detailed router then ran the semaphore nets over the region table to the old pins (run r29b).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -446,7 +446,7 @@ write_guides $out/5_eco_grt.guide
 
 # ECO_ROUTE=detailed leaves the detailed route of the changed nets to a session of its own
 # (eco_b_route.tcl), since in this one the router crashed as it wrote its wires into the
-# database (runs r21g and r21i). Otherwise the fill goes in here and the changed nets keep
+# database (runs r29b and r29d). Otherwise the fill goes in here and the changed nets keep
 # their guides without wires.
 set route_step [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "global"}]
 record route_step $route_step

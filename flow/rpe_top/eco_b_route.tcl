@@ -6,8 +6,8 @@ source flow/lib/common.tcl
 # wire copied shape by shape into a special wire and its guides set aside, since the router
 # stops on the guides of a net whose pins it no longer reaches (DRT-0218).
 # The session starts from the stage's DEF and guides, not from its database, on which the
-# router crashed as it wrote the pins' access points after its last pass (run r21j). From the
-# DEF it wrote its wires, but the held nets came back with other wires (run r21k), which the
+# router crashed as it wrote the pins' access points after its last pass (run r29e). From the
+# DEF it wrote its wires, but the held nets came back with other wires (run r29f), which the
 # check below stops.
 read_physical_views
 read_def $out/5_eco_grt.def

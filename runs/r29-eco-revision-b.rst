@@ -1,26 +1,26 @@
 Revision B on the top's r19e layout
 ===================================
 
-Run r21 tries the revision B stage (``make eco-b-rpe_top``, ``doc/eco.rst``) on the best routed
+Run r29 tries the revision B stage (``make eco-b-rpe_top``, ``doc/eco.rst``) on the best routed
 top at hand, r19e's ``build/rpe_top/final.odb`` (47,861 router violations), with the r18b slice
 and the r18a region table. The r19e layout is not clean, so its figures are trial figures.
-Every run was made at two threads. r21e to r21k ran the stage by hand with the Makefile's
-environment, each into a folder of its own, and r21m ran the committed target
+Every run was made at two threads. r29a to r29f ran the stage by hand with the Makefile's
+environment, each into a folder of its own, and r29g ran the committed target
 (``make eco-b-rpe_top THREADS=2``) into ``build/rpe_top_b``.
 
 ======= ========================================================= ==============================
 run     stage                                                     routing
 ======= ========================================================= ==============================
-r21e    pins, port buffers, resizing, buffering                   global, started late
-r21g    r21e with the moves of the gates on failing paths         detailed, on old guides
-r21h    r21g with the global router started ahead of the edits    global
-r21i    r21h                                                      detailed, in the stage
-r21j    r21h's database                                           detailed, a session of its own
-r21k    r21h's DEF and guides                                     detailed, a session of its own
-r21m    the committed target                                      global
+r29a    pins, port buffers, resizing, buffering                   global, started late
+r29b    r29a with the moves of the gates on failing paths         detailed, on old guides
+r29c    r29b with the global router started ahead of the edits    global
+r29d    r29c                                                      detailed, in the stage
+r29e    r29c's database                                           detailed, a session of its own
+r29f    r29c's DEF and guides                                     detailed, a session of its own
+r29g    the committed target                                      global
 ======= ========================================================= ==============================
 
-The semaphore paths (r21h)
+The semaphore paths (r29c)
 --------------------------
 
 From ``build/rpe_top_b/reports/eco_b_summary.txt`` (9 min 7 s, 3.3 GB at most)::
@@ -53,7 +53,7 @@ their pins and gained 16 ps more. One buffer went into the net from ``sem_valid`
 its port buffer, which broke the slew limit once the port buffer stood 123 um from the driver.
 
 ======================================== =================== ====================
-figure                                   revision A (r19e)   revision B (r21h)
+figure                                   revision A (r19e)   revision B (r29c)
 ======================================== =================== ====================
 semaphore pins                           132 on the north    132 on the east edge
 worst semaphore slack, 45% budget        -63.6 ps            -16.6 ps
@@ -63,12 +63,12 @@ final stage, setup and hold at SS        -11,205.0, -2,441.2 -11,198.0, -2,441.2
 ======================================== =================== ====================
 
 The final stage (2 min 6 s, 3.1 GB) and the GDS (40 s, 2.0 GB, every signal via present) ran
-on r21h. Its figures come from extraction, in which the 251 changed nets have no wires, so they
+on r29c. Its figures come from extraction, in which the 251 changed nets have no wires, so they
 say nothing about the semaphore paths. 151 global-route guides of 42 changed nets lie below M7
 over a partition's outline, where the top may route on M7 only. They were not looked at one by
 one.
 
-The ECO check, ``make check-eco-b`` on r21h's ``final.odb``::
+The ECO check, ``make check-eco-b`` on r29c's ``final.odb``::
 
     PASS  rpe_top: cells changed, at most 4% of 48683                        138 (0.28%): 1 added, 4 resized, 133 moved, 0 removed
     PASS  rpe_top: no flop or latch added or removed                         10213 before, 10213 after
@@ -79,7 +79,7 @@ The ECO check, ``make check-eco-b`` on r21h's ``final.odb``::
 
 Its bad inputs are in ``runs/eco-check-bad-input.rst``.
 
-Sign-off checks on revision B (r21h)
+Sign-off checks on revision B (r29c)
 ------------------------------------
 
 ``signoff run signoff/rpe_top_eco.toml --only equiv,rtl,frozen -j 2`` (2 min 22 s, 5.7 GB at
@@ -96,10 +96,10 @@ logic, the clock tree, the outline or the wires of V7, M8, V8 and M9, and counte
 4 resized, 135 moved and 250 nets rerouted. It counts a resized cell that legalization moved
 among the moved as well, which the ECO check does not.
 
-The guides and the detailed route (r21e, r21g, r21i to r21k)
+The guides and the detailed route (r29a, r29b, r29d to r29f)
 ------------------------------------------------------------
 
-r21e ran the stage before the moves were added, and started the global router's incremental
+r29a ran the stage before the moves were added, and started the global router's incremental
 mode only after the edits. It changed 136 cells (1 added, 4 resized, 131 moved), left
 ``sem_ready`` at -32.8 ps, and passed the ECO check, ``equiv``, ``rtl`` and ``frozen``.
 
@@ -110,35 +110,35 @@ nets (five passes at most):
 ======= =============================== ================= ============ ====================
 run     start                           violations        route, peak  end
 ======= =============================== ================= ============ ====================
-r21g    the stage's session, old guides 6,754 to 431      16 min 42 s, ``free(): invalid
+r29b    the stage's session, old guides 6,754 to 431      16 min 42 s, ``free(): invalid
                                         in five passes    9.36 GB      pointer`` in the
                                                                        router's database
                                                                        update
-r21i    the stage's session             38, then 0        9 min 33 s,  the same
+r29d    the stage's session             38, then 0        9 min 33 s,  the same
                                                           8.88 GB
-r21j    r21h's database                 38, then 0        8 min 54 s,  segmentation fault in
+r29e    r29c's database                 38, then 0        8 min 54 s,  segmentation fault in
                                                           6.25 GB      ``dbITerm::
                                                                        setAccessPoint``
-r21k    r21h's DEF and guides           37, then 0        9 min 12 s,  51,886 of 51,998 held
+r29f    r29c's DEF and guides           37, then 0        9 min 12 s,  51,886 of 51,998 held
                                                           7.25 GB      nets with other wires
                                                                        after, stopped by the
                                                                        stage's check
 ======= =============================== ================= ============ ====================
 
-In r21g the guides were still revision A's, towards the old pins on the north edge, since the
+In r29b the guides were still revision A's, towards the old pins on the north edge, since the
 global router had been told of the changes only after they were made. Of its last 431 markers,
 288 are shorts, 159 of them naming ``u_region_table``, on M6 between x 510 and 520 um and
-y 330 and 337 um, from the nets of the moved port buffers. With r21h's guides, which run along
+y 330 and 337 um, from the nets of the moved port buffers. With r29c's guides, which run along
 the north strip and down the east strip to the new pins, the router cleared the changed nets
-in two passes each time. r21j crashed where the router writes back the pins' access points,
+in two passes each time. r29e crashed where the router writes back the pins' access points,
 probably on the four resized cells, whose pins had access points of their old masters. In
-r21k the held nets' wire lengths differed after the route for almost every net, so the check
+r29f the held nets' wire lengths differed after the route for almost every net, so the check
 stopped the session before it wrote a database; why they differed was not found. No run wrote
 a routed database.
 
 The committed stage writes the DEF and guides after its global routes, and ``ECO_ROUTE=detailed``
-runs r21k's session on them; by default the routing stops at the global routes. The committed
-target (r21m) took 13 min 23 s and 3.6 GB at most, changed the same 138 cells as r21h with the
+runs r29f's session on them; by default the routing stops at the global routes. The committed
+target (r29g) took 13 min 23 s and 3.6 GB at most, changed the same 138 cells as r29c with the
 same slacks and the same final figures, and passed the ECO check (5 of 5), ``equiv``, ``rtl``
 and ``frozen`` again (2 min 37 s, 5.8 GB).
 
@@ -147,7 +147,7 @@ What failed or went unchecked
 
 * ``sem_ready`` still fails by 16.6 ps on placement estimates. The early clock of the tail
   gate belongs to the frozen tree.
-* No detailed route of the changed nets has been written (r21g to r21k). r21h's GDS lacks the
+* No detailed route of the changed nets has been written (r29b to r29f). r29c's GDS lacks the
   changed nets' wires, and neither extraction nor the final timing covers them.
 * The write ports were not repaired: their constraints are revision A's, and their failures on
   r19e come from its detours.

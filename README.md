@@ -107,11 +107,11 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   check (`runs/r19-target-check.txt`) passes utilization, channels, outline and SLVT, and
   misses the summed IR drop (228.649%).
 - Revision B, the ECO that moves the semaphore pins to the east edge at the 50% and 45% port
-  budgets (`doc/eco.rst`), was tried on r19e's top (run r21h, `runs/r21-eco-revision-b.rst`):
+  budgets (`doc/eco.rst`), was tried on r19e's top (run r29c, `runs/r29-eco-revision-b.rst`):
   138 cells changed (0.28% of 48,683), `equiv`, `rtl` and `frozen` pass on
   `signoff/rpe_top_eco.toml`, `sem_ready` misses by 16.6 ps on placement estimates, and the
   changed nets have global routes only; their held-net detailed route has not yet written a
-  database (r21g to r21k).
+  database (r29b to r29f).
 
 The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
 cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
