@@ -195,3 +195,10 @@ r26d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make
 r26d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
 r26e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r26d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
 r26e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r26e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r26d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps
+r29a,rpe_top,eco_b,-11198.0,-6036001.2,-2441.2,,,29769.8,96.9,48682,revision B stage by hand at two threads with ECO_ROUTE=global on r19e final.odb: 132 semaphore pins to the east edge; 131 port buffers moved; 4 resized; 1 added; global router started after the edits so the changed nets kept old guides; final figures leave the 249 changed nets out; semaphore slack at SS on placement estimates -63.6 to -32.8 ps (sem_ready)
+r29b,rpe_top,eco_b,,,,,431,,,,r29a's stage with the moves and ECO_ROUTE=detailed: semaphore slack -16.6 ps after placement; 251 nets routed with 51998 held in five passes (6754 to 431 violations; 16 min 42 s; 9.36 GB at most) on r19e's old guides; the router crashed writing its wires (free(): invalid pointer) so no database
+r29c,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,committed stage with the global router started ahead of the edits and ECO_ROUTE=global (9 min 7 s; 3.3 GB): 138 cells changed (1 added; 4 resized; 133 moved); semaphore slack at SS on placement estimates -63.6 to -16.6 ps (sem_ready); 151 guides below M7 over partitions on 42 of 251 changed nets; final figures leave the changed nets out; ECO check; equiv; rtl and frozen pass
+r29d,rpe_top,eco_b,,,,,0,,,,r29c's stage with ECO_ROUTE=detailed in the stage's session: 251 changed nets routed with 51998 held (38 then 0 violations; 9 min 33 s; 8.88 GB at most); the router crashed writing its wires (free(): invalid pointer) so no database
+r29e,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r29c's database: 38 then 0 violations (8 min 54 s; 6.25 GB); segmentation fault writing access points (dbITerm::setAccessPoint) so no database
+r29f,rpe_top,eco_b,,,,,0,,,,held-net detailed route in a session of its own from r29c's DEF and guides: 37 then 0 violations (9 min 12 s; 7.25 GB); 51886 of 51998 held nets came back with other wire lengths and the check stopped the session before writing
+r29g,rpe_top,eco_b,-11198.0,-6035832.0,-2441.2,,,29769.8,96.9,48682,make eco-b-rpe_top THREADS=2 on the committed Makefile and stage (ECO_ROUTE global by default; 13 min 23 s; 3.6 GB): the same 138 changed cells and slacks as r29c; ECO check 5 of 5; equiv; rtl and frozen pass
