@@ -31,6 +31,18 @@ if {[info exists shift_hold_scan_only] && $shift_hold_scan_only} {
   set_false_path -hold -to $data_pins
   utl::info FLW 68 "shift hold repair leaves the D pins of [llength $data_pins] flops to the main mode"
 }
+
+# INPUT PATHS
+# In this session the port budgets take their reference pin while scan enable still holds the
+# clock gates shut, so it comes from the ungated tree alone. With the gates hung near the root
+# it stood 23 ps ahead of the main mode's at FF, and this pass buffered the inputs for 264 hold
+# cells that sign-off, whose shift hold equals its main-mode hold, does not need (run r28b).
+# A level with shift_hold_skip_inputs leaves the paths from its inputs to the main mode.
+if {[info exists shift_hold_skip_inputs] && $shift_hold_skip_inputs} {
+  set_false_path -hold -from [all_inputs -no_clocks]
+  utl::info FLW 69 "shift hold repair leaves the paths from [llength [all_inputs -no_clocks]] inputs to the main mode"
+}
+
 estimate_parasitics -placement
 if {![info exists hold_buffer_percent]} {
   set hold_buffer_percent 30

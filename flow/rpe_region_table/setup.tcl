@@ -36,9 +36,26 @@ set cts_detached_masters $macros
 set cts_cluster_size 20
 set cts_cluster_diameter 50
 set cts_ndr root_only
+# The tree is built as the slice's, so that the top reads the same kind of register latency
+# from both partitions' views. The clock gates are sinks of the register tree without the
+# builder's delay buffer, each at the centre of its registers, and the gated registers are
+# levelled to the ungated ones. Slow clock pins then get buffers of their own, and ungated
+# leaves that arrive early are delayed to the gated registers.
+set cts_insertion_delay 0
+set cts_gates_at_registers 1
+set cts_level_gates 1
+# The table's tree is four buffers deep, and a step up it saves 30 to 50 ps. At the slice's
+# 30 ps margin most gates took one step, and the configuration registers were clocked 50 ps
+# after the mean at SS, over sign-off's port-register window of 45.5 ps (run r28a).
+set cts_level_margin_ps 15
+set cts_level_reference ungated
+set cts_leaf_slew_ps 55
+set cts_leaf_span_um 30
+set cts_pad_ungated 1
 set cts_memory_levels_up 1
 set setup_margin_ps 10
 set hold_margin_ps 25  ;# 15 left -5.6 ps at FF on input ports after routing (run r07a)
+set shift_hold_skip_inputs 1  ;# the levelled gates moved the shift pass's port reference (run r28b)
 set setup_repair_options {}
 set repair_slew_limit_ps 280  ;# the func SDC reads it; 320 left 330.5 ps after detailed routing (run r13a)
 
