@@ -290,3 +290,80 @@ clock-to-output followed by at most four levels of selection.
 
 A first mapping to the ASAP7 library (before buffering and hold fixing) gives about 2,800
 cells, of which 456 are flops. The hold cells at the SRAM inputs (about 850 pins) come on top.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at a height of 167.9 um, beside the flops of the logic strip,
+which stand between x 1.3 and 13.1 um and y 108.7 and 248.0 um. The tree is built as the
+slice's. The seven clock gates are sinks of the register tree beside the 126 ungated
+registers, each at the centre of its own registers, and the builder adds no delay buffer. The
+eight memories' clock pins are hung on the register tree after it is built, each fed one level
+above a register leaf through a buffer of its own.
+
+We plan the latency from the shortest branch. The farthest register stands 80 um from the pin
+along the strip, and the builder reaches the 16 leaves of ungated registers in three BUFx12
+levels: the root buffer beside the pin, one buffer for each half of the strip and a leaf
+buffer. At SS, with the routed wires, these drive at 43 ps, 87 to 95 ps and 123 to 137 ps, so
+a register on a leaf arrives at about 130 to 140 ps. A clock gate adds about 20 ps and its own
+tree of two levels about 70 ps. A gate hung on the root's net, at about 45 ps, therefore
+brings its registers to the ungated ones, and every register would be clocked near 135 ps at
+SS.
+
+The flow builds the tree in these steps:
+
+* Each clock gate is moved to the centre of its registers, and the tree is built with the gates
+  as sinks and no delay buffer.
+* A gate whose registers arrive more than 15 ps after the ungated registers' median takes its
+  clock from a tree net nearer the root. Five gates go to the root's net and the fetch and
+  frame gates to a branch. The slice's margin of 30 ps leaves most gates one level short here,
+  because a level of this shallow tree is worth 30 to 50 ps.
+* The root's net, with five gates on it, has pins over 55 ps of slew, and the slow-pin step
+  gives those gates four buffers of their own, which clock them at 77 to 95 ps, beside the
+  branch's two at 92 and 93 ps.
+* Each ungated leaf that arrives more than 15 ps ahead of the gated registers' median gets a
+  buffer in front of its registers, one a round. All 16 leaves get one and four of them a second.
+* The memories are hung on the tree.
+
+The plan is not met by about 30 ps, which the slow-pin buffers add ahead of five gates and the
+leaves' buffers then add to the ungated registers. Without the slow-pin step the root's net
+carries 53 to 92 ps of slew at the gates, and the fetch and frame gates' registers arrive
+47 ps after the mean (trial r28i, placement estimates).
+
+The registers then arrive as follows at SS, as late arrivals with the constraints' derates,
+read on the routed database with its parasitics (run r28g):
+
+.. list-table:: Register clock arrival at SS
+   :header-rows: 1
+
+   * - registers
+     - count
+     - arrival
+   * - ungated
+     - 126
+     - 152.0 to 183.9 ps
+   * - behind the lookup's check, entry and answer gates and the configuration hold gate
+     - 215
+     - 163.1 to 171.7 ps
+   * - behind the lookup's fetch and frame gates and the configuration read-data gate
+     - 116
+     - 173.7 to 178.4 ps
+   * - all
+     - 457
+     - mean 168.7 ps, median 167.6 ps
+
+The registers of the last three gates arrive about 10 ps after the others. Sign-off puts the
+registers' mean at 156.7 ps at SS and their skew at 29.9 ps. The slow view's clock-tree arcs at
+``clk``, which the top reads for its balance, give 125.6 ps and 178.3 ps, a latency of 152.0 ps
+at their midpoint.
+
+The earlier tree had one delay buffer ahead of the ungated registers and every gate on a tree
+of its own. It gave a register mean of 181.1 ps, a skew of 28.7 ps and view arcs of 139.2 ps
+and 221.6 ps (run r18a).
+
+The shift mode's constraints hold ``scan_en`` high, and in the flow's shift session the clock
+gates then pass no edge, so that session's port budgets count from a pin of the ungated tree.
+With the gates hung near the root that pin stood 23 ps ahead of the main mode's reference at
+FF (run r28b). The table's shift pass therefore leaves the paths from its inputs to the main
+mode (``shift_hold_skip_inputs``). Sign-off times the gated registers in both modes and finds
+the same hold in each (run r28g).
