@@ -195,3 +195,18 @@ r26d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make
 r26d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
 r26e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r26d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
 r26e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r26e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r26d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps
+r28a,rpe_region_table,cts,-76.0,-2494.0,25.1,,,765.1,53.2,4891,make final-rpe_region_table at three threads from the stitched database (synthesis and floorplan up to date) with the slice's tree settings: no delay buffer and gates at their registers levelled to the ungated registers' median at a 30 ps margin (the check gate two buffers up and six gates one) and the branch net of the two configuration gates split by the slow-pin step (one buffer ahead of each); registers 139.5 to 231.7 ps at SS (mean 179.6; placement estimates on the repaired global routes) with the configuration read-data gate's 50.3 ps after the mean and the check gate's 38.2 ps before it
+r28a,rpe_region_table,grt,-8.3,,14.8,,,,,,global route and its repair: -80.1 ps before repair and -8.3 ps after on scan_in[15] to cfg_rdata[21]_reg/SI with seven hold buffers; detailed route stopped
+r28b,rpe_region_table,cts,-76.6,-5592.6,,,,,,,make at three threads with the levelling margin at 15 ps (5 gates two buffers up to the root's net and 2 one up; the root's net split with 4 buffers; ungated leaves padded toward 165.4 ps); registers 165.3 to 201.6 ps at SS (mean 183.2; placement estimates); 930 hold cells in the main mode and 264 in the shift pass; a trial of the tree stage at one thread gave the same figures
+r28b,rpe_region_table,grt,-21.6,,22.0,,,,,,global route and its repair: -120.5 ps before repair and -21.6 ps after on cfg_wdata[32] to config_descriptor_data[32]_reg/D; 40 failing endpoints all from inputs; the shift session's port reference 83.3 ps at FF against the main mode's 106.2 ps; detailed route stopped
+r28c,rpe_region_table,cts,0.1,,,,,,,,trial of r28a's tree stage in a scratch folder at one thread without the slow-pin step: registers 139.5 to 200.0 ps at SS (mean 174.1) with the check gate's 32.7 ps before the mean and the read-data gate's 24.6 ps after it; 832 hold cells; with the step at 70 ps nothing was split and the figures were the same
+r28d,rpe_region_table,grt,-14.0,-90.1,5.4,0,,771.5,53.2,4912,trial of r28b in a scratch folder at one thread with the shift pass held to scan links (shift_hold_scan_only): 42 shift hold cells; -69.5 ps after the tree; after the repair on global routes -14.0 ps on scan_in[14] to cfg_done_reg/SI
+r28e,rpe_region_table,grt,-12.6,-22.3,6.1,0,,761.7,53.2,4745,trial as r28d with hold_margin_ps 20: 749 main-mode and 36 shift hold cells; -12.6 ps after the repair on global routes
+r28f,rpe_region_table,grt,-13.0,-163.0,19.4,0,,820.4,53.5,4911,trial of r28b with hold_margin_ps 20 alone: 204 shift hold cells; -13.0 ps after the repair on global routes
+r28g,rpe_region_table,cts,3.3,0.0,2.2,,,758.4,53.1,4855,make final-rpe_region_table at three threads with r28b's tree and the shift pass leaving the paths from the 107 inputs to the main mode (shift_hold_skip_inputs): 930 main-mode and 2 shift hold cells
+r28g,rpe_region_table,grt,10.1,0.0,3.9,0,,761.8,53.2,4880,global route in 61 s with its repair (-74.5 ps before it); 129171 um of wire
+r28g,rpe_region_table,final,5.5,0.0,3.1,0,0,,,4880,detailed route clean after its sixth pass (1360 148 121 4 1 0 violations); 946 hold cells (1154 in r18a); SLVT 0.7%; registers 152.0 to 183.9 ps at SS on the routed parasitics (late; mean 168.7)
+r28g,rpe_region_table,views,,,,,,,,,make views-rpe_region_table at three threads in 33 s: clock-tree arcs at clk in the slow view 125.6 and 178.3 ps (midpoint 152.0 ps; r18a 139.2 and 221.6 ps); 76.4 and 113.8 ps in the fast view
+r28g,rpe_region_table,signoff,5.54,,3.27,0,0,,,,whole sign-off run SIGNOFF PASS with 27 passed in about 12 min at three jobs; setup +5.54 ps at SS (page_read_lane[0]_reg to cfg_rdata[29]_reg/D); hold +3.27 ps at FF (cfg_write to u_config.request_write_reg/D) in both modes; register mean 156.7 ps at SS (181.1 in r18a); port-register skew 15.3 ps; clock-pin slew 18.7 ps at TT; figures renewed in runs/signoff.csv
+r28h,rpe_region_table,grt,10.1,0.0,3.9,0,,761.8,53.2,4880,trial of r28g's tree stage and global route in a scratch folder at three threads with the slow-pin limit at 70 ps: the root's net was split alike and the figures are r28g's
+r28i,rpe_region_table,grt,3.7,0.0,-12.7,0,,776.9,53.2,5129,trial as r28h without the slow-pin step: the five gates on the root's net see 53 to 92 ps of slew; registers 143.6 to 216.0 ps at SS (mean 168.1; placement estimates) with the fetch and frame gates' 47 ps after the mean; no leaf padded; 1153 hold cells after the tree and hold -12.7 ps at FF after the repair on global routes

@@ -45,12 +45,12 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | IR drop, top and worst partition added | at most 3% (2.0% for the top and 1.0% for each partition) | 228.649%: the top's VSS at 227.65% through supply shorts (14.445% on VDD) and the slice's 0.999% (`runs/r19-target-check.txt`) | r19e, r18b, 6474499 |
 | die outline | 3:2, wide side south | 536.22 x 357.48 um, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | die area | slice at most 35,400 um2, region table 18,300 um2, top 200,000 um2 | slice 33,995 um2, region table 18,122 um2, top 191,688 um2 | r18b, r18a, r19e (whole sign-off runs), 3d96911, bdd9dd4 |
-| SLVT share of cells | at most 32% | final: slice 10.8%, region table 0.7%, top 8.1% | r18b, r18a, r19e (`runs/r19-target-check.txt`), 6bc9e92 |
+| SLVT share of cells | at most 32% | final: slice 10.8%, region table 0.7% (also in r28g's final stage summary), top 8.1% | r18b, r18a, r19e (`runs/r19-target-check.txt`), 6bc9e92; r28g, 15853ff |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
-| routed WNS at SS, rpe_region_table | 0 | +2.45 ps at sign-off, hold +11.0 ps, no router violation | r16a, 1e7065b; the same in r17a on a new machine, 9214f24 |
+| routed WNS at SS, rpe_region_table | 0 | +5.54 ps at sign-off, hold +3.27 ps, no router violation, on the slice's clock plan (+2.45 ps and +11.0 ps on the earlier tree in r16a to r18a) | r28g, 15853ff |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r16a, 1e7065b, again in r17a, 9214f24, and in r18a, 3d96911); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r18a and r18b, 3d96911; rpe_top r19e, bdd9dd4 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r28g, 15853ff, on the slice's clock plan; earlier in r16a, r17a and r18a); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r28g, 15853ff; r18b, 3d96911; rpe_top r19e, bdd9dd4 |
 | flat timing across the hierarchy | no failing path | fails: -11,205.3 ps setup and -2,441.2 ps hold at SS in the func mode; R12's answer into u_slice0 at -824.9 ps setup and its miss from u_slice0 at -1,025.5 ps; the top's register clocks spread over 2,892.8 ps | `make project-checks` on r18a, r18b and r19e, 6bc9e92 (`runs/r19-flat-timing.txt`; r18's in `runs/r18-flat-timing.txt`) |
 
 ## Status
@@ -63,9 +63,12 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   cycles at the ports (run r21, `runs/r21-slice-retime.rst`). Placed at SS the slice reads
   -341.5 ps in place of -620.3 ps (r16j), and its worst paths now run from the queue's count
   through the stall decode. No later stage was built from this RTL.
-- The region table is signed off: its whole sign-off run ends SIGNOFF PASS (run r16a, commit
-  1e7065b, again with the same figures on a new machine in r17a, commit 9214f24, and in r18a,
-  commit 3d96911).
+- The region table is signed off on the slice's clock plan: its whole sign-off run ends
+  SIGNOFF PASS with +5.54 ps of setup and +3.27 ps of hold (run r28g, commit 15853ff,
+  `runs/r28-region-table-clock-plan.rst`). Its gates hang on the register tree without a
+  delay buffer, and sign-off puts the register mean at 156.7 ps at SS, against 181.1 ps on
+  the earlier tree that passed in r16a, r17a and r18a. The slow view gives the top 152.0 ps
+  in place of 180.4 ps, and the top was not built again on it.
 - The slice is routed and streamed with its views on the merged tree changes (run r18b,
   `runs/r18-slice-tree-route-and-top.rst`): gate levelling, port registers held to their
   median and HB hold cells (5,463 hold cells; 13,534 in r17b). 20 detailed passes leave 69
