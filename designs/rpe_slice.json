@@ -44,7 +44,8 @@
       "+test=short +seed=6",
       "+test=reset +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=holds +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2833,6 +2833,223 @@ module rpe_tb;
     wait_quiet(40000);
   endtask
 
+  // FREEZES DURING S4 HOLDS
+  // Each case freezes the slice while its S4 slot is held, which no other run does. A lost packet
+  // end leaves its message open, and a line read beside the S6 write lets a message complete
+  // before its bytes are written, so each case also drains within a short limit. A case that does
+  // not drain ends the run, since every later wait would only run into the watchdog.
+  localparam int HOLD_DRAIN_LIMIT = 3000;
+
+  task automatic drain_or_stop();
+    int errors;
+    errors = error_count;
+    wait_quiet(HOLD_DRAIN_LIMIT);
+    if (error_count > errors) begin
+      $display("BENCH FAIL (%s)", test_name);
+      $finish;
+    end
+  endtask
+
+  // One line of a message, with the given bytes enabled.
+  function automatic void line_beat(logic [7:0] m, logic [15:0] handle, int line,
+                                    logic [63:0] byte_en, int packet, bit is_end, bit is_last);
+    beat_t b;
+    b.is_config = 0;
+    b.is_end = is_end;
+    b.is_last = is_last;
+    b.data = random_data(STREAM_GENERATOR);
+    b.byte_en = byte_en;
+    b.message = m;
+    b.region = handle;
+    b.offset = 32'(line * 64);
+    b.packet = 8'(packet);
+    push_beat(b);
+  endfunction
+
+  // Cycles of the next count in which the sender has beats queued and no credit.
+  task automatic count_starved(int count, output int starved);
+    starved = 0;
+    repeat (count) begin
+      @(posedge clk);
+      if (sender_credits == 0 && stimulus.size() > 0) begin
+        starved++;
+      end
+    end
+  endtask
+
+  // Holds the responses until the slice has 240 writes outstanding, then 40 cycles more.
+  task automatic hold_responses_to_limit(int slice, string name);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (slice_outstanding[slice] < 240 && cycle - begin_cycle < 3000) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    if (slice_outstanding[slice] < 240) begin
+      fail($sformatf("slice %0d reached only %0d writes outstanding in the %s test", slice,
+                     slice_outstanding[slice], name));
+    end
+    port0.response_hold = 0;
+    port1.response_hold = 0;
+  endtask
+
+  // PACKET ENDS AGAINST A FULL QUEUE
+  // One-line packets of one message reach the slice while both AW channels are low. The queue
+  // fills while every second S4 cycle is a packet-end hold, so the freeze meets the hold.
+  task automatic packet_ends_against_full_queue(int slice, int low_cycles);
+    logic [7:0] m;
+    int         start;
+    int         starved;
+    wait_quiet();
+    open_message(slice, m);
+    start = take_span(70, 24 * 64, 0);
+    for (int k = 0; k < 24; k++) begin
+      add_packet(0, m, handle_of(70), 32'(start + 64 * k), 64, k, k == 23, 0);
+    end
+    port0.aw_low_until = cycle + low_cycles;
+    port1.aw_low_until = cycle + low_cycles;
+    flush_in_order(1);
+    count_starved(low_cycles, starved);
+    if (starved == 0) begin
+      fail($sformatf("slice %0d took every packet while AW was low for %0d cycles, the test missed its point",
+                     slice, low_cycles));
+    end
+    drain_or_stop();
+  endtask
+
+  // MISS AGAINST A FULL QUEUE
+  // A packet crosses into a cold page while both AW channels are low, so that the missed full
+  // line waits in S4 against a full queue and its answer arrives while the slice is frozen.
+  task automatic miss_against_full_queue(int slice, int round);
+    logic [7:0] m;
+    int         starved;
+    wait_quiet();
+    open_message(slice, m);
+    add_packet(0, m, handle_of(72), 32'((2 * round + 1) * 65536 - (6 + round) * 64), 20 * 64, 0,
+               1, 0);
+    port0.aw_low_until = cycle + 80;
+    port1.aw_low_until = cycle + 80;
+    flush_in_order(1);
+    count_starved(80, starved);
+    if (starved == 0) begin
+      fail($sformatf("slice %0d took the whole packet while AW was low, the test missed its point",
+                     slice));
+    end
+    drain_or_stop();
+  endtask
+
+  // WRITE HOLDS ABOVE 250 LINES
+  // Responses are held while the slice takes a long packet and then pairs of two-slot packets of
+  // two messages, whose lines lie 127 lines apart and so share write-combining indexes two slots
+  // apart. Every group of four slots then has a write hold as the total passes 250, and the lead
+  // length moves the phase of the freeze by one line each round.
+  task automatic write_holds_above_limit(int slice, int lead);
+    logic [7:0] a;
+    logic [7:0] b;
+    logic [7:0] c;
+    int         first;
+    wait_quiet();
+    gen_next[71] = 0;
+    port0.response_hold = 1;
+    port1.response_hold = 1;
+    open_message(slice, a);
+    add_packet(0, a, handle_of(71), 32'(take_span(71, lead * 64, 0)), lead * 64, 0, 1, 0);
+    open_message(slice, b);
+    open_message(slice, c);
+    first = take_span(71, 300 * 64, 0) / 64 + 8;
+    for (int k = 0; k < 20; k++) begin
+      add_packet(0, b, handle_of(71), 32'((first + 4 * k) * 64 - 32), 64, k, k == 19, 0);
+      add_packet(0, c, handle_of(71), 32'((first + 4 * k + 127) * 64 + 32), 64, k, k == 19, 0);
+    end
+    flush_in_order(1);
+    hold_responses_to_limit(slice, "write-hold");
+    drain_or_stop();
+  endtask
+
+  // SWEEP HOLDS ABOVE 250 LINES
+  // Message a leaves partial lines at 16 buffer indexes and completes while responses are held.
+  // Message b then sends, in turn, a partial slot on a free index, the upper half of a line whose
+  // lower half it sent before, and two full lines. The sweep takes its priority against the half
+  // line and keeps it over the full lines, because the completed line waits in the side buffer
+  // behind them, so the next partial slot is held for the sweep. Where the full lines take the
+  // total past 250 just before that slot, the freeze meets the sweep hold. The phase repeats every
+  // seven lines of lead, so seven rounds cover it.
+  task automatic sweep_holds_above_limit(int slice, int lead);
+    logic [7:0]  a;
+    logic [7:0]  b;
+    logic [7:0]  c;
+    logic [15:0] h;
+    int          line;
+    wait_quiet();
+    h = handle_of(73);
+    gen_next[73] = 0;
+    port0.response_hold = 1;
+    port1.response_hold = 1;
+    open_message(slice, c);
+    add_packet(0, c, h, 32'(take_span(73, lead * 64, 0)), lead * 64, 0, 0, 0);
+    flush_in_order(1);
+    open_message(slice, a);
+    open_message(slice, b);
+    line = ((take_span(73, 700 * 64, 0) / 64 + 127) / 128) * 128;
+    for (int k = 0; k < 16; k++) begin
+      line_beat(a, h, line + k, sources[STREAM_GENERATOR].sparse_mask(40), 0, k == 15, 1);
+    end
+
+    // lower halves, then the four-slot groups
+    for (int k = 0; k < 36; k++) begin
+      line_beat(b, h, line + 56 + k, 64'h0000_0000_ffff_ffff, 0, 0, 1);
+    end
+    for (int k = 0; k < 36; k++) begin
+      line_beat(b, h, line + 16 + k, sources[STREAM_GENERATOR].sparse_mask(40), 0, 0, 1);
+      line_beat(b, h, line + 56 + k, 64'hffff_ffff_0000_0000, 0, 0, 1);
+      line_beat(b, h, line + 300 + 2 * k, '1, 0, 0, 1);
+      line_beat(b, h, line + 301 + 2 * k, '1, 0, 0, 1);
+    end
+    line_beat(b, h, line + 372, '1, 0, 1, 1);
+    line_beat(c, h, line + 380, '1, 1, 1, 1);
+    hold_responses_to_limit(slice, "sweep-hold");
+    drain_or_stop();
+  endtask
+
+  // TEST: HOLDS
+  task automatic test_holds();
+    longint start;
+    ideal_conditions();
+    region_setup(70, 6'h24, 4 * 1024, -1);
+    region_setup(71, 6'h25, 8 * 1024, -1);
+    region_setup(72, 6'h26, 16 * 1024, -1);
+    region_setup(73, 6'h27, 8 * 1024, -1);
+    wait_quiet();
+
+    start = cycle;
+    for (int s = 0; s < 4; s++) begin
+      for (int round = 0; round < 4; round++) begin
+        packet_ends_against_full_queue(s, 20 + 3 * round);
+      end
+    end
+    $display("packet ends against a full queue: %0d cycles", cycle - start);
+
+    start = cycle;
+    for (int s = 0; s < 4; s++) begin
+      for (int round = 1; round < 4; round++) begin
+        miss_against_full_queue(s, round);
+      end
+    end
+    $display("misses against a full queue: %0d cycles", cycle - start);
+
+    start = cycle;
+    for (int round = 0; round < 6; round++) begin
+      write_holds_above_limit(0, 236 + round);
+    end
+    $display("write holds above 250 lines: %0d cycles", cycle - start);
+
+    start = cycle;
+    for (int round = 0; round < 7; round++) begin
+      sweep_holds_above_limit(0, 204 + round);
+    end
+    $display("sweep holds above 250 lines: %0d cycles", cycle - start);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -2860,6 +3077,7 @@ module rpe_tb;
       "short": test_short();
       "reset": test_reset();
       "random": test_random();
+      "holds": test_holds();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
