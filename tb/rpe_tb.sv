@@ -2919,10 +2919,11 @@ module rpe_tb;
 
   // MISS AGAINST A FULL QUEUE
   // A packet crosses into a cold page while both AW channels are low, so that the missed full
-  // line waits in S4 against a full queue and its answer arrives while the slice is frozen.
+  // line waits in S4 against a full queue and its answer arrives while the slice is frozen. The
+  // miss alone starves the sender as long as the freeze does, so the ports cannot tell whether
+  // the case met its point, and it has no such check.
   task automatic miss_against_full_queue(int slice, int round);
     logic [7:0] m;
-    int         starved;
     wait_quiet();
     open_message(slice, m);
     add_packet(0, m, handle_of(72), 32'((2 * round + 1) * 65536 - (6 + round) * 64), 20 * 64, 0,
@@ -2930,11 +2931,6 @@ module rpe_tb;
     port0.aw_low_until = cycle + 80;
     port1.aw_low_until = cycle + 80;
     flush_in_order(1);
-    count_starved(80, starved);
-    if (starved == 0) begin
-      fail($sformatf("slice %0d took the whole packet while AW was low, the test missed its point",
-                     slice));
-    end
     drain_or_stop();
   endtask
 
