@@ -289,9 +289,11 @@ The queue count reached 4 and the total 252 at most, and no assertion fired.
        are written (``BENCH FAIL``). Both cases pass on 869d0b1.
      - serious (verification)
      - The design is correct here. The backpressure run should take both directed cases, and
-       one with a sweep hold in a frozen cycle, so that these arms are checked.
-     - no bench run, the directed cases in ``build/review_tb/`` and a pipeline model copy
-       (R23)
+       one with a sweep hold in a frozen cycle, so that these arms are checked. Since 5ef874f
+       the run ``test=holds`` of the slice and the top freezes the slice against a packet-end
+       hold and a miss wait on every slice and against a write hold and a sweep hold on slice 0,
+       and fails on both copies.
+     - ``test=holds`` (5ef874f), a pipeline model copy (R23)
    * - R22
      - Two messages alternate unaligned 4 KB packets on one slice with their lines on the same
        write-combining indexes. Each packet boundary evicts the other message's half line twice,

@@ -143,6 +143,10 @@ scenarios for the survivors of the slice's reset copies were added. An earlier b
 recorded 10.3 s and 10.6 s for the slice and the top with fewer cycles, so the figure follows
 the load of the machine more than the cycles.
 
+The slice and the top also run ``test=holds``, which freezes only the slices, so the region
+table keeps the first ten. With it the eleven runs took 8.6 s and 7.8 s of simulation in the
+bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``test=holds``.
+
 .. list-table::
    :header-rows: 1
 
@@ -270,6 +274,113 @@ the load of the machine more than the cycles.
      - all
      - all
      - 7,200 and 9,500
+   * - ``+test=holds +seed=10``
+     - freezes while the S4 slot is held (see Freezes during S4 holds). Every slice takes 24
+       one-line packets of one message with both AW channels low for 20 to 29 cycles, and a
+       packet that crosses into a cold page with both AW channels low for 80 cycles. Slice 0
+       takes two messages' two-slot packets on shared write-combining indexes, and a stream whose
+       full lines keep the sweep's priority, both with responses held. Every case drains within
+       3,000 cycles
+     - R21, R24
+     - Write ports, Beat fields and slots, Translation
+     - 14,100
+
+Freezes during S4 holds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice decides its freeze and its S4 holds a cycle ahead, and each registered hold has an arm
+for a frozen cycle. No other run freezes the slice while its S4 slot is held, so
+``test=holds`` does so in four cases. The bench sees only the ports, so the cases were tuned
+with a monitor bound into the slice in a direct build, outside the bench. Over the ten other
+runs it counted 5,188 frozen cycles on the four slices, none of them with a hold in S4. In
+``test=holds`` on 5ef874f it counted these frozen cycles with the hold in S4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - slices, rounds
+     - frozen cycles with the hold, per slice
+     - cycles
+   * - packet ends against a full queue
+     - every slice, AW low for 20, 23, 26 and 29 cycles
+     - 21 with a packet-end hold, in the rounds of 23, 26 and 29 cycles
+     - 1,403
+   * - miss against a full queue
+     - every slice, the packet starting 7, 8 and 9 lines before a page end
+     - 10 with the miss wait and the answer then held through 47, in the round of 8 lines
+     - 1,512
+   * - write holds above 250 lines
+     - slice 0, leads of 236 to 241 lines
+     - 73 with a write hold
+     - 4,412
+   * - sweep holds above 250 lines
+     - slice 0, leads of 204 to 210 lines
+     - 36 with a sweep hold, in one round
+     - 6,150
+
+A sweep hold is hard to freeze. The sweep takes its priority only in a cycle with room in the
+side buffer and S5 and a total below 250, so the next cycle cannot be frozen, and it gives the
+priority up after one unfrozen cycle of holding. A frozen sweep hold therefore needs the
+priority kept over slots that are not partial until the total passes 250. The case sends groups
+of four slots after the completed message: a partial slot on a free index, the upper half of a
+line whose lower half came before, and two full lines. The sweep takes its priority against the half line and keeps it over the
+full lines, since the completed line then waits in the side buffer behind them. The freeze meets
+the next partial slot where the full lines take the total past 250 just before it, which repeats
+every seven lines of lead, so seven rounds cover it.
+
+Every case must drain within 3,000 cycles, and a case that does not drain ends the run with
+``BENCH FAIL``. The scoreboard judges the bytes and the semaphores as in every run. Three cases
+also fail when they miss their point. In the packet-end case the sender must run out of credit
+while AW is low (5 to 11 cycles in each round on the RTL), and in the write and sweep cases
+slice 0 must reach 240 writes outstanding. Both checks were seen to fail in direct builds, the
+first with AW low for 1 cycle in all 16 packet-end rounds, the second with leads of 20 lines at
+60 to 65 and 146 to 150 writes outstanding. The miss case has no such check, because the miss alone starves the
+sender for as long as the freeze does (12 cycles in each round, with AW low for 80 cycles or for
+1).
+
+Copies of the RTL with one term changed, and some of them also without the checks that fail
+first, were run with the bench of 5ef874f in direct builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - the ten other runs
+     - ``test=holds``
+   * - the packet-end hold takes the next S5 slot from S4 in a frozen cycle
+     - pass
+     - fail (the slice's packet-end hold check)
+   * - the same, without that check
+     - not run
+     - fail (the bitmap's check of an S4 read against an S5 write)
+   * - the same, without both checks
+     - not run
+     - fail (message 4 never completes, and the block does not drain within 3,000 cycles)
+   * - the write hold takes the next S6 slot from S5 in a frozen cycle
+     - pass
+     - fail (the write-hold check)
+   * - the same, without that check and the register-file check
+     - not run
+     - fail (message 44 signals completion before half a line of its bytes is written)
+   * - the answer of a miss is kept for one cycle only
+     - pass
+     - fail (the slice's check of the S4 push flag)
+   * - the same, without any of the slice's checks
+     - not run
+     - pass, since the slot still leaves with the frame of its answer
+   * - the stall decode takes the next sweep hold without its freeze arm
+     - pass
+     - fail (the slice's check that the front moves exactly when nothing holds it)
+   * - the same, without that check and the buffer's checks of an S4 read against the sweep
+     - not run
+     - fail (the buffer's check that a sweep read never meets a slot in S5)
+   * - the same, without any of the slice's checks
+     - not run
+     - pass, since the held slot takes a free index and reads no old line
+   * - the sweep priority is given up in a frozen cycle
+     - pass
+     - pass
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
@@ -484,6 +595,16 @@ Misses and weaknesses
   sweep has just picked, but a scratch copy of the slice without the stale marking of that pick
   still passed, because the racing slot's eviction also keeps the sweep from reading in the next
   cycle. The scenario therefore shows the race happening, not the need for that guard.
+* The cases of ``test=holds`` reach their frozen holds through the slice's timing, which the
+  ports do not show. The cases check only that the sender ran out of credit or that slice 0
+  reached 240 writes outstanding, and the miss case checks neither, so a change of the stall
+  timing could move a case off its point without a failure. The sweep case meets its hold in
+  one round of seven, the miss case in one round of three on each slice.
+* A copy whose sweep priority is given up in a frozen cycle passes ``test=holds``. The sweep then
+  reads a turn later, and the bench does not hold a semaphore to the cycle.
+* The copies whose miss answer is kept for one cycle only, or whose stall decode takes the next
+  sweep hold without its freeze arm, fail only on the slice's own checks. With those checks
+  taken out both pass at the ports.
 * Likewise, a scratch copy of the top whose configuration drain ignores the miss arbiter still
   passed, because a held miss keeps its slice from reporting idle. A copy whose drain ignores
   the age of the last steer fails ``test=config`` and ``test=misses`` on the slice's
@@ -524,14 +645,14 @@ unreset made five valids unknown from the first cycles after reset.
 Coverage
 --------
 
-The sign-off coverage check counts lines and branches over all ten runs. Each configuration
+The sign-off coverage check counts lines and branches over all runs of a level. Each configuration
 counts its own files. On the RTL at the time of writing:
 
 ====================  ==============  ==============
 configuration         lines           branches
 ====================  ==============  ==============
 ``rpe_top``           1,330 of 1,330  459 of 459
-``rpe_slice``         801 of 801      292 of 292
+``rpe_slice``         815 of 815      291 of 291
 ``rpe_region_table``  153 of 153      43 of 43
 ====================  ==============  ==============
 
@@ -541,10 +662,10 @@ sequence in ``rpe_slice_tracker``. The state is written only with its five named
 input reaches the other three. The arm is excluded with that reason in the top and slice
 configurations, which then count every line and branch.
 
-The slice's row comes from ``signoff run signoff/rpe_slice.toml --only coverage -j 3`` on the
-RTL with the stall copies (88ad9d4, with the workload's alternating messages), with the
-``default`` arm left out. The top's row comes from the same command for ``rpe_top`` on the
-same RTL, and the region table's from an earlier version.
+The slice's row comes from ``signoff run signoff/rpe_slice.toml --only coverage -j 1`` on
+1fb0512, with ``test=holds`` and the ``default`` arm left out, and 5ef874f gave the same. On the stall copies (88ad9d4) the
+same check had counted 801 of 801 lines and 292 of 292 branches. The top's row comes from the
+same command for ``rpe_top`` on 88ad9d4, and the region table's from an earlier version.
 
 Mutants
 -------
@@ -831,3 +952,7 @@ With the freeze decided a cycle ahead (27e0d5f to 88ad9d4) the slice's draw chan
 On 88ad9d4 the slice's draw catches 28 of 30 and 19 of 20 (``signoff run
 signoff/rpe_slice.toml --only mutants -j 3``), with survivors 24 and 27 (slices 25 and 29 of
 the earlier draw, above) and 91.
+
+With ``test=holds`` the slice's draw catches 28 of 30 and 19 of 20 again, on 5ef874f and on
+1fb0512 (``signoff run signoff/rpe_slice.toml --only mutants -j 2``, 370 s), with survivors 25,
+29 and 91 as described above. No mutant of the draw is caught by ``test=holds`` alone.

@@ -25,11 +25,11 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 |---|---|---|---|
 | cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes (`doc/verification.rst`) | bench `test=workload`, 88ad9d4 |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 88ad9d4 |
-| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on 88ad9d4 |
+| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios; 14 of 14 on rpe_slice and rpe_top with `test=holds` | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on 88ad9d4, and with `test=holds` on 1fb0512 |
 | mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on 88ad9d4 |
-| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (two survivors that the ports cannot show, and one that changes only the timing of a frozen cycle, in `doc/verification.rst`) | `signoff --only mutants`, 88ad9d4 |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (two survivors that the ports cannot show, and one that changes only the timing of a frozen cycle, in `doc/verification.rst`) | `signoff --only mutants`, 88ad9d4; the same with `test=holds` on 1fb0512 |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
-| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 88ad9d4 (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 88ad9d4 (rpe_slice, rpe_top), 12c6d06 (rpe_region_table); rpe_slice again on 1fb0512 |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
 | synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 72,685 with buffers, 18,674 flops, at `WRITE_QUEUE_DEPTH` 4 (68,272 in r21b at 3, 68,453 in r13b) | r23c, 88ad9d4 |
