@@ -60,7 +60,7 @@ floorplan_inputs = $(BUILD)/$(1)/1_synth.stamp $(common_tcl) flow/lib/floorplan.
   flow/lib/scan_swap.tcl flow/lib/pdn.tcl flow/$(1)/setup.tcl@CLOCK $(call floorplan_script,$(1)) \
   $(if $(filter rpe_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/4_abstract.stamp $(call partition_views,$(p))))
 place_inputs = $(BUILD)/$(1)/2_floorplan.stamp $(common_tcl) flow/lib/place.tcl \
-  flow/lib/report.tcl flow/$(1)/setup.tcl@CLOCK $(call sdc_file,$(1))
+  flow/lib/place_near_loads.tcl flow/lib/report.tcl flow/$(1)/setup.tcl@CLOCK $(call sdc_file,$(1))
 abstract_inputs = $(BUILD)/$(1)/3_place.stamp $(common_tcl) flow/lib/abstract.tcl \
   $(call sdc_file,$(1))
 

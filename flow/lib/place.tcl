@@ -138,7 +138,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+if {[info exists place_near_loads] && [llength $place_near_loads] > 0} {
+  source flow/lib/place_near_loads.tcl
+}
+
 # ELECTRICAL REPAIR AND LEGALIZATION
+# The wires are estimated again, since repair_design otherwise reads the estimate of global
+# placement on the nets of every cell moved since. It then left the long wires of the pulled
+# port registers unbuffered in run r24a, and met every load limit on the same placement after
+# a fresh estimate (run r24b).
+estimate_parasitics -placement
+
 # A level with partitions supplies clear_blockages in its setup.
 if {[llength $black_boxes] > 0} {
   clear_blockages

@@ -37,6 +37,10 @@ set max_routing_layer M6
 # core outside the macros. 7,295 of the 7,564 violations that the router left lay there.
 set place_density 0.55
 set place_routability 1  ;# a trial global route of the placement overflowed in the tag table, M2 and M4 at 73%
+# The stall copies are left where global placement puts them, and place_near_loads names none.
+# Moved to the centre of their loads with the gates behind them, the copies took the decode's
+# wire into their inputs: -901.3 ps at s4_valid into cache_move, against -489.9 ps left in place
+# (runs r24c and r24b).
 
 # CLOCK TREE AND TIMING REPAIR
 # Setup repair is limited to the worst fifth of the failing endpoints while the RTL is
