@@ -448,9 +448,12 @@ While the slot waits in S4 only the sweep can change its row, and a sweep read o
 the registered valid bit as well.
 
 The merge kind of the S5 slot and the S6 forward each drive several hundred selects, so each is
-kept in two flops, the second inverted. The side buffer takes its line byte by byte: the slot's
-byte where a merge has one, else the old byte under the old mask. For an eviction or a swept line
-this is the old line, because such a line is pushed only with a mask that is not empty.
+kept in two flops, the second inverted. The merge kind has a third copy for the side buffer's
+line, strobes and entry, whose flops stand in the queue.
+
+The side buffer takes its line byte by byte: the slot's byte where a merge has one, else the old
+byte under the old mask. For an eviction or a swept line this is the old line, because such a
+line is pushed only with a mask that is not empty.
 
 The rows take the frame of a written tag from their own copy of the S4 frame register. The copy
 is held inverted, which keeps synthesis from merging it with the frame register, so that it can be
@@ -522,19 +525,23 @@ translation check. A line enters only while the queue holds fewer than ``WRITE_Q
 lines. The select takes only the freeze causes that come from flops (the side buffer and the
 total). The third cause is a full queue, in which no line enters, so the 624 selects do not wait
 for the miss and hold decode. The select itself is registered from the S4 slot, the total and the
-side buffer of the next cycle, in two flops (one inverted) that drive half of the selects each.
+side buffer of the next cycle. The head's flops stand at their pins along the slice, so the
+select is kept in eight copies, one for each group of 78 bits.
 
 A swept line leaves the write-combining buffer through the same port as an evicted line. The
 sweep reads only while the side buffer is empty and the S5 slot cannot push, and in the cycle of
-its capture S5 holds no write-combining slot, so the two never meet.
+its capture S5 holds no write-combining slot, so the two never meet. This room is registered from
+the side buffer and the S5 slot of the next cycle, so the sweep read does not wait for the S5
+kind.
 
 The queue is a head register, which drives ``wo_line``, ``wo_data``, ``wo_strb`` and ``wo_entry``,
 and a body of ``WRITE_QUEUE_DEPTH`` - 1 entries. An entry holds the line (42 bits), data (512),
 strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. The
 head's next value is the body's oldest entry, or the incoming line when the body is empty, whether
 or not the grant is high. The head and body occupancy follow from the count, which includes the
-head. Whether the body is empty is also registered beside the count, in two flops (one inverted)
-that select half of the head's next value each.
+head. Whether the body is empty is also registered beside the count, and the read pointer is kept
+beside its own register, each in eight copies that select a group of 78 bits of the head's next
+value. Each copy of the read pointer counts the grants on its own.
 
 The library's flops have only an inverted output, so the head is stored inverted and each flop
 drives its pin with no gate after it. The same holds for the port register of ``wo_count``.
@@ -872,6 +879,9 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
   completes twice. No S4 slot marks an error for the message being completed.
 * ``done_ack`` comes only with ``done_valid``.
 * Each port register equals the logic's copy (``wo_count``, ``done_valid``).
+* The queue's eight copies of its input select, of the body's emptiness and of the read pointer
+  equal their own registers, the side buffer's copy of the merge kind equals the merge kind, and
+  the sweep's registered room equals its decode from the side buffer and the S5 slot.
 
 Each check of the stall copies and of the queue count was seen to fail once, in the bench's
 workload, back-pressure and random runs on a copy of the RTL with one fault seeded: a copy of the
@@ -879,3 +889,9 @@ move and a copy of the freeze each loaded a cycle late from the stage copy, the 
 left out of the next move, the total left out of the next freeze, a freeze raised two lines short
 of a full queue, and the queue counted without the cycle's push. In the last case the queue's
 earlier checks fire first, and the count check fired once they were taken out of the copy.
+
+The checks of the later copies failed in the same way, each on its own seeded copy of the RTL:
+the queue's select copies and its body-empty copies loaded a cycle late, the read pointer copies
+without their reset, the side buffer's merge copy loaded a cycle late from the merge kind, and the
+sweep's room registered from the current side buffer and S5 slot. Each failed in all three runs,
+except the read pointer copies, which failed in the random run only.

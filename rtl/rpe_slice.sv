@@ -217,6 +217,7 @@ module rpe_slice #(
   logic         write_hold;
   logic         sweep_pending;
   logic         sweep_inflight;
+  logic         sweep_room;
   logic         side_push;
   logic [41:0]  side_line;
   logic [511:0] side_data;
@@ -343,6 +344,16 @@ module rpe_slice #(
   assign freeze_next = ((queue_bound >= 3'(WRITE_QUEUE_DEPTH)) && s4_full_next)
                     || (side_held_next && s5_may_push_next && !side_can_move_next)
                     || total_high_early;
+
+  // The sweep's room is registered from the side buffer and the S5 slot of the next cycle, so the
+  // sweep read does not wait for the decode of the S5 kind.
+  always_ff @(posedge clk) begin
+    if (!combine_reset_n[1]) begin
+      sweep_room <= 1'b1;
+    end else begin
+      sweep_room <= !side_held_next && !s5_may_push_next;
+    end
+  end
 
   // The packet-end hold is registered from the slots that S4 and S5 will hold, to keep it out of
   // the stall decode.
@@ -649,7 +660,7 @@ module rpe_slice #(
     .sweep_match    (sweep_match),
     .sweep_active   (sweep_active),
     .sweep_entry    (sweep_entry),
-    .sweep_room     (!side_held && !s5_may_push),
+    .sweep_room     (sweep_room),
     .sweep_allow    (sweep_allow),
     .sweep_hold     (sweep_hold),
     .write_hold     (write_hold),
@@ -791,6 +802,7 @@ module rpe_slice #(
       assert (!(freeze && !freeze_queue && !freeze_early && !total_near
                 && (queue_count + 3'd1 < 3'(WRITE_QUEUE_DEPTH))));
       assert (queue_count <= 3'(WRITE_QUEUE_DEPTH));
+      assert (sweep_room == (!side_held && !s5_may_push));
     end
   end
 

@@ -35,15 +35,18 @@ module rpe_slice_outq #(
   output logic         side_held
 );
 
-  localparam int WIDTH = 42 + 512 + 64 + 6;
-  localparam int BODY  = DEPTH - 1;
+  localparam int WIDTH  = 42 + 512 + 64 + 6;
+  localparam int BODY   = DEPTH - 1;
+  localparam int GROUPS = 8;                 // select copies along the head
+  localparam int SPAN   = WIDTH / GROUPS;
 
   logic [WIDTH-1:0] s4_word;
   logic [WIDTH-1:0] side_word;
   logic [WIDTH-1:0] side_store;
   logic             take_side;
   logic             s4_first;
-  logic             s4_first_n;            // inverted copy for half of the selects
+  logic             s4_first_next;
+  logic [GROUPS-1:0] s4_first_copy;        // one per group of selects
   logic             side_held_next;
   logic             has_room;
 
@@ -57,8 +60,8 @@ module rpe_slice_outq #(
   logic             head_load;
   logic [WIDTH-1:0] head_next;
   logic             body_empty;
-  logic             body_empty_q;          // body_empty beside the count, for half the head
-  logic             body_used_q;           // its inverse, for the other half
+  logic             body_empty_next;
+  logic [GROUPS-1:0] body_empty_copy;      // body_empty beside the count, one per group
   logic [WIDTH-1:0] body_head;
   logic             count_change;
   logic [2:0]       count_next;
@@ -78,24 +81,29 @@ module rpe_slice_outq #(
   // not wait for the hold decode and the translation check of the S4 slot. The select takes only
   // the freeze causes that come from flops. The other cause is a full queue, in which nothing
   // enters, so the 624 selects do not wait for the miss and hold decode either.
-  // The select is registered from the next cycle's S4 line, total and side buffer, and kept in two
-  // flops, the second inverted, because it drives 624 selects.
+  // The select is registered from the next cycle's S4 line, total and side buffer. The head's
+  // flops stand at their pins along the slice, so the select is kept in one copy per group of 78
+  // bits, each placed among its group. Synthesis merges registers that share their input, so
+  // each copy also takes its own output in a term that is always true.
+  assign s4_first_next = s4_full_next && !total_high_next && !(side_held_next && s5_may_push_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4_first   <= 1'b0;
-      s4_first_n <= 1'b1;
+      s4_first      <= 1'b0;
+      s4_first_copy <= '0;
     end else begin
-      s4_first   <= s4_full_next && !total_high_next && !(side_held_next && s5_may_push_next);
-      s4_first_n <= !(s4_full_next && !total_high_next && !(side_held_next && s5_may_push_next));
+      s4_first      <= s4_first_next;
+      s4_first_copy <= {GROUPS{s4_first_next}} & (s4_first_copy | {GROUPS{s4_first_next}});
     end
   end
 
   assign take_side  = !s4_first && side_held && has_room;
   assign push       = s4_push || take_side;
-  assign push_word[WIDTH-1:WIDTH/2] = s4_first ? s4_word[WIDTH-1:WIDTH/2]
-                                               : side_store[WIDTH-1:WIDTH/2];
-  assign push_word[WIDTH/2-1:0]     = s4_first_n ? side_store[WIDTH/2-1:0]
-                                                 : s4_word[WIDTH/2-1:0];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_push
+    assign push_word[g*SPAN +: SPAN] = s4_first_copy[g] ? s4_word[g*SPAN +: SPAN]
+                                                        : side_store[g*SPAN +: SPAN];
+  end
 
   // SIDE BUFFER
   // One line, from S5 or from the sweep, is enough, because every unaligned packet leaves S4 two
@@ -130,10 +138,11 @@ module rpe_slice_outq #(
   // gate between.
   assign head_wait = !head_valid && (s4_full || side_held);
   assign head_load = wo_grant || head_wait;
-  assign head_next[WIDTH-1:WIDTH/2] = body_empty_q ? push_word[WIDTH-1:WIDTH/2]
-                                                   : body_head[WIDTH-1:WIDTH/2];
-  assign head_next[WIDTH/2-1:0]     = body_used_q ? body_head[WIDTH/2-1:0]
-                                                  : push_word[WIDTH/2-1:0];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_head
+    assign head_next[g*SPAN +: SPAN] = body_empty_copy[g] ? push_word[g*SPAN +: SPAN]
+                                                          : body_head[g*SPAN +: SPAN];
+  end
 
   rpe_clock_gate u_head_gate (
     .clk         (clk),
@@ -157,6 +166,7 @@ module rpe_slice_outq #(
   // top holds the grant low while the slice is in reset, so the reset enables the count gate.
   assign count_change = (push || !rst_n) ^ wo_grant;
   assign count_next   = !rst_n ? 3'd0 : (push ? count + 3'd1 : count - 3'd1);
+  assign body_empty_next = (count_next < 3'd2);
 
   rpe_clock_gate u_count_gate (
     .clk         (clk),
@@ -166,12 +176,12 @@ module rpe_slice_outq #(
   );
 
   // The port register is kept inverted so that synthesis cannot merge it with the logic's copy.
-  // It then drives its pin alone from the flop's output and is placed beside it.
+  // It then drives its pin alone from the flop's output and is placed beside it. The copies of
+  // body_empty take their own output as the select copies do.
   always_ff @(posedge count_clk) begin
-    count_port_n <= ~count_next;
-    count        <= count_next;
-    body_empty_q <= (count_next < 3'd2);
-    body_used_q  <= (count_next >= 3'd2);
+    count_port_n    <= ~count_next;
+    count           <= count_next;
+    body_empty_copy <= {GROUPS{body_empty_next}} & (body_empty_copy | {GROUPS{body_empty_next}});
   end
 
   assign wo_count    = ~count_port_n;
@@ -187,6 +197,7 @@ module rpe_slice_outq #(
   if (BODY > 0) begin : g_body
     logic [WIDTH-1:0] body_store [BODY];
     logic [1:0]       body_read;
+    logic [1:0]       body_read_copy [GROUPS];  // one per group of the head, each counting alone
     logic [2:0]       body_write_sum;
     logic [1:0]       body_write;
 
@@ -230,14 +241,27 @@ module rpe_slice_outq #(
 
     always_ff @(posedge read_clk) begin
       body_read <= rst_n ? next_slot(body_read) : 2'd0;
+      for (int g = 0; g < GROUPS; g++) begin
+        body_read_copy[g] <= rst_n ? next_slot(body_read_copy[g]) : 2'd0;
+      end
     end
 
     assign body_empty = (count < 3'd2);
     always_comb begin
-      body_head = body_store[0];
-      for (int k = 1; k < BODY; k++) begin
-        if (body_read == 2'(k)) begin
-          body_head = body_store[k];
+      for (int g = 0; g < GROUPS; g++) begin
+        body_head[g*SPAN +: SPAN] = body_store[0][g*SPAN +: SPAN];
+        for (int k = 1; k < BODY; k++) begin
+          if (body_read_copy[g] == 2'(k)) begin
+            body_head[g*SPAN +: SPAN] = body_store[k][g*SPAN +: SPAN];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          assert (body_read_copy[g] == body_read);
         end
       end
     end
@@ -255,9 +279,8 @@ module rpe_slice_outq #(
       assert (!(push && head_valid && !(wo_grant && body_empty) && (BODY == 0)));
       assert (wo_count == count);
       assert (s4_first == (s4_full && !freeze_early));
-      assert (s4_first_n == !s4_first);
-      assert (body_empty_q == body_empty);
-      assert (body_used_q == !body_empty);
+      assert (s4_first_copy == {GROUPS{s4_first}});
+      assert (body_empty_copy == {GROUPS{body_empty}});
     end
   end
 

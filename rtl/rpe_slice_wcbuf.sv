@@ -83,6 +83,7 @@ module rpe_slice_wcbuf (
   logic [1:0]   s5_kind;
   logic         s5_merge;                    // two copies of the merge kind for the line selects
   logic         s5_merge_n;
+  logic         s5_merge_side_n;             // third copy, for the side line, strobes and entry
   logic         s6_hit_n;                    // inverted copy of s6_hit for half of the old line
   logic [63:0]  side_new;
   logic [63:0]  side_keep;
@@ -332,18 +333,23 @@ module rpe_slice_wcbuf (
   // The S6 forward is registered as the slots move, so the 576 selects of the old line start
   // from a flop. It is set when the S5 slot moves on to S6 and the S4 slot takes its index.
   // The merge kind and the forward select drive several hundred loads each, so each is kept twice,
-  // the second copy inverted so that synthesis cannot merge the two.
+  // the second copy inverted so that synthesis cannot merge the two. The side buffer's line,
+  // strobes and entry stand in the queue, and take a third copy of the merge kind, which also
+  // takes its own output in a term that is always true.
   always_ff @(posedge clk) begin
     if (!rst_n[0]) begin
       s5_kind    <= KIND_NONE;
       s5_merge   <= 1'b0;
       s5_merge_n <= 1'b1;
+      s5_merge_side_n <= 1'b1;
       s6_hit     <= 1'b0;
       s6_hit_n   <= 1'b1;
     end else if (!freeze) begin
       s5_kind    <= wc_action ? s4_kind : KIND_NONE;
       s5_merge   <= wc_action && (s4_kind == KIND_MERGE);
       s5_merge_n <= !(wc_action && (s4_kind == KIND_MERGE));
+      s5_merge_side_n <= !(wc_action && (s4_kind == KIND_MERGE))
+                      && (s5_merge_side_n || !(wc_action && (s4_kind == KIND_MERGE)));
       s6_hit     <= wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index);
       s6_hit_n   <= !(wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index));
     end
@@ -387,9 +393,9 @@ module rpe_slice_wcbuf (
     end
   end
 
-  assign side_line  = s5_merge_n ? (sweep_inflight ? sweep_line : s5_old_line) : s5_physical;
-  assign side_strb  = s5_merge_n ? old_mask : 64'hffff_ffff_ffff_ffff;
-  assign side_entry = s5_merge_n ? (sweep_inflight ? sweep_entry : s5_old_owner) : s5_entry;
+  assign side_line  = s5_merge_side_n ? (sweep_inflight ? sweep_line : s5_old_line) : s5_physical;
+  assign side_strb  = s5_merge_side_n ? old_mask : 64'hffff_ffff_ffff_ffff;
+  assign side_entry = s5_merge_side_n ? (sweep_inflight ? sweep_entry : s5_old_owner) : s5_entry;
 
   assign s5_may_push    = (s5_kind == KIND_MERGE) || (s5_kind == KIND_EVICT);
   assign s5_may_push_next = freeze ? s5_may_push : (wc_action && s4_row_valid);
@@ -549,6 +555,7 @@ module rpe_slice_wcbuf (
       assert (s6_hit_n == !s6_hit);
       assert (s5_merge == (s5_kind == KIND_MERGE));
       assert (s5_merge_n == !s5_merge);
+      assert (s5_merge_side_n == !s5_merge);
       assert (sweep_freeze == freeze);
       assert (!(side_push && (side_data != ((s5_kind == KIND_MERGE) ? merged_data : old_data))));
       assert (!(s3_partial && (s3_row_select != (128'd1 << s3_index))));
