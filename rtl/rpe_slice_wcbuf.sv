@@ -65,6 +65,7 @@ module rpe_slice_wcbuf (
   logic [5:0]   s3_row_owner;
   logic         s3_row_valid;
   logic         s3_forward;
+  logic         s3_same_index;               // S3 and S4 indexes equal, registered as they move
   logic         s3_cleared;
   logic [34:0]  s4_row_tag;
   logic [5:0]   s4_row_owner;
@@ -215,8 +216,13 @@ module rpe_slice_wcbuf (
     end
   end
 
-  // The S4 slot leaves whenever the front loads S4, so its write is known from flops here.
-  assign s3_forward = s4_partial && !s4_fail && (s4_index == s3_index);
+  // The S4 slot leaves whenever the front loads S4, so its write is known from flops here. The
+  // index compare is registered from the indexes that S3 and S4 will hold.
+  always_ff @(posedge clk) begin
+    s3_same_index <= ((s4_load ? s3_index : s4_index) == (s3_load ? s2_index : s3_index));
+  end
+
+  assign s3_forward = s4_partial && !s4_fail && s3_same_index;
   assign s3_cleared = sweep_go && (sweep_pick == s3_index);
   assign s4_cleared = sweep_go && (sweep_pick == s4_index);
 
@@ -560,6 +566,7 @@ module rpe_slice_wcbuf (
       assert (!(side_push && (side_data != ((s5_kind == KIND_MERGE) ? merged_data : old_data))));
       assert (!(s3_partial && (s3_row_select != (128'd1 << s3_index))));
       assert (!(s4_partial && (s4_index_bit != (128'd1 << s4_index))));
+      assert (!(s4_load && s4_partial && (s3_same_index != (s4_index == s3_index))));
       assert (!(sweep_go && (sweep_pick_bit != (128'd1 << sweep_pick))));
       assert (!(s4_partial && (s4_row_valid != line_valid[s4_index])));
       assert (!(s4_partial && s4_row_valid && (s4_row_tag != line_tag[s4_index])));
