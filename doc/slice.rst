@@ -249,7 +249,10 @@ front and no freeze, which is what the decode gives on the cleared flops.
 Placement does not put every copy among its loads. In r23a all thirteen stood between x 229
 and 310 um beside the decode, and in r23c the former's and the cache's copies stood beside
 their units at x 60 um. The enables reach the far units from the copies with a whole cycle (see
-``runs/r23-slice-stall-copies.rst``).
+``runs/r23-slice-stall-copies.rst``). The flow can move named flops to the centre of their loads
+after global placement (``flow/lib/place_near_loads.tcl``). With the thirteen copies moved, the
+decode's wire went into their inputs, and the slice placed at -901.3 ps against -489.9 ps with
+the copies where global placement put them (runs r24c and r24b), so the slice names none.
 
 Input skid
 ----------
@@ -441,7 +444,8 @@ into that cycle, and both are forwarded:
 
 * The S4 slot that leaves writes the same index. The registered row is then the leaving slot's
   tag and owner, with the valid bit set. The front loads S4 only when the S4 slot leaves, so this
-  is decided from flops.
+  is decided from flops, and whether the S3 and S4 indexes are equal is registered from the
+  indexes that the two stages will hold.
 * The sweep clears the valid bit of the same index. The registered valid bit is then clear.
 
 While the slot waits in S4 only the sweep can change its row, and a sweep read of its index clears
@@ -818,7 +822,9 @@ the later edge of the slice is not seen at the pins.
 Flops
 -----
 
-Counts at ``WRITE_QUEUE_DEPTH`` = 4.
+Counts at ``WRITE_QUEUE_DEPTH`` = 4, from the synthesized netlist of run r24e. Synthesis names a
+flop after the wire it drives, so a unit's flops that drive one of its ports carry the port's
+name at the slice level, and are counted here with the unit that holds them.
 
 .. list-table::
    :header-rows: 1
@@ -826,32 +832,32 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 4.
    * - unit
      - flops
    * - input skid
-     - 1,930
-   * - residual control and stage fields with valids
-     - 320
+     - 1,932
+   * - residual control, stage fields with valids, reset copies, push flag, sweep room and idle
+     - 338
    * - rotator (S1 to S4 line data, S1 and S2 selects, S2 masks, residual data)
-     - 3,150
+     - 3,144
    * - translation cache (valid bits and their fill write, rows of S2 to S4, answer and its S4
        copy, frame copy, miss)
-     - 1,220
+     - 1,232
    * - write-combining tags, owners and valid bits (128 x 42)
-     - 5,380
+     - 5,376
    * - write-combining S3 row select, S4 row, S5 and S6 registers, sweep vector and pick
-     - 1,730
+     - 1,866
    * - bitmap state (row valid, count known, last packet), one-hot S4 and query entries, S5 entry
-       state
-     - 790
-   * - write-out queue (4 x 624), side buffer (624)
-     - 3,120
+       state, clear entry and select
+     - 856
+   * - write-out queue (4 x 624), side buffer (624), count, select copies
+     - 3,162
    * - copies of the front's move and the freeze
      - 13
    * - counters, one-hot count and error entries, flags, completion with its one-hot message,
-       done registers
-     - 1,100
+       done registers, sweep control
+     - 1,035
    * - total
-     - about 18,750
+     - 18,954
 
-Each queue entry adds 624 flops. The synthesized netlist of run r23c has 18,674 flops.
+Each queue entry adds 624 flops.
 
 Assertions
 ----------
@@ -880,8 +886,9 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
 * ``done_ack`` comes only with ``done_valid``.
 * Each port register equals the logic's copy (``wo_count``, ``done_valid``).
 * The queue's eight copies of its input select, of the body's emptiness and of the read pointer
-  equal their own registers, the side buffer's copy of the merge kind equals the merge kind, and
-  the sweep's registered room equals its decode from the side buffer and the S5 slot.
+  equal their own registers, the side buffer's copy of the merge kind equals the merge kind, the
+  sweep's registered room equals its decode from the side buffer and the S5 slot, and the
+  registered index compare equals the compare of the S3 and S4 indexes when S4 is loaded.
 
 Each check of the stall copies and of the queue count was seen to fail once, in the bench's
 workload, back-pressure and random runs on a copy of the RTL with one fault seeded: a copy of the
@@ -892,6 +899,7 @@ earlier checks fire first, and the count check fired once they were taken out of
 
 The checks of the later copies failed in the same way, each on its own seeded copy of the RTL:
 the queue's select copies and its body-empty copies loaded a cycle late, the read pointer copies
-without their reset, the side buffer's merge copy loaded a cycle late from the merge kind, and the
-sweep's room registered from the current side buffer and S5 slot. Each failed in all three runs,
-except the read pointer copies, which failed in the random run only.
+without their reset, the side buffer's merge copy loaded a cycle late from the merge kind, the
+sweep's room registered from the current side buffer and S5 slot, and the index compare taken
+from the current indexes. Each failed in all three runs, except the read pointer copies, which
+failed in the random run only.

@@ -449,6 +449,14 @@ fcdcf71    ``rpe_top`` gains ``u_lockup_top`` between the region table's ``scan_
            (``u_tracker.total_high_early``). Reason: run r23b placed 923d9e0 at -535.2 ps
            from ``u_tracker.counter_busy[33]`` through the response's busy select to
            ``former_move_reg``.
+b2336b0    ``u_outq`` keeps its input select, body-empty flag and read pointer in eight
+           copies along the head, ``u_wcbuf`` a third copy of the merge kind for the side
+           buffer, and the sweep's room is registered a cycle ahead. Reason: the merged
+           RTL placed at -489.9 ps at SS once repaired (run r24b), from the S5 kind into
+           the register files' read enable and from the queue's selects into the head.
+f29ce8a    The compare of the S3 and S4 write-combining indexes is registered from the
+           indexes that the two stages will hold. Reason: the same placement missed by
+           191.4 ps from ``s4_line[5]`` into ``u_wcbuf.s4_row_tag[29]``.
 =========  ==============================================================================
 
 Misses and weaknesses
@@ -530,8 +538,8 @@ counts its own files. On the RTL at the time of writing:
 ====================  ==============  ==============
 configuration         lines           branches
 ====================  ==============  ==============
-``rpe_top``           1,330 of 1,330  459 of 459
-``rpe_slice``         801 of 801      292 of 292
+``rpe_top``           1,358 of 1,358  460 of 460
+``rpe_slice``         829 of 829      293 of 293
 ``rpe_region_table``  153 of 153      43 of 43
 ====================  ==============  ==============
 
@@ -542,9 +550,10 @@ input reaches the other three. The arm is excluded with that reason in the top a
 configurations, which then count every line and branch.
 
 The slice's row comes from ``signoff run signoff/rpe_slice.toml --only coverage -j 3`` on the
-RTL with the stall copies (88ad9d4, with the workload's alternating messages), with the
-``default`` arm left out. The top's row comes from the same command for ``rpe_top`` on the
-same RTL, and the region table's from an earlier version.
+RTL of run r24 (f29ce8a), with the ``default`` arm left out. The top's row comes from the
+same command for ``rpe_top`` on the same RTL, and the region table's from an earlier version.
+The merged RTL before run r24 (869d0b1) gave 815 of 815 lines and 291 of 291 branches on the
+slice and 1,344 of 1,344 and 458 of 458 on the top.
 
 Mutants
 -------
@@ -831,3 +840,28 @@ With the freeze decided a cycle ahead (27e0d5f to 88ad9d4) the slice's draw chan
 On 88ad9d4 the slice's draw catches 28 of 30 and 19 of 20 (``signoff run
 signoff/rpe_slice.toml --only mutants -j 3``), with survivors 24 and 27 (slices 25 and 29 of
 the earlier draw, above) and 91.
+
+Survivors on the merged slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retime and the stall copies were merged in 869d0b1. On that RTL the slice's draw caught 28
+of 30 and 19 of 20, with survivors 25, 29 and 91, and the top's 29 of 30 and 20 of 20, with
+survivor 26. Slice 25 is the count of a response event read as 2 (slice 21, 25 and 26 of the
+earlier draws), slice 29 the missed-slot term of ``fill_forward_next`` stuck at 1 (slice 29 of the
+reset copies' draw) and slice 91 the freeze term of the slice's side-buffer select stuck at 0, as
+in the stall copies' draw. Top 26 is the clock of a ``u_lockup_top`` latch.
+
+The RTL changes of run r24 moved the slice's draw again. It is the current draw, measured
+on f29ce8a with ``signoff run signoff/<level>.toml --only mutants -j 3``:
+
+=================  ==============  ==============  ==============================
+level              all modules     control logic   survivors
+=================  ==============  ==============  ==============================
+``rpe_slice``      28 of 30        20 of 20        25, 29
+``rpe_top``        29 of 30        20 of 20        26
+=================  ==============  ==============  ==============================
+
+Slice 25 and 29 are the survivors of the same name above, and neither can be shown: the top's
+completion writer never reads the count of a response event, and the missed-slot term is always
+true where it is read, because the top answers only a miss that the slice has sent. No test was
+added for them. No mutant of the draw falls in the registers that run r24 added.

@@ -181,3 +181,8 @@ r21b,rpe_slice,place,-341.5,-40802.9,-7.2,,,12526.9,55.3,71030,r21a with the thr
 r23a,rpe_slice,place,-329.2,-9659.9,-7.2,,,12710.2,55.9,75711,make place-rpe_slice THREADS=2 on 27e0d5f (stall decided a cycle ahead in 13 copies; WRITE_QUEUE_DEPTH 4): worst sweep_allow_reg to u_wcbuf.g_data[0] ren_in; copies' inputs at -325.0 ps from s3_line[4] through the S3 limit check; 73226 cells synthesized
 r23b,rpe_slice,place,-535.2,-17617.7,-7.2,,,12589.6,55.5,74315,as r23a on 923d9e0 (queue term on any full line in S4): worst u_tracker.counter_busy[33] through total_high_next to former_move_reg; 71850 cells synthesized
 r23c,rpe_slice,place,-1133.7,-34978.9,-6.5,,,12708.2,55.8,75325,as r23a on 88ad9d4 (total without the cycle's response): worst u_tcache.fill_limit_q[4] to s4_push_possible_reg with 831 ps slew left by electrical repair; copies' inputs at -419.6 ps from u_wcbuf.s6_hit; 72685 cells synthesized
+r24a,rpe_slice,place,-601.5,-63979.4,-7.1,,,13192.8,57.3,75538,make place-rpe_slice THREADS=4 on 869d0b1 (merged retime and stall copies): worst u_outq.s4_first to head_word_n[582] and u_tcache.fill_limit_q into s4_fail with 242 pins over their load limit left by electrical repair; 71505 cells synthesized
+r24b,rpe_slice,place,-489.9,-39077.6,-7.1,,,13286.1,57.6,76521,trial on r24a placement: wires estimated again then repair_design and legalization: no pin over its load limit; worst u_wcbuf.s5_kind[1] to the register files read enable; body_read to the head -398.2
+r24c,rpe_slice,place,-901.3,-96674.0,-7.1,,,13498.4,58.3,77530,flow on 7a0e3d0 with the 13 stall copies and the gates behind them moved to the centre of their loads (place_near_loads): worst s4_valid to cache_move_reg; not kept
+r24d,rpe_slice,place,-253.7,-12386.0,-6.7,,,13097.2,57.0,75221,b2336b0 (queue select copies and merge copy and registered sweep room): worst sweep_allow_reg to u_wcbuf.g_data[0] ren_in; u_tracker.pending_s4 to former_move_reg -224.2; wo_grant -202.1; 71342 cells synthesized
+r24e,rpe_slice,place,-563.5,-33860.0,-7.2,,,13211.4,57.4,75683,make place-rpe_slice THREADS=4 on f29ce8a (registered S3 and S4 index compare): worst s4_valid to u_wcbuf.g_data[0] ren_in; mask read into tracker_move_reg -493.1; global placement moved from r24d; 71429 cells synthesized

@@ -23,20 +23,20 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes (`doc/verification.rst`) | bench `test=workload`, 88ad9d4 |
-| miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, 88ad9d4 |
-| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on 88ad9d4 |
-| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on 88ad9d4 |
-| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (two survivors that the ports cannot show, and one that changes only the timing of a frozen cycle, in `doc/verification.rst`) | `signoff --only mutants`, 88ad9d4 |
+| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes (`doc/verification.rst`) | bench `test=workload`, f29ce8a |
+| miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, f29ce8a |
+| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on f29ce8a |
+| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on f29ce8a |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, f29ce8a |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
-| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 88ad9d4 (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
-| no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06 |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, f29ce8a (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
+| no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06; again on f29ce8a |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 72,685 with buffers, 18,674 flops, at `WRITE_QUEUE_DEPTH` 4 (68,272 in r21b at 3, 68,453 in r13b) | r23c, 88ad9d4 |
+| synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 71,429 with buffers, 18,954 flops, at `WRITE_QUEUE_DEPTH` 4 (72,685 in r23c, 68,272 in r21b at 3, 68,453 in r13b) | r24e, f29ce8a |
 | synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,192 | r13a, 5555f7a |
 | synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,805 with buffers | r13e, 5555f7a |
-| total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 328,000 (4 x 72,685 from r23c with r13's other levels) | r13a, r13e, 5555f7a; r23c, 88ad9d4 |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -1,133.7 ps on an unrepaired net of the answer register; -329.2 ps on the first stall copies (r23a, 27e0d5f), -620.3 ps before them (r16j) | r23c, 88ad9d4 (`runs/r23-slice-stall-copies.rst`) |
+| total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 323,000 (4 x 71,429 from r24e with r13's other levels) | r13a, r13e, 5555f7a; r24e, f29ce8a |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -563.5 ps, TNS -33.86 ns; -253.7 ps before the registered index compare (r24d), -601.5 ps on the merged RTL with the pulled port registers unrepaired (r24a), -1,133.7 ps in r23c | r24e, f29ce8a (`runs/r24-slice-placed-timing.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -142.3 ps, TNS -2.43 ns (-157.0 ps in r17h, -50.7 ps in r13e) | r20g, 214fb3b |
 | starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
@@ -55,7 +55,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 12c6d06, with changes since for reports (fcdcf71, and the slice's stall in 27e0d5f, 923d9e0 and 88ad9d4; see `doc/verification.rst`), and
+Not signed off. RTL freeze is declared at commit 12c6d06, with changes since for reports (fcdcf71, and the slice's stall in 27e0d5f, 923d9e0 and 88ad9d4, its placement in b2336b0 and f29ce8a; see `doc/verification.rst`), and
 every level is at full size and passes its bench, coverage and mutant bars. The second pass
 (run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
 
@@ -63,6 +63,14 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   cycles at the ports (run r21, `runs/r21-slice-retime.rst`). Placed at SS the slice reads
   -341.5 ps in place of -620.3 ps (r16j), and its worst paths now run from the queue's count
   through the stall decode. No later stage was built from this RTL.
+- The retime and the stall copies were merged and placed again (run r24,
+  `runs/r24-slice-placed-timing.rst`). Electrical repair now works on wires estimated after the
+  port registers are pulled to their pins, and the queue's selects, its read pointer, the side
+  buffer's merge kind, the sweep's room and an index compare of the write-combining buffer were
+  copied or registered a cycle ahead, with the same cycles at the ports. Placed at SS the slice
+  reads -563.5 ps (TNS -33.86 ns) in place of -601.5 ps on the merged RTL, and read -253.7 ps
+  before the index compare (r24d), as global placement moved. No later stage was built from this
+  RTL.
 - The region table is signed off: its whole sign-off run ends SIGNOFF PASS (run r16a, commit
   1e7065b, again with the same figures on a new machine in r17a, commit 9214f24, and in r18a,
   commit 3d96911).
