@@ -249,7 +249,10 @@ front and no freeze, which is what the decode gives on the cleared flops.
 Placement does not put every copy among its loads. In r23a all thirteen stood between x 229
 and 310 um beside the decode, and in r23c the former's and the cache's copies stood beside
 their units at x 60 um. The enables reach the far units from the copies with a whole cycle (see
-``runs/r23-slice-stall-copies.rst``).
+``runs/r23-slice-stall-copies.rst``). The flow can move named flops to the centre of their loads
+after global placement (``flow/lib/place_near_loads.tcl``). With the thirteen copies moved, the
+decode's wire went into their inputs, and the slice placed at -901.3 ps against -489.9 ps with
+the copies where global placement put them (runs r24c and r24b), so the slice names none.
 
 Input skid
 ----------
@@ -441,16 +444,20 @@ into that cycle, and both are forwarded:
 
 * The S4 slot that leaves writes the same index. The registered row is then the leaving slot's
   tag and owner, with the valid bit set. The front loads S4 only when the S4 slot leaves, so this
-  is decided from flops.
+  is decided from flops, and whether the S3 and S4 indexes are equal is registered from the
+  indexes that the two stages will hold.
 * The sweep clears the valid bit of the same index. The registered valid bit is then clear.
 
 While the slot waits in S4 only the sweep can change its row, and a sweep read of its index clears
 the registered valid bit as well.
 
 The merge kind of the S5 slot and the S6 forward each drive several hundred selects, so each is
-kept in two flops, the second inverted. The side buffer takes its line byte by byte: the slot's
-byte where a merge has one, else the old byte under the old mask. For an eviction or a swept line
-this is the old line, because such a line is pushed only with a mask that is not empty.
+kept in two flops, the second inverted. The merge kind has a third copy for the side buffer's
+line, strobes and entry, whose flops stand in the queue.
+
+The side buffer takes its line byte by byte: the slot's byte where a merge has one, else the old
+byte under the old mask. For an eviction or a swept line this is the old line, because such a
+line is pushed only with a mask that is not empty.
 
 The rows take the frame of a written tag from their own copy of the S4 frame register. The copy
 is held inverted, which keeps synthesis from merging it with the frame register, so that it can be
@@ -522,19 +529,23 @@ translation check. A line enters only while the queue holds fewer than ``WRITE_Q
 lines. The select takes only the freeze causes that come from flops (the side buffer and the
 total). The third cause is a full queue, in which no line enters, so the 624 selects do not wait
 for the miss and hold decode. The select itself is registered from the S4 slot, the total and the
-side buffer of the next cycle, in two flops (one inverted) that drive half of the selects each.
+side buffer of the next cycle. The head's flops stand at their pins along the slice, so the
+select is kept in eight copies, one for each group of 78 bits.
 
 A swept line leaves the write-combining buffer through the same port as an evicted line. The
 sweep reads only while the side buffer is empty and the S5 slot cannot push, and in the cycle of
-its capture S5 holds no write-combining slot, so the two never meet.
+its capture S5 holds no write-combining slot, so the two never meet. This room is registered from
+the side buffer and the S5 slot of the next cycle, so the sweep read does not wait for the S5
+kind.
 
 The queue is a head register, which drives ``wo_line``, ``wo_data``, ``wo_strb`` and ``wo_entry``,
 and a body of ``WRITE_QUEUE_DEPTH`` - 1 entries. An entry holds the line (42 bits), data (512),
 strobes (64) and entry (6), 624 flops. ``wo_grant`` pops the head at the end of its cycle. The
 head's next value is the body's oldest entry, or the incoming line when the body is empty, whether
 or not the grant is high. The head and body occupancy follow from the count, which includes the
-head. Whether the body is empty is also registered beside the count, in two flops (one inverted)
-that select half of the head's next value each.
+head. Whether the body is empty is also registered beside the count, and the read pointer is kept
+beside its own register, each in eight copies that select a group of 78 bits of the head's next
+value. Each copy of the read pointer counts the grants on its own.
 
 The library's flops have only an inverted output, so the head is stored inverted and each flop
 drives its pin with no gate after it. The same holds for the port register of ``wo_count``.
@@ -811,7 +822,9 @@ the later edge of the slice is not seen at the pins.
 Flops
 -----
 
-Counts at ``WRITE_QUEUE_DEPTH`` = 4.
+Counts at ``WRITE_QUEUE_DEPTH`` = 4, from the synthesized netlist of run r24e. Synthesis names a
+flop after the wire it drives, so a unit's flops that drive one of its ports carry the port's
+name at the slice level, and are counted here with the unit that holds them.
 
 .. list-table::
    :header-rows: 1
@@ -819,32 +832,32 @@ Counts at ``WRITE_QUEUE_DEPTH`` = 4.
    * - unit
      - flops
    * - input skid
-     - 1,930
-   * - residual control and stage fields with valids
-     - 320
+     - 1,932
+   * - residual control, stage fields with valids, reset copies, push flag, sweep room and idle
+     - 338
    * - rotator (S1 to S4 line data, S1 and S2 selects, S2 masks, residual data)
-     - 3,150
+     - 3,144
    * - translation cache (valid bits and their fill write, rows of S2 to S4, answer and its S4
        copy, frame copy, miss)
-     - 1,220
+     - 1,232
    * - write-combining tags, owners and valid bits (128 x 42)
-     - 5,380
+     - 5,376
    * - write-combining S3 row select, S4 row, S5 and S6 registers, sweep vector and pick
-     - 1,730
+     - 1,866
    * - bitmap state (row valid, count known, last packet), one-hot S4 and query entries, S5 entry
-       state
-     - 790
-   * - write-out queue (4 x 624), side buffer (624)
-     - 3,120
+       state, clear entry and select
+     - 856
+   * - write-out queue (4 x 624), side buffer (624), count, select copies
+     - 3,162
    * - copies of the front's move and the freeze
      - 13
    * - counters, one-hot count and error entries, flags, completion with its one-hot message,
-       done registers
-     - 1,100
+       done registers, sweep control
+     - 1,035
    * - total
-     - about 18,750
+     - 18,954
 
-Each queue entry adds 624 flops. The synthesized netlist of run r23c has 18,674 flops.
+Each queue entry adds 624 flops.
 
 Floorplan
 ---------
@@ -963,6 +976,10 @@ The RTL checks these invariants with immediate assertions in clocked blocks:
   completes twice. No S4 slot marks an error for the message being completed.
 * ``done_ack`` comes only with ``done_valid``.
 * Each port register equals the logic's copy (``wo_count``, ``done_valid``).
+* The queue's eight copies of its input select, of the body's emptiness and of the read pointer
+  equal their own registers, the side buffer's copy of the merge kind equals the merge kind, the
+  sweep's registered room equals its decode from the side buffer and the S5 slot, and the
+  registered index compare equals the compare of the S3 and S4 indexes when S4 is loaded.
 
 Each check of the stall copies and of the queue count was seen to fail once, in the bench's
 workload, back-pressure and random runs on a copy of the RTL with one fault seeded: a copy of the
@@ -970,3 +987,10 @@ move and a copy of the freeze each loaded a cycle late from the stage copy, the 
 left out of the next move, the total left out of the next freeze, a freeze raised two lines short
 of a full queue, and the queue counted without the cycle's push. In the last case the queue's
 earlier checks fire first, and the count check fired once they were taken out of the copy.
+
+The checks of the later copies failed in the same way, each on its own seeded copy of the RTL:
+the queue's select copies and its body-empty copies loaded a cycle late, the read pointer copies
+without their reset, the side buffer's merge copy loaded a cycle late from the merge kind, the
+sweep's room registered from the current side buffer and S5 slot, and the index compare taken
+from the current indexes. Each failed in all three runs, except the read pointer copies, which
+failed in the random run only.

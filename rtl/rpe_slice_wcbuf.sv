@@ -65,6 +65,7 @@ module rpe_slice_wcbuf (
   logic [5:0]   s3_row_owner;
   logic         s3_row_valid;
   logic         s3_forward;
+  logic         s3_same_index;               // S3 and S4 indexes equal, registered as they move
   logic         s3_cleared;
   logic [34:0]  s4_row_tag;
   logic [5:0]   s4_row_owner;
@@ -83,6 +84,7 @@ module rpe_slice_wcbuf (
   logic [1:0]   s5_kind;
   logic         s5_merge;                    // two copies of the merge kind for the line selects
   logic         s5_merge_n;
+  logic         s5_merge_side_n;             // third copy, for the side line, strobes and entry
   logic         s6_hit_n;                    // inverted copy of s6_hit for half of the old line
   logic [63:0]  side_new;
   logic [63:0]  side_keep;
@@ -214,8 +216,13 @@ module rpe_slice_wcbuf (
     end
   end
 
-  // The S4 slot leaves whenever the front loads S4, so its write is known from flops here.
-  assign s3_forward = s4_partial && !s4_fail && (s4_index == s3_index);
+  // The S4 slot leaves whenever the front loads S4, so its write is known from flops here. The
+  // index compare is registered from the indexes that S3 and S4 will hold.
+  always_ff @(posedge clk) begin
+    s3_same_index <= ((s4_load ? s3_index : s4_index) == (s3_load ? s2_index : s3_index));
+  end
+
+  assign s3_forward = s4_partial && !s4_fail && s3_same_index;
   assign s3_cleared = sweep_go && (sweep_pick == s3_index);
   assign s4_cleared = sweep_go && (sweep_pick == s4_index);
 
@@ -332,18 +339,23 @@ module rpe_slice_wcbuf (
   // The S6 forward is registered as the slots move, so the 576 selects of the old line start
   // from a flop. It is set when the S5 slot moves on to S6 and the S4 slot takes its index.
   // The merge kind and the forward select drive several hundred loads each, so each is kept twice,
-  // the second copy inverted so that synthesis cannot merge the two.
+  // the second copy inverted so that synthesis cannot merge the two. The side buffer's line,
+  // strobes and entry stand in the queue, and take a third copy of the merge kind, which also
+  // takes its own output in a term that is always true.
   always_ff @(posedge clk) begin
     if (!rst_n[0]) begin
       s5_kind    <= KIND_NONE;
       s5_merge   <= 1'b0;
       s5_merge_n <= 1'b1;
+      s5_merge_side_n <= 1'b1;
       s6_hit     <= 1'b0;
       s6_hit_n   <= 1'b1;
     end else if (!freeze) begin
       s5_kind    <= wc_action ? s4_kind : KIND_NONE;
       s5_merge   <= wc_action && (s4_kind == KIND_MERGE);
       s5_merge_n <= !(wc_action && (s4_kind == KIND_MERGE));
+      s5_merge_side_n <= !(wc_action && (s4_kind == KIND_MERGE))
+                      && (s5_merge_side_n || !(wc_action && (s4_kind == KIND_MERGE)));
       s6_hit     <= wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index);
       s6_hit_n   <= !(wc_action && (s5_kind != KIND_NONE) && (s5_index == s4_index));
     end
@@ -387,9 +399,9 @@ module rpe_slice_wcbuf (
     end
   end
 
-  assign side_line  = s5_merge_n ? (sweep_inflight ? sweep_line : s5_old_line) : s5_physical;
-  assign side_strb  = s5_merge_n ? old_mask : 64'hffff_ffff_ffff_ffff;
-  assign side_entry = s5_merge_n ? (sweep_inflight ? sweep_entry : s5_old_owner) : s5_entry;
+  assign side_line  = s5_merge_side_n ? (sweep_inflight ? sweep_line : s5_old_line) : s5_physical;
+  assign side_strb  = s5_merge_side_n ? old_mask : 64'hffff_ffff_ffff_ffff;
+  assign side_entry = s5_merge_side_n ? (sweep_inflight ? sweep_entry : s5_old_owner) : s5_entry;
 
   assign s5_may_push    = (s5_kind == KIND_MERGE) || (s5_kind == KIND_EVICT);
   assign s5_may_push_next = freeze ? s5_may_push : (wc_action && s4_row_valid);
@@ -549,10 +561,12 @@ module rpe_slice_wcbuf (
       assert (s6_hit_n == !s6_hit);
       assert (s5_merge == (s5_kind == KIND_MERGE));
       assert (s5_merge_n == !s5_merge);
+      assert (s5_merge_side_n == !s5_merge);
       assert (sweep_freeze == freeze);
       assert (!(side_push && (side_data != ((s5_kind == KIND_MERGE) ? merged_data : old_data))));
       assert (!(s3_partial && (s3_row_select != (128'd1 << s3_index))));
       assert (!(s4_partial && (s4_index_bit != (128'd1 << s4_index))));
+      assert (!(s4_load && s4_partial && (s3_same_index != (s4_index == s3_index))));
       assert (!(sweep_go && (sweep_pick_bit != (128'd1 << sweep_pick))));
       assert (!(s4_partial && (s4_row_valid != line_valid[s4_index])));
       assert (!(s4_partial && s4_row_valid && (s4_row_tag != line_tag[s4_index])));
