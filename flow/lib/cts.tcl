@@ -15,6 +15,160 @@ proc legalize {} {
   }
 }
 
+# CLOCK GATES
+# Registers behind a clock gate, found through the buffers and inverters below it. The gates
+# are copied and moved ahead of the scan nets' repair, so that their enables are repaired too.
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend found $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# GATE COPIES
+# A gate whose registers spread over the slice needs a tree of three to five levels of its
+# own, 150 to 170 ps for u_wcbuf.u_s5_gate with 665 registers (run r26a). With
+# cts_gate_copy_size, the registers of a larger gate are split by place, at the median of the
+# longer side, until a group holds at most that many and spans at most cts_gate_copy_span_um,
+# and each group after the first gets a copy of the gate on the same clock, enable and test
+# enable. Each group then gets one tree buffer at its centre, the gate's only load, so that a
+# gated register is two cells below a leaf of the register tree. A gate whose output drives
+# anything but flop clock pins is left as it is, since a buffer or inverter there would be
+# lost from the copies' registers.
+proc split_by_place {pins limit span} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ([llength $pins] <= $limit && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_place [lrange $sorted $half end] $limit $span]]
+}
+
+if {[info exists cts_gate_copy_size]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set copied_gates 0
+  set copies 0
+  set gate_buffers 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$gate findITerm GCLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    set direct 1
+    foreach iterm [$clock_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set direct 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm $x $y]
+    }
+    if {!$direct || [llength $pins] == 0} {
+      continue
+    }
+    set groups [split_by_place $pins $cts_gate_copy_size [expr {$cts_gate_copy_span_um * $dbu}]]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set group_net $clock_net
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set group_net [odb::dbNet_create $block "[$clock_net getName]_copy$index"]
+        $group_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $group_net
+        foreach pin $group {
+          set clock_pin [lindex $pin 0]
+          $clock_pin disconnect
+          $clock_pin connect $group_net
+        }
+        lassign [lindex $group 0] clock_pin x y
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_$primary_tag -load_pins [lmap pin $group {[lindex $pin 0] getName}] \
+        -location [list $x $y] -buffer_name clkgate_$gate_buffers -net_name clkgate_net_$gate_buffers
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr gate_buffers
+      incr index
+    }
+    if {$index > 1} {
+      incr copied_gates
+    }
+  }
+  utl::info FLW 115 "gate copies: $copied_gates gates split, $copies copies added, $gate_buffers gate buffers"
+}
+
+# With cts_gates_at_registers, each clock gate moves to the centre of its registers before
+# the tree is built, so that its own tree starts among them and not beside its enable logic.
+if {[info exists cts_gates_at_registers] && $cts_gates_at_registers} {
+  set moved_gates 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set registers [gate_registers $gate]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $registers {
+      lassign [[$register findITerm CLK] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($sum_x / [llength $registers] - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / [llength $registers] - [$master getHeight] / 2.0)}]
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+  }
+  legalize
+  utl::info FLW 94 "$moved_gates clock gates moved to the centre of their registers"
+}
+
 # SCAN NETS AND INPUT BUFFERS
 # Stitching joins flops across the block after placement repair, so the chain nets and
 # scan enable are repaired for slew and load here. Scan enable's case analysis is lifted
@@ -81,64 +235,6 @@ repair_design -slew_margin 20
 legalize
 elapsed "scan net repair"
 
-# CLOCK GATES
-# Registers behind a clock gate, found through the buffers and inverters below it.
-proc gate_registers {gate} {
-  set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
-          lappend found $inst
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# With cts_gates_at_registers, each clock gate moves to the centre of its registers before
-# the tree is built, so that its own tree starts among them and not beside its enable logic.
-if {[info exists cts_gates_at_registers] && $cts_gates_at_registers} {
-  set moved_gates 0
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set registers [gate_registers $gate]
-    if {[llength $registers] == 0} {
-      continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach register $registers {
-      lassign [[$register findITerm CLK] getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set master [$gate getMaster]
-    $gate setLocation [expr {round($sum_x / [llength $registers] - [$master getWidth] / 2.0)}] \
-      [expr {round($sum_y / [llength $registers] - [$master getHeight] / 2.0)}]
-    $gate setPlacementStatus PLACED
-    incr moved_gates
-  }
-  legalize
-  utl::info FLW 94 "$moved_gates clock gates moved to the centre of their registers"
-}
-
 # MEMORY CLOCK PINS
 # The tree builder puts memories on a macro tree of their own, which clocked them far
 # from the flops that talk to them. Their clock pins are taken off before the tree is
@@ -174,6 +270,17 @@ if {[info exists cts_balance_levels] && $cts_balance_levels} {
 # levelling below then balances the gated registers.
 if {[info exists cts_insertion_delay] && !$cts_insertion_delay} {
   lappend tree_options -no_insertion_delay
+}
+# With cts_gate_trees 0, the builder is given the clock ports' nets alone and builds no tree
+# below a gate, so that each gate drives its own group of registers.
+if {[info exists cts_gate_trees] && !$cts_gate_trees} {
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend roots [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    }
+  }
+  lappend tree_options -clk_nets $roots
 }
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \

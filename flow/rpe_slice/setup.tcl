@@ -65,6 +65,11 @@ set cts_level_margin_ps 30
 set cts_insertion_delay 0
 set cts_gates_at_registers 1
 set cts_level_reference ungated
+# Gates with more than 24 registers are copied, one copy for each group within 100 um, and
+# every group gets one buffer of its own below its gate, without a tree from the builder.
+set cts_gate_copy_size 24
+set cts_gate_copy_span_um 100
+set cts_gate_trees 0
 # At 45 ps the slow-pin step split 406 nets with 1,785 buffers, which took the tag rows'
 # space: 30 of the global routes' overflow lay in their window, against 8 at 55 ps, which
 # leaves two pins at 61.0 ps at TT (runs r26d and r26e).
