@@ -1019,6 +1019,19 @@ if {[info exists cts_port_window_ps]} {
     if {$best eq ""} {
       continue
     }
+    # With cts_port_feed_gain_ps, a group gets its buffer only where the feed's estimate comes
+    # that much nearer the median than the group's registers stand now. Below a clock gate the
+    # only feed is the gate's own buffer, and groups hung there arrived a buffer later (r27b).
+    if {[info exists cts_port_feed_gain_ps]} {
+      set present 0.0
+      foreach inst $members {
+        set present [expr {$present + [clock_arrival $inst]}]
+      }
+      set present [expr {abs($present / [llength $members] - $median)}]
+      if {[pick_feed_cost $best $x $y [expr {$median - 35.0}]] > $present - $cts_port_feed_gain_ps} {
+        continue
+      }
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkport_$group_index]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED

@@ -91,6 +91,7 @@ set cts_memory_buffer_at both
 set cts_port_window_ps 20
 set cts_port_reach_um 60
 set cts_port_feed_reach_um 150
+set cts_port_feed_gain_ps 5
 set cts_port_excluded {clk scan_en}
 set setup_margin_ps 10
 set setup_repair_options {-repair_tns 20}
