@@ -899,43 +899,70 @@ Clock tree
 ----------
 
 The tree is built from ``clk`` at the middle of the north edge with BUFx12 buffers, its wires
-estimated on M5. The 18,039 flops are 2,017 ungated registers and 16,022 behind 229 clock
-gates, 128 of which are the tag rows with 41 flops each. The clock gates are sinks of the
-register tree, as the registers are. Given a tree of their own, the gates were balanced against
-the ungated registers by a chain of eleven delay buffers ahead of the latter, which clocked the
-registers at 492 to 686 ps at SS (run r18b, placement estimates). The memories' clock pins are
-hung on the register tree after it is built, as the specification's clocking section says.
+estimated on M5. The 18,039 flops are 2,017 ungated registers and 16,022 behind the netlist's
+229 clock gates, 128 of which are the tag rows with 41 flops each. Before the tree is built,
+the registers of every gate with more than 24 of them are split by place into groups of at most
+24 that span at most 100 um, and each group after the first gets a copy of its gate on the same
+clock, enable and test enable, so every register keeps its gate's function. The 228 gates of
+the stitched database become 1,037, 407 of them on the tag rows. Each gate stands at the centre of its group and drives one
+BUFx12 there, which drives the group's clock pins. The builder is given ``clk`` alone, so it
+builds one register tree with the gates among its sinks, no tree below a gate and no delay
+buffers. The memories' clock pins are hung on the register tree after it is built, as the
+specification's clocking section says.
 
 The latency is planned from the shortest branch. The clock pin stands about 230 um from the
 farthest registers along the core and 70 um from them across it. The tree reaches a leaf of 20
-registers in six BUFx12 levels of 37 to 52 ps each at SS, M5 wire included, so the ungated
-registers arrive at about 300 ps at SS (a median of 302.5 ps in run r26a). A clock gate adds 25
-to 45 ps, and its own tree of one to three levels adds 60 to 170 ps. Hung that many levels nearer the
-root, a gate's registers would arrive with the ungated ones, and every register would be clocked
-at about 300 ps at SS. At the top, the slices' clock pins saw 199 to 285 ps and the top's
-registers about 694 ps at SS (trial r18d), so a slice latency of 700 ps left the slices'
-registers 200 to 290 ps after the top's, which hold repair made up on every path into a slice.
+sinks in six BUFx12 levels of 37 to 52 ps each at SS, M5 wire included, so the ungated registers
+arrive at about 310 ps. A gate is a sink of the same leaves, and its latch and its buffer put its
+registers about 60 ps after its clock pin. A gate's clock pin takes 2.1 fF, as much as four or
+five flops (0.46 fF each), so the leaves that hold gates are slow, and nearly every gate takes its
+clock through one more buffer from the slow-pin step. The gated registers then arrive about
+100 ps after the ungated ones, and the ungated leaves are delayed to them by one to four buffers.
+The figures, from the tree stage of runs r27b and r27d:
+
+=============================================== ========================== ==============
+clock at SS, placement estimates                figure                     run, database
+=============================================== ========================== ==============
+ungated registers as the tree is built          310.4 ps (median)          r27b, log
+clock gates' clock pins                         345.7 ps (median), 325.1   r27d, 4_1_tree
+                                                to 385.3 ps (10th to 90th
+                                                percentile)
+gate's clock pin to its output                  23.2 ps (median)           r27d, 4_1_tree
+gate's output to its registers                  36.2 ps (median), 77.2 ps  r27d, 4_1_tree
+                                                at the 90th percentile
+all registers after the tree's stage            344.2 / 407.7 / 494.6 ps   r27d, 4_cts
+                                                (min / median / max)
+=============================================== ========================== ==============
 
 The flow builds the tree in these steps:
 
-* Each clock gate is moved to the centre of its registers, and the tree is built with the gates
-  as sinks and no delay buffers.
-* A gate whose registers arrive more than 30 ps after the ungated registers' median takes its
-  clock from a tree net nearer the root, as far as that median allows.
-* Every clock net with a register or clock-gate pin over 55 ps of slew at SS has those pins
-  split by place into groups that span at most 30 um, each with a buffer of its own. Gate
-  levelling would otherwise hang up to 124 tag-row gates on one net.
+* The gates are copied and each gets its buffer, and every gate is moved to the centre of its
+  registers, ahead of the scan nets' repair, which then repairs the copies' enables too.
+* The register tree is built with the gates as sinks and no delay buffers.
+* Every clock net with a register or clock-gate pin over 55 ps of slew at SS has those pins split
+  by place into groups that span at most 30 um, each with a buffer of its own. In r27d this split
+  166 nets with 1,088 buffers, and 987 of the 1,037 gates' pins were among their loads.
 * A leaf of ungated registers that arrives more than 30 ps ahead of the gated registers' median
   gets a buffer in front of its registers, one a round, in at most four rounds.
-* The memories and then the port registers are hung on the tree, as before.
+* The memories and then the port registers are hung on the tree. A port register more than
+  20 ps from the port registers' median moves to a leaf of its own branch within 10 ps of it, or
+  joins a group with a buffer of its own where that buffer's feed comes at least 5 ps nearer the
+  median. Below a gate the only feed is the gate's own buffer, and groups hung there arrived a
+  buffer later than before (r27b).
 
-The plan is not met yet. A gate's saving is counted on the tree before it moves, and the nets
-nearer the root then carry the moved gates' wires, so the gated registers stay near 435 ps at
-SS. The ungated leaves are therefore delayed to them by up to four buffers, and the registers
-arrive at 341 to 539 ps at SS with a median of 443 ps (run r26d, placement estimates). The
-limit is set by the gates whose registers spread over the slice, such as ``u_wcbuf.u_s5_gate``
-with 665 registers and the write-out queue's gates with 624 each. Their own trees take 150 to 170
-ps, so they need copies of the gate, each among one part of its registers, to meet 300 ps.
+The port registers then lie within 27.5 ps of their mean at SS and 27.2 ps at TT, against the
+specification's 45.5 ps (5% of the period), and the worst clock pin sees 45.6 ps of slew at TT
+(run r27d).
+
+The plan of about 300 ps at SS is not met. Levelling, which took 361 gates' clocks one buffer
+nearer the root in r27b, left the registers' median where it was (411.4 against 407.7 ps
+without it in r27d), since the slow-pin step split about as many nets either way (161 and 166),
+and it is off for the slice. To reach 300 ps, a gate would need its clock about
+two levels above the leaves without the weight of its pin on a register leaf.
+
+At the top, the slices' clock pins saw 199 to 285 ps and the top's registers about 694 ps at SS
+(trial r18d), so a slice latency of 700 ps left the slices' registers 200 to 290 ps after the
+top's, which hold repair made up on every path into a slice.
 
 Assertions
 ----------

@@ -195,3 +195,8 @@ r26d,rpe_slice,cts,-412.8,-55169.9,-82.9,,,14018.9,59.8,82302,tree stage of make
 r26d,rpe_slice,grt,-406.6,-123152.8,-120.8,100,,14018.9,59.8,82302,make grt-rpe_slice at six threads in 589 s: overflow 100 in 87 gcells with 30 in the tag table's window (r18b 21 of 101); 1404224 um of wire
 r26e,rpe_slice,cts,-312.9,-56573.5,-169.8,,,13722.7,58.9,80908,trial of r26d's tree stage in a scratch folder at two threads with the slow-pin limit at 55 ps (149 nets; 630 buffers); registers 341.0 to 551.6 ps at SS (median 436.4); 838 port registers over 45.5 ps from their mean; clock-pin slew 61.0 ps at TT (2 over 60); 4944 hold cells; window 67.4%
 r26e,rpe_slice,grt,-499.4,-273144.5,-246.8,64,,13722.7,58.9,80908,r26e's tree routed globally in its scratch folder at six threads: overflow 64 in 56 gcells with 8 in the tag table's window (r18b 21 of 101; r26d 30 of 100); 1386733 um of wire; the slice's setting goes back to 55 ps
+r27a,rpe_slice,cts,,,,,,,,,trial from r26d's stitched database in a scratch folder at three threads: gates over 20 registers copied by place into groups within 80 um (1021 copies; 1249 gates) as ICGx5 driving their registers with no tree below; registers 280.1 to 454.9 ps at SS as built (median 380.9; ungated 313.6); slow-pin step split 503 nets with 2183 buffers; stopped in the third round of ungated padding; a start before it with groups within 40 um made 2228 copies (1757 gates on the tag rows) and was stopped after the gate step
+r27b,rpe_slice,cts,-347.6,-66264.8,-126.6,,,13882.2,59.4,81225,trial as r27a with gates over 24 registers copied into groups within 100 um (809 copies; 1037 gates with 407 on the tag rows) each driving one BUFx12 at its group's centre; builder given clk alone; levelling 361 gates up one buffer; 161 nets split with 1103 buffers; registers 346.0 to 494.1 ps at SS (median 411.4); 97 port registers over 45.5 ps from their mean (worst 60.3 ps); clock-pin slew 44.5 ps at TT; 3878 hold cells; hold -90.3 ps at FF
+r27c,rpe_slice,cts,-391.4,-52741.7,-64.9,,,13867.5,59.4,81116,trial as r27b with port-register groups only where the feed comes 5 ps nearer the median (653 in 69 groups; 263 left); registers 346.0 to 493.1 ps at SS (median 411.4); port registers within 38.2 38.4 and 38.1 ps of their mean at SS TT and FF (none over 45.5); clock-pin slew 44.5 ps at TT; 3796 hold cells; hold -45.0 ps at FF; window 67.6%; 2801 tree buffers and no delay buffer
+r27d,rpe_slice,cts,-386.6,-64416.7,-54.6,,,13795.7,59.2,80543,trial as r27c without gate levelling (the committed setting): 166 nets split with 1088 buffers (987 gate pins among their loads); registers 344.2 to 494.6 ps at SS (median 407.7) and 257.8 to 383.2 ps at TT (median 304.5); port registers within 27.5 ps of their mean at SS and 27.2 ps at TT; clock-pin slew 45.6 ps at TT (61.0 ps at SS); 3348 hold cells; hold -40.4 ps at FF; window 67.5%; 2726 tree buffers and no delay buffer
+r27e,rpe_slice,cts,,,,,,,,,trial as r27d with the slow-pin groups' buffers fed from the net above the split net and that net's buffer removed: the same 166 nets split; ungated leaves padded toward 380.2 ps (379.4 in r27d); port registers 403.3 to 481.5 ps after their step (392.8 to 445.3 in r27d); stopped after the port step and not kept; its first start stopped on a missing instance since insert_buffer appends a number to the buffer name

@@ -50,26 +50,24 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40  ;# clusters of 30 over 60 um left 335 ps of skew at the long leaves (run r09)
 set cts_balance_levels 1     ;# reported obsolete by the tool (CTS-0132), and so without effect
 set cts_ndr root_only
-# The tree builder's latency balancing put most clock gates behind 10 to 13 delay buffers
-# (run r17e). Gates whose registers arrive more than 30 ps after the median take their clock
-# nearer the root (see cts.tcl): setup after the tree went from -422.4 to -333.4 ps and its
-# TNS from -426.6 to -221.3 ns (runs r17d and r17f).
-set cts_level_gates 1
-set cts_level_margin_ps 30
 # The clock gates are sinks of the register tree, without a tree of their own that the
 # builder balanced with eleven delay buffers ahead of the ungated registers (registers near
-# 594 ps at SS in r18b). Each gate stands at the centre of its registers, the gated registers
-# are levelled to the ungated ones, slow clock pins get buffers of their own, and the
-# ungated leaves are then delayed to the gated registers, which levelling leaves near 435 ps
-# (run r26c: 323 to 558 ps at SS, setup -291.7 ps and 4,549 hold cells after the tree).
+# 594 ps at SS in r18b). A gate with more than 24 registers is copied, one copy for each group
+# of them within 100 um, and every gate drives one buffer at the centre of its group and no
+# builder's tree: a widely spread gate's own tree took 150 to 190 ps (run r26d). The ungated
+# leaves are then delayed toward the gated registers, which arrive near 410 ps (run r27d: 344
+# to 495 ps at SS, setup -386.6 ps and 3,348 hold cells after the tree, against 341 to 539 ps,
+# -412.8 ps and 5,145 in r26d).
 set cts_insertion_delay 0
-set cts_gates_at_registers 1
-set cts_level_reference ungated
-# Gates with more than 24 registers are copied, one copy for each group within 100 um, and
-# every group gets one buffer of its own below its gate, without a tree from the builder.
 set cts_gate_copy_size 24
 set cts_gate_copy_span_um 100
 set cts_gate_trees 0
+set cts_gates_at_registers 1
+# Levelling the copied gates to the ungated registers left the registers' median at 411.4 ps
+# against 407.7 ps without it (runs r27b and r27d), since the slow-pin step split about as many
+# nets either way. Its margin still sets how far the ungated leaves are delayed.
+set cts_level_gates 0
+set cts_level_margin_ps 30
 # At 45 ps the slow-pin step split 406 nets with 1,785 buffers, which took the tag rows'
 # space: 30 of the global routes' overflow lay in their window, against 8 at 55 ps, which
 # leaves two pins at 61.0 ps at TT (runs r26d and r26e).
@@ -91,6 +89,9 @@ set cts_memory_buffer_at both
 set cts_port_window_ps 20
 set cts_port_reach_um 60
 set cts_port_feed_reach_um 150
+# A group of port registers gets its own buffer only where that comes 5 ps nearer the median:
+# below a gate the only feed is the gate's buffer, and 97 port registers lay over 45.5 ps from
+# their mean at SS with such groups, none without them (runs r27b and r27c).
 set cts_port_feed_gain_ps 5
 set cts_port_excluded {clk scan_en}
 set setup_margin_ps 10
