@@ -913,24 +913,26 @@ specification's clocking section says.
 The latency is planned from the shortest branch. The clock pin stands about 230 um from the
 farthest registers along the core and 70 um from them across it. The tree reaches a leaf of 20
 sinks in six BUFx12 levels of 37 to 52 ps each at SS, M5 wire included, so the ungated registers
-arrive at about 310 ps. A gate is a sink of the same leaves, and its latch and its buffer put its
+arrive at about 310 ps. A gate is a sink of the same leaves, and the gate and its buffer put its
 registers about 60 ps after its clock pin. A gate's clock pin takes 2.1 fF, as much as four or
-five flops (0.46 fF each), so the leaves that hold gates are slow, and nearly every gate takes its
-clock through one more buffer from the slow-pin step. The gated registers then arrive about
-100 ps after the ungated ones, and the ungated leaves are delayed to them by one to four buffers.
-The figures, from the tree stage of runs r27b and r27d:
+five flops (0.46 fF each), so leaves of 20 that hold gates are slow, and the slow-pin step put
+987 of the 1,037 gates behind a buffer more (run r27d). The slice's leaves therefore hold 12
+sinks, which takes the builder one level more (a path depth of 8 against 7) and leaves 142 gates
+behind such a buffer. The gated registers arrive near 400 ps, and the ungated leaves are delayed
+to them by one to four buffers. The figures, from the tree stage of runs r27b and r27f:
 
 =============================================== ========================== ==============
 clock at SS, placement estimates                figure                     run, database
 =============================================== ========================== ==============
-ungated registers as the tree is built          310.4 ps (median)          r27b, log
-clock gates' clock pins                         345.7 ps (median), 325.1   r27d, 4_1_tree
-                                                to 385.3 ps (10th to 90th
+ungated registers as the tree is built, leaves  310.4 ps (median)          r27b, log
+of 20
+clock gates' clock pins                         341.4 ps (median), 327.1   r27f, 4_1_tree
+                                                to 368.1 ps (10th to 90th
                                                 percentile)
-gate's clock pin to its output                  23.2 ps (median)           r27d, 4_1_tree
-gate's output to its registers                  36.2 ps (median), 77.2 ps  r27d, 4_1_tree
+gate's clock pin to its output                  24.0 ps (median)           r27f, 4_1_tree
+gate's output to its registers                  36.2 ps (median), 77.2 ps  r27f, 4_1_tree
                                                 at the 90th percentile
-all registers after the tree's stage            344.2 / 407.7 / 494.6 ps   r27d, 4_cts
+all registers after the tree's stage            355.0 / 403.6 / 470.6 ps   r27f, 4_cts
                                                 (min / median / max)
 =============================================== ========================== ==============
 
@@ -938,10 +940,10 @@ The flow builds the tree in these steps:
 
 * The gates are copied and each gets its buffer, and every gate is moved to the centre of its
   registers, ahead of the scan nets' repair, which then repairs the copies' enables too.
-* The register tree is built with the gates as sinks and no delay buffers.
+* The register tree is built with the gates as sinks, leaves of 12 sinks and no delay buffers.
 * Every clock net with a register or clock-gate pin over 55 ps of slew at SS has those pins split
-  by place into groups that span at most 30 um, each with a buffer of its own. In r27d this split
-  166 nets with 1,088 buffers, and 987 of the 1,037 gates' pins were among their loads.
+  by place into groups that span at most 30 um, each with a buffer of its own. In r27f this split
+  124 nets with 975 buffers.
 * A leaf of ungated registers that arrives more than 30 ps ahead of the gated registers' median
   gets a buffer in front of its registers, one a round, in at most four rounds.
 * The memories and then the port registers are hung on the tree. A port register more than
@@ -950,15 +952,16 @@ The flow builds the tree in these steps:
   median. Below a gate the only feed is the gate's own buffer, and groups hung there arrived a
   buffer later than before (r27b).
 
-The port registers then lie within 27.5 ps of their mean at SS and 27.2 ps at TT, against the
-specification's 45.5 ps (5% of the period), and the worst clock pin sees 45.6 ps of slew at TT
-(run r27d).
+The port registers then lie within 37.5 ps of their mean at SS, 29.3 ps at TT and 24.9 ps at
+FF, against the specification's 45.5 ps (5% of the period), and the worst clock pin sees
+44.5 ps of slew at TT (run r27f).
 
-The plan of about 300 ps at SS is not met. Levelling, which took 361 gates' clocks one buffer
+The plan of about 300 ps at SS is not met, and the registers' median stands at 403.6 ps (run
+r27f). Levelling, which took 361 gates' clocks one buffer
 nearer the root in r27b, left the registers' median where it was (411.4 against 407.7 ps
 without it in r27d), since the slow-pin step split about as many nets either way (161 and 166),
-and it is off for the slice. To reach 300 ps, a gate would need its clock about
-two levels above the leaves without the weight of its pin on a register leaf.
+and it is off for the slice. To reach 300 ps, a gate would need its clock about 100 ps earlier,
+two tree levels, without the weight of its pin on a register leaf.
 
 At the top, the slices' clock pins saw 199 to 285 ps and the top's registers about 694 ps at SS
 (trial r18d), so a slice latency of 700 ps left the slices' registers 200 to 290 ps after the

@@ -200,3 +200,4 @@ r27b,rpe_slice,cts,-347.6,-66264.8,-126.6,,,13882.2,59.4,81225,trial as r27a wit
 r27c,rpe_slice,cts,-391.4,-52741.7,-64.9,,,13867.5,59.4,81116,trial as r27b with port-register groups only where the feed comes 5 ps nearer the median (653 in 69 groups; 263 left); registers 346.0 to 493.1 ps at SS (median 411.4); port registers within 38.2 38.4 and 38.1 ps of their mean at SS TT and FF (none over 45.5); clock-pin slew 44.5 ps at TT; 3796 hold cells; hold -45.0 ps at FF; window 67.6%; 2801 tree buffers and no delay buffer
 r27d,rpe_slice,cts,-386.6,-64416.7,-54.6,,,13795.7,59.2,80543,trial as r27c without gate levelling (the committed setting): 166 nets split with 1088 buffers (987 gate pins among their loads); registers 344.2 to 494.6 ps at SS (median 407.7) and 257.8 to 383.2 ps at TT (median 304.5); port registers within 27.5 ps of their mean at SS and 27.2 ps at TT; clock-pin slew 45.6 ps at TT (61.0 ps at SS); 3348 hold cells; hold -40.4 ps at FF; window 67.5%; 2726 tree buffers and no delay buffer
 r27e,rpe_slice,cts,,,,,,,,,trial as r27d with the slow-pin groups' buffers fed from the net above the split net and that net's buffer removed: the same 166 nets split; ungated leaves padded toward 380.2 ps (379.4 in r27d); port registers 403.3 to 481.5 ps after their step (392.8 to 445.3 in r27d); stopped after the port step and not kept; its first start stopped on a missing instance since insert_buffer appends a number to the buffer name
+r27f,rpe_slice,cts,-404.6,-76179.6,-50.2,,,13739.3,59.0,79827,trial as r27d with the builder's leaves at 12 sinks in place of 20 (the committed setting): path depth 8 (7 in r27d); 124 nets split with 975 buffers (142 gate pins among their loads against 987); registers 355.0 to 470.6 ps at SS (median 403.6) and 262.8 to 357.7 ps at TT (median 301.2); port registers within 37.5 ps of their mean at SS and 29.3 ps at TT; clock-pin slew 44.5 ps at TT; 2488 hold cells; hold -27.2 ps at FF; window 67.0%; 2831 tree buffers and no delay buffer

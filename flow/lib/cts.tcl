@@ -272,7 +272,7 @@ if {[info exists cts_insertion_delay] && !$cts_insertion_delay} {
   lappend tree_options -no_insertion_delay
 }
 # With cts_gate_trees 0, the builder is given the clock ports' nets alone and builds no tree
-# below a gate, so that each gate drives its own group of registers.
+# below a gate, whose own buffer from the gate copies drives its registers.
 if {[info exists cts_gate_trees] && !$cts_gate_trees} {
   set roots {}
   foreach clock [all_clocks] {

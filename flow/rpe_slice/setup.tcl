@@ -46,7 +46,10 @@ set place_routability 1  ;# a trial global route of the placement overflowed in 
 # Setup repair is limited to the worst fifth of the failing endpoints while the RTL is
 # being retimed, because a full pass at -545 ps would run for hours.
 set cts_detached_masters $macros
-set cts_cluster_size 20
+# Leaves of 12 sinks, since a gate's clock pin takes 2.1 fF against a flop's 0.46 fF: with
+# leaves of 20, 987 of the 1,037 gates' pins stood on nets that the slow-pin step split, and
+# 142 with 12, which took the hold cells from 3,348 to 2,488 (runs r27d and r27f).
+set cts_cluster_size 12
 set cts_cluster_diameter 40  ;# clusters of 30 over 60 um left 335 ps of skew at the long leaves (run r09)
 set cts_balance_levels 1     ;# reported obsolete by the tool (CTS-0132), and so without effect
 set cts_ndr root_only
@@ -55,8 +58,8 @@ set cts_ndr root_only
 # 594 ps at SS in r18b). A gate with more than 24 registers is copied, one copy for each group
 # of them within 100 um, and every gate drives one buffer at the centre of its group and no
 # builder's tree: a widely spread gate's own tree took 150 to 190 ps (run r26d). The ungated
-# leaves are then delayed toward the gated registers, which arrive near 410 ps (run r27d: 344
-# to 495 ps at SS, setup -386.6 ps and 3,348 hold cells after the tree, against 341 to 539 ps,
+# leaves are then delayed toward the gated registers, which arrive near 400 ps (run r27f: 355
+# to 471 ps at SS, setup -404.6 ps and 2,488 hold cells after the tree, against 341 to 539 ps,
 # -412.8 ps and 5,145 in r26d).
 set cts_insertion_delay 0
 set cts_gate_copy_size 24
