@@ -9,13 +9,15 @@ and signals every completed message on a semaphore bus. It is implemented in ASA
 `u_slice0` to `u_slice3`) and one region-table partition (`rpe_region_table`), 52 SRAM macros in
 all.
 
-![rpe_region_table after routing](runs/rpe_region_table_route.png)
+![rpe_top after routing](runs/rpe_top_route.png)
 
-`rpe_region_table` after routing (run r07g): eight memories in two columns on the east side,
-logic and pins on the west edge. The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is routed alike),
-the routed top in `runs/rpe_top_route.png` (run r19e, five detailed passes; its M7 routes over the slices), the placed
-top in `runs/rpe_top_place.png` (run r12a) and the placed slice in
-`runs/rpe_slice_place.png` (run r06a).
+`rpe_top` after five detailed routing passes (run r19e): the four slices stacked on the west,
+the region table on the east, the ingress pins on the west edge and the write ports on the
+south edge. Its M7 routes run over the slices. This layout is not clean (47,861 router
+violations, see Status). The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is
+routed alike), the routed region table in `runs/rpe_region_table_route.png` (run r07g), the placed
+top in `runs/rpe_top_place.png` (run r12a) and the placed slice in `runs/rpe_slice_place.png`
+(run r06a).
 
 ## Targets and results
 
