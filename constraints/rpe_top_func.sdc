@@ -68,6 +68,14 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Lockup latches
+# Paths from the lockup latches are cut in this mode. Each latch drives only scan inputs: a
+# partition's scan_in pin, which inside the partition reaches the SI pin of one scan flop, or
+# the SI pin of the first flop of the top's own segment. With scan enable held low every scan
+# flop takes its D input, so nothing a latch launches is captured here. The shift mode times
+# these paths.
+set_false_path -from [get_cells u_lockup_*]
+
 # RESET
 # rst_n is asynchronous at the pin and feeds only the first stage of the reset synchronizer. It takes the
 # ordinary 40% input delay all the same, because without a clocked arrival that stage is an unconstrained endpoint.
