@@ -166,6 +166,9 @@ set clock_min_routing_layer M4
 # in the west strip came to 92% of its tracks with 0.2 and 0.15, and to 66% with these, where
 # M7 rose from 62% to 65% and setup on the global routes from -8,890.2 to -4,951.6 ps (trials
 # r20e and r20f). CUGR does not read region adjustments (the same routes in both).
+# With the clock nets routed first, CUGR's bottleneck is M2 at the west strip's edge. M2 at
+# 0.15 took the overflow from 17,052 to 15,025 but setup on the global routes from -4,489.8 to
+# -7,405.5 ps (runs r25d and r25e), so M2 stays at 0.3.
 set route_adjustments {M2 0.3 M3 0.5 M4 0.15 M5 0.35 M6 0.15 M7 0.15}
 # With 0.45 on M2 and 0.25 above, the global router was still removing overflow in the strips
 # after its first passes (run r12e), so the top goes on to detailed routing as the slice does.
@@ -176,6 +179,11 @@ set route_congestion_iterations 10
 # while M7 there stayed 12% used (run r13f). CUGR assigns layers as it routes: on the same tree
 # it put 9,834 route guides on M7 over the partitions against 445 (run r14a).
 set route_use_cugr 1
+# Clock nets are routed before the other nets and held as obstructions while those are routed
+# (see global_route.tcl). In one pass with the rest, CUGR's congestion passes rerouted them,
+# and the registers were clocked from 960 to 3,993 ps on the global routes, against 839 to
+# 1,296 ps with them first (runs r25a and r25d).
+set route_clocks_first 1
 set route_repair_timing 0  ;# repair on the global routes stalled, recomputing congested routes after every buffer (run r12e)
 
 # DETAILED ROUTING
