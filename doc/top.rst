@@ -455,6 +455,11 @@ that the RTL gives it. The latches are ``DLLx1_ASAP7_75t_L`` (transparent while 
 in ``rpe_lockup``, 16 per boundary, 96 in all. The partitions tie their scan outputs low in the RTL, so the RTL
 chains carry zeros.
 
+In the main mode the paths from the lockup latches are cut. Every latch drives only scan
+inputs, a partition's ``scan_in`` pin, which reaches the SI pin of one scan flop inside the
+partition, or the SI pin of the first flop of the top's own segment, and with ``scan_en`` held
+low no scan flop takes its SI input. The shift mode times these paths at the scan clock.
+
 Clock gates
 -----------
 
@@ -517,6 +522,18 @@ top, mean                    12 buffers a root    972.0 ps
 ``u_slice0`` to ``u_slice3`` 282.6 to 293.4 ps    982.4 to 993.2 ps
 ``u_region_table``           806.1 ps             986.4 ps
 ============================ ==================== ====================
+
+Clock routes
+~~~~~~~~~~~~
+
+The clock nets are routed before the other nets. Routed together with them, CUGR's later
+passes reroute the clock nets that overflow without their layers or their span: on r22d's
+tree the 1,123 clock nets took 85,775 um of route, 14,548 um of it on M2 and M3, and the
+registers were clocked from 960 to 3,993 ps at SS (run r25a). Alone they take 58,005 um on M4 to
+M7 without overflow. The global-route stage therefore routes them in a session of its own,
+holds their wires as obstructions while the other nets are routed, and takes their guides and
+parasitics from that session (``route_clocks_first``). On r25b's tree the registers are then
+clocked from 839 to 1,296 ps on the global routes, and hold there is -313.4 ps (run r25d).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -588,7 +605,9 @@ Every class has its target at the mean. An offset helps one side and costs the o
 the same 45.5 ps: an early register gains output setup and input hold and loses input setup and
 output hold, and only the outputs' setup and the inputs' hold are short at the tree (78 ps of
 setup at ``rx_credit``, 13 ps at ``wr1_bready``, and -163.2 ps of input hold, which repair
-leaves, in r22b). Two early targets were tried and are not kept:
+leaves, in r22b). Repair cannot meet that hold with delay: at the worst ``rx_data`` pin flop the
+path keeps 147.2 ps of setup against -167.9 ps of hold after one delay cell (r22d), so only an
+earlier clock at the flop meets both. Two early targets were tried and are not kept:
 
 * inputs 35 ps ahead of the mean, with twelve rounds of feed correction (r22c): the feeds did
   not settle, and 421 port registers stayed outside the window,

@@ -186,3 +186,9 @@ r22b,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22a with t
 r22c,rpe_top,cts,-571.4,-31384.9,-145.0,,,8131.3,85.5,47085,r22b with input registers 35 ps ahead of the mean and 12 feed-correction rounds: feeds of 23 groups changed in every round; 4087 hold cells; 421 port registers beyond the window; not kept and global route stopped
 r22d,rpe_top,grt,-5367.5,-3300656.8,-2907.8,20150,,8113.5,85.5,46928,r22b's flow as committed (0a7883c) run again: the same tree and global routes to the last figure
 r22e,rpe_top,cts,-577.5,-37510.7,-119.6,,,8099.0,85.5,46838,r22b with every port register 40 ps ahead of the mean: input hold -163.2 to -119.6 ps and output setup -70.5 to -20.6 ps but 818 port registers beyond 45.5 ps of the mean and the scan inputs' path into u_slice0 at -577.5 ps; 3888 hold cells; not kept and global route stopped
+r25a,rpe_top,grt,-5367.5,-3301646.5,-2907.8,20150,,8113.5,85.5,46928,r22d's tree routed again at four threads (TNS -3301.6 ns against the -3300.7 ns recorded for r22d and every other figure the same); the 1123 clock nets take 85775 um of route with 14548 um on M2 and M3 where alone they take 58005 um on M4 to M7; ingress entry leaves up to 8.8 times their own route; register clocks 960 to 3993 ps late at SS
+r25b,rpe_top,grt,-5505.9,-3035328.1,-2359.2,20397,,8110.2,85.5,46926,tree again from r20g's scan database with the lockup latches' paths cut in the main mode; tree -517.2 ps (rst_n's one-period bound since the scan inputs' -420.8 ps are gone) with TNS -3.77 ns and 3940 hold cells; input hold -163.5 ps after the tree
+r25c,rpe_top,grt,-5666.3,-2143684.7,-313.0,17478,,8113.5,85.5,46928,probes on r22d's global-route database without pin access; clock nets routed alone in a session of their own and held as obstructions while the other nets route (r25d's flow); a second global_route in one session gave 62225 with or without the obstructions; an incremental route after the clock pass reroutes in FastRoute and was stopped after 14 min; critical nets at 10% 24786 and -4935.3 ps; clocks from M5 22346 and from M6 25517; the clock NDR and -resistance_aware change nothing; with the clocks first M2 at 0.15 gave 14372 and -4877.3 ps and M2 at 0.15 with M4 at 0.05 gave 13297 and -6697.1 ps
+r25d,rpe_top,grt,-4489.8,-2479519.3,-313.4,17052,,8110.2,85.5,46926,r25b's tree with route_clocks_first (8 min 38 s): clock nets 58007 um on M4 to M7 and held as obstructions; register clocks 839 to 1296 ps late at SS (mean 998.3 ps); hold at FF -255.1 ps; worst paths pin_beat[155] into the FIFO entries; read_guides after the route dropped every signal net's guides (fixed in r25e)
+r25e,rpe_top,grt,-7405.5,-2250248.1,-313.3,15025,,8110.2,85.5,46926,r25d with M2 held back by 0.15 in place of 0.3 at CUGR's M2 bottleneck by the west strip: worst a scan link into beat_byte_en[31]_reg/SI and the worst signal path -6603.0 ps; M2 bins over 100% 27 and M4 135; not kept
+r25f,rpe_top,grt,-4489.8,-2479519.3,-313.4,17052,,8110.2,85.5,46926,r25d's flow as committed with the clock guides read before the other nets route (7 min 55 s): r25d's figures exactly; guides on all but 89 of 49331 signal nets; M2 bins over 100% 3 and M4 138 against 5 and 79 in r25a; west strip M3 60% and M5 60% of their tracks
