@@ -2,12 +2,13 @@ The top's global routes: clock nets routed first
 ================================================
 
 Run r25 looks for the cause of the clock nets' detours on the top's global routes and routes
-the clock nets ahead of the others. Every trial starts from r22d's tree (r20g's placement, the
-r18b and r18a views) and stops at global routing, with the stages run directly at four threads.
-The probes that decided between the ways of routing the clocks first ran the global-route
-stage's commands on r22d's global-route database without pin access, which reproduced the
-stage's figures exactly (20,150 of overflow, -5,367.5 ps). Figures are at SS unless named
-otherwise. No trial was routed in detail.
+the clock nets ahead of the others. All runs use r20g's placement and the r18b and r18a views
+and stop at global routing, with the stages run directly at four threads. r25a routes r22d's
+tree again, r25b builds the tree again from r22d's scan database with a constraint change,
+and r25d to r25f route r25b's tree. The probes that decided between the ways of routing the
+clocks first (r25c) ran the global-route stage's commands on r22d's global-route database
+without pin access, which reproduced the stage's figures exactly (20,150 of overflow,
+-5,367.5 ps). Figures are at SS unless named otherwise. No run was routed in detail.
 
 Cause
 -----
@@ -20,8 +21,8 @@ Routed alone, with every other net marked special so that the router passes it o
 other nets (r25a, r22d routed again) they take 85,775 um, of which 14,548 um run on M2 and
 M3. The ingress entries' leaves run up to 8.8 times their own route: ``clknet_leaf_27`` of
 ``g_entry[2]``, whose 20 registers lie within 90 um of each other, runs east to x 444 um and
-back along M2 and M4 (1,009 um against 115 um). The registers are then clocked from 960 to
-3,993 ps (late, at SS; 769 to 1,110 ps at the tree).
+back through M2 to M7 (1,009 um against 115 um). The registers are then clocked from 960 to
+3,993 ps (late, at SS).
 
 The stage's options do not reach this. With ``-critical_nets_percentage 10`` the clock nets
 still took 81,830 um (M2 and M3 14,919 um), with the clock layers at M5 or M6 and up they
@@ -37,9 +38,10 @@ the other nets are marked special and only the clock nets are routed. That sessi
 clock routes, their guides and their parasitics on those routes. The stage then draws each
 wire of the clock routes as an obstruction along the nearest track of its layer, marks the
 clock nets special, routes the other nets, and takes the obstructions away again. The clock
-nets' guides are read back from the clock pass, and their parasitics are joined to those of
-the other nets before both are read, because ``read_spef`` drops the parasitics of every net
-that its file does not name.
+nets' guides are read from the clock pass before the other nets are routed, because
+``read_guides`` replaces every net's guides, and their parasitics are joined to those of the
+other nets before both are read, because ``read_spef`` drops the parasitics of every net that
+its file does not name.
 
 Three simpler ways did not work (trials r25c):
 
@@ -56,8 +58,10 @@ Three simpler ways did not work (trials r25c):
 
 ::
 
-  [INFO FLW-0151] clock routes: 1123 nets, 15586 wires held as obstructions
-  Total wire overflow:   17478
+  [INFO FLW-0002] clock routes done at 387 s
+  [INFO FLW-0151] clock routes: 1123 nets, 15587 wires held as obstructions
+  Total wire overflow:   17052
+  [INFO FLW-0050] grt: -4489.8 ps worst slack, -2479519.3 ps TNS, 85.5% utilization
 
 Scan paths in the main mode
 ---------------------------
@@ -107,10 +111,10 @@ What the runs show
 Routed first, the clock nets keep their own routes (58,007 um, all on M4 to M7, in r25d), and
 the registers are clocked from 839 to 1,296 ps on the global routes (mean 998.3 ps) against
 960 to 3,993 ps before. Hold on the global routes went from -2,359.2 to -313.4 ps, TNS from
--3,035.3 to -2,479.5 ns and the overflow from 20,397 to 17,052. The worst setup is now set by
+-3,035.3 to -2,479.5 ns and the overflow from 20,397 to 17,052. The worst setup in r25d is set by
 signal nets of the ingress: ``u_ingress.pin_beat[155]_reg`` into its FIFO entries at
 -4,489.8 ps, six stages with one logic cell, where the wire from the pin flop to the entries
-detours around the west strip. The other nets take the detours that the clock nets took.
+detours around the west strip.
 
 CUGR's bottleneck after r25d is M2 at x 12 um, y 173 um, the west strip's edge. With M2 held
 back by 0.15 (r25e) the overflow fell to 15,025 and TNS to -2,250.2 ns, but the worst setup
@@ -129,8 +133,8 @@ r25e) and at the mouths at y 173 um.
 The worst setup after r25b's tree is the reset pin's bound: ``rst_n`` takes the 40% input
 delay counted from the mean register, about 982 ps late, under a one-period
 ``set_max_delay -ignore_clock_latency``, which drops the capture clock's latency but not the
-reference's. It reads -517.2 ps, and -528.0 ps on r22d's tree with the committed constraints;
-the r22 trials ran before the reset's input delay came in (1d91efd).
+reference's. It reads -517.2 ps, and -528.0 ps on r22d's tree with the constraints of
+16ce740. The r22 trials ran on a branch without the reset's input delay (1d91efd).
 
 The input flops' hold (-163.5 ps after the tree) is not skipped by the flow's hold repair but
 cannot be repaired with delay. At ``u_ingress.pin_beat[245]_reg`` on r22d's tree the repair
@@ -147,5 +151,12 @@ Not done
   nets routed first, the worst paths are signal nets of the ingress that detour around the
   west strip's congestion.
 - The input flops' hold was explained, not repaired, and ``rst_n``'s bound was not changed.
-- No trial was routed in detail, no sign-off run was made, and the clock routes' guides were
-  not checked by a detailed router.
+- The links of the top's own scan segment into SI pins are still timed in the main mode. The
+  lockup latches' cut does not cover them, and cutting every SI pin would reach the partitions
+  in flat timing, whose own constraints time their scan inputs.
+- An obstruction stands for a clock wire on one track of its layer. How CUGR weighs it against
+  a routed wire was judged only by the overflow (14,006 without the clock wires, 16,938 and
+  17,478 with them). The clock pass runs without timing: with the views and constraints read,
+  CUGR put 13,079 um of the clock routes on M2 and M3 even alone.
+- No run was routed in detail, no sign-off run was made, and the clock routes' guides were not
+  checked by a detailed router.
