@@ -161,15 +161,17 @@ set shift_hold_scan_only 1
 # Over the partitions only M7 is free, so the top's crossings run there.
 set min_routing_layer M2
 set clock_min_routing_layer M4
-# Half of M3 and 35% of M5 are held back. Only the west and middle strips fill those layers, and
+# 40% of M3 and 35% of M5 are held back. Only the west and middle strips fill those layers, and
 # the router took the spine's upright wires there rather than on M7 over the slices: M3 guides
-# in the west strip came to 92% of its tracks with 0.2 and 0.15, and to 66% with these, where
-# M7 rose from 62% to 65% and setup on the global routes from -8,890.2 to -4,951.6 ps (trials
-# r20e and r20f). CUGR does not read region adjustments (the same routes in both).
-# With the clock nets routed first, CUGR's bottleneck is M2 at the west strip's edge. M2 at
-# 0.15 took the overflow from 17,052 to 15,025 but setup on the global routes from -4,489.8 to
-# -7,405.5 ps (runs r25d and r25e), so M2 stays at 0.3.
-set route_adjustments {M2 0.3 M3 0.5 M4 0.15 M5 0.35 M6 0.15 M7 0.15}
+# in the west strip came to 92% of its tracks with 0.2 and 0.15, and to 66% with 0.5 and 0.35,
+# where M7 rose from 62% to 65% and setup on the global routes from -8,890.2 to -4,951.6 ps
+# (trials r20e and r20f). CUGR does not read region adjustments (the same routes in both).
+# With the clock nets routed first, M3 at 0.4 in place of 0.5 took the overflow from 17,052 to
+# 16,372 and setup on the global routes from -4,489.8 to -4,350.8 ps, with the west strip's M3
+# guides at 69% of its tracks (runs r25f and r25g). M2 at 0.15 took the overflow to 15,025 but
+# setup to -7,405.5 ps (run r25e), and M5 at 0.25 to 15,068 and -4,650.6 ps (a probe on the
+# database of r25f), so both stay.
+set route_adjustments {M2 0.3 M3 0.4 M4 0.15 M5 0.35 M6 0.15 M7 0.15}
 # With 0.45 on M2 and 0.25 above, the global router was still removing overflow in the strips
 # after its first passes (run r12e), so the top goes on to detailed routing as the slice does.
 set route_drop_ndr 1
