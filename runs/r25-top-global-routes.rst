@@ -5,7 +5,7 @@ Run r25 looks for the cause of the clock nets' detours on the top's global route
 the clock nets ahead of the others. All runs use r20g's placement and the r18b and r18a views
 and stop at global routing, with the stages run directly at four threads. r25a routes r22d's
 tree again, r25b builds the tree again from r22d's scan database with a constraint change,
-and r25d to r25f route r25b's tree. The probes that decided between the ways of routing the
+and r25d to r25g route r25b's tree. The probes that decided between the ways of routing the
 clocks first (r25c) ran the global-route stage's commands on r22d's global-route database
 without pin access, which reproduced the stage's figures exactly (20,150 of overflow,
 -5,367.5 ps). Figures are at SS unless named otherwise. No run was routed in detail.
@@ -80,26 +80,28 @@ budgets stay. Run r25b took the tree again from r22d's scan database with this c
 Results
 -------
 
-======================================= ============ ============ ============ ============
-figure                                  r25a (r22d)  r25b         r25d         r25e
-======================================= ============ ============ ============ ============
-setup after the tree                    -420.8       -517.2       (r25b)       (r25b)
-TNS after the tree (ns)                 -14.2        -3.8         (r25b)       (r25b)
-hold after the tree, SS and FF          -163.2,      -163.5,      (r25b)       (r25b)
+======================================= ============ ============ ============ ============ ============
+figure                                  r25a (r22d)  r25b         r25d, r25f   r25e         r25g
+======================================= ============ ============ ============ ============ ============
+setup after the tree                    -420.8       -517.2       (r25b)       (r25b)       (r25b)
+TNS after the tree (ns)                 -14.2        -3.8         (r25b)       (r25b)       (r25b)
+hold after the tree, SS and FF          -163.2,      -163.5,      (r25b)       (r25b)       (r25b)
                                         -124.4       -124.6
-CUGR overflow                           20,150       20,397       17,052       15,025
-setup on the global routes              -5,367.5     -5,505.9     -4,489.8     -7,405.5
-TNS on the global routes (ns)           -3,301.6     -3,035.3     -2,479.5     -2,250.2
-hold on the global routes, SS and FF    -2,907.8,    -2,359.2,    -313.4,      -313.3,
-                                        -2,806.5     -2,236.1     -255.1       -255.0
+CUGR overflow                           20,150       20,397       17,052       15,025       16,372
+setup on the global routes              -5,367.5     -5,505.9     -4,489.8     -7,405.5     -4,350.8
+TNS on the global routes (ns)           -3,301.6     -3,035.3     -2,479.5     -2,250.2     -2,002.4
+hold on the global routes, SS and FF    -2,907.8,    -2,359.2,    -313.4,      -313.3,      -313.4,
+                                        -2,806.5     -2,236.1     -255.1       -255.0       -255.1
 clock nets' route (um)                  85,775                    58,007
 register clocks on the global routes    960 to                    839 to
                                         3,993                     1,296
-M2 and M4 bins over 100%                5, 79                     3, 138       27, 135
-======================================= ============ ============ ============ ============
+west strip M3 guides, of its tracks     61%                       60%                       69%
+M2, M3 and M4 bins over 100%            5, 0, 79                  3, 0, 138    27, 0, 135   4, 1, 140
+======================================= ============ ============ ============ ============ ============
 
 Times in ps unless named, registers late at SS. r25d is r25b's tree with the clock nets
-routed first, and r25e is r25d with M2 held back by 0.15 in place of 0.3. The bins are
+routed first, r25e is r25d with M2 held back by 0.15 in place of 0.3, and r25g is r25f with
+M3 held back by 0.4 in place of 0.5, the committed flow. The bins are
 ``scripts/guide_demand.tcl``'s. In r25d the clock guides were read after the other nets were
 routed, which dropped every other net's guides. r25f is the committed flow, which reads them
 first: it gave r25d's figures exactly, with guides on all but 89 of the 49,331 other nets (as
@@ -124,9 +126,15 @@ worst path of r25e, ``u_miss.g_pending[3].stored_page[7]_reg`` into the SI pin o
 ``beat_byte_en[31]_reg``, is a link of the top's own scan segment, which the main mode still
 times although no scan flop takes SI there.
 
+Holding back less of M3 (r25g) gave the west strip's nets more room there: its M3 guides rose
+from 60% to 69% of the tracks with a single bin over 100%, the overflow fell to 16,372, setup
+on the global routes to -4,350.8 ps and TNS to -2,002.4 ns. On r25f's database M5 at 0.25 in
+place of 0.35 gave 15,068 of overflow but -4,650.6 ps, and both changes together 15,227 and
+-5,914.8 ps, so M5 stays.
+
 With the clock nets first, M4 carries more of the congestion: its bins over 100% went from 79
 (r25a) to 138 (r25f), the south strip's M4 guides from 69% to 72% of its tracks and the west
-strip's M5 from 55% to 60%, while its M3 stayed at 60%. The clock nets alone put 28,783 um on
+strip's M5 from 55% to 60%, while its M3 went from 61% to 60%. The clock nets alone put 28,783 um on
 M4. The hottest bins are M4 in the south strip (x 75 to 330 um, up to 139% of the tracks in
 r25e) and at the mouths at y 173 um.
 
@@ -147,9 +155,10 @@ earlier) meets both.
 Not done
 --------
 
-- The overflow is not zero and setup on the global routes is far from -45 ps. With the clock
-  nets routed first, the worst paths are signal nets of the ingress that detour around the
-  west strip's congestion.
+- The overflow is not zero (16,372) and setup on the global routes (-4,350.8 ps) is far from
+  -45 ps. With the clock nets routed first, the worst paths are signal nets of the ingress
+  that detour around the west strip's congestion, and M4's bins in the south strip are the
+  hottest. A placement that gives the FIFO and the south strip room was not tried.
 - The input flops' hold was explained, not repaired, and ``rst_n``'s bound was not changed.
 - The links of the top's own scan segment into SI pins are still timed in the main mode. The
   lockup latches' cut does not cover them, and cutting every SI pin would reach the partitions

@@ -192,3 +192,4 @@ r25c,rpe_top,grt,-5666.3,-2143684.7,-313.0,17478,,8113.5,85.5,46928,probes on r2
 r25d,rpe_top,grt,-4489.8,-2479519.3,-313.4,17052,,8110.2,85.5,46926,r25b's tree with route_clocks_first (8 min 38 s): clock nets 58007 um on M4 to M7 and held as obstructions; register clocks 839 to 1296 ps late at SS (mean 998.3 ps); hold at FF -255.1 ps; worst paths pin_beat[155] into the FIFO entries; read_guides after the route dropped every signal net's guides (fixed in r25e)
 r25e,rpe_top,grt,-7405.5,-2250248.1,-313.3,15025,,8110.2,85.5,46926,r25d with M2 held back by 0.15 in place of 0.3 at CUGR's M2 bottleneck by the west strip: worst a scan link into beat_byte_en[31]_reg/SI and the worst signal path -6603.0 ps; M2 bins over 100% 27 and M4 135; not kept
 r25f,rpe_top,grt,-4489.8,-2479519.3,-313.4,17052,,8110.2,85.5,46926,r25d's flow as committed with the clock guides read before the other nets route (7 min 55 s): r25d's figures exactly; guides on all but 89 of 49331 signal nets; M2 bins over 100% 3 and M4 138 against 5 and 79 in r25a; west strip M3 60% and M5 60% of their tracks
+r25g,rpe_top,grt,-4350.8,-2002433.6,-313.4,16372,,8110.2,85.5,46926,r25f with M3 held back by 0.4 in place of 0.5 (7 min 46 s) as its probe on r25f's database gave to the last figure; west strip M3 guides 69% of its tracks (60% in r25f) with one M3 bin over 100% and M4 140; probes on the same database with M5 at 0.25 gave 15068 and -4650.6 ps and with both 15227 and -5914.8 ps

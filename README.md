@@ -116,15 +116,16 @@ every level is at full size and passes its bench, coverage and mutant bars. The 
   tree (-420.8 ps), the input flops' hold reads -163.2 ps, 423 of the 2,066 port registers
   stand beyond 45.5 ps of the mean, and on the global routes the clock nets' detours set the
   timing (the top's registers at 907 to 3,783 ps, -5,367.5 ps of setup).
-- The top's clock nets are routed before its other nets (runs r25a to r25f,
+- The top's clock nets are routed before its other nets (runs r25a to r25g,
   `runs/r25-top-global-routes.rst`). Routed with the rest, CUGR's congestion passes took them
   off their layers and across the die (85,775 um of route against 58,005 um alone). Routed in a
   session of their own and held as obstructions, they clock the registers from 839 to 1,296 ps
-  on the global routes, hold there goes from -2,359.2 to -313.4 ps and the overflow from 20,397
-  to 17,052 (r25d). The worst setup on the global routes, -4,489.8 ps, is now set by signal
-  nets of the ingress that detour around the west strip. The main mode no longer times the
-  lockup latches' scan paths, and the worst setup after the tree is `rst_n`'s one-period bound
-  (-517.2 ps), which counts the mean register's latency in its input delay.
+  on the global routes, and hold there goes from -2,359.2 to -313.4 ps (r25d). With M3 then
+  held back by 0.4 in place of 0.5, the overflow is 16,372 (20,397 before) and setup on the
+  global routes -4,350.8 ps (r25g), set by signal nets of the ingress that detour around the
+  west strip. The main mode no longer times the lockup latches' scan paths, and the worst
+  setup after the tree is `rst_n`'s one-period bound (-517.2 ps), which counts the mean
+  register's latency in its input delay.
 - Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
   parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
   (`make project-checks`, `runs/r19-flat-timing.txt`): they fail, as the top's detoured routes
