@@ -10,8 +10,10 @@ flat_env = FLAT_RUNS=$(SIGNOFF_RUNS) THREADS=$(FLAT_THREADS)
 flat_timing = $(flat_env) FLAT_OUT=$(PROJECT_CHECKS)/flat scripts/flat_run.sh scripts/flat_timing.tcl timing
 clock_tree = $(flat_env) FLAT_OUT=$(PROJECT_CHECKS)/flat scripts/flat_run.sh scripts/clock_tree_report.tcl clock_tree
 check_targets = openroad -python -no_splash scripts/check_targets.py --build $(BUILD) --runs $(SIGNOFF_RUNS)
+LOCKUP_DB ?= $(BUILD)/rpe_top/final.odb
+check_lockup_loads = CHECK_DB=$(LOCKUP_DB) openroad -no_init -exit scripts/check_lockup_loads.tcl
 
-.PHONY: flat-timing clock-tree check-targets project-checks
+.PHONY: flat-timing clock-tree check-targets check-lockup-loads project-checks
 flat-timing:
 	$(flat_timing)
 
@@ -21,12 +23,16 @@ clock-tree:
 check-targets:
 	$(check_targets)
 
+check-lockup-loads:
+	$(check_lockup_loads)
+
 # Every check runs, and the target fails at the end if any of them failed.
 project-checks:
 	status=0; \
 	$(flat_timing) || status=1; \
 	$(clock_tree) || status=1; \
 	$(check_targets) || status=1; \
+	$(check_lockup_loads) || status=1; \
 	exit $$status
 
 # DEVELOPMENT RUNS
@@ -71,5 +77,7 @@ project-checks-bad-input:
 	  scripts/flat_run.sh scripts/clock_tree_report.tcl clock_tree,^FAIL .*clock-path slew at most)
 	$(call expect_failure,check_targets_ir_over,openroad -python -no_splash scripts/check_targets.py --targets ir \
 	  --runs tests/cases/check_targets/ir_over,^MISS .*IR drop.*3.130%)
+	$(call expect_failure,check_lockup_loads,env CHECK_VERILOG=tests/cases/lockup_loads/bad.v CHECK_TOP=lockup_bad \
+	  openroad -no_init -exit scripts/check_lockup_loads.tcl,^FAIL u_lockup_bad reaches u_data_flop/D)
 	$(call expect_failure,check_targets_ir_missing,openroad -python -no_splash scripts/check_targets.py --targets ir \
 	  --runs tests/cases/check_targets/ir_missing,^MISS .*cannot measure)

@@ -73,7 +73,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # partition's scan_in pin, which inside the partition reaches the SI pin of one scan flop, or
 # the SI pin of the first flop of the top's own segment. With scan enable held low every scan
 # flop takes its D input, so nothing a latch launches is captured here. The shift mode times
-# these paths.
+# these paths. scripts/check_lockup_loads.tcl (make check-lockup-loads, part of make
+# project-checks) traces every latch's loads and fails on any that is not a scan input.
 set_false_path -from [get_cells u_lockup_*]
 
 # RESET

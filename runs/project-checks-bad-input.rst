@@ -5,7 +5,8 @@ The project's own checks cover what signoff does not judge: flat timing across t
 (``scripts/flat_timing.tcl``), the clock tree across the hierarchy
 (``scripts/clock_tree_report.tcl``), both run for every mode and corner by
 ``scripts/flat_run.sh``, and the floorplan, threshold-voltage and IR-drop targets
-(``scripts/check_targets.py``). Each was run once on a bad input from ``tests/cases`` and failed
+(``scripts/check_targets.py``), and the loads of the top's lockup latches
+(``scripts/check_lockup_loads.tcl``). Each was run once on a bad input from ``tests/cases`` and failed
 as it should. The runs are repeated by ``make project-checks-bad-input``, which passes only when
 every check fails with the line that names the fault.
 
@@ -27,6 +28,9 @@ target check        ``tests/cases/check_targets/ir_over``: report    top and wor
 target check        ``tests/cases/check_targets/ir_missing``: a      a drop that cannot be measured is a miss
                     slice report without ``ir_drop_pct`` and no
                     region table report
+lockup loads        ``tests/cases/lockup_loads/bad.v``: a lockup     a latch that reaches a D pin through a
+                    latch whose buffered output feeds a scan flop's  buffer, which the main mode's cut of the
+                    SI pin and a plain flop's D pin                  lockup latches' paths would hide
 flat timing         the default inputs before any level has a        a missing netlist stops every session
                     signoff run (``make flat-timing``)
 =================== ================================================ =============================================
