@@ -57,114 +57,46 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 12c6d06, with changes since for reports (fcdcf71, and the slice's stall in 27e0d5f, 923d9e0 and 88ad9d4, its placement in b2336b0 and f29ce8a; see `doc/verification.rst`), and
-every level is at full size and passes its bench, coverage and mutant bars. The second pass
-(run r13, `runs/r13-second-pass.rst`) builds every level from the frozen RTL.
+Not signed off. RTL freeze was declared at commit 12c6d06; the slice's RTL has changed since for
+timing, each change citing its report (runs r21, r23 and r24). The figures below name their runs,
+whose records are in `runs/`, and come from commit f6990ce and earlier.
 
-- The slice's rotator, tracker and write-out queue were retimed on the RTL since, with the same
-  cycles at the ports (run r21, `runs/r21-slice-retime.rst`). Placed at SS the slice reads
-  -341.5 ps in place of -620.3 ps (r16j), and its worst paths now run from the queue's count
-  through the stall decode. No later stage was built from this RTL.
-- The region table is signed off on the slice's clock plan: its whole sign-off run ends
-  SIGNOFF PASS with +5.54 ps of setup and +3.27 ps of hold (run r28g, commit 15853ff,
-  `runs/r28-region-table-clock-plan.rst`). Its gates hang on the register tree without a
-  delay buffer, and sign-off puts the register mean at 156.7 ps at SS, against 181.1 ps on
-  the earlier tree that passed in r16a, r17a and r18a. The slow view gives the top 152.0 ps
-  in place of 180.4 ps, and the top was not built again on it.
-- The retime and the stall copies were merged and placed again (run r24,
-  `runs/r24-slice-placed-timing.rst`). Electrical repair now works on wires estimated after the
-  port registers are pulled to their pins, and the queue's selects, its read pointer, the side
-  buffer's merge kind, the sweep's room and an index compare of the write-combining buffer were
-  copied or registered a cycle ahead, with the same cycles at the ports. Placed at SS the slice
-  reads -563.5 ps (TNS -33.86 ns) in place of -601.5 ps on the merged RTL, and read -253.7 ps
-  before the index compare (r24d), as global placement moved. No later stage was built from this
-  RTL.
-- The slice is routed and streamed with its views on the merged tree changes (run r18b,
-  `runs/r18-slice-tree-route-and-top.rst`): gate levelling, port registers held to their
-  median and HB hold cells (5,463 hold cells; 13,534 in r17b). 20 detailed passes leave 69
-  router violations (120 in r17b), all over the write-combining tag table, and it reads
-  -655.2 ps of setup and -260.5 ps of hold at SS at sign-off. Its whole sign-off run is OPEN,
-  20 checks passed and the other seven (routing, ir, drc, lvs with 5 shorts, slack, clocks,
-  electrical) open. All but ir stand on their rows in `signoff/pending`, and ir's 0.999% is
-  within the partition's share of 1.0% that followed. A routing ECO stage
-  (`flow/lib/eco_route.tcl`) was tried on it and stopped: the router's first pass covered the
-  whole die again, so the stage runs only where a level sets `route_eco 1`, and none does.
-  A trial that holds every other net as fixed metal (`scripts/eco_route_held.tcl`, runs
-  r19a to r19d, `runs/r19-held-eco-and-top-passes.rst`) rerouted 50 to 2,910 nets and left
-  1,701 to 53,030 violations: among the held neighbours the rerouted nets find no clean way
-  to their pins. The tag table's window holds cells over 75.3% of its area (50.8% beside
-  it), 225 of them repair_design's long-wire buffers.
-  The registers' clocks arrive near 700 ps behind an eleven-buffer delay chain, and the
-  routed clock nets on M2 and M3 make the latest 170 ps later than on M4 to M6 (trial r18c).
-- The top is routed and streamed on the r18b slice views (run r18e, record
-  `runs/r18-slice-tree-route-and-top.rst`), dirty: with the slices fed from the clock port it
-  needs 5,747 hold cells, its global routes overflow by 34,662, in the west strip and at the
-  west end of the south strip (`scripts/guide_demand.tcl`). Its whole sign-off run of r18e,
-  alone on the machine, was stopped by the kernel with the sign-off process at 47.8 GB after
-  37 minutes, as r14b's, r15b's and r17h's were, after 19 checks passed and electrical,
-  slack, clocks and ir were open on their rows. Run r19e (`runs/r19-held-eco-and-top-passes.rst`)
-  routed it again with five detailed passes in place of one: 47,861 router violations with
-  16,679 shorts (109,210 and 33,856 after one pass), -11,205.0 ps of setup and -2,441.2 ps of
-  hold extracted at SS. Its whole sign-off run ends SIGNOFF OPEN (1 h 51 min, 24.6 GB at
-  most, 21 checks passed; routing, drc, lvs with 430 shorts, slack, ir, clocks, electrical
-  and levels open on their rows in `signoff/pending`), the top's first whole run with a
-  report. Its lvs traced the partitions to their pins without checking inside them, so the
-  earlier belief that it traced the slices' layouts was wrong.
-- The top's floorplan was tried five ways up to global routing (runs r20a to r20f,
-  `runs/r20-top-floorplan-trials.rst`). Grouping the ingress pins and their FIFO bits at the
-  mouths of the beat strips raised CUGR's overflow from 34,662 to between 75,409 and 127,901,
-  and holding the spine flops over their beat pins left the spine's wires in the west strip.
-  The write-port pins that no slice pin feeds now stand west of `wo_grant`, and M3 and M5 are
-  held back at global routing, which brings the west strip's M3 guides from 92% to 66% of its
-  tracks and setup on the global routes from -11,515.0 ps (r19e) to -4,951.6 ps (r20f),
-  commit 214fb3b. The top was built again on them up to global routing (r20g, the same
-  figures), and is not yet routed in detail. The flow's stage summaries count their SLVT
-  share over the cells that the target check counts, without fillers, decaps and taps: 10.8% for
-  r18b's final slice, where the summary had read 70.6% with its fillers.
-- The top's tree brings its registers to the partitions' register arrival, which it reads
-  from their slow views (runs r22a to r22e, `runs/r22-top-clock-plan.rst`, commits caf3060
-  and 0a7883c). On r20g's placement the hold cells after the tree fall from 5,742 to 3,940,
-  the spine and the write-out meet setup after the tree, and CUGR's overflow falls from
-  44,415 to 20,150. The scan inputs' paths into the slices now set the worst setup after the
-  tree (-420.8 ps), the input flops' hold reads -163.2 ps, 423 of the 2,066 port registers
-  stand beyond 45.5 ps of the mean, and on the global routes the clock nets' detours set the
-  timing (the top's registers at 907 to 3,783 ps, -5,367.5 ps of setup).
-- The top's clock nets are routed before its other nets (runs r25a to r25g,
-  `runs/r25-top-global-routes.rst`). Routed with the rest, CUGR's congestion passes took them
-  off their layers and across the die (85,775 um of route against 58,005 um alone). Routed in a
-  session of their own and held as obstructions, they clock the registers from 839 to 1,296 ps
-  on the global routes, and hold there goes from -2,359.2 to -313.4 ps (r25d). With M3 then
-  held back by 0.4 in place of 0.5, the overflow is 16,372 (20,397 before) and setup on the
-  global routes -4,350.8 ps (r25g), set by signal nets of the ingress that detour around the
-  west strip. The main mode no longer times the lockup latches' scan paths, and the worst
-  setup after the tree is `rst_n`'s one-period bound (-517.2 ps), which counts the mean
-  register's latency in its input delay.
-- Flat timing and the clock-tree report across the hierarchy ran on the sign-off netlists and
-  parasitics of all three levels, in both modes at SS and FF, on r18a, r18b and r19e
-  (`make project-checks`, `runs/r19-flat-timing.txt`): they fail, as the top's detoured routes
-  make them fail (its register clocks arrive from 603.4 to 3,496.2 ps at SS). The target
-  check (`runs/r19-target-check.txt`) passes utilization, channels, outline and SLVT, and
-  misses the summed IR drop (228.649%).
-- Revision B, the ECO that moves the semaphore pins to the east edge at the 50% and 45% port
-  budgets (`doc/eco.rst`), was tried on r19e's top (run r29c, `runs/r29-eco-revision-b.rst`):
-  138 cells changed (0.28% of 48,683), `equiv`, `rtl` and `frozen` pass on
-  `signoff/rpe_top_eco.toml`, `sem_ready` misses by 16.6 ps on placement estimates, and the
-  changed nets have global routes only; their held-net detailed route has not yet written a
-  database (r29b to r29f).
+Closed:
 
-The top's lockup latches now match the RTL (`equiv` and `rtl` pass), hold repair uses delay
-cells (5,507 hold cells after the tree, 12,915 in r14b), and the next pass's tree (committed,
-tried in a scratch run r15c) needs 3,460 and brings the port registers' clocks within 800 to
-877 ps. For the channels, global routing now has M2 for wires and the write ports' gates and
-the decoder's packet copy are placed out of the channels (runs r16b to r16e,
-`runs/r16-region-table-signoff-and-channels.rst`): on r15b's tree the global routes' wire
-overflow falls from 374,138 to 32,097. The top was laid out with these changes in r17h,
-and the slice still needs a clean route so that its own drc and lvs pass.
+- The region table signs off on the slice's clock plan: its whole sign-off run ends SIGNOFF PASS
+  with +5.54 ps of setup and +3.27 ps of hold (run r28g, commit 15853ff).
+- On the current RTL every level passes its bench (14 of 14 on the slice and the top with the
+  frozen-hold cases of `test=holds`, 13 of 13 on the region table), 100% line and branch coverage
+  and its mutant bars; the Murphi models pass and find every seeded fault, and the four-state
+  simulation has no unknown control output (f29ce8a and 001caef).
+- Revision B's stage (`make eco-b-rpe_top`, `doc/eco.rst`) runs on revision A's routed top
+  through global routing: the semaphore pins on the east edge, 138 cells changed (0.28% of
+  48,683), and `equiv`, `rtl` and `frozen` pass on `signoff/rpe_top_eco.toml` (runs r29c and
+  r29g).
 
-`WRITE_QUEUE_DEPTH` is 4, the least depth that sustains one line per cycle now that the slice
-decides its freeze a cycle ahead without the grant (run r23, `runs/r23-slice-stall-copies.rst`).
+Open (the slice, the top and the design-level items stand in `signoff/pending` with their
+figures):
 
-The specification's limits were revised after the frozen RTL's synthesis (`doc/spec.rst`):
+- Slice. The stall is decided a cycle ahead in 13 register copies (`WRITE_QUEUE_DEPTH` 4), and the
+  rotator, the tracker and the queue are retimed. It places at -563.5 ps at SS against the
+  -45 ps bar (r24e). Its new tree has no delay chain and copies each widely spread clock gate at
+  its registers: registers at 355 to 471 ps at SS, port registers within 37.5 ps, 2,488 hold
+  cells (r27f, on the older netlist). It is not yet routed on this RTL, and its last routed layout
+  (r18b) is OPEN with 69 router violations over the write-combining tag table.
+- Top. Its tree brings its registers to the partitions' register arrival read from their slow
+  views (r22b, 3,940 hold cells against 5,742). CUGR's overflow is 16,372 and setup on the global
+  routes -4,350.8 ps with the clock nets routed first (r25g), against the bar of no overflow and
+  -45 ps, and the worst setup after the tree is `rst_n`'s one-period bound (-517.2 ps), which
+  counts the mean register's latency in its input delay. It is not routed on this tree, and its
+  last routed layout (r19e) is OPEN with 47,861 router violations.
+- Two alternating messages whose lines share write-combining indexes take 66 cycles per packet
+  against 65 (design review R22).
+- Flat timing and the summed IR drop fail on the last routed layouts (r18a, r18b, r19e;
+  `runs/r19-flat-timing.txt`, `runs/r19-target-check.txt`).
+- Revision B: the detailed route of its 251 changed nets reaches no violation but has not written
+  a database (r29b to r29f), and `sem_ready` misses by 16.6 ps on placement estimates.
+
+### Limits revised after the first synthesis
 
 - The planned cells follow the frozen RTL's synthesis (run r13, commit 5555f7a): 68,500 for a
   slice, 34,000 for the top's own logic and 3,200 for the region table, 311,200 in all. The
@@ -173,7 +105,7 @@ The specification's limits were revised after the frozen RTL's synthesis (`doc/s
 - The static drop is shared as 2.0% for the top and 1.0% for each partition, in place of 2.5%
   and 0.5%. The routed slice measured 0.999% from its 14 supply pin shapes on M6 (r13g, r17b
   and r18b), and the top's own drop was estimated at about 2.0%. The summed target stays at
-  3%. The slice's r18b drop is within its new share by 0.001 points.
+  3%.
 - Each level's outline is a sign-off goal on its die area: at most 35,400 um2 for the slice,
   18,300 um2 for the region table and 200,000 um2 for the top. The last whole runs meet them.
 
