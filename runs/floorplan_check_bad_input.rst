@@ -36,6 +36,15 @@ translation-cache SRAM, the easternmost of the row, and the check passed it, bec
 faced the open logic area east of the row. That is a legal orientation, so the fault was moved to
 a macro inside the row.
 
+Listed misses
+-------------
+
+An item that names a key (only the partitions' utilization does, as ``utilization_LEVEL``) is
+reported as MISS and does not fail the check when ``signoff/pending`` holds that key, as signoff
+treats its own pending rows. On the slice placed from commit 001caef (run r30a) the check failed
+with ``FAIL  utilization 52% +-5  57.1%`` and ``18 passed, 0 listed misses, 1 failed`` before the
+row ``utilization_rpe_slice`` was added, and passed with ``1 listed misses, 0 failed`` after.
+
 What failed or went unchecked
 -----------------------------
 

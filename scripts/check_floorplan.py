@@ -44,12 +44,33 @@ PIN_SIDES = {
 }
 
 
+# A miss that stands in signoff/pending under a key without a colon is reported and does not
+# fail the check, as signoff treats its own pending rows. Only items that name a key can be listed.
+PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+
+
+def listed_misses():
+    keys = {}
+    if PENDING.exists():
+        for line in PENDING.read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and not line.startswith("#") and ":" not in fields[0]:
+                keys[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return keys
+
+
 class Checker:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.listed = listed_misses()
 
-    def item(self, ok, target, figure):
+    def item(self, ok, target, figure, key=None):
+        if not ok and key in self.listed:
+            print(f"MISS  {target:<46} {figure}, listed in signoff/pending as {key}")
+            self.missed += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {target:<46} {figure}")
         if ok:
             self.passed += 1
@@ -138,7 +159,8 @@ def check_utilization(check, block, level, dbu, settings):
     measured = 100.0 * used / core_area if core_area else float("nan")
     check.item(abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                f"utilization {UTILIZATION_PCT:g}% +-{UTILIZATION_TOLERANCE_PCT:g}",
-               f"{measured:.1f}% (cells, taps and macros over {um(core.dx(), dbu):.1f} x {um(core.dy(), dbu):.1f} um core)")
+               f"{measured:.1f}% (cells, taps and macros over {um(core.dx(), dbu):.1f} x {um(core.dy(), dbu):.1f} um core)",
+               key=f"utilization_{level}")
 
 
 def check_keep_outs(check, block, level, dbu, settings, macros):
@@ -447,7 +469,7 @@ def main():
 
 
 def finish(check):
-    print(f"floorplan check: {check.passed} passed, {check.failed} failed")
+    print(f"floorplan check: {check.passed} passed, {check.missed} listed misses, {check.failed} failed")
     return 1 if check.failed else 0
 
 

@@ -17,7 +17,7 @@ south edge. Its M7 routes run over the slices. This layout is not clean (47,861 
 violations, see Status). The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is
 routed alike), the routed region table in `runs/rpe_region_table_route.png` (run r07g), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in `runs/rpe_slice_place.png`
-(run r06a).
+(run r30a, the current RTL).
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -563.5 ps, TNS -33.86 ns; -253.7 ps before the registered index compare (r24d), -601.5 ps on the merged RTL with the pulled port registers unrepaired (r24a), -1,133.7 ps in r23c | r24e, f29ce8a (`runs/r24-slice-placed-timing.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -142.3 ps, TNS -2.43 ns (-157.0 ps in r17h, -50.7 ps in r13e) | r20g, 214fb3b |
-| starting utilization, partitions | 52% | slice 54.1%, region table 52.5% | r18b, r18a (`runs/r19-target-check.txt`), 6bc9e92 |
+| starting utilization, partitions | 52% | slice 57.1% after placement on the current RTL, a miss listed in `signoff/pending` (54.1% in r18b); region table 52.5% | r30a, 001caef; r18a (`runs/r19-target-check.txt`), 6bc9e92 |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | IR drop, rpe_slice | at most 1.0% | 0.999% on VDD and 0.951% on VSS | r18b, 3d96911 |
 | IR drop, top and worst partition added | at most 3% (2.0% for the top and 1.0% for each partition) | 228.649%: the top's VSS at 227.65% through supply shorts (14.445% on VDD) and the slice's 0.999% (`runs/r19-target-check.txt`) | r19e, r18b, 6474499 |
