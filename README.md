@@ -38,7 +38,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,192 | r13a, 5555f7a |
 | synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,805 with buffers | r13e, 5555f7a |
 | total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 323,000 (4 x 71,429 from r24e with r13's other levels) | r13a, r13e, 5555f7a; r24e, f29ce8a |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -563.5 ps, TNS -33.86 ns; -253.7 ps before the registered index compare (r24d), -601.5 ps on the merged RTL with the pulled port registers unrepaired (r24a), -1,133.7 ps in r23c | r24e, f29ce8a (`runs/r24-slice-placed-timing.rst`) |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -578.8 ps, TNS -33.72 ns (-563.5 ps in r24e at four threads, -620.3 ps in r16j) | r30a, 001caef (`runs/r30-slice-merged-build.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
 | placed WNS at SS, rpe_top | no worse than -45 ps | -142.3 ps, TNS -2.43 ns (-157.0 ps in r17h, -50.7 ps in r13e) | r20g, 214fb3b |
 | starting utilization, partitions | 52% | slice 57.1% after placement on the current RTL, a miss listed in `signoff/pending` (54.1% in r18b); region table 52.5% | r30a, 001caef; r18a (`runs/r19-target-check.txt`), 6bc9e92 |
@@ -78,8 +78,9 @@ Open (the slice, the top and the design-level items stand in `signoff/pending` w
 figures):
 
 - Slice. The stall is decided a cycle ahead in 13 register copies (`WRITE_QUEUE_DEPTH` 4), and the
-  rotator, the tracker and the queue are retimed. It places at -563.5 ps at SS against the
-  -45 ps bar (r24e). Its new tree has no delay chain and copies each widely spread clock gate at
+  rotator, the tracker and the queue are retimed. It places at -578.8 ps at SS against the
+  -45 ps bar (r30a), reads -500.4 ps after the tree with 2,725 hold cells, and overflows by 1,641 on
+  the global routes (r30c). Its new tree has no delay chain and copies each widely spread clock gate at
   its registers: registers at 355 to 471 ps at SS, port registers within 37.5 ps, 2,488 hold
   cells (r27f, on the older netlist). It is not yet routed on this RTL, and its last routed layout
   (r18b) is OPEN with 69 router violations over the write-combining tag table.
