@@ -235,6 +235,7 @@ module rpe_slice #(
   logic         sweep_match;
   logic         sweep_active;
   logic [5:0]   sweep_entry;
+  logic [63:0]  query_select;
   logic [8:0]   entry_count;
   logic         clear;
   logic [5:0]   clear_entry;
@@ -697,7 +698,7 @@ module rpe_slice #(
     .clear       (clear),
     .clear_entry (clear_entry),
     .clear_select (clear_select),
-    .query_entry (sweep_entry),
+    .query_select (query_select),
     .query_count (entry_count)
   );
 
@@ -755,6 +756,7 @@ module rpe_slice #(
     .sweep_match       (sweep_match),
     .sweep_active      (sweep_active),
     .sweep_entry       (sweep_entry),
+    .query_select      (query_select),
     .entry_count       (entry_count),
     .clear             (clear),
     .clear_entry       (clear_entry),

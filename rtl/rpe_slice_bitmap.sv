@@ -17,7 +17,7 @@ module rpe_slice_bitmap (
   input  logic        clear,
   input  logic [5:0]  clear_entry,
   input  logic [63:0] clear_select,          // one-hot clear_entry
-  input  logic [5:0]  query_entry,
+  input  logic [63:0] query_select,          // one-hot, held for a cycle before the count is used
   output logic [8:0]  query_count
 );
 
@@ -40,7 +40,6 @@ module rpe_slice_bitmap (
   logic [7:0]   s5_last_packet;
   logic         s5_row_valid;
   logic         s5_clk;
-  logic [63:0]  query_select;                // one-hot query_entry
   logic [7:0]   query_selected;
   logic [7:0]   query_packet;
   logic [255:0] row_old;
@@ -151,12 +150,7 @@ module rpe_slice_bitmap (
     assign last_packet[e] = packet;
   end
 
-  // The queried entry stays the same for several cycles, so its select and its count are
-  // registered one after the other.
-  always_ff @(posedge clk) begin
-    query_select <= 64'd1 << query_entry;
-  end
-
+  // QUERY
   always_comb begin
     query_selected = '0;
     for (int e = 0; e < 64; e++) begin

@@ -40,6 +40,7 @@ module rpe_slice_former (
   logic [7:0]   residual_packet;
   logic         residual_last;
   logic [31:0]  residual_next_offset;        // offset that a contiguous beat must carry
+  logic         residual_wraps;              // that offset would pass 2^32
   logic [21:0]  residual_line;
   logic [5:0]   residual_set;
   logic         residual_beyond;
@@ -81,7 +82,8 @@ module rpe_slice_former (
                               && (entry_control[k][41:10] == residual_next_offset);
   end
 
-  assign contiguous = residual_valid && !residual_end && ((entry_contiguous & head_select) != 3'd0);
+  assign contiguous = residual_valid && !residual_end && !residual_wraps
+                   && ((entry_contiguous & head_select) != 3'd0);
   assign slot_flush = residual_valid && (residual_end || (head_valid && !contiguous));
   assign beat_slot  = head_valid && !slot_flush;
   assign slot_valid = slot_flush || beat_slot;
@@ -122,7 +124,8 @@ module rpe_slice_former (
   assign spill_line = head_offset[27:6] + 22'd1;
 
   // A spill past line 2^22 - 1 lies beyond every region, so it is marked like an offset with bits
-  // [31:28] set and never looked up.
+  // [31:28] set and never looked up. A beat whose offset is 64 higher only modulo 2^32 does not
+  // continue the residual, which then leaves alone and keeps its own beyond flag.
   always_ff @(posedge residual_clk) begin
     residual_end         <= head_end;
     residual_entry       <= head_entry;
@@ -130,6 +133,7 @@ module rpe_slice_former (
     residual_packet      <= head_packet;
     residual_last        <= head_last;
     residual_next_offset <= head_offset + 32'd64;
+    residual_wraps       <= (head_offset[31:6] == 26'h3ffffff);
     residual_line        <= spill_line;
     residual_set         <= spill_line[15:10] ^ head_region[5:0];
     residual_beyond      <= head_beyond || (head_offset[27:6] == 22'h3fffff);

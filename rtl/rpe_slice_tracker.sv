@@ -1,4 +1,4 @@
-// Outstanding-write counters, completion sequence and done events of the slice.
+// Outstanding-write counters, completion sweeps and done events of the slice.
 module rpe_slice_tracker (
   input  logic        clk,
   input  logic [5:0]  rst_n,                // counters by quarter, inputs, flags
@@ -29,6 +29,7 @@ module rpe_slice_tracker (
   output logic        sweep_match,
   output logic        sweep_active,
   output logic [5:0]  sweep_entry,
+  output logic [63:0] query_select,         // one-hot entry whose count is read
   input  logic [8:0]  entry_count,
   output logic        clear,
   output logic [5:0]  clear_entry,
@@ -48,16 +49,14 @@ module rpe_slice_tracker (
   input  logic        done_ack
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     MATCH,
-    SWEEP,
-    DRAIN,
-    READY
+    SWEEP
   } state_t;
 
   state_t      state;
-  logic [5:0]  message;
+  logic [5:0]  message;                      // message being swept
   logic [63:0] message_bit;                  // one-hot message
 
   // counts applied one cycle after the line moved
@@ -108,9 +107,24 @@ module rpe_slice_tracker (
   logic [63:0] pick_bit;                     // one-hot entry taken next
   logic        any_above;
   logic [5:0]  pick;
-  logic        message_busy;
+  logic        take;
+  logic        sweep_done;
 
-  logic        message_error;                // error flag of the message, one cycle late
+  logic [63:0] swept;                        // swept, waiting for its counter
+  logic [63:0] evict_bit;                    // one-hot owner of the S5 eviction
+  logic [63:0] ready;                        // swept and drained
+  logic [63:0] ready_above;
+  logic [63:0] ready_first;
+  logic [63:0] ready_first_above;
+  logic [63:0] ready_pick_bit;
+  logic [5:0]  ready_pick;
+  logic        ready_any;
+  logic        choose;
+  logic        chosen_valid;                 // an entry is chosen for the done registers
+  logic        chosen_settled;               // its count and error flag are registered
+  logic [5:0]  chosen;
+  logic [63:0] chosen_bit;                   // one-hot chosen
+  logic        chosen_error;
   logic        stray_pending;
   logic [5:0]  stray_entry;
   logic        load_completion;
@@ -242,7 +256,7 @@ module rpe_slice_tracker (
       complete_flag <= '0;
     end else begin
       for (int e = 0; e < 64; e++) begin
-        if (clear && message_bit[e]) begin
+        if (clear && chosen_bit[e]) begin
           error_flag[e] <= 1'b0;
         end else if ((error_mark_q && error_bit_q[e])
                   || (counter_down[e] && resp_error_p)) begin
@@ -251,7 +265,7 @@ module rpe_slice_tracker (
 
         if (complete_valid && (complete_entry == 6'(e))) begin
           complete_flag[e] <= 1'b1;
-        end else if ((state == IDLE) && pick_bit[e]) begin
+        end else if (take && pick_bit[e]) begin
           complete_flag[e] <= 1'b0;
         end
       end
@@ -285,13 +299,11 @@ module rpe_slice_tracker (
     end
   end
 
-  // COMPLETION SEQUENCE
-  // The sweep starts once the message's last slot has left S6. The event waits until every line of
-  // the message has been swept and counted, and every count has returned to zero.
-  assign message_busy = ((counter_busy & message_bit) != '0)
-                     || (pending_s4 && (pending_s4_entry == message))
-                     || (pending_side && (pending_side_entry == message))
-                     || (s5_evict && (s5_evict_owner == message));
+  // COMPLETION SWEEP
+  // One message at a time is swept once its last slot has left S6. The next message is taken in
+  // the cycle that a sweep ends.
+  assign sweep_done = (state == SWEEP) && !sweep_pending && !sweep_inflight;
+  assign take       = ((state == IDLE) || sweep_done) && (complete_flag != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n[5]) begin
@@ -299,57 +311,124 @@ module rpe_slice_tracker (
       message     <= 6'd63;
       message_bit <= 64'd1 << 63;
     end else begin
-      case (state)
-        IDLE: begin
-          if (complete_flag != '0) begin
-            state       <= MATCH;
-            message     <= pick;
-            message_bit <= pick_bit;
-          end
-        end
-        MATCH: begin
-          state <= SWEEP;
-        end
-        SWEEP: begin
-          if (!sweep_pending && !sweep_inflight) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (!message_busy) begin
-            state <= READY;
-          end
-        end
-        READY: begin
-          if (load_completion) begin
+      if (take) begin
+        state       <= MATCH;
+        message     <= pick;
+        message_bit <= pick_bit;
+      end else begin
+        case (state)
+          IDLE: begin
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+          MATCH: begin
+            state <= SWEEP;
+          end
+          SWEEP: begin
+            if (sweep_done) begin
+              state <= IDLE;
+            end
+          end
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
     end
-  end
-
-  // The message is fixed from MATCH to READY, and its flag settles while it drains, because a
-  // response that sets it also keeps the counter busy in the same cycle.
-  always_ff @(posedge clk) begin
-    message_error <= ((error_flag & message_bit) != '0);
   end
 
   assign sweep_match  = (state == MATCH);
   assign sweep_active = (state == SWEEP);
   assign sweep_entry  = message;
+
+  // DRAIN
+  // A swept message is ready once its counter is zero, with no count of it in the count register
+  // and no eviction of its line in S5. Nothing counts for it after that, so the flag is registered.
+  always_comb begin
+    evict_bit = s5_evict ? (64'd1 << s5_evict_owner) : 64'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n[5]) begin
+      swept <= '0;
+      ready <= '0;
+    end else begin
+      for (int e = 0; e < 64; e++) begin
+        if (sweep_done && message_bit[e]) begin
+          swept[e] <= 1'b1;
+        end else if (clear && chosen_bit[e]) begin
+          swept[e] <= 1'b0;
+        end
+        ready[e] <= swept[e] && !(clear && chosen_bit[e]) && !counter_busy[e] && !s4_up[e]
+                 && !side_up[e] && !evict_bit[e];
+      end
+    end
+  end
+
+  // DONE PICK
+  // Round robin among the ready entries from the entry after the last one chosen. The chosen
+  // entry's count is read from the bitmap and its error flag registered in the next cycle, and
+  // the done registers load in the cycle after.
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      ready_above[e] = ready[e] && !(chosen_valid && chosen_bit[e]) && (6'(e) > chosen);
+    end
+    for (int e = 0; e < 64; e++) begin
+      ready_first[e]       = ready[e] && !(chosen_valid && chosen_bit[e]);
+      ready_first_above[e] = ready_above[e];
+      for (int lower = 0; lower < e; lower++) begin
+        ready_first[e]       = ready_first[e] && !(ready[lower] && !(chosen_valid && chosen_bit[lower]));
+        ready_first_above[e] = ready_first_above[e] && !ready_above[lower];
+      end
+    end
+  end
+
+  assign ready_any      = (ready_first != '0);
+  assign ready_pick_bit = (ready_above != '0) ? ready_first_above : ready_first;
+
+  always_comb begin
+    ready_pick = 6'd0;
+    for (int e = 0; e < 64; e++) begin
+      ready_pick = ready_pick | (6'(e) & {6{ready_pick_bit[e]}});
+    end
+  end
+
+  assign choose = ready_any && (!chosen_valid || load_completion);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n[5]) begin
+      chosen_valid   <= 1'b0;
+      chosen_settled <= 1'b0;
+      chosen         <= 6'd63;
+      chosen_bit     <= 64'd1 << 63;
+    end else begin
+      if (choose) begin
+        chosen_valid   <= 1'b1;
+        chosen_settled <= 1'b0;
+        chosen         <= ready_pick;
+        chosen_bit     <= ready_pick_bit;
+      end else if (load_completion) begin
+        chosen_valid   <= 1'b0;
+        chosen_settled <= 1'b0;
+      end else begin
+        chosen_settled <= chosen_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen_error <= ((error_flag & chosen_bit) != '0);
+  end
+
+  assign query_select = chosen_bit;
   assign clear        = load_completion;
-  assign clear_entry  = message;
-  assign clear_select = message_bit;
+  assign clear_entry  = chosen;
+  assign clear_select = chosen_bit;
 
   // DONE EVENTS
   // A completion goes ahead of a waiting response event. Response events that come while one is
   // waiting are merged into it.
-  assign load_completion = !done_held && (state == READY);
-  assign load_stray      = !done_held && (state != READY) && stray_pending;
+  assign load_completion = !done_held && chosen_settled;
+  assign load_stray      = !done_held && !chosen_settled && stray_pending;
   assign load_done       = load_completion || load_stray;
 
   always_ff @(posedge clk) begin
@@ -375,9 +454,9 @@ module rpe_slice_tracker (
 
   always_ff @(posedge done_clk) begin
     done_kind  <= load_stray;
-    done_entry <= load_stray ? stray_entry : message;
+    done_entry <= load_stray ? stray_entry : chosen;
     done_count <= load_stray ? 9'd0 : entry_count;
-    done_error <= load_stray ? 1'b0 : message_error;
+    done_error <= load_stray ? 1'b0 : chosen_error;
   end
 
   // The acknowledge is used in its own cycle, so the event falls on the next edge. The port
@@ -405,13 +484,19 @@ module rpe_slice_tracker (
     if (rst_n[5]) begin
       assert (!(done_ack && !done_held));
       assert (message_bit == (64'd1 << message));
+      assert (chosen_bit == (64'd1 << chosen));
+      assert (!chosen_valid || swept[chosen]);
+      assert (!chosen_settled || chosen_valid);
+      assert ((swept & complete_flag) == '0);
+      assert (!((state != IDLE) && swept[message]));
+      assert (!(complete_valid && swept[complete_entry]));
+      assert (!(error_mark && swept[error_entry]));
       assert (done_valid == done_held);
       assert (({1'b0, total} + {8'd0, pending_sum}) <= 10'd256);
       assert (!pending_s4 || pending_s4_bit == (64'd1 << pending_s4_entry));
       assert (!pending_side || pending_side_bit == (64'd1 << pending_side_entry));
       assert (resp_bit_p == (resp_valid_p ? (64'd1 << resp_entry_p) : 64'd0));
       assert (!(complete_valid && complete_flag[complete_entry]));
-      assert (!(error_mark && clear && (error_entry == message)));
       assert (!(error_mark && (state != IDLE) && (error_entry == message)));
       for (int e = 0; e < 64; e++) begin
         assert (counter[e] <= 9'd256);
