@@ -155,9 +155,9 @@ Writing the models needed the rules below. Each is proposed for the specificatio
 #. The freeze is decided one cycle ahead and held in a flop. The grant of that cycle is not known
    in time, so the queue is counted with the line that the grant may pop and with the line
    pushed in the cycle. The total is counted without the cycle's response in the same way.
-#. The freeze at 256 outstanding writes stops S0 to S6 and the sweep. It is free of deadlock
-   only because the limit exceeds the write-combining lines plus the lines in S5 and S6
-   (128 + 2 < 256). With a smaller limit every counted line can be inside the slice when the
+#. The freeze at more than 250 writes outstanding stops S0 to S6 and the sweep. It is free of
+   deadlock only because the limit exceeds the write-combining lines plus the lines in S5 and S6
+   (128 + 2 < 250). With a smaller limit every counted line can be inside the slice when the
    freeze takes hold, and no response ever comes.
 #. A slot held in S1 re-reads its set in every cycle that it does not move. In a frozen cycle the
    packet-end slot in S5 re-reads its bitmap row and a buffer reader in S5 re-reads its line.

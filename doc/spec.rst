@@ -102,9 +102,11 @@ Reset
 ``rst_n`` is asynchronous and active low at the top pin. It passes the two-flop synchronizer
 (``rpe_sync``) and then a reset register in the top for each level: one for the top's own logic
 and one for each partition. Each level registers its reset once more (the partitions in a flop
-beside their ``rst_n`` pin, so the pin keeps the ordinary 80% budget) and drives its control flops
-from that register through a buffer tree that has the whole cycle. Every flop with a reset uses
-it as a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+beside their ``rst_n`` pin, so the pin keeps the ordinary 80% budget). The top and the region
+table drive their control flops from that register through a buffer tree that has the whole
+cycle. A slice registers it again into a copy for each group of control flops, and each copy is
+placed among its own loads. Every flop with a reset uses it as a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one.
 
 ================================ ============================================================
 edge after ``rst_n`` changes     register that takes the new value
@@ -113,12 +115,16 @@ edge after ``rst_n`` changes     register that takes the new value
 2                                synchronizer output
 3                                reset registers of the top, one for each level
 4                                local reset register of each level
-5                                every control flop at every level (cleared, or released)
+5                                control flops of the top and the region table (cleared, or
+                                 released), reset copies of each slice
+6                                control flops of each slice
 ================================ ============================================================
 
-All levels therefore enter and leave reset on the same edge, and a handshake between two levels
-is cleared at both ends at once. Control state (valids, counters, pointers, state machines) is
-cleared. Data flops and SRAMs are not, since the valid state of every SRAM is held in flops.
+The slices follow one edge later. In the cycle between edges 5 and 6 the registers that drive
+a slice's inputs, in the top and the region table, already hold their reset values, and a
+slice's ``wo_count`` is zero when it leaves reset. Control state (valids, counters, pointers,
+state machines) is cleared. Data flops and SRAMs are not, since the valid state of every SRAM is
+held in flops.
 
 A clock-gated control flop must see the reset too. The enable of every clock gate that feeds
 control flops is therefore on while reset is asserted, or is computed from flops that the reset
@@ -132,8 +138,8 @@ The minimum length of a reset pulse is 8 cycles of a running ``clk``. It is long
   input flops, the FIFO, the spine register, the slice skid and stages S0 to S6, the region
   table's lookup stages, the port buffers and the completion writer), because each valid is reset
   directly and not shifted out.
-* The credit, AXI, semaphore and partition handshakes are held by flops on both sides, which are
-  all cleared on the same edge.
+* The credit, AXI and semaphore handshakes are held by flops on both sides, which are cleared
+  together. A handshake with a slice is cleared at the top's end one edge before the slice's.
 * The remaining edges cover a chain of up to six clock gates whose enables come from cleared
   flops.
 
@@ -219,9 +225,9 @@ S6     write-combining write-back, or the line to the write-out queue
 ====== =========================================================================================
 
 The hit check runs on the registered row, out of the SRAM's read cycle. There are two stalls,
-both from flops. A miss holds S0 to S4 until its answer. A full write-out queue, or 256 writes
-outstanding in the slice, freezes S0 to S6 and the completion sweep. Both are decided one cycle
-ahead and registered, and the queue is then counted without the pop of the cycle before.
+both from flops. A miss holds S0 to S4 until its answer. A full write-out queue, or more than 250
+writes outstanding in the slice, freezes S0 to S6 and the completion sweep. Both are decided one
+cycle ahead and registered, and the queue is then counted without the pop of the cycle before.
 
 Region table
 ~~~~~~~~~~~~

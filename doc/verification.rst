@@ -57,7 +57,7 @@ Writes (interface sections Write ports and Where requests meet):
   ``wstrb`` never zero.
 * Every strobed byte is expected, carries the expected value, belongs to the message named by
   ``awid`` and is written once. A write therefore never mixes the bytes of two messages.
-* Per slice, at most 256 writes are outstanding on the ports (the architecture's freeze limit).
+* Per slice, at most 256 writes are outstanding on the ports.
 * ``awvalid``, ``wvalid`` and ``sem_valid`` stay high with stable payload until accepted
   (concurrent assertions).
 
@@ -116,9 +116,10 @@ nothing more.
 * A message that completes while a configuration packet changes the semaphore base may use any
   base in force between its last beat and its semaphore. The same holds for error events of
   cause 2.
-* When the residual slot of an unaligned beat has no enabled byte and fails translation, the
-  message may report either status, since the interface does not say whether such a slot
-  exists. The beat's own slot always exists, so its failure always marks the message.
+* The interface gives a slot to every line that a beat's 64 byte positions reach, whatever its
+  byte enables, so a failed residual slot without an enabled byte marks its message in error.
+  The bench is looser here. It accepts either status for such a message and holds only the
+  beat's own slot and slots with an enabled byte to the rule.
 * A read of a descriptor not written since reset checks the valid bit only, because reset is
   specified to make descriptors invalid, not to clear their other fields.
 * The top's units and the region table are in reset within five edges after ``rst_n`` falls
