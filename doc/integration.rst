@@ -21,15 +21,18 @@ What the block needs from the chip
 * Configuration packets are sent only between packets, after the ``rx_end`` beat of every packet
   that has started.
 * A message number is used again only after its semaphore has been seen.
-* The page list is written before any region uses it, since reset does not initialize it.
+* After every reset the page list is written before any region uses it, since reset does not
+  initialize it.
 * The semaphore base is set before traffic. It is zero after reset.
 * For one beat per cycle, the transport engine turns a returned credit into a beat within 5
   cycles (the derivation is in the specification, under the ingress FIFO). A slower sender is
   correct but does not reach full rate.
 
 The semaphore bus may be held off for as long as the chip needs. Completions then wait in the
-slices, and placement goes on. Long periods of AXI ``ready`` low stop the stream through the
-credits, and no byte is lost.
+slices, and placement goes on. A configuration packet that gives an answer (a read, or an
+unknown opcode) stops steering until its answer enters the completion writer's two-entry output
+buffer, which completions share, so a held semaphore bus can stop placement at such a packet.
+Long periods of AXI ``ready`` low stop the stream through the credits, and no byte is lost.
 
 Clock and reset
 ---------------

@@ -73,9 +73,9 @@ owns an 8-entry FIFO. Once its reset has ended and the region table has finished
 initialization, the block raises ``rx_credit`` for eight cycles, one credit each, and then for
 one cycle each time a beat leaves the FIFO. The sender adds one for every cycle with
 ``rx_credit`` high and sends a beat, with ``rx_valid`` high for one cycle, only while its count is
-above zero. The block keeps its own count of the credits it has given out and ignores
-``rx_valid`` while that count is zero, so a beat sent during or right after reset is dropped and
-nothing else happens.
+above zero. A credit may be used in the cycle in which ``rx_credit`` returns it. The block keeps
+its own count of the credits it has given out and ignores ``rx_valid`` while that count is zero,
+so a beat sent during or right after reset is dropped and nothing else happens.
 
 Beat fields and slots
 ~~~~~~~~~~~~~~~~~~~~~
@@ -95,8 +95,8 @@ fails as beyond the region.
 
 Rules for the sender:
 
-* Beats of different messages may be interleaved in any way. Interleaving two packets on one
-  slice costs a flush slot at each switch but changes no result.
+* Beats of different packets may be interleaved in any way, including packets of one message.
+  Interleaving two packets on one slice costs a flush slot at each switch but changes no result.
 * A configuration packet is sent only where no packet is open, that is, after the ``rx_end``
   beat of every packet that has started.
 * Every beat of a packet carries the same message, region, packet index and ``rx_last``.
@@ -265,8 +265,8 @@ and then resumes. So every beat ahead of the packet uses the old tables and ever
 the new ones. A write of a descriptor or page-list entry also invalidates every slice's
 translation cache, as opcode 0x06 does. Writes already translated may still be in flight, and
 their messages complete normally. After reset every descriptor reads as zero.
-The page list is not initialized by reset, so an entry never written reads as an unknown value,
-and it must be written before use.
+The page list is not initialized by reset, so an entry not written since the last reset reads as
+an unknown value, and it must be written before use.
 
 Reset
 -----
@@ -323,7 +323,10 @@ Where requests meet
      - the semaphore waits until the last slot has left the slice pipeline, every line of the
        message has been swept out of the write-combining buffer and every write has its response
    * - a semaphore back-pressured for long
-     - completions wait in their slices; placement goes on
+     - completions wait in their slices; placement goes on. A configuration packet that gives an
+       answer (a read, or an unknown opcode) stops steering until its answer enters the
+       completion writer's two-entry output buffer, which completions share, so a held
+       semaphore bus can stop placement at such a packet
    * - AXI ready low for long
      - the slice freezes when its write-out queue is full; no byte is lost
    * - a set-base packet against messages that completed before it
@@ -419,6 +422,12 @@ top connects slice ``s`` to ``u_slice<s>``.
 The top grants ``wo_grant`` only where the occupancy less its previous grant is above zero, and
 loads the granted head on the next edge. The slice must take every beat that arrives while or
 after it raises ``beat_hold``, because up to two beats are already on their way.
+
+The top drives ``fill_valid`` at least 3 cycles after ``miss_valid``, ``done_ack`` at least one
+cycle after ``done_valid`` rises and ``resp_valid`` at least 5 cycles after the ``wo_grant`` of
+its write. A response with no write outstanding can come in any cycle. A beat of an entry
+reaches the slice's pins at least 4 cycles after the ``done_ack`` of that entry's completion.
+``invalidate`` comes only while the slice shows ``idle`` and has no miss outstanding.
 
 ``rpe_region_table``
 ~~~~~~~~~~~~~~~~~~~~
