@@ -120,9 +120,9 @@ edge after ``rst_n`` changes     register that takes the new value
 6                                control flops of each slice
 ================================ ============================================================
 
-The slices follow one edge later. In the cycle between edges 5 and 6 the registers that drive
-a slice's inputs, in the top and the region table, already hold their reset values, and a
-slice's ``wo_count`` is zero when it leaves reset. Control state (valids, counters, pointers,
+The slices follow one edge later. In the cycle between edges 5 and 6 the valid, grant,
+acknowledge and invalidate inputs of every slice are already driven low by cleared registers of
+the top and the region table, and a slice's ``wo_count`` is zero when it leaves reset. Control state (valids, counters, pointers,
 state machines) is cleared. Data flops and SRAMs are not, since the valid state of every SRAM is
 held in flops.
 
