@@ -225,6 +225,7 @@ early: $(addprefix place-,$(PARTITIONS)) synth-rpe_top
 	signoff run signoff/rpe_slice.toml --early $(BUILD)/rpe_slice/3_place.odb
 	signoff run signoff/rpe_region_table.toml --early $(BUILD)/rpe_region_table/3_place.odb
 	signoff run signoff/rpe_top.toml --early $(BUILD)/rpe_top/1_synth.v
+	signoff run signoff/rpe_top_eco.toml --early $(BUILD)/rpe_top/1_synth.v --out $(BUILD)/signoff/rpe_top_eco.early
 
 .PHONY: clean-%
 clean-%:

@@ -15,7 +15,7 @@ CI_STEPS := lock \
   coverage-rpe_slice coverage-rpe_region_table coverage-rpe_top \
   four-state project-checks-bad-input \
   flow-rpe_slice \
-  early-rpe_slice early-rpe_region_table early-rpe_top \
+  early-rpe_slice early-rpe_region_table early-rpe_top early-rpe_top_eco \
   floorplan-check-rpe_slice \
   model-tests
 
@@ -63,6 +63,12 @@ ci-early-%:
 	@database=$(patsubst $*:%,%,$(filter $*:%,$(CI_EARLY_FROM))); \
 	case $$database in *.odb) $(MAKE) --no-print-directory place-$* ;; *) $(MAKE) --no-print-directory synth-$* ;; esac && \
 	signoff run signoff/$*.toml --early $$database -j $(CI_JOBS) --out $(CI_OUT)/$*.early
+
+# Revision B reads revision A's constraints with its own semaphore budget: the two files are
+# compared, and revision B's configuration judges them on the top's netlist.
+ci-early-rpe_top_eco:
+	$(MAKE) --no-print-directory synth-rpe_top check-eco-constraints
+	signoff run signoff/rpe_top_eco.toml --early $(BUILD)/rpe_top/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/rpe_top_eco.early
 
 ci-floorplan-check-%:
 	$(MAKE) --no-print-directory place-$*

@@ -12,8 +12,9 @@ clock_tree = $(flat_env) FLAT_OUT=$(PROJECT_CHECKS)/flat scripts/flat_run.sh scr
 check_targets = openroad -python -no_splash scripts/check_targets.py --build $(BUILD) --runs $(SIGNOFF_RUNS)
 LOCKUP_DB ?= $(BUILD)/rpe_top/final.odb
 check_lockup_loads = CHECK_DB=$(LOCKUP_DB) openroad -no_init -exit scripts/check_lockup_loads.tcl
+check_eco_constraints = tclsh scripts/check_eco_constraints.tcl constraints/rpe_top_func.sdc constraints/rpe_top_eco_func.sdc
 
-.PHONY: flat-timing clock-tree check-targets check-lockup-loads project-checks
+.PHONY: flat-timing clock-tree check-targets check-lockup-loads check-eco-constraints project-checks
 flat-timing:
 	$(flat_timing)
 
@@ -26,6 +27,9 @@ check-targets:
 check-lockup-loads:
 	$(check_lockup_loads)
 
+check-eco-constraints:
+	$(check_eco_constraints)
+
 # Every check runs, and the target fails at the end if any of them failed.
 project-checks:
 	status=0; \
@@ -33,6 +37,7 @@ project-checks:
 	$(clock_tree) || status=1; \
 	$(check_targets) || status=1; \
 	$(check_lockup_loads) || status=1; \
+	$(check_eco_constraints) || status=1; \
 	exit $$status
 
 # DEVELOPMENT RUNS
@@ -79,5 +84,7 @@ project-checks-bad-input:
 	  --runs tests/cases/check_targets/ir_over,^MISS .*IR drop.*3.130%)
 	$(call expect_failure,check_lockup_loads,env CHECK_VERILOG=tests/cases/lockup_loads/bad.v CHECK_TOP=lockup_bad \
 	  openroad -no_init -exit scripts/check_lockup_loads.tcl,^FAIL u_lockup_bad reaches u_data_flop/D)
+	$(call expect_failure,check_eco_constraints,tclsh scripts/check_eco_constraints.tcl constraints/rpe_top_func.sdc \
+	  tests/cases/eco_constraints/rpe_top_eco_func_stale.sdc,^FAIL constraint .* differs)
 	$(call expect_failure,check_targets_ir_missing,openroad -python -no_splash scripts/check_targets.py --targets ir \
 	  --runs tests/cases/check_targets/ir_missing,^MISS .*cannot measure)

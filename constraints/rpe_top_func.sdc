@@ -39,10 +39,8 @@ set_output_delay {*}$outside -min 0 [get_ports rx_credit]
 
 # Write ports
 # Closed to the ECO revision's 50% from the start, tighter than this revision's 40%, so the
-# ECO needs no change on these ports. WRITE_PORT_PCT overrides it.
-set write_pct 50
-if {[info exists ::env(WRITE_PORT_PCT)]} { set write_pct $::env(WRITE_PORT_PCT) }
-set write_outside [expr {$write_pct / 100.0 * $period}]
+# ECO needs no change on these ports.
+set write_outside [expr {0.50 * $period}]
 set write_outputs [get_ports {wr*_awvalid wr*_awaddr* wr*_awlen* wr*_awsize* wr*_awburst* wr*_awid* wr*_wvalid wr*_wdata* wr*_wstrb* wr*_wlast wr*_bready}]
 set_output_delay {*}$outside -max $write_outside $write_outputs
 set_output_delay {*}$outside -min 0 $write_outputs
@@ -51,9 +49,9 @@ set_input_delay {*}$outside -max $write_outside $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
 
 # Semaphore bus
-# The ECO revision budgets it at 45% by setting SEMAPHORE_PCT.
+# The ECO revision's constraints set ::eco_semaphore_pct to 45 and then read this file.
 set semaphore_pct 40
-if {[info exists ::env(SEMAPHORE_PCT)]} { set semaphore_pct $::env(SEMAPHORE_PCT) }
+if {[info exists ::eco_semaphore_pct]} { set semaphore_pct $::eco_semaphore_pct }
 set semaphore_outside [expr {$semaphore_pct / 100.0 * $period}]
 set semaphore_outputs [get_ports {sem_valid sem_address* sem_increment* sem_status*}]
 set_output_delay {*}$outside -max $semaphore_outside $semaphore_outputs

@@ -17,15 +17,21 @@ item                             revision A                        revision B
                                  of the north-east corner, M5      north-east corner, M4
 write ports ``wr0_*``, ``wr1_*`` 40% outside, constrained at 50%   50% outside
 semaphore bus ``sem_*``          40% outside                       45% outside
-func constraints                 ``constraints/rpe_top_func.sdc``  ``constraints/rpe_top_eco_func.sdc``
+func constraints                 ``constraints/rpe_top_func.sdc``  ``constraints/rpe_top_eco_func.sdc``,
+                                                                   which sets the semaphore budget and
+                                                                   reads revision A's file
 shift constraints                ``constraints/rpe_top_shift.sdc`` the same file
 sign-off configuration           ``signoff/rpe_top.toml``          ``signoff/rpe_top_eco.toml``
 ================================ ================================= =====================================
 
 The pins keep revision A's order and pitch (0.192 um), counted towards the corner, and stand on
 the east edge from y 326.2 to 351.4 um. The write ports were constrained at 50% in
-revision A already, so their constraints are the same in both files. The function does not
-change, so revision B has no RTL or test change and no patch in ``eco/``.
+revision A already. Revision B's main-mode file sets the semaphore budget to 45% and reads
+revision A's file, so every other constraint and exception is the same in both, the input delay
+of ``rst_n`` and the lockup latches' false path among them. ``make check-eco-constraints``
+(``scripts/check_eco_constraints.tcl``) records the constraint commands of both files and fails
+on any difference beyond the four semaphore port delays. The function does not change, so
+revision B has no RTL or test change and no patch in ``eco/``.
 
 Frozen are the clock tree, the macros, the partition outlines and placements, and the power
 grid. No flop is added or removed, and at most 4% of the cells of the top, and of each
@@ -132,8 +138,9 @@ the two levels take every register and every SRAM pin as a comparison point.
 Sign-off results of revision B
 ------------------------------
 
-Only these ran, on run r29c's layout and again on r29g's, which the committed target made with
-the same changes (``runs/r29-eco-revision-b.rst``):
+The layout checks ran on run r29c's layout and again on r29g's, which the committed target made
+with the same changes (``runs/r29-eco-revision-b.rst``). The constraint checks ran on the
+current constraints. Nothing else ran:
 
 ================================================= =====================================================
 check                                             result
@@ -143,6 +150,11 @@ check                                             result
 ``frozen``                                        pass, 8 of 8 items: ports, logic, clock tree,
                                                   outline and the wires of V7, M8, V8 and M9
 ``make check-eco-b``                              pass, 5 of 5 items
+``--early`` (lock, sdc, constrained, exceptions)  pass on the top's synthesized netlist, 38 of 38
+                                                  items, 7 exceptions over 20 endpoints, also a
+                                                  CI step (COMMIT_ECO_SDC)
+``make check-eco-constraints``                    pass: 33 commands, the same apart from the
+                                                  semaphore delays at 45%
 worst semaphore slack at SS, placement estimates  -16.6 ps at ``sem_ready`` (-63.6 ps with revision
                                                   A's layout under the same constraints)
 ================================================= =====================================================

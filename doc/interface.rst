@@ -322,6 +322,8 @@ Where requests meet
    * - completion against the sweep and write responses
      - the semaphore waits until the last slot has left the slice pipeline, every line of the
        message has been swept out of the write-combining buffer and every write has its response
+   * - completions of several messages on one slice
+     - a message's semaphore waits for no other message's write responses
    * - a semaphore back-pressured for long
      - completions wait in their slices; placement goes on. A configuration packet that gives an
        answer (a read, or an unknown opcode) stops steering until its answer enters the

@@ -629,7 +629,9 @@ message's completion starts, so the flag is settled long before the message is r
 slice total of counted lines is kept as well, and the freeze at a total above 250 leaves room for
 the two counts in the register and two more that can start, so no counter passes 256.
 
-The completion sequence takes one message at a time:
+Completion runs in two parts. A sweep takes one message at a time out of the write-combining
+buffer, and each swept message then waits on its own for its counter, so a message whose writes
+have all been answered never waits for another message's responses:
 
 .. list-table::
    :header-rows: 1
@@ -649,15 +651,17 @@ The completion sequence takes one message at a time:
        the line in the side buffer one cycle later. A new read waits until the side buffer is
        empty and nothing is in flight. The lowest index is registered from the vector of the
        previous cycle.
-     - drain, once the vector is empty and no read is in flight
-   * - drain
-     - waits for the counter to be zero, no count of the entry in the count register and no
-       eviction of its line in S5
-     - ready
-   * - ready
-     - loads the done registers when ``done_valid`` is low and clears the entry's row-valid flag,
-       count and error flag
-     - idle
+     - once the vector is empty and no read is in flight, the entry's swept flag is set and the
+       next complete entry is taken in the same cycle (match), else idle
+
+A swept entry is ready once its counter is zero, with no count of it in the count register and
+no eviction of its line in S5. Nothing can count for it after that, so the ready flags are
+registered. A round robin among the ready entries, after the last one chosen, chooses the entry
+for the done registers. Its one-hot select reads its packet count from the bitmap's count
+registers and its error flag in the next cycle, and the done registers load in the cycle after
+that when ``done_valid`` is low. Loading clears the entry's swept flag, row-valid flag, count and
+error flag, and the next ready entry is chosen in the same cycle, so a slice can load one
+completion every two cycles.
 
 An S4 slot that writes a tag clears the same index in the vector, so a line evicted during the
 sweep is pushed once, by its eviction. The sweep takes the read port in a cycle without a partial
@@ -669,13 +673,12 @@ stale in the first cycle after the vector is built and in the cycle after an S4 
 very index, and the sweep does not read with a stale index.
 
 The done registers drive ``done_valid``, ``done_kind``, ``done_entry``, ``done_count`` and
-``done_error``. The count and the error flag of the message being completed are registered
-before they reach the done registers, which is exact because both are settled one cycle before
-ready is reached. A completion is loaded ahead of a waiting response event. A response event
-carries the entry of the first response, with ``done_count`` and ``done_error`` zero, and later
-ones merge into it while it waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls
-on the next edge, and the next event rises one cycle later at the earliest. The entry is cleared
-when its event is loaded, so the completion of another message can proceed while the event waits.
+``done_error``. The count and the error flag of the chosen entry are registered before they reach
+the done registers, which is exact because both are settled before the entry is ready. A
+completion is loaded ahead of a waiting response event. A response event carries the entry of the
+first response, with ``done_count`` and ``done_error`` zero, and later ones merge into it while it
+waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls on the next edge, and the
+next event rises one cycle later at the earliest.
 
 Hazards
 -------
@@ -812,9 +815,9 @@ netlist of run r23c).
        tracker's copies of the move and the freeze
      - 81
    * - ``tracker_reset_n[5]``
-     - error mark, error and complete flags, completion sequence with its message, stray flag,
-       done valid
-     - 207
+     - error mark, error, complete, swept and ready flags, sweep state with its message, chosen
+       entry, stray flag, done valid
+     - 406
 
 The top's units and the region table clear one edge earlier. The top's note on reset shows why
 the later edge of the slice is not seen at the pins.
@@ -844,16 +847,16 @@ name at the slice level, and are counted here with the unit that holds them.
      - 5,376
    * - write-combining S3 row select, S4 row, S5 and S6 registers, sweep vector and pick
      - 1,866
-   * - bitmap state (row valid, count known, last packet), one-hot S4 and query entries, S5 entry
-       state, clear entry and select
-     - 856
+   * - bitmap state (row valid, count known, last packet), one-hot S4 entry, S5 entry state,
+       query count
+     - 792
    * - write-out queue (4 x 624), side buffer (624), count, select copies
      - 3,162
    * - copies of the front's move and the freeze
      - 13
-   * - counters, one-hot count and error entries, flags, completion with its one-hot message,
-       done registers, sweep control
-     - 1,035
+   * - counters, one-hot count and error entries, flags, sweep with its one-hot message, swept
+       and ready flags, chosen entry, done registers, sweep control
+     - 1,233
    * - total
      - 18,954
 
