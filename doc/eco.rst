@@ -152,7 +152,7 @@ check                                             result
 ``make check-eco-b``                              pass, 5 of 5 items
 ``--early`` (lock, sdc, constrained, exceptions)  pass on the top's synthesized netlist, 38 of 38
                                                   items, 7 exceptions over 20 endpoints, also a
-                                                  CI step (COMMIT_ECO_SDC)
+                                                  CI step (8f5cf5c)
 ``make check-eco-constraints``                    pass: 33 commands, the same apart from the
                                                   semaphore delays at 45%
 worst semaphore slack at SS, placement estimates  -16.6 ps at ``sem_ready`` (-63.6 ps with revision
