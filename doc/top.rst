@@ -352,17 +352,20 @@ port buffer occupancy:
 
 * slice ``s`` is available when ``wo_count[s]`` is greater than its own ``wo_grant`` (a slice
   pops at the end of a granted cycle but shows the pop only in the next),
-* port ``p`` is open when the lines held in its buffer plus the line being loaded in this cycle
-  are at most one (a line is held until both its AW and W entries have been accepted),
+* port ``p`` is open when each of its AW and W buffers, after this cycle's load and this
+  cycle's pop, will hold at most one entry, so the load granted now finds an entry whatever the
+  ready inputs do next,
 * the first and second available slices in round-robin order, starting after the last slice
   granted, are picked,
 * with both ports open the first pick goes to the port with fewer lines (port 0 on a tie) and
   the second to the other port. With one port open only the first pick is granted,
 * the round-robin pointer moves to the last slice granted.
 
-The ready inputs do not enter the grant. A port is therefore granted at most two lines in three
-cycles, and two ports carry up to four lines in three cycles. One slice can move a line in every
-cycle, using the ports in turn.
+A port whose ready inputs stay high therefore takes a line in every cycle, and the two ports
+carry two lines a cycle, which a stream of one-beat messages split across two lines needs. One
+slice can move a line in every cycle. The pops come from ``awready`` and ``wready``, so the grant
+is computed from flops for each pair of open ports and the pair selects it at the end of the
+cycle.
 
 Each port has a two-entry AW buffer (line 42 and ID 8) and a two-entry W buffer (data 512 and
 strobes 64). The head entry of each buffer is the output register: ``awaddr``, ``awid``,
@@ -370,8 +373,8 @@ strobes 64). The head entry of each buffer is the output register: ``awaddr``, `
 is loaded at the end of the granted cycle through one AND-OR level on the port select, into the
 head entry when the buffer is empty (or is emptying with no second entry) and into the second
 entry otherwise. The head's input mux is selected by the second entry's valid flop alone, so
-``awready`` and ``wready`` reach only the valid flops and the two clock-gate enables of each
-buffer. The AW and W buffers of a port are loaded together and drain independently.
+``awready`` and ``wready`` reach only the valid flops, the two clock-gate enables of each buffer
+and the grant's final select. The AW and W buffers of a port are loaded together and drain independently.
 
 The constant fields are ``awlen`` 0, ``awsize`` 6, ``awburst`` 1 and ``wlast`` 1.
 ``awaddr`` is ``{wo_line, 6'b0}`` and ``awid`` is ``{slice, wo_entry}``.

@@ -267,12 +267,14 @@ module rpe_top (
   logic [3:0]        wo_grant;
   logic [1:0][3:0]   port_select;
   logic [1:0][1:0]   port_lines;
+  logic [1:0]        port_open;
 
   rpe_top_write_grant u_write_grant (
     .clk         (clk),
     .rst_n       (unit_rst_n[4]),
     .wo_count    (wo_count),
     .port_lines  (port_lines),
+    .port_open   (port_open),
     .wo_grant    (wo_grant),
     .port_select (port_select)
   );
@@ -287,6 +289,7 @@ module rpe_top (
     .wo_strb  (wo_strb),
     .wo_entry (wo_entry),
     .lines    (port_lines[0]),
+    .open     (port_open[0]),
     .awvalid  (wr0_awvalid),
     .awready  (wr0_awready),
     .awaddr   (wr0_awaddr),
@@ -311,6 +314,7 @@ module rpe_top (
     .wo_strb  (wo_strb),
     .wo_entry (wo_entry),
     .lines    (port_lines[1]),
+    .open     (port_open[1]),
     .awvalid  (wr1_awvalid),
     .awready  (wr1_awready),
     .awaddr   (wr1_awaddr),

@@ -4,6 +4,7 @@ module rpe_top_write_grant (
   input  logic            rst_n,
   input  logic [3:0][2:0] wo_count,          // slice flops
   input  logic [1:0][1:0] port_lines,        // lines held in each port buffer
+  input  logic [1:0]      port_open,         // room for a load granted now, from the ready inputs
   output logic [3:0]      wo_grant,
   output logic [1:0][3:0] port_select        // one-hot slice for each port
 );
@@ -19,16 +20,13 @@ module rpe_top_write_grant (
     end
   end
 
-  // PORT ROOM
-  // A port is granted only while its buffer, counting the line being loaded, holds at most one
-  // line, so the next load always finds an entry whatever the ready inputs do.
+  // PORT LOAD
+  // The load includes the line being loaded, and ranks the ports when both are open.
   logic [1:0][1:0] port_load;
-  logic [1:0]      port_open;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       port_load[p] = port_lines[p] + 2'(port_select[p] != 4'd0);
-      port_open[p] = port_load[p] <= 2'd1;
     end
   end
 
@@ -61,18 +59,37 @@ module rpe_top_write_grant (
 
   // PORT ASSIGNMENT
   // The first pick goes to the emptier open port (port 0 on a tie) and the second to the other.
-  logic       first_port;
-  logic       first_granted;
-  logic       second_granted;
+  // The open ports come from the ready inputs late in the cycle, so the grant is worked out from
+  // flops for each pair of open ports and then selected.
+  logic [3:0][3:0]      next_grant;
+  logic [3:0][1:0][3:0] next_select;
+  logic [3:0][1:0]      next_last;
 
   always_comb begin
-    if (port_open == 2'b11) begin
-      first_port = port_load[1] < port_load[0];
-    end else begin
-      first_port = port_open[1];
+    logic first_port;
+    logic first_granted;
+    logic second_granted;
+    for (int open = 0; open < 4; open++) begin
+      if (open == 3) begin
+        first_port = port_load[1] < port_load[0];
+      end else begin
+        first_port = open[1];
+      end
+      first_granted  = first_found && open != 0;
+      second_granted = second_found && open == 3;
+      for (int s = 0; s < 4; s++) begin
+        next_grant[open][s]     = (first_granted && first_slice == 2'(s)) || (second_granted && second_slice == 2'(s));
+        next_select[open][0][s] = (first_granted && !first_port && first_slice == 2'(s)) || (second_granted && first_port && second_slice == 2'(s));
+        next_select[open][1][s] = (first_granted && first_port && first_slice == 2'(s)) || (second_granted && !first_port && second_slice == 2'(s));
+      end
+      if (second_granted) begin
+        next_last[open] = second_slice;
+      end else if (first_granted) begin
+        next_last[open] = first_slice;
+      end else begin
+        next_last[open] = last_grant;
+      end
     end
-    first_granted  = first_found && port_open != 2'b00;
-    second_granted = second_found && port_open == 2'b11;
   end
 
   // GRANT REGISTER
@@ -82,16 +99,9 @@ module rpe_top_write_grant (
       port_select <= '0;
       last_grant  <= 2'd3;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        wo_grant[s]       <= (first_granted && first_slice == 2'(s)) || (second_granted && second_slice == 2'(s));
-        port_select[0][s] <= (first_granted && !first_port && first_slice == 2'(s)) || (second_granted && first_port && second_slice == 2'(s));
-        port_select[1][s] <= (first_granted && first_port && first_slice == 2'(s)) || (second_granted && !first_port && second_slice == 2'(s));
-      end
-      if (second_granted) begin
-        last_grant <= second_slice;
-      end else if (first_granted) begin
-        last_grant <= first_slice;
-      end
+      wo_grant    <= next_grant[port_open];
+      port_select <= next_select[port_open];
+      last_grant  <= next_last[port_open];
     end
   end
 

@@ -11,6 +11,7 @@ module rpe_top_write_port (
   input  logic [3:0][63:0] wo_strb,
   input  logic [3:0][5:0]  wo_entry,
   output logic [1:0]       lines,            // writes not yet accepted on both channels
+  output logic             open,             // room for a load that the next cycle grants
 
   // AXI4 WRITE MASTER
   output logic             awvalid,
@@ -99,5 +100,22 @@ module rpe_top_write_port (
   assign wlast = 1'b1;
 
   assign lines = address_count > data_count ? address_count : data_count;
+
+  // ROOM
+  // After this cycle's load and pops each buffer must hold at most one line, so that a load
+  // granted now finds an entry whatever the ready inputs do next. Counting this cycle's pops lets
+  // the port take one line every cycle while ready stays high.
+  logic address_pop;
+  logic data_pop;
+  logic address_open;
+  logic data_open;
+
+  assign address_pop  = awvalid && awready;
+  assign data_pop     = wvalid && wready;
+  assign address_open = (address_count == 2'd0) || ((address_count == 2'd1) && (!push || address_pop))
+                     || ((address_count == 2'd2) && !push && address_pop);
+  assign data_open    = (data_count == 2'd0) || ((data_count == 2'd1) && (!push || data_pop))
+                     || ((data_count == 2'd2) && !push && data_pop);
+  assign open         = address_open && data_open;
 
 endmodule

@@ -58,4 +58,4 @@ reason = "scan chains are stitched after placement; the RTL ties the scan output
 [[coverage.exclude]]
 module = "rpe_slice_tracker"
 text = ["default: begin"]
-reason = "the completion sequence state is written only with its five named codes, so no input reaches the other three and the default arm"
+reason = "the sweep state is written only with its three named codes, so no input reaches the fourth and the default arm"
