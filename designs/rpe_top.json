@@ -35,7 +35,8 @@
       "+test=reset +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=holds +seed=10"
+      "+test=holds +seed=10",
+      "+test=rates +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -853,6 +853,15 @@ module rpe_tb;
     return stimulus_builder::packet_cycles(skip);
   endfunction
 
+  // Cycles per packet end between the measured ends first and last.
+  function automatic real end_spacing(int first, int last);
+    if (first >= last || last >= end_cycles.size()) begin
+      fail($sformatf("bench: %0d packet ends measured, %0d needed", end_cycles.size(), last + 1));
+      return 0.0;
+    end
+    return real'(end_cycles[last] - end_cycles[first]) / real'(last - first);
+  endfunction
+
   // Cycles from the first beat of a one-packet message to its last write, on an idle block.
   task automatic timed_message(int slice, logic [15:0] handle, int start, int length,
                                output int first_latency, output int last_latency);
@@ -3046,6 +3055,132 @@ module rpe_tb;
     $display("sweep holds above 250 lines: %0d cycles", cycle - start);
   endtask
 
+  // TEST: RATES
+  // One 64-byte beat on each page of a region from every slice given, so later beats hit.
+  task automatic warm_pages(logic [15:0] handle, int pages, int first_slice, int last_slice);
+    logic [7:0] m;
+    for (int s = first_slice; s <= last_slice; s++) begin
+      open_message(s, m);
+      for (int p = 0; p < pages; p++) begin
+        add_packet(0, m, handle, 32'(p * 65536 + s * 64), 64, p, p == pages - 1, 0);
+      end
+    end
+    flush_in_order(1);
+    wait_quiet();
+  endtask
+
+  // SLOW RESPONSES
+  // One unaligned 4 KB packet a message, all on slice 1, with every response a fixed latency after
+  // its write. Packets share no line, and each of the slice's 64 entries is used again in the cycle
+  // after its semaphore has been taken, so the packets keep their rate only if a message completes
+  // while the responses of the next ones are still out.
+  localparam int SLOW_PACKETS = 120;
+  localparam int SLOW_SKIP = 20;
+  localparam int SLOW_LATENCY = 150;
+  localparam real SLOW_MAX_CYCLES = 65.0;
+
+  task automatic slow_response_run(logic [15:0] handle, int latency, output real cycles);
+    logic [7:0] m;
+    set_ports(100, 100, latency, latency);
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    for (int n = 0; n < SLOW_PACKETS; n++) begin
+      m = {6'(n % 64), 2'd1};
+      open_number(m);
+      add_packet(0, m, handle, 32'(n * 4160 + 17), 4096, 0, 1, 0);
+      flush_in_order(1);
+    end
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    cycles = end_spacing(SLOW_SKIP, SLOW_PACKETS - SLOW_SKIP);
+  endtask
+
+  task automatic test_slow_responses();
+    logic [15:0] h;
+    real         cycles;
+    int          latencies [3] = '{20, 100, 250};
+    ideal_conditions();
+    region_setup(110, 6'h31, 8 * 1024, -1);
+    h = handle_of(110);
+    warm_pages(h, 8, 1, 1);
+
+    slow_response_run(h, SLOW_LATENCY, cycles);
+    $display("FIGURE slow_response_packet_cycles %0.2f", cycles);
+    if (cycles > SLOW_MAX_CYCLES) begin
+      fail($sformatf("%0.2f cycles per 4 KB packet with responses %0d cycles late, at most %0.1f",
+                     cycles, SLOW_LATENCY, SLOW_MAX_CYCLES));
+    end
+
+    // Other latencies only on request, since each costs a run as long as the held one.
+    if ($test$plusargs("latencies")) begin
+      foreach (latencies[i]) begin
+        slow_response_run(h, latencies[i], cycles);
+        $display("FIGURE slow_response_packet_cycles_%0d %0.2f", latencies[i], cycles);
+      end
+    end
+    ideal_conditions();
+  endtask
+
+  // ONE-BEAT MESSAGES
+  // Messages of one full beat each, numbers taken in turn and each used again in the cycle after
+  // its semaphore has been taken. Over four slices the numbers run through all 256, on one slice
+  // through its 64 entries. Message n starts at byte (n mod 1000) x 128 + shift, so a shift other
+  // than zero gives two slots a beat. Message n + 1000 reuses the bytes of message n only after
+  // message n + 256, which waited for the semaphore of message n.
+  localparam int SHORT_MESSAGES = 3000;
+  localparam int SHORT_SKIP = 500;
+  localparam int ONE_SLICE_MESSAGES = 160;
+  localparam int ONE_SLICE_SKIP = 128;
+  localparam real SHORT_MIN_RATE = 0.71;
+
+  task automatic one_beat_run(logic [15:0] handle, int count, int slice, int shift);
+    logic [7:0] m;
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    for (int n = 0; n < count; n++) begin
+      m = slice < 0 ? 8'(n) : {6'(n % 64), 2'(slice)};
+      open_number(m);
+      add_packet(0, m, handle, 32'((n % 1000) * 128 + shift), 64, 0, 1, 0);
+      flush_in_order(1);
+    end
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+  endtask
+
+  task automatic test_short_rate();
+    logic [15:0] h;
+    real         rate;
+    real         cycles;
+    ideal_conditions();
+    set_ports(100, 100, 2, 2);
+    region_setup(111, 6'h32, 2 * 1024, -1);
+    h = handle_of(111);
+    warm_pages(h, 2, 0, 3);
+
+    // four slices, unaligned
+    one_beat_run(h, SHORT_MESSAGES, -1, 5);
+    rate = 1.0 / end_spacing(SHORT_SKIP, SHORT_MESSAGES - SHORT_SKIP);
+    $display("FIGURE short_message_beats_per_cycle %0.3f", rate);
+    if (rate < SHORT_MIN_RATE) begin
+      fail($sformatf("%0.3f one-beat unaligned messages a cycle over four slices, at least %0.2f",
+                     rate, SHORT_MIN_RATE));
+    end
+
+    // one slice, unaligned and aligned, measured once every entry is in use
+    one_beat_run(h, ONE_SLICE_MESSAGES, 2, 5);
+    cycles = end_spacing(ONE_SLICE_SKIP, ONE_SLICE_MESSAGES - 1);
+    $display("FIGURE short_message_cycles_one_slice %0.2f", cycles);
+    one_beat_run(h, ONE_SLICE_MESSAGES, 2, 0);
+    cycles = end_spacing(ONE_SLICE_SKIP, ONE_SLICE_MESSAGES - 1);
+    $display("FIGURE short_message_cycles_one_slice_aligned %0.2f", cycles);
+    ideal_conditions();
+  endtask
+
+  task automatic test_rates();
+    test_slow_responses();
+    test_short_rate();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -3074,6 +3209,9 @@ module rpe_tb;
       "reset": test_reset();
       "random": test_random();
       "holds": test_holds();
+      "rates": test_rates();
+      "slow_responses": test_slow_responses();
+      "short_rate": test_short_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
