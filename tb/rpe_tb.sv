@@ -1838,6 +1838,39 @@ module rpe_tb;
     wait_quiet();
   endtask
 
+  // RESIDUAL ACROSS 2^32
+  // Two beats of one packet at rx_offset 0xFFFFFFDF and 0x1F. The second is 64 bytes higher only
+  // modulo 2^32, so the spill of the first must not join it. Both slots of the first beat fail on
+  // offset bits [31:28] and mark the message, and the second beat alone writes line 0 from byte 31
+  // (strobes FFFFFFFF80000000) and line 1 below byte 31.
+  task automatic residual_across_wrap();
+    beat_t b;
+    int    saved_gap;
+    wait_quiet();
+    saved_gap = sender.gap_percent;
+    sender.gap_percent = 0;
+    frame_used[32'h00AB_C000] = 1;
+    cfg_page(3000, 32'h00AB_C000);
+    cfg_descriptor(1022, 1, 6'd61, 3000, 22'h3F_FFFF);
+    open_number(8'd0);
+    b.is_config = 0;
+    b.is_end = 0;
+    b.is_last = 1;
+    b.data = random_data(STREAM_GENERATOR);
+    b.byte_en = '1;
+    b.message = 8'd0;
+    b.region = 16'hF7FE;
+    b.offset = 32'hFFFF_FFDF;
+    b.packet = 8'd0;
+    push_beat(b);
+    b.is_end = 1;
+    b.data = random_data(STREAM_GENERATOR);
+    b.offset = 32'h0000_001F;
+    push_beat(b);
+    wait_quiet();
+    sender.gap_percent = saved_gap;
+  endtask
+
   // TEST: ERRORS
   task automatic test_errors();
     logic [7:0]  m;
@@ -2003,6 +2036,8 @@ module rpe_tb;
       wait_quiet();
     end
     set_ports(90, 90, 1, 30);
+
+    residual_across_wrap();
   endtask
 
   // TEST: CONFIGURATION DURING TRAFFIC
@@ -3212,6 +3247,10 @@ module rpe_tb;
       "rates": test_rates();
       "slow_responses": test_slow_responses();
       "short_rate": test_short_rate();
+      "residual_wrap": begin
+        ideal_conditions();
+        residual_across_wrap();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
