@@ -896,8 +896,18 @@ module rpe_tb;
   endtask
 
   // TEST: WORKLOAD
+  localparam int GAP_PACKETS = 100;
+  localparam int GAP_SKIP = 66;
+  localparam real GAP_MAX_CYCLES = 66.0;
+  localparam int INTERLEAVED_PACKETS = 6;
+  localparam real INTERLEAVED_MIN_RATE = 0.71;
+
   task automatic test_workload();
     logic [7:0]  m [4];
+    logic [7:0]  eight [8];
+    real         gap;
+    real         interleaved;
+    real         interleaved_steady;
     logic [15:0] h;
     real         all_slices;
     real         hot;
@@ -964,6 +974,44 @@ module rpe_tb;
       alternate[layout] = packet_cycles(4);
     end
 
+    // one message whose packets leave 64 bytes between them, so that from packet 64 on its
+    // partial lines outnumber the write-combining buffer's 128 entries and evict one another
+    open_message(1, m[1]);
+    for (int k = 0; k < GAP_PACKETS; k++) begin
+      add_packet(0, m[1], h, 32'(k * 4160 + 32), 4096, k, k == GAP_PACKETS - 1, 0);
+    end
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    flush_in_order(1);
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    gap = end_spacing(GAP_SKIP, GAP_PACKETS - 1);
+
+    // eight messages, two on each slice, interleaved beat by beat, each on its own page at the
+    // same lines, so that the two messages of a slice meet on every write-combining index
+    for (int j = 0; j < 8; j++) begin
+      open_message(j % 4, eight[j]);
+      for (int k = 0; k < INTERLEAVED_PACKETS; k++) begin
+        add_packet(j, eight[j], h, 32'(j * 65536 + k * 4096 + 32), 4096, k,
+                   k == INTERLEAVED_PACKETS - 1, 0);
+      end
+    end
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    while (streams[0].size() > 0) begin
+      for (int j = 0; j < 8; j++) begin
+        push_beat(streams[j].pop_front());
+      end
+    end
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    // The held rate runs from the first beat to the last packet end and so includes the first
+    // round, which is faster than the rest. The eight packet ends of a round are its last eight
+    // beats, so from the end of round 1 on the ends lie 64 beats apart on average.
+    interleaved = real'(512 * INTERLEAVED_PACKETS)
+                  / real'(end_cycles[8 * INTERLEAVED_PACKETS - 1] - message_first_beat[eight[0]] + 1);
+    interleaved_steady = 64.0 / end_spacing(15, 8 * INTERLEAVED_PACKETS - 1);
+
     $display("unaligned 4 KB packets on hits: %0.2f cycles each on four slices, %0.2f on one hot message",
              all_slices, hot);
     $display("two alternating messages on one slice: %0.2f cycles each, %0.2f with their lines on the same write-combining indexes",
@@ -976,6 +1024,18 @@ module rpe_tb;
     end
     worst = all_slices > hot ? all_slices : hot;
     $display("FIGURE packet_cycles %0.2f", worst > alternate[0] ? worst : alternate[0]);
+
+    $display("FIGURE one_message_gap_packet_cycles %0.2f", gap);
+    if (gap > GAP_MAX_CYCLES) begin
+      fail($sformatf("%0.2f cycles per packet for one message whose partial lines outnumber the write-combining buffer, at most %0.1f",
+                     gap, GAP_MAX_CYCLES));
+    end
+    $display("FIGURE interleaved_beats_per_cycle %0.3f", interleaved);
+    $display("FIGURE interleaved_beats_per_cycle_steady %0.3f", interleaved_steady);
+    if (interleaved < INTERLEAVED_MIN_RATE) begin
+      fail($sformatf("%0.3f beats a cycle for eight interleaved messages on shared write-combining indexes, at least %0.2f",
+                     interleaved, INTERLEAVED_MIN_RATE));
+    end
   endtask
 
   // One beat that is a whole packet, carrying bytes first to last of a region line.
