@@ -3206,8 +3206,10 @@ module rpe_tb;
                      cycles, SLOW_LATENCY, SLOW_MAX_CYCLES));
     end
 
-    // Other latencies only on request, since each costs a run as long as the held one.
+    // Other latencies only on request, since together they take about 61,000 cycles, so the
+    // watchdog is moved out for them.
     if ($test$plusargs("latencies")) begin
+      max_cycles += 3 * 30000;
       foreach (latencies[i]) begin
         slow_response_run(h, latencies[i], cycles);
         $display("FIGURE slow_response_packet_cycles_%0d %0.2f", latencies[i], cycles);
