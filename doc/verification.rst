@@ -126,8 +126,14 @@ nothing more.
   judged from the sixth edge.
 * An error event of cause 2 that follows an earlier one from the same slice may be missing, as
   it may have been merged.
-* Beats of two packets of one message are never interleaved, and no two messages write the same
-  byte, so the rule that such a byte may end with either value is not exercised.
+* Beats of two packets of one message are never interleaved, and two messages write the same
+  byte only after the first one's semaphore (``test=rates``), so the rule that such a byte may
+  end with either value is not exercised.
+* A beat joins the residual only when its offset is 64 above the residual's beat without
+  wrapping at 2^32. The scoreboard translates every beat's slots on their own lines and never
+  joins bytes of two beats, so a residual that joined a beat across the wrap shows as bytes
+  written where none are expected. On e7949a5 the residual joins, and ``test=errors`` fails
+  with line 0 written whole, its bytes 0 to 30 taken from bytes 33 to 63 of the first beat.
 * The interface puts semaphores of different messages in no defined order. The bench checks
   order only where the architecture fixes it, in the two round-robin checks above. The bound
   between slices limits only how long one slice can be passed over, and the order within one
@@ -146,6 +152,10 @@ the load of the machine more than the cycles.
 The slice and the top also run ``test=holds``, which freezes only the slices, so the region
 table keeps the first ten. With it the eleven runs took 8.6 s and 7.8 s of simulation in the
 bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``test=holds``.
+For the same reason only the slice and the top run ``test=rates``. The twelve runs then took
+15.9 s and 17.8 s of simulation in the bench checks of the slice and the top on e7949a5
+(``--only design,bench -j 4``), 3.1 s and 3.8 s of it in ``test=rates`` and 2.3 s and 2.2 s in
+``test=workload``. The cycles below are those of e7949a5.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +169,12 @@ bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``tes
      - cache warm-up, then back-to-back unaligned 4 KB packets on translation hits, first one
        message per slice (64 packets), then one hot message (40 packets), then two messages
        alternating on slice 0 (40 packets), with their lines on other write-combining indexes
-       and again on the same ones; prints ``FIGURE packet_cycles`` from all but the last
+       and again on the same ones; prints ``FIGURE packet_cycles`` from all but the last; one
+       message whose partial lines outnumber the write-combining buffer, and eight messages
+       interleaved beat by beat on shared indexes (see Rates)
      - R1, R4, R17
      - Beat fields and slots, Write ports
-     - 7,400
+     - 24,400
    * - ``+test=ordering +seed=1``
      - message 0 ending at byte 99 and message 4 covering bytes 100 to 119 of one line on one
        slice (in order, reversed, interleaved, and on two slices); out-of-order packets with
@@ -178,7 +190,7 @@ bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``tes
        another message follow it back to back
      - R4, R13, R18
      - Beat fields and slots, Where requests meet
-     - 13,900
+     - 14,100
    * - ``+test=misses +seed=2``
      - miss latency against a hit (below); a cold 4 KB page against a warm one; four slices
        missing on one page of one handle; handles differing only in the key, missing together; a
@@ -210,10 +222,12 @@ bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``tes
        a row on every slice; on every slice a two-packet message whose good packet is a partial
        line and whose other packet fails (key or length), first or last, with responses delayed
        60 to 150 cycles; on every slice a response with nothing outstanding while the slice
-       holds a completion at its port and has more behind it
+       holds a completion at its port and has more behind it; a beat at ``rx_offset``
+       0xFFFFFFDF followed by one at 0x1F of the same packet, whose residual must not join
+       across 2^32 (alone as ``+test=residual_wrap``)
      - R7, R15
-     - Translation, Write ports, Semaphore bus, Configuration packets
-     - 4,200
+     - Beat fields and slots, Translation, Write ports, Semaphore bus, Configuration packets
+     - 4,300
    * - ``+test=config +seed=4``
      - 35 rounds in which part of each message's packets go before a configuration packet and
        the rest after it: region moves to new page-list entries, page-list rewrites, reads,
@@ -226,7 +240,7 @@ bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``tes
        rising and then falling order and read back after each pass
      - R7, R16
      - Configuration packets, Where requests meet
-     - 10,100
+     - 10,500
    * - ``+test=backpressure +seed=5``
      - ``awready`` and ``wready`` low for 200 to 400 cycles on each port and on both, the
        semaphore bus held for 500 cycles while writes must go on, a beat without credit while
@@ -266,14 +280,14 @@ bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``tes
        after a new setup
      - R8
      - Reset, Credit link
-     - 10,100
+     - 10,000
    * - ``+test=random +seed=8``, ``+test=random +seed=9``
      - 40 episodes drawn from the above: interleaved traffic, configuration during traffic,
        short messages, key mismatch and a slot beyond the region, ready-low periods, injected
        responses, new random port and bus conditions, and occasional resets
      - all
      - all
-     - 7,200 and 9,500
+     - 7,300 and 9,700
    * - ``+test=holds +seed=10``
      - freezes while the S4 slot is held (see Freezes during S4 holds). Every slice takes 24
        one-line packets of one message with both AW channels low for 20 to 29 cycles, and a
@@ -284,6 +298,14 @@ bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``tes
      - R21, R24
      - Write ports, Beat fields and slots, Translation
      - 14,100
+   * - ``+test=rates +seed=11``
+     - one unaligned 4 KB packet in each of 120 messages on slice 1 with every response 150
+       cycles late, then 3,000 one-beat unaligned messages over all 256 numbers, and one-beat
+       messages on the 64 entries of slice 2 (see Rates); the parts run alone as
+       ``+test=slow_responses`` and ``+test=short_rate``
+     - none
+     - Beat fields and slots, Write ports, Semaphore bus
+     - 32,200
 
 Freezes during S4 holds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +517,89 @@ The workload run prints the average number of cycles between packet ends at the 
 the first 8 packets of the four-slice phase and the first 4 of the hot phase, and reports the
 larger as ``FIGURE packet_cycles``. The specification's limit is 65. The ports accept every
 write and respond within 2 to 12 cycles during this run, so the figure is that of the block
-alone. The run lasts about 7,400 cycles and gives the activity for power.
+alone. The run lasts about 24,400 cycles and gives the activity for power.
+
+Rates
+~~~~~
+
+Four rates depend on how a slice completes messages and on how its write-combining buffer
+shares indexes. Each is measured at the sender, from the cycles in which packet ends are sent,
+and every message in these phases is checked by the reference model and the scoreboard like
+any other. Every write is accepted in the cycle it is presented and ``sem_ready`` is always
+high.
+
+* Slow responses (``test=rates``). The eight pages of the region are touched once on slice 1,
+  so every later beat hits. Every response is OKAY and is presented 150 cycles after its write
+  was accepted (the memory model presents at most one response a cycle on each port).
+  Messages 4k + 1 each carry one packet of 64 beats at region offset n x 4,160 + 17, so each
+  packet is unaligned and no line is shared between packets. The 64 entries are used in turn,
+  and each again as soon as its semaphore has been taken. The 120 packets must take at most 65
+  cycles each between the ends of packets 20 and 100.
+* One-beat messages (``test=rates``). Pages 0 and 1 are touched on every slice and every
+  response comes 2 cycles after its write. Message n is one beat with every byte enabled at
+  region offset (n mod 1000) x 128 + 5, so each beat makes two partial slots. The numbers 0 to
+  255 are used in turn and each again as soon as its semaphore has been taken. Message n + 1000
+  writes the bytes of message n, but only after message n + 256 has opened, which waited for
+  the semaphore of message n. The 3,000 messages must reach 0.71 beats a cycle between the
+  ends of messages 500 and 2,500.
+* One message with gaps (``test=workload``). One message on slice 1 sends 100 unaligned 4 KB
+  packets, each 4,160 bytes after the one before, so 64 bytes are left between packets and
+  every packet leaves two partial lines. From packet 64 on, the partial lines of packet k fall
+  on the indexes of those of packet k - 64 and evict them. Packets 66 to 99 must take at most
+  66 cycles each, against 65 for the packets before.
+* Eight interleaved messages (``test=workload``). Messages 0 to 7 are on slices 0 to 3 and 0
+  to 3 again, each on its own page at the same lines, so the two messages of a slice share
+  every write-combining index. Each sends six unaligned 4 KB packets, and the sender takes one
+  beat from each message in turn. The rate from the first beat to the last packet end must be
+  at least 0.71 beats a cycle.
+
+Other figures are printed and not held. ``test=slow_responses +latencies`` repeats the slow
+responses at latencies of 20, 100 and 250 cycles, which takes about 61,000 cycles more, so
+it stays out of the bench's runs. The one-slice figures send 160 one-beat messages on the 64
+entries of slice 2, unaligned as above and then aligned, and average the spacing of the last
+32 ends, once every entry is in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - on e7949a5
+   * - ``slow_response_packet_cycles``
+     - at most 65
+     - 87.40, fail
+   * - ``slow_response_packet_cycles_20``, ``_100``, ``_250``
+     - none
+     - 65.00, 69.90, 127.54
+   * - ``short_message_beats_per_cycle``
+     - at least 0.71
+     - 0.667, fail
+   * - ``short_message_cycles_one_slice``, ``short_message_cycles_one_slice_aligned``
+     - none
+     - 22.00, 5.00
+   * - ``one_message_gap_packet_cycles``
+     - at most 66
+     - 66.00
+   * - ``interleaved_beats_per_cycle``
+     - at least 0.71
+     - 0.734
+   * - ``interleaved_beats_per_cycle_steady``
+     - none
+     - 0.670
+
+The figures come from the top's bench check on e7949a5 (``test=rates +seed=11`` and
+``test=workload``) and, for the three latencies, from a direct build of the same commit. The
+rates run fails on this RTL. With responses 150 cycles late, the first 64 packets take 65
+cycles each and every packet from the first reuse of an entry takes about 170, since the slice
+completes one message at a time and each completion waits for that message's own responses.
+The one-beat messages send eight beats in every 12 cycles. The run is a known failure until the
+slice's completion is mended, and it stays in the bench's list.
+
+The interleaved figure includes the first round, which runs at about 0.89 beats a cycle. The
+later rounds run at 0.674 (0.670 from the last end of round 1 to that of round 5, printed as
+the steady figure), so the held figure falls towards 0.67 as the messages get longer. Both
+workload bars failed once in a direct build of e7949a5 with ``awready`` and ``wready`` high in
+90% of cycles during these two phases (66.73 cycles a packet and 0.662 beats a cycle).
 
 The stimulus is generated by the bench from ``+seed``, with its own random streams, so a run
 repeats exactly. No stimulus table is read from a file.
@@ -512,6 +616,10 @@ A single run can be repeated with the ``.cmd`` file beside its log, or built dir
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rpe_tb \
       models/*.sv rtl/*.sv tb/cells/*.sv tb/*.sv
     obj_dir/Vrpe_tb +test=misses +seed=2 +period_ns=0.909
+
+A direct build takes about a minute at four jobs (``-j 4 --build-jobs 4``). The parts of
+``test=rates`` run alone as ``+test=slow_responses`` and ``+test=short_rate``, and the residual
+case of ``test=errors`` as ``+test=residual_wrap``, each in a few seconds or less.
 
 A direct build takes the two ASAP7 cells that the RTL instantiates (the clock gate and the
 lockup latch) from ``tb/cells/``. The sign-off command takes them from the Liberty instead, so
