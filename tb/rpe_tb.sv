@@ -3174,9 +3174,11 @@ module rpe_tb;
   localparam int SLOW_LATENCY = 150;
   localparam real SLOW_MAX_CYCLES = 65.0;
 
+  // The memory model presents a response in the cycle after it falls due, so a delay of one less
+  // than the latency is set.
   task automatic slow_response_run(logic [15:0] handle, int latency, output real cycles);
     logic [7:0] m;
-    set_ports(100, 100, latency, latency);
+    set_ports(100, 100, latency - 1, latency - 1);
     end_cycles.delete();
     push_item(ITEM_MEASURE_ON, 0);
     for (int n = 0; n < SLOW_PACKETS; n++) begin
@@ -3249,7 +3251,7 @@ module rpe_tb;
     real         rate;
     real         cycles;
     ideal_conditions();
-    set_ports(100, 100, 2, 2);
+    set_ports(100, 100, 1, 1);
     region_setup(111, 6'h32, 2 * 1024, -1);
     h = handle_of(111);
     warm_pages(h, 2, 0, 3);
