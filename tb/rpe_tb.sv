@@ -3208,7 +3208,7 @@ module rpe_tb;
                      cycles, SLOW_LATENCY, SLOW_MAX_CYCLES));
     end
 
-    // Other latencies only on request, since together they take about 61,000 cycles, so the
+    // Other latencies only on request, since together they take about 60,000 cycles, so the
     // watchdog is moved out for them.
     if ($test$plusargs("latencies")) begin
       max_cycles += 3 * 30000;
