@@ -853,6 +853,15 @@ module rpe_tb;
     return stimulus_builder::packet_cycles(skip);
   endfunction
 
+  // Cycles per packet end between the measured ends first and last.
+  function automatic real end_spacing(int first, int last);
+    if (first >= last || last >= end_cycles.size()) begin
+      fail($sformatf("bench: %0d packet ends measured, %0d needed", end_cycles.size(), last + 1));
+      return 0.0;
+    end
+    return real'(end_cycles[last] - end_cycles[first]) / real'(last - first);
+  endfunction
+
   // Cycles from the first beat of a one-packet message to its last write, on an idle block.
   task automatic timed_message(int slice, logic [15:0] handle, int start, int length,
                                output int first_latency, output int last_latency);
@@ -887,8 +896,18 @@ module rpe_tb;
   endtask
 
   // TEST: WORKLOAD
+  localparam int GAP_PACKETS = 100;
+  localparam int GAP_SKIP = 66;
+  localparam real GAP_MAX_CYCLES = 66.0;
+  localparam int INTERLEAVED_PACKETS = 6;
+  localparam real INTERLEAVED_MIN_RATE = 0.71;
+
   task automatic test_workload();
     logic [7:0]  m [4];
+    logic [7:0]  eight [8];
+    real         gap;
+    real         interleaved;
+    real         interleaved_steady;
     logic [15:0] h;
     real         all_slices;
     real         hot;
@@ -955,6 +974,44 @@ module rpe_tb;
       alternate[layout] = packet_cycles(4);
     end
 
+    // one message whose packets leave 64 bytes between them, so that from packet 64 on its
+    // partial lines outnumber the write-combining buffer's 128 entries and evict one another
+    open_message(1, m[1]);
+    for (int k = 0; k < GAP_PACKETS; k++) begin
+      add_packet(0, m[1], h, 32'(k * 4160 + 32), 4096, k, k == GAP_PACKETS - 1, 0);
+    end
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    flush_in_order(1);
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    gap = end_spacing(GAP_SKIP, GAP_PACKETS - 1);
+
+    // eight messages, two on each slice, interleaved beat by beat, each on its own page at the
+    // same lines, so that the two messages of a slice meet on every write-combining index
+    for (int j = 0; j < 8; j++) begin
+      open_message(j % 4, eight[j]);
+      for (int k = 0; k < INTERLEAVED_PACKETS; k++) begin
+        add_packet(j, eight[j], h, 32'(j * 65536 + k * 4096 + 32), 4096, k,
+                   k == INTERLEAVED_PACKETS - 1, 0);
+      end
+    end
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    while (streams[0].size() > 0) begin
+      for (int j = 0; j < 8; j++) begin
+        push_beat(streams[j].pop_front());
+      end
+    end
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    // The held rate runs from the first beat to the last packet end and so includes the first
+    // round, which is faster than the rest. The eight packet ends of a round are its last eight
+    // beats, so from the end of round 1 on the ends lie 64 beats apart on average.
+    interleaved = real'(512 * INTERLEAVED_PACKETS)
+                  / real'(end_cycles[8 * INTERLEAVED_PACKETS - 1] - message_first_beat[eight[0]] + 1);
+    interleaved_steady = 64.0 / end_spacing(15, 8 * INTERLEAVED_PACKETS - 1);
+
     $display("unaligned 4 KB packets on hits: %0.2f cycles each on four slices, %0.2f on one hot message",
              all_slices, hot);
     $display("two alternating messages on one slice: %0.2f cycles each, %0.2f with their lines on the same write-combining indexes",
@@ -967,6 +1024,18 @@ module rpe_tb;
     end
     worst = all_slices > hot ? all_slices : hot;
     $display("FIGURE packet_cycles %0.2f", worst > alternate[0] ? worst : alternate[0]);
+
+    $display("FIGURE one_message_gap_packet_cycles %0.2f", gap);
+    if (gap > GAP_MAX_CYCLES) begin
+      fail($sformatf("%0.2f cycles per packet for one message whose partial lines outnumber the write-combining buffer, at most %0.1f",
+                     gap, GAP_MAX_CYCLES));
+    end
+    $display("FIGURE interleaved_beats_per_cycle %0.3f", interleaved);
+    $display("FIGURE interleaved_beats_per_cycle_steady %0.3f", interleaved_steady);
+    if (interleaved < INTERLEAVED_MIN_RATE) begin
+      fail($sformatf("%0.3f beats a cycle for eight interleaved messages on shared write-combining indexes, at least %0.2f",
+                     interleaved, INTERLEAVED_MIN_RATE));
+    end
   endtask
 
   // One beat that is a whole packet, carrying bytes first to last of a region line.
@@ -1829,6 +1898,39 @@ module rpe_tb;
     wait_quiet();
   endtask
 
+  // RESIDUAL ACROSS 2^32
+  // Two beats of one packet at rx_offset 0xFFFFFFDF and 0x1F. The second is 64 bytes higher only
+  // modulo 2^32, so the spill of the first must not join it. Both slots of the first beat fail on
+  // offset bits [31:28] and mark the message, and the second beat alone writes line 0 from byte 31
+  // (strobes FFFFFFFF80000000) and line 1 below byte 31.
+  task automatic residual_across_wrap();
+    beat_t b;
+    int    saved_gap;
+    wait_quiet();
+    saved_gap = sender.gap_percent;
+    sender.gap_percent = 0;
+    frame_used[32'h00AB_C000] = 1;
+    cfg_page(3000, 32'h00AB_C000);
+    cfg_descriptor(1022, 1, 6'd61, 3000, 22'h3F_FFFF);
+    open_number(8'd0);
+    b.is_config = 0;
+    b.is_end = 0;
+    b.is_last = 1;
+    b.data = random_data(STREAM_GENERATOR);
+    b.byte_en = '1;
+    b.message = 8'd0;
+    b.region = 16'hF7FE;
+    b.offset = 32'hFFFF_FFDF;
+    b.packet = 8'd0;
+    push_beat(b);
+    b.is_end = 1;
+    b.data = random_data(STREAM_GENERATOR);
+    b.offset = 32'h0000_001F;
+    push_beat(b);
+    wait_quiet();
+    sender.gap_percent = saved_gap;
+  endtask
+
   // TEST: ERRORS
   task automatic test_errors();
     logic [7:0]  m;
@@ -1994,6 +2096,8 @@ module rpe_tb;
       wait_quiet();
     end
     set_ports(90, 90, 1, 30);
+
+    residual_across_wrap();
   endtask
 
   // TEST: CONFIGURATION DURING TRAFFIC
@@ -3046,6 +3150,136 @@ module rpe_tb;
     $display("sweep holds above 250 lines: %0d cycles", cycle - start);
   endtask
 
+  // TEST: RATES
+  // One 64-byte beat on each page of a region from every slice given, so later beats hit.
+  task automatic warm_pages(logic [15:0] handle, int pages, int first_slice, int last_slice);
+    logic [7:0] m;
+    for (int s = first_slice; s <= last_slice; s++) begin
+      open_message(s, m);
+      for (int p = 0; p < pages; p++) begin
+        add_packet(0, m, handle, 32'(p * 65536 + s * 64), 64, p, p == pages - 1, 0);
+      end
+    end
+    flush_in_order(1);
+    wait_quiet();
+  endtask
+
+  // SLOW RESPONSES
+  // One unaligned 4 KB packet a message, all on slice 1, with every response a fixed latency after
+  // its write. Packets share no line, and each of the slice's 64 entries is used again in the cycle
+  // after its semaphore has been taken, so the packets keep their rate only if a message completes
+  // while the responses of the next ones are still out.
+  localparam int SLOW_PACKETS = 120;
+  localparam int SLOW_SKIP = 20;
+  localparam int SLOW_LATENCY = 150;
+  localparam real SLOW_MAX_CYCLES = 65.0;
+
+  // The memory model presents a response in the cycle after it falls due, so a delay of one less
+  // than the latency is set.
+  task automatic slow_response_run(logic [15:0] handle, int latency, output real cycles);
+    logic [7:0] m;
+    set_ports(100, 100, latency - 1, latency - 1);
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    for (int n = 0; n < SLOW_PACKETS; n++) begin
+      m = {6'(n % 64), 2'd1};
+      open_number(m);
+      add_packet(0, m, handle, 32'(n * 4160 + 17), 4096, 0, 1, 0);
+      flush_in_order(1);
+    end
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+    cycles = end_spacing(SLOW_SKIP, SLOW_PACKETS - SLOW_SKIP);
+  endtask
+
+  task automatic test_slow_responses();
+    logic [15:0] h;
+    real         cycles;
+    int          latencies [3] = '{20, 100, 250};
+    ideal_conditions();
+    region_setup(110, 6'h31, 8 * 1024, -1);
+    h = handle_of(110);
+    warm_pages(h, 8, 1, 1);
+
+    slow_response_run(h, SLOW_LATENCY, cycles);
+    $display("FIGURE slow_response_packet_cycles %0.2f", cycles);
+    if (cycles > SLOW_MAX_CYCLES) begin
+      fail($sformatf("%0.2f cycles per 4 KB packet with responses %0d cycles late, at most %0.1f",
+                     cycles, SLOW_LATENCY, SLOW_MAX_CYCLES));
+    end
+
+    // Other latencies only on request, since together they take about 60,000 cycles, so the
+    // watchdog is moved out for them.
+    if ($test$plusargs("latencies")) begin
+      max_cycles += 3 * 30000;
+      foreach (latencies[i]) begin
+        slow_response_run(h, latencies[i], cycles);
+        $display("FIGURE slow_response_packet_cycles_%0d %0.2f", latencies[i], cycles);
+      end
+    end
+    ideal_conditions();
+  endtask
+
+  // ONE-BEAT MESSAGES
+  // Messages of one full beat each, numbers taken in turn and each used again in the cycle after
+  // its semaphore has been taken. Over four slices the numbers run through all 256, on one slice
+  // through its 64 entries. Message n starts at byte (n mod 1000) x 128 + shift, so a shift other
+  // than zero gives two slots a beat. Message n + 1000 reuses the bytes of message n only after
+  // message n + 256, which waited for the semaphore of message n.
+  localparam int SHORT_MESSAGES = 3000;
+  localparam int SHORT_SKIP = 500;
+  localparam int ONE_SLICE_MESSAGES = 160;
+  localparam int ONE_SLICE_SKIP = 128;
+  localparam real SHORT_MIN_RATE = 0.71;
+
+  task automatic one_beat_run(logic [15:0] handle, int count, int slice, int shift);
+    logic [7:0] m;
+    end_cycles.delete();
+    push_item(ITEM_MEASURE_ON, 0);
+    for (int n = 0; n < count; n++) begin
+      m = slice < 0 ? 8'(n) : {6'(n % 64), 2'(slice)};
+      open_number(m);
+      add_packet(0, m, handle, 32'((n % 1000) * 128 + shift), 64, 0, 1, 0);
+      flush_in_order(1);
+    end
+    push_item(ITEM_MEASURE_OFF, 0);
+    wait_quiet();
+  endtask
+
+  task automatic test_short_rate();
+    logic [15:0] h;
+    real         rate;
+    real         cycles;
+    ideal_conditions();
+    set_ports(100, 100, 1, 1);
+    region_setup(111, 6'h32, 2 * 1024, -1);
+    h = handle_of(111);
+    warm_pages(h, 2, 0, 3);
+
+    // four slices, unaligned
+    one_beat_run(h, SHORT_MESSAGES, -1, 5);
+    rate = 1.0 / end_spacing(SHORT_SKIP, SHORT_MESSAGES - SHORT_SKIP);
+    $display("FIGURE short_message_beats_per_cycle %0.3f", rate);
+    if (rate < SHORT_MIN_RATE) begin
+      fail($sformatf("%0.3f one-beat unaligned messages a cycle over four slices, at least %0.2f",
+                     rate, SHORT_MIN_RATE));
+    end
+
+    // one slice, unaligned and aligned, measured once every entry is in use
+    one_beat_run(h, ONE_SLICE_MESSAGES, 2, 5);
+    cycles = end_spacing(ONE_SLICE_SKIP, ONE_SLICE_MESSAGES - 1);
+    $display("FIGURE short_message_cycles_one_slice %0.2f", cycles);
+    one_beat_run(h, ONE_SLICE_MESSAGES, 2, 0);
+    cycles = end_spacing(ONE_SLICE_SKIP, ONE_SLICE_MESSAGES - 1);
+    $display("FIGURE short_message_cycles_one_slice_aligned %0.2f", cycles);
+    ideal_conditions();
+  endtask
+
+  task automatic test_rates();
+    test_slow_responses();
+    test_short_rate();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -3074,6 +3308,13 @@ module rpe_tb;
       "reset": test_reset();
       "random": test_random();
       "holds": test_holds();
+      "rates": test_rates();
+      "slow_responses": test_slow_responses();
+      "short_rate": test_short_rate();
+      "residual_wrap": begin
+        ideal_conditions();
+        residual_across_wrap();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
