@@ -1005,9 +1005,10 @@ module rpe_tb;
     end
     push_item(ITEM_MEASURE_OFF, 0);
     wait_quiet();
-    // The held rate runs from the first beat to the last packet end and so includes the first
-    // round, which is faster than the rest. The eight packet ends of a round are its last eight
-    // beats, so from the end of round 1 on the ends lie 64 beats apart on average.
+    // The rate from the first beat to the last packet end includes the first round, which can be
+    // faster than the rest, so the rate held is the steady one. The eight packet ends of a round
+    // are its last eight beats, so from the end of round 1 on the ends lie 64 beats apart on
+    // average.
     interleaved = real'(512 * INTERLEAVED_PACKETS)
                   / real'(end_cycles[8 * INTERLEAVED_PACKETS - 1] - message_first_beat[eight[0]] + 1);
     interleaved_steady = 64.0 / end_spacing(15, 8 * INTERLEAVED_PACKETS - 1);
@@ -1032,9 +1033,9 @@ module rpe_tb;
     end
     $display("FIGURE interleaved_beats_per_cycle %0.3f", interleaved);
     $display("FIGURE interleaved_beats_per_cycle_steady %0.3f", interleaved_steady);
-    if (interleaved < INTERLEAVED_MIN_RATE) begin
+    if (interleaved_steady < INTERLEAVED_MIN_RATE) begin
       fail($sformatf("%0.3f beats a cycle for eight interleaved messages on shared write-combining indexes, at least %0.2f",
-                     interleaved, INTERLEAVED_MIN_RATE));
+                     interleaved_steady, INTERLEAVED_MIN_RATE));
     end
   endtask
 
@@ -3195,7 +3196,7 @@ module rpe_tb;
   task automatic test_slow_responses();
     logic [15:0] h;
     real         cycles;
-    int          latencies [3] = '{20, 100, 250};
+    int          latencies [4] = '{20, 100, 240, 250};
     ideal_conditions();
     region_setup(110, 6'h31, 8 * 1024, -1);
     h = handle_of(110);
@@ -3208,10 +3209,10 @@ module rpe_tb;
                      cycles, SLOW_LATENCY, SLOW_MAX_CYCLES));
     end
 
-    // Other latencies only on request, since together they take about 60,000 cycles, so the
+    // Other latencies only on request, since together they take about 80,000 cycles, so the
     // watchdog is moved out for them.
     if ($test$plusargs("latencies")) begin
-      max_cycles += 3 * 30000;
+      max_cycles += 4 * 30000;
       foreach (latencies[i]) begin
         slow_response_run(h, latencies[i], cycles);
         $display("FIGURE slow_response_packet_cycles_%0d %0.2f", latencies[i], cycles);
