@@ -27,6 +27,10 @@ What the block needs from the chip
 * For one beat per cycle, the transport engine turns a returned credit into a beat within 5
   cycles (the derivation is in the specification, under the ingress FIFO). A slower sender is
   correct but does not reach full rate.
+* For one beat per cycle, write responses come within 240 cycles of their writes. At that
+  latency one message of unaligned 4 KB packets on one slice still takes 65 cycles a packet. At
+  250 cycles more than 250 writes are outstanding in the slice, which then freezes, and a packet
+  takes 66.55 cycles (bench ``test=slow_responses +latencies`` on commit dc8282c).
 
 The semaphore bus may be held off for as long as the chip needs. Completions then wait in the
 slices, and placement goes on. A configuration packet that gives an answer (a read, or an

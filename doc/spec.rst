@@ -12,6 +12,12 @@ The 41% of headroom pays for beats that an unaligned offset splits across two li
 flush slot at the end of a packet. An unaligned 4 KB packet is 64 beats and 65 slots, so it is
 placed in 65 cycles on hits.
 
+A one-beat message whose beat is split across two lines takes two slots and makes two writes.
+The two write ports take a line each in every cycle, so over four slices such messages run at
+0.918 beats a cycle. On one slice they complete at one message every 8.48 cycles, and at one
+every 2.42 cycles when aligned, with write responses 2 cycles late (bench ``test=rates`` on
+commit dc8282c).
+
 What is seen at the ports, the ordering rules and the configuration packets are given in the
 *Interface specification* and are not repeated here.
 

@@ -133,8 +133,7 @@ nothing more.
 * A beat joins the residual only when its offset is 64 above the residual's beat without
   wrapping at 2^32. The scoreboard translates every beat's slots on their own lines and never
   joins bytes of two beats, so a residual that joined a beat across the wrap shows as bytes
-  written where none are expected. On 7070b3b the residual joins, and ``test=errors`` fails
-  with line 0 written whole, its bytes 0 to 30 taken from bytes 33 to 63 of the first beat.
+  written where none are expected (``test=errors``).
 * The interface puts semaphores of different messages in no defined order. The bench checks
   order only where the architecture fixes it, in the two round-robin checks above. The bound
   between slices limits only how long one slice can be passed over, and the order within one
@@ -154,9 +153,9 @@ The slice and the top also run ``test=holds``, which freezes only the slices, so
 table keeps the first ten. With it the eleven runs took 8.6 s and 7.8 s of simulation in the
 bench checks of the slice and the top on 1fb0512, 1.1 s and 1.0 s of it in ``test=holds``.
 For the same reason only the slice and the top run ``test=rates``. The twelve runs then took
-14.9 s and 17.2 s of simulation in the bench checks of the slice and the top on 7070b3b
-(``--only design,bench -j 4``), 2.8 s and 3.3 s of it in ``test=rates`` and 2.4 s and 2.7 s in
-``test=workload``. The cycles below are those of 7070b3b.
+17.3 s of simulation in the bench check of the slice on dc8282c (``--only lock,design,bench
+-j 4``), 1.7 s of it in ``test=rates`` and 3.2 s in ``test=workload``. The cycles below are
+those of that check.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +174,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        interleaved beat by beat on shared indexes (see Rates)
      - R1, R4, R17
      - Beat fields and slots, Write ports
-     - 24,400
+     - 23,200
    * - ``+test=ordering +seed=1``
      - message 0 ending at byte 99 and message 4 covering bytes 100 to 119 of one line on one
        slice (in order, reversed, interleaved, and on two slices); out-of-order packets with
@@ -191,7 +190,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        another message follow it back to back
      - R4, R13, R18
      - Beat fields and slots, Where requests meet
-     - 14,100
+     - 13,200
    * - ``+test=misses +seed=2``
      - miss latency against a hit (below); a cold 4 KB page against a warm one; four slices
        missing on one page of one handle; handles differing only in the key, missing together; a
@@ -211,7 +210,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        prints ``FIGURE miss_cycles``
      - R6, R14, R15
      - Translation, Miss latency, Where requests meet
-     - 21,500
+     - 22,000
    * - ``+test=errors +seed=3``
      - invalid descriptor, key mismatch, beyond the length, ``rx_offset`` bit 28 and bit 31,
        a failing slot as a packet's last slot, a packet crossing out of the region, non-OKAY
@@ -241,7 +240,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        rising and then falling order and read back after each pass
      - R7, R16
      - Configuration packets, Where requests meet
-     - 10,500
+     - 10,100
    * - ``+test=backpressure +seed=5``
      - ``awready`` and ``wready`` low for 200 to 400 cycles on each port and on both, the
        semaphore bus held for 500 cycles while writes must go on, a beat without credit while
@@ -252,7 +251,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        ports and a slow bus throughout
      - R2, R3a, R19, R20
      - Write ports, Semaphore bus, Credit link
-     - 8,800
+     - 7,100
    * - ``+test=short +seed=6``
      - 48 one-beat messages of 32 bytes, aligned and across a line; runs of 24 one-line
        packets of one message in order and shuffled; alternating one-line packets of two
@@ -266,7 +265,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        message back to back on each slice
      - R3b, R5
      - Beat fields and slots, Semaphore bus
-     - 4,900
+     - 3,700
    * - ``+test=reset +seed=7``
      - three resets of 8 cycles at random points of traffic (one with the semaphore bus held),
        each with the sender and memory model reset together; beats without credit and a
@@ -281,14 +280,14 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        after a new setup
      - R8
      - Reset, Credit link
-     - 10,000
+     - 9,600
    * - ``+test=random +seed=8``, ``+test=random +seed=9``
      - 40 episodes drawn from the above: interleaved traffic, configuration during traffic,
        short messages, key mismatch and a slot beyond the region, ready-low periods, injected
        responses, new random port and bus conditions, and occasional resets
      - all
      - all
-     - 7,300 and 9,700
+     - 5,900 and 8,100
    * - ``+test=holds +seed=10``
      - freezes while the S4 slot is held (see Freezes during S4 holds). Every slice takes 24
        one-line packets of one message with both AW channels low for 20 to 29 cycles, and a
@@ -298,7 +297,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        3,000 cycles
      - R21, R24
      - Write ports, Beat fields and slots, Translation
-     - 14,100
+     - 12,600
    * - ``+test=rates +seed=11``
      - one unaligned 4 KB packet in each of 120 messages on slice 1 with every response 150
        cycles late, then 3,000 one-beat unaligned messages over all 256 numbers, and one-beat
@@ -306,7 +305,7 @@ For the same reason only the slice and the top run ``test=rates``. The twelve ru
        ``+test=slow_responses`` and ``+test=short_rate``
      - none
      - Beat fields and slots, Write ports, Semaphore bus
-     - 31,900
+     - 14,200
 
 Freezes during S4 holds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,11 +550,12 @@ high.
 * Eight interleaved messages (``test=workload``). Messages 0 to 7 are on slices 0 to 3 and 0
   to 3 again, each on its own page at the same lines, so the two messages of a slice share
   every write-combining index. Each sends six unaligned 4 KB packets, and the sender takes one
-  beat from each message in turn. The rate from the first beat to the last packet end must be
-  at least 0.71 beats a cycle.
+  beat from each message in turn. The rate from the last packet end of the first round to the
+  last packet end must be at least 0.71 beats a cycle. The rate from the first beat is printed
+  as well.
 
 Other figures are printed and not held. ``test=slow_responses +latencies`` repeats the slow
-responses at latencies of 20, 100 and 250 cycles, which takes about 60,000 cycles more, so
+responses at latencies of 20, 100, 240 and 250 cycles, which takes about 80,000 cycles more, so
 it stays out of the bench's runs. The one-slice figures send 160 one-beat messages on the 64
 entries of slice 2, unaligned as above and then aligned, and average the spacing of the last
 32 ends, once every entry is in use.
@@ -565,43 +565,35 @@ entries of slice 2, unaligned as above and then aligned, and average the spacing
 
    * - figure
      - bar
-     - on 7070b3b
+     - on dc8282c
    * - ``slow_response_packet_cycles``
      - at most 65
-     - 87.19, fail
-   * - ``slow_response_packet_cycles_20``, ``_100``, ``_250``
+     - 65.00
+   * - ``slow_response_packet_cycles_20``, ``_100``, ``_240``, ``_250``
      - none
-     - 65.00, 69.81, 123.64
+     - 65.00, 65.00, 65.00, 66.55
    * - ``short_message_beats_per_cycle``
      - at least 0.71
-     - 0.667, fail
+     - 0.918
    * - ``short_message_cycles_one_slice``, ``short_message_cycles_one_slice_aligned``
      - none
-     - 21.00, 5.00
+     - 8.48, 2.42
    * - ``one_message_gap_packet_cycles``
      - at most 66
      - 66.00
-   * - ``interleaved_beats_per_cycle``
-     - at least 0.71
-     - 0.734
    * - ``interleaved_beats_per_cycle_steady``
+     - at least 0.71
+     - 1.000
+   * - ``interleaved_beats_per_cycle``
      - none
-     - 0.670
+     - 1.000
 
-The figures come from the top's bench check on 7070b3b (``test=rates +seed=11`` and
-``test=workload``) and, for the three latencies, from a direct build of the same commit. The
-rates run fails on this RTL. With responses 150 cycles late, the first 64 packets take 65
-cycles each and every packet from the first reuse of an entry takes about 170, since the slice
-completes one message at a time and each completion waits for that message's own responses.
-The one-beat messages send eight beats in every 12 cycles. The run is a known failure until the
-slice's completion is mended, and it stays in the bench's list.
-
-The interleaved figure includes the first round, which runs at about 0.89 beats a cycle. The
-later rounds run at 0.674 (0.670 from the last end of round 1 to that of round 5, printed as
-the steady figure), so the held figure falls towards 0.67 as the messages get longer. Both
-workload bars failed once in a direct build of e7949a5, whose workload run is that of 7070b3b,
-with ``awready`` and ``wready`` high in 90% of cycles during these two phases (66.73 cycles a
-packet and 0.662 beats a cycle).
+The figures come from the bench check of ``rpe_slice`` and ``rpe_top`` on dc8282c
+(``test=rates +seed=11`` and ``test=workload``) and, for the extra latencies, from a direct
+build of the same commit. At 250 cycles more than 250 writes are outstanding in the slice, which
+freezes. The gap figure is set by the side buffer (design review R22). Both workload bars
+failed once in a direct build with ``awready`` and ``wready`` high in 90% of cycles during
+these two phases (66.73 cycles a packet and 0.662 beats a cycle).
 
 The stimulus is generated by the bench from ``+seed``, with its own random streams, so a run
 repeats exactly. No stimulus table is read from a file.

@@ -25,7 +25,10 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when their lines share write-combining indexes, a miss listed in `signoff/pending` (design review R22) | bench `test=workload`, f29ce8a |
+| cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when partial lines of a slice share write-combining indexes (two alternating messages, or one message whose packets leave more partial lines than the 128 entries), a miss listed in `signoff/pending` (design review R22) | bench `test=workload`, dc8282c |
+| cycles per unaligned 4 KB packet with write responses 150 cycles late, 120 messages on one slice | at most 65 | 65.00 (`FIGURE slow_response_packet_cycles`); 65.00 up to a latency of 240 cycles, 66.55 at 250 | bench `test=rates`, dc8282c; `test=slow_responses +latencies`, dc8282c |
+| beats per cycle, one-beat messages split across two lines over four slices | at least 0.71 (400 Gb/s) | 0.918 (`FIGURE short_message_beats_per_cycle`); on one slice one message every 8.48 cycles, 2.42 when aligned | bench `test=rates`, dc8282c |
+| beats per cycle, packets interleaved beat by beat | none in the specification | 1.000 for eight messages of unaligned 4 KB packets, two on each slice, interleaved beat by beat with their lines on shared write-combining indexes, so every beat makes two partial writes (`FIGURE interleaved_beats_per_cycle_steady`, held at 0.71) | bench `test=workload`, dc8282c |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, f29ce8a |
 | bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios; 14 of 14 on rpe_slice and rpe_top with `test=holds` (1fb0512) | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on f29ce8a |
 | mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on f29ce8a |
@@ -90,7 +93,8 @@ figures):
   -45 ps, and the worst setup after the tree is `rst_n`'s one-period bound (-517.2 ps), which
   counts the mean register's latency in its input delay. It is not routed on this tree, and its
   last routed layout (r19e) is OPEN with 47,861 router violations.
-- Two alternating messages whose lines share write-combining indexes take 66 cycles per packet
+- Partial lines of a slice that share write-combining indexes (two alternating messages, or one
+  message whose packets leave more partial lines than the 128 entries) take 66 cycles per packet
   against 65 (design review R22).
 - Flat timing and the summed IR drop fail on the last routed layouts (r18a, r18b, r19e;
   `runs/r19-flat-timing.txt`, `runs/r19-target-check.txt`).
