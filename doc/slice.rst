@@ -675,8 +675,9 @@ very index, and the sweep does not read with a stale index.
 The done registers drive ``done_valid``, ``done_kind``, ``done_entry``, ``done_count`` and
 ``done_error``. The count and the error flag of the chosen entry are registered before they reach
 the done registers, which is exact because both are settled before the entry is ready. A
-completion is loaded ahead of a waiting response event. A response event carries the entry of the
-first response, with ``done_count`` and ``done_error`` zero, and later ones merge into it while it
+completion is loaded ahead of a waiting response event once, and the event goes next, so a
+stream of completions cannot hold it back. A response event carries the entry of the first
+response, with ``done_count`` and ``done_error`` zero, and later ones merge into it while it
 waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls on the next edge, and the
 next event rises one cycle later at the earliest.
 
@@ -816,8 +817,8 @@ netlist of run r23c).
      - 81
    * - ``tracker_reset_n[5]``
      - error mark, error, complete, swept and ready flags, sweep state with its message, chosen
-       entry, stray flag, done valid
-     - 406
+       entry, stray flag and turn, done valid
+     - 407
 
 The top's units and the region table clear one edge earlier. The top's note on reset shows why
 the later edge of the slice is not seen at the pins.

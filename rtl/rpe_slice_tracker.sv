@@ -126,6 +126,7 @@ module rpe_slice_tracker (
   logic [63:0] chosen_bit;                   // one-hot chosen
   logic        chosen_error;
   logic        stray_pending;
+  logic        stray_turn;                   // a completion went ahead of a waiting response event
   logic [5:0]  stray_entry;
   logic        load_completion;
   logic        load_stray;
@@ -425,17 +426,22 @@ module rpe_slice_tracker (
   assign clear_select = chosen_bit;
 
   // DONE EVENTS
-  // A completion goes ahead of a waiting response event. Response events that come while one is
-  // waiting are merged into it.
-  assign load_completion = !done_held && chosen_settled;
-  assign load_stray      = !done_held && !chosen_settled && stray_pending;
+  // A completion goes ahead of a waiting response event, but only once, so a stream of
+  // completions cannot hold the event back. Response events that come while one is waiting are
+  // merged into it.
+  assign load_completion = !done_held && chosen_settled && !(stray_turn && stray_pending);
+  assign load_stray      = !done_held && stray_pending && (!chosen_settled || stray_turn);
   assign load_done       = load_completion || load_stray;
 
   always_ff @(posedge clk) begin
     if (!rst_n[5]) begin
       stray_pending <= 1'b0;
+      stray_turn    <= 1'b0;
     end else begin
       stray_pending <= (stray_pending && !load_stray) || stray_event;
+      if (load_done) begin
+        stray_turn <= load_completion && stray_pending;
+      end
     end
   end
 

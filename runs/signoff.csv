@@ -1,18 +1,18 @@
 name,figure,value
 rpe_region_table,bench_miss_cycles,10
 rpe_region_table,bench_packet_cycles,65
-rpe_region_table,cell_area_um2,626.576
+rpe_region_table,cell_area_um2,625.249
 rpe_region_table,core_area_um2,17287.8
 rpe_region_table,die_area_um2,18122.2
 rpe_region_table,excepted_endpoints,0
 rpe_region_table,exceptions,2
-rpe_region_table,hold_slack_ns,0.003269
+rpe_region_table,hold_slack_ns,0.004202
 rpe_region_table,period_ns,0.909
-rpe_region_table,power_mw,49.4758
-rpe_region_table,setup_slack_ns,0.005542
+rpe_region_table,power_mw,49.4786
+rpe_region_table,setup_slack_ns,0.008024
 rpe_region_table,synth_cells,3184
 rpe_region_table,timed_endpoints,3568
-rpe_region_table,wire_length_um,117107
+rpe_region_table,wire_length_um,116998
 rpe_slice,bench_miss_cycles,10
 rpe_slice,bench_packet_cycles,65
 rpe_slice,cell_area_um2,13447.2
