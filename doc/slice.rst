@@ -34,7 +34,7 @@ edge after the top's ``rst_n`` falls.
    * - ``rpe_slice_outq``
      - write-out queue, side buffer
    * - ``rpe_slice_tracker``
-     - outstanding-write counters, error flags, completion sequence, done events
+     - outstanding-write counters, error flags, completion sweep, drain flags, done events
 
 Pipeline
 --------

@@ -438,7 +438,8 @@ interface                       outside              inside      how it is met
 ``rx_*`` in, ``rx_credit`` out  65% (591 ps)         318 ps      a flop within 15 um of each pin,
                                                                  no logic between
 ``wr0_*``, ``wr1_*``            40% (364 ps),        545 ps,     output flops at the pins, ready
-                                50% (455 ps) in ECO  455 ps      into pointers and gates only,
+                                50% (455 ps) in ECO  455 ps      into pointers, gates and the
+                                                                 grant's final select,
                                                                  constrained at 50% from the start
 ``sem_*``                       40% (364 ps),        545 ps,     output buffer in the north-east
                                 45% (409 ps) in ECO  500 ps      corner
