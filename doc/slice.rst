@@ -826,9 +826,12 @@ the later edge of the slice is not seen at the pins.
 Flops
 -----
 
-Counts at ``WRITE_QUEUE_DEPTH`` = 4, from the synthesized netlist of run r24e. Synthesis names a
-flop after the wire it drives, so a unit's flops that drive one of its ports carry the port's
-name at the slice level, and are counted here with the unit that holds them.
+Counts at ``WRITE_QUEUE_DEPTH`` = 4, from the synthesized netlist of run r24e with the RTL's
+changes since then added (the tracker's drain flags and chosen entry, the bitmap's query select
+moved to the tracker, the residual's wrap flag). Synthesis names a flop after the wire it drives,
+so a unit's flops that drive one of its ports carry the port's name at the slice level, and are
+counted here with the unit that holds them. The synthesis of run r31c (commit c15f6b6) keeps
+19,078 of the 19,091 flops.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +841,7 @@ name at the slice level, and are counted here with the unit that holds them.
    * - input skid
      - 1,932
    * - residual control, stage fields with valids, reset copies, push flag, sweep room and idle
-     - 338
+     - 339
    * - rotator (S1 to S4 line data, S1 and S2 selects, S2 masks, residual data)
      - 3,144
    * - translation cache (valid bits and their fill write, rows of S2 to S4, answer and its S4
@@ -857,9 +860,9 @@ name at the slice level, and are counted here with the unit that holds them.
      - 13
    * - counters, one-hot count and error entries, flags, sweep with its one-hot message, swept
        and ready flags, chosen entry, done registers, sweep control
-     - 1,233
+     - 1,235
    * - total
-     - 18,954
+     - 19,091
 
 Each queue entry adds 624 flops.
 
