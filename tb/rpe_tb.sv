@@ -754,17 +754,24 @@ module rpe_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  function automatic bit message_written(logic [7:0] m);
+    logic [41:0] key;
+    if (message_lines[m].first(key) != 0) begin
+      do begin
+        if ((message_lines[m][key] & ~lines[key].written) != 0) begin
+          return 0;
+        end
+      end while (message_lines[m].next(key) != 0);
+    end
+    return 1;
+  endfunction
+
   // Waits until every beat is sent, every expected byte is written and every write has its
   // response, then extra cycles.
   function automatic bit all_written();
-    logic [41:0] key;
     for (int m = 0; m < 256; m++) begin
-      if (message_busy[m] && message_lines[m].first(key)) begin
-        do begin
-          if ((message_lines[m][key] & ~lines[key].written) != 0) begin
-            return 0;
-          end
-        end while (message_lines[m].next(key));
+      if (message_busy[m] && !message_written(8'(m))) begin
+        return 0;
       end
     end
     return 1;
@@ -3247,6 +3254,113 @@ module rpe_tb;
     wait_quiet();
   endtask
 
+  // RESPONSE EVENTS IN THE STREAM
+  // The response is sent for an entry whose writes have all been answered and whose semaphore is
+  // still to come, so its counter is zero and stays zero until the event is out. The wait runs
+  // from the cycle the response is taken at the pin to the cycle its event is presented.
+  //
+  // The wait is bounded at 32 cycles. The response reaches the tracker's pending flag 5 cycles
+  // after the pin, plus up to 2 behind earlier responses in the slice queue. The done register
+  // may still hold an event, and one completion may go ahead of the response event. With
+  // sem_ready high the completion writer takes one event a cycle in turn over the four slices, so
+  // an event is taken within 4 cycles of its load and the next one loads 2 cycles later, 6 cycles
+  // for each of the two. The response event is then presented within 7 cycles of its load, behind
+  // at most two entries of the output buffer. That is 5 + 2 + 12 + 7 = 26 cycles.
+  localparam int STRAY_WAIT_MAX = 32;
+  localparam int STRAY_ROUNDS = 8;
+
+  int stray_wait_longest = 0;
+  int stray_events_timed = 0;
+
+  function automatic int answered_entry(int slice);
+    logic [7:0] m;
+    for (int k = 0; k < 64; k++) begin
+      m = {6'(k), 2'(slice)};
+      if (message_busy[m] && message_complete[m] && !message_presented[m]
+          && outstanding[awid_of(m)] == 0 && message_written(m)) begin
+        return int'(m);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic stray_in_stream(int slice);
+    int          candidate;
+    int          waited;
+    logic [7:0]  m;
+    logic [63:0] address;
+    bit          taken;
+    bit          seen;
+
+    // entry with its writes answered
+    candidate = answered_entry(slice);
+    waited = 0;
+    while (candidate < 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+      candidate = answered_entry(slice);
+    end
+    if (candidate < 0) begin
+      fail($sformatf("bench: no answered entry on slice %0d for a response event in the stream",
+                     slice));
+      return;
+    end
+    m = 8'(candidate);
+    address = bases[bases.size() - 1] + 64'(m) * 8;
+
+    // response at the pin
+    if (slice % 2 == 0) begin
+      port0.inject(awid_of(m), 2'b00);
+    end else begin
+      port1.inject(awid_of(m), 2'b00);
+    end
+    taken = 0;
+    waited = 0;
+    while (!taken && waited < 100) begin
+      @(posedge clk);
+      waited++;
+      taken = slice % 2 == 0 ? wr0_bvalid && wr0_bready && port0.presenting_injected
+                             : wr1_bvalid && wr1_bready && port1.presenting_injected;
+    end
+    if (!taken) begin
+      fail($sformatf("response with nothing outstanding for message %0d not taken in 100 cycles",
+                     m));
+      return;
+    end
+
+    // event on the semaphore bus
+    seen = 0;
+    waited = 0;
+    while (!seen && waited < 4 * STRAY_WAIT_MAX) begin
+      @(posedge clk);
+      waited++;
+      seen = sem_valid && sem_status == 2'd3 && sem_increment == 64'd2 && sem_address == address;
+    end
+    if (!seen) begin
+      fail($sformatf("error event of cause 2 for message %0d (slice %0d) not presented %0d cycles after its response",
+                     m, slice, waited));
+      return;
+    end
+    stray_events_timed++;
+    $display("response event for message %0d on slice %0d after %0d cycles", m, slice, waited);
+    if (waited > stray_wait_longest) begin
+      stray_wait_longest = waited;
+    end
+    if (waited > STRAY_WAIT_MAX) begin
+      fail($sformatf("error event of cause 2 for message %0d (slice %0d) presented %0d cycles after its response, at most %0d",
+                     m, slice, waited, STRAY_WAIT_MAX));
+    end
+  endtask
+
+  // Eight response events in the four-slice run, after its measured packets, each slice in turn
+  task automatic strays_in_stream(int first_end, int spacing);
+    wait (sender.measuring);
+    for (int round = 0; round < STRAY_ROUNDS; round++) begin
+      wait (end_cycles.size() >= first_end + round * spacing);
+      stray_in_stream(round % 4);
+    end
+  endtask
+
   task automatic test_short_rate();
     logic [15:0] h;
     real         rate;
@@ -3257,8 +3371,16 @@ module rpe_tb;
     h = handle_of(111);
     warm_pages(h, 2, 0, 3);
 
-    // four slices, unaligned
-    one_beat_run(h, SHORT_MESSAGES, -1, 5);
+    // four slices, unaligned, and response events after the measured packets
+    fork
+      one_beat_run(h, SHORT_MESSAGES, -1, 5);
+      strays_in_stream(SHORT_MESSAGES - SHORT_SKIP + 20, 50);
+    join
+    $display("FIGURE stray_event_wait_longest %0d", stray_wait_longest);
+    if (stray_events_timed != STRAY_ROUNDS) begin
+      fail($sformatf("%0d of %0d response events in the stream timed", stray_events_timed,
+                     STRAY_ROUNDS));
+    end
     rate = 1.0 / end_spacing(SHORT_SKIP, SHORT_MESSAGES - SHORT_SKIP);
     $display("FIGURE short_message_beats_per_cycle %0.3f", rate);
     if (rate < SHORT_MIN_RATE) begin
