@@ -3354,9 +3354,13 @@ module rpe_tb;
 
   // Eight response events in the four-slice run, after its measured packets, each slice in turn
   task automatic strays_in_stream(int first_end, int spacing);
-    wait (sender.measuring);
+    while (!sender.measuring) begin
+      @(posedge clk);
+    end
     for (int round = 0; round < STRAY_ROUNDS; round++) begin
-      wait (end_cycles.size() >= first_end + round * spacing);
+      while (end_cycles.size() < first_end + round * spacing) begin
+        @(posedge clk);
+      end
       stray_in_stream(round % 4);
     end
   endtask
