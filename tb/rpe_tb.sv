@@ -3256,8 +3256,8 @@ module rpe_tb;
 
   // RESPONSE EVENTS IN THE STREAM
   // The response is sent for an entry whose writes have all been answered and whose semaphore is
-  // still to come, so its counter is zero and stays zero until the event is out. The wait runs
-  // from the cycle the response is taken at the pin to the cycle its event is presented.
+  // still to come, so its counter is still zero when the response reaches it. The wait runs from
+  // the cycle the response is taken at the pin to the cycle its event is presented.
   //
   // The wait is bounded at 32 cycles. The response reaches the tracker's pending flag 5 cycles
   // after the pin, plus up to 2 behind earlier responses in the slice queue. The done register
