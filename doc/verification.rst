@@ -1107,17 +1107,21 @@ earlier draws), slice 29 the missed-slot term of ``fill_forward_next`` stuck at 
 reset copies' draw) and slice 91 the freeze term of the slice's side-buffer select stuck at 0, as
 in the stall copies' draw. Top 26 is the clock of a ``u_lockup_top`` latch.
 
-The RTL changes of run r24 moved the slice's draw again. It is the current draw, measured
-on f29ce8a with ``signoff run signoff/<level>.toml --only mutants -j 3``:
+The tracker's separate drain, the residual's wrap flag and the write grant's room moved the
+draws again. The current draw is measured on 2a847a8 with ``signoff run
+signoff/<level>.toml --only mutants -j 4``:
 
 =================  ==============  ==============  ==============================
 level              all modules     control logic   survivors
 =================  ==============  ==============  ==============================
-``rpe_slice``      28 of 30        20 of 20        25, 29
-``rpe_top``        29 of 30        20 of 20        26
+``rpe_slice``      29 of 30        20 of 20        17
+``rpe_top``        29 of 30        20 of 20        27
 =================  ==============  ==============  ==============================
 
-Slice 25 and 29 are the survivors of the same name above, and neither can be shown: the top's
-completion writer never reads the count of a response event, and the missed-slot term is always
-true where it is read, because the top answers only a miss that the slice has sent. No test was
-added for them. No mutant of the draw falls in the registers that run r24 added.
+Top 27 is the clock of a ``u_lockup_top`` latch, as top 26 above. Slice 17 is the term
+``chosen_valid && chosen_bit[lower]`` stuck at 0 in the tracker's first ready entry. With it the
+entry being loaded masks the ready entries above it, so when those are the only others the next
+entry is chosen one cycle after the load instead of in it. The next load waits for the top's
+``done_ack``, which comes at least one cycle after ``done_valid`` rises and is registered in the
+slice, so it cannot come before the third cycle after the load, and a choice one cycle later is
+still settled by then. No port shows it, and no test was added.
