@@ -61,35 +61,25 @@ module rpe_top_write_grant (
   // The first pick goes to the emptier open port (port 0 on a tie) and the second to the other.
   // The open ports come from the ready inputs late in the cycle, so the grant is worked out from
   // flops for each pair of open ports and then selected.
-  logic [3:0][3:0]      next_grant;
-  logic [3:0][1:0][3:0] next_select;
-  logic [3:0][1:0]      next_last;
+  for (genvar open = 0; open < 4; open++) begin : g_open
+    logic            first_port;
+    logic            first_granted;
+    logic            second_granted;
+    logic [3:0]      grant;
+    logic [1:0][3:0] select;
+    logic [1:0]      last;
 
-  always_comb begin
-    logic first_port;
-    logic first_granted;
-    logic second_granted;
-    for (int open = 0; open < 4; open++) begin
-      if (open == 3) begin
-        first_port = port_load[1] < port_load[0];
-      end else begin
-        first_port = open[1];
-      end
-      first_granted  = first_found && open != 0;
-      second_granted = second_found && open == 3;
-      for (int s = 0; s < 4; s++) begin
-        next_grant[open][s]     = (first_granted && first_slice == 2'(s)) || (second_granted && second_slice == 2'(s));
-        next_select[open][0][s] = (first_granted && !first_port && first_slice == 2'(s)) || (second_granted && first_port && second_slice == 2'(s));
-        next_select[open][1][s] = (first_granted && first_port && first_slice == 2'(s)) || (second_granted && !first_port && second_slice == 2'(s));
-      end
-      if (second_granted) begin
-        next_last[open] = second_slice;
-      end else if (first_granted) begin
-        next_last[open] = first_slice;
-      end else begin
-        next_last[open] = last_grant;
-      end
+    assign first_port     = (open == 3) ? (port_load[1] < port_load[0]) : (open == 2);
+    assign first_granted  = first_found && (open != 0);
+    assign second_granted = second_found && (open == 3);
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assign grant[s]     = (first_granted && first_slice == 2'(s)) || (second_granted && second_slice == 2'(s));
+      assign select[0][s] = (first_granted && !first_port && first_slice == 2'(s)) || (second_granted && first_port && second_slice == 2'(s));
+      assign select[1][s] = (first_granted && first_port && first_slice == 2'(s)) || (second_granted && !first_port && second_slice == 2'(s));
     end
+
+    assign last = second_granted ? second_slice : (first_granted ? first_slice : last_grant);
   end
 
   // GRANT REGISTER
@@ -99,9 +89,12 @@ module rpe_top_write_grant (
       port_select <= '0;
       last_grant  <= 2'd3;
     end else begin
-      wo_grant    <= next_grant[port_open];
-      port_select <= next_select[port_open];
-      last_grant  <= next_last[port_open];
+      wo_grant    <= port_open[1] ? (port_open[0] ? g_open[3].grant : g_open[2].grant)
+                                  : (port_open[0] ? g_open[1].grant : g_open[0].grant);
+      port_select <= port_open[1] ? (port_open[0] ? g_open[3].select : g_open[2].select)
+                                  : (port_open[0] ? g_open[1].select : g_open[0].select);
+      last_grant  <= port_open[1] ? (port_open[0] ? g_open[3].last : g_open[2].last)
+                                  : (port_open[0] ? g_open[1].last : g_open[0].last);
     end
   end
 
