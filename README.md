@@ -17,7 +17,7 @@ south edge. Its M7 routes run over the slices. This layout is not clean (47,861 
 violations, see Status). The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is
 routed alike), the routed region table in `runs/rpe_region_table_route.png` (run r07g), the placed
 top in `runs/rpe_top_place.png` (run r12a) and the placed slice in `runs/rpe_slice_place.png`
-(run r30a, the current RTL).
+(run r31c, the current RTL).
 
 ## Targets and results
 
@@ -37,14 +37,14 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, f29ce8a (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
 | no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06; again on f29ce8a |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
-| synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 71,429 with buffers, 18,954 flops, at `WRITE_QUEUE_DEPTH` 4 (72,685 in r23c, 68,272 in r21b at 3, 68,453 in r13b) | r24e, f29ce8a |
+| synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 73,400 with buffers, 19,078 flops, at `WRITE_QUEUE_DEPTH` 4 (71,429 in r24e before the tracker's drain flags) | r31c, c15f6b6 |
 | synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,192 | r13a, 5555f7a |
-| synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,805 with buffers | r13e, 5555f7a |
-| total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 323,000 (4 x 71,429 from r24e with r13's other levels) | r13a, r13e, 5555f7a; r24e, f29ce8a |
-| placed WNS at SS, rpe_slice | no worse than -45 ps | -578.8 ps, TNS -33.72 ns (-563.5 ps in r24e at four threads, -620.3 ps in r16j) | r30a, 001caef (`runs/r30-slice-merged-build.rst`) |
+| synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,836 with buffers, 10,112 flops (33,916 for the grant as written in 9d8f83f, in a scratch synthesis) | r31d, c15f6b6 |
+| total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 330,600 (4 x 73,400 from r31c, 33,836 from r31d and 3,184 from r31a) | r31a, a5469ad; r31c, r31d, c15f6b6 |
+| placed WNS at SS, rpe_slice | no worse than -45 ps | -340.6 ps, TNS -11.35 ns, into the register files' read enables (-578.8 ps in r30a before the tracker's drain flags; -297.2 ps in r31b on be46789) | r31c, c15f6b6 (`runs/r31-completion-grant-residual.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -142.3 ps, TNS -2.43 ns (-157.0 ps in r17h, -50.7 ps in r13e) | r20g, 214fb3b |
-| starting utilization, partitions | 52% | slice 57.1% after placement on the current RTL, a miss listed in `signoff/pending` (54.1% in r18b); region table 52.5% | r30a, 001caef; r18a (`runs/r19-target-check.txt`), 6bc9e92 |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -76.8 ps, TNS -0.08 ns, one path (`u_response.pin_valid[1]` to `wr0_bready`), next +1.0 ps, on the partitions' placed abstracts (-142.3 ps in r20g) | r31d, c15f6b6 |
+| starting utilization, partitions | 52% | slice 57.8% after placement on the current RTL, a miss listed in `signoff/pending` (57.1% in r30a, 54.1% in r18b); region table 52.5% | r31c, c15f6b6; r18a (`runs/r19-target-check.txt`), 6bc9e92 |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | IR drop, rpe_slice | at most 1.0% | 0.999% on VDD and 0.951% on VSS | r18b, 3d96911 |
 | IR drop, top and worst partition added | at most 3% (2.0% for the top and 1.0% for each partition) | 228.649%: the top's VSS at 227.65% through supply shorts (14.445% on VDD) and the slice's 0.999% (`runs/r19-target-check.txt`) | r19e, r18b, 6474499 |
@@ -52,54 +52,63 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | die area | slice at most 35,400 um2, region table 18,300 um2, top 200,000 um2 | slice 33,995 um2, region table 18,122 um2, top 191,688 um2 | r18b, r18a, r19e (whole sign-off runs), 3d96911, bdd9dd4 |
 | SLVT share of cells | at most 32% | final: slice 10.8%, region table 0.7% (also in r28g's final stage summary), top 8.1% | r18b, r18a, r19e (`runs/r19-target-check.txt`), 6bc9e92; r28g, 15853ff |
 | scan chains shifting | 16 per level | 16 of 16 at every level; the top's concatenated chains again on the new order | r10c and `runs/scan-shift-check.rst`; rpe_top r15b, fcdcf71 |
-| routed WNS at SS, rpe_region_table | 0 | +5.54 ps at sign-off, hold +3.27 ps, no router violation, on the slice's clock plan (+2.45 ps and +11.0 ps on the earlier tree in r16a to r18a) | r28g, 15853ff |
+| routed WNS at SS, rpe_region_table | 0 | +8.02 ps at sign-off, hold +4.20 ps, no router violation, rebuilt from an empty build folder (+5.54 ps and +3.27 ps in r28g) | r31a, a5469ad |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r28g, 15853ff, on the slice's clock plan; earlier in r16a, r17a and r18a); rpe_slice OPEN (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r28g, 15853ff; r18b, 3d96911; rpe_top r19e, bdd9dd4 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r31a from a5469ad; r28g, 15853ff, on the slice's clock plan; earlier in r16a, r17a and r18a); rpe_slice OPEN on the RTL before the tracker's drain flags (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r31a, a5469ad; r28g, 15853ff; r18b, 3d96911; rpe_top r19e, bdd9dd4 |
 | flat timing across the hierarchy | no failing path | fails: -11,205.3 ps setup and -2,441.2 ps hold at SS in the func mode; R12's answer into u_slice0 at -824.9 ps setup and its miss from u_slice0 at -1,025.5 ps; the top's register clocks spread over 2,892.8 ps | `make project-checks` on r18a, r18b and r19e, 6bc9e92 (`runs/r19-flat-timing.txt`; r18's in `runs/r18-flat-timing.txt`) |
 
 ## Status
 
-Not signed off. RTL freeze was declared at commit 12c6d06; the slice's RTL has changed since for
-timing, each change citing its report (runs r21, r23 and r24). The figures below name their runs,
-whose records are in `runs/`, and come from commit f6990ce and earlier.
+Not signed off. RTL freeze was declared at commit 12c6d06. The slice's RTL has changed since for
+timing (runs r21, r23 and r24), and the slice's tracker, the former and the top's write grant for
+three faults (run r31, `runs/r31-completion-grant-residual.rst`). The figures below name their
+runs, whose records are in `runs/`.
 
 Closed:
 
-- The region table signs off on the slice's clock plan: its whole sign-off run ends SIGNOFF PASS
-  with +5.54 ps of setup and +3.27 ps of hold (run r28g, commit 15853ff).
-- On the current RTL every level passes its bench (14 of 14 on the slice and the top with the
-  frozen-hold cases of `test=holds`, 13 of 13 on the region table), 100% line and branch coverage
-  and its mutant bars; the Murphi models pass and find every seeded fault, and the four-state
-  simulation has no unknown control output (f29ce8a and 001caef).
-- Revision B's stage (`make eco-b-rpe_top`, `doc/eco.rst`) runs on revision A's routed top
-  through global routing: the semaphore pins on the east edge, 138 cells changed (0.28% of
-  48,683), and `equiv`, `rtl` and `frozen` pass on `signoff/rpe_top_eco.toml` (runs r29c and
-  r29g).
+- The region table signs off: rebuilt from an empty build folder, its whole sign-off run ends
+  SIGNOFF PASS with +8.02 ps of setup and +4.20 ps of hold (run r31a, commit a5469ad, whose
+  region-table RTL, constraints and flow are the current ones).
+- A slice completes its messages independently. A message whose writes are answered waits for no
+  other message's responses, and each write port takes a line a cycle. With responses 150 cycles
+  late one slice places a 4 KB packet in 65 cycles, and one-beat messages split across two lines
+  run at 0.918 beats a cycle over four slices (bench `test=rates`, dc8282c). A residual never
+  joins a beat across 2^32 (`test=errors`).
+- Revision B's main-mode constraints are revision A's with the semaphore budget at 45%:
+  `make check-eco-constraints` compares the two files, and CI runs `signoff run --early` on
+  `signoff/rpe_top_eco.toml` (8f5cf5c).
+- On the current RTL every level passes its bench, its coverage and its mutant bars, and the
+  four-state simulation has no unknown control output (see the table for the commits).
 
 Open (the slice, the top and the design-level items stand in `signoff/pending` with their
 figures):
 
-- Slice. The stall is decided a cycle ahead in 13 register copies (`WRITE_QUEUE_DEPTH` 4), and the
-  rotator, the tracker and the queue are retimed. It places at -578.8 ps at SS against the
-  -45 ps bar (r30a), reads -500.4 ps after the tree with 2,725 hold cells, and overflows by 1,641 on
-  the global routes (r30c). Its new tree has no delay chain and copies each widely spread clock gate at
-  its registers: registers at 355 to 471 ps at SS, port registers within 37.5 ps, 2,488 hold
-  cells (r27f, on the older netlist). It is not yet routed on this RTL, and its last routed layout
-  (r18b) is OPEN with 69 router violations over the write-combining tag table.
-- Top. Its tree brings its registers to the partitions' register arrival read from their slow
-  views (r22b, 3,940 hold cells against 5,742). CUGR's overflow is 16,372 and setup on the global
-  routes -4,350.8 ps with the clock nets routed first (r25g), against the bar of no overflow and
-  -45 ps, and the worst setup after the tree is `rst_n`'s one-period bound (-517.2 ps), which
-  counts the mean register's latency in its input delay. It is not routed on this tree, and its
-  last routed layout (r19e) is OPEN with 47,861 router violations.
+- Slice. It places at -340.6 ps at SS against the -45 ps bar (r31c), set by the register
+  files' read enable, which is decoded in its own cycle and carried along the slice on one net,
+  and reads -329.4 ps after the tree, on `wo_grant` into the queue's clock gates, with 3,361 hold
+  cells. Utilization after placement is 57.8% against 52% +-5. It is not routed on this RTL,
+  and its last routed layout (r18b) is OPEN with 69 router violations over the write-combining
+  tag table.
+- Top. It places at -76.8 ps on the partitions' placed abstracts (r31d). Its tree brings its
+  registers to the partitions' register arrival read from their slow views (r22b, 3,940 hold
+  cells against 5,742). CUGR's overflow was 16,372 and setup on the global routes -4,350.8 ps
+  with the clock nets routed first (r25g, on the slice's r18b views), against the bar of no
+  overflow and -45 ps, and `rst_n`'s one-period bound failed by 517.2 ps after the tree, since it
+  counts the mean register's latency in its input delay. It is not routed on the current RTL,
+  and its last routed layout (r19e) is OPEN with 47,861 router violations.
 - Partial lines of a slice that share write-combining indexes (two alternating messages, or one
   message whose packets leave more partial lines than the 128 entries) take 66 cycles per packet
   against 65 (design review R22).
 - Flat timing and the summed IR drop fail on the last routed layouts (r18a, r18b, r19e;
   `runs/r19-flat-timing.txt`, `runs/r19-target-check.txt`).
-- Revision B: the detailed route of its 251 changed nets reaches no violation but has not written
-  a database (r29b to r29f), and `sem_ready` misses by 16.6 ps on placement estimates.
+- Revision B was tried on r19e's routed top: the detailed route of its 251 changed nets reaches
+  no violation but has not written a database (r29b to r29f), and `sem_ready` misses by 16.6 ps
+  on placement estimates. Its stage needs revision A's routed top, which the current RTL does not
+  yet have.
+- The trial script `scripts/eco_route_held.tcl` (a routing ECO with every other net held) is
+  outside the build and CI. It ran at commit 785f3e3 on the slice's r18b routing (runs r19a to
+  r19d), and none of its results was adopted.
 
 ### Limits revised after the first synthesis
 
