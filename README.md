@@ -135,8 +135,10 @@ Icarus (`scripts/four_state_sim.sh`), the project's checks on their bad inputs
 (`make project-checks-bad-input`), takes `rpe_slice` through synthesis, scan-flop swap, floorplan,
 power grid and global placement with the flow's own checks (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supply pins), runs `signoff run --early` on every
-level, holds the placed slice to the floorplan targets with `scripts/check_floorplan.py`, and runs
-the reference model's tests. It prints `N passed, M failed` last.
+level and on revision B's configuration after comparing revision B's constraints with revision
+A's (`make check-eco-constraints`), holds the placed slice to the floorplan targets with
+`scripts/check_floorplan.py`, and runs the reference model's tests. It prints `N passed, M failed`
+last.
 
 Other targets, for LEVEL `rpe_slice`, `rpe_region_table` or `rpe_top`: `make synth-LEVEL`,
 `place-LEVEL`, `scan-LEVEL`, `shift-LEVEL` (scan shift simulation), `cts-LEVEL`, `tree-views-LEVEL` (a partition's views from its clock tree), `grt-LEVEL`, `route-LEVEL`,
@@ -145,7 +147,7 @@ file per corner), `signoff-LEVEL` (the whole sign-off run) and `make signoff` fo
 `make project-checks` (flat timing, clock tree across the hierarchy, floorplan and drop targets
 after the sign-off runs) and `make model` (the two Murphi models, outside CI, with rumur).
 Revision B has `make eco-b-rpe_top` (the ECO on revision A's routed top, into `build/rpe_top_b`),
-`make check-eco-b` and `make eco-check-bad-input`.
+`make check-eco-b`, `make check-eco-constraints` and `make eco-check-bad-input`.
 
 ## Tools
 
