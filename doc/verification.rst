@@ -1108,8 +1108,8 @@ reset copies' draw) and slice 91 the freeze term of the slice's side-buffer sele
 in the stall copies' draw. Top 26 is the clock of a ``u_lockup_top`` latch.
 
 The tracker's separate drain, the residual's wrap flag and the write grant's room moved the
-draws again. The current draw is measured on 2a847a8 with ``signoff run
-signoff/<level>.toml --only mutants -j 4``:
+draws again. The current draw is measured on 2a847a8, and again on 9d8f83f with the same
+result, with ``signoff run signoff/<level>.toml --only mutants -j 4``:
 
 =================  ==============  ==============  ==============================
 level              all modules     control logic   survivors

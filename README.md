@@ -30,12 +30,12 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | beats per cycle, one-beat messages split across two lines over four slices | at least 0.71 (400 Gb/s) | 0.918 (`FIGURE short_message_beats_per_cycle`); on one slice one message every 8.48 cycles, 2.42 when aligned | bench `test=rates`, dc8282c |
 | beats per cycle, packets interleaved beat by beat | none in the specification | 1.000 for eight messages of unaligned 4 KB packets, two on each slice, interleaved beat by beat with their lines on shared write-combining indexes, so every beat makes two partial writes (`FIGURE interleaved_beats_per_cycle_steady`, held at 0.71) | bench `test=workload`, dc8282c |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, f29ce8a |
-| bench runs on RTL, each level | all pass | 13 of 13 items on every level, with the reset, completion-order and replacement scenarios; 14 of 14 on rpe_slice and rpe_top with `test=holds` (1fb0512) | `signoff --only lock,design,bench`, 357f8a8; every level again in `make ci` on fcdcf71; rpe_slice and rpe_top on f29ce8a |
-| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 26, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants` in `make ci`, fcdcf71; again on f29ce8a |
-| mutants, rpe_slice | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that the ports cannot show, in `doc/verification.rst`) | `signoff --only mutants`, f29ce8a |
+| bench runs on RTL, each level | all pass | 15 of 15 items on rpe_slice and rpe_top (12 runs, with `test=holds` and `test=rates`), 13 of 13 on rpe_region_table, with the reset, completion-order, replacement, rates and residual-wrap scenarios | `signoff --only lock,design,bench` on every level, 9d8f83f |
+| mutants, rpe_top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 27, the clock of a `u_lockup_top` latch stuck at 1, which the constant RTL scan outputs cannot show; in `doc/verification.rst`) | `signoff --only mutants`, 2a847a8 and 9d8f83f |
+| mutants, rpe_slice | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 17, a term of the tracker's done pick that the top's acknowledge hides, in `doc/verification.rst`) | `signoff --only mutants`, 2a847a8 and 9d8f83f |
 | mutants, rpe_region_table | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff --only mutants`, 4ea9f11 |
-| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, f29ce8a (rpe_slice, rpe_top), 12c6d06 (rpe_region_table) |
-| no unknown control output after reset | none | none in 822 cycles | `scripts/four_state_sim.sh`, 12c6d06; again on f29ce8a |
+| coverage, lines and branches | 90% | 100% of lines and branches on every level | `signoff --only coverage`, 9d8f83f |
+| no unknown control output after reset | none | none in 825 cycles | `scripts/four_state_sim.sh`, 9d8f83f |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
 | synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 73,400 with buffers, 19,078 flops, at `WRITE_QUEUE_DEPTH` 4 (71,429 in r24e before the tracker's drain flags) | r31c, c15f6b6 |
 | synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,192 | r13a, 5555f7a |
