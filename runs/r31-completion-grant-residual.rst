@@ -147,6 +147,12 @@ r31d placed the top from c15f6b6 on r31c's and r31a's placed abstracts at six th
 +1.0 ps, and the new path from ``wr0_awready`` into the grant's port select at +6.9 ps (r20g:
 -142.3 ps).
 
+r31e placed the top again from 9d8f83f, whose grant is written as a generate loop: -88.8 ps,
+TNS -0.66 ns, nine endpoints from ``u_write_port1.u_data.tail_valid`` into the ``wr1_wstrb``
+head entries, ``sem_ready`` at -0.2 ps and ``wr1_wready`` into the grant at +1.9 ps. The two
+placements of the same logic differ by their worst path, so both are within the spread that
+placement gives here. Its picture is ``runs/rpe_top_place.png``.
+
 Not run: detailed routing of either the slice or the top, and their whole sign-off runs. The
 slice misses the placement bar and overflows on its global routes, so by the project's rule it
 is not detail-routed, and the top's tree waits for the slice's routed views.

@@ -16,7 +16,7 @@ the region table on the east, the ingress pins on the west edge and the write po
 south edge. Its M7 routes run over the slices. This layout is not clean (47,861 router
 violations, see Status). The routed slice is in `runs/rpe_slice_route.png` (run r17b; r18b is
 routed alike), the routed region table in `runs/rpe_region_table_route.png` (run r07g), the placed
-top in `runs/rpe_top_place.png` (run r12a) and the placed slice in `runs/rpe_slice_place.png`
+top in `runs/rpe_top_place.png` (run r31e) and the placed slice in `runs/rpe_slice_place.png`
 (run r31c, the current RTL).
 
 ## Targets and results
@@ -39,11 +39,11 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
 | synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 73,400 with buffers, 19,078 flops, at `WRITE_QUEUE_DEPTH` 4 (71,429 in r24e before the tracker's drain flags) | r31c, c15f6b6 |
 | synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,192 | r13a, 5555f7a |
-| synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,836 with buffers, 10,112 flops (33,916 for the grant as written in 9d8f83f, in a scratch synthesis) | r31d, c15f6b6 |
-| total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 330,600 (4 x 73,400 from r31c, 33,836 from r31d and 3,184 from r31a) | r31a, a5469ad; r31c, r31d, c15f6b6 |
+| synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,916 with buffers, 10,112 flops (33,836 in r31d with the grant written as a procedural loop) | r31e, 9d8f83f |
+| total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 330,700 (4 x 73,400 from r31c, 33,916 from r31e and 3,184 from r31a) | r31a, a5469ad; r31c, c15f6b6; r31e, 9d8f83f |
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -340.6 ps, TNS -11.35 ns, into the register files' read enables (-578.8 ps in r30a before the tracker's drain flags; -297.2 ps in r31b on be46789) | r31c, c15f6b6 (`runs/r31-completion-grant-residual.rst`) |
 | placed WNS at SS, rpe_region_table | no worse than -45 ps | -6.8 ps | trial placement, dbee764 |
-| placed WNS at SS, rpe_top | no worse than -45 ps | -76.8 ps, TNS -0.08 ns, one path (`u_response.pin_valid[1]` to `wr0_bready`), next +1.0 ps, on the partitions' placed abstracts (-142.3 ps in r20g) | r31d, c15f6b6 |
+| placed WNS at SS, rpe_top | no worse than -45 ps | -88.8 ps, TNS -0.66 ns, nine endpoints from `u_write_port1.u_data.tail_valid` into the `wr1_wstrb` head entries, the rest from +0.0 ps (`sem_ready` -0.2 ps), on the partitions' placed abstracts; -76.8 ps in r31d on c15f6b6 (-142.3 ps in r20g) | r31e, 9d8f83f |
 | starting utilization, partitions | 52% | slice 57.8% after placement on the current RTL, a miss listed in `signoff/pending` (57.1% in r30a, 54.1% in r18b); region table 52.5% | r31c, c15f6b6; r18a (`runs/r19-target-check.txt`), 6bc9e92 |
 | top channels and strips | at most 12 um | 11.88 um widest between partitions, in the floorplan and the final layout | r19e (`runs/r19-target-check.txt`), 6bc9e92 |
 | IR drop, rpe_slice | at most 1.0% | 0.999% on VDD and 0.951% on VSS | r18b, 3d96911 |
@@ -90,7 +90,7 @@ figures):
   cells. Utilization after placement is 57.8% against 52% +-5. It is not routed on this RTL,
   and its last routed layout (r18b) is OPEN with 69 router violations over the write-combining
   tag table.
-- Top. It places at -76.8 ps on the partitions' placed abstracts (r31d). Its tree brings its
+- Top. It places at -88.8 ps on the partitions' placed abstracts (r31e). Its tree brings its
   registers to the partitions' register arrival read from their slow views (r22b, 3,940 hold
   cells against 5,742). CUGR's overflow was 16,372 and setup on the global routes -4,350.8 ps
   with the clock nets routed first (r25g, on the slice's r18b views), against the bar of no
