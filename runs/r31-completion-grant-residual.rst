@@ -101,7 +101,9 @@ Layout runs
 r31a rebuilt the region table from a5469ad (its RTL, constraints and flow have not changed
 since) at four threads, through its whole sign-off run: SIGNOFF PASS with 27 passed, setup
 +8.02 ps at SS and hold +4.20 ps, 948 hold cells and no router violation after detailed
-routing (r28g: +5.54 ps and +3.27 ps).
+routing (r28g: +5.54 ps and +3.27 ps). r31f ran the region table's whole sign-off again on
+76b02e7 from the same layout, with the current bench and the lock compared: SIGNOFF PASS with
+28 passed.
 
 r31b placed the slice from be46789 (the mended tracker without the response-event turn) at eight
 threads: -297.2 ps, TNS -26.25 ns, 58.1% utilization. r31c is the slice from c15f6b6 at eight

@@ -1,5 +1,8 @@
 name,figure,value
+rpe_region_table,bench_interleaved_beats_per_cycle,1
+rpe_region_table,bench_interleaved_beats_per_cycle_steady,1
 rpe_region_table,bench_miss_cycles,10
+rpe_region_table,bench_one_message_gap_packet_cycles,66
 rpe_region_table,bench_packet_cycles,65
 rpe_region_table,cell_area_um2,625.249
 rpe_region_table,core_area_um2,17287.8
@@ -8,7 +11,7 @@ rpe_region_table,excepted_endpoints,0
 rpe_region_table,exceptions,2
 rpe_region_table,hold_slack_ns,0.004202
 rpe_region_table,period_ns,0.909
-rpe_region_table,power_mw,49.4786
+rpe_region_table,power_mw,49.4738
 rpe_region_table,setup_slack_ns,0.008024
 rpe_region_table,synth_cells,3184
 rpe_region_table,timed_endpoints,3568

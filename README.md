@@ -55,7 +55,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | routed WNS at SS, rpe_region_table | 0 | +8.02 ps at sign-off, hold +4.20 ps, no router violation, rebuilt from an empty build folder (+5.54 ps and +3.27 ps in r28g) | r31a, a5469ad |
 | routed WNS at SS, rpe_slice | 0 | -655.2 ps at sign-off, hold -260.5 ps at SS and -263.7 ps at FF, 69 router violations (120 in r17b) | r18b, e55e356 (routing), 3d96911 (final) |
 | routed WNS at SS, rpe_top | 0 | -10,963 ps at sign-off, hold -2,434 ps at SS (r18e's run, stopped after its timing); after five detailed passes 47,861 router violations (109,210 after one in r18e) and -11,205.0 ps extracted at the final stage | r18e, 3d96911; r19e, bdd9dd4 |
-| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (27 passed, r31a from a5469ad; r28g, 15853ff, on the slice's clock plan; earlier in r16a, r17a and r18a); rpe_slice OPEN on the RTL before the tracker's drain flags (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r31a, a5469ad; r28g, 15853ff; r18b, 3d96911; rpe_top r19e, bdd9dd4 |
+| whole sign-off run | SIGNOFF PASS | rpe_region_table PASS (28 passed with lock, r31f on 76b02e7 with the current bench; 27 passed in r31a from a5469ad; r28g, 15853ff, on the slice's clock plan; earlier in r16a, r17a and r18a); rpe_slice OPEN on the RTL before the tracker's drain flags (20 passed, r18b, 3d96911; open routing, ir, drc, lvs with 5 shorts, slack, clocks and electrical, all in pending but ir, whose 0.999% is within the later 1.0% share); rpe_top OPEN (21 passed, r19e; open routing with 61,410 markers, drc with 5,805 markers in 21 of 24 items, lvs with 430 shorts, slack, ir, clocks, electrical and levels, all in pending), its first whole run with a report, after r14b, r15b, r17h and r18e were stopped by the machine's memory | r31f, 76b02e7; r31a, a5469ad; r28g, 15853ff; r18b, 3d96911; rpe_top r19e, bdd9dd4 |
 | flat timing across the hierarchy | no failing path | fails: -11,205.3 ps setup and -2,441.2 ps hold at SS in the func mode; R12's answer into u_slice0 at -824.9 ps setup and its miss from u_slice0 at -1,025.5 ps; the top's register clocks spread over 2,892.8 ps | `make project-checks` on r18a, r18b and r19e, 6bc9e92 (`runs/r19-flat-timing.txt`; r18's in `runs/r18-flat-timing.txt`) |
 
 ## Status
@@ -67,9 +67,10 @@ runs, whose records are in `runs/`.
 
 Closed:
 
-- The region table signs off: rebuilt from an empty build folder, its whole sign-off run ends
-  SIGNOFF PASS with +8.02 ps of setup and +4.20 ps of hold (run r31a, commit a5469ad, whose
-  region-table RTL, constraints and flow are the current ones).
+- The region table signs off: rebuilt from an empty build folder (run r31a, commit a5469ad,
+  whose region-table RTL, constraints and flow are the current ones), its whole sign-off run
+  ends SIGNOFF PASS with +8.02 ps of setup and +4.20 ps of hold, again with the current bench
+  and lock (run r31f, commit 76b02e7, 28 passed).
 - A slice completes its messages independently. A message whose writes are answered waits for no
   other message's responses, and each write port takes a line a cycle. With responses 150 cycles
   late one slice places a 4 KB packet in 65 cycles, and one-beat messages split across two lines
