@@ -21,7 +21,9 @@ top in `runs/rpe_top_place.png` (run r31e) and the placed slice in `runs/rpe_sli
 
 ## Targets and results
 
-Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
+Figures at the slow corner rest on typical-only SRAM views with a 10% derate. Rows that name
+only runs before r31 were made on earlier RTL: the slice and the top are not yet routed on the
+current RTL.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -38,7 +40,7 @@ Figures at the slow corner rest on typical-only SRAM views with a 10% derate.
 | no unknown control output after reset | none | none in 825 cycles | `scripts/four_state_sim.sh`, 9d8f83f |
 | gate-level runs, rpe_region_table | all pass | 20 of 20 on the synthesized netlist | `signoff --only gatesim`, 6b9d29b |
 | synthesized cells, rpe_slice | at most 102,750 logic cells (1.5 x 68,500 planned) | 73,400 with buffers, 19,078 flops, at `WRITE_QUEUE_DEPTH` 4 (71,429 in r24e before the tracker's drain flags) | r31c, c15f6b6 |
-| synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,192 | r13a, 5555f7a |
+| synthesized cells, rpe_region_table | at most 4,800 (1.5 x 3,200 planned) | 3,184 (3,192 in r13a) | r31a, a5469ad |
 | synthesized cells, rpe_top (own logic) | at most 51,000 (1.5 x 34,000 planned) | 33,916 with buffers, 10,112 flops (33,836 in r31d with the grant written as a procedural loop) | r31e, 9d8f83f |
 | total cells | about 311,000 planned (4 x 68,500 + 34,000 + 3,200 = 311,200), against the requirement's 119,000 | about 330,700 (4 x 73,400 from r31c, 33,916 from r31e and 3,184 from r31a) | r31a, a5469ad; r31c, c15f6b6; r31e, 9d8f83f |
 | placed WNS at SS, rpe_slice | no worse than -45 ps | -340.6 ps, TNS -11.35 ns, into the register files' read enables (-578.8 ps in r30a before the tracker's drain flags; -297.2 ps in r31b on be46789) | r31c, c15f6b6 (`runs/r31-completion-grant-residual.rst`) |
