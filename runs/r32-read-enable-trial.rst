@@ -1,5 +1,5 @@
 Trial: the register files read in every cycle that does not write them
-=====================================================================
+======================================================================
 
 The slice's worst placed paths in r24, r30a and r31c end at the read enable of the nine register
 files, decoded in its own cycle from the freeze, the S4 slot, the write and sweep holds and the
