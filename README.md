@@ -88,8 +88,9 @@ Open (the slice, the top and the design-level items stand in `signoff/pending` w
 figures):
 
 - Slice. It places at -340.6 ps at SS against the -45 ps bar (r31c), set by the register
-  files' read enable, which is decoded in its own cycle and carried along the slice on one net,
-  and reads -329.4 ps after the tree, on `wo_grant` into the queue's clock gates, with 3,361 hold
+  files' read enable, which is decoded in its own cycle and carried along the slice on one net
+  (a trial that reads the files in every cycle that does not write them placed at -254.2 ps,
+  r32a, not adopted), and reads -329.4 ps after the tree, on `wo_grant` into the queue's clock gates, with 3,361 hold
   cells. Utilization after placement is 57.8% against 52% +-5. It is not routed on this RTL,
   and its last routed layout (r18b) is OPEN with 69 router violations over the write-combining
   tag table.
