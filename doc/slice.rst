@@ -660,8 +660,8 @@ registered. A round robin among the ready entries, after the last one chosen, ch
 for the done registers. Its one-hot select reads its packet count from the bitmap's count
 registers and its error flag in the next cycle, and the done registers load in the cycle after
 that when ``done_valid`` is low. Loading clears the entry's swept flag, row-valid flag, count and
-error flag, and the next ready entry is chosen in the same cycle, so a slice can load one
-completion every two cycles.
+error flag, and the next ready entry is chosen in the same cycle, so the next completion is
+ready to load two cycles after a load, sooner than the acknowledge below allows.
 
 An S4 slot that writes a tag clears the same index in the vector, so a line evicted during the
 sweep is pushed once, by its eviction. The sweep takes the read port in a cycle without a partial
@@ -679,7 +679,8 @@ completion is loaded ahead of a waiting response event once, and the event goes 
 stream of completions cannot hold it back. A response event carries the entry of the first
 response, with ``done_count`` and ``done_error`` zero, and later ones merge into it while it
 waits. ``done_ack`` is used in its own cycle, so ``done_valid`` falls on the next edge, and the
-next event rises one cycle later at the earliest.
+next event rises one cycle later at the earliest. As the top acknowledges at least one cycle
+after ``done_valid`` rises, a slice presents at most one event every 3 cycles.
 
 Hazards
 -------

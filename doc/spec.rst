@@ -14,9 +14,10 @@ placed in 65 cycles on hits.
 
 A one-beat message whose beat is split across two lines takes two slots and makes two writes.
 The two write ports take a line each in every cycle, so over four slices such messages run at
-0.918 beats a cycle. On one slice they complete at one message every 8.48 cycles, and at one
-every 2.42 cycles when aligned, with write responses 2 cycles late (bench ``test=rates`` on
-commit dc8282c).
+0.918 beats a cycle (bench ``test=rates`` on commit dc8282c). On one slice they complete at one
+message every 8.50 cycles, and at one every 3 cycles when aligned, which is the rate at which a
+slice presents done events, with write responses 2 cycles late (the bench's one-slice case
+lengthened to 600 messages on commit 9b54616, ``runs/one-slice-steady-rate.rst``).
 
 What is seen at the ports, the ordering rules and the configuration packets are given in the
 *Interface specification* and are not repeated here.

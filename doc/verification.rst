@@ -577,7 +577,10 @@ Other figures are printed and not held. ``test=slow_responses +latencies`` repea
 responses at latencies of 20, 100, 240 and 250 cycles, which takes about 80,000 cycles more, so
 it stays out of the bench's runs. The one-slice figures send 160 one-beat messages on the 64
 entries of slice 2, unaligned as above and then aligned, and average the spacing of the last
-32 ends, once every entry is in use.
+32 packet ends sent. The run ends before the aligned rate settles: until about the 200th
+message the aligned messages are sent faster than they complete, while entries are still free.
+The specification gives the steady rates, from the same case lengthened to 600 messages
+(``runs/one-slice-steady-rate.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +599,7 @@ entries of slice 2, unaligned as above and then aligned, and average the spacing
      - 0.918
    * - ``short_message_cycles_one_slice``, ``short_message_cycles_one_slice_aligned``
      - none
-     - 8.48, 2.42
+     - 8.48, 2.42 (the run ends before the rate settles)
    * - ``stray_event_wait_longest``
      - at most 32
      - 18 (on 86d1346)

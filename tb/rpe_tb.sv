@@ -3392,7 +3392,8 @@ module rpe_tb;
                      rate, SHORT_MIN_RATE));
     end
 
-    // one slice, unaligned and aligned, measured once every entry is in use
+    // one slice, unaligned and aligned; the aligned run ends while entries are still free, before
+    // its rate settles
     one_beat_run(h, ONE_SLICE_MESSAGES, 2, 5);
     cycles = end_spacing(ONE_SLICE_SKIP, ONE_SLICE_MESSAGES - 1);
     $display("FIGURE short_message_cycles_one_slice %0.2f", cycles);

@@ -29,7 +29,7 @@ current RTL.
 |---|---|---|---|
 | cycles per unaligned 4 KB packet on hits | at most 65 | 65 (`FIGURE packet_cycles`), also for two alternating messages on one slice; 66 when partial lines of a slice share write-combining indexes (two alternating messages, or one message whose packets leave more partial lines than the 128 entries), a miss listed in `signoff/pending` (design review R22) | bench `test=workload`, dc8282c |
 | cycles per unaligned 4 KB packet with write responses 150 cycles late, 120 messages on one slice | at most 65 | 65.00 (`FIGURE slow_response_packet_cycles`); 65.00 up to a latency of 240 cycles, 66.55 at 250 | bench `test=rates`, dc8282c; `test=slow_responses +latencies`, dc8282c |
-| beats per cycle, one-beat messages split across two lines over four slices | at least 0.71 (400 Gb/s) | 0.918 (`FIGURE short_message_beats_per_cycle`); on one slice one message every 8.48 cycles, 2.42 when aligned | bench `test=rates`, dc8282c |
+| beats per cycle, one-beat messages split across two lines over four slices | at least 0.71 (400 Gb/s) | 0.918 (`FIGURE short_message_beats_per_cycle`); on one slice one message every 8.50 cycles, 3.00 when aligned, the rate at which a slice presents done events | bench `test=rates`, dc8282c; one-slice case lengthened to 600 messages, 9b54616 (`runs/one-slice-steady-rate.rst`) |
 | beats per cycle, packets interleaved beat by beat | none in the specification | 1.000 for eight messages of unaligned 4 KB packets, two on each slice, interleaved beat by beat with their lines on shared write-combining indexes, so every beat makes two partial writes (`FIGURE interleaved_beats_per_cycle_steady`, held at 0.71) | bench `test=workload`, dc8282c |
 | miss answer without contention | at most 11 cycles | 10 (`FIGURE miss_cycles`, a bench check) | bench `test=misses`, f29ce8a |
 | bench runs on RTL, each level | all pass | 15 of 15 items on rpe_slice and rpe_top (12 runs, with `test=holds` and `test=rates`), 13 of 13 on rpe_region_table, with the reset, completion-order, replacement, rates and residual-wrap scenarios | `signoff --only lock,design,bench` on every level, 9d8f83f |
